@@ -1,0 +1,26 @@
+include = "signoff/cloudbank_noc.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/1_synth.v"
+odb = "build/flow/results/6_final.odb"
+gds = "build/flow/results/6_final.gds"
+
+# message buffers and schedule table
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# timing modes
+[[mode]]
+name = "func"
+sdc = ["constraints/cloudbank_noc.sdc"]
+vars = { CBN_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cloudbank_noc.sdc"]
+vars = { CBN_MODE = "shift" }
