@@ -1,5 +1,5 @@
-Cloudbank-NOC interface
-=======================
+Cloudbank-NOC interface specification
+=====================================
 
 Cloudbank-NOC connects four host communication interfaces, the Ethernet gateway and the memory-subsystem bridge
 through a 6x6 time-triggered crossbar. Every word moves in a slot that the schedule assigns to one source and one

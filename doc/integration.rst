@@ -1,0 +1,178 @@
+Cloudbank-NOC integration notes
+===============================
+
+``cloudbank_noc`` is a flat hard block in IHP SG13G2 that fills the channel between the core cluster (north) and
+the peripheral island (south). Its outline is a rectangle four times as wide as it is tall, about 3,830 um by
+960 um on the present cell estimate. The outline and the pin positions are fixed at RTL freeze from the frozen
+netlist, and until then you should plan with the figures of the *Cloudbank-NOC design plan* (``doc/plan.rst``). The
+register map and the cycle-exact behaviour of the ports are given in the *Cloudbank-NOC interface specification*
+(``doc/interface.rst``). These notes cover what the chip needs to connect and place the block.
+
+Clocks
+------
+
+===============  ==========  ==============================  =======================================================
+Clock            Period      Pin                             Requirement at chip level
+===============  ==========  ==============================  =======================================================
+``clk_noc``      8.000 ns    south, in the gateway pin gap   the gigabit Ethernet MAC byte clock, the same clock as
+                                                             the gateway and bridge link registers
+``clk_host``     10.000 ns   north, between hosts 1 and 2    the core cluster clock, the same clock as the four AHB
+                                                             masters
+``pclk``         20.000 ns   west, with the APB pins         the APB clock
+===============  ==========  ==============================  =======================================================
+
+The three clocks are asynchronous to each other, and all crossings are inside the block. In scan shift all three
+pins are driven by the tester at 25 MHz (40 ns). The outside port budgets, listed in the timing budget of the design
+plan, are taken from the clock edge at the block's own clock pin. Clock skew between that pin and the partner's
+registers comes out of the partner's share.
+
+Resets
+------
+
+Each clock has an active-low reset. It may be asserted at any time, asynchronously, and is released inside the
+block through a two-stage synchronizer. In scan mode (``scan_mode`` high) the synchronizers are bypassed and the
+tester controls the resets directly. A reset of one domain alone does not leave a port accepting a transfer while the
+logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Reset
+     - What it does alone
+     - What keeps running
+   * - ``noc_rst_n``
+     - Stops the schedule and clears the time, its fraction and the rate correction (``tref_time`` reads 0). Bank 0
+       becomes active with an empty table until the next swap. All link outputs go low, ``*_in_ready``
+       included, and the link inputs are ignored. NBW counters return to odd, and no host read is accepted until a
+       new complete message arrives. Host accesses that need the NoC side end with an AHB error, and all APB
+       accesses end with ``apb_pslverr``.
+     - Host buffer reads, which return the buffer contents. The SRAM contents are kept.
+   * - ``host_rst_n``
+     - Resets the host side of all four interfaces. Slots that start from or to an interface move no words. A slot
+       already under way completes at the source or is left uncommitted at the destination.
+     - The time base, the schedule and the slots between the gateway and the bridge.
+   * - ``presetn``
+     - Resets the APB slave and its half of the handshake.
+     - The schedule, the time base and all slots, because the schedule state lives in the NoC domain.
+
+After a NoC reset no slot runs until a table has passed a new check, been swapped in and been started over APB. The
+schedule SRAM keeps its contents through the reset.
+
+Gateway and bridge slot contract
+--------------------------------
+
+The gateway (node 4) and the bridge (node 5) connect through two identical links on ``clk_noc``, ``gw_*`` and
+``br_*``. There is no flow control inside the network, and each partner must keep to the slot contract below. Cycle
+E0 is the first cycle of a slot, as defined in the interface specification.
+
+When the partner is the source of a slot, the block pulses ``*_req_valid`` for one cycle, cycle E0 - 3, with the
+source port on ``*_req_port`` and the length on ``*_req_length``. The partner drives the first word on ``*_in_data``
+with ``*_in_valid`` high in cycle E0, three cycles after the request, and then one word per cycle, back to back,
+for ``length`` cycles. A multicast slot produces one request.
+
+When the partner is the destination, the words appear on ``*_out_data`` with ``*_out_valid`` from cycle E0 + 6 for
+``length`` cycles. ``*_out_first`` marks cycle E0 + 6 and ``*_out_port`` carries the destination port. The partner
+must hold ``*_out_ready`` high through each slot in which it is the destination. It cannot stall the block.
+
+====================================================  ==========================================================
+Partner behaviour                                     Outcome
+====================================================  ==========================================================
+``*_in_valid`` low in cycle E0                        idle slot, nothing written or counted
+``*_in_valid`` drops in a later cycle of the slot     short message, left uncommitted at an interface destination
+                                                      and counted
+words driven outside the partner's slots              blocked by the guardian of the output and counted
+``*_out_ready`` low while a word is on the pins       word dropped, counted, and the time of the last loss kept
+====================================================  ==========================================================
+
+``*_in_ready`` is high whenever the NoC domain is out of reset. It tells the partner that the block is up, not that a
+slot is open. While ``clk_noc`` logic is in reset all link outputs are low.
+
+Time reference port
+-------------------
+
+The time reference port (``tref_*``) on ``clk_noc`` is driven by the gateway's time synchronization. An operation
+is a one-cycle pulse on ``tref_valid`` with ``tref_op`` and a 64-bit ``tref_value``, and one operation can be given
+per cycle.
+
+* Set (``tref_op`` 2) loads the integer time. Give it once, while the schedule is stopped.
+* Rate (``tref_op`` 0) replaces the rate correction, in units of 2^-32 tick per cycle. Values beyond plus or
+  minus 2^-12 tick per cycle are refused and counted.
+* Offset (``tref_op`` 1) is added once, in units of 2^-32 tick. An offset below one tick is accepted at any time,
+  and a larger one only while the schedule is stopped.
+
+In normal operation you steer the time with rate corrections and offsets below one tick. A step of a tick or more
+while the schedule runs is refused, because it would skip or repeat slots. ``tref_time`` gives the global time as
+the readers in the block hold it, and the receive timestamps and drop times are taken from the same value. The
+gateway can use it for its Ethernet timestamps directly.
+
+Pins
+----
+
+Pin positions within each gap follow the pin order file that ships with each revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 58 14 18
+
+   * - Edge
+     - Pins, west to east or south to north
+     - Count
+     - Layers
+   * - north
+     - ``host0_*`` to ``host3_*`` in core order, each in the gap east of its TX buffer. ``clk_host`` and
+       ``host_rst_n`` sit at the east end of the host 1 gap.
+     - 4 x 86, and 2
+     - Metal2, Metal4
+   * - south
+     - Gateway gap in the west half with ``gw_*``, ``clk_noc`` and ``noc_rst_n``. Bridge gap in the east half with
+       ``br_*``.
+     - 94 and 92
+     - Metal2, Metal4
+   * - west
+     - ``apb_*``, ``pclk``, ``presetn`` and ``tref_*``, in the channel between the macro rows
+     - 81 and 131
+     - Metal3, Metal5
+   * - east
+     - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 18
+     - Metal3, Metal5
+
+The block has 762 signal pins. Outputs are driven from registers, and inputs are registered before any logic that
+depends on another input. No combinational path runs through the block. The bridge budget of 4.4 ns
+outside reflects its position across the island.
+
+Power
+-----
+
+The block uses Metal1 to TopMetal1. Its supply pins (``VDD``, ``VSS``) are the vertical TopMetal1 straps that
+run across the whole core, and it has nothing on TopMetal2. The chip grid owns TopMetal2 over the block and
+connects to the TopMetal1 straps by vias wherever they cross.
+
+The block's static drop limit is 3% of the supply per rail, measured from its TopMetal1 pins to the cell and macro
+supply pins with the pins taken as ideal sources. The drop of the chip grid from the pads to those pins adds to it,
+and the chip budget must keep its share apart from the block's 3%.
+
+Hand-off views
+--------------
+
+Two revisions ship, because the approval of the tightened hold and transition targets is pending at netlist
+freeze. The base revision signs off at the base limits, and the ECO revision at 60 ps hold uncertainty and 0.8 ns
+maximum transition. The ECO revision has the same outline, pins, power grid and clock tree, and the two place
+alike at chip level. Each revision ships the views below, built by the Makefile from its routed database.
+
+==================  ===========================================================================================
+View                Contents
+==================  ===========================================================================================
+GDS                 full layout of ``cloudbank_noc``, macros included
+LEF abstract        outline, pins, supply pins on TopMetal1, obstructions on Metal1 to TopMetal1
+Liberty model       timing model of the top level at the sign-off corners
+netlist             gate-level Verilog, with the scan chains stitched
+SPEF                extracted parasitics, one file per corner
+SDC                 constraints of the ``func`` and ``shift`` modes
+pin order           side and order of each pin, as placed
+==================  ===========================================================================================
+
+The fast-corner figures in the Liberty model rest on SRAM data at ``fast_1p32V_m55C``, because the macros have no
+view at ``fast_1p32V_m40C``. If a revision has not signed off, the README says so and its views come from the best
+routed database.

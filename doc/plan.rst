@@ -1,0 +1,451 @@
+Cloudbank-NOC design plan
+=========================
+
+Cloudbank-NOC is the whole on-chip network of a four-core automotive controller. It moves messages between four
+host communication interfaces, the Ethernet gateway and the memory-subsystem bridge through a 6x6 registered
+crossbar. Every transfer happens in a slot that a checked schedule gives to one source and one destination at an
+instant of the global time. Nothing inside the network arbitrates or applies back pressure, and the latency of a
+message is fixed by the schedule and by the pipeline below. The scheme follows the time-triggered network-on-chip of
+*A Cross-Domain Multiprocessor System-on-a-Chip for Embedded Real-Time Systems* (Section III-B and Section VI-A),
+and the observation in *Dynamic Process Relocation in Multiprocessor Systems: Mixed-Criticality Aware
+Implementation* (Appendix B) that a time-triggered network makes packet latency independent of other traffic.
+
+The block is implemented flat in IHP SG13G2 as one level, ``cloudbank_noc``, which is the top module and the name of
+its sign-off configuration. It is flat because the crossbar, the time broadcast and the slot commands cross all
+interfaces, and because the hold and transition ECO is simplest on one database. You find what is seen at the pins
+and registers in the *Cloudbank-NOC interface specification* (``doc/interface.rst``). This plan gives the structure
+behind it, the rules that make it safe, and the physical design with its budgets.
+
+Units
+-----
+
+Module names start with ``cbn_``. SRAMs, clock gates, synchronizers and reset synchronizers are instantiated through
+wrappers (``cbn_sram_2p``, ``cbn_sram_1p``, ``cbn_clock_gate``, ``cbn_sync``, ``cbn_reset_sync``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 11 20 46
+
+   * - Unit
+     - Copies
+     - Clock
+     - Memory
+     - Function
+   * - ``cbn_comm_if``
+     - 4
+     - host, NoC
+     - TX and RX buffer, 2P 512x32 each
+     - AHB-Lite slave, ``PORTS`` message ports (16, legal 8 to 24), state ports, event rings, TX and RX engines
+   * - ``cbn_time_base``
+     - 1
+     - NoC
+     - none
+     - 96-bit time, rate and offset correction, broadcast
+   * - ``cbn_sched``
+     - 1
+     - NoC
+     - schedule table, 1P 512x64
+     - shadow load and read-back, check, swap, loader, slot queues, dispatcher, NoC end of the APB handshake
+   * - ``cbn_xbar``
+     - 1
+     - NoC
+     - none
+     - repeater registers, six output slices (6:1 word multiplexer and register), six guardians
+   * - ``cbn_guardian``
+     - 6
+     - NoC
+     - none
+     - passes words only inside the owner's window, counts violations
+   * - ``cbn_sys_link``
+     - 2
+     - NoC
+     - none
+     - gateway and bridge links with their slot requests
+   * - ``cbn_apb_regs``
+     - 1
+     - APB
+     - none
+     - APB slave, request and acknowledge handshake
+
+The macros are ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (eight) and ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (one). Port A of
+each message SRAM is on ``clk_host`` and port B on ``clk_noc``, and message words cross between the domains inside the
+memory. The memory has no collision handling, and the protocols below make sure that a port never reads a word that
+the other port writes in the same cycle. The counters and pointers that order those accesses cross through
+synchronizers. ``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST pins are held inactive, as the macro datasheet
+requires.
+
+Clocks, resets and modes
+------------------------
+
+==============  ===========  ==============================================  =============================================
+Clock           Period       Pin                                             Contents
+==============  ===========  ==============================================  =============================================
+``clk_noc``     8.000 ns     south edge, in the gateway pin gap              time base, schedule, crossbar, guardians,
+                                                                             links, port B of all SRAMs
+``clk_host``    10.000 ns    north edge, between host ports 1 and 2          AHB-Lite slaves, port A of the message SRAMs
+``pclk``        20.000 ns    west edge, with the APB pins                    APB slave
+==============  ===========  ==============================================  =============================================
+
+``clk_noc`` is the byte clock of the gigabit Ethernet MAC, which lets slot instants and Ethernet timestamps count the
+same 8 ns tick. The three clocks are asynchronous to each other. Each has an active-low reset (``noc_rst_n``,
+``host_rst_n``, ``presetn``), asserted asynchronously and released through a two-stage reset synchronizer. In scan
+mode the synchronizers are bypassed to give the tester direct control of the resets.
+
+The block has two modes. ``func`` times the three clocks at the periods above. ``shift`` times scan shift at 25 MHz
+(40 ns on all three clock pins, from the tester) with ``scan_mode`` and ``scan_en`` held at 1. Setup is checked at
+``slow_1p08V_125C`` and hold at ``slow_1p08V_125C`` and ``fast_1p32V_m40C``, with 5% OCV. The SRAMs have no view at
+the cells' fast corner, and that corner pairs the cells at ``fast_1p32V_m40C`` with the SRAMs at ``fast_1p32V_m55C``.
+SRAM hold figures at the fast corner rest on that model and are reported as such. Setup uncertainty is 3% of each
+period (0.24, 0.30, 0.60 and 1.20 ns). Hold uncertainty is 40 ps in the base revision and 60 ps in the ECO revision.
+
+Slot transfer
+-------------
+
+A schedule entry names a slot instant within the cluster cycle, a length in words, a source node and source port, and
+a destination node and destination port. Nodes 0 to 3 are the interfaces, 4 the gateway and 5 the bridge. The cluster
+cycle is 2^k ticks, with k from 6 to 20 stored beside each bank, and the position within it is the low k bits of the
+time. This is the cyclic time of *A Cross-Domain Multiprocessor System-on-a-Chip for Embedded Real-Time Systems*
+(Section IV-A), with cycles that are powers of two of the tick. The entry format is given in the interface
+specification.
+
+Cycle ``n`` is the ``clk_noc`` period that begins at rising edge ``n``. A register "at E0 + k" is loaded at the edge
+that ends cycle E0 + k and holds its value during cycle E0 + k + 1. ``T(n)`` is the integer part of the time register
+during cycle ``n``. Every reader of the time (interfaces, guardians, links and ``tref_time``) holds
+``R(n) = T(n - 5)``, five register stages after the time register. E0 of a slot is the first cycle in which the low k
+bits of ``R(n)`` reach or pass its instant. The dispatcher alone compares the time register itself, in cycle E0 - 5,
+and a slot fires five cycles before E0 at any rate. From the firing on, all stages count cycles, not ticks.
+The stages are the same for all source and destination pairs:
+
+========  ==========================================================================================================
+Edge      Register loaded at the edge that ends the cycle
+========  ==========================================================================================================
+E0 - 5    dispatcher command register
+E0 - 4    command at the source, the crossbar slice and the guardian, and the ``*_req_*`` output registers of a
+          link source (so ``*_req_valid`` is high on the pin in cycle E0 - 3)
+E0 - 3    source send decision, TX port B address and enable registers
+E0 - 2    TX SRAM read (clock to data 6.6 to 6.9 ns at the slow corner)
+E0 - 1    read register at the SRAM pins, with no logic in between
+E0        source link register, which drives the source bus (a link source captures its ``*_in_*`` pins here)
+E0 + 1    repeater register of the channel half
+E0 + 2    crossbar slice register (6:1 multiplexer)
+E0 + 3    guardian output register
+E0 + 4    destination input register
+E0 + 5    RX port B write registers, or the system output register
+E0 + 6    RX SRAM writes the first word, or the first word is on the system output pins during cycle E0 + 6
+========  ==========================================================================================================
+
+The slot latency is therefore 6 cycles from E0 to the first word at the destination on all pairs, the limit that
+customer schedules are built on. A slot moves ``length`` words, one per cycle, and word ``w`` follows the same
+stages ``w`` cycles later. A slot record (owner, destination port, first and last word) travels with each word
+through the slice, the guardian and the destination. The command for the next slot can therefore arrive while the
+current one is still in the pipeline. A link partner that is the source sees its request in cycle E0 - 3 and drives
+the first word in cycle E0.
+
+Each guardian keeps a queue of slots from the dispatcher (owner, first cycle, length). It opens the window at the
+first cycle and closes it after ``length`` cycles. A word from the owner inside the window passes, and any other word
+that reaches the output stage is blocked and counted with its source and time. A sender with nothing to send drives
+no valid words, and its slot passes idle. This is the communication interface acting as the guardian of a component
+in *A Cross-Domain Multiprocessor System-on-a-Chip for Embedded Real-Time Systems* (Section III-B), placed at the
+crossbar outputs so that a fault in a source cannot reach a destination outside its slot.
+
+The destination needs one cycle after a message, to write the 32-bit receive timestamp. The timestamp is
+``R(n)[31:0]`` in cycle E0 + 6, the same value that all readers hold. The host extends it with the high half of the
+current time, which is unambiguous for 2^32 ticks of 8 ns (34.4 s).
+
+Schedule check and loader
+-------------------------
+
+The table is written into the shadow bank over APB, checked in one pass, and swapped in at a cluster-cycle boundary.
+This follows the generation, verification and adoption of a resource allocation in *A Cross-Domain Multiprocessor
+System-on-a-Chip for Embedded Real-Time Systems* (Section IV-C), and the active and shadow configuration with a
+common switching instant of the same paper (Section VI-A). The check rejects a table at its first failing entry,
+with a reason code given in the interface specification. For entries ``j = 0 .. n-1`` with instant ``i_j`` and
+length ``l_j`` the rules are:
+
+1. Reserved bits are zero, source and destination are at most 5, the length is at least 1, and an interface's port
+   number is below ``PORTS``.
+2. ``i_j + l_j + 2 <= 2^k``. A slot and its two guard ticks stay inside the cluster cycle.
+3. Entries are sorted, ``i_j >= i_(j-1)``.
+4. On each destination ``d``, ``i_j >= end_d``, where ``end_d`` is ``i + l + 2`` of the previous entry on ``d``.
+5. On each source ``s``, ``i_j >= end_s`` in the same way, unless entry ``j`` repeats the previous entry on ``s`` in
+   instant, length, source and source port. That repeat is how a message is multicast.
+6. In the table followed by three virtual entries at instant 2^k, every four consecutive entries span at least four
+   ticks, ``i_(j+3) - i_j >= 4``.
+
+A shadow write aborts a running check and clears its result. A swap is accepted only after a passed check with no
+write since, and while it is pending, shadow writes and check starts are refused. The new bank takes over with its
+k at a cluster-cycle boundary, and the first entry of the next cycle already comes from it.
+
+Loader density
+~~~~~~~~~~~~~~
+
+The schedule SRAM is single-ported and gives one read per cycle. The loader reads the active bank in order into a
+queue of four slots for each output, and it is limited to three reads in any four cycles. APB and the check always
+get at least one SRAM cycle in four, whatever table runs. Each entry costs one read, and at nominal rate one tick is
+one cycle. The table must therefore not ask for more than three entries in any four consecutive ticks. Four
+consecutive entries that fall within four ticks have ``i_(j+3) - i_j <= 3``, which rule 6 forbids.
+
+A stall behind a full queue does not break the bound. The loader stalls only when the next entry belongs to an
+output whose queue holds four pending slots. By rule 4 those slots are at least three ticks apart. The stalled
+entry and everything after it lie at least 12 ticks beyond the slot whose firing frees the queue. At the largest
+positive rate correction the ticks run 2^-12 faster than the cycles, and over the 256 entries of a full bank this
+puts the demand ahead of three reads in four cycles by at most 256 x 2^-12 = 1/16 of an entry. One entry of lead in
+the queues covers it.
+
+The join of two tables is covered without knowing the next table. Windows of four entries that cross the boundary
+hold ``a`` tail entries of the old table (``a`` from 1 to 3) and ``4 - a`` head entries of the next one, placed at
+2^k plus their instants. The instants of any table are at least 0. The head entries are therefore at 2^k or later, and
+virtual entries at 2^k are the densest head possible. A window that passes with the virtual entries therefore
+passes with any real head. Windows inside the next table are covered by its check, and it also follows from rule
+6 that any accepted table has at most three entries in its first four ticks. When a swap changes k, the join lies at
+the old table's 2^k, which is the value that its check used.
+
+Guard ticks under rate correction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rate correction is bounded to plus or minus 2^-12 tick per cycle, and a larger correction is refused and counted.
+The fraction then gains at most 1 in 4,096 cycles, and the integer time skips or repeats at most one tick in any
+4,096 cycles. Take a slot of length ``l`` at instant ``i`` and the next slot on the same output or source at
+``i + l + 2`` or later. The next E0 comes when ``R`` has advanced ``l + 2`` ticks past ``i`` (or ``l + 1`` ticks if
+the first E0 already came on a skipped tick, in which case no other skip can follow within 4,095 cycles). Because the
+length field has 12 bits, ``l + 1 <= 4,096``, so at most one skip falls in that span and advancing ``l + 2`` ticks
+takes at least ``l + 1`` cycles. The current slot occupies ``l`` cycles, which leaves at least one guard cycle, and
+one is what the destination needs for the timestamp. A repeated tick only lengthens the gap. The rate bound, the
+12-bit length and the two guard ticks are chosen together. If you change one of them, you must redo this
+derivation.
+
+Communication interface
+-----------------------
+
+Each interface holds ``PORTS`` message ports in the address range of its TX and RX buffers, in the way that the
+channels of *Dynamic Process Relocation in Multiprocessor Systems: Mixed-Criticality Aware Implementation* (Section
+3.3.3) each own a memory range for their inbox and outbox. The port types are those of *A Cross-Domain Multiprocessor
+System-on-a-Chip for Embedded Real-Time Systems* (Section IV-B and Section VI-D): a state port keeps the latest
+message and its receive timestamp, and an event port keeps a ring of messages with their timestamps. Consistent state
+reads use the non-blocking-write (NBW) counters of the same section, and a send state port has two buffers so that
+the host writes one while the NoC side sends the other.
+
+The NoC side increments a receive state port's NBW counter before the first word and after the timestamp, and the
+counter resets to an odd value, and no read is accepted before the first complete message. The host reads the counter,
+the message and the counter again, and accepts the read when both counts are equal and even. The counter reaches the
+host through a synchronizer, so a counter read is held with wait states for the synchronizer latency. Event ring
+pointers cross in Gray code. A full receive ring drops the new message and counts an overflow, and an empty send ring
+sends nothing.
+
+A source sends only if its port is enabled, its message length equals the slot length, its host domain is out of
+reset and, for an event port, the ring is not empty. The decision is taken at E0 - 3, and once started the source
+sends all ``length`` words, because the TX engine and port B are in the NoC domain. A destination commits a message
+only after ``length`` words and only if the length equals the message length of its port. Otherwise it leaves
+the counter odd or the ring unchanged and counts the error. Neither side reads or writes outside the buffer of its
+port. Port configuration is changed only while a port is disabled, and the NoC side adopts it between slots.
+
+Resets of one domain
+--------------------
+
+Each side learns the other's reset through a synchronizer. While a peer is in reset, and until its release has
+crossed, the crossing state of that pair (pointers, counters, buffer select) is held at its reset value, slots from
+or to that interface move no words, and accesses that need the other side end with an error (``hresp`` or
+``pslverr``) and not with a stall. No port accepts a transfer while the logic behind it is in reset. The registers
+that drive SRAM address, enable and data pins are reset synchronously, so an enable never falls inside the macro's
+setup window. An APB reset alone leaves the running schedule untouched, because the schedule state lives in the NoC
+domain.
+
+Time base
+---------
+
+The time register has 96 bits, 64 integer bits of 8 ns ticks and 32 fraction bits. Each cycle it adds an increment of
+1.0 tick plus a signed rate correction, and once per accepted offset it adds the offset too. The update is one
+three-operand addition. The time reference port sets the rate, adds an offset or sets the time, with the acceptance
+rules of the interface specification. Steps of one tick or more, and set, are accepted only while the schedule is
+stopped, because a step would skip or repeat slots.
+
+The update is a loop of one cycle that cannot be pipelined, since every cycle's value depends on the last. A row of
+carry-save adders reduces the three operands to two, and a 96-bit parallel-prefix adder adds them in
+``ceil(log2 96) = 7`` levels. The adder and the time register are placed as one compact group above the schedule
+SRAM. The time register drives only the adder, the dispatcher comparators and the first broadcast stage, to keep its
+load small.
+
+The integer time reaches its 13 readers (four interfaces, six guardians, two links and ``tref_time``) through a tree
+of five register stages. Stage 1 sits beside the time base, stage 2 has one copy per half of the channel, stage 3 one
+per quarter, stage 4 one per reader, and stage 5 is inside each reader. All paths from the time register to a reader
+have five registers, all on ``clk_noc``. Each reader therefore holds ``T(n - 5)`` in cycle ``n``, the same
+value in the same cycle, whatever the wire lengths, as long as each stage meets setup and hold. This is stronger than
+the reasonableness condition of *A Cross-Domain Multiprocessor System-on-a-Chip for Embedded Real-Time Systems*
+(Section IV-A), under which any two readers may differ by one tick. The host and APB read the time through a snapshot
+handshake. The dispatcher alone reads the time register directly, which is why firing leads E0 by five cycles.
+
+Floorplan
+---------
+
+The outline is four times as wide as it is tall. The core area is the synthesized cell area plus the macro area, over
+the starting utilization of 0.52. The macro area is:
+
+.. code-block:: text
+
+   2P 512x32:  685.49 um x 219.77 um = 150,650 um2, eight of them = 1,205,201 um2
+   1P 512x64:  784.48 um x 191.34 um = 150,102 um2
+   macros                           = 1,355,304 um2, about 1.355 mm2
+
+With an estimated 0.55 mm2 of cells the core is (0.55 + 1.355) / 0.52 = 3.664 mm2. A 4:1 rectangle of that area is
+``H = sqrt(3.664 / 4) = 0.957 mm`` high and 3.828 mm wide, so the core is about 3,830 um by 960 um. The cell area is
+an estimate from the plan. The outline is fixed at RTL freeze from the frozen netlist and has not been fixed yet.
+
+The macros stand in two rows along the long edges, flush with the core edge, each turned so that its pin edge faces
+the logic channel between the rows. The signal pins of both macros lie along one long edge, so the north row is
+placed in R0 and the south row in MX. The north row holds the four TX buffers, each at the west end of its
+interface's quarter, with the host port pins in the gap east of it. The south row holds, from west to east, RX
+buffer 0, the gateway pin gap, RX buffer 1, the schedule SRAM, RX buffer 2, the bridge pin gap and RX buffer 3.
+Adjacent macros are at least 10 um apart.
+
+For the 0.55 mm2 estimate the positions are about as follows (x from the west core edge):
+
+====================  ======  ===================  ============================================
+Macro or gap          Row     x (um)               Width (um)
+====================  ======  ===================  ============================================
+TX buffer ``q``       north   957 x q              685.49, host ``q`` gap of 271.6 east of it
+RX buffer 0           south   0                    685.49
+gateway pin gap       south   685.5                140.9
+RX buffer 1           south   826.4                685.49
+schedule SRAM         south   1,521.9              784.48
+RX buffer 2           south   2,316.4              685.49
+bridge pin gap        south   3,001.9              140.9
+RX buffer 3           south   3,142.8              685.49
+====================  ======  ===================  ============================================
+
+The south row holds 4 x 685.49 + 784.48 = 3,526.44 um of macros and two 10 um spacings (RX 1 to the schedule SRAM and
+the schedule SRAM to RX 2), 3,546.44 um in all. On a 3,828.3 um core that leaves 281.9 um, or 140.9 um for each pin
+gap. The gateway gap carries 94 pins (92 link pins, ``clk_noc`` and ``noc_rst_n``) and the bridge gap 92. The pins
+sit on the two vertical layers, Metal2 and Metal4, 47 on each, on every second 0.48 um track, which takes
+47 x 0.96 = 45.1 um. With 7.5 um of clearance to the macro on each side, the minimum gap is 60 um. The gaps stay at
+60 um or more while
+
+.. code-block:: text
+
+   W >= 3,546.44 + 2 x 60 = 3,666.44 um,  H = W / 4 = 916.6 um,  core >= 3.3607 mm2
+   cells >= 0.52 x 3.3607 - 1.3553 = 0.392 mm2
+
+so the floorplan holds down to about 0.39 mm2 of cells (58.8 um per gap at exactly 0.39 mm2). The floorplan check
+reports the gap widths, and the outline fixed at RTL freeze is checked against the 60 um minimum. Pin gaps carry
+routing only, under hard placement blockages. Each north quarter leaves 957.1 - 685.49 = 271.6 um for its 86 host
+pins, and the gap of host 1 also takes ``clk_host`` and ``host_rst_n``.
+
+The channel between the rows is 957.1 - 2 x 219.77 = 517.5 um high, about 500 um after the 10 um macro halos, and
+28.4 um more above the shorter schedule SRAM. It holds all standard cells. At 0.55 mm2 they fill about 28% of the
+channel, which leaves room for the repeaters of the long buses and for hold buffers. Each interface lies between its
+TX and RX buffer. The schedule engine, the time base and the NoC end of the APB handshake sit above the schedule SRAM
+at the centre. The APB slave and the time-reference input registers sit at the west end, and the gateway and bridge
+link registers above their pin gaps. Each crossbar output slice and its guardian are placed beside their destination.
+Each source bus runs the length of the channel on Metal3 and Metal5, cut by one repeater register for each half.
+
+The longest bus runs from interface 0 to the bridge. Interface 0's source link register sits next to its read
+register at the pin edge of TX buffer 0, near x = 343 um, and the bridge link registers are above the bridge gap,
+near x = 3,072 um, on the other side of the channel. That is 2,729 um along and about 500 um across, about 3.2 mm in
+all, split into two cycles by the repeater register.
+
+Power grid
+----------
+
+Signals and supplies use Metal1 to TopMetal1. TopMetal2 belongs to the chip grid and carries nothing of the block.
+The grid has Metal1 rails along the standard-cell rows and vertical TopMetal1 straps across the whole core, which are
+also the block's supply pins. Over each SRAM row, horizontal Metal5 straps cross the macros' vertical Metal4 supply
+stripes (``VDD!``, ``VDDARRAY!``, ``VSS!``) and connect up to the TopMetal1 straps. Strap widths and pitches are set
+in the grid script and checked by the static drop analysis.
+
+The static drop budget is 3% of the supply per rail, measured from the block's TopMetal1 pins, taken as ideal, to
+the cell and macro supply pins. The drop of the chip grid from the pads to those pins adds to it, and the chip level
+keeps a share of the total for itself, apart from the block's 3%.
+
+Clock trees
+-----------
+
+Each clock tree starts at its pin and runs along the channel. ``clk_noc`` enters in the gateway gap and reaches the
+whole channel and the port B or only clock pin of all nine macros. ``clk_host`` enters between host ports 1 and 2 and
+serves the four interfaces and port A of the eight message SRAMs. ``pclk`` stays at the west end. The port B clock
+pins are balanced so that the read register at the SRAM pins is clocked no earlier than the SRAM. The read path has
+about 0.5 ns left for skew (see below), and a capture clock later than the launch adds to that margin. It also eases
+hold at the SRAM inputs, which need up to about 1.0 ns at the slow corner and about 0.4 ns in the fast model.
+
+Timing budget
+-------------
+
+The figures below are estimates from the Liberty tables at ``slow_1p08V_125C`` (cell delays at about 0.17 ns input
+slew and 23 fF, buffered Metal3 and Metal5 wire at about 0.4 ns per mm) and the 5% late derate. They come from no
+timing run. ``clk_noc`` leaves 8.00 - 0.24 = 7.76 ns for a register-to-register path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Path
+     - Budget
+   * - SRAM clock to data into the read register (``clk_noc``)
+     - Clock to data is 6.61 ns at 0.1 ns clock slew and 5 fF, 6.94 ns derated.
+       8.00 - 6.94 - 0.32 (setup) - 0.24 = 0.50 ns is left for skew and wire. The table runs to 6.86 ns, so the
+       macro needs a sharp clock and a short, lightly loaded output net.
+   * - time base update
+     - Clock to output 0.45, carry-save 0.70, propagate and generate 0.30, seven prefix levels 1.75, sum 0.35,
+       operation select 0.35 and setup 0.30 give 4.2 ns, 4.4 ns derated. That is 0.2 to 0.4 ns over the 4 ns
+       target of the placed group and 3.3 ns inside the 7.76 ns available.
+   * - source bus to crossbar slice
+     - Two stages of about 1.6 mm each. The worst, from the repeater register through the 6:1 multiplexer into the
+       slice, is 0.45 + 0.7 + 0.9 + 0.3 = 2.4 ns. The whole 3.2 mm in one stage would still take 3.0 ns, 3.2 ns
+       derated, within the 5 ns target.
+   * - time broadcast, each stage
+     - At most 1.9 mm per stage (about 1 mm as placed), 0.45 + 0.8 + 0.3 = 1.55 ns, 1.6 ns derated.
+   * - host inputs and outputs
+     - 10.00 - 3.5 - 0.30 = 6.2 ns inside, to the first register or from the last.
+   * - gateway inputs and outputs
+     - 8.00 - 3.6 - 0.24 = 4.16 ns inside.
+   * - bridge inputs and outputs
+     - 8.00 - 4.4 - 0.24 = 3.36 ns inside, with the link registers at the pins.
+   * - time reference inputs and ``tref_time``
+     - 8.00 - 3.2 - 0.24 = 4.56 ns inside, with the registers at the west end.
+   * - APB inputs and outputs
+     - 20.00 - 8.0 - 0.60 = 11.4 ns inside.
+   * - scan shift ports
+     - 40.00 - 10.0 - 1.20 = 28.8 ns inside.
+
+Output budgets include the clock insertion delay at the port register. Input budgets have a minimum delay of 0 ns,
+so the hold check at an input register includes that register's insertion delay, and the input nets get hold delay
+for it. Paths between clock domains are timed with a maximum delay of one ``clk_noc`` period, and each such path
+carries a written reason in the constraints.
+
+Test
+----
+
+Full scan uses eight chains of nearly equal length, stitched in placement order, with inputs ``scan_in[7:0]`` and
+outputs ``scan_out[7:0]`` on the east edge. A lockup latch is placed wherever a chain passes from one clock domain to
+another, and no chain ends on the first stage of a synchronizer. Register banks of 16 or more flops that are written
+rarely (port configuration, the k of each bank, control) are clock gated with ``sg13g2_slgcp_1`` through
+``cbn_clock_gate``, with ``scan_en`` as the test enable, so that shift reaches the flops behind a gate. The scan shift
+simulation passes a pattern through all eight chains.
+
+ECO revision
+------------
+
+The ECO revision hardens hold and transition for the customer's grade-1 mission profile. Both revisions ship.
+
+========================================  ==================  ==================
+Target                                    Base revision       ECO revision
+========================================  ==================  ==================
+hold uncertainty                          40 ps               60 ps
+maximum transition on core nets           1.2 ns              0.8 ns
+hold buffers                              no limit            under 8% of cell area
+instances added, resized or moved         not applicable      at most 4%
+========================================  ==================  ==================
+
+The ECO changes no RTL and must be proved equivalent to the frozen netlist. Setup must still be met in every mode.
+Macros, pins, the power grid and the clock tree are frozen. It runs as a script on the frozen database, which make
+rebuilds from the unchanged RTL and scripts, and it has a sign-off configuration of its own with the same limits and a
+table of what is frozen.
+
+References
+----------
+
+* *A Cross-Domain Multiprocessor System-on-a-Chip for Embedded Real-Time Systems*, IEEE Transactions on Industrial
+  Informatics, 2010. Section III-B (trusted subsystem, guardian), Section IV-A (common time, cyclic time), Section
+  IV-B (periodic and sporadic messages), Section IV-C (verification and adoption of a schedule), Section VI-A
+  (dispatcher, active and shadow configuration), Section VI-D (state ports, event ports, NBW counters).
+* *Dynamic Process Relocation in Multiprocessor Systems: Mixed-Criticality Aware Implementation*, master's thesis,
+  KTH, 2017. Section 2.3 (network-on-chip terms), Section 3.3.3 (channels as memory ranges), Appendix B (latency of
+  a time-triggered network).
