@@ -213,9 +213,12 @@ Offset  Name          Bits        Reset   Access  Meaning
 ..      ..            [1]         0       RO      ``IN_USE``: send state buffer that the NoC side reads (0 or 1)
 ..      ..            [2]         0       RO      ``FLIP_PENDING``: a flip was requested and not yet acknowledged
 0x08    ``NBW``       [15:0]      1       RO      non-blocking-write counter of a receive state port, wraps at 2^16
+..      ..            [19:16]     0       RO      ``NOC_RESETS``: NoC reset releases seen by the host domain, modulo 16
 0x0C    ``RING``      [7:0]       0       RO      ring read pointer, modulo 256
 ..      ..            [15:8]      0       RO      ring write pointer, modulo 256
+..      ..            [19:16]     0       RO      ``NOC_RESETS``, as in ``NBW``
 0x10    ``RING_CMD``  [0]         ..      WO      write 1 to advance the host's own ring pointer by one
+..      ..            [19:16]     ..      WO      ``NOC_RESETS`` as read from ``RING``; a write whose value differs is refused
 0x14    ``FLIP``      [0]         ..      WO      write 1 to request a flip of a send state port
 0x18    ``COUNT``     [7:0]       0       RO/WC   length errors, saturating at 255
 ..      ..            [15:8]      0       RO/WC   short messages, saturating at 255
@@ -269,7 +272,7 @@ write to the RX buffer                                           always
 write to the TX buffer                                           the word lies in the buffer in use of a send state port that is on, or in either buffer of a send state port whose ``FLIP_PENDING`` is 1
 write to ``CFG`` with bit 0 set                                  ``ENABLE`` or ``ACTIVE`` reads 1
 write to ``CFG`` with bit 0 clear                                ``ENABLE`` reads 0 and ``ACTIVE`` reads 1
-write of 1 to ``RING_CMD``                                       the port is not an event port, a receive ring is empty, a send ring is full, or ``NOC_UP`` is 0
+write of 1 to ``RING_CMD``                                       the port is not an event port, a receive ring is empty, a send ring is full, ``NOC_UP`` is 0, or bits [19:16] differ from ``NOC_RESETS``
 write of 1 to ``FLIP``                                           the port is not a send state port, ``FLIP_PENDING`` is 1, or ``NOC_UP`` is 0
 ``TIME_SNAP`` write, ``COUNT`` read or write                     ``NOC_UP`` is 0, or the NoC domain enters reset before it answers
 ===============================================================  ==================================================
@@ -624,9 +627,14 @@ word after the message. A cycle without a valid word writes nothing. The receive
 the value of ``tref_time[31:0]`` in cycle E0 + 6.
 
 For a receive state port the ``NBW`` counter becomes odd at the edge ending E0 + 5 (incremented if even, unchanged
-if odd). A complete message makes it even at the edge ending E0 + 7 + length. A short message leaves it odd. For a
-receive event port the message and timestamp go to the entry at the write pointer, and a complete message advances
-the write pointer at the edge ending E0 + 7 + length. A link destination commits nothing. It shows the words as
+if odd). A complete message makes it even at the edge ending E0 + 6 + length, the edge that writes the timestamp. A
+short message leaves it odd. For a receive event port the message and timestamp go to the entry at the write
+pointer, and a complete message advances the write pointer at the edge ending E0 + 6 + length.
+
+With one guard cycle, the next message to the same port starts at that same edge (its E0 + 5 is the previous
+message's E0 + 6 + length). Both updates then apply in order: the commit makes the counter even and the start makes
+it odd again, so the counter moves by 2, and a ring's full test for the new message counts the entry just committed.
+A commit never comes after the next start of its port. A link destination commits nothing. It shows the words as
 they pass the guardian.
 
 NBW read
@@ -634,9 +642,15 @@ NBW read
 
 You read a receive state port as follows and retry until the read is accepted.
 
-1. Read ``NBW`` (value ``C1``). If ``C1`` is odd, no complete message is available or one is being written.
+1. Read ``NBW`` (value ``C1``). If ``C1[15:0]`` is odd, no complete message is available or one is being written.
 2. Read the message words at BASE to BASE + LENGTH - 1 and the timestamp at BASE + LENGTH in the RX buffer.
-3. Read ``NBW`` again (value ``C2``). Accept the words and timestamp if ``C2`` equals ``C1`` and is even.
+3. Read ``NBW`` again (value ``C2``). Accept the words and timestamp if ``C2`` equals ``C1`` in all 20 bits and
+   ``C2[15:0]`` is even.
+
+``NOC_RESETS`` counts the NoC reset releases that have crossed to the host domain and is cleared only by a host
+reset. Without it, a NoC reset and release between the two counter reads, followed by one complete message, would
+bring the counter from 2 through 1 back to 2 and a torn read would be accepted. A read is reliable while it spans
+fewer than 2^15 messages and fewer than 16 NoC resets.
 
 The counter resets to 1, so nothing is accepted before the first complete message after any reset of either
 domain. A host write can't disturb the read, because the RX buffer is read only.
@@ -645,7 +659,9 @@ Event rings
 ~~~~~~~~~~~
 
 For a receive event port, the number of messages waiting is ``(RING[15:8] - RING[7:0]) mod 256``. You read the entry
-at ``RING[7:0] mod 2^DEPTH`` and write 1 to ``RING_CMD`` to release it. The NoC side writes an entry only while the
+at ``RING[7:0] mod 2^DEPTH`` and write 1 to ``RING_CMD``, with ``RING[19:16]`` in bits [19:16], to release it. A
+release whose ``NOC_RESETS`` differs from the current one is refused, so a release meant for a message lost in a NoC
+reset never removes a new one. The NoC side writes an entry only while the
 ring is not full, judged with the synchronized read pointer, so the entry that you read is never written.
 
 For a send event port, you write the message into the entry at ``RING[15:8] mod 2^DEPTH`` and write 1 to
@@ -817,7 +833,8 @@ These details are fixed here and not by the plan.
 * ``*_in_ready`` means that the NoC domain is out of reset. Idle link outputs (data, port, length) are zero, and ``*_out_port`` is held between windows.
 * A short message from a link is counted both by the source link and by an interface destination.
 * The guardian watches the owner for one cycle after its window, and outside that the slice selects no source.
-* ``NBW`` becomes odd at E0 + 5 and even at E0 + 7 + length, and a receive ring's write pointer advances at E0 + 7 + length.
+* ``NBW`` becomes odd at E0 + 5 and even at E0 + 6 + length (with the timestamp write), and a receive ring's write pointer advances at E0 + 6 + length. A start and a commit of one port on one edge both apply.
+* ``NBW`` and ``RING`` carry ``NOC_RESETS`` (bits [19:16]), and ``RING_CMD`` must return it, so that no read or release spans a NoC reset unnoticed.
 * A length error takes precedence over an overflow, and slots on a port that is off or of the wrong direction count nothing.
 * An AHB transfer that meets the slave in its own reset is ignored with OKAY, while APB in its own reset refuses with ``apb_pslverr``.
 * Each reset must be held low for at least 100 ns with all three clocks running.
