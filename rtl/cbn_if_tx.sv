@@ -1,0 +1,167 @@
+// Interface TX engine
+module cbn_if_tx
+  import cbn_pkg::*;
+#(
+  parameter int PORTS = 16
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   host_up,
+  input  src_cmd_t               src_cmd,
+  input  logic [PORTS-1:0]       port_on,
+  input  logic [PORTS-1:0]       port_loaded,
+  input  logic [PORTS-1:0][8:0]  port_length,
+  input  logic [PORTS-1:0][8:0]  port_offset,
+  input  logic [PORTS-1:0][8:0]  port_start,
+  output logic [PORTS-1:0]       port_busy,
+  output logic                   length_error,
+  output logic [PORT_BITS-1:0]   error_port,
+  output logic                   slot_end,
+  output logic [PORT_BITS-1:0]   slot_port,
+  output logic [8:0]             next_offset,
+  output logic                   b_men,
+  output logic                   b_ren,
+  output logic [8:0]             b_addr,
+  input  logic [31:0]            b_dout,
+  output bus_word_t              src_bus
+);
+
+  src_cmd_t               command;
+  logic                   selected_on;
+  logic                   selected_loaded;
+  logic [8:0]             selected_length;
+  logic [8:0]             selected_start;
+  logic [8:0]             selected_offset;
+  logic                   length_match;
+  logic                   send;
+  logic                   issuing;
+  logic                   keep;
+  logic [LENGTH_BITS-1:0] remaining;
+  logic [8:0]             slot_offset;
+  logic [8:0]             slot_length;
+  logic                   read_pending;
+  logic                   read_valid;
+  logic [31:0]            read_data;
+
+  // command register (E0-4)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command <= '0;
+    end else begin
+      command <= src_cmd;
+    end
+  end
+
+  // look up the commanded port
+  // The fields of a port that is off are held at zero because they cross from the host domain.
+  always_comb begin
+    selected_on = 1'b0;
+    selected_loaded = 1'b0;
+    selected_length = '0;
+    selected_start = '0;
+    selected_offset = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (command.port == PORT_BITS'(p)) begin
+        selected_on = port_on[p];
+        selected_loaded = port_loaded[p];
+        selected_length = port_length[p];
+        selected_start = port_start[p];
+        selected_offset = port_offset[p];
+      end
+    end
+    if (!selected_on) begin
+      selected_length = '0;
+      selected_start = '0;
+      selected_offset = '0;
+    end
+  end
+
+  // decide at E0-3
+  assign length_match = {3'b000, selected_length} == command.length;
+  assign send = command.valid && selected_on && length_match && selected_loaded && !issuing;
+
+  // address sequence at TX port B
+  // These registers drive the SRAM pins, so they are reset synchronously. The address follows the
+  // commanded port while no slot runs, which keeps the decision off its load path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issuing <= 1'b0;
+      b_addr <= '0;
+    end else if (issuing) begin
+      issuing <= remaining != '0;
+      b_addr <= b_addr + 9'd1;
+    end else begin
+      issuing <= send;
+      b_addr <= selected_start;
+    end
+  end
+
+  assign b_men = issuing;
+  assign b_ren = issuing;
+
+  // count words and keep the slot's port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining <= '0;
+      slot_port <= '0;
+      slot_offset <= '0;
+      slot_length <= '0;
+      keep <= 1'b0;
+      length_error <= 1'b0;
+      error_port <= '0;
+    end else begin
+      if (!issuing) begin
+        remaining <= command.length - LENGTH_BITS'(1);
+        slot_port <= command.port;
+        slot_offset <= selected_offset;
+        slot_length <= selected_length;
+        keep <= 1'b1;
+      end else begin
+        keep <= keep && host_up;
+        remaining <= remaining - LENGTH_BITS'(1);
+      end
+      length_error <= command.valid && selected_on && !length_match;
+      error_port <= command.port;
+    end
+  end
+
+  // advance the port while its last word is addressed
+  // A slot that saw a host reset still sends every word but leaves the ring where the reset put it.
+  assign slot_end = issuing && (remaining == '0) && keep && host_up;
+  assign next_offset = slot_offset + slot_length;
+
+  // mark ports in use from the decision to the last read
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      port_busy[p] = (command.valid && command.port == PORT_BITS'(p))
+                   || (issuing && slot_port == PORT_BITS'(p));
+    end
+  end
+
+  // read register at the SRAM pins (E0-1)
+  // The macro output goes straight into this register because its clock to data leaves no room for logic.
+  always_ff @(posedge clk) begin
+    read_data <= b_dout;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      read_valid <= 1'b0;
+    end else begin
+      read_pending <= issuing;
+      read_valid <= read_pending;
+    end
+  end
+
+  // source link register (E0)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      src_bus <= '0;
+    end else begin
+      src_bus.valid <= read_valid;
+      src_bus.data <= read_valid ? read_data : '0;
+    end
+  end
+
+endmodule

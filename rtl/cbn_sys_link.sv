@@ -1,0 +1,212 @@
+// System link adapter
+module cbn_sys_link (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  cbn_pkg::src_cmd_t       src_cmd,
+  output logic                    req_valid,
+  output logic [4:0]              req_port,
+  output logic [11:0]             req_length,
+  input  logic [31:0]             in_data,
+  input  logic                    in_valid,
+  output logic                    in_ready,
+  output cbn_pkg::bus_word_t      src_bus,
+  // last and length are not carried to the pins
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  cbn_pkg::dst_word_t      dst_word,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [31:0]             out_data,
+  output logic                    out_valid,
+  output logic                    out_first,
+  output logic [4:0]              out_port,
+  input  logic                    out_ready,
+  input  logic [31:0]             time_branch,
+  input  logic                    clear_counters,
+  output logic [15:0]             drops,
+  output logic [15:0]             short_messages,
+  output logic [31:0]             drop_time
+);
+
+  import cbn_pkg::*;
+
+  // source slots, E0-3 to E0-1
+  localparam int DELAY = 3;
+
+  logic                    slot_valid [DELAY];
+  logic [LENGTH_BITS-1:0]  slot_length [DELAY];
+
+  logic                    receive_active;
+  logic                    receive_first;
+  logic                    receive_started;
+  logic                    receive_gap;
+  logic [LENGTH_BITS-1:0]  receive_remaining;
+  logic                    short_seen;
+
+  logic                    stage_valid;
+  logic [31:0]             stage_data;
+  logic                    stage_first;
+  logic [PORT_BITS-1:0]    stage_port;
+
+  logic                    ready_pin;
+  logic                    valid_pin;
+  logic [31:0]             time_copy;
+  logic [31:0]             time_pin;
+  logic                    word_dropped;
+
+  // slot request to the partner, E0-4
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_valid <= 1'b0;
+      req_port <= '0;
+      req_length <= '0;
+    end else begin
+      req_valid <= src_cmd.valid;
+      req_port <= src_cmd.valid ? src_cmd.port : 5'h00;
+      req_length <= src_cmd.valid ? src_cmd.length : 12'h000;
+    end
+  end
+
+  // carry the request to E0
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < DELAY; i++) begin
+        slot_valid[i] <= 1'b0;
+        slot_length[i] <= '0;
+      end
+    end else begin
+      slot_valid[0] <= req_valid;
+      slot_length[0] <= req_length;
+      for (int i = 1; i < DELAY; i++) begin
+        slot_valid[i] <= slot_valid[i-1];
+        slot_length[i] <= slot_length[i-1];
+      end
+    end
+  end
+
+  // link input register, E0
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      src_bus <= '0;
+      in_ready <= 1'b0;
+    end else begin
+      src_bus.valid <= in_valid;
+      src_bus.data <= in_data;
+      in_ready <= 1'b1;
+    end
+  end
+
+  // follow the slot on the source bus from word 0
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      receive_active <= 1'b0;
+      receive_first <= 1'b0;
+      receive_started <= 1'b0;
+      receive_gap <= 1'b0;
+      receive_remaining <= '0;
+    end else if (slot_valid[DELAY-1]) begin
+      receive_active <= 1'b1;
+      receive_first <= 1'b1;
+      receive_started <= 1'b0;
+      receive_gap <= 1'b0;
+      receive_remaining <= slot_length[DELAY-1];
+    end else if (receive_active) begin
+      receive_active <= (receive_remaining != 1);
+      receive_first <= 1'b0;
+      receive_remaining <= receive_remaining - 1'b1;
+      if (receive_first) begin
+        receive_started <= src_bus.valid;
+      end else if (!src_bus.valid) begin
+        receive_gap <= 1'b1;
+      end
+    end
+  end
+
+  // count a slot once, at its first missing word after a valid word 0
+  assign short_seen = receive_active && !receive_first && receive_started && !receive_gap && !src_bus.valid;
+
+  // destination input register, E0+4
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      stage_data <= '0;
+      stage_first <= 1'b0;
+      stage_port <= '0;
+    end else begin
+      stage_valid <= dst_word.valid;
+      stage_data <= dst_word.valid ? dst_word.data : 32'h0000_0000;
+      stage_first <= dst_word.first;
+      stage_port <= dst_word.port;
+    end
+  end
+
+  // output register at the pins, E0+5
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data <= '0;
+      out_valid <= 1'b0;
+      out_first <= 1'b0;
+      out_port <= '0;
+    end else begin
+      out_data <= stage_data;
+      out_valid <= stage_valid;
+      out_first <= stage_first;
+      out_port <= stage_port;
+    end
+  end
+
+  // own time copy, stage 5
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_copy <= '0;
+    end else begin
+      time_copy <= time_branch;
+    end
+  end
+
+  // register ready with the valid and time of the same cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_pin <= 1'b0;
+      valid_pin <= 1'b0;
+      time_pin <= '0;
+    end else begin
+      ready_pin <= out_ready;
+      valid_pin <= out_valid;
+      time_pin <= time_copy;
+    end
+  end
+
+  assign word_dropped = valid_pin && !ready_pin;
+
+  // drop and short message counters, a new event wins over a clear
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drops <= '0;
+      drop_time <= '0;
+    end else if (word_dropped) begin
+      if (clear_counters) begin
+        drops <= 16'd1;
+      end else if (!(&drops)) begin
+        drops <= drops + 1'b1;
+      end
+      drop_time <= time_pin;
+    end else if (clear_counters) begin
+      drops <= '0;
+      drop_time <= '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      short_messages <= '0;
+    end else if (short_seen) begin
+      if (clear_counters) begin
+        short_messages <= 16'd1;
+      end else if (!(&short_messages)) begin
+        short_messages <= short_messages + 1'b1;
+      end
+    end else if (clear_counters) begin
+      short_messages <= '0;
+    end
+  end
+
+endmodule
