@@ -35,8 +35,8 @@ that has not passed.
        instant 0 on destination 1. Each table passed its check, and both owned output 1 from tick 0 after the
        swap. The same join let a dense tail and a dense head outrun the loader, and k could not change with a table.
      - serious
-     - Every entry keeps ``instant + length + 2 <= 2^k``. The loader rule is checked with three virtual entries at
-       2^k, which covers the join with any accepted table. k is stored with each bank and adopted on swap.
+     - Every entry keeps ``instant + length + 2 <= 2^k``. The loader credit of the check starts full at tick 0
+       and must be full again at 2^k, which covers the join with any accepted table. k is stored with each bank and adopted on swap.
      - ``swap`` (tail ending at the boundary, head at instant 0, change of k), ``check_rules`` (entry across the
        boundary rejected)
      - planned, not yet run

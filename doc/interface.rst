@@ -7,7 +7,7 @@ destination at an instant of the global time, so nothing at the ports arbitrates
 defines what you see at the pins and registers of ``cloudbank_noc``. It is written so that you can build the RTL or
 a testbench from it alone.
 
-The parameter ``PORTS`` (default 16, legal 8 to 24) sets the number of message ports in each interface. Every
+The parameter ``PORTS`` (8 in this implementation, legal 8 to 24) sets the number of message ports in each interface. Every
 per-port table below is indexed by ``p`` from 0 to ``PORTS - 1``.
 
 Ports
@@ -504,17 +504,23 @@ Code   Rule
 8      ``i_j >= i_(j-1)``: entries are sorted by instant
 9      ``i_j >= end_d``, where ``end_d`` is ``i + l + 2`` of the previous entry with the same destination (0 for the first)
 10     ``i_j >= end_s``, where ``end_s`` is ``i + l + 2`` of the previous entry with the same source (0 for the first), unless entry ``j`` has the same instant, length, source and source port as that previous entry
-11     ``i_(j+3) - i_j >= 4`` for the table followed by three virtual entries ``n``, ``n + 1`` and ``n + 2`` at instant 2^k
+11     loader credit: ``C_j >= 0`` for every entry, and the credit is full again at 2^k (see below)
 =====  ==============================================================================================================
 
-Rules 1 to 10 are judged at entry ``j``. Rule 11 is judged when entry ``j + 3`` is read, so its failure is reported
-at index ``j + 3``, which is 256 to 258 for a virtual entry of a full table. The check stops at the lowest failing
+Rule 11 keeps a credit ``C`` in thirds of an entry. It is 18 (six entries) at tick 0. For each entry ``j`` in
+order, ``C_j = min(18, C_(j-1) + 2 * (i_j - i_(j-1))) - 3``, with ``C_(-1) = 18`` and ``i_(-1) = 0``. After the
+last entry ``n - 1``, ``min(18, C_(n-1) + 2 * (2^k - i_(n-1)))`` must be 18. In words, any window of ``d`` ticks may
+hold at most ``6 + 2d/3`` entries, and the table must leave the credit full at the cycle boundary.
+
+Rules 1 to 10 and the credit of rule 11 are judged at entry ``j``. The final credit test of rule 11 is reported at
+index ``n``, the index of the first invalid entry (256 for a full table). The check stops at the lowest failing
 index. When several rules fail at that index, the lowest code is reported. ``CHECK_RESULT`` holds the index and the
 code, ``CHECK_DONE`` rises and ``CHECK_PASS`` is 0. A table that breaks no rule, the empty table included, sets
 ``CHECK_DONE`` and ``CHECK_PASS`` with ``CHECK_RESULT`` zero.
 
-Rule 11 bounds what the loader must deliver. Any accepted table has at most three entries in its first four ticks,
-so the rule also covers the join of the table's tail with the head of whatever table is swapped in after it.
+Rule 11 bounds what the loader must deliver. Every accepted table starts and ends with a full credit, so the rule
+also covers the join of a table's tail with the head of whatever table is swapped in after it. Six entries at one
+instant (one slot on every output) pass, so the densest workload, with every output's slots aligned, is legal.
 
 The check reads the SRAM in the one cycle of four that the loader leaves free, when no APB access takes it. Without
 APB accesses a check of ``n`` entries ends within ``4 * (n + 1) + 16`` ``clk_noc`` cycles of the ``CMD`` write.

@@ -35,7 +35,7 @@ wrappers (``cbn_sram_2p``, ``cbn_sram_1p``, ``cbn_clock_gate``, ``cbn_sync``, ``
      - 4
      - host, NoC
      - TX and RX buffer, 2P 512x32 each
-     - AHB-Lite slave, ``PORTS`` message ports (16, legal 8 to 24), state ports, event rings, TX and RX engines
+     - AHB-Lite slave, ``PORTS`` message ports (8, legal 8 to 24), state ports, event rings, TX and RX engines
    * - ``cbn_time_base``
      - 1
      - NoC
@@ -169,8 +169,8 @@ length ``l_j`` the rules are:
 4. On each destination ``d``, ``i_j >= end_d``, where ``end_d`` is ``i + l + 2`` of the previous entry on ``d``.
 5. On each source ``s``, ``i_j >= end_s`` in the same way, unless entry ``j`` repeats the previous entry on ``s`` in
    instant, length, source and source port. That repeat is how a message is multicast.
-6. In the table followed by three virtual entries at instant 2^k, every four consecutive entries span at least four
-   ticks, ``i_(j+3) - i_j >= 4``.
+6. The loader credit, counted in thirds of an entry, starts at 18 at tick 0, gains 2 a tick up to 18 and loses 3 an
+   entry. It never goes below 0, and it is full again at 2^k.
 
 A shadow write aborts a running check and clears its result. A swap is accepted only after a passed check with no
 write since, and while it is pending, shadow writes and check starts are refused. The new bank takes over with its
@@ -181,24 +181,25 @@ Loader density
 
 The schedule SRAM is single-ported and gives one read per cycle. The loader reads the active bank in order into a
 queue of four slots for each output, and it is limited to three reads in any four cycles. APB and the check always
-get at least one SRAM cycle in four, whatever table runs. Each entry costs one read, and at nominal rate one tick is
-one cycle. The table must therefore not ask for more than three entries in any four consecutive ticks. Four
-consecutive entries that fall within four ticks have ``i_(j+3) - i_j <= 3``, which rule 6 forbids.
+get at least one SRAM cycle in four, whatever table runs. The loader runs ahead of the dispatcher as far as the
+queues allow, and during cluster cycle ``c`` it may already read the head of cycle ``c + 1``.
+
+Rule 6 is a token bucket. A window of ``d`` ticks may hold at most ``6 + 2d/3`` entries. The refill of two entries
+in three ticks stays below the loader's three reads in four cycles even at the largest rate correction, because
+3/4 x (1 - 2^-12) is more than 2/3. The depth of six entries lets every output start a slot at the same instant,
+which the throughput workload needs: its six aligned 30-word slots every 32 ticks use six entries of credit and get
+them back after nine ticks.
 
 A stall behind a full queue does not break the bound. The loader stalls only when the next entry belongs to an
-output whose queue holds four pending slots. By rule 4 those slots are at least three ticks apart. The stalled
-entry and everything after it lie at least 12 ticks beyond the slot whose firing frees the queue. At the largest
-positive rate correction the ticks run 2^-12 faster than the cycles, and over the 256 entries of a full bank this
-puts the demand ahead of three reads in four cycles by at most 256 x 2^-12 = 1/16 of an entry. One entry of lead in
-the queues covers it.
+output whose queue holds four pending slots. By rule 4 those slots are at least three ticks apart, so the stalled
+entry and everything after it lie at least 12 ticks beyond the slot whose firing frees the queue. In a window of
+``d`` ticks after that, the loader needs at most 4/3 x (6 + 2d/3) = 8 + 8d/9 cycles for the entries that the
+window may hold, and it has at least ``d + 12 - 3`` cycles (three cycles from a read to the queue head), which is
+more for every ``d``.
 
-The join of two tables is covered without knowing the next table. Windows of four entries that cross the boundary
-hold ``a`` tail entries of the old table (``a`` from 1 to 3) and ``4 - a`` head entries of the next one, placed at
-2^k plus their instants. The instants of any table are at least 0. The head entries are therefore at 2^k or later, and
-virtual entries at 2^k are the densest head possible. A window that passes with the virtual entries therefore
-passes with any real head. Windows inside the next table are covered by its check, and it also follows from rule
-6 that any accepted table has at most three entries in its first four ticks. When a swap changes k, the join lies at
-the old table's 2^k, which is the value that its check used.
+The join of two tables is covered without knowing the next table. Each accepted table starts from a full credit at
+tick 0 and leaves a full credit at 2^k, so the joined sequence passes the same bucket. When a swap changes k, the
+join lies at the old table's 2^k, which is the value that its check used.
 
 Guard ticks under rate correction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

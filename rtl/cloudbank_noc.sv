@@ -1,6 +1,6 @@
 // Cloudbank-NOC top
 module cloudbank_noc #(
-  parameter int PORTS = 16
+  parameter int PORTS = 8
 ) (
   input  logic         clk_noc,
   input  logic         clk_host,

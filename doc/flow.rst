@@ -1,0 +1,418 @@
+Physical flow
+=============
+
+Cloudbank-NOC is placed flat in IHP SG13G2 with OpenROAD-flow-scripts (ORFS). The
+stock flow does the work, and the project adds its own hooks for the outline, the
+macro rows, the pins, the power grid and the scan flops. This document covers the
+flow up to detailed placement, the floorplan and how its sizes are derived, the power
+grid, and the timing constraints with the reason for every exception.
+
+Running the flow
+----------------
+
+The top Makefile includes ``mk/flow.mk``, which provides three targets. Each one
+runs the stages before it when needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result in ``build/flow/``
+     - Reports and logs
+   * - ``make synth``
+     - ``synth.v`` (mapped netlist)
+     - ``reports/.../synth_stat.txt``, ``logs/.../1_*.log``
+   * - ``make floorplan``
+     - ``floorplan.odb`` (outline, macros, pin constraints, grid)
+     - ``logs/.../2_*.log``
+   * - ``make place``
+     - ``placed.odb``, ``images/layout.png``, ``images/grid.png``,
+       ``images/density.png``
+     - ``logs/.../3_*.log``, ``logs/.../3_check_*.log``
+
+The ORFS work area is ``build/flow`` itself, so the stage databases
+(``1_synth.odb`` to ``3_5_place_dp.odb``) stay in
+``build/flow/results/ihp-sg13g2/cloudbank_noc/base``. The flow runs on 8 threads.
+
+A stage restarts only when the content of its inputs has changed. Before every run
+the sources (``rtl/``, ``flow/``, ``constraints/``) are mirrored by content into
+``build/flow/inputs``, and ORFS reads only that copy, so a file that was touched but
+not changed restarts nothing. Each stage also keeps a checksum of the files that ORFS
+does not track itself (the settings and the hooks) in ``build/flow/stamps``. When one
+of them differs, that stage is cleaned and rerun, and the later stages follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Inputs by content
+   * - synth
+     - ``rtl/*.sv``, ``flow/config.mk``, ``flow/synth.mk``, ``constraints/cloudbank_noc.sdc``
+   * - floorplan
+     - ``flow/floorplan.mk`` and the hooks ``outline.tcl``, ``floorplan.tcl``,
+       ``pins.tcl``, ``rows.tcl``, ``pdn.tcl``, ``tracks.tcl``, ``fastroute.tcl``
+   * - place
+     - ``flow/place.mk``, ``flow/place.tcl``
+
+You can run the flow on other sources, for example a test netlist, with
+``make place FLOW_RTL=dir FLOW_BUILD=build/flow/other``.
+
+Stages
+------
+
+Synthesis
+~~~~~~~~~
+
+Yosys reads the RTL through its slang frontend. Synthesis keeps the module
+hierarchy (``SYNTH_HIERARCHICAL = 1``) and OpenROAD flattens it when it links the
+netlist, so every cell name starts with its instance path (for example
+``g_comm_if[0].u_comm_if/u_tx_buffer/u_macro``). The floorplan finds the macros by
+that path. ABC maps with its area script (``ABC_AREA = 1``), which on this kit gives
+faster logic than the speed script, and the buffers that ABC inserts are removed
+before floorplanning (``REMOVE_ABC_BUFFERS = 1``). The SRAM Liberty views are read
+as black boxes. Clock gates are the ``sg13g2_slgcp_1`` cells that the RTL instantiates
+through ``cbn_clock_gate``; the flow infers none of its own.
+
+Floorplan
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hook
+     - ORFS variable
+     - Work
+   * - ``flow/outline.tcl``
+     - ``PRE_FLOORPLAN_TCL``
+     - sizes the core from the synthesized netlist and prints the figures
+   * - ``flow/tracks.tcl``
+     - ``MAKE_TRACKS``
+     - routing tracks on the cells' grid
+   * - ``flow/fastroute.tcl``
+     - ``FASTROUTE_TCL``
+     - routing layers Metal2 to TopMetal1 and their capacity adjustment
+   * - ``flow/floorplan.tcl``
+     - ``POST_FLOORPLAN_TCL``
+     - places the nine SRAMs, their halos and the pin-gap blockages, then swaps in
+       the scan flops
+   * - ``flow/pins.tcl``
+     - ``IO_CONSTRAINTS``
+     - pin regions by edge and gap
+   * - ``flow/rows.tcl``
+     - ``TAPCELL_TCL``
+     - cuts the rows under each macro and its halo
+   * - ``flow/pdn.tcl``
+     - ``PDN_TCL``
+     - the power grid
+
+The macro placer of ORFS finds all nine macros fixed and skips its own placement.
+``scan_replace`` runs in the floorplan step because it fails on this kit once the
+power grid exists. Each scan flop's enable is then connected to ``scan_en``. The scan
+data inputs stay open until the chains are stitched.
+
+Placement
+~~~~~~~~~
+
+Placement uses two corners. The slow corner reads the cells at ``slow_1p08V_125C``
+and the SRAMs at the same corner. The fast corner reads the cells at
+``fast_1p32V_m40C`` with the SRAMs at ``fast_1p32V_m55C``, because the PDK has no SRAM
+view at -40 C. SRAM hold figures at the fast corner therefore rest on that pairing
+and are estimates.
+
+Global placement is routability driven and not timing driven
+(``GPL_TIMING_DRIVEN = 0``) at a target density of 0.60. Ports are buffered, then
+``repair_design`` fixes slew, capacitance and fanout, and detailed placement
+legalizes. ``flow/place.tcl`` runs ``global_connect`` afterwards, because the buffers
+that repair adds have no supply connection until then.
+
+At the end, ``make place`` writes the pictures and runs the two checks described
+under `Checks`_. It fails when either check fails.
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Copies
+     - Width x height (um)
+     - Pins
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (TX and RX buffers)
+     - 8
+     - 685.49 x 219.77
+     - Metal2, bottom edge
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (schedule table)
+     - 1
+     - 784.48 x 191.34
+     - Metal2, bottom edge
+
+The nine macros cover 1,355,304 um2. Their supply pins (``VDD!``, ``VDDARRAY!``,
+``VSS!``) are upright Metal4 stripes over the full height, and their obstructions
+cover Metal1 to Metal3.
+
+Outline
+~~~~~~~
+
+The core holds the synthesized cell area *C* and the macro area *M* at 52%
+utilization, and is four times as wide as it is tall:
+
+.. math::
+
+   A = \frac{C + M}{0.52}, \qquad H = \sqrt{A / 4}, \qquad W = 4H
+
+*H* is rounded up to whole rows (3.78 um) and *W* to whole sites (0.48 um). The die
+adds a margin of 4.8 um (5.04 um in y, whole rows) on each side for the pins.
+``outline.tcl`` takes *C* and *M* from the netlist as loaded after synthesis and
+prints them with the result, so the outline follows the netlist.
+
+For the planning estimate of 0.55 mm2 of cells, *A* = 3.663 mm2, which gives a core of
+about 3,828 by 957 um.
+
+Macro rows and pin gaps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros stand in two rows, flush with the long core edges, and their pin edges
+face the channel between the rows. The north row is in its own orientation (R0,
+pins on the south side), and the south row is mirrored (MX, pins on the north side).
+
+The north row holds the TX buffers of interfaces 0 to 3, each at the west end of its
+quarter of the core. The host port's pins use the gap east of the buffer, which is
+*W*/4 - 685.49 um wide (about 272 um at *W* = 3,828).
+
+The south row holds, from west to east, RX buffer 0, the gateway gap, RX buffer 1,
+the schedule table, RX buffer 2, the bridge gap and RX buffer 3. RX buffers 0 and 3
+are flush with the west and east core edges, and the three middle macros are 10 um
+apart. Each of the two gaps is therefore
+
+.. math::
+
+   g = \frac{W - 4 \cdot 685.49 - 784.48 - 2 \cdot 10}{2} = \frac{W - 3546.44}{2}
+
+which is about 141 um at *W* = 3,828. A gap must be at least 60 um wide, because 94
+pins on Metal2 and Metal4 need about 45 um and the macro halos take 10 um on either
+side. The minimum gap holds down to *W* = 3,666 um, that is a core of 3.36 mm2 or
+0.39 mm2 of cells.
+
+Every pin gap lies under a hard placement blockage from the core edge to the inner
+edge of its row, so it carries routing only. Each macro has a 10 um halo, and the
+rows are cut under the macro and its halo. The channel between the rows is
+*H* - 2 x 219.77 um high (about 517 um) and holds all standard cells.
+
+Pins
+~~~~
+
+Pins are placed by ``place_pins`` inside the regions that ``pins.tcl`` sets. It
+finds the gaps from their blockages, so no coordinate is written by hand. Pins keep
+5 um from the macros at each end of a gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, west to east or south to north
+     - Layers
+   * - North
+     - ``host0_*`` to ``host3_*``, each in the gap east of its TX buffer;
+       ``clk_host`` and ``host_rst_n`` at the east end of the host 1 gap
+     - Metal2, Metal4
+   * - South
+     - ``gw_*``, ``clk_noc`` and ``noc_rst_n`` in the gateway gap; ``br_*`` in the
+       bridge gap
+     - Metal2, Metal4
+   * - West
+     - ``apb_*``, ``pclk`` and ``presetn`` in the lower half of the channel;
+       ``tref_*`` in the upper half
+     - Metal3, Metal5
+   * - East
+     - ``scan_*``, within the channel
+     - Metal3, Metal5
+
+Power grid
+----------
+
+``pdn.tcl`` builds the grid with pdngen. The block's supply pins are its TopMetal1
+straps, and nothing is drawn on TopMetal2, which belongs to the chip grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Connects
+   * - Metal1
+     - rails along the cell rows, 0.44 um
+     - cells, by stacked vias to TopMetal1
+   * - Metal5
+     - horizontal straps over every SRAM, 3.0 um wide at a 20 um pitch
+     - the SRAMs' Metal4 supply stripes below, TopMetal1 above
+   * - TopMetal1
+     - vertical straps across the whole core, 2.2 um wide at a 75.6 um pitch
+     - block supply pins
+
+``global_connect`` joins ``VDD!`` and ``VDDARRAY!`` to ``VDD`` and ``VSS!`` to
+``VSS``. Every Metal5 strap crosses all of a macro's supply stripes, so each of them
+reaches the grid. The check after placement proves this with ``check_power_grid``.
+
+Constraints
+-----------
+
+``constraints/cloudbank_noc.sdc`` holds both modes. The mode comes from
+``CBN_MODE`` (``func`` or ``shift``, as a Tcl or an environment variable); the flow
+reads it without one and times ``func``. The file works before and after the clock
+tree. The clocks are ideal until ``::clock_tree_built`` is set, and then propagated.
+The port delays come from ``at_mean_arrival`` (``/opt/signoff/sdc.tcl``), which gives
+``-clock`` before the tree and adds a reference pin at the mean register arrival
+after it. After the tree, ``flow/post_cts.tcl`` sets ``::clock_tree_built`` and reads
+the file again before timing repair.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period func / shift (ns)
+     - Setup uncertainty func / shift (ns)
+   * - ``clk_noc``
+     - ``clk_noc``
+     - 8.0 / 40.0
+     - 0.24 / 1.20
+   * - ``clk_host``
+     - ``clk_host``
+     - 10.0 / 40.0
+     - 0.30 / 1.20
+   * - ``pclk``
+     - ``pclk``
+     - 20.0 / 40.0
+     - 0.60 / 1.20
+
+Hold uncertainty is 0.04 ns on every clock. Cells and nets are derated by 5%, early
+and late. Every input is driven by ``sg13g2_buf_4``, every output drives 10 fF, and the
+maximum transition is 1.2 ns.
+
+Interfaces
+~~~~~~~~~~
+
+Input and output delays count from the mean clock arrival at the registers. Every
+``-min`` delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``-max`` func (ns)
+     - ``-max`` shift (ns)
+   * - ``host*``
+     - ``clk_host``
+     - 3.5
+     - 10.0
+   * - ``gw_*``
+     - ``clk_noc``
+     - 3.6
+     - 10.0
+   * - ``br_*``
+     - ``clk_noc``
+     - 4.4
+     - 10.0
+   * - ``tref_*``
+     - ``clk_noc``
+     - 3.2
+     - 10.0
+   * - ``apb_*``
+     - ``pclk``
+     - 8.0
+     - 10.0
+   * - ``scan_in*``, ``scan_out*``
+     - all three
+     - 2.0
+     - 10.0
+
+A chain may lie in any clock domain, so the scan ports are timed against all three
+clocks. In ``func`` they carry no data, since ``scan_en`` is held at 0.
+
+Exceptions
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Mode
+     - Reason
+   * - ``set_case_analysis 0`` on ``scan_mode`` and ``scan_en``
+     - func
+     - The tester drives them only in test. The reset synchronizers, clock gates and
+       scan flops then take their functional inputs.
+   * - ``set_case_analysis 1`` on ``scan_mode`` and ``scan_en``
+     - shift
+     - The tester drives the resets directly, the clock gates pass the clock, and
+       every scan flop takes its scan input, so the chains are the timed paths.
+   * - ``set_max_delay 8.0 -ignore_clock_latency`` from ``noc_rst_n``,
+       ``host_rst_n`` and ``presetn``, with ``set_false_path -hold``
+     - both
+     - The resets are asserted asynchronously and released through two-stage
+       synchronizers (in shift the tester holds them inactive), so only their
+       arrival is bounded, by one ``clk_noc`` period.
+   * - ``set_max_delay 8.0 -ignore_clock_latency`` between ``clk_noc`` and
+       ``clk_host`` and between ``clk_noc`` and ``pclk``, both ways, each with
+       ``set_false_path -hold``
+     - func
+     - The clocks are asynchronous. Every crossing ends in a two-stage synchronizer
+       or carries data that a handshake or a Gray pointer holds stable until it is
+       sampled, so each path is bounded by one ``clk_noc`` period and has no hold
+       relation.
+
+There are no clock groups and no other false paths. In ``shift`` the tester drives
+the three clocks in phase, so paths between them (chains that change domain through
+a lockup latch) are timed as synchronous, with no exception. ``clk_host`` and
+``pclk`` have no path between them, so they carry no exception.
+
+Checks
+------
+
+``make place`` ends with two checks on ``build/flow/placed.odb``. Each prints its
+progress and its findings and fails with an error when any finding remains.
+
+``scripts/check_placed.tcl`` runs once for each mode. It reads the constraints, and
+fails on any warning or error that they raise (a name that matches nothing). It
+fails on every endpoint that ``check_setup`` reports unconstrained, on unclocked
+registers and on combinational loops. The scan data inputs of the unstitched chains
+float, so they are counted apart and not failed. It then fails on a macro that is
+not fixed, lies outside the core, is off the manufacturing grid or overlaps another,
+on any ``check_placement`` violation, on a supply pin that is not on a supply net,
+and on any ``check_power_grid`` finding for ``VDD`` or ``VSS``.
+
+``scripts/check_floorplan.tcl`` holds the design and the settings to the floorplan and
+scan targets. It fails when the utilization at the floorplan (the synthesized area
+from ``synth_stat.txt`` over the core area) is more than one point from 52%, when the
+core is not four times as wide as tall (within 2%), when a macro is out of its row or
+order, when a macro's signal pins do not face the channel, when neighbours are less
+than 10 um apart, when a halo is missing or under 10 um or a row enters it, when a pin
+gap is not under a blockage, is under 60 um wide or holds a cell, when a pin is on
+the wrong edge, outside its gap, in the wrong order along the north edge or on the
+wrong layer, when any flop is not a scan flop, and when the routing layers are not
+Metal2 to TopMetal1, a wire or pin is on TopMetal2, or a supply pin is not on
+TopMetal1.
+
+Both checks were seen to fail on bad input:
+
+- ``check_placed.tcl`` failed on a placement of a test netlist before ``place.tcl``
+  existed, with 7,714 supply pins of repair buffers on no net (``FAIL supply pin
+  .../fanout7023/VDD is not on a POWER net``). It failed again on a scratch copy of
+  the placed database in which one SRAM's ``VDDARRAY!`` was disconnected (see
+  `Results`_).
+- ``check_floorplan.tcl`` failed on a test netlist that was floorplanned at 48%
+  (``CBN_UTILIZATION=0.48`` on the command line): ``FAIL setting CBN_UTILIZATION is
+  0.48, expected 0.52`` and ``FAIL utilization at the floorplan 48.0%, target 52%``.
+
+Results
+-------
+
+Results are filled in from the runs in ``runs/``.
