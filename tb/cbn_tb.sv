@@ -1,0 +1,216 @@
+// Cloudbank-NOC testbench
+`timescale 1ns / 1ps
+
+module cbn_tb;
+  import cbn_model_pkg::*;
+  import cbn_tb_map_pkg::*;
+
+  localparam int PORTS = 16;
+  localparam int HOSTS = 4;
+  localparam int LINKS = 2;
+  localparam int AHB_WAIT_LIMIT = 200;
+  localparam int APB_WAIT_LIMIT = 60;
+  localparam longint WATCHDOG_CYCLES = 200000;
+
+  // clocks and resets
+  logic clk_noc = 1'b0;
+  logic clk_host = 1'b0;
+  logic pclk = 1'b0;
+  logic noc_rst_n;
+  logic host_rst_n;
+  logic presetn;
+
+  // host AHB-Lite buses
+  logic        hsel[HOSTS];
+  logic [12:2] haddr[HOSTS];
+  logic [1:0]  htrans[HOSTS];
+  logic        hwrite[HOSTS];
+  logic [2:0]  hsize[HOSTS];
+  logic [31:0] hwdata[HOSTS];
+  logic        hreadyout[HOSTS];
+  logic        hresp[HOSTS];
+  logic [31:0] hrdata[HOSTS];
+  logic        irq[HOSTS];
+
+  // system links, 0 gateway and 1 bridge
+  logic [31:0] out_data[LINKS];
+  logic        out_valid[LINKS];
+  logic        out_ready[LINKS];
+  logic        out_first[LINKS];
+  logic [4:0]  out_port[LINKS];
+  logic [31:0] in_data[LINKS];
+  logic        in_valid[LINKS];
+  logic        in_ready[LINKS];
+  logic        req_valid[LINKS];
+  logic [4:0]  req_port[LINKS];
+  logic [11:0] req_length[LINKS];
+
+  // time reference
+  logic        tref_valid;
+  logic [1:0]  tref_op;
+  logic [63:0] tref_value;
+  logic [63:0] tref_time;
+
+  // APB
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:2] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+
+  // scan held off
+  logic        scan_en;
+  logic        scan_mode;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  cloudbank_noc dut (
+    .clk_noc        (clk_noc),
+    .clk_host       (clk_host),
+    .pclk           (pclk),
+    .noc_rst_n      (noc_rst_n),
+    .host_rst_n     (host_rst_n),
+    .presetn        (presetn),
+    .host0_hsel     (hsel[0]),
+    .host0_haddr    (haddr[0]),
+    .host0_htrans   (htrans[0]),
+    .host0_hwrite   (hwrite[0]),
+    .host0_hsize    (hsize[0]),
+    .host0_hwdata   (hwdata[0]),
+    .host0_hready   (hreadyout[0]),
+    .host0_hreadyout(hreadyout[0]),
+    .host0_hresp    (hresp[0]),
+    .host0_hrdata   (hrdata[0]),
+    .host0_irq      (irq[0]),
+    .host1_hsel     (hsel[1]),
+    .host1_haddr    (haddr[1]),
+    .host1_htrans   (htrans[1]),
+    .host1_hwrite   (hwrite[1]),
+    .host1_hsize    (hsize[1]),
+    .host1_hwdata   (hwdata[1]),
+    .host1_hready   (hreadyout[1]),
+    .host1_hreadyout(hreadyout[1]),
+    .host1_hresp    (hresp[1]),
+    .host1_hrdata   (hrdata[1]),
+    .host1_irq      (irq[1]),
+    .host2_hsel     (hsel[2]),
+    .host2_haddr    (haddr[2]),
+    .host2_htrans   (htrans[2]),
+    .host2_hwrite   (hwrite[2]),
+    .host2_hsize    (hsize[2]),
+    .host2_hwdata   (hwdata[2]),
+    .host2_hready   (hreadyout[2]),
+    .host2_hreadyout(hreadyout[2]),
+    .host2_hresp    (hresp[2]),
+    .host2_hrdata   (hrdata[2]),
+    .host2_irq      (irq[2]),
+    .host3_hsel     (hsel[3]),
+    .host3_haddr    (haddr[3]),
+    .host3_htrans   (htrans[3]),
+    .host3_hwrite   (hwrite[3]),
+    .host3_hsize    (hsize[3]),
+    .host3_hwdata   (hwdata[3]),
+    .host3_hready   (hreadyout[3]),
+    .host3_hreadyout(hreadyout[3]),
+    .host3_hresp    (hresp[3]),
+    .host3_hrdata   (hrdata[3]),
+    .host3_irq      (irq[3]),
+    .gw_out_data    (out_data[0]),
+    .gw_out_valid   (out_valid[0]),
+    .gw_out_ready   (out_ready[0]),
+    .gw_out_first   (out_first[0]),
+    .gw_out_port    (out_port[0]),
+    .gw_in_data     (in_data[0]),
+    .gw_in_valid    (in_valid[0]),
+    .gw_in_ready    (in_ready[0]),
+    .gw_req_valid   (req_valid[0]),
+    .gw_req_port    (req_port[0]),
+    .gw_req_length  (req_length[0]),
+    .br_out_data    (out_data[1]),
+    .br_out_valid   (out_valid[1]),
+    .br_out_ready   (out_ready[1]),
+    .br_out_first   (out_first[1]),
+    .br_out_port    (out_port[1]),
+    .br_in_data     (in_data[1]),
+    .br_in_valid    (in_valid[1]),
+    .br_in_ready    (in_ready[1]),
+    .br_req_valid   (req_valid[1]),
+    .br_req_port    (req_port[1]),
+    .br_req_length  (req_length[1]),
+    .tref_valid     (tref_valid),
+    .tref_op        (tref_op),
+    .tref_value     (tref_value),
+    .tref_time      (tref_time),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  `include "cbn_tb_env.svh"
+  `include "cbn_tb_tests.svh"
+
+  // Generate the clocks with start offsets that keep every edge of one clock away from the others
+  real noc_period;
+  initial begin
+    noc_period = 8.0;
+    void'($value$plusargs("period_ns=%f", noc_period));
+    #0.5;
+    forever #(noc_period / 2.0) clk_noc = ~clk_noc;
+  end
+
+  initial begin
+    #1.3;
+    forever #5.0 clk_host = ~clk_host;
+  end
+
+  initial begin
+    #2.9;
+    forever #10.0 pclk = ~pclk;
+  end
+
+  // Stop a hung run
+  initial begin
+    wait (noc_cycle >= WATCHDOG_CYCLES);
+    fail($sformatf("watchdog at NoC cycle %0d: tref_time %0d, model running %b, start pending %b, swaps %0d",
+                   noc_cycle, tref_time, dispatcher.running, dispatcher.start_pending, dispatcher.swaps));
+    finish_run();
+  end
+
+  // Run the selected test
+  initial begin
+    string test;
+    idle_inputs();
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    $display("BENCH run %s, clk_noc period %0.3f ns", test, noc_period);
+    reset_all();
+    case (test)
+      "workload": test_workload(0);
+      "rate_fast": test_workload(1);
+      "rate_slow": test_workload(-1);
+      "state_ports": test_state_ports();
+      "event_rings": test_event_rings();
+      "check_rules": test_check_rules();
+      "swap": test_swap();
+      "guardian": test_guardian();
+      "time_base": test_time_base();
+      "resets": test_resets();
+      "links": test_links();
+      "short_slots": test_short_slots();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
