@@ -5,22 +5,34 @@ DESIGN := cloudbank_noc
 CONFIG := signoff/$(DESIGN).toml
 BUILD := build
 
-.PHONY: all ci bench lint signoff early clean
+.PHONY: all ci ci-signoff ci-flow bench early xprop signoff clean
 
 all: place
 
 # unit fragments
--include mk/model.mk
--include mk/flow.mk
--include mk/sim.mk
+include mk/model.mk
+include mk/flow.mk
 
 # testbench on the RTL, as sign-off runs it
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-# continuous integration
+# four-state reset check
+xprop:
+	tests/xprop/run_xprop.sh
+
+# constraints and placement judged before routing
+early: place
+	signoff run $(CONFIG) --early $(BUILD)/flow/placed.odb --out $(BUILD)/signoff/early
+
+# continuous integration: sign-off's function checks beside the flow through placement
 ci:
+	$(MAKE) -j2 ci-signoff ci-flow
+
+ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+
+ci-flow: xprop early
 
 # whole sign-off
 signoff:

@@ -24,3 +24,10 @@ vars = { CBN_MODE = "func" }
 name = "shift"
 sdc = ["constraints/cloudbank_noc.sdc"]
 vars = { CBN_MODE = "shift" }
+
+# own checks, each seen to fail on a planted fault
+[[fault]]
+name = "xprop_unreset_valid"
+patch = "tests/faults/xprop_unreset_valid.patch"
+command = "tests/xprop/run_xprop.sh"
+says = "0 passed, 1 failed"
