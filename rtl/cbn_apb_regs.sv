@@ -28,7 +28,10 @@ module cbn_apb_regs (
   logic [11:2] addr_q;
   logic [31:0] wdata_q;
 
+  logic        noc_seen;
   logic        noc_ready;
+  logic [2:0]  settle;
+  logic        served;
   logic        ack_sync;
   logic        waiting;
   logic        pending;
@@ -59,8 +62,30 @@ module cbn_apb_regs (
     .clk  (pclk),
     .rst_n(noc_rst_n),
     .d    (1'b1),
-    .q    (noc_ready)
+    .q    (noc_seen)
   );
+
+  // A third stage keeps the NoC release two pclk edges behind the setup register, so that a setup
+  // phase in the first pclk cycle after the release is refused whatever the phase of the two clocks.
+  always_ff @(posedge pclk or negedge noc_rst_n) begin
+    if (!noc_rst_n) begin
+      noc_ready <= 1'b0;
+    end else begin
+      noc_ready <= noc_seen;
+    end
+  end
+
+  // Refuse the accesses set up in the first three pclk cycles after an APB reset, because the NoC end
+  // may still owe the response to an access that the reset cut off.
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      settle <= '0;
+    end else begin
+      settle <= {settle[1:0], 1'b1};
+    end
+  end
+
+  assign served = noc_ready && settle[2];
 
   cbn_sync #(
     .WIDTH(1)
@@ -84,7 +109,7 @@ module cbn_apb_regs (
       apb_addr <= '0;
       apb_wdata <= '0;
       apb_write <= 1'b0;
-    end else if (!waiting && access && noc_ready && !busy) begin
+    end else if (!waiting && access && served && !busy) begin
       apb_req_toggle <= !apb_req_toggle;
       apb_addr <= addr_q;
       apb_wdata <= wdata_q;
@@ -92,13 +117,13 @@ module cbn_apb_regs (
     end
   end
 
-  // sequence the transfer and respond
+  // Sequence the transfer and respond. In reset the slave answers every access at once with an error.
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       waiting <= 1'b0;
       pending <= 1'b0;
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
+      apb_pready <= 1'b1;
+      apb_pslverr <= 1'b1;
       apb_prdata <= '0;
     end else begin
       apb_pready <= 1'b0;
@@ -118,7 +143,7 @@ module cbn_apb_regs (
           end
         end
       end else if (access) begin
-        if (!noc_ready) begin
+        if (!served) begin
           pending <= 1'b0;
           apb_pready <= 1'b1;
           apb_pslverr <= 1'b1;

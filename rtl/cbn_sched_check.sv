@@ -45,7 +45,9 @@ module cbn_sched_check #(
   logic [20:0] cycle_ticks;
 
   // history
-  logic [20:0] last_instant [3];
+  logic [20:0] last_instant;
+  logic [4:0]  credit;
+  logic        credit_full;
   logic [20:0] dst_end [6];
   logic [20:0] src_instant [6];
   logic [11:0] src_length [6];
@@ -67,13 +69,21 @@ module cbn_sched_check #(
   logic [11:0] entry_prev_length;
   logic [4:0]  entry_prev_port;
   logic        entry_prev_seen;
+  logic [3:0]  entry_gain;
+  logic [3:0]  entry_tail;
+
+  logic [21:0] field_gap;
+  logic [21:0] field_tail;
+  logic [5:0]  refill_sum;
+  logic [4:0]  refill;
+  logic [4:0]  credit_next;
+  logic [5:0]  tail_sum;
 
   logic [20:0] entry_end;
   logic [20:0] entry_src_end;
   logic        multicast;
   logic [11:1] rule;
   logic [3:0]  code;
-  logic [2:0]  tail_fail;
 
   assign cycle_ticks = 21'd1 << k;
 
@@ -86,6 +96,11 @@ module cbn_sched_check #(
   assign field_src_port = read_data[24:20];
   assign field_dst_port = read_data[19:15];
   assign field_reserved = (read_data[14:0] != 15'd0);
+
+  // Measure the ticks since the previous entry and up to 2^k, capped at nine. Nine ticks refill the
+  // whole credit, so the cap keeps the credit arithmetic at six bits.
+  assign field_gap = {1'b0, field_instant} - {1'b0, last_instant};
+  assign field_tail = {1'b0, cycle_ticks} - {1'b0, field_instant};
 
   // read one entry in every free slot, ahead of the judgement
   assign read_request = busy && (issue_index != 9'd256);
@@ -136,6 +151,20 @@ module cbn_sched_check #(
       entry_prev_length <= src_length[(field_src <= 3'd5) ? field_src : 3'd0];
       entry_prev_port <= src_port[(field_src <= 3'd5) ? field_src : 3'd0];
       entry_prev_seen <= src_seen[(field_src <= 3'd5) ? field_src : 3'd0];
+      if (field_gap[21]) begin
+        entry_gain <= 4'd0;
+      end else if (field_gap >= 22'd9) begin
+        entry_gain <= 4'd9;
+      end else begin
+        entry_gain <= field_gap[3:0];
+      end
+      if (field_tail[21]) begin
+        entry_tail <= 4'd0;
+      end else if (field_tail >= 22'd9) begin
+        entry_tail <= 4'd9;
+      end else begin
+        entry_tail <= field_tail[3:0];
+      end
     end
   end
 
@@ -152,10 +181,16 @@ module cbn_sched_check #(
   assign rule[5] = entry_src_bad_port;
   assign rule[6] = entry_dst_bad_port;
   assign rule[7] = entry_end > cycle_ticks;
-  assign rule[8] = (entry_index != 9'd0) && (entry_instant < last_instant[0]);
+  assign rule[8] = (entry_index != 9'd0) && (entry_instant < last_instant);
   assign rule[9] = entry_instant < entry_dst_end;
   assign rule[10] = entry_prev_seen && !multicast && (entry_instant < entry_src_end);
-  assign rule[11] = (entry_index >= 9'd3) && (entry_instant < last_instant[2] + 21'd4);
+  assign rule[11] = (refill < 5'd3);
+
+  // refill two thirds a tick up to 18, spend three an entry
+  assign refill_sum = {1'b0, credit} + {1'b0, entry_gain, 1'b0};
+  assign refill = (refill_sum >= 6'd18) ? 5'd18 : refill_sum[4:0];
+  assign credit_next = refill - 5'd3;
+  assign tail_sum = {1'b0, credit_next} + {1'b0, entry_tail, 1'b0};
 
   always_comb begin
     code = 4'd0;
@@ -164,14 +199,6 @@ module cbn_sched_check #(
         code = 4'(r);
       end
     end
-  end
-
-  // Judge the three virtual entries at 2^k after the last entry. They are checked in order, so the first
-  // failure reports index n, n + 1 or n + 2.
-  always_comb begin
-    tail_fail[0] = (entry_index >= 9'd3) && (last_instant[2] + 21'd4 > cycle_ticks);
-    tail_fail[1] = (entry_index >= 9'd2) && (last_instant[1] + 21'd4 > cycle_ticks);
-    tail_fail[2] = (entry_index >= 9'd1) && (last_instant[0] + 21'd4 > cycle_ticks);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -185,6 +212,9 @@ module cbn_sched_check #(
       count_write <= 1'b0;
       count <= '0;
       src_seen <= '0;
+      last_instant <= '0;
+      credit <= 5'd18;
+      credit_full <= 1'b1;
       for (int i = 0; i < 6; i++) begin
         dst_end[i] <= '0;
       end
@@ -207,6 +237,9 @@ module cbn_sched_check #(
         fail_code <= '0;
         entry_index <= '0;
         src_seen <= '0;
+        last_instant <= '0;
+        credit <= 5'd18;
+        credit_full <= 1'b1;
         for (int i = 0; i < 6; i++) begin
           dst_end[i] <= '0;
         end
@@ -218,15 +251,9 @@ module cbn_sched_check #(
       end else if ((verdict && !entry_valid) || (busy && (entry_index == 9'd256))) begin
         busy <= 1'b0;
         done <= 1'b1;
-        if (tail_fail != 3'd0) begin
+        if (!credit_full) begin
           fail_code <= 4'd11;
-          if (tail_fail[0]) begin
-            fail_index <= entry_index;
-          end else if (tail_fail[1]) begin
-            fail_index <= entry_index + 9'd1;
-          end else begin
-            fail_index <= entry_index + 9'd2;
-          end
+          fail_index <= entry_index;
         end else begin
           pass <= 1'b1;
           count_write <= 1'b1;
@@ -236,19 +263,19 @@ module cbn_sched_check #(
         entry_index <= entry_index + 9'd1;
         dst_end[entry_dst] <= entry_end;
         src_seen[entry_src] <= 1'b1;
+        last_instant <= entry_instant;
+        credit <= credit_next;
+        credit_full <= (tail_sum >= 6'd18);
       end
     end
   end
 
-  // update source history and last three instants
+  // update source history
   always_ff @(posedge clk) begin
     if (verdict && entry_valid && (verdict_code == 4'd0)) begin
       src_instant[entry_src] <= entry_instant;
       src_length[entry_src] <= entry_length;
       src_port[entry_src] <= entry_src_port;
-      last_instant[2] <= last_instant[1];
-      last_instant[1] <= last_instant[0];
-      last_instant[0] <= entry_instant;
     end
   end
 
