@@ -775,7 +775,7 @@ host write and NoC read in a send state buffer                  can't meet: the 
 host write and NoC read in a send ring                          can't meet if you write only the entry at the write pointer, other writes are not refused
 host read and NoC read of one TX word                           both return the word
 host and NoC write of one word                                  can't happen: the host writes only TX buffers and the NoC only RX buffers
-``NBW`` or pointer read and its NoC update                      the old or the new value, never a mix (Gray code)
+``NBW`` or pointer read and its NoC update                      the old or the new value (Gray code), except when a commit and the next start move ``NBW`` by 2 on one edge: a read may then show the value 1 below or above the old one for one sample, which no second read can match, so no torn read is accepted
 APB shadow access and loader                                    loader first, APB waits at most 3 ``clk_noc`` cycles for its SRAM cycle
 APB shadow read and check                                       APB first, the check waits for the next free cycle
 APB shadow write and running check                              the check is aborted and its result cleared

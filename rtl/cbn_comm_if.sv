@@ -27,8 +27,9 @@ module cbn_comm_if
   input  logic [63:0]  time_branch
 );
 
-  logic                      host_alive;
-  logic                      noc_alive;
+  logic                      both_rst_n;
+  logic                      host_seen;
+  logic                      noc_seen;
   logic                      host_up;
   logic                      noc_up;
   logic [63:0]               time_now;
@@ -84,13 +85,12 @@ module cbn_comm_if
   logic [PORTS-1:0]          tx_on;
   logic [PORTS-1:0]          tx_loaded;
   logic [PORTS-1:0]          rx_on;
-  logic [PORTS-1:0]          rx_full;
-  logic [PORTS-1:0]          rx_almost_full;
+  logic                      rx_full;
+  logic                      rx_almost_full;
   logic [PORTS-1:0]          last_entry;
   logic [PORTS-1:0][8:0]     port_length;
   logic [PORTS-1:0][8:0]     port_base;
-  logic [PORTS-1:0][8:0]     port_offset;
-  logic [PORTS-1:0][8:0]     port_start;
+  logic [PORTS-1:0][8:0]     ring_offset;
   logic [PORTS-1:0]          tx_busy;
   logic [PORTS-1:0]          rx_busy;
   logic                      tx_length_error;
@@ -138,20 +138,27 @@ module cbn_comm_if
     end
   end
 
-  // tell each domain that the other is out of reset
+  // learn the reset of the other domain
+  // The flag synchronizer is cleared by either reset, so the flag falls at the first local edge after the peer
+  // enters reset, one edge before a peer register reset can show through a data synchronizer. After a release
+  // the extra register keeps the flag low for one edge beyond the settling of the data synchronizers. That
+  // register can catch the clear close to its edge, and it then reads low by the next edge at the latest.
+  assign both_rst_n = host_rst_n && noc_rst_n;
+
+  cbn_sync #(
+    .WIDTH(1)
+  ) u_noc_up_sync (
+    .clk  (clk_host),
+    .rst_n(both_rst_n),
+    .d    (1'b1),
+    .q    (noc_seen)
+  );
+
   always_ff @(posedge clk_host or negedge host_rst_n) begin
     if (!host_rst_n) begin
-      host_alive <= 1'b0;
+      noc_up <= 1'b0;
     end else begin
-      host_alive <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk_noc or negedge noc_rst_n) begin
-    if (!noc_rst_n) begin
-      noc_alive <= 1'b0;
-    end else begin
-      noc_alive <= 1'b1;
+      noc_up <= noc_seen;
     end
   end
 
@@ -159,19 +166,18 @@ module cbn_comm_if
     .WIDTH(1)
   ) u_host_up_sync (
     .clk  (clk_noc),
-    .rst_n(noc_rst_n),
-    .d    (host_alive),
-    .q    (host_up)
+    .rst_n(both_rst_n),
+    .d    (1'b1),
+    .q    (host_seen)
   );
 
-  cbn_sync #(
-    .WIDTH(1)
-  ) u_noc_up_sync (
-    .clk  (clk_host),
-    .rst_n(host_rst_n),
-    .d    (noc_alive),
-    .q    (noc_up)
-  );
+  always_ff @(posedge clk_noc or negedge noc_rst_n) begin
+    if (!noc_rst_n) begin
+      host_up <= 1'b0;
+    end else begin
+      host_up <= host_seen;
+    end
+  end
 
   // host side
   cbn_if_ahb #(
@@ -305,13 +311,13 @@ module cbn_comm_if
     .tx_on          (tx_on),
     .tx_loaded      (tx_loaded),
     .rx_on          (rx_on),
+    .flag_port      (dst_word.port),
     .rx_full        (rx_full),
     .rx_almost_full (rx_almost_full),
     .last_entry     (last_entry),
     .port_length    (port_length),
     .port_base      (port_base),
-    .port_offset    (port_offset),
-    .port_start     (port_start),
+    .ring_offset    (ring_offset),
     .tx_busy        (tx_busy),
     .rx_busy        (rx_busy),
     .tx_advance     (tx_advance),
@@ -352,8 +358,10 @@ module cbn_comm_if
     .port_on     (tx_on),
     .port_loaded (tx_loaded),
     .port_length (port_length),
-    .port_offset (port_offset),
-    .port_start  (port_start),
+    .port_base   (port_base),
+    .port_event  (host_event),
+    .port_select (noc_select),
+    .ring_offset (ring_offset),
     .port_busy   (tx_busy),
     .length_error(tx_length_error),
     .error_port  (tx_error_port),
@@ -381,8 +389,8 @@ module cbn_comm_if
     .port_last      (last_entry),
     .port_length    (port_length),
     .port_base      (port_base),
-    .port_offset    (port_offset),
-    .port_start     (port_start),
+    .port_event     (host_event),
+    .ring_offset    (ring_offset),
     .port_busy      (rx_busy),
     .message_start  (rx_start),
     .start_port     (rx_start_port),

@@ -452,11 +452,13 @@ module cbn_if_ahb
     end
   end
 
-  // count NoC reset releases seen here
+  // count NoC resets seen here
+  // The fall is counted rather than the rise, so the count stays 0 through power-up and any read or ring
+  // release that spans a NoC reset already differs while the NoC domain is down.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       noc_resets <= '0;
-    end else if (noc_up && !noc_up_last) begin
+    end else if (noc_up_last && !noc_up) begin
       noc_resets <= noc_resets + 4'd1;
     end
   end

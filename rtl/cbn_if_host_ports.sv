@@ -79,8 +79,6 @@ module cbn_if_host_ports
   logic [PORTS-1:0]         blocked;
   logic [7:0]               own_binary;
   logic [7:0]               peer_binary;
-  logic [PORTS-1:0][7:0]    own_binaries;
-  logic [PORTS-1:0][7:0]    peer_binaries;
   logic [7:0]               own_gray;
   logic [7:0]               own_step;
   logic [7:0]               own_next;
@@ -241,14 +239,6 @@ module cbn_if_host_ports
 
   assign buffer_blocked = |blocked;
 
-  // convert every ring pointer ahead of the port select
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      own_binaries[p] = gray_to_binary8(host_pointer[p]);
-      peer_binaries[p] = gray_to_binary8(pointer_view[p]);
-    end
-  end
-
   // select the addressed port
   always_comb begin
     port_enable = 1'b0;
@@ -259,8 +249,6 @@ module cbn_if_host_ports
     depth = '0;
     own_gray = '0;
     peer_gray = '0;
-    own_binary = '0;
-    peer_binary = '0;
     cfg_word = '0;
     state_word = '0;
     for (int p = 0; p < PORTS; p++) begin
@@ -273,8 +261,6 @@ module cbn_if_host_ports
         depth = host_depth[p];
         own_gray = host_pointer[p];
         peer_gray = pointer_view[p];
-        own_binary = own_binaries[p];
-        peer_binary = peer_binaries[p];
         cfg_word = {3'b000, host_length[p], 3'b000, host_base[p], 1'b0, host_depth[p], 1'b0,
                     host_event[p], host_send[p], host_enable[p]};
         state_word = {29'd0, host_flip[p] != in_use[p], in_use[p], active_view[p]};
@@ -283,6 +269,8 @@ module cbn_if_host_ports
   end
 
   // judge the addressed ring
+  assign own_binary = gray_to_binary8(own_gray);
+  assign peer_binary = gray_to_binary8(peer_gray);
   assign ring_empty = own_gray == peer_gray;
   assign own_step = own_binary + 8'd1;
   assign own_next = own_step ^ (own_step >> 1);

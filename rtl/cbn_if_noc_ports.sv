@@ -25,13 +25,13 @@ module cbn_if_noc_ports
   output logic [PORTS-1:0]              tx_on,
   output logic [PORTS-1:0]              tx_loaded,
   output logic [PORTS-1:0]              rx_on,
-  output logic [PORTS-1:0]              rx_full,
-  output logic [PORTS-1:0]              rx_almost_full,
+  input  logic [PORT_BITS-1:0]          flag_port,
+  output logic                          rx_full,
+  output logic                          rx_almost_full,
   output logic [PORTS-1:0]              last_entry,
   output logic [PORTS-1:0][8:0]         port_length,
   output logic [PORTS-1:0][8:0]         port_base,
-  output logic [PORTS-1:0][8:0]         port_offset,
-  output logic [PORTS-1:0][8:0]         port_start,
+  output logic [PORTS-1:0][8:0]         ring_offset,
   input  logic [PORTS-1:0]              tx_busy,
   input  logic [PORTS-1:0]              rx_busy,
   input  logic                          tx_advance,
@@ -111,12 +111,13 @@ module cbn_if_noc_ports
   logic [PORTS-1:0][7:0]    host_pointer_sync;
   logic                     request_sync;
   logic                     serve;
-  logic [PORTS-1:0][8:0]    ring_offset;
-  logic [PORTS-1:0][7:0]    ring_binary;
-  logic [PORTS-1:0][7:0]    ring_count;
-  logic [PORTS-1:0]         ring_full;
-  logic [PORTS-1:0]         ring_almost_full;
   logic [PORTS-1:0]         ring_last;
+  logic [7:0]               flag_pointer;
+  logic [7:0]               flag_host_pointer;
+  logic [2:0]               flag_depth;
+  logic                     flag_event;
+  logic                     flag_active;
+  logic [7:0]               flag_count;
   logic [PORTS-1:0][15:0]   nbw;
   logic [PORTS-1:0]         nbw_odd;
   logic [PORTS-1:0][7:0]    length_count;
@@ -265,8 +266,8 @@ module cbn_if_noc_ports
   end
 
   // step the advancing ring pointers
-  assign tx_pointer_next = binary_to_gray(ring_binary[tx_port] + 8'd1);
-  assign rx_pointer_next = binary_to_gray(ring_binary[rx_publish_port] + 8'd1);
+  assign tx_pointer_next = binary_to_gray(gray_to_binary(pointer[tx_port]) + 8'd1);
+  assign rx_pointer_next = binary_to_gray(gray_to_binary(pointer[rx_publish_port]) + 8'd1);
 
   // step the committing counter
   assign commit_step = gray_odd_step(nbw[rx_publish_port]);
@@ -448,41 +449,48 @@ module cbn_if_noc_ports
   // derive ring status and slot parameters
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      logic [7:0] binary;
-      binary = gray_to_binary(pointer[p]);
-      ring_binary[p] = binary;
-      ring_count[p] = binary - gray_to_binary(host_pointer_sync[p]);
-      ring_last[p] = &(binary[6:0] | (7'h7F << host_depth[p]));
-      ring_full[p] = host_event[p] && (ring_count[p] == (8'd1 << host_depth[p]));
-      ring_almost_full[p] = host_event[p] && (ring_count[p] == ((8'd1 << host_depth[p]) - 8'd1));
+      ring_last[p] = &(7'(gray_to_binary(pointer[p])) | (7'h7F << host_depth[p]));
       tx_on[p] = host_up && active[p] && host_send[p];
       rx_on[p] = host_up && active[p] && !host_send[p];
       tx_loaded[p] = !host_event[p] || (pointer[p] != host_pointer_sync[p]);
       port_length[p] = host_length[p];
       port_base[p] = host_base[p];
-      if (host_event[p]) begin
-        port_offset[p] = ring_offset[p];
-      end else if (host_send[p] && select[p]) begin
-        port_offset[p] = host_length[p];
-      end else begin
-        port_offset[p] = '0;
-      end
-      port_start[p] = host_base[p] + port_offset[p];
     end
   end
 
+  // select the ring of the arriving word
+  always_comb begin
+    flag_pointer = '0;
+    flag_host_pointer = '0;
+    flag_depth = '0;
+    flag_event = 1'b0;
+    flag_active = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (flag_port == PORT_BITS'(p)) begin
+        flag_pointer = pointer[p];
+        flag_host_pointer = host_pointer_sync[p];
+        flag_depth = host_depth[p];
+        flag_event = host_event[p];
+        flag_active = active[p];
+      end
+    end
+  end
+
+  assign flag_count = gray_to_binary(flag_pointer) - gray_to_binary(flag_host_pointer);
+
   // register the ring flags
   // The configuration fields cross from the host domain, so the flags of a port that is not active are held
-  // at zero. The flags lag the ring pointer by one cycle. The RX engine covers its own advance for three
-  // cycles after the timestamp, and a host pointer that moved on only frees entries, so the lag is safe.
+  // at zero. The flags are judged for the port of the word that enters the destination input register, so
+  // they lag the ring pointer by one cycle. The RX engine covers its own advance for the cycles until the
+  // flags follow, and a host pointer that moved on only frees entries, so the lag is safe.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rx_full <= '0;
-      rx_almost_full <= '0;
+      rx_full <= 1'b0;
+      rx_almost_full <= 1'b0;
       last_entry <= '0;
     end else begin
-      rx_full <= ring_full & active;
-      rx_almost_full <= ring_almost_full & active;
+      rx_full <= flag_active && flag_event && flag_count == (8'd1 << flag_depth);
+      rx_almost_full <= flag_active && flag_event && flag_count == ((8'd1 << flag_depth) - 8'd1);
       last_entry <= ring_last & active;
     end
   end
@@ -530,11 +538,18 @@ module cbn_if_noc_ports
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hs_acknowledge <= 1'b0;
-      hs_data <= '0;
     end else if (!host_up) begin
       hs_acknowledge <= 1'b0;
     end else if (serve) begin
       hs_acknowledge <= request_sync;
+    end
+  end
+
+  // keep the answer through a NoC reset
+  // The host may take the answer at its first edge after the NoC enters reset, before it has seen the
+  // reset, so this register has no reset and changes only when a request is served.
+  always_ff @(posedge clk) begin
+    if (serve) begin
       if (hs_time) begin
         hs_data <= time_now;
       end else begin

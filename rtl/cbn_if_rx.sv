@@ -10,13 +10,13 @@ module cbn_if_rx
   input  logic [31:0]            time_low,
   input  logic                   host_up,
   input  logic [PORTS-1:0]       port_on,
-  input  logic [PORTS-1:0]       port_full,
-  input  logic [PORTS-1:0]       port_almost_full,
+  input  logic                   port_full,
+  input  logic                   port_almost_full,
   input  logic [PORTS-1:0]       port_last,
   input  logic [PORTS-1:0][8:0]  port_length,
   input  logic [PORTS-1:0][8:0]  port_base,
-  input  logic [PORTS-1:0][8:0]  port_offset,
-  input  logic [PORTS-1:0][8:0]  port_start,
+  input  logic [PORTS-1:0]       port_event,
+  input  logic [PORTS-1:0][8:0]  ring_offset,
   output logic [PORTS-1:0]       port_busy,
   output logic                   message_start,
   output logic [PORT_BITS-1:0]   start_port,
@@ -51,7 +51,6 @@ module cbn_if_rx
   logic [8:0]           pending_offset;
   logic [8:0]           selected_length;
   logic [8:0]           selected_base;
-  logic [8:0]           selected_start;
   logic [8:0]           selected_offset;
   logic                 offered;
   logic                 length_match;
@@ -86,18 +85,16 @@ module cbn_if_rx
     selected_last = 1'b0;
     selected_length = '0;
     selected_base = '0;
-    selected_start = '0;
     selected_offset = '0;
     for (int p = 0; p < PORTS; p++) begin
       if (word.port == PORT_BITS'(p)) begin
         selected_on = port_on[p];
-        selected_full = port_full[p];
-        selected_almost_full = port_almost_full[p];
+        selected_full = port_full;
+        selected_almost_full = port_almost_full;
         selected_last = port_last[p];
         selected_length = port_length[p];
         selected_base = port_base[p];
-        selected_start = port_start[p];
-        selected_offset = port_offset[p];
+        selected_offset = port_event[p] ? ring_offset[p] : 9'd0;
       end
     end
     if (!selected_on) begin
@@ -106,7 +103,6 @@ module cbn_if_rx
       selected_last = 1'b0;
       selected_length = '0;
       selected_base = '0;
-      selected_start = '0;
       selected_offset = '0;
     end
   end
@@ -207,7 +203,7 @@ module cbn_if_rx
     end else begin
       if (word.first) begin
         b_wen <= accept;
-        b_addr <= pending ? selected_base + pending_offset : selected_start;
+        b_addr <= selected_base + (pending ? pending_offset : selected_offset);
       end else begin
         b_wen <= (state == WORDS && word.valid) || state == STAMP;
         b_addr <= b_addr + 9'd1;

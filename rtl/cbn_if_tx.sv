@@ -11,8 +11,10 @@ module cbn_if_tx
   input  logic [PORTS-1:0]       port_on,
   input  logic [PORTS-1:0]       port_loaded,
   input  logic [PORTS-1:0][8:0]  port_length,
-  input  logic [PORTS-1:0][8:0]  port_offset,
-  input  logic [PORTS-1:0][8:0]  port_start,
+  input  logic [PORTS-1:0][8:0]  port_base,
+  input  logic [PORTS-1:0]       port_event,
+  input  logic [PORTS-1:0]       port_select,
+  input  logic [PORTS-1:0][8:0]  ring_offset,
   output logic [PORTS-1:0]       port_busy,
   output logic                   length_error,
   output logic [PORT_BITS-1:0]   error_port,
@@ -30,13 +32,17 @@ module cbn_if_tx
   logic                   selected_on;
   logic                   selected_loaded;
   logic [8:0]             selected_length;
+  logic [8:0]             selected_base;
   logic [8:0]             selected_start;
   logic [8:0]             selected_offset;
+  logic                   selected_event;
+  logic                   selected_select;
+  logic [8:0]             selected_ring;
   logic                   length_match;
   logic                   send;
   logic                   issuing;
   logic                   keep;
-  logic [LENGTH_BITS-1:0] remaining;
+  logic [8:0]             remaining;
   logic [8:0]             slot_offset;
   logic [8:0]             slot_length;
   logic                   read_pending;
@@ -58,23 +64,36 @@ module cbn_if_tx
     selected_on = 1'b0;
     selected_loaded = 1'b0;
     selected_length = '0;
-    selected_start = '0;
-    selected_offset = '0;
+    selected_base = '0;
+    selected_event = 1'b0;
+    selected_select = 1'b0;
+    selected_ring = '0;
     for (int p = 0; p < PORTS; p++) begin
       if (command.port == PORT_BITS'(p)) begin
         selected_on = port_on[p];
         selected_loaded = port_loaded[p];
         selected_length = port_length[p];
-        selected_start = port_start[p];
-        selected_offset = port_offset[p];
+        selected_base = port_base[p];
+        selected_event = port_event[p];
+        selected_select = port_select[p];
+        selected_ring = ring_offset[p];
       end
+    end
+    if (selected_event) begin
+      selected_offset = selected_ring;
+    end else if (selected_select) begin
+      selected_offset = selected_length;
+    end else begin
+      selected_offset = '0;
     end
     if (!selected_on) begin
       selected_length = '0;
-      selected_start = '0;
+      selected_base = '0;
       selected_offset = '0;
     end
   end
+
+  assign selected_start = selected_base + selected_offset;
 
   // decide at E0-3
   assign length_match = {3'b000, selected_length} == command.length;
@@ -100,6 +119,7 @@ module cbn_if_tx
   assign b_ren = issuing;
 
   // count words and keep the slot's port
+  // A slot is sent only when its length matches the 9-bit LENGTH, so 9 bits count its words.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       remaining <= '0;
@@ -111,14 +131,14 @@ module cbn_if_tx
       error_port <= '0;
     end else begin
       if (!issuing) begin
-        remaining <= command.length - LENGTH_BITS'(1);
+        remaining <= command.length[8:0] - 9'd1;
         slot_port <= command.port;
         slot_offset <= selected_offset;
         slot_length <= selected_length;
         keep <= 1'b1;
       end else begin
         keep <= keep && host_up;
-        remaining <= remaining - LENGTH_BITS'(1);
+        remaining <= remaining - 9'd1;
       end
       length_error <= command.valid && selected_on && !length_match;
       error_port <= command.port;
