@@ -128,12 +128,13 @@ response to IDLE. ``hresp`` is low outside an ERROR response.
 Access                                                Wait states  Response
 ====================================================  ===========  ===============================================
 IDLE or BUSY with ``hsel`` high                       1            OKAY in A + 2
-register read or write (except the two rows below)    1            OKAY in A + 2, ``hrdata`` valid in A + 2
+register read or write (except the rows below)        1            OKAY in A + 2, ``hrdata`` valid in A + 2
 buffer write                                          1            OKAY in A + 2, SRAM written at the edge ending A + 2
 buffer read (TX or RX)                                3            OKAY in A + 4, ``hrdata`` valid in A + 4
 ``NBW`` counter read                                  3            OKAY in A + 4
 handshake access (``TIME_SNAP``, ``COUNT``)           4 to 10      OKAY, or ERROR if the NoC domain enters reset
 refused access                                        1            ERROR in A + 2 and A + 3
+write to ``CFG``, ``RING_CMD`` or ``FLIP``             2            OKAY in A + 3, or ERROR in A + 3 and A + 4
 ====================================================  ===========  ===============================================
 
 An ERROR response takes two cycles: ``hresp`` high with ``hreadyout`` low, then ``hresp`` high with ``hreadyout``
@@ -817,7 +818,7 @@ Decisions
 These details are fixed here and not by the plan.
 
 * Every AHB data phase of the slave has at least one wait state, IDLE and BUSY included, because its inputs are registered before decoding.
-* AHB wait states: register access 1, buffer write 1, buffer read 3, ``NBW`` read 3, handshake access 4 to 10, refused access 1 before the two ERROR cycles.
+* AHB wait states: register access 1, buffer write 1, buffer read 3, ``NBW`` read 3, handshake access 4 to 10, refused access 1 before the two ERROR cycles (2 for a write to ``CFG``, ``RING_CMD`` or ``FLIP``, whose refusal depends on ``hwdata``, which is registered first).
 * Host writes to read-only or unlisted register addresses are ignored with OKAY, and reads there return zero.
 * Per-port registers start at 0x100 with a stride of 0x20, with the ``CFG`` layout given above.
 * Rings have 2^DEPTH entries (1 to 128) so that Gray-coded 8-bit pointers wrap cleanly.
@@ -831,7 +832,7 @@ These details are fixed here and not by the plan.
 * Interrupt status bits are set from synchronized counters and 3-bit Gray event counts, within 5 ``clk_host`` cycles.
 * The host and APB time snapshots are taken by a write to ``TIME_SNAP`` that completes when the value is in place.
 * APB wait states are at most 10. Writes to read-only or unlisted APB addresses, ``SHADOW_K`` outside 6 to 20 and ``CMD`` with both bits set are refused.
-* Check reason codes are 1 to 11 as listed, with rule 11 reported at index j + 3 and the lowest code at one index.
+* Check reason codes are 1 to 11 as listed, with the credit of rule 11 reported at index j, its final test at index n, and the lowest code at one index.
 * After a NoC reset bank 0 is active and treated as empty, and both banks have k = 6.
 * A start takes effect at the cluster-cycle boundary after the next one and a stop at the next boundary.
 * A swap takes effect at the first multiple of 2^max(k_a, k_s) at or after the boundary after the next one, at once while stopped.

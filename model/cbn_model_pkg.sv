@@ -20,7 +20,12 @@ package cbn_model_pkg;
   localparam int REASON_ORDER = 8;
   localparam int REASON_DESTINATION = 9;
   localparam int REASON_SOURCE = 10;
-  localparam int REASON_DENSITY = 11;
+  localparam int REASON_LOADER = 11;
+
+  // loader credit, in thirds of an entry
+  localparam int CREDIT_FULL = 18;
+  localparam int CREDIT_TICK = 2;
+  localparam int CREDIT_ENTRY = 3;
 
   // port direction and type
   localparam bit DIR_RX = 1'b0;
@@ -104,77 +109,63 @@ package cbn_model_pkg;
       return 1 << k;
     endfunction
 
-    // Walk the entries once and keep the first failing entry. A virtual tail of three
-    // entries at instant 2^k makes the density rule cover the join with any other table.
+    // Walk the entries once and keep the first failing entry. The loader credit is kept in
+    // thirds of an entry and must be full again at 2^k, which covers the join with any table.
     function bit check(int ports);
       int end_dst[NODES];
       int end_src[NODES];
       int last_src_entry[NODES];
-      int instants[$];
+      int credit;
+      int last_instant;
       int n;
       reason = REASON_NONE;
       index = 0;
       foreach (end_dst[d]) end_dst[d] = 0;
       foreach (end_src[s]) end_src[s] = 0;
       foreach (last_src_entry[s]) last_src_entry[s] = -1;
-      n = entries.size();
+      credit = CREDIT_FULL;
+      last_instant = 0;
+      n = valid_count();
       for (int j = 0; j < n; j++) begin
         entry_t e;
         e = entries[j];
-        if (!e.valid) begin
-          n = j;
-          break;
-        end
-        reason = REASON_NONE;
         if (e.reserved != 0) reason = REASON_RESERVED;
         else if (e.src > 5) reason = REASON_SOURCE_NODE;
         else if (e.dst > 5) reason = REASON_DESTINATION_NODE;
         else if (e.length < 1) reason = REASON_LENGTH;
         else if (e.src < 4 && e.src_port >= ports) reason = REASON_SOURCE_PORT;
         else if (e.dst < 4 && e.dst_port >= ports) reason = REASON_DESTINATION_PORT;
+        else if (e.instant + e.length + GUARD > (1 << k)) reason = REASON_BOUNDARY;
+        else if (j > 0 && e.instant < entries[j-1].instant) reason = REASON_ORDER;
+        else if (e.instant < end_dst[e.dst]) reason = REASON_DESTINATION;
+        else if (e.instant < end_src[e.src] && !is_multicast(e, last_src_entry[e.src])) reason = REASON_SOURCE;
+        else begin
+          credit = refill(credit, e.instant - last_instant) - CREDIT_ENTRY;
+          if (credit < 0) reason = REASON_LOADER;
+        end
         if (reason != REASON_NONE) begin
           index = j;
           return 1'b0;
         end
-        if (e.instant + e.length + GUARD > (1 << k)) begin
-          reason = REASON_BOUNDARY;
-          index = j;
-          return 1'b0;
-        end
-        if (j > 0 && e.instant < entries[j-1].instant) begin
-          reason = REASON_ORDER;
-          index = j;
-          return 1'b0;
-        end
-        if (e.instant < end_dst[e.dst]) begin
-          reason = REASON_DESTINATION;
-          index = j;
-          return 1'b0;
-        end
-        if (e.instant < end_src[e.src] && !is_multicast(e, last_src_entry[e.src])) begin
-          reason = REASON_SOURCE;
-          index = j;
-          return 1'b0;
-        end
-        if (j >= 3 && e.instant - entries[j-3].instant < 4) begin
-          reason = REASON_DENSITY;
-          index = j;
-          return 1'b0;
-        end
+        last_instant = e.instant;
         end_dst[e.dst] = e.instant + e.length + GUARD;
         end_src[e.src] = e.instant + e.length + GUARD;
         last_src_entry[e.src] = j;
       end
 
-      // close the table with the virtual tail
-      for (int v = n; v < n + 3; v++) begin
-        if (v >= 3 && (1 << k) - entries[v-3].instant < 4) begin
-          reason = REASON_DENSITY;
-          index = v;
-          return 1'b0;
-        end
+      // full credit again at the cycle boundary
+      if (refill(credit, (1 << k) - last_instant) != CREDIT_FULL) begin
+        reason = REASON_LOADER;
+        index = n;
+        return 1'b0;
       end
       return 1'b1;
+    endfunction
+
+    function int refill(int credit, int ticks);
+      longint sum;
+      sum = longint'(credit) + longint'(CREDIT_TICK) * ticks;
+      return sum > CREDIT_FULL ? CREDIT_FULL : int'(sum);
     endfunction
 
     function bit is_multicast(entry_t e, int previous);
@@ -361,6 +352,14 @@ package cbn_model_pkg;
       length_errors = 0;
       short_messages = 0;
       overflows = 0;
+    endfunction
+
+    // NoC reset: the configuration stays, the crossing state returns to its reset value
+    function void noc_reset();
+      tx_active = 0;
+      write_pointer = 0;
+      read_pointer = 0;
+      nbw = 1;
     endfunction
 
     function void configure(bit dir, bit kind, int base, int length, int depth);

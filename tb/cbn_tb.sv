@@ -5,7 +5,8 @@ module cbn_tb;
   import cbn_model_pkg::*;
   import cbn_tb_map_pkg::*;
 
-  localparam int PORTS = 16;
+  // message ports of the top, compared with INFO at the start of every run
+  localparam int PORTS = 8;
   localparam int HOSTS = 4;
   localparam int LINKS = 2;
   localparam int AHB_WAIT_LIMIT = 200;
@@ -161,6 +162,14 @@ module cbn_tb;
   `include "cbn_tb_env.svh"
   `include "cbn_tb_tests.svh"
 
+  cbn_tb_tests bench = new();
+
+  // Sample the NoC pins in the middle of each cycle
+  always @(negedge clk_noc) begin
+    bench.sample_noc();
+    bench.drive_links();
+  end
+
   // Generate the clocks with start offsets that keep every edge of one clock away from the others
   real noc_period;
   initial begin
@@ -183,34 +192,35 @@ module cbn_tb;
   // Stop a hung run
   initial begin
     wait (noc_cycle >= WATCHDOG_CYCLES);
-    fail($sformatf("watchdog at NoC cycle %0d: tref_time %0d, model running %b, start pending %b, swaps %0d",
-                   noc_cycle, tref_time, dispatcher.running, dispatcher.start_pending, dispatcher.swaps));
-    finish_run();
+    bench.fail($sformatf("watchdog at NoC cycle %0d: tref_time %0d, model running %b, start pending %b, swaps %0d",
+                         noc_cycle, tref_time, dispatcher.running, dispatcher.start_pending, dispatcher.swaps));
+    bench.finish_run();
   end
 
   // Run the selected test
   initial begin
     string test;
-    idle_inputs();
+    bench.idle_inputs();
     if (!$value$plusargs("test=%s", test)) test = "workload";
     $display("BENCH run %s, clk_noc period %0.3f ns", test, noc_period);
-    reset_all();
+    bench.reset_all();
+    bench.check_info();
     case (test)
-      "workload": test_workload(0);
-      "rate_fast": test_workload(1);
-      "rate_slow": test_workload(-1);
-      "state_ports": test_state_ports();
-      "event_rings": test_event_rings();
-      "check_rules": test_check_rules();
-      "swap": test_swap();
-      "guardian": test_guardian();
-      "time_base": test_time_base();
-      "resets": test_resets();
-      "links": test_links();
-      "short_slots": test_short_slots();
-      default: fail($sformatf("unknown test %s", test));
+      "workload": bench.test_workload(0);
+      "rate_fast": bench.test_workload(1);
+      "rate_slow": bench.test_workload(-1);
+      "state_ports": bench.test_state_ports();
+      "event_rings": bench.test_event_rings();
+      "check_rules": bench.test_check_rules();
+      "swap": bench.test_swap();
+      "guardian": bench.test_guardian();
+      "time_base": bench.test_time_base();
+      "resets": bench.test_resets();
+      "links": bench.test_links();
+      "short_slots": bench.test_short_slots();
+      default: bench.fail($sformatf("unknown test %s", test));
     endcase
-    finish_run();
+    bench.finish_run();
   end
 
 endmodule

@@ -4,1203 +4,1320 @@
   int refused_reads = 0;
   int accepted_reads = 0;
 
-  // Port set-up
+  localparam int WORKLOAD_K = 10;
+  localparam int WORKLOAD_PERIOD = 32;
+  localparam int WORKLOAD_LENGTH = WORKLOAD_PERIOD - GUARD;
+  localparam int WORKLOAD_IDEAL = 5625;
 
-  task automatic configure_port(int h, int p, bit dir, bit kind, int depth_log2, int base, int length);
-    ahb_write(h, host_port(p, PORT_CFG), cfg_word(1'b1, dir, kind, depth_log2, base, length));
-    ifaces[h].ports[p].configure(dir, kind, base, length, 1 << depth_log2);
-  endtask
+  class cbn_tb_tests extends cbn_tb_env;
 
-  task automatic wait_port_active(int h, int p, bit active = 1'b1);
-    int unsigned state;
-    int tries;
-    tries = 0;
-    do begin
-      ahb_read(h, host_port(p, PORT_STATE), state);
-      tries++;
-    end while (state[0] != active && tries < 20);
-    if (state[0] != active) fail($sformatf("host %0d port %0d ACTIVE stays %b", h, p, state[0]));
-  endtask
+    // Port set-up
 
-  task automatic write_tx_buffer(int h, int p, int buffer, int version);
-    cbn_port port;
-    port = ifaces[h].ports[p];
-    port.tx_buffer[buffer].delete();
-    for (int w = 0; w < port.length; w++) begin
-      int unsigned word;
-      word = host_word(h, p, version, w);
-      ahb_write(h, host_tx(port.base + buffer * port.length + w), word);
-      port.tx_buffer[buffer].push_back(word);
-    end
-  endtask
+    task configure_port(int h, int p, bit dir, bit kind, int depth_log2, int base, int length);
+      ahb_write(h, host_port(p, PORT_CFG), cfg_word(1'b1, dir, kind, depth_log2, base, length));
+      ifaces[h].ports[p].configure(dir, kind, base, length, 1 << depth_log2);
+    endtask
 
-  // Read a receive state port by the NBW protocol
-  task automatic nbw_read(int h, int p, output bit accepted, output int unsigned words[$],
-                          output int unsigned timestamp);
-    int unsigned first;
-    int unsigned second;
-    int unsigned word;
-    cbn_port port;
-    port = ifaces[h].ports[p];
-    words.delete();
-    ahb_read(h, host_port(p, PORT_NBW), first);
-    for (int w = 0; w < port.length; w++) begin
-      ahb_read(h, host_rx(port.base + w), word);
-      words.push_back(word);
-    end
-    ahb_read(h, host_rx(port.base + port.length), timestamp);
-    ahb_read(h, host_port(p, PORT_NBW), second);
-    accepted = !first[0] && first[19:0] == second[19:0];
-    if (accepted) accepted_reads++;
-    else refused_reads++;
-  endtask
-
-  // Retry an NBW read until it is accepted, as a host would
-  task automatic nbw_read_retry(int h, int p, int tries, output bit accepted, output int unsigned words[$],
-                                output int unsigned timestamp);
-    for (int i = 0; i < tries; i++) begin
-      nbw_read(h, p, accepted, words, timestamp);
-      if (accepted) break;
-    end
-  endtask
-
-  // Check an accepted read against the committed messages and take its latency
-  task automatic judge_read(int h, int p, int unsigned words[$], int unsigned timestamp);
-    cbn_port port;
-    int m;
-    port = ifaces[h].ports[p];
-    m = port.find_committed(words, timestamp);
-    if (m < 0) begin
-      fail($sformatf("host %0d port %0d accepted a message that was never committed (word 0 %h, time %h)", h, p,
-                     words.size() > 0 ? words[0] : 0, timestamp));
-
-      // take the latency from the timestamp of a committed message with the same words
-      m = port.find_words(words);
-      if (m >= 0) note_latency(port.committed_source[m], h, timestamp_latency(port.committed_e0[m], timestamp));
-    end else begin
-      note_latency(port.committed_source[m], h, timestamp_latency(port.committed_e0[m], timestamp));
-    end
-  endtask
-
-  task automatic nbw_reader(int h, int first_port, int last_port);
-    bit accepted;
-    int unsigned words[$];
-    int unsigned timestamp;
-    while (!readers_stop) begin
-      for (int p = first_port; p <= last_port && !readers_stop; p++) begin
-        nbw_read(h, p, accepted, words, timestamp);
-        if (accepted) judge_read(h, p, words, timestamp);
-      end
-    end
-  endtask
-
-  // Check the final state of a receive state port once the schedule has stopped
-  task automatic final_state_port(int h, int p);
-    bit accepted;
-    int unsigned words[$];
-    int unsigned timestamp;
-    int unsigned counter;
-    cbn_port port;
-    port = ifaces[h].ports[p];
-    ahb_read(h, host_port(p, PORT_NBW), counter);
-    if (counter[15:0] != 16'(port.nbw)) begin
-      fail($sformatf("host %0d port %0d NBW %0d, model %0d", h, p, counter[15:0], port.nbw));
-    end
-    if (port.messages == 0) return;
-    nbw_read_retry(h, p, 4, accepted, words, timestamp);
-    if (!accepted) begin
-      fail($sformatf("host %0d port %0d final read refused", h, p));
-    end else if (words != port.committed[$] || timestamp != port.committed_time[$]) begin
-      fail($sformatf("host %0d port %0d final message differs from the last committed", h, p));
-    end else begin
-      judge_read(h, p, words, timestamp);
-    end
-  endtask
-
-  // Schedule helpers
-
-  task automatic load_shadow(cbn_table t);
-    int n;
-    apb_write(APB_SHADOW_K, t.k);
-    n = t.entries.size();
-    for (int e = 0; e < n; e++) begin
-      logic [63:0] word;
-      word = pack_entry(t.entries[e]);
-      apb_write(apb_shadow_lo(e), word[31:0]);
-      apb_write(apb_shadow_hi(e), word[63:32]);
-    end
-    if (n < TABLE_SIZE) begin
-      apb_write(apb_shadow_lo(n), 0);
-      apb_write(apb_shadow_hi(n), 0);
-    end
-  endtask
-
-  task automatic run_check(int entries, output bit pass, output int reason, output int index);
-    int unsigned status;
-    int unsigned result;
-    int polls;
-    apb_write(APB_CMD, CMD_CHECK_START);
-    polls = 0;
-    do begin
-      apb_read(APB_STATUS, status);
-      polls++;
-    end while (!status[STATUS_CHECK_DONE] && polls < 40 + entries);
-    if (!status[STATUS_CHECK_DONE]) fail("check never finished");
-    apb_read(APB_CHECK_RESULT, result);
-    pass = status[STATUS_CHECK_PASS];
-    reason = int'(result[19:16]);
-    index = int'(result[8:0]);
-  endtask
-
-  // Check the shadow table and compare the verdict with the model
-  task automatic check_table(cbn_table t, string name);
-    bit pass;
-    int reason;
-    int index;
-    bit model_pass;
-    model_pass = t.check(PORTS);
-    run_check(t.entries.size(), pass, reason, index);
-    $display("BENCH check %s: pass %b reason %0d index %0d (model %b %0d %0d)", name, pass, reason, index,
-             model_pass, t.reason, t.index);
-    if (pass != model_pass || (!pass && (reason != t.reason || index != t.index)) || (pass && (reason != 0 || index != 0))) begin
-      fail($sformatf("check of %s: pass %b reason %0d index %0d, expected %b %0d %0d", name, pass, reason, index,
-                     model_pass, t.reason, t.index));
-    end
-  endtask
-
-  // Request a swap away from a cluster boundary and tell the model
-  task automatic swap_table(cbn_table t);
-    int unsigned unused;
-    bit error;
-    int waits;
-    if (dispatcher.running || dispatcher.start_pending) wait_position(dispatcher.active.k, 8, (1 << dispatcher.active.k) - 60);
-    apb_access(1'b1, APB_CMD, CMD_SWAP_REQUEST, unused, error, waits);
-    if (error) fail("swap request refused");
-    dispatcher.request_swap(t, tref_time);
-  endtask
-
-  task automatic wait_swap_done(int limit_cycles);
-    int unsigned status;
-    longint deadline;
-    deadline = noc_cycle + limit_cycles;
-    do begin
-      apb_read(APB_STATUS, status);
-    end while (status[STATUS_SWAP_PENDING] && noc_cycle < deadline);
-    if (status[STATUS_SWAP_PENDING]) fail("swap still pending");
-  endtask
-
-  task automatic install_table(cbn_table t, string name);
-    load_shadow(t);
-    check_table(t, name);
-    swap_table(t);
-    wait_swap_done(64);
-  endtask
-
-  task automatic start_schedule();
-    wait_position(dispatcher.active.k, 8, (1 << dispatcher.active.k) - 60);
-    apb_write(APB_CTRL, 1);
-    dispatcher.start(tref_time);
-    model_on = 1'b1;
-    $display("BENCH schedule start requested at NoC cycle %0d, time %0d, first cluster cycle at %0d", noc_cycle,
-             tref_time, dispatcher.start_time);
-  endtask
-
-  task automatic stop_schedule();
-    int unsigned status;
-    wait_position(dispatcher.active.k, 8, (1 << dispatcher.active.k) - 60);
-    apb_write(APB_CTRL, 0);
-    dispatcher.stop(tref_time);
-    while (dispatcher.running || dispatcher.stop_pending) @(negedge clk_noc);
-    noc_wait(80);
-    apb_read(APB_STATUS, status);
-    if (status[STATUS_RUNNING]) fail("schedule still running after stop");
-  endtask
-
-  task automatic wait_cluster_cycles(int count);
-    int target;
-    target = dispatcher.cluster_cycles + count;
-    while (!(dispatcher.cluster_cycles >= target)) @(negedge clk_noc);
-  endtask
-
-  function automatic void check_latency_pairs(bit all_pairs, bit figure);
-    int worst;
-    int missing;
-    worst = -1;
-    missing = 0;
-    for (int s = 0; s < NODES; s++) begin
-      for (int d = 0; d < NODES; d++) begin
-        if (latency[s][d] < 0) begin
-          missing++;
-          if (all_pairs) fail($sformatf("no latency seen from node %0d to node %0d", s, d));
-        end else begin
-          if (latency[s][d] > worst) worst = latency[s][d];
-          if (latency[s][d] != LATENCY) fail($sformatf("latency %0d from node %0d to node %0d", latency[s][d], s, d));
-        end
-      end
-    end
-    if (figure) $display("FIGURE slot_latency_cycles %0d", worst);
-    $display("BENCH worst latency %0d cycles, measured on %0d of 36 pairs", worst, 36 - missing);
-  endfunction
-
-  task automatic read_counter(int unsigned address, output int unsigned value);
-    apb_read(address, value);
-  endtask
-
-  // Dense table of the workload: three outputs start every 32 ticks at instant 0, the other three
-  // 4 ticks later, because the loader rule allows only three entries in four ticks. The late group
-  // loses its last slot of the cluster cycle.
-  function automatic cbn_table workload_table(bit crossed);
-    cbn_table t;
-    int early_outputs[3] = '{0, 1, 4};
-    int late_outputs[3] = '{2, 3, 5};
-    t = new(10);
-    for (int m = 0; m < 32; m++) begin
-      for (int group = 0; group < 2; group++) begin
-        int instant;
-        instant = 32 * m + 4 * group;
-        if (instant + 32 > 1024) continue;
-        for (int i = 0; i < 3; i++) begin
-          int dst;
-          int src;
-          dst = group == 0 ? early_outputs[i] : late_outputs[i];
-          src = (group == 0) != crossed ? early_outputs[(i + m) % 3] : late_outputs[(i + m) % 3];
-          t.add(instant, 30, src, dst, src < 4 ? m % 8 : m % 32, dst < 4 ? 8 + m % 8 : m % 32);
-        end
-      end
-    end
-    return t;
-  endfunction
-
-  task automatic setup_workload_host(int h);
-    for (int p = 0; p < 8; p++) begin
-      ifaces[h].ports[p].base = 60 * p;
-      ifaces[h].ports[p].length = 30;
-      write_tx_buffer(h, p, 0, 0);
-      configure_port(h, p, DIR_TX, TYPE_STATE, 0, 60 * p, 30);
-    end
-    for (int p = 8; p < 16; p++) configure_port(h, p, DIR_RX, TYPE_STATE, 0, 31 * (p - 8), 30);
-    wait_port_active(h, 15);
-  endtask
-
-  // Runs
-
-  task automatic test_workload(int rate_sign);
-    cbn_table first_table;
-    cbn_table second_table;
-    longint window_start;
-    longint window_end;
-    longint words;
-    int window_cycles;
-    first_table = workload_table(1'b0);
-    second_table = workload_table(1'b1);
-    if (!first_table.check(PORTS) || !second_table.check(PORTS)) fail("workload table breaks a check rule");
-    $display("BENCH workload table: %0d entries, k %0d", first_table.entries.size(), first_table.k);
-
-    fork
-      setup_workload_host(0);
-      setup_workload_host(1);
-      setup_workload_host(2);
-      setup_workload_host(3);
-    join
-
-    // apply the largest rate correction
-    if (rate_sign != 0) begin
-      int unsigned rate;
-      tref_apply(TREF_RATE, rate_sign > 0 ? 64'(1 << 20) : -64'(1 << 20));
-      noc_wait(10);
-      apb_read(APB_TREF_RATE, rate);
-      if (int'(rate) != rate_sign * (1 << 20)) fail($sformatf("TREF_RATE %h after the rate operation", rate));
-    end
-
-    install_table(first_table, "workload first");
-    start_schedule();
-    $display("BENCH schedule started at NoC cycle %0d", noc_cycle);
-    fork
-      nbw_reader(0, 8, 15);
-      nbw_reader(1, 8, 15);
-      nbw_reader(2, 8, 15);
-      nbw_reader(3, 8, 15);
-    join_none
-
-    // measure whole cluster cycles from the first one on
-    while (!(dispatcher.running)) @(negedge clk_noc);
-    window_start = dispatcher.last_wrap_cycle;
-    load_shadow(second_table);
-    check_table(second_table, "workload second");
-    swap_table(second_table);
-    while (!(dispatcher.swaps == 2)) @(negedge clk_noc);
-    $display("BENCH second table in service at NoC cycle %0d", noc_cycle);
-    wait_cluster_cycles(3);
-    window_end = dispatcher.last_wrap_cycle;
-    stop_schedule();
-    readers_stop = 1'b1;
-    noc_wait(600);
-
-    // final state of every receive port
-    fork
-      for (int p = 8; p < 16; p++) final_state_port(0, p);
-      for (int p = 8; p < 16; p++) final_state_port(1, p);
-      for (int p = 8; p < 16; p++) final_state_port(2, p);
-      for (int p = 8; p < 16; p++) final_state_port(3, p);
-    join
-    check_guardians_clear();
-
-    words = 0;
-    foreach (slot_words_by_e0[e0]) if (e0 >= window_start && e0 < window_end) words += slot_words_by_e0[e0];
-    window_cycles = int'(window_end - window_start);
-    $display("BENCH %0d words in %0d cycles, %0d NBW reads accepted, %0d refused", words, window_cycles,
-             accepted_reads, refused_reads);
-    if (lost_words != 0) fail($sformatf("%0d words lost", lost_words));
-    if (rate_sign == 0) $display("FIGURE xbar_words_per_kcycle %0d", (words * 1000) / window_cycles);
-    check_latency_pairs(1'b1, rate_sign == 0);
-  endtask
-
-  task automatic check_guardians_clear();
-    for (int o = 0; o < NODES; o++) begin
-      int unsigned count;
-      apb_read(apb_guard_count(o), count);
-      if (count[15:0] != 16'(counters[o].violations)) begin
-        fail($sformatf("guardian %0d counted %0d, expected %0d", o, count[15:0], counters[o].violations));
-      end
-    end
-  endtask
-
-  // State ports, NBW and flip
-  task automatic test_state_ports();
-    cbn_table t;
-    bit accepted;
-    int unsigned words[$];
-    int unsigned timestamp;
-    int unsigned value;
-    int unsigned region_before[$];
-    int unsigned region_after[$];
-    bit error;
-
-    t = new(8);
-    t.add(0, 8, 0, 1, 0, 0);
-    t.add(20, 6, NODE_GW, 1, 3, 1);
-    t.add(40, 5, 0, NODE_GW, 1, 2);
-    t.add(60, 8, NODE_GW, 1, 4, 2);
-
-    // nothing accepted region_before the first message
-    configure_port(1, 0, DIR_RX, TYPE_STATE, 0, 0, 8);
-    configure_port(1, 1, DIR_RX, TYPE_STATE, 0, 9, 8);
-    configure_port(1, 2, DIR_RX, TYPE_STATE, 0, 18, 8);
-    nbw_read(1, 0, accepted, words, timestamp);
-    if (accepted) fail("NBW read accepted before any message");
-    ahb_read(1, host_port(0, PORT_NBW), value);
-    if (value[15:0] != 1) fail($sformatf("NBW after reset %0d", value[15:0]));
-
-    // snapshot port 1's region, which no slot may write
-    for (int w = 0; w < 9; w++) begin
-      ahb_read(1, host_rx(9 + w), value);
-      region_before.push_back(value);
-    end
-
-    ifaces[0].ports[0].base = 0;
-    ifaces[0].ports[0].length = 8;
-    write_tx_buffer(0, 0, 0, 0);
-    configure_port(0, 0, DIR_TX, TYPE_STATE, 0, 0, 8);
-    ifaces[0].ports[1].base = 16;
-    ifaces[0].ports[1].length = 8;
-    write_tx_buffer(0, 1, 0, 0);
-    configure_port(0, 1, DIR_TX, TYPE_STATE, 0, 16, 8);
-    wait_port_active(0, 1);
-    wait_port_active(1, 2);
-    install_table(t, "state ports");
-    start_schedule();
-    while (!(dispatcher.running)) @(negedge clk_noc);
-    wait_cluster_cycles(2);
-
-    // first complete message accepted
-    nbw_read_retry(1, 0, 4, accepted, words, timestamp);
-    if (!accepted) fail("NBW read refused after complete messages");
-    else judge_read(1, 0, words, timestamp);
-
-    // refused writes: the buffer in use and a byte transfer
-    ahb_access(0, 1'b1, host_tx(0), 32'h1234_5678, value, error);
-    if (!error) fail("write to the send buffer in use was accepted");
-    ahb_access(0, 1'b0, HOST_INFO, 0, value, error, 3'b000);
-    if (!error) fail("byte transfer accepted");
-
-    // flips racing the reader
-    readers_stop = 1'b0;
-    refused_reads = 0;
-    fork
-      nbw_reader(1, 0, 0);
-    join_none
-    for (int version = 1; version <= 6; version++) begin
+    task wait_port_active(int h, int p, bit active = 1'b1);
       int unsigned state;
-      int idle;
       int tries;
-      idle = ifaces[0].ports[0].tx_active ^ 1;
-      write_tx_buffer(0, 0, idle, version);
-      wait_position(8, 100, 180);
-      ahb_write(0, host_port(0, PORT_FLIP), 1);
-      ifaces[0].ports[0].tx_active = idle;
-      ahb_access(0, 1'b1, host_tx(idle * 8), 32'h0BAD_0000, value, error);
-      if (!error) fail("buffer write accepted while FLIP_PENDING");
       tries = 0;
       do begin
-        ahb_read(0, host_port(0, PORT_STATE), state);
+        ahb_read(h, host_port(p, PORT_STATE), state);
         tries++;
-      end while (state[2] && tries < 40);
-      if (state[2] || state[1] != idle[0]) fail($sformatf("flip %0d: STATE %b", version, state[2:0]));
-      wait_cluster_cycles(1);
-    end
-    wait_cluster_cycles(1);
-    readers_stop = 1'b1;
-    noc_wait(400);
-    if (refused_reads == 0) fail("no racing read was refused");
-    stop_schedule();
+      end while (state[0] != active && tries < 20);
+      if (state[0] != active) fail($sformatf("host %0d port %0d ACTIVE stays %b", h, p, state[0]));
+    endtask
 
-    // length errors at the destination and at the source, and untouched neighbours
-    ahb_read(1, host_port(1, PORT_COUNT), value);
-    if (value[7:0] != 8'(ifaces[1].ports[1].length_errors)) begin
-      fail($sformatf("destination length errors %0d, model %0d", value[7:0], ifaces[1].ports[1].length_errors));
-    end
-    ahb_read(0, host_port(1, PORT_COUNT), value);
-    if (value[7:0] != 8'(ifaces[0].ports[1].length_errors)) begin
-      fail($sformatf("source length errors %0d, model %0d", value[7:0], ifaces[0].ports[1].length_errors));
-    end
-    ahb_read(1, host_port(1, PORT_NBW), value);
-    if (value[15:0] != 1) fail($sformatf("mismatched port NBW %0d", value[15:0]));
-    for (int w = 0; w < 9; w++) begin
-      ahb_read(1, host_rx(9 + w), value);
-      region_after.push_back(value);
-    end
-    if (region_before != region_after) fail("length-mismatched slot changed its port's buffer");
-    final_state_port(1, 0);
-    final_state_port(1, 2);
-    $display("BENCH %0d NBW reads accepted, %0d refused", accepted_reads, refused_reads);
-  endtask
+    task write_tx_buffer(int h, int p, int buffer, int version);
+      cbn_port port;
+      port = ifaces[h].ports[p];
+      port.tx_buffer[buffer].delete();
+      for (int w = 0; w < port.length; w++) begin
+        int unsigned word;
+        word = host_word(h, p, version, w);
+        ahb_write(h, host_tx(port.base + buffer * port.length + w), word);
+        port.tx_buffer[buffer].push_back(word);
+      end
+    endtask
 
-  // Event rings
+    // Read a receive state port by the NBW protocol
+    task nbw_read(int h, int p, output bit accepted, output int unsigned words[$],
+                            output int unsigned timestamp);
+      int unsigned first;
+      int unsigned second;
+      int unsigned word;
+      cbn_port port;
+      port = ifaces[h].ports[p];
+      words.delete();
+      ahb_read(h, host_port(p, PORT_NBW), first);
+      for (int w = 0; w < port.length; w++) begin
+        ahb_read(h, host_rx(port.base + w), word);
+        words.push_back(word);
+      end
+      ahb_read(h, host_rx(port.base + port.length), timestamp);
+      ahb_read(h, host_port(p, PORT_NBW), second);
+      accepted = !first[0] && first[19:0] == second[19:0];
+      if (accepted) accepted_reads++;
+      else refused_reads++;
+    endtask
 
-  // Advance the host's own ring pointer, returning the NoC reset count read from RING
-  task automatic ring_command(int h, int p, output bit error);
-    int unsigned ring;
-    int unsigned unused;
-    ahb_read(h, host_port(p, PORT_RING), ring);
-    ahb_access(h, 1'b1, host_port(p, PORT_RING_CMD), 32'h1 | (ring & 32'h000F_0000), unused, error);
-  endtask
+    // Retry an NBW read until it is accepted, as a host would
+    task nbw_read_retry(int h, int p, int tries, output bit accepted, output int unsigned words[$],
+                                  output int unsigned timestamp);
+      for (int i = 0; i < tries; i++) begin
+        nbw_read(h, p, accepted, words, timestamp);
+        if (accepted) break;
+      end
+    endtask
 
-  task automatic write_tx_ring(int h, int p, int version);
-    cbn_port port;
-    int entry;
-    int unsigned words[$];
-    bit error;
-    port = ifaces[h].ports[p];
-    entry = port.write_pointer % port.depth;
-    for (int w = 0; w < port.length; w++) begin
-      words.push_back(host_word(h, p, version, w));
-      ahb_write(h, host_tx(port.base + entry * port.length + w), words[w]);
-    end
-    wait_position(8, 100, 200);
-    ring_command(h, p, error);
-    if (error) fail($sformatf("host %0d port %0d commit refused", h, p));
-    port.ring[entry] = words;
-    port.write_pointer++;
-  endtask
+    // Check an accepted read against the committed messages and take its latency
+    task judge_read(int h, int p, int unsigned words[$], int unsigned timestamp);
+      cbn_port port;
+      int m;
+      port = ifaces[h].ports[p];
+      m = port.find_committed(words, timestamp);
+      if (m < 0) begin
+        fail($sformatf("host %0d port %0d accepted a message that was never committed (word 0 %h, time %h)", h, p,
+                       words.size() > 0 ? words[0] : 0, timestamp));
 
-  task automatic read_rx_ring(int h, int p);
-    cbn_port port;
-    int entry;
-    int unsigned word;
-    bit error;
-    port = ifaces[h].ports[p];
-    entry = port.read_pointer % port.depth;
-    for (int w = 0; w < port.length; w++) begin
-      ahb_read(h, host_rx(port.base + entry * (port.length + 1) + w), word);
-      if (word != port.ring[entry][w]) fail($sformatf("ring entry %0d word %0d %h, expected %h", entry, w, word,
-                                                      port.ring[entry][w]));
-    end
-    ahb_read(h, host_rx(port.base + entry * (port.length + 1) + port.length), word);
-    if (word != port.ring_stamp[entry]) fail($sformatf("ring entry %0d timestamp %h, expected %h", entry, word,
-                                                       port.ring_stamp[entry]));
-    wait_position(8, 100, 200);
-    ring_command(h, p, error);
-    if (error) fail($sformatf("host %0d port %0d release refused", h, p));
-    port.read_pointer++;
-  endtask
+        // take the latency from the timestamp of a committed message with the same words
+        m = port.find_words(words);
+        if (m >= 0) note_latency(port.committed_source[m], h, timestamp_latency(port.committed_e0[m], timestamp));
+      end else begin
+        note_latency(port.committed_source[m], h, timestamp_latency(port.committed_e0[m], timestamp));
+      end
+    endtask
 
-  task automatic check_ring_pointers(int h, int p);
-    int unsigned ring;
-    cbn_port port;
-    port = ifaces[h].ports[p];
-    wait_position(8, 100, 200);
-    ahb_read(h, host_port(p, PORT_RING), ring);
-    if (ring[7:0] != 8'(port.read_pointer) || ring[15:8] != 8'(port.write_pointer)) begin
-      fail($sformatf("host %0d port %0d RING read %0d write %0d, model %0d %0d", h, p, ring[7:0], ring[15:8],
-                     port.read_pointer, port.write_pointer));
-    end
-  endtask
-
-  task automatic test_event_rings();
-    cbn_table t;
-    int unsigned value;
-    bit error;
-    t = new(8);
-    t.add(0, 4, 2, 3, 0, 0);
-    t.add(40, 3, NODE_BR, 3, 1, 1);
-
-    ifaces[2].ports[0].length = 4;
-    configure_port(2, 0, DIR_TX, TYPE_EVENT, 2, 0, 4);
-    configure_port(3, 0, DIR_RX, TYPE_EVENT, 2, 0, 4);
-    configure_port(3, 1, DIR_RX, TYPE_EVENT, 1, 20, 3);
-    wait_port_active(3, 1);
-
-    // empty receive ring refuses a release
-    ring_command(3, 0, error);
-    if (!error) fail("release of an empty receive ring accepted");
-
-    install_table(t, "event rings");
-    start_schedule();
-    while (!(dispatcher.running)) @(negedge clk_noc);
-
-    // empty send ring sends nothing
-    wait_cluster_cycles(2);
-    check_ring_pointers(3, 0);
-    if (ifaces[3].ports[0].write_pointer != 0) fail("model received from an empty ring");
-
-    // three messages through
-    for (int v = 1; v <= 3; v++) write_tx_ring(2, 0, v);
-    wait_cluster_cycles(5);
-    check_ring_pointers(2, 0);
-    check_ring_pointers(3, 0);
-
-    // fill the receive ring and overflow it twice
-    for (int v = 4; v <= 6; v++) write_tx_ring(2, 0, v);
-    wait_cluster_cycles(5);
-    check_ring_pointers(3, 0);
-    ahb_read(3, host_port(0, PORT_COUNT), value);
-    if (value[23:16] != 8'(ifaces[3].ports[0].overflows) || ifaces[3].ports[0].overflows != 2) begin
-      fail($sformatf("overflows %0d, model %0d", value[23:16], ifaces[3].ports[0].overflows));
-    end
-
-    // full send ring refuses a commit
-    for (int v = 7; v <= 10; v++) write_tx_ring(2, 0, v);
-    ring_command(2, 0, error);
-    if (error == 1'b0 && ifaces[2].ports[0].ring_count() >= 4) fail("commit to a full send ring accepted");
-
-    // drain and refill
-    for (int e = 0; e < 4; e++) read_rx_ring(3, 0);
-    check_ring_pointers(3, 0);
-    wait_cluster_cycles(6);
-    while (ifaces[3].ports[0].ring_count() > 0) read_rx_ring(3, 0);
-    repeat (2) read_rx_ring(3, 1);
-    check_ring_pointers(2, 0);
-    check_ring_pointers(3, 0);
-    check_ring_pointers(3, 1);
-    stop_schedule();
-  endtask
-
-  // Check rules
-  function automatic cbn_table rules_base();
-    cbn_table t;
-    t = new(8);
-    t.add(0, 10, 0, 1, 0, 0);
-    t.add(0, 10, 0, 2, 0, 0);
-    t.add(4, 8, NODE_GW, 3, 1, 1);
-    t.add(20, 10, 1, NODE_BR, 2, 3);
-    t.add(40, 6, 2, 0, 1, 2);
-    t.add(100, 20, NODE_BR, NODE_GW, 5, 6);
-    t.add(200, 20, 3, 2, 4, 4);
-    return t;
-  endfunction
-
-  task automatic expect_apb_error(bit write, int unsigned address, int unsigned data, string what);
-    int unsigned unused;
-    bit error;
-    int waits;
-    apb_access(write, address, data, unused, error, waits);
-    if (!error) fail($sformatf("%s accepted", what));
-  endtask
-
-  task automatic test_check_rules();
-    cbn_table t;
-    cbn_table dense;
-    int unsigned status;
-    int unsigned value;
-    bit error;
-    int waits;
-    int worst_wait;
-
-    // one table per rule
-    t = rules_base();
-    load_shadow(t);
-    check_table(t, "base");
-    for (int rule = 1; rule <= 11; rule++) begin
-      t = rules_base();
-      case (rule)
-        1: t.entries[3].reserved = 1;
-        2: t.entries[4].src = 6;
-        3: t.entries[4].dst = 7;
-        4: t.entries[2].length = 0;
-        5: t.entries[3].src_port = PORTS;
-        6: t.entries[4].dst_port = PORTS + 3;
-        7: t.entries[6].length = 55;
-        8: t.entries[4].instant = 15;
-        9: t.entries[2].dst = 1;
-        10: t.entries[2].src = 0;
-        11: begin
-          t.entries[2].instant = 2;
-          t.entries.insert(3, make_entry(3, 1, 3, NODE_BR, 0, 9));
+    task nbw_reader(int h, int first_port, int last_port);
+      bit accepted;
+      int unsigned words[$];
+      int unsigned timestamp;
+      while (!readers_stop) begin
+        for (int p = first_port; p <= last_port && !readers_stop; p++) begin
+          nbw_read(h, p, accepted, words, timestamp);
+          if (accepted) judge_read(h, p, words, timestamp);
         end
-      endcase
+      end
+    endtask
+
+    // Check the final state of a receive state port once the schedule has stopped
+    task final_state_port(int h, int p);
+      bit accepted;
+      int unsigned words[$];
+      int unsigned timestamp;
+      int unsigned counter;
+      cbn_port port;
+      port = ifaces[h].ports[p];
+      ahb_read(h, host_port(p, PORT_NBW), counter);
+      if (counter[15:0] != 16'(port.nbw)) begin
+        fail($sformatf("host %0d port %0d NBW %0d, model %0d", h, p, counter[15:0], port.nbw));
+      end
+      if (port.messages == 0) return;
+      nbw_read_retry(h, p, 4, accepted, words, timestamp);
+      if (!accepted) begin
+        fail($sformatf("host %0d port %0d final read refused", h, p));
+      end else if (words != port.committed[$] || timestamp != port.committed_time[$]) begin
+        fail($sformatf("host %0d port %0d final message differs from the last committed", h, p));
+      end else begin
+        judge_read(h, p, words, timestamp);
+      end
+    endtask
+
+    // Schedule helpers
+
+    task load_shadow(cbn_table t);
+      int n;
+      apb_write(APB_SHADOW_K, t.k);
+      n = t.entries.size();
+      for (int e = 0; e < n; e++) begin
+        logic [63:0] word;
+        word = pack_entry(t.entries[e]);
+        apb_write(apb_shadow_lo(e), word[31:0]);
+        apb_write(apb_shadow_hi(e), word[63:32]);
+      end
+      if (n < TABLE_SIZE) begin
+        apb_write(apb_shadow_lo(n), 0);
+        apb_write(apb_shadow_hi(n), 0);
+      end
+    endtask
+
+    task run_check(int entries, output bit pass, output int reason, output int index);
+      int unsigned status;
+      int unsigned result;
+      int polls;
+      apb_write(APB_CMD, CMD_CHECK_START);
+      polls = 0;
+      do begin
+        apb_read(APB_STATUS, status);
+        polls++;
+      end while (!status[STATUS_CHECK_DONE] && polls < 40 + entries);
+      if (!status[STATUS_CHECK_DONE]) fail("check never finished");
+      apb_read(APB_CHECK_RESULT, result);
+      pass = status[STATUS_CHECK_PASS];
+      reason = int'(result[19:16]);
+      index = int'(result[8:0]);
+    endtask
+
+    // Check the shadow table and compare the verdict with the model
+    task check_table(cbn_table t, string name);
+      bit pass;
+      int reason;
+      int index;
+      bit model_pass;
+      model_pass = t.check(PORTS);
+      run_check(t.entries.size(), pass, reason, index);
+      $display("BENCH check %s: pass %b reason %0d index %0d (model %b %0d %0d)", name, pass, reason, index,
+               model_pass, t.reason, t.index);
+      if (pass != model_pass || (!pass && (reason != t.reason || index != t.index)) || (pass && (reason != 0 || index != 0))) begin
+        fail($sformatf("check of %s: pass %b reason %0d index %0d, expected %b %0d %0d", name, pass, reason, index,
+                       model_pass, t.reason, t.index));
+      end
+    endtask
+
+    // Request a swap away from a cluster boundary and tell the model
+    task swap_table(cbn_table t);
+      int unsigned unused;
+      bit error;
+      int waits;
+      if (dispatcher.running || dispatcher.start_pending) wait_position(dispatcher.active.k, 8, (1 << dispatcher.active.k) - 60);
+      apb_access(1'b1, APB_CMD, CMD_SWAP_REQUEST, unused, error, waits);
+      if (error) fail("swap request refused");
+      dispatcher.request_swap(t, tref_time);
+    endtask
+
+    task wait_swap_done(int limit_cycles);
+      int unsigned status;
+      longint deadline;
+      deadline = noc_cycle + limit_cycles;
+      do begin
+        apb_read(APB_STATUS, status);
+      end while (status[STATUS_SWAP_PENDING] && noc_cycle < deadline);
+      if (status[STATUS_SWAP_PENDING]) fail("swap still pending");
+    endtask
+
+    task install_table(cbn_table t, string name);
       load_shadow(t);
-      check_table(t, $sformatf("rule %0d", rule));
-      if (t.reason != rule) fail($sformatf("rule %0d table fails with model reason %0d", rule, t.reason));
-    end
+      check_table(t, name);
+      swap_table(t);
+      wait_swap_done(64);
+    endtask
 
-    // density at its edge, inside the table and at the virtual tail
-    t = new(6);
-    t.add(0, 1, 0, 0, 0, 0);
-    t.add(0, 1, 1, 1, 0, 0);
-    t.add(0, 1, 2, 2, 0, 0);
-    t.add(4, 1, 3, 3, 0, 0);
-    t.add(57, 1, 0, 0, 0, 0);
-    t.add(60, 1, 1, 1, 0, 0);
-    load_shadow(t);
-    check_table(t, "density at the bound");
-    t.entries[3].instant = 3;
-    load_shadow(t);
-    check_table(t, "density one tick tighter");
-    t.entries[3].instant = 4;
-    t.entries[5].instant = 61;
-    load_shadow(t);
-    check_table(t, "density tail one tick tighter");
+    task start_schedule();
+      wait_position(dispatcher.active.k, 8, (1 << dispatcher.active.k) - 60);
+      apb_write(APB_CTRL, 1);
+      dispatcher.start(tref_time);
+      model_on = 1'b1;
+      $display("BENCH schedule start requested at NoC cycle %0d, time %0d, first cluster cycle at %0d", noc_cycle,
+               tref_time, dispatcher.start_time);
+    endtask
 
-    // an entry crossing the boundary
-    t = rules_base();
-    t.entries[6].instant = 230;
-    t.entries[6].length = 25;
-    load_shadow(t);
-    check_table(t, "crossing the boundary");
+    task stop_schedule();
+      int unsigned status;
+      wait_position(dispatcher.active.k, 8, (1 << dispatcher.active.k) - 60);
+      apb_write(APB_CTRL, 0);
+      dispatcher.stop(tref_time);
+      while (dispatcher.running || dispatcher.stop_pending) @(negedge clk_noc);
+      noc_wait(80);
+      apb_read(APB_STATUS, status);
+      if (status[STATUS_RUNNING]) fail("schedule still running after stop");
+    endtask
 
-    // shadow write during a check, then a swap request
-    dense = new(8);
-    for (int m = 0; m < 64; m++) begin
-      dense.add(4 * m, 1, NODE_GW, NODE_BR, m % 32, m % 32);
-      dense.add(4 * m, 1, NODE_BR, NODE_GW, m % 32, m % 32);
-      dense.add(4 * m, 1, m % 4, (m + 1) % 4, 0, 0);
-    end
-    load_shadow(dense);
-    apb_write(APB_CMD, CMD_CHECK_START);
-    apb_write(apb_shadow_hi(100), pack_entry(dense.entries[100]) >> 32);
-    apb_read(APB_STATUS, status);
-    if (status[STATUS_CHECK_DONE] || status[STATUS_CHECK_BUSY]) fail($sformatf("check survived a shadow write, STATUS %h", status));
-    expect_apb_error(1'b1, APB_CMD, CMD_SWAP_REQUEST, "swap after an aborted check");
+    task wait_cluster_cycles(int count);
+      int target;
+      target = dispatcher.cluster_cycles + count;
+      while (!(dispatcher.cluster_cycles >= target)) @(negedge clk_noc);
+    endtask
 
-    // run the densest table, then check another under it
-    check_table(dense, "densest");
-    swap_table(dense);
-    wait_swap_done(64);
-    start_schedule();
-    while (!(dispatcher.running)) @(negedge clk_noc);
-    t = rules_base();
-    t.k = 12;
-    load_shadow(t);
-    worst_wait = 0;
-    for (int e = 0; e < t.entries.size(); e++) begin
-      apb_access(1'b0, apb_shadow_hi(e), 0, value, error, waits);
-      if (waits > worst_wait) worst_wait = waits;
-      if (error || value != 32'(pack_entry(t.entries[e]) >> 32)) begin
-        fail($sformatf("shadow entry %0d read back %h", e, value));
-      end
-    end
-    check_table(t, "under the densest table");
-
-    // swap pending: writes and check starts refused, table unchanged
-    swap_table(t);
-    apb_read(APB_STATUS, status);
-    if (!status[STATUS_SWAP_PENDING]) fail("swap not pending");
-    expect_apb_error(1'b1, apb_shadow_lo(2), 32'hFFFF_FFFF, "shadow write while a swap is pending");
-    expect_apb_error(1'b1, APB_SHADOW_K, 9, "SHADOW_K write while a swap is pending");
-    expect_apb_error(1'b1, APB_CMD, CMD_CHECK_START, "check start while a swap is pending");
-    apb_access(1'b0, apb_shadow_lo(2), 0, value, error, waits);
-    if (value != 32'(pack_entry(t.entries[2]))) fail("shadow entry changed while a swap was pending");
-    for (int i = 0; i < 40; i++) begin
-      apb_access(1'b0, APB_STATUS, 0, value, error, waits);
-      if (waits > worst_wait) worst_wait = waits;
-    end
-    $display("BENCH worst APB wait under the densest table: %0d pclk cycles", worst_wait);
-    if (worst_wait > 10) fail($sformatf("APB waited %0d cycles, bound 10", worst_wait));
-
-    // refused register writes
-    expect_apb_error(1'b1, APB_STATUS, 0, "write to STATUS");
-    expect_apb_error(1'b1, 'h3F0 >> 2, 0, "write to an unlisted register");
-    while (!(dispatcher.swaps == 2)) @(negedge clk_noc);
-    stop_schedule();
-    expect_apb_error(1'b1, APB_SHADOW_K, 5, "SHADOW_K of 5");
-    expect_apb_error(1'b1, APB_SHADOW_K, 21, "SHADOW_K of 21");
-  endtask
-
-  // Swap at the boundary and a swap that changes k
-  task automatic test_swap();
-    cbn_table tail;
-    cbn_table head;
-    cbn_table wide;
-    int unsigned status;
-
-    tail = new(8);
-    tail.add(10, 20, NODE_BR, NODE_GW, 1, 1);
-    tail.add(234, 20, NODE_GW, NODE_BR, 2, 2);
-    head = new(8);
-    head.add(0, 20, NODE_GW, NODE_BR, 3, 3);
-    head.add(100, 12, NODE_BR, NODE_GW, 4, 4);
-    wide = new(10);
-    wide.add(0, 16, NODE_GW, NODE_BR, 5, 5);
-    wide.add(600, 30, NODE_BR, NODE_GW, 6, 6);
-    wide.add(1000, 22, NODE_GW, NODE_BR, 7, 7);
-
-    install_table(tail, "tail");
-    start_schedule();
-    while (!(dispatcher.running)) @(negedge clk_noc);
-    wait_cluster_cycles(1);
-    load_shadow(head);
-    check_table(head, "head");
-    swap_table(head);
-    while (!(dispatcher.swaps == 2)) @(negedge clk_noc);
-    apb_read(APB_STATUS, status);
-    if (status[STATUS_ACTIVE_BANK] != 1'b0 || status[12:8] != 8) fail($sformatf("STATUS %h after the first swap", status));
-    wait_cluster_cycles(1);
-
-    load_shadow(wide);
-    check_table(wide, "k 10");
-    swap_table(wide);
-    while (!(dispatcher.swaps == 3)) @(negedge clk_noc);
-    noc_wait(20);
-    apb_read(APB_STATUS, status);
-    if (status[12:8] != 10) fail($sformatf("ACTIVE_K %0d after the k swap", status[12:8]));
-    apb_read(APB_SHADOW_K, status);
-    if (status[4:0] != 8) fail($sformatf("SHADOW_K %0d after the k swap", status[4:0]));
-    wait_cluster_cycles(2);
-    stop_schedule();
-  endtask
-
-  // Babbling gateway
-  task automatic test_guardian();
-    cbn_table t;
-    int unsigned count;
-    int unsigned stamp;
-    int babbled;
-    t = new(8);
-    t.add(0, 8, NODE_GW, NODE_BR, 1, 1);
-    t.add(20, 8, 0, NODE_BR, 0, 2);
-    t.add(60, 6, NODE_GW, 1, 2, 0);
-    t.add(60, 6, NODE_GW, NODE_BR, 2, 3);
-    ifaces[0].ports[0].base = 0;
-    ifaces[0].ports[0].length = 8;
-    write_tx_buffer(0, 0, 0, 0);
-    configure_port(0, 0, DIR_TX, TYPE_STATE, 0, 0, 8);
-    configure_port(1, 0, DIR_RX, TYPE_STATE, 0, 0, 6);
-    wait_port_active(1, 0);
-    install_table(t, "guardian");
-    start_schedule();
-    while (!(dispatcher.running)) @(negedge clk_noc);
-    wait_cluster_cycles(1);
-
-    // babble for three cluster cycles
-    wait_position(8, 100, 140);
-    partner_babble[0] = 1'b1;
-    wait_cluster_cycles(3);
-    wait_position(8, 100, 140);
-    partner_babble[0] = 1'b0;
-    noc_wait(40);
-    babbled = 0;
-    for (int o = 0; o < NODES; o++) babbled += counters[o].violations;
-    if (babbled == 0) fail("no babbling word reached a guardian in the model");
-    for (int o = 0; o < NODES; o++) begin
-      apb_read(apb_guard_count(o), count);
-      if (count[15:0] != 16'(counters[o].violations) || (counters[o].violations > 0 && count[18:16] != NODE_GW)) begin
-        fail($sformatf("guardian %0d count %0d source %0d, model %0d", o, count[15:0], count[18:16],
-                       counters[o].violations));
-      end
-      if (counters[o].violations > 0) begin
-        apb_read(apb_guard_time(o), stamp);
-        if (stamp != 32'(counters[o].last_violation_time)) begin
-          fail($sformatf("guardian %0d time %h, model %h", o, stamp, 32'(counters[o].last_violation_time)));
+    function void check_latency_pairs(bit all_pairs, bit figure);
+      int worst;
+      int missing;
+      worst = -1;
+      missing = 0;
+      for (int s = 0; s < NODES; s++) begin
+        for (int d = 0; d < NODES; d++) begin
+          if (latency[s][d] < 0) begin
+            missing++;
+            if (all_pairs) fail($sformatf("no latency seen from node %0d to node %0d", s, d));
+          end else begin
+            if (latency[s][d] > worst) worst = latency[s][d];
+            if (latency[s][d] != LATENCY) fail($sformatf("latency %0d from node %0d to node %0d", latency[s][d], s, d));
+          end
         end
       end
-    end
+      if (figure) $display("FIGURE slot_latency_cycles %0d", worst);
+      $display("BENCH worst latency %0d cycles, measured on %0d of 36 pairs", worst, 36 - missing);
+    endfunction
 
-    // clear, then normal traffic counts nothing
-    apb_write(apb_guard_count(NODE_BR), 0);
-    counters[NODE_BR].violations = 0;
-    wait_cluster_cycles(2);
-    apb_read(apb_guard_count(NODE_BR), count);
-    if (count[15:0] != 0) fail("guardian counted without a babbling source");
-    stop_schedule();
-    final_state_port(1, 0);
-  endtask
+    task read_counter(int unsigned address, output int unsigned value);
+      apb_read(address, value);
+    endtask
 
-  // Time base
-  task automatic time_delta(int cycles, output longint unsigned delta);
-    longint unsigned first;
-    @(negedge clk_noc);
-    first = tref_time;
-    noc_wait(cycles);
-    delta = tref_time - first;
-  endtask
+    // Densest legal table: every output starts a 30-word slot every 32 ticks, all six aligned.
+    // Each instant rotates the sources by one offset. A receive port takes eight slots in a row and
+    // is then quiet, so NBW reads get through, and its last slot in each table has an offset of its
+    // own, so the accepted reads of both tables reach every pair.
+    function cbn_table workload_table(bit crossed);
+      cbn_table t;
+      t = new(WORKLOAD_K);
+      for (int m = 0; m < (1 << WORKLOAD_K) / WORKLOAD_PERIOD; m++) begin
+        int offset;
+        offset = m % 8 == 7 ? (m / 8 + (crossed ? 4 : 0)) % NODES : m % NODES;
+        for (int dst = 0; dst < NODES; dst++) begin
+          int src;
+          src = (dst + offset) % NODES;
+          t.add(WORKLOAD_PERIOD * m, WORKLOAD_LENGTH, src, dst, src < NODE_GW ? m % 4 : m % 32,
+                dst < NODE_GW ? 4 + m / 8 : m % 32);
+        end
+      end
+      return t;
+    endfunction
 
-  task automatic test_time_base();
-    cbn_table t;
-    longint unsigned delta;
-    longint unsigned time_before;
-    int unsigned refused;
-    int unsigned rate;
-    int unsigned low;
-    int unsigned high;
-    longint cycle0;
+    // Send state ports 0 to 3 and receive state ports 4 to 7
+    task setup_workload_host(int h);
+      for (int p = 0; p < 4; p++) begin
+        ifaces[h].ports[p].base = 2 * WORKLOAD_LENGTH * p;
+        ifaces[h].ports[p].length = WORKLOAD_LENGTH;
+        write_tx_buffer(h, p, 0, 0);
+        configure_port(h, p, DIR_TX, TYPE_STATE, 0, 2 * WORKLOAD_LENGTH * p, WORKLOAD_LENGTH);
+      end
+      for (int p = 4; p < 8; p++) begin
+        configure_port(h, p, DIR_RX, TYPE_STATE, 0, 256 + (WORKLOAD_LENGTH + 1) * (p - 4), WORKLOAD_LENGTH);
+      end
+      wait_port_active(h, 7);
+    endtask
 
-    // nominal rate, then the largest rate
-    time_delta(1000, delta);
-    if (delta != 1000) fail($sformatf("nominal time advanced %0d in 1000 cycles", delta));
-    tref_apply(TREF_RATE, 64'(1 << 20));
-    noc_wait(10);
-    time_delta(8192, delta);
-    if (delta != 8194) fail($sformatf("time advanced %0d in 8192 cycles at +2^-12", delta));
-    tref_apply(TREF_RATE, -64'(1 << 20));
-    noc_wait(10);
-    time_delta(8192, delta);
-    if (delta != 8190) fail($sformatf("time advanced %0d in 8192 cycles at -2^-12", delta));
-    apb_read(APB_TREF_RATE, rate);
-    if (rate != 32'hFFF0_0000) fail($sformatf("TREF_RATE %h", rate));
+    // Runs
 
-    // out-of-range rate refused and counted
-    tref_apply(TREF_RATE, 64'((1 << 20) + 1));
-    tref_apply(TREF_RATE, -64'((1 << 20) + 1));
-    noc_wait(10);
-    apb_read(APB_TREF_RATE, rate);
-    if (rate != 32'hFFF0_0000) fail($sformatf("TREF_RATE %h after refused rates", rate));
-    apb_read(APB_TREF_REFUSED, refused);
-    if (refused[15:0] != 2) fail($sformatf("refused rates %0d", refused[15:0]));
-    tref_apply(TREF_RATE, 0);
+    task test_workload(int rate_sign);
+      cbn_table first_table;
+      cbn_table second_table;
+      longint window_start;
+      longint window_end;
+      longint words;
+      int window_cycles;
+      first_table = workload_table(1'b0);
+      second_table = workload_table(1'b1);
+      if (!first_table.check(PORTS) || !second_table.check(PORTS)) fail("workload table breaks a check rule");
+      $display("BENCH workload table: %0d entries, k %0d", first_table.entries.size(), first_table.k);
 
-    // set and offset while stopped, with the exact pipeline delay
-    @(negedge clk_noc);
-    cycle0 = noc_cycle;
-    tref_valid = 1'b1;
-    tref_op = 2'(TREF_SET);
-    tref_value = 64'h0000_0123_4567_0000;
-    @(negedge clk_noc);
-    tref_valid = 1'b0;
-    noc_wait(10);
-    if (time_log[cycle0 + 8] != 64'h0000_0123_4567_0000) fail($sformatf("set shows %h in cycle n+8", time_log[cycle0 + 8]));
-    if (time_log[cycle0 + 7] == 64'h0000_0123_4567_0000) fail("set shown before cycle n+8");
-    if (time_log[cycle0 + 9] != 64'h0000_0123_4567_0001) fail("time does not count on after a set");
-    @(negedge clk_noc);
-    cycle0 = noc_cycle;
-    tref_valid = 1'b1;
-    tref_op = 2'(TREF_OFFSET);
-    tref_value = 64'(1000) << 32;
-    @(negedge clk_noc);
-    tref_valid = 1'b0;
-    noc_wait(10);
-    if (time_log[cycle0 + 8] - time_log[cycle0 + 7] != 1001) fail($sformatf("offset of 1000 ticks stepped %0d",
-                                                                          time_log[cycle0 + 8] - time_log[cycle0 + 7]));
+      fork
+        setup_workload_host(0);
+        setup_workload_host(1);
+        setup_workload_host(2);
+        setup_workload_host(3);
+      join
 
-    // snapshots
-    time_before = tref_time;
-    apb_write(APB_TIME_SNAP, 1);
-    apb_read(APB_TIME_LO, low);
-    apb_read(APB_TIME_HI, high);
-    if ({high, low} < time_before || {high, low} > tref_time) fail($sformatf("APB snapshot %h outside %h..%h", {high, low}, time_before, tref_time));
-    time_before = tref_time;
-    ahb_write(2, HOST_TIME_SNAP, 1);
-    ahb_read(2, HOST_TIME_LO, low);
-    ahb_read(2, HOST_TIME_HI, high);
-    if ({high, low} < time_before || {high, low} > tref_time) fail($sformatf("host snapshot %h outside %h..%h", {high, low}, time_before, tref_time));
+      // apply the largest rate correction
+      if (rate_sign != 0) begin
+        int unsigned rate;
+        tref_apply(TREF_RATE, rate_sign > 0 ? 64'(1 << 20) : -64'(1 << 20));
+        noc_wait(10);
+        apb_read(APB_TREF_RATE, rate);
+        if (int'(rate) != rate_sign * (1 << 20)) fail($sformatf("TREF_RATE %h after the rate operation", rate));
+      end
 
-    // steps refused while the schedule runs, a sub-tick offset accepted
-    t = new(8);
-    t.add(0, 8, NODE_GW, NODE_BR, 1, 1);
-    install_table(t, "time base");
-    start_schedule();
-    while (!(dispatcher.running)) @(negedge clk_noc);
-    time_before = tref_time;
-    cycle0 = noc_cycle;
-    tref_apply(TREF_OFFSET, 64'(1) << 32);
-    tref_apply(TREF_SET, 64'h10);
-    tref_apply(TREF_OFFSET, -64'(1) << 32);
-    tref_apply(TREF_OFFSET, 64'h8000_0000);
-    noc_wait(20);
-    if (tref_time - time_before != noc_cycle - cycle0) fail($sformatf("time moved %0d in 24 cycles with steps refused", tref_time - time_before));
-    apb_read(APB_TREF_REFUSED, refused);
-    if (refused[31:16] != 3) fail($sformatf("refused steps %0d", refused[31:16]));
-    wait_cluster_cycles(2);
-    apb_write(APB_TREF_REFUSED, 0);
-    apb_read(APB_TREF_REFUSED, refused);
-    if (refused != 0) fail("TREF_REFUSED not cleared");
-    stop_schedule();
-  endtask
+      install_table(first_table, "workload first");
+      start_schedule();
+      $display("BENCH schedule started at NoC cycle %0d", noc_cycle);
+      fork
+        nbw_reader(0, 4, 7);
+        nbw_reader(1, 4, 7);
+        nbw_reader(2, 4, 7);
+        nbw_reader(3, 4, 7);
+      join_none
 
-  // Resets of one domain
+      // measure whole cluster cycles from the first one on
+      while (!(dispatcher.running)) @(negedge clk_noc);
+      window_start = dispatcher.last_wrap_cycle;
+      load_shadow(second_table);
+      check_table(second_table, "workload second");
+      swap_table(second_table);
+      while (!(dispatcher.swaps == 2)) @(negedge clk_noc);
+      $display("BENCH second table in service at NoC cycle %0d", noc_cycle);
+      wait_cluster_cycles(3);
+      window_end = dispatcher.last_wrap_cycle;
+      stop_schedule();
+      readers_stop = 1'b1;
+      noc_wait(600);
 
-  // Access APB and a host in the first cycle after a release; both must finish without a stall
-  task automatic first_cycle_accesses(string name, bit apb_refused, bit host_refused, int unsigned host_address,
-                                      bit host_write);
-    int unsigned value;
-    bit apb_error;
-    bit host_error;
-    int waits;
-    fork
-      apb_access(1'b0, APB_STATUS, 0, value, apb_error, waits);
-      ahb_access(0, host_write, host_address, 1, value, host_error);
-    join
-    $display("BENCH first accesses after %s release: pslverr %b, hresp %b", name, apb_error, host_error);
-    if (apb_error != apb_refused) fail($sformatf("APB access after %s release: pslverr %b", name, apb_error));
-    if (host_error != host_refused) fail($sformatf("host access after %s release: hresp %b", name, host_error));
-  endtask
+      // final state of every receive port
+      fork
+        for (int p = 4; p < 8; p++) final_state_port(0, p);
+        for (int p = 4; p < 8; p++) final_state_port(1, p);
+        for (int p = 4; p < 8; p++) final_state_port(2, p);
+        for (int p = 4; p < 8; p++) final_state_port(3, p);
+      join
+      check_guardians_clear();
 
-  task automatic setup_reset_ports(int version);
-    ifaces[0].ports[0].base = 0;
-    ifaces[0].ports[0].length = 16;
-    write_tx_buffer(0, 0, 0, version);
-    ifaces[3].ports[0].base = 0;
-    ifaces[3].ports[0].length = 10;
-    write_tx_buffer(3, 0, 0, version);
-    ifaces[1].ports[1].base = 100;
-    ifaces[1].ports[1].length = 12;
-    write_tx_buffer(1, 1, 0, version);
-    if (dispatcher.running) wait_position(8, 130, 150);
-    configure_port(0, 0, DIR_TX, TYPE_STATE, 0, 0, 16);
-    configure_port(1, 0, DIR_RX, TYPE_STATE, 0, 0, 16);
-    configure_port(1, 2, DIR_RX, TYPE_STATE, 0, 40, 16);
-    configure_port(2, 0, DIR_RX, TYPE_STATE, 0, 0, 16);
-    configure_port(3, 0, DIR_TX, TYPE_STATE, 0, 0, 10);
-    configure_port(1, 1, DIR_TX, TYPE_STATE, 0, 100, 12);
-    wait_port_active(1, 1);
-  endtask
+      words = 0;
+      foreach (slot_words_by_e0[e0]) if (e0 >= window_start && e0 < window_end) words += slot_words_by_e0[e0];
+      window_cycles = int'(window_end - window_start);
+      $display("BENCH %0d words in %0d cycles, %0d NBW reads accepted, %0d refused", words, window_cycles,
+               accepted_reads, refused_reads);
+      if (lost_words != 0) fail($sformatf("%0d words lost", lost_words));
+      if (rate_sign == 0) begin
+        $display("FIGURE xbar_words_per_kcycle %0d", (words * 1000) / window_cycles);
+        if (words * 1000 != longint'(WORKLOAD_IDEAL) * window_cycles) begin
+          fail($sformatf("%0d words in %0d cycles, the table carries %0d per 1000 cycles", words, window_cycles,
+                         WORKLOAD_IDEAL));
+        end
+      end
+      check_latency_pairs(1'b1, rate_sign == 0);
+    endtask
 
-  task automatic read_region(int h, int base, int words, output int unsigned region[$]);
-    int unsigned value;
-    region.delete();
-    for (int w = 0; w < words; w++) begin
-      ahb_read(h, host_rx(base + w), value);
-      region.push_back(value);
-    end
-  endtask
+    task check_guardians_clear();
+      for (int o = 0; o < NODES; o++) begin
+        int unsigned count;
+        apb_read(apb_guard_count(o), count);
+        if (count[15:0] != 16'(counters[o].violations)) begin
+          fail($sformatf("guardian %0d counted %0d, expected %0d", o, count[15:0], counters[o].violations));
+        end
+      end
+    endtask
 
-  task automatic test_resets();
-    cbn_table t;
-    bit accepted;
-    int unsigned words[$];
-    int unsigned timestamp;
-    int unsigned value;
-    int unsigned kept_1[$];
-    int unsigned kept_2[$];
-    int unsigned now[$];
-    bit error;
-    int waits;
+    // State ports, NBW and flip
+    task test_state_ports();
+      cbn_table t;
+      bit accepted;
+      int unsigned words[$];
+      int unsigned timestamp;
+      int unsigned value;
+      int unsigned region_before[$];
+      int unsigned region_after[$];
+      bit error;
 
-    t = new(8);
-    t.add(0, 16, 0, 1, 0, 0);
-    t.add(40, 10, 3, NODE_BR, 0, 1);
-    t.add(80, 12, 1, NODE_GW, 1, 2);
-    t.add(100, 16, NODE_GW, 1, 1, 2);
-    t.add(100, 16, NODE_GW, 2, 1, 0);
-    setup_reset_ports(0);
-    install_table(t, "resets");
-    start_schedule();
-    while (!dispatcher.running) @(negedge clk_noc);
-    wait_cluster_cycles(2);
-    readers_stop = 1'b0;
-    fork
-      nbw_reader(1, 0, 0);
-    join_none
+      t = new(8);
+      t.add(0, 8, 0, 1, 0, 0);
+      t.add(20, 6, NODE_GW, 1, 3, 1);
+      t.add(40, 5, 0, NODE_GW, 1, 2);
+      t.add(60, 8, NODE_GW, 1, 4, 2);
 
-    // APB reset alone in mid-traffic: the schedule runs on and the model keeps checking
-    $display("BENCH presetn alone at NoC cycle %0d", noc_cycle);
-    wait_position(8, 120, 130);
-    presetn = 1'b0;
-    repeat (2) @(negedge pclk);
-    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b1 || apb_prdata !== '0) begin
-      fail($sformatf("APB in its own reset: pready %b pslverr %b prdata %h", apb_pready, apb_pslverr, apb_prdata));
-    end
-    fork
+      // nothing accepted region_before the first message
+      configure_port(1, 0, DIR_RX, TYPE_STATE, 0, 0, 8);
+      configure_port(1, 1, DIR_RX, TYPE_STATE, 0, 9, 8);
+      configure_port(1, 2, DIR_RX, TYPE_STATE, 0, 18, 8);
+      nbw_read(1, 0, accepted, words, timestamp);
+      if (accepted) fail("NBW read accepted before any message");
+      ahb_read(1, host_port(0, PORT_NBW), value);
+      if (value[15:0] != 1) fail($sformatf("NBW after reset %0d", value[15:0]));
+
+      // snapshot port 1's region, which no slot may write
+      for (int w = 0; w < 9; w++) begin
+        ahb_read(1, host_rx(9 + w), value);
+        region_before.push_back(value);
+      end
+
+      ifaces[0].ports[0].base = 0;
+      ifaces[0].ports[0].length = 8;
+      write_tx_buffer(0, 0, 0, 0);
+      configure_port(0, 0, DIR_TX, TYPE_STATE, 0, 0, 8);
+      ifaces[0].ports[1].base = 16;
+      ifaces[0].ports[1].length = 8;
+      write_tx_buffer(0, 1, 0, 0);
+      configure_port(0, 1, DIR_TX, TYPE_STATE, 0, 16, 8);
+      wait_port_active(0, 1);
+      wait_port_active(1, 2);
+      install_table(t, "state ports");
+      start_schedule();
+      while (!(dispatcher.running)) @(negedge clk_noc);
+      wait_cluster_cycles(2);
+
+      // first complete message accepted
+      nbw_read_retry(1, 0, 4, accepted, words, timestamp);
+      if (!accepted) fail("NBW read refused after complete messages");
+      else judge_read(1, 0, words, timestamp);
+
+      // refused writes: the buffer in use and a byte transfer
+      ahb_access(0, 1'b1, host_tx(0), 32'h1234_5678, value, error);
+      if (!error) fail("write to the send buffer in use was accepted");
+      ahb_access(0, 1'b0, HOST_INFO, 0, value, error, 3'b000);
+      if (!error) fail("byte transfer accepted");
+
+      // flips racing the reader
+      readers_stop = 1'b0;
+      refused_reads = 0;
+      fork
+        nbw_reader(1, 0, 0);
+      join_none
+      for (int version = 1; version <= 6; version++) begin
+        int unsigned state;
+        int idle;
+        int tries;
+        idle = ifaces[0].ports[0].tx_active ^ 1;
+        write_tx_buffer(0, 0, idle, version);
+        wait_position(8, 100, 180);
+        ahb_write(0, host_port(0, PORT_FLIP), 1);
+        ifaces[0].ports[0].tx_active = idle;
+        ahb_access(0, 1'b1, host_tx(idle * 8), 32'h0BAD_0000, value, error);
+        if (!error) fail("buffer write accepted while FLIP_PENDING");
+        tries = 0;
+        do begin
+          ahb_read(0, host_port(0, PORT_STATE), state);
+          tries++;
+        end while (state[2] && tries < 40);
+        if (state[2] || state[1] != idle[0]) fail($sformatf("flip %0d: STATE %b", version, state[2:0]));
+        wait_cluster_cycles(1);
+      end
+      wait_cluster_cycles(1);
+      readers_stop = 1'b1;
+      noc_wait(400);
+      if (refused_reads == 0) fail("no racing read was refused");
+      stop_schedule();
+
+      // length errors at the destination and at the source, and untouched neighbours
+      ahb_read(1, host_port(1, PORT_COUNT), value);
+      if (value[7:0] != 8'(ifaces[1].ports[1].length_errors)) begin
+        fail($sformatf("destination length errors %0d, model %0d", value[7:0], ifaces[1].ports[1].length_errors));
+      end
+      ahb_read(0, host_port(1, PORT_COUNT), value);
+      if (value[7:0] != 8'(ifaces[0].ports[1].length_errors)) begin
+        fail($sformatf("source length errors %0d, model %0d", value[7:0], ifaces[0].ports[1].length_errors));
+      end
+      ahb_read(1, host_port(1, PORT_NBW), value);
+      if (value[15:0] != 1) fail($sformatf("mismatched port NBW %0d", value[15:0]));
+      for (int w = 0; w < 9; w++) begin
+        ahb_read(1, host_rx(9 + w), value);
+        region_after.push_back(value);
+      end
+      if (region_before != region_after) fail("length-mismatched slot changed its port's buffer");
+      final_state_port(1, 0);
+      final_state_port(1, 2);
+      $display("BENCH %0d NBW reads accepted, %0d refused", accepted_reads, refused_reads);
+    endtask
+
+    // Event rings
+
+    // Advance the host's own ring pointer, returning the NoC reset count read from RING
+    task ring_command(int h, int p, output bit error);
+      int unsigned ring;
+      int unsigned unused;
+      ahb_read(h, host_port(p, PORT_RING), ring);
+      ahb_access(h, 1'b1, host_port(p, PORT_RING_CMD), 32'h1 | (ring & 32'h000F_0000), unused, error);
+    endtask
+
+    task write_tx_ring(int h, int p, int version);
+      cbn_port port;
+      int entry;
+      int unsigned words[$];
+      bit error;
+      port = ifaces[h].ports[p];
+      entry = port.write_pointer % port.depth;
+      for (int w = 0; w < port.length; w++) begin
+        words.push_back(host_word(h, p, version, w));
+        ahb_write(h, host_tx(port.base + entry * port.length + w), words[w]);
+      end
+      wait_position(8, 100, 200);
+      ring_command(h, p, error);
+      if (error) fail($sformatf("host %0d port %0d commit refused", h, p));
+      port.ring[entry] = words;
+      port.write_pointer++;
+    endtask
+
+    task read_rx_ring(int h, int p);
+      cbn_port port;
+      int entry;
+      int unsigned word;
+      bit error;
+      port = ifaces[h].ports[p];
+      entry = port.read_pointer % port.depth;
+      for (int w = 0; w < port.length; w++) begin
+        ahb_read(h, host_rx(port.base + entry * (port.length + 1) + w), word);
+        if (word != port.ring[entry][w]) fail($sformatf("ring entry %0d word %0d %h, expected %h", entry, w, word,
+                                                        port.ring[entry][w]));
+      end
+      ahb_read(h, host_rx(port.base + entry * (port.length + 1) + port.length), word);
+      if (word != port.ring_stamp[entry]) fail($sformatf("ring entry %0d timestamp %h, expected %h", entry, word,
+                                                         port.ring_stamp[entry]));
+      wait_position(8, 100, 200);
+      ring_command(h, p, error);
+      if (error) fail($sformatf("host %0d port %0d release refused", h, p));
+      port.read_pointer++;
+    endtask
+
+    task check_ring_pointers(int h, int p);
+      int unsigned ring;
+      cbn_port port;
+      port = ifaces[h].ports[p];
+      wait_position(8, 100, 200);
+      ahb_read(h, host_port(p, PORT_RING), ring);
+      if (ring[7:0] != 8'(port.read_pointer) || ring[15:8] != 8'(port.write_pointer)) begin
+        fail($sformatf("host %0d port %0d RING read %0d write %0d, model %0d %0d", h, p, ring[7:0], ring[15:8],
+                       port.read_pointer, port.write_pointer));
+      end
+    endtask
+
+    task test_event_rings();
+      cbn_table t;
+      int unsigned value;
+      bit error;
+      t = new(8);
+      t.add(0, 4, 2, 3, 0, 0);
+      t.add(40, 3, NODE_BR, 3, 1, 1);
+
+      ifaces[2].ports[0].length = 4;
+      configure_port(2, 0, DIR_TX, TYPE_EVENT, 2, 0, 4);
+      configure_port(3, 0, DIR_RX, TYPE_EVENT, 2, 0, 4);
+      configure_port(3, 1, DIR_RX, TYPE_EVENT, 1, 20, 3);
+      wait_port_active(3, 1);
+
+      // empty receive ring refuses a release
+      ring_command(3, 0, error);
+      if (!error) fail("release of an empty receive ring accepted");
+
+      install_table(t, "event rings");
+      start_schedule();
+      while (!(dispatcher.running)) @(negedge clk_noc);
+
+      // empty send ring sends nothing
+      wait_cluster_cycles(2);
+      check_ring_pointers(3, 0);
+      if (ifaces[3].ports[0].write_pointer != 0) fail("model received from an empty ring");
+
+      // a commit with a wrong NoC reset count is refused
+      ahb_access(2, 1'b1, host_port(0, PORT_RING_CMD), 32'h0005_0001, value, error);
+      if (!error) fail("RING_CMD with a wrong NOC_RESETS accepted");
+      check_ring_pointers(2, 0);
+
+      // three messages through
+      for (int v = 1; v <= 3; v++) write_tx_ring(2, 0, v);
+      wait_cluster_cycles(5);
+      check_ring_pointers(2, 0);
+      check_ring_pointers(3, 0);
+
+      // fill the receive ring and overflow it twice
+      for (int v = 4; v <= 6; v++) write_tx_ring(2, 0, v);
+      wait_cluster_cycles(5);
+      check_ring_pointers(3, 0);
+      ahb_read(3, host_port(0, PORT_COUNT), value);
+      if (value[23:16] != 8'(ifaces[3].ports[0].overflows) || ifaces[3].ports[0].overflows != 2) begin
+        fail($sformatf("overflows %0d, model %0d", value[23:16], ifaces[3].ports[0].overflows));
+      end
+
+      // full send ring refuses a commit
+      for (int v = 7; v <= 10; v++) write_tx_ring(2, 0, v);
+      ring_command(2, 0, error);
+      if (error == 1'b0 && ifaces[2].ports[0].ring_count() >= 4) fail("commit to a full send ring accepted");
+
+      // drain and refill
+      for (int e = 0; e < 4; e++) read_rx_ring(3, 0);
+      check_ring_pointers(3, 0);
+      wait_cluster_cycles(6);
+      while (ifaces[3].ports[0].ring_count() > 0) read_rx_ring(3, 0);
+      repeat (2) read_rx_ring(3, 1);
+      check_ring_pointers(2, 0);
+      check_ring_pointers(3, 0);
+      check_ring_pointers(3, 1);
+      stop_schedule();
+    endtask
+
+    // Check rules
+    function cbn_table rules_base();
+      cbn_table t;
+      t = new(8);
+      t.add(0, 10, 0, 1, 0, 0);
+      t.add(0, 10, 0, 2, 0, 0);
+      t.add(4, 8, NODE_GW, 3, 1, 1);
+      t.add(20, 10, 1, NODE_BR, 2, 3);
+      t.add(40, 6, 2, 0, 1, 2);
+      t.add(100, 20, NODE_BR, NODE_GW, 5, 6);
+      t.add(200, 20, 3, 2, 4, 4);
+      return t;
+    endfunction
+
+    // Six aligned one-tick slots at 0, at a second and at a third instant
+    function cbn_table credit_table(int second, int third);
+      cbn_table t;
+      int instants[3];
+      instants = '{0, second, third};
+      t = new(6);
+      foreach (instants[g]) begin
+        for (int dst = 0; dst < NODES; dst++) t.add(instants[g], 1, (dst + g) % NODES, dst, 0, 0);
+      end
+      return t;
+    endfunction
+
+    // Six aligned slots every nine ticks keep the loader credit at zero after each group
+    function cbn_table densest_table();
+      cbn_table t;
+      t = new(8);
+      for (int m = 0; 9 * m + 9 <= 256; m++) begin
+        for (int dst = 0; dst < NODES; dst++) begin
+          int src;
+          src = (dst + m) % NODES;
+          t.add(9 * m, 1, src, dst, src < NODE_GW ? m % PORTS : m % 32,
+                dst < NODE_GW ? m % PORTS : m % 32);
+        end
+      end
+      return t;
+    endfunction
+
+    task expect_apb_error(bit write, int unsigned address, int unsigned data, string what);
+      int unsigned unused;
+      bit error;
+      int waits;
+      apb_access(write, address, data, unused, error, waits);
+      if (!error) fail($sformatf("%s accepted", what));
+    endtask
+
+    task test_check_rules();
+      cbn_table t;
+      cbn_table dense;
+      int unsigned status;
+      int unsigned value;
+      bit error;
+      int waits;
+      int worst_wait;
+
+      // one table per rule
+      t = rules_base();
+      load_shadow(t);
+      check_table(t, "base");
+      for (int rule = 1; rule <= 10; rule++) begin
+        t = rules_base();
+        case (rule)
+          1: t.entries[3].reserved = 1;
+          2: t.entries[4].src = 6;
+          3: t.entries[4].dst = 7;
+          4: t.entries[2].length = 0;
+          5: t.entries[3].src_port = PORTS;
+          6: t.entries[4].dst_port = PORTS + 3;
+          7: t.entries[6].length = 55;
+          8: t.entries[4].instant = 15;
+          9: t.entries[2].dst = 1;
+          10: t.entries[2].src = 0;
+        endcase
+        load_shadow(t);
+        check_table(t, $sformatf("rule %0d", rule));
+        if (t.reason != rule) fail($sformatf("rule %0d table fails with model reason %0d", rule, t.reason));
+      end
+
+      // loader credit at its edge, inside the table and at the final credit test
+      t = credit_table(9, 55);
+      load_shadow(t);
+      check_table(t, "loader credit at the bound");
+      t = credit_table(8, 55);
+      load_shadow(t);
+      check_table(t, "loader credit one tick tighter");
+      if (t.reason != REASON_LOADER || t.index != 2 * NODES - 1) begin
+        fail("credit table one tick tighter misjudged by the model");
+      end
+      t = credit_table(9, 56);
+      load_shadow(t);
+      check_table(t, "final credit one tick short");
+      if (t.reason != REASON_LOADER || t.index != 3 * NODES) fail("final credit table misjudged by the model");
+      t = credit_table(9, 55);
+      t.entries.insert(NODES, make_entry(3, 1, 0, 1, 1, 1));
+      load_shadow(t);
+      check_table(t, "loader credit one entry over");
+
+      // an entry crossing the boundary
+      t = rules_base();
+      t.entries[6].instant = 230;
+      t.entries[6].length = 25;
+      load_shadow(t);
+      check_table(t, "crossing the boundary");
+
+      // shadow write during a check, then a swap request
+      dense = densest_table();
+      load_shadow(dense);
+      apb_write(APB_CMD, CMD_CHECK_START);
+      apb_write(apb_shadow_hi(100), pack_entry(dense.entries[100]) >> 32);
+      apb_read(APB_STATUS, status);
+      if (status[STATUS_CHECK_DONE] || status[STATUS_CHECK_BUSY]) fail($sformatf("check survived a shadow write, STATUS %h", status));
+      expect_apb_error(1'b1, APB_CMD, CMD_SWAP_REQUEST, "swap after an aborted check");
+
+      // run the densest table, then check another under it
+      check_table(dense, "densest");
+      swap_table(dense);
+      wait_swap_done(64);
+      start_schedule();
+      while (!(dispatcher.running)) @(negedge clk_noc);
+      t = rules_base();
+      t.k = 12;
+      load_shadow(t);
+      worst_wait = 0;
+      for (int e = 0; e < t.entries.size(); e++) begin
+        apb_access(1'b0, apb_shadow_hi(e), 0, value, error, waits);
+        if (waits > worst_wait) worst_wait = waits;
+        if (error || value != 32'(pack_entry(t.entries[e]) >> 32)) begin
+          fail($sformatf("shadow entry %0d read back %h", e, value));
+        end
+      end
+      check_table(t, "under the densest table");
+
+      // swap pending: writes and check starts refused, table unchanged
+      swap_table(t);
+      apb_read(APB_STATUS, status);
+      if (!status[STATUS_SWAP_PENDING]) fail("swap not pending");
+      expect_apb_error(1'b1, apb_shadow_lo(2), 32'hFFFF_FFFF, "shadow write while a swap is pending");
+      expect_apb_error(1'b1, APB_SHADOW_K, 9, "SHADOW_K write while a swap is pending");
+      expect_apb_error(1'b1, APB_CMD, CMD_CHECK_START, "check start while a swap is pending");
+      apb_access(1'b0, apb_shadow_lo(2), 0, value, error, waits);
+      if (value != 32'(pack_entry(t.entries[2]))) fail("shadow entry changed while a swap was pending");
+      for (int i = 0; i < 40; i++) begin
+        apb_access(1'b0, APB_STATUS, 0, value, error, waits);
+        if (waits > worst_wait) worst_wait = waits;
+      end
+      $display("BENCH worst APB wait under the densest table: %0d pclk cycles", worst_wait);
+      if (worst_wait > 10) fail($sformatf("APB waited %0d cycles, bound 10", worst_wait));
+
+      // refused register writes
+      expect_apb_error(1'b1, APB_STATUS, 0, "write to STATUS");
+      expect_apb_error(1'b1, 'h3F0 >> 2, 0, "write to an unlisted register");
+      while (!(dispatcher.swaps == 2)) @(negedge clk_noc);
+      stop_schedule();
+      expect_apb_error(1'b1, APB_SHADOW_K, 5, "SHADOW_K of 5");
+      expect_apb_error(1'b1, APB_SHADOW_K, 21, "SHADOW_K of 21");
+    endtask
+
+    // Swap at the boundary and a swap that changes k
+    task test_swap();
+      cbn_table tail;
+      cbn_table head;
+      cbn_table wide;
+      int unsigned status;
+
+      tail = new(8);
+      tail.add(10, 20, NODE_BR, NODE_GW, 1, 1);
+      tail.add(234, 20, NODE_GW, NODE_BR, 2, 2);
+      head = new(8);
+      head.add(0, 20, NODE_GW, NODE_BR, 3, 3);
+      head.add(100, 12, NODE_BR, NODE_GW, 4, 4);
+      wide = new(10);
+      wide.add(0, 16, NODE_GW, NODE_BR, 5, 5);
+      wide.add(600, 30, NODE_BR, NODE_GW, 6, 6);
+      wide.add(1000, 22, NODE_GW, NODE_BR, 7, 7);
+
+      install_table(tail, "tail");
+      start_schedule();
+      while (!(dispatcher.running)) @(negedge clk_noc);
+      wait_cluster_cycles(1);
+      load_shadow(head);
+      check_table(head, "head");
+      swap_table(head);
+      while (!(dispatcher.swaps == 2)) @(negedge clk_noc);
+      apb_read(APB_STATUS, status);
+      if (status[STATUS_ACTIVE_BANK] != 1'b0 || status[12:8] != 8) fail($sformatf("STATUS %h after the first swap", status));
+      wait_cluster_cycles(1);
+
+      load_shadow(wide);
+      check_table(wide, "k 10");
+      swap_table(wide);
+      while (!(dispatcher.swaps == 3)) @(negedge clk_noc);
+      noc_wait(20);
+      apb_read(APB_STATUS, status);
+      if (status[12:8] != 10) fail($sformatf("ACTIVE_K %0d after the k swap", status[12:8]));
+      apb_read(APB_SHADOW_K, status);
+      if (status[4:0] != 8) fail($sformatf("SHADOW_K %0d after the k swap", status[4:0]));
+      wait_cluster_cycles(2);
+      stop_schedule();
+    endtask
+
+    // Babbling gateway
+    task test_guardian();
+      cbn_table t;
+      int unsigned count;
+      int unsigned stamp;
+      int babbled;
+      t = new(8);
+      t.add(0, 8, NODE_GW, NODE_BR, 1, 1);
+      t.add(20, 8, 0, NODE_BR, 0, 2);
+      t.add(60, 6, NODE_GW, 1, 2, 0);
+      t.add(60, 6, NODE_GW, NODE_BR, 2, 3);
+      ifaces[0].ports[0].base = 0;
+      ifaces[0].ports[0].length = 8;
+      write_tx_buffer(0, 0, 0, 0);
+      configure_port(0, 0, DIR_TX, TYPE_STATE, 0, 0, 8);
+      configure_port(1, 0, DIR_RX, TYPE_STATE, 0, 0, 6);
+      wait_port_active(1, 0);
+      install_table(t, "guardian");
+      start_schedule();
+      while (!(dispatcher.running)) @(negedge clk_noc);
+      wait_cluster_cycles(1);
+
+      // babble for three cluster cycles
+      wait_position(8, 100, 140);
+      partner_babble[0] = 1'b1;
+      wait_cluster_cycles(3);
+      wait_position(8, 100, 140);
+      partner_babble[0] = 1'b0;
+      noc_wait(40);
+      babbled = 0;
+      for (int o = 0; o < NODES; o++) babbled += counters[o].violations;
+      if (babbled == 0) fail("no babbling word reached a guardian in the model");
+      for (int o = 0; o < NODES; o++) begin
+        apb_read(apb_guard_count(o), count);
+        if (count[15:0] != 16'(counters[o].violations) || (counters[o].violations > 0 && count[18:16] != NODE_GW)) begin
+          fail($sformatf("guardian %0d count %0d source %0d, model %0d", o, count[15:0], count[18:16],
+                         counters[o].violations));
+        end
+        if (counters[o].violations > 0) begin
+          apb_read(apb_guard_time(o), stamp);
+          if (stamp != 32'(counters[o].last_violation_time)) begin
+            fail($sformatf("guardian %0d time %h, model %h", o, stamp, 32'(counters[o].last_violation_time)));
+          end
+        end
+      end
+
+      // clear, then normal traffic counts nothing
+      apb_write(apb_guard_count(NODE_BR), 0);
+      counters[NODE_BR].violations = 0;
+      wait_cluster_cycles(2);
+      apb_read(apb_guard_count(NODE_BR), count);
+      if (count[15:0] != 0) fail("guardian counted without a babbling source");
+      stop_schedule();
+      final_state_port(1, 0);
+    endtask
+
+    // Time base
+    task time_delta(int cycles, output longint unsigned delta);
+      longint unsigned first;
+      @(negedge clk_noc);
+      first = tref_time;
+      noc_wait(cycles);
+      delta = tref_time - first;
+    endtask
+
+    task test_time_base();
+      cbn_table t;
+      longint unsigned delta;
+      longint unsigned time_before;
+      int unsigned refused;
+      int unsigned rate;
+      int unsigned low;
+      int unsigned high;
+      longint cycle0;
+
+      // nominal rate, then the largest rate
+      time_delta(1000, delta);
+      if (delta != 1000) fail($sformatf("nominal time advanced %0d in 1000 cycles", delta));
+      tref_apply(TREF_RATE, 64'(1 << 20));
+      noc_wait(10);
+      time_delta(8192, delta);
+      if (delta != 8194) fail($sformatf("time advanced %0d in 8192 cycles at +2^-12", delta));
+      tref_apply(TREF_RATE, -64'(1 << 20));
+      noc_wait(10);
+      time_delta(8192, delta);
+      if (delta != 8190) fail($sformatf("time advanced %0d in 8192 cycles at -2^-12", delta));
+      apb_read(APB_TREF_RATE, rate);
+      if (rate != 32'hFFF0_0000) fail($sformatf("TREF_RATE %h", rate));
+
+      // out-of-range rate refused and counted
+      tref_apply(TREF_RATE, 64'((1 << 20) + 1));
+      tref_apply(TREF_RATE, -64'((1 << 20) + 1));
+      noc_wait(10);
+      apb_read(APB_TREF_RATE, rate);
+      if (rate != 32'hFFF0_0000) fail($sformatf("TREF_RATE %h after refused rates", rate));
+      apb_read(APB_TREF_REFUSED, refused);
+      if (refused[15:0] != 2) fail($sformatf("refused rates %0d", refused[15:0]));
+      tref_apply(TREF_RATE, 0);
+
+      // set and offset while stopped, with the exact pipeline delay
+      @(negedge clk_noc);
+      cycle0 = noc_cycle;
+      tref_valid = 1'b1;
+      tref_op = 2'(TREF_SET);
+      tref_value = 64'h0000_0123_4567_0000;
+      @(negedge clk_noc);
+      tref_valid = 1'b0;
+      noc_wait(10);
+      if (time_log[cycle0 + 8] != 64'h0000_0123_4567_0000) fail($sformatf("set shows %h in cycle n+8", time_log[cycle0 + 8]));
+      if (time_log[cycle0 + 7] == 64'h0000_0123_4567_0000) fail("set shown before cycle n+8");
+      if (time_log[cycle0 + 9] != 64'h0000_0123_4567_0001) fail("time does not count on after a set");
+      @(negedge clk_noc);
+      cycle0 = noc_cycle;
+      tref_valid = 1'b1;
+      tref_op = 2'(TREF_OFFSET);
+      tref_value = 64'(1000) << 32;
+      @(negedge clk_noc);
+      tref_valid = 1'b0;
+      noc_wait(10);
+      if (time_log[cycle0 + 8] - time_log[cycle0 + 7] != 1001) fail($sformatf("offset of 1000 ticks stepped %0d",
+                                                                            time_log[cycle0 + 8] - time_log[cycle0 + 7]));
+
+      // snapshots
+      time_before = tref_time;
+      apb_write(APB_TIME_SNAP, 1);
+      apb_read(APB_TIME_LO, low);
+      apb_read(APB_TIME_HI, high);
+      if ({high, low} < time_before || {high, low} > tref_time) fail($sformatf("APB snapshot %h outside %h..%h", {high, low}, time_before, tref_time));
+      time_before = tref_time;
+      ahb_write(2, HOST_TIME_SNAP, 1);
+      ahb_read(2, HOST_TIME_LO, low);
+      ahb_read(2, HOST_TIME_HI, high);
+      if ({high, low} < time_before || {high, low} > tref_time) fail($sformatf("host snapshot %h outside %h..%h", {high, low}, time_before, tref_time));
+
+      // steps refused while the schedule runs, a sub-tick offset accepted
+      t = new(8);
+      t.add(0, 8, NODE_GW, NODE_BR, 1, 1);
+      install_table(t, "time base");
+      start_schedule();
+      while (!(dispatcher.running)) @(negedge clk_noc);
+      time_before = tref_time;
+      cycle0 = noc_cycle;
+      tref_apply(TREF_OFFSET, 64'(1) << 32);
+      tref_apply(TREF_SET, 64'h10);
+      tref_apply(TREF_OFFSET, -64'(1) << 32);
+      tref_apply(TREF_OFFSET, 64'h8000_0000);
+      noc_wait(20);
+      if (tref_time - time_before != noc_cycle - cycle0) fail($sformatf("time moved %0d in 24 cycles with steps refused", tref_time - time_before));
+      apb_read(APB_TREF_REFUSED, refused);
+      if (refused[31:16] != 3) fail($sformatf("refused steps %0d", refused[31:16]));
+      wait_cluster_cycles(2);
+      apb_write(APB_TREF_REFUSED, 0);
+      apb_read(APB_TREF_REFUSED, refused);
+      if (refused != 0) fail("TREF_REFUSED not cleared");
+      stop_schedule();
+    endtask
+
+    // Resets of one domain
+
+    // Access APB and a host in the first cycle after a release; both must finish without a stall
+    task first_cycle_accesses(string name, bit apb_refused, bit host_refused, int unsigned host_address,
+                                        bit host_write);
+      int unsigned value;
+      bit apb_error;
+      bit host_error;
+      int waits;
+      fork
+        apb_access(1'b0, APB_STATUS, 0, value, apb_error, waits);
+        ahb_access(0, host_write, host_address, 1, value, host_error);
+      join
+      $display("BENCH first accesses after %s release: pslverr %b, hresp %b", name, apb_error, host_error);
+      if (apb_error != apb_refused) fail($sformatf("APB access after %s release: pslverr %b", name, apb_error));
+      if (host_error != host_refused) fail($sformatf("host access after %s release: hresp %b", name, host_error));
+    endtask
+
+    task setup_reset_ports(int version);
+      ifaces[0].ports[0].base = 0;
+      ifaces[0].ports[0].length = 16;
+      write_tx_buffer(0, 0, 0, version);
+      ifaces[3].ports[0].base = 0;
+      ifaces[3].ports[0].length = 10;
+      write_tx_buffer(3, 0, 0, version);
+      ifaces[1].ports[1].base = 100;
+      ifaces[1].ports[1].length = 12;
+      write_tx_buffer(1, 1, 0, version);
+      if (dispatcher.running) wait_position(8, 130, 150);
+      configure_port(0, 0, DIR_TX, TYPE_STATE, 0, 0, 16);
+      configure_port(1, 0, DIR_RX, TYPE_STATE, 0, 0, 16);
+      configure_port(1, 2, DIR_RX, TYPE_STATE, 0, 40, 16);
+      configure_port(2, 0, DIR_RX, TYPE_STATE, 0, 0, 16);
+      configure_port(3, 0, DIR_TX, TYPE_STATE, 0, 0, 10);
+      configure_port(1, 1, DIR_TX, TYPE_STATE, 0, 100, 12);
+      configure_port(2, 3, DIR_TX, TYPE_EVENT, 1, 200, 4);
+      wait_port_active(1, 1);
+    endtask
+
+    task read_region(int h, int base, int words, output int unsigned region[$]);
+      int unsigned value;
+      region.delete();
+      for (int w = 0; w < words; w++) begin
+        ahb_read(h, host_rx(base + w), value);
+        region.push_back(value);
+      end
+    endtask
+
+    task test_resets();
+      cbn_table t;
+      bit accepted;
+      int unsigned words[$];
+      int unsigned timestamp;
+      int unsigned value;
+      int unsigned kept_1[$];
+      int unsigned kept_2[$];
+      int unsigned now[$];
+      int unsigned stale_ring;
+      int unsigned first;
+      int unsigned second;
+      bit error;
+      int waits;
+
+      t = new(8);
+      t.add(0, 16, 0, 1, 0, 0);
+      t.add(40, 10, 3, NODE_BR, 0, 1);
+      t.add(80, 12, 1, NODE_GW, 1, 2);
+      t.add(100, 16, NODE_GW, 1, 1, 2);
+      t.add(100, 16, NODE_GW, 2, 1, 0);
+      setup_reset_ports(0);
+      check_noc_resets("after power-up");
+      install_table(t, "resets");
+      start_schedule();
+      while (!dispatcher.running) @(negedge clk_noc);
+      wait_cluster_cycles(2);
+      readers_stop = 1'b0;
+      fork
+        nbw_reader(1, 0, 0);
+      join_none
+
+      // APB reset alone in mid-traffic: the schedule runs on and the model keeps checking
+      $display("BENCH presetn alone at NoC cycle %0d", noc_cycle);
+      wait_position(8, 120, 130);
+      presetn = 1'b0;
+      repeat (2) @(negedge pclk);
+      if (apb_pready !== 1'b1 || apb_pslverr !== 1'b1 || apb_prdata !== '0) begin
+        fail($sformatf("APB in its own reset: pready %b pslverr %b prdata %h", apb_pready, apb_pslverr, apb_prdata));
+      end
+      fork
+        begin
+          int unsigned unused;
+          bit error;
+          int waits;
+          apb_access(1'b0, APB_STATUS, 0, unused, error, waits);
+          if (!error) fail("APB access accepted during its own reset");
+        end
+      join
+      repeat (8) @(negedge pclk);
+      presetn = 1'b1;
+      first_cycle_accesses("presetn", 1'b1, 1'b0, HOST_INFO, 1'b0);
+      wait_cluster_cycles(2);
+      apb_read(APB_STATUS, value);
+      if (!value[STATUS_RUNNING]) fail("schedule stopped by the APB reset");
+
+      // host reset alone, in mid-slot from interface 0: nothing torn is accepted afterwards
+      readers_stop = 1'b1;
+      noc_wait(300);
+      $display("BENCH host_rst_n alone at NoC cycle %0d", noc_cycle);
+      for (int s = 0; s < HOSTS; s++) strict_sources[s] = 1'b0;
+      wait_position(8, 10, 10);
+      host_rst_n = 1'b0;
+      noc_resets = 0;
+      for (int h = 0; h < HOSTS; h++) begin
+        ifaces[h] = new(h, PORTS);
+        ifaces[h].host_ready = 1'b0;
+      end
+      repeat (16) @(negedge clk_host);
+      host_rst_n = 1'b1;
+
+      // a write in the first cycle after release meets the slave in reset and is ignored with OKAY
       begin
         int unsigned unused;
-        bit error;
-        int waits;
-        apb_access(1'b0, APB_STATUS, 0, unused, error, waits);
-        if (!error) fail("APB access accepted during its own reset");
+        int unsigned mask;
+        ahb_access(0, 1'b1, HOST_IRQ_MASK, 32'h1, unused, error);
+        if (error) fail("host write in the first cycle after host reset got ERROR");
+        ahb_read(0, HOST_IRQ_MASK, mask);
+        if (mask != 0) fail($sformatf("host write in the first cycle after host reset took effect, IRQ_MASK %h", mask));
       end
-    join
-    repeat (8) @(negedge pclk);
-    presetn = 1'b1;
-    first_cycle_accesses("presetn", 1'b1, 1'b0, HOST_INFO, 1'b0);
-    wait_cluster_cycles(2);
-    apb_read(APB_STATUS, value);
-    if (!value[STATUS_RUNNING]) fail("schedule stopped by the APB reset");
+      ahb_read(1, host_port(0, PORT_NBW), value);
+      if (value[15:0] != 1) fail($sformatf("NBW %0d after host reset", value[15:0]));
+      nbw_read(1, 0, accepted, words, timestamp);
+      if (accepted) fail("NBW read accepted after host reset before a new message");
+      for (int h = 0; h < HOSTS; h++) ifaces[h].host_ready = 1'b1;
+      setup_reset_ports(1);
+      wait_cluster_cycles(1);
+      for (int s = 0; s < HOSTS; s++) strict_sources[s] = 1'b1;
+      wait_cluster_cycles(2);
+      nbw_read_retry(1, 0, 4, accepted, words, timestamp);
+      if (!accepted) fail("no message accepted after host reset");
+      else if (words[0] != host_word(0, 0, 1, 0)) fail($sformatf("message after host reset starts %h", words[0]));
 
-    // host reset alone, in mid-slot from interface 0: nothing torn is accepted afterwards
-    readers_stop = 1'b1;
-    noc_wait(300);
-    $display("BENCH host_rst_n alone at NoC cycle %0d", noc_cycle);
-    for (int s = 0; s < HOSTS; s++) strict_sources[s] = 1'b0;
-    wait_position(8, 10, 10);
-    host_rst_n = 1'b0;
-    for (int h = 0; h < HOSTS; h++) begin
-      ifaces[h] = new(h, PORTS);
-      ifaces[h].host_ready = 1'b0;
-    end
-    repeat (16) @(negedge clk_host);
-    host_rst_n = 1'b1;
-
-    // a write in the first cycle after release meets the slave in reset and is ignored with OKAY
-    begin
-      int unsigned unused;
-      int unsigned mask;
-      ahb_access(0, 1'b1, HOST_IRQ_MASK, 32'h1, unused, error);
-      if (error) fail("host write in the first cycle after host reset got ERROR");
-      ahb_read(0, HOST_IRQ_MASK, mask);
-      if (mask != 0) fail($sformatf("host write in the first cycle after host reset took effect, IRQ_MASK %h", mask));
-    end
-    ahb_read(1, host_port(0, PORT_NBW), value);
-    if (value[15:0] != 1) fail($sformatf("NBW %0d after host reset", value[15:0]));
-    nbw_read(1, 0, accepted, words, timestamp);
-    if (accepted) fail("NBW read accepted after host reset before a new message");
-    for (int h = 0; h < HOSTS; h++) ifaces[h].host_ready = 1'b1;
-    setup_reset_ports(1);
-    wait_cluster_cycles(1);
-    for (int s = 0; s < HOSTS; s++) strict_sources[s] = 1'b1;
-    wait_cluster_cycles(2);
-    nbw_read_retry(1, 0, 4, accepted, words, timestamp);
-    if (!accepted) fail("no message accepted after host reset");
-    else if (words[0] != host_word(0, 0, 1, 0)) fail($sformatf("message after host reset starts %h", words[0]));
-
-    // NoC reset alone in the write of a message to interface 1: the other ports keep theirs
-    wait_position(8, 125, 130);
-    fork
-      nbw_read(1, 2, accepted, words, timestamp);
-      read_region(2, 0, 17, kept_2);
-    join
-    if (!accepted) fail("interface 1 port 2 not readable before the NoC reset");
-    kept_1 = words;
-    kept_1.push_back(timestamp);
-    wait_position(8, 14, 14);
-    $display("BENCH noc_rst_n alone at NoC cycle %0d", noc_cycle);
-    noc_rst_n = 1'b0;
-    noc_held = 1'b1;
-    noc_assert_cycle = noc_cycle;
-    model_noc_reset();
-    fork
-      begin
-        apb_access(1'b0, APB_STATUS, 0, value, error, waits);
-        if (!error) fail("APB access accepted during NoC reset");
+      // NoC reset alone in the write of a message to interface 1: the other ports keep theirs
+      wait_position(8, 125, 130);
+      fork
+        nbw_read(1, 2, accepted, words, timestamp);
+        read_region(2, 0, 17, kept_2);
+      join
+      if (!accepted) fail("interface 1 port 2 not readable before the NoC reset");
+      kept_1 = words;
+      kept_1.push_back(timestamp);
+      ahb_read(2, host_port(3, PORT_RING), stale_ring);
+      wait_position(8, 14, 14);
+      $display("BENCH noc_rst_n alone at NoC cycle %0d", noc_cycle);
+      noc_rst_n = 1'b0;
+      noc_held = 1'b1;
+      noc_assert_cycle = noc_cycle;
+      model_noc_reset();
+      fork
+        begin
+          apb_access(1'b0, APB_STATUS, 0, value, error, waits);
+          if (!error) fail("APB access accepted during NoC reset");
+        end
+        begin
+          ahb_access(3, 1'b1, HOST_TIME_SNAP, 1, value, error);
+          if (!error) fail("time snapshot accepted during NoC reset");
+        end
+      join
+      read_region(1, 40, 17, now);
+      if (now != kept_1) fail("interface 1 port 2 message changed across the NoC reset");
+      read_region(2, 0, 17, now);
+      if (now != kept_2) fail("interface 2 port 0 message changed across the NoC reset");
+      ahb_read(1, host_port(0, PORT_NBW), value);
+      if (value[15:0] != 1) fail($sformatf("NBW %0d during NoC reset", value[15:0]));
+      if (value[19:16] != 4'(noc_resets)) begin
+        fail($sformatf("NOC_RESETS %0d during NoC reset, before the release", value[19:16]));
       end
-      begin
-        ahb_access(3, 1'b1, HOST_TIME_SNAP, 1, value, error);
-        if (!error) fail("time snapshot accepted during NoC reset");
+      ahb_read(1, HOST_CTRL, value);
+      if (value[8]) fail("NOC_UP reads 1 during NoC reset");
+      noc_wait(20);
+      @(negedge pclk);
+      noc_rst_n = 1'b1;
+      noc_held = 1'b0;
+      noc_release_cycle = noc_cycle;
+      noc_resets++;
+      first_cycle_accesses("noc_rst_n", 1'b1, 1'b1, HOST_TIME_SNAP, 1'b1);
+      noc_wait(20);
+      ahb_read(1, host_port(0, PORT_NBW), value);
+      if (value[15:0] != 1) fail($sformatf("NBW %0d after NoC reset", value[15:0]));
+      apb_read(APB_STATUS, value);
+      if (value[STATUS_RUNNING]) fail("schedule runs after NoC reset");
+      check_noc_resets("after the first NoC reset");
+
+      // a ring command that carries the count from before the reset is refused
+      ahb_access(2, 1'b1, host_port(3, PORT_RING_CMD), 32'h1 | (stale_ring & 32'h000F_0000), value, error);
+      if (!error) fail("RING_CMD with the NOC_RESETS of before the NoC reset accepted");
+      ring_command(2, 3, error);
+      if (error) fail("RING_CMD with the current NOC_RESETS refused");
+      else ifaces[2].ports[3].write_pointer++;
+      check_ring_pointers(2, 3);
+
+      // an NBW read spanning a NoC reset and one new message is refused although the counts match
+      single_message();
+      ahb_read(1, host_port(0, PORT_NBW), first);
+      read_region(1, 0, 17, now);
+      pulse_noc_reset();
+      single_message();
+      ahb_read(1, host_port(0, PORT_NBW), second);
+      $display("BENCH NBW %h before and %h after a NoC reset", first, second);
+      if (first[15:0] != 2 || second[15:0] != 2) begin
+        fail($sformatf("NBW %h and %h, expected count 2 twice", first, second));
       end
-    join
-    read_region(1, 40, 17, now);
-    if (now != kept_1) fail("interface 1 port 2 message changed across the NoC reset");
-    read_region(2, 0, 17, now);
-    if (now != kept_2) fail("interface 2 port 0 message changed across the NoC reset");
-    ahb_read(1, host_port(0, PORT_NBW), value);
-    if (value[15:0] != 1) fail($sformatf("NBW %0d during NoC reset", value[15:0]));
-    ahb_read(1, HOST_CTRL, value);
-    if (value[8]) fail("NOC_UP reads 1 during NoC reset");
-    noc_wait(20);
-    @(negedge pclk);
-    noc_rst_n = 1'b1;
-    noc_held = 1'b0;
-    noc_release_cycle = noc_cycle;
-    first_cycle_accesses("noc_rst_n", 1'b1, 1'b1, HOST_TIME_SNAP, 1'b1);
-    noc_wait(20);
-    ahb_read(1, host_port(0, PORT_NBW), value);
-    if (value[15:0] != 1) fail($sformatf("NBW %0d after NoC reset", value[15:0]));
-    apb_read(APB_STATUS, value);
-    if (value[STATUS_RUNNING]) fail("schedule runs after NoC reset");
-    noc_wait(300);
-  endtask
+      if (first[19:16] != 4'(noc_resets - 1) || second[19:16] != 4'(noc_resets)) begin
+        fail($sformatf("NBW %h and %h, expected NOC_RESETS %0d and %0d", first, second, noc_resets - 1, noc_resets));
+      end
+      if (first[19:0] == second[19:0]) fail("NBW read across a NoC reset would be accepted");
+      noc_wait(300);
+    endtask
 
-  // Link contract breaches
-  task automatic test_links();
-    cbn_table t;
-    int unsigned value;
-    int unsigned stamp;
-    bit accepted;
-    int unsigned words[$];
-    int unsigned timestamp;
-    longint drop_cycle;
-    t = new(8);
-    t.add(0, 16, 0, NODE_GW, 0, 3);
-    t.add(30, 12, NODE_GW, 1, 2, 0);
-    ifaces[0].ports[0].base = 0;
-    ifaces[0].ports[0].length = 16;
-    write_tx_buffer(0, 0, 0, 0);
-    configure_port(0, 0, DIR_TX, TYPE_STATE, 0, 0, 16);
-    configure_port(1, 0, DIR_RX, TYPE_STATE, 0, 0, 12);
-    wait_port_active(1, 0);
-    install_table(t, "links");
-    start_schedule();
-    while (!(dispatcher.running)) @(negedge clk_noc);
-    wait_cluster_cycles(1);
+    // Compare NOC_RESETS in NBW and RING with the releases since the last host reset
+    task check_noc_resets(string when);
+      int unsigned nbw;
+      int unsigned ring;
+      ahb_read(1, host_port(0, PORT_NBW), nbw);
+      ahb_read(2, host_port(3, PORT_RING), ring);
+      if (nbw[19:16] != 4'(noc_resets) || ring[19:16] != 4'(noc_resets)) begin
+        fail($sformatf("NOC_RESETS %0d in NBW and %0d in RING %s, expected %0d", nbw[19:16], ring[19:16], when,
+                       noc_resets));
+      end
+    endtask
 
-    // ready low for three words in mid-slot
-    wait_position(8, 11, 11);
-    out_ready[0] = 1'b0;
-    noc_wait(3);
-    drop_cycle = noc_cycle - 1;
-    out_ready[0] = 1'b1;
-    noc_wait(100);
-    apb_read(APB_GW_COUNT, value);
-    apb_read(APB_GW_DROP_TIME, stamp);
-    if (value[15:0] != 3) fail($sformatf("gateway drops %0d, expected 3", value[15:0]));
-    if (stamp != 32'(time_log[drop_cycle])) fail($sformatf("drop time %h, expected %h", stamp, 32'(time_log[drop_cycle])));
+    // Assert the NoC reset alone for 20 cycles and wait until APB is served again
+    task pulse_noc_reset();
+      $display("BENCH noc_rst_n pulse at NoC cycle %0d", noc_cycle);
+      noc_rst_n = 1'b0;
+      noc_held = 1'b1;
+      noc_assert_cycle = noc_cycle;
+      model_noc_reset();
+      noc_wait(20);
+      @(negedge pclk);
+      noc_rst_n = 1'b1;
+      noc_held = 1'b0;
+      noc_release_cycle = noc_cycle;
+      noc_resets++;
+      noc_wait(40);
+    endtask
 
-    // gateway drops valid after 5 of 12 words
-    wait_cluster_cycles(1);
-    nbw_read_retry(1, 0, 4, accepted, words, timestamp);
-    if (!accepted) fail("no complete gateway message before the short one");
-    wait_position(8, 200, 210);
-    partner_short_after[0] = 5;
-    wait_cluster_cycles(1);
-    wait_position(8, 200, 210);
-    partner_short_after[0] = -1;
-    nbw_read(1, 0, accepted, words, timestamp);
-    if (accepted) fail("short message accepted");
-    ahb_read(1, host_port(0, PORT_COUNT), value);
-    if (value[15:8] != 1) fail($sformatf("short messages at interface 1: %0d", value[15:8]));
-    apb_read(APB_GW_COUNT, value);
-    if (value[31:16] != 1) fail($sformatf("short messages from the gateway: %0d", value[31:16]));
-    wait_cluster_cycles(2);
-    apb_write(APB_GW_COUNT, 0);
-    apb_read(APB_GW_COUNT, value);
-    if (value != 0) fail("GW_COUNT not cleared");
-    stop_schedule();
-    final_state_port(1, 0);
-  endtask
+    // Run a one-slot table until interface 1 port 0 has committed exactly one message, then stop
+    task single_message();
+      cbn_table t;
+      int messages_before;
+      t = new(8);
+      t.add(0, 16, 0, 1, 0, 0);
+      install_table(t, "one message");
+      messages_before = ifaces[1].ports[0].messages;
+      start_schedule();
+      while (ifaces[1].ports[0].messages == messages_before) @(negedge clk_noc);
+      stop_schedule();
+      if (ifaces[1].ports[0].messages != messages_before + 1) begin
+        fail("more than one message before the stop");
+      end
+    endtask
 
-  // Back-to-back one-word slots
-  task automatic test_short_slots();
-    cbn_table t;
-    int bridge_sources[3] = '{NODE_GW, 0, 1};
-    int late_sources[2] = '{2, NODE_BR};
-    t = new(7);
-    for (int m = 0; m < 42; m++) begin
-      t.add(3 * m, 1, bridge_sources[m % 3], NODE_BR, bridge_sources[m % 3] < 4 ? 0 : m % 32, m % 32);
-      t.add(3 * m + 1, 1, late_sources[m % 2], 3, late_sources[m % 2] < 4 ? 0 : m % 32, 0);
-    end
-    for (int h = 0; h < 3; h++) begin
-      ifaces[h].ports[0].base = 0;
-      ifaces[h].ports[0].length = 1;
-      write_tx_buffer(h, 0, 0, 0);
-      configure_port(h, 0, DIR_TX, TYPE_STATE, 0, 0, 1);
-    end
-    configure_port(3, 0, DIR_RX, TYPE_STATE, 0, 0, 1);
-    wait_port_active(3, 0);
-    install_table(t, "one-word slots");
-    start_schedule();
-    while (!(dispatcher.running)) @(negedge clk_noc);
-    wait_cluster_cycles(4);
-    stop_schedule();
-    final_state_port(3, 0);
-    if (ifaces[3].ports[0].messages < 80) fail($sformatf("only %0d one-word messages", ifaces[3].ports[0].messages));
-    if (lost_words != 0) fail($sformatf("%0d words lost", lost_words));
-    check_latency_pairs(1'b0, 1'b0);
-  endtask
+    // Link contract breaches
+    task test_links();
+      cbn_table t;
+      int unsigned value;
+      int unsigned stamp;
+      bit accepted;
+      int unsigned words[$];
+      int unsigned timestamp;
+      longint drop_cycle;
+      t = new(8);
+      t.add(0, 16, 0, NODE_GW, 0, 3);
+      t.add(30, 12, NODE_GW, 1, 2, 0);
+      ifaces[0].ports[0].base = 0;
+      ifaces[0].ports[0].length = 16;
+      write_tx_buffer(0, 0, 0, 0);
+      configure_port(0, 0, DIR_TX, TYPE_STATE, 0, 0, 16);
+      configure_port(1, 0, DIR_RX, TYPE_STATE, 0, 0, 12);
+      wait_port_active(1, 0);
+      install_table(t, "links");
+      start_schedule();
+      while (!(dispatcher.running)) @(negedge clk_noc);
+      wait_cluster_cycles(1);
+
+      // ready low for three words in mid-slot
+      wait_position(8, 11, 11);
+      out_ready[0] = 1'b0;
+      noc_wait(3);
+      drop_cycle = noc_cycle - 1;
+      out_ready[0] = 1'b1;
+      noc_wait(100);
+      apb_read(APB_GW_COUNT, value);
+      apb_read(APB_GW_DROP_TIME, stamp);
+      if (value[15:0] != 3) fail($sformatf("gateway drops %0d, expected 3", value[15:0]));
+      if (stamp != 32'(time_log[drop_cycle])) fail($sformatf("drop time %h, expected %h", stamp, 32'(time_log[drop_cycle])));
+
+      // gateway drops valid after 5 of 12 words
+      wait_cluster_cycles(1);
+      nbw_read_retry(1, 0, 4, accepted, words, timestamp);
+      if (!accepted) fail("no complete gateway message before the short one");
+      wait_position(8, 200, 210);
+      partner_short_after[0] = 5;
+      wait_cluster_cycles(1);
+      wait_position(8, 200, 210);
+      partner_short_after[0] = -1;
+      nbw_read(1, 0, accepted, words, timestamp);
+      if (accepted) fail("short message accepted");
+      ahb_read(1, host_port(0, PORT_COUNT), value);
+      if (value[15:8] != 1) fail($sformatf("short messages at interface 1: %0d", value[15:8]));
+      apb_read(APB_GW_COUNT, value);
+      if (value[31:16] != 1) fail($sformatf("short messages from the gateway: %0d", value[31:16]));
+      wait_cluster_cycles(2);
+      apb_write(APB_GW_COUNT, 0);
+      apb_read(APB_GW_COUNT, value);
+      if (value != 0) fail("GW_COUNT not cleared");
+      stop_schedule();
+      final_state_port(1, 0);
+    endtask
+
+    // Back-to-back one-word slots
+    task test_short_slots();
+      cbn_table t;
+      int bridge_sources[3] = '{NODE_GW, 0, 1};
+      int late_sources[2] = '{2, NODE_BR};
+      t = new(7);
+      for (int m = 0; m < 42; m++) begin
+        t.add(3 * m, 1, bridge_sources[m % 3], NODE_BR, bridge_sources[m % 3] < 4 ? 0 : m % 32, m % 32);
+        t.add(3 * m + 1, 1, late_sources[m % 2], 3, late_sources[m % 2] < 4 ? 0 : m % 32, 0);
+      end
+      for (int h = 0; h < 3; h++) begin
+        ifaces[h].ports[0].base = 0;
+        ifaces[h].ports[0].length = 1;
+        write_tx_buffer(h, 0, 0, 0);
+        configure_port(h, 0, DIR_TX, TYPE_STATE, 0, 0, 1);
+      end
+      configure_port(3, 0, DIR_RX, TYPE_STATE, 0, 0, 1);
+      wait_port_active(3, 0);
+      install_table(t, "one-word slots");
+      start_schedule();
+      while (!(dispatcher.running)) @(negedge clk_noc);
+      wait_cluster_cycles(4);
+      stop_schedule();
+      final_state_port(3, 0);
+      if (ifaces[3].ports[0].messages < 80) fail($sformatf("only %0d one-word messages", ifaces[3].ports[0].messages));
+      if (lost_words != 0) fail($sformatf("%0d words lost", lost_words));
+      check_latency_pairs(1'b0, 1'b0);
+    endtask
+
+  endclass

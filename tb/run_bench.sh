@@ -3,19 +3,25 @@
 set -u
 
 cd "$(dirname "$0")/.."
-build=build/tb
+build=${BENCH_BUILD:-build/tb}
 mkdir -p "$build"
 
-# Collect the sources: SRAM models, kit cell models if present, package first
+# Collect the sources: SRAM and clock-gate models from the kit, package first
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sources=(
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
   "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
 )
-for cell in tb/cells/*.v ${BENCH_CELL_MODELS:-}; do
-  [ -e "$cell" ] && sources+=("$cell")
+cell_models=${BENCH_CELL_MODELS:-"$cells/sg13g2_udp.v $cells/sg13g2_stdcell.v"}
+for cell in $cell_models; do
+  if [ ! -e "$cell" ]; then
+    echo "run_bench: cell model $cell not found"
+    exit 1
+  fi
+  sources+=("$cell")
 done
 sources+=(rtl/cbn_pkg.sv)
 for file in rtl/*.sv; do
@@ -23,15 +29,18 @@ for file in rtl/*.sv; do
 done
 sources+=(model/cbn_model_pkg.sv tb/cbn_tb_map_pkg.sv tb/cbn_tb.sv)
 
-# Build
+# Build with the sign-off split and optimization
 echo "run_bench: building in $build"
+build_start=$(date +%s)
 if ! verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
-    --timescale 1ns/1ps +define+FUNCTIONAL -Itb --top-module cbn_tb -MAKEFLAGS OPT_FAST=-O0 \
+    --timescale 1ns/1ps +define+FUNCTIONAL -Itb --top-module cbn_tb \
+    --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS OPT_FAST=-O1 \
     --Mdir "$build/obj" -o cbn_tb "${sources[@]}" > "$build/build.log" 2>&1; then
   tail -40 "$build/build.log"
   echo "run_bench: build failed"
   exit 1
 fi
+echo "run_bench: built in $(( $(date +%s) - build_start )) s"
 
 # Run every entry, or the ones named on the command line
 runs=(workload rate_fast rate_slow state_ports event_rings check_rules swap guardian time_base resets links short_slots)
