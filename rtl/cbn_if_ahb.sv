@@ -69,6 +69,7 @@ module cbn_if_ahb
     WAIT1,
     WAIT2,
     HANDSHAKE,
+    COMMAND,
     ERROR1
   } phase_t;
 
@@ -78,8 +79,15 @@ module cbn_if_ahb
     READ_NBW
   } wait_t;
 
+  typedef enum logic [1:0] {
+    WRITE_CFG,
+    WRITE_RING,
+    WRITE_FLIP
+  } command_t;
+
   phase_t               phase;
   wait_t                wait_kind;
+  command_t             command_kind;
   logic                 select_q;
   logic                 ready_q;
   logic [1:0]           trans_q;
@@ -105,6 +113,7 @@ module cbn_if_ahb
   logic                 buffer_read;
   logic                 nbw_read;
   logic                 handshake;
+  logic                 command;
   logic                 global_write;
   logic                 apply_global;
   logic [2:0]           apply_register;
@@ -112,6 +121,7 @@ module cbn_if_ahb
   logic                 cfg_full;
   logic                 ring_command;
   logic                 flip_command;
+  logic                 command_refuse;
   logic [31:0]          read_value;
 
   logic                 irq_enable;
@@ -126,6 +136,7 @@ module cbn_if_ahb
   logic [8:0]           events_view;
   logic [8:0]           events_last;
   logic                 noc_up_last;
+  logic                 noc_down_seen;
   logic [3:0]           noc_resets;
 
   // register the address phase inputs
@@ -147,8 +158,12 @@ module cbn_if_ahb
     end
   end
 
+  // sample the write data at the end of the decode cycle
+  // The copy is held through the wait states, because commands and configuration are applied two edges later.
   always_ff @(posedge clk) begin
-    wdata_q <= hwdata;
+    if (decode) begin
+      wdata_q <= hwdata;
+    end
   end
 
   // decode the registered address phase
@@ -176,10 +191,7 @@ module cbn_if_ahb
     buffer_read = 1'b0;
     nbw_read = 1'b0;
     handshake = 1'b0;
-    cfg_write = 1'b0;
-    cfg_full = 1'b0;
-    ring_command = 1'b0;
-    flip_command = 1'b0;
+    command = 1'b0;
     if (transfer) begin
       if (size_q != 3'b010) begin
         refuse = 1'b1;
@@ -198,38 +210,11 @@ module cbn_if_ahb
         end
       end else if (port_valid) begin
         case (port_register)
-          3'd0: begin
-            if (write_q) begin
-              if (!port_enable && !port_active) begin
-                cfg_write = 1'b1;
-                cfg_full = 1'b1;
-              end else if (port_enable && !hwdata[0]) begin
-                cfg_write = 1'b1;
-              end else begin
-                refuse = 1'b1;
-              end
-            end
+          3'd0, 3'd4, 3'd5: begin
+            command = write_q;
           end
           3'd2: begin
             nbw_read = !write_q;
-          end
-          3'd4: begin
-            if (write_q && hwdata[0]) begin
-              if (!port_event || (port_send ? ring_full : ring_empty) || !noc_up || hwdata[19:16] != noc_resets) begin
-                refuse = 1'b1;
-              end else begin
-                ring_command = 1'b1;
-              end
-            end
-          end
-          3'd5: begin
-            if (write_q && hwdata[0]) begin
-              if (!port_send || port_event || flip_pending || !noc_up) begin
-                refuse = 1'b1;
-              end else begin
-                flip_command = 1'b1;
-              end
-            end
           end
           3'd6: begin
             refuse = !noc_up;
@@ -239,6 +224,47 @@ module cbn_if_ahb
           end
         endcase
       end
+    end
+  end
+
+  // judge a held command write on its sampled data
+  always_comb begin
+    cfg_write = 1'b0;
+    cfg_full = 1'b0;
+    ring_command = 1'b0;
+    flip_command = 1'b0;
+    command_refuse = 1'b0;
+    if (phase == COMMAND) begin
+      case (command_kind)
+        WRITE_CFG: begin
+          if (!port_enable && !port_active) begin
+            cfg_write = 1'b1;
+            cfg_full = 1'b1;
+          end else if (port_enable && !wdata_q[0]) begin
+            cfg_write = 1'b1;
+          end else begin
+            command_refuse = 1'b1;
+          end
+        end
+        WRITE_RING: begin
+          if (wdata_q[0]) begin
+            if (!port_event || (port_send ? ring_full : ring_empty) || !noc_up || wdata_q[19:16] != noc_resets) begin
+              command_refuse = 1'b1;
+            end else begin
+              ring_command = 1'b1;
+            end
+          end
+        end
+        default: begin
+          if (wdata_q[0]) begin
+            if (!port_send || port_event || flip_pending || !noc_up) begin
+              command_refuse = 1'b1;
+            end else begin
+              flip_command = 1'b1;
+            end
+          end
+        end
+      endcase
     end
   end
 
@@ -271,6 +297,7 @@ module cbn_if_ahb
     if (!rst_n) begin
       phase <= IDLE;
       wait_kind <= READ_TX;
+      command_kind <= WRITE_CFG;
       hreadyout <= 1'b1;
       hresp <= 1'b0;
       hrdata <= '0;
@@ -303,6 +330,16 @@ module cbn_if_ahb
             end else if (handshake) begin
               phase <= HANDSHAKE;
               hreadyout <= 1'b0;
+            end else if (command) begin
+              phase <= COMMAND;
+              hreadyout <= 1'b0;
+              if (port_register == 3'd0) begin
+                command_kind <= WRITE_CFG;
+              end else if (port_register == 3'd4) begin
+                command_kind <= WRITE_RING;
+              end else begin
+                command_kind <= WRITE_FLIP;
+              end
             end else begin
               phase <= LAST;
               hreadyout <= 1'b1;
@@ -341,6 +378,16 @@ module cbn_if_ahb
             end
           end
         end
+        COMMAND: begin
+          if (command_refuse) begin
+            phase <= ERROR1;
+            hresp <= 1'b1;
+            error_counted <= 1'b1;
+          end else begin
+            phase <= LAST;
+            hreadyout <= 1'b1;
+          end
+        end
         ERROR1: begin
           phase <= LAST;
           hreadyout <= 1'b1;
@@ -356,8 +403,8 @@ module cbn_if_ahb
   end
 
   // apply accepted register writes in the next cycle
-  // The decision needs the whole cycle after the address phase, so the port registers are written one edge
-  // later, still before the next transfer is decoded.
+  // Port commands are judged in the wait cycle and written at the edge that ends the OKAY cycle, still before
+  // the next transfer is decoded.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       apply_cfg <= 1'b0;
@@ -452,13 +499,17 @@ module cbn_if_ahb
     end
   end
 
-  // count NoC resets seen here
-  // The fall is counted rather than the rise, so the count stays 0 through power-up and any read or ring
-  // release that spans a NoC reset already differs while the NoC domain is down.
+  // count NoC reset releases seen here
+  // A rise is counted only after a fall was seen, because the first rise after a host reset is no release.
+  // The count still holds its old value during a NoC reset, where ring commands are refused on NOC_UP.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      noc_down_seen <= 1'b0;
       noc_resets <= '0;
     end else if (noc_up_last && !noc_up) begin
+      noc_down_seen <= 1'b1;
+    end else if (!noc_up_last && noc_up && noc_down_seen) begin
+      noc_down_seen <= 1'b0;
       noc_resets <= noc_resets + 4'd1;
     end
   end

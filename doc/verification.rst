@@ -1,0 +1,71 @@
+Verification
+============
+
+The block is verified against the Cloudbank-NOC interface specification, which describes every port, register,
+wait state and collision outcome. A reference model and a self-checking testbench were written from that
+specification alone, separately from the RTL. The crossing protocols of the communication interface were
+model-checked before their RTL was relied on, and the project's sign-off command judges the testbench, its
+coverage and its mutants.
+
+Testbench
+---------
+
+The testbench top is ``cbn_tb`` (``tb/cbn_tb.sv``). It drives the four AHB-Lite hosts, the APB master, the time
+reference and the gateway and bridge partners, which keep the slot contract of the integration notes. The
+reference model in ``model/cbn_model_pkg.sv`` holds the schedule check with its reason codes, the start, stop and
+swap timing, the dispatch order and E0 of every slot, the source decision, the state and event ports and the
+guardian and link counters. Every word seen at a system output and every accepted NBW read is compared with it.
+E0 is taken from ``tref_time``, and the latency at an interface destination from the receive timestamp.
+
+Each run is selected by a plusarg. ``tb/run_bench.sh`` builds the bench with Verilator and runs all twelve, and the
+sign-off command runs the same list from ``design.json``.
+
+===============  ==================================================================================  ==============
+Run              What it checks                                                                      Review rows
+===============  ==================================================================================  ==============
+``workload``     Six outputs busy with aligned back-to-back 30-word slots and two guard ticks at     R6, R9
+                 k = 10, two tables swapped while running so that all 36 source and destination
+                 pairs are used. Prints ``xbar_words_per_kcycle`` over whole cluster cycles and
+                 ``slot_latency_cycles``, the worst latency over all pairs
+``rate_fast``    The same tables at a rate correction of +2^-12 tick per cycle: no word lost, no     R1
+                 guardian count, latency 6 in cycles
+``rate_slow``    The same at -2^-12                                                                  R1
+``state_ports``  NBW reads racing the writer, the first read after reset refused, slot length        R4, R7
+                 differing from the port's length at source and destination with the neighbouring
+                 buffers unchanged, the send state port flip protocol with a refused write
+``event_rings``  Receive rings to full with overflow counted, an empty send ring sending nothing,    R4
+                 ring pointers, ``RING_CMD`` refusals
+``check_rules``  Every check rule failing once with its code and index, the loader credit at its     R2, R3, R8
+                 edge on both sides, a write in mid-check then a refused swap, writes refused while a
+                 swap is pending, APB reads and a full check during the densest legal table with a
+                 bound on the APB wait
+``swap``         A swap between a table whose last slot ends at the boundary and one whose first     R2
+                 slot starts at instant 0 on the same output, and a swap that changes k
+``guardian``     A babbling gateway blocked and counted with the source and time of the last         R1
+                 violation, no word leaking to a destination
+``time_base``    Rate, offset and set with their exact delay, steps and out-of-range rates refused   R1
+                 and counted, both time snapshots
+``resets``       Each reset alone in mid-traffic and mid-slot, the first access after each release,  R4, R12
+                 links low in NoC reset, ``NOC_RESETS`` across a NoC reset inside one NBW read,
+                 other ports' messages unchanged across a NoC reset in mid-write
+``links``        Ready low in mid-slot at a system output (drops and time of the last loss), a       R5
+                 partner dropping valid in mid-slot (short message left uncommitted and counted)
+``short_slots``  Back-to-back one-word slots to the bridge and to an interface                       R6
+===============  ==================================================================================  ==============
+
+Protocol models
+---------------
+
+``make model`` checks the NBW state port and the event ring in Murphi (see the protocol models document). The
+models found that a NoC reset and release inside one host read could let a torn read through, and that a ring
+release issued before a NoC reset could remove a new message. Both led to ``NOC_RESETS`` in the ``NBW`` and
+``RING`` registers, and the ``resets`` run holds the RTL to it.
+
+Four-state reset check
+----------------------
+
+``make xprop`` simulates the RTL in Icarus with four-state values, holds every input idle, releases the three
+resets and samples every control output (``hreadyout``, ``hresp``, ``irq``, the link valid, first and ready
+outputs and requests, ``apb_pready``, ``apb_pslverr``, ``scan_out`` and ``tref_time``) for 50 NoC cycles. An
+unknown value fails it. The planted fault ``tests/faults/xprop_unreset_valid.patch`` removes the reset of a link's
+``out_valid`` register and makes it fail, and sign-off's faults check plants it again on every full run.
