@@ -4,7 +4,7 @@ Size at the first synthesis
 The requirement estimates about 31,000 instances and lets the number of message ports per interface (``PORTS``)
 range from 8 to 24. The first synthesis of the full RTL was counted at two values of ``PORTS``.
 
-Generic synthesis (Yosys ``synth -flatten`` of commit 5297e39's units, before mapping) gave:
+Generic synthesis (Yosys ``synth -flatten`` of the RTL of commit 31c8da0 with ``PORTS`` set, before mapping) gave:
 
 =========  ==============  ========
 ``PORTS``  Generic cells   Flops
