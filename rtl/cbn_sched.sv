@@ -35,6 +35,7 @@ module cbn_sched #(
   logic        run_request;
   logic        loading;
   logic        running_now;
+  logic        running_state;
   logic        epoch;
   logic        wrap_now;
   logic        restart;
@@ -98,7 +99,9 @@ module cbn_sched #(
   logic [63:0] sram_dout;
   logic [63:0] read_data;
 
-  assign schedule_running = run_request || running_now;
+  // Form run_request || running_now with the wrap term last, because wrap_now comes from the time
+  // register. A running schedule is always loading, so only a wrap without RUN can stop it.
+  assign schedule_running = run_request || (running_state && !wrap_now);
 
   // Three cycles of every four belong to the loader. The fourth serves APB first and then the check.
   assign free_slot = (phase == 2'd3);
@@ -206,25 +209,26 @@ module cbn_sched #(
   end
 
   cbn_sched_dispatch u_dispatch (
-    .clk         (clk_noc),
-    .rst_n       (noc_rst_n),
-    .time_low    (time_now[20:0]),
-    .run_request (run_request),
-    .active_k    (load_k),
-    .ahead       (ahead),
-    .loading     (loading),
-    .running_now (running_now),
-    .epoch       (epoch),
-    .wrap_now    (wrap_now),
-    .restart     (restart),
-    .stop        (stop),
-    .underrun    (underrun),
-    .cycle_start (cycle_start),
-    .head_valid  (head_valid),
-    .head_entry  (head_entry),
-    .pop         (pop),
-    .src_cmd     (src_cmd),
-    .dst_cmd     (dst_cmd)
+    .clk          (clk_noc),
+    .rst_n        (noc_rst_n),
+    .time_low     (time_now[20:0]),
+    .run_request  (run_request),
+    .active_k     (load_k),
+    .ahead        (ahead),
+    .loading      (loading),
+    .running_now  (running_now),
+    .running_state(running_state),
+    .epoch        (epoch),
+    .wrap_now     (wrap_now),
+    .restart      (restart),
+    .stop         (stop),
+    .underrun     (underrun),
+    .cycle_start  (cycle_start),
+    .head_valid   (head_valid),
+    .head_entry   (head_entry),
+    .pop          (pop),
+    .src_cmd      (src_cmd),
+    .dst_cmd      (dst_cmd)
   );
 
   cbn_sched_check #(

@@ -10,6 +10,7 @@ module cbn_sched_dispatch (
 
   output logic                loading,
   output logic                running_now,
+  output logic                running_state,
   output logic                epoch,
   output logic                wrap_now,
   output logic                restart,
@@ -38,7 +39,9 @@ module cbn_sched_dispatch (
   logic        stop_at_wrap;
   logic        cancel;
   logic        arm;
-  logic        fire_enable;
+  logic [5:0]  fire_ready;
+  logic [5:0]  same_epoch;
+  logic [5:0]  reached;
   logic [19:0] position;
 
   logic [5:0]             fire;
@@ -95,6 +98,7 @@ module cbn_sched_dispatch (
 
   // RUNNING changes in the cycle of the boundary itself, as the time base must see it
   assign running_now = running ? !stop_at_wrap : (wrap && run_request);
+  assign running_state = running;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -130,12 +134,15 @@ module cbn_sched_dispatch (
     assign head_dst_port[d] = head_entry[d][4:0];
   end
 
-  // fire every head whose instant the position has reached or passed
-  assign fire_enable = loading && !stop_at_wrap;
-
+  // Fire every head whose instant the position has reached or passed. The terms that do not depend on
+  // the time are formed first and wrap_now selects between them last, because it comes from the time
+  // register. At a wrap the epoch flips, and firing stops unless the run continues.
   always_comb begin
     for (int d = 0; d < 6; d++) begin
-      fire[d] = fire_enable && head_valid[d] && !popped[d] && (head_tag[d] == epoch_now) && (position >= head_instant[d]);
+      fire_ready[d] = loading && head_valid[d] && !popped[d];
+      same_epoch[d] = (head_tag[d] == epoch);
+      reached[d] = (position >= head_instant[d]);
+      fire[d] = fire_ready[d] && reached[d] && (wrap_now ? (run_request && !same_epoch[d]) : same_epoch[d]);
     end
   end
 

@@ -85,6 +85,9 @@ module cbn_sched_regs (
   logic [31:0] wdata;
   logic        write;
   logic        window;
+  logic        start_command;
+  logic        swap_command;
+  logic        shadow_k_command;
 
   logic [31:0] read_value;
   logic        write_refused;
@@ -111,18 +114,26 @@ module cbn_sched_regs (
   );
 
   // Address, data and direction are held by the pclk side until the acknowledge, so they are sampled
-  // here once the synchronized toggle has changed.
+  // here once the synchronized toggle has changed. The writes that start the check, swap the banks or
+  // set SHADOW_K are decoded from the held inputs at the same edge, to keep the address decode off the
+  // paths into the check.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_seen <= 1'b0;
       address <= '0;
       wdata <= '0;
       write <= 1'b0;
+      start_command <= 1'b0;
+      swap_command <= 1'b0;
+      shadow_k_command <= 1'b0;
     end else if ((state == IDLE) && (request_sync != request_seen)) begin
       request_seen <= request_sync;
       address <= apb_addr;
       wdata <= apb_wdata;
       write <= apb_write;
+      start_command <= apb_write && (apb_addr == ADDR_CMD) && apb_wdata[0] && !apb_wdata[1];
+      swap_command <= apb_write && (apb_addr == ADDR_CMD) && apb_wdata[1] && !apb_wdata[0];
+      shadow_k_command <= apb_write && (apb_addr == ADDR_SHADOW_K) && (apb_wdata[4:0] >= 5'd6) && (apb_wdata[4:0] <= 5'd20);
     end
   end
 
@@ -192,9 +203,10 @@ module cbn_sched_regs (
   end
 
   // register writes that take effect at decode
-  assign shadow_k_write = (state == DECODE) && !window && write && !write_refused && (address == ADDR_SHADOW_K);
-  assign check_start_write = (state == DECODE) && !window && write && !write_refused && (address == ADDR_CMD) && wdata[0];
-  assign swap_write = (state == DECODE) && !window && write && !write_refused && (address == ADDR_CMD) && wdata[1];
+  // These match the refusal rules of CMD and SHADOW_K above.
+  assign shadow_k_write = (state == DECODE) && shadow_k_command && !swap_pending;
+  assign check_start_write = (state == DECODE) && start_command && !swap_pending;
+  assign swap_write = (state == DECODE) && swap_command && check_done && check_pass;
   assign snap_write = (state == DECODE) && !window && write && (address == ADDR_TIME_SNAP);
 
   assign check_start = check_start_write;

@@ -36,12 +36,18 @@ module cbn_time_base #(
   logic        offset_small;
   logic        rate_accept;
   logic        rate_refuse;
-  logic        offset_accept;
-  logic        set_accept;
+  logic        step_refuse_running;
   logic        step_refuse;
+  logic [15:0] step_refused_counted;
+  logic [15:0] step_refused_kept;
 
   logic [32:0] increment;
-  logic [63:0] step_value;
+  logic [95:0] offset_value;
+  logic        offset_always;
+  logic [63:0] set_value;
+  logic        set_request;
+  logic        running_judged;
+  logic        offset_enable;
   logic        step_load;
 
   logic [95:0] time_register;
@@ -75,28 +81,38 @@ module cbn_time_base #(
 
   assign rate_accept = request_valid && (request_op == OP_RATE) && rate_in_range;
   assign rate_refuse = request_valid && (request_op == OP_RATE) && !rate_in_range;
-  assign offset_accept = request_valid && (request_op == OP_OFFSET) && (offset_small || !schedule_running);
-  assign set_accept = request_valid && (request_op == OP_SET) && !schedule_running;
-  assign step_refuse = request_valid && schedule_running && (((request_op == OP_OFFSET) && !offset_small) || (request_op == OP_SET));
+  assign step_refuse_running = request_valid && (((request_op == OP_OFFSET) && !offset_small) || (request_op == OP_SET));
+  assign step_refuse = schedule_running && step_refuse_running;
 
-  // rate and step registers
-  // The step register holds an offset for exactly one cycle and is zero otherwise, so it can feed the adder directly.
+  // Register the offset and set operands with the schedule state of the judging cycle, and apply the
+  // acceptance in front of the adder. schedule_running comes late from the dispatcher's wrap detection,
+  // so it only reaches one flop here and the refusal counters.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       increment <= ONE_TICK;
-      step_value <= '0;
-      step_load <= 1'b0;
+      offset_value <= '0;
+      offset_always <= 1'b0;
+      set_value <= '0;
+      set_request <= 1'b0;
+      running_judged <= 1'b0;
     end else begin
       if (rate_accept) begin
         increment <= ONE_TICK + request_value[32:0];
       end
-      step_value <= (offset_accept || set_accept) ? request_value : 64'h0;
-      step_load <= set_accept;
+      offset_value <= (request_valid && (request_op == OP_OFFSET)) ? {{32{request_value[63]}}, request_value} : 96'h0;
+      offset_always <= offset_small;
+      set_value <= request_value;
+      set_request <= request_valid && (request_op == OP_SET);
+      running_judged <= schedule_running;
     end
   end
 
+  // accept the step, the offset operand is zero without an offset request
+  assign offset_enable = offset_always || !running_judged;
+  assign step_load = set_request && !running_judged;
+
   // add time, increment and step in carry-save form
-  assign step_operand = {{32{step_value[63]}}, step_value};
+  assign step_operand = offset_value & {96{offset_enable}};
 
   assign increment_operand = {63'h0, increment};
 
@@ -117,7 +133,7 @@ module cbn_time_base #(
     if (!rst_n) begin
       time_register <= '0;
     end else if (step_load) begin
-      time_register <= {step_value, 32'h0000_0000};
+      time_register <= {set_value, 32'h0000_0000};
     end else begin
       time_register <= next_sum;
     end
@@ -143,17 +159,24 @@ module cbn_time_base #(
     end
   end
 
+  // Form both next values of the step counter and let the late schedule_running pick one.
+  always_comb begin
+    if (clear_counters) begin
+      step_refused_counted = 16'd1;
+    end else if (!(&step_refused)) begin
+      step_refused_counted = step_refused + 1'b1;
+    end else begin
+      step_refused_counted = step_refused;
+    end
+  end
+
+  assign step_refused_kept = clear_counters ? 16'd0 : step_refused;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_refused <= '0;
-    end else if (step_refuse) begin
-      if (clear_counters) begin
-        step_refused <= 16'd1;
-      end else if (!(&step_refused)) begin
-        step_refused <= step_refused + 1'b1;
-      end
-    end else if (clear_counters) begin
-      step_refused <= '0;
+    end else begin
+      step_refused <= step_refuse ? step_refused_counted : step_refused_kept;
     end
   end
 
