@@ -30,7 +30,6 @@ module cbn_comm_if
   logic                      both_rst_n;
   logic                      host_seen;
   logic                      noc_seen;
-  logic                      host_up;
   logic                      noc_up;
   logic [63:0]               time_now;
 
@@ -171,14 +170,6 @@ module cbn_comm_if
     .q    (host_seen)
   );
 
-  always_ff @(posedge clk_noc or negedge noc_rst_n) begin
-    if (!noc_rst_n) begin
-      host_up <= 1'b0;
-    end else begin
-      host_up <= host_seen;
-    end
-  end
-
   // host side
   cbn_if_ahb #(
     .PORTS(PORTS),
@@ -293,7 +284,7 @@ module cbn_comm_if
     .clk            (clk_noc),
     .rst_n          (noc_rst_n),
     .scan_en        (scan_en),
-    .host_up        (host_up),
+    .host_seen      (host_seen),
     .host_enable    (host_enable),
     .host_send      (host_send),
     .host_event     (host_event),
@@ -353,7 +344,7 @@ module cbn_comm_if
   ) u_tx (
     .clk         (clk_noc),
     .rst_n       (noc_rst_n),
-    .host_up     (host_up),
+    .host_seen   (host_seen),
     .src_cmd     (src_cmd),
     .port_on     (tx_on),
     .port_loaded (tx_loaded),
@@ -382,7 +373,7 @@ module cbn_comm_if
     .rst_n          (noc_rst_n),
     .dst_word       (dst_word),
     .time_low       (time_now[31:0]),
-    .host_up        (host_up),
+    .host_seen      (host_seen),
     .port_on        (rx_on),
     .port_full      (rx_full),
     .port_almost_full(rx_almost_full),

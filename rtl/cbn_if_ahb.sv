@@ -100,6 +100,7 @@ module cbn_if_ahb
 
   logic                 decode;
   logic                 transfer;
+  logic                 register_read;
   logic                 is_buffer;
   logic                 is_rx;
   logic                 is_global;
@@ -169,6 +170,7 @@ module cbn_if_ahb
   // decode the registered address phase
   assign decode = (phase == IDLE) && select_q && ready_q;
   assign transfer = decode && trans_q[1];
+  assign register_read = transfer && !write_q && size_q == 3'b010;
   assign is_buffer = address_q[12];
   assign is_rx = address_q[11];
   assign buffer_word = address_q[10:2];
@@ -309,6 +311,12 @@ module cbn_if_ahb
       error_counted <= 1'b0;
       case (phase)
         IDLE: begin
+          // load register read data on the access alone
+          // Every other access in this phase leaves read_value at zero, so the data register is loaded without
+          // waiting for the refusal checks.
+          if (register_read) begin
+            hrdata <= read_value;
+          end
           if (decode) begin
             held_port <= port_number[PORT_BITS-1:0];
             held_count <= !is_global;
@@ -343,9 +351,6 @@ module cbn_if_ahb
             end else begin
               phase <= LAST;
               hreadyout <= 1'b1;
-              if (transfer && !write_q) begin
-                hrdata <= read_value;
-              end
             end
           end else begin
             hreadyout <= !hsel;

@@ -7,7 +7,7 @@ module cbn_if_noc_ports
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          scan_en,
-  input  logic                          host_up,
+  input  logic                          host_seen,
   input  logic [PORTS-1:0]              host_enable,
   input  logic [PORTS-1:0]              host_send,
   input  logic [PORTS-1:0]              host_event,
@@ -106,6 +106,7 @@ module cbn_if_noc_ports
     return count == 8'hFF ? count : count + 8'd1;
   endfunction
 
+  logic                     host_up;
   logic [PORTS-1:0]         enable_sync;
   logic [PORTS-1:0]         flip_sync;
   logic [PORTS-1:0][7:0]    host_pointer_sync;
@@ -146,6 +147,16 @@ module cbn_if_noc_ports
   logic [7:0]               tx_count_next;
   logic [7:0]               rx_count_next;
   logic [7:0]               rx_count_selected;
+
+  // register the host-up flag locally
+  // Each NoC unit keeps its own copy of the synchronized flag, so no single register drives every decision.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_up <= 1'b0;
+    end else begin
+      host_up <= host_seen;
+    end
+  end
 
   // synchronize host values
   cbn_sync #(
@@ -450,8 +461,8 @@ module cbn_if_noc_ports
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       ring_last[p] = &(7'(gray_to_binary(pointer[p])) | (7'h7F << host_depth[p]));
-      tx_on[p] = host_up && active[p] && host_send[p];
-      rx_on[p] = host_up && active[p] && !host_send[p];
+      tx_on[p] = active[p] && host_send[p];
+      rx_on[p] = active[p] && !host_send[p];
       tx_loaded[p] = !host_event[p] || (pointer[p] != host_pointer_sync[p]);
       port_length[p] = host_length[p];
       port_base[p] = host_base[p];

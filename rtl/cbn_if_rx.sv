@@ -8,7 +8,7 @@ module cbn_if_rx
   input  logic                   rst_n,
   input  dst_word_t              dst_word,
   input  logic [31:0]            time_low,
-  input  logic                   host_up,
+  input  logic                   host_seen,
   input  logic [PORTS-1:0]       port_on,
   input  logic                   port_full,
   input  logic                   port_almost_full,
@@ -42,6 +42,15 @@ module cbn_if_rx
   } rx_state_t;
 
   dst_word_t            word;
+  logic                 host_up;
+  logic                 early_match;
+  logic [8:0]           early_length;
+  logic [8:0]           early_base;
+  logic                 early_event;
+  logic                 next_match;
+  logic [8:0]           next_length;
+  logic [8:0]           next_base;
+  logic                 next_event;
   rx_state_t            state;
   logic                 selected_on;
   logic                 selected_full;
@@ -67,17 +76,56 @@ module cbn_if_rx
   logic [PORT_BITS-1:0] settle_port;
   logic [8:0]           settle_offset;
 
+  // register the host-up flag locally
+  // Each NoC unit keeps its own copy of the synchronized flag, so no single register drives every decision.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_up <= 1'b0;
+    end else begin
+      host_up <= host_seen;
+    end
+  end
+
+  // look up the configuration of the arriving word's port
+  // Look up the fields one cycle ahead and register them with the word. The port and length hold through the
+  // window, and the host fields of a port are stable from well before it becomes active until after it is off,
+  // so they are used only while the port is active. The active flag and the ring state are taken in the
+  // decision cycle.
+  always_comb begin
+    next_length = '0;
+    next_base = '0;
+    next_event = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (dst_word.port == PORT_BITS'(p)) begin
+        next_length = port_length[p];
+        next_base = port_base[p];
+        next_event = port_event[p];
+      end
+    end
+  end
+
+  assign next_match = {3'b000, next_length} == dst_word.length;
+
   // destination input register (E0+4)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word <= '0;
+      early_match <= 1'b0;
+      early_length <= '0;
+      early_base <= '0;
+      early_event <= 1'b0;
     end else begin
       word <= dst_word;
+      early_match <= next_match;
+      early_length <= next_length;
+      early_base <= next_base;
+      early_event <= next_event;
     end
   end
 
   // look up the window's port
-  // The fields of a port that is off are held at zero because they cross from the host domain.
+  // The length and flags of a port that is off are held at zero. The entry address is left unmasked to keep
+  // the active flag off the address path, and it is written only for an accepted message.
   always_comb begin
     selected_on = 1'b0;
     selected_full = 1'b0;
@@ -92,18 +140,16 @@ module cbn_if_rx
         selected_full = port_full;
         selected_almost_full = port_almost_full;
         selected_last = port_last[p];
-        selected_length = port_length[p];
-        selected_base = port_base[p];
-        selected_offset = port_event[p] ? ring_offset[p] : 9'd0;
+        selected_length = early_length;
+        selected_base = early_base;
+        selected_offset = early_event ? ring_offset[p] : 9'd0;
       end
     end
+    selected_on = selected_on && host_up;
     if (!selected_on) begin
       selected_full = 1'b0;
       selected_almost_full = 1'b0;
-      selected_last = 1'b0;
       selected_length = '0;
-      selected_base = '0;
-      selected_offset = '0;
     end
   end
 
@@ -128,7 +174,7 @@ module cbn_if_rx
 
   // decide in the window's first cycle (E0+5)
   assign offered = word.first && word.valid && selected_on;
-  assign length_match = {3'b000, selected_length} == word.length;
+  assign length_match = early_match;
   assign ring_full = pending ? selected_almost_full : selected_full;
   assign accept = offered && length_match && !ring_full;
   assign message_start = accept;

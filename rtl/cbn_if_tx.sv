@@ -6,7 +6,7 @@ module cbn_if_tx
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   host_up,
+  input  logic                   host_seen,
   input  src_cmd_t               src_cmd,
   input  logic [PORTS-1:0]       port_on,
   input  logic [PORTS-1:0]       port_loaded,
@@ -29,6 +29,15 @@ module cbn_if_tx
 );
 
   src_cmd_t               command;
+  logic                   host_up;
+  logic                   early_match;
+  logic [8:0]             early_length;
+  logic [8:0]             early_base;
+  logic                   early_event;
+  logic                   next_match;
+  logic [8:0]             next_length;
+  logic [8:0]             next_base;
+  logic                   next_event;
   logic                   selected_on;
   logic                   selected_loaded;
   logic [8:0]             selected_length;
@@ -49,12 +58,49 @@ module cbn_if_tx
   logic                   read_valid;
   logic [31:0]            read_data;
 
+  // register the host-up flag locally
+  // Each NoC unit keeps its own copy of the synchronized flag, so no single register drives every decision.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_up <= 1'b0;
+    end else begin
+      host_up <= host_seen;
+    end
+  end
+
+  // look up the configuration of the commanded port
+  // Look up the fields from the dispatcher's command and register them with it. The host fields of a port are
+  // stable from well before it becomes active until after it is off, so they are used only while the port is
+  // active. The active flag, buffer select and ring state are taken at E0-3.
+  always_comb begin
+    next_length = '0;
+    next_base = '0;
+    next_event = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (src_cmd.port == PORT_BITS'(p)) begin
+        next_length = port_length[p];
+        next_base = port_base[p];
+        next_event = port_event[p];
+      end
+    end
+  end
+
+  assign next_match = {3'b000, next_length} == src_cmd.length;
+
   // command register (E0-4)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       command <= '0;
+      early_match <= 1'b0;
+      early_length <= '0;
+      early_base <= '0;
+      early_event <= 1'b0;
     end else begin
       command <= src_cmd;
+      early_match <= next_match;
+      early_length <= next_length;
+      early_base <= next_base;
+      early_event <= next_event;
     end
   end
 
@@ -72,13 +118,14 @@ module cbn_if_tx
       if (command.port == PORT_BITS'(p)) begin
         selected_on = port_on[p];
         selected_loaded = port_loaded[p];
-        selected_length = port_length[p];
-        selected_base = port_base[p];
-        selected_event = port_event[p];
+        selected_length = early_length;
+        selected_base = early_base;
+        selected_event = early_event;
         selected_select = port_select[p];
         selected_ring = ring_offset[p];
       end
     end
+    selected_on = selected_on && host_up;
     if (selected_event) begin
       selected_offset = selected_ring;
     end else if (selected_select) begin
@@ -96,7 +143,7 @@ module cbn_if_tx
   assign selected_start = selected_base + selected_offset;
 
   // decide at E0-3
-  assign length_match = {3'b000, selected_length} == command.length;
+  assign length_match = early_match;
   assign send = command.valid && selected_on && length_match && selected_loaded && !issuing;
 
   // address sequence at TX port B
