@@ -3,9 +3,8 @@ Physical flow
 
 Cloudbank-NOC is placed flat in IHP SG13G2 with OpenROAD-flow-scripts (ORFS). The
 stock flow does the work, and the project adds its own hooks for the outline, the
-macro rows, the pins, the power grid and the scan flops. This document covers the
-flow up to detailed placement, the floorplan and how its sizes are derived, the power
-grid, and the timing constraints with the reason for every exception.
+macro rows, the pins, the power grid and the scan flops. The flow currently ends with
+detailed placement and the checks on the placed design.
 
 Running the flow
 ----------------
@@ -27,8 +26,9 @@ runs the stages before it when needed.
      - ``logs/.../2_*.log``
    * - ``make place``
      - ``placed.odb``, ``images/layout.png``, ``images/grid.png``,
-       ``images/density.png``
-     - ``logs/.../3_*.log``, ``logs/.../3_check_*.log``
+       ``images/density.png`` and ``images/density.csv``
+     - ``logs/.../3_*.log``, ``logs/.../3_place_timing.log``,
+       ``logs/.../3_check_*.log``
 
 The ORFS work area is ``build/flow`` itself, so the stage databases
 (``1_synth.odb`` to ``3_5_place_dp.odb``) stay in
@@ -52,7 +52,7 @@ of them differs, that stage is cleaned and rerun, and the later stages follow.
      - ``flow/floorplan.mk`` and the hooks ``outline.tcl``, ``floorplan.tcl``,
        ``pins.tcl``, ``rows.tcl``, ``pdn.tcl``, ``tracks.tcl``, ``fastroute.tcl``
    * - place
-     - ``flow/place.mk``, ``flow/place.tcl``
+     - ``flow/place.mk``, ``flow/resize.tcl``, ``flow/place.tcl``
 
 You can run the flow on other sources, for example a test netlist, with
 ``make place FLOW_RTL=dir FLOW_BUILD=build/flow/other``.
@@ -69,9 +69,12 @@ netlist, so every cell name starts with its instance path (for example
 ``g_comm_if[0].u_comm_if/u_tx_buffer/u_macro``). The floorplan finds the macros by
 that path. ABC maps with its area script (``ABC_AREA = 1``), which on this kit gives
 faster logic than the speed script, and the buffers that ABC inserts are removed
-before floorplanning (``REMOVE_ABC_BUFFERS = 1``). The SRAM Liberty views are read
-as black boxes. Clock gates are the ``sg13g2_slgcp_1`` cells that the RTL instantiates
-through ``cbn_clock_gate``; the flow infers none of its own.
+before floorplanning (``REMOVE_ABC_BUFFERS = 1``). The generic ABC pass inside
+Yosys's ``synth`` is skipped (``SYNTH_ARGS = -noabc``), because it folds the time
+base's Kogge-Stone adder into a carry chain that the mapping pass cannot undo (run
+``p02``). The SRAM Liberty views are read as black boxes. The clock gates are the
+``sg13g2_slgcp_1`` cells that the RTL instantiates through ``cbn_clock_gate``, and
+the flow infers none of its own.
 
 Floorplan
 ~~~~~~~~~
@@ -107,8 +110,9 @@ Floorplan
 
 The macro placer of ORFS finds all nine macros fixed and skips its own placement.
 ``scan_replace`` runs in the floorplan step because it fails on this kit once the
-power grid exists. Each scan flop's enable is then connected to ``scan_en``. The scan
-data inputs stay open until the chains are stitched.
+power grid exists. The scan data inputs and enables of the new flops stay open until
+the chains are stitched, and the step that stitches them must also buffer
+``scan_en``, which reaches every flop.
 
 Placement
 ~~~~~~~~~
@@ -120,13 +124,22 @@ view at -40 C. SRAM hold figures at the fast corner therefore rest on that pairi
 and are estimates.
 
 Global placement is routability driven and not timing driven
-(``GPL_TIMING_DRIVEN = 0``) at a target density of 0.60. Ports are buffered, then
-``repair_design`` fixes slew, capacitance and fanout, and detailed placement
-legalizes. ``flow/place.tcl`` runs ``global_connect`` afterwards, because the buffers
-that repair adds have no supply connection until then.
+(``GPL_TIMING_DRIVEN = 0``) at a target density of 0.60. Ports are buffered. Then
+``flow/resize.tcl`` buffers the high-fanout nets with ``repair_design
+-pre_placement``. The stock ``repair_design`` estimates a net again after every
+buffer it adds, and it spent over 40 minutes on the nets with the largest fanout
+(the synchronized resets reach up to 12,000 flops, run ``p01``). The stock
+``repair_design`` then fixes the remaining slew, capacitance and fanout, and detailed
+placement legalizes. ``flow/place.tcl`` runs ``global_connect`` afterwards, because
+the buffers that repair adds have no supply connection until then. The stock metrics
+reports are skipped (``SKIP_REPORT_METRICS = 1``) because they took minutes a stage,
+and ``scripts/place_timing.tcl`` reports the placed timing instead.
 
-At the end, ``make place`` writes the pictures and runs the two checks described
-under `Checks`_. It fails when either check fails.
+At the end, ``make place`` writes the pictures (``scripts/place_images.tcl``), the
+timing report (``scripts/place_timing.tcl``: slack per clock at the slow corner, the
+failing endpoints counted by start and end unit, hold at both corners, and the worst
+path of each clock in full), and runs the two checks described under `Checks`_. It
+fails when either check fails.
 
 Floorplan
 ---------
@@ -165,7 +178,7 @@ utilization, and is four times as wide as it is tall:
    A = \frac{C + M}{0.52}, \qquad H = \sqrt{A / 4}, \qquad W = 4H
 
 *H* is rounded up to whole rows (3.78 um) and *W* to whole sites (0.48 um). The die
-adds a margin of 4.8 um (5.04 um in y, whole rows) on each side for the pins.
+adds a margin of 4.8 um in x and 7.56 um in y (two rows) on each side for the pins.
 ``outline.tcl`` takes *C* and *M* from the netlist as loaded after synthesis and
 prints them with the result, so the outline follows the netlist.
 
@@ -261,8 +274,8 @@ Constraints
 -----------
 
 ``constraints/cloudbank_noc.sdc`` holds both modes. The mode comes from
-``CBN_MODE`` (``func`` or ``shift``, as a Tcl or an environment variable); the flow
-reads it without one and times ``func``. The file works before and after the clock
+``CBN_MODE`` (``func`` or ``shift``, as a Tcl or an environment variable). The flow
+sets no mode and so times ``func``. Sign-off sets the mode for each of its sessions. The file works before and after the clock
 tree. The clocks are ideal until ``::clock_tree_built`` is set, and then propagated.
 The port delays come from ``at_mean_arrival`` (``/opt/signoff/sdc.tcl``), which gives
 ``-clock`` before the tree and adds a reference pin at the mean register arrival
@@ -383,11 +396,12 @@ progress and its findings and fails with an error when any finding remains.
 ``scripts/check_placed.tcl`` runs once for each mode. It reads the constraints, and
 fails on any warning or error that they raise (a name that matches nothing). It
 fails on every endpoint that ``check_setup`` reports unconstrained, on unclocked
-registers and on combinational loops. The scan data inputs of the unstitched chains
-float, so they are counted apart and not failed. It then fails on a macro that is
-not fixed, lies outside the core, is off the manufacturing grid or overlaps another,
-on any ``check_placement`` violation, on a supply pin that is not on a supply net,
-and on any ``check_power_grid`` finding for ``VDD`` or ``VSS``.
+registers and on combinational loops. The scan data and enable pins of the
+unstitched chains have no driver yet, so they are counted apart and not failed. The
+run in ``func`` then checks the layout. It fails on a macro that is not fixed, lies
+outside the core, is off the manufacturing grid or overlaps another, on any
+``check_placement`` violation, on a supply pin that is not on a supply net, and on
+any ``check_power_grid`` finding for ``VDD`` or ``VSS``.
 
 ``scripts/check_floorplan.tcl`` holds the design and the settings to the floorplan and
 scan targets. It fails when the utilization at the floorplan (the synthesized area
@@ -406,8 +420,9 @@ Both checks were seen to fail on bad input:
 - ``check_placed.tcl`` failed on a placement of a test netlist before ``place.tcl``
   existed, with 7,714 supply pins of repair buffers on no net (``FAIL supply pin
   .../fanout7023/VDD is not on a POWER net``). It failed again on a scratch copy of
-  the placed database in which one SRAM's ``VDDARRAY!`` was disconnected (see
-  `Results`_).
+  the ``p02`` database in which ``VDDARRAY!`` of RX buffer 1 was disconnected by
+  ``[$inst findITerm VDDARRAY!] disconnect``: ``FAIL supply pin
+  g_comm_if\[1\].u_comm_if/u_rx_buffer/u_macro/VDDARRAY! is not on a POWER net``.
 - ``check_floorplan.tcl`` failed on a test netlist that was floorplanned at 48%
   (``CBN_UTILIZATION=0.48`` on the command line): ``FAIL setting CBN_UTILIZATION is
   0.48, expected 0.52`` and ``FAIL utilization at the floorplan 48.0%, target 52%``.
@@ -415,4 +430,78 @@ Both checks were seen to fail on bad input:
 Results
 -------
 
-Results are filled in from the runs in ``runs/``.
+``runs/runs.csv`` lists every placement run, and ``runs/p01.rst`` to
+``runs/p03.rst`` record what each one decided. The figures below are from run
+``p03`` (commit ``5297e39``, ``PORTS = 8``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planning estimate
+     - Run ``p03``
+   * - Synthesized cell area (um2)
+     - 550,000
+     - 1,395,798 (88,614 cells, 14,810 flops)
+   * - Core (um)
+     - 3,828 x 957
+     - 4,611.84 x 1,152.90
+   * - Die (um)
+     -
+     - 4,621.44 x 1,168.02
+   * - Utilization at the floorplan
+     - 52%
+     - 51.7%
+   * - Host pin gaps (um)
+     - 272
+     - 467.47
+   * - Gateway and bridge pin gaps (um)
+     - 141
+     - 532.70
+   * - Channel height (um)
+     - 517
+     - 713.36
+   * - Placed instances, design area (um2)
+     -
+     - 96,463, 2,914,138
+
+Placed timing at the slow corner, with placement parasitics, ideal clocks and no
+setup repair, is far from the target of 5% of each period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Setup WNS (ns)
+     - Failing endpoints
+     - Worst path, by unit
+   * - ``clk_noc``
+     - -2.752
+     - 570
+     - ``u_rx`` to ``u_noc_ports`` in ``g_comm_if[0]``
+   * - ``clk_host``
+     - -0.591
+     - 68
+     - ``u_ahb`` through ``u_host_ports`` to ``u_ahb`` in ``g_comm_if[2]``
+   * - ``pclk``
+     - +10.757
+     - 0
+     - APB input to ``u_apb_regs``
+
+Hold before the tree misses by 0.696 ns at the slow corner, all at SRAM data and
+address inputs. A trial of ORFS's ``place_repair_timing`` step on the same database
+(``runs/p03.rst``) brought ``clk_noc`` to -0.681 ns, ``clk_host`` to -0.035 ns and
+hold to +0.006 ns. What it left on ``clk_noc`` is the TX buffer read, whose read
+register is placed too far from the SRAM's pins. The placer's congestion estimate
+left 0.82% of the routing tiles overflowed.
+``signoff run --early`` on the ``p02`` database passed ``sdc``, ``constrained`` and
+``exceptions`` (SIGNOFF PARTIAL).
+
+What was not run
+----------------
+
+The flow was run to detailed placement only. The clock tree hook
+(``flow/post_cts.tcl``) and the settings for the clock tree have not been run. The
+scan chains are not stitched, so shift-mode timing covers no chain yet. The figures
+at the fast corner pair the cells at -40 C with the SRAMs at -55 C and are estimates
+for the SRAM paths.

@@ -1,0 +1,138 @@
+# Cloudbank-NOC constraints
+
+source /opt/signoff/sdc.tcl
+
+# Mode: func (the default, and the flow's) or shift, from CBN_MODE
+set mode func
+if {[info exists ::env(CBN_MODE)]} { set mode $::env(CBN_MODE) }
+if {[info exists ::CBN_MODE]} { set mode $::CBN_MODE }
+if {$mode ni {func shift}} { error "cloudbank_noc.sdc: unknown mode $mode" }
+
+# Periods and port budgets by mode (ns)
+if {$mode eq "func"} {
+  array set period {clk_noc 8.0 clk_host 10.0 pclk 20.0}
+  array set budget {host 3.5 gateway 3.6 bridge 4.4 tref 3.2 apb 8.0 scan 2.0}
+} else {
+  array set period {clk_noc 40.0 clk_host 40.0 pclk 40.0}
+  array set budget {host 10.0 gateway 10.0 bridge 10.0 tref 10.0 apb 10.0 scan 10.0}
+}
+
+# Clocks, with setup uncertainty at 3% of the period
+foreach clock {clk_noc clk_host pclk} {
+  create_clock -name $clock -period $period($clock) [get_ports $clock]
+  set_clock_uncertainty -setup [expr {0.03 * $period($clock)}] [get_clocks $clock]
+  set_clock_uncertainty -hold 0.04 [get_clocks $clock]
+}
+
+# Propagate the clocks once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Scan control
+if {$mode eq "func"} {
+  # Hold scan_mode at 0: the reset synchronizers and clock gates take their functional inputs.
+  set_case_analysis 0 [get_ports scan_mode]
+  # Hold scan_en at 0: every scan flop captures its functional input.
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Hold scan_mode at 1: the tester drives the resets directly and the clock gates pass the clock.
+  set_case_analysis 1 [get_ports scan_mode]
+  # Hold scan_en at 1: every scan flop takes its scan input, so the chains are the timed paths.
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# Drivers, loads and transition
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_max_transition 1.2 [current_design]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port budgets count from the mean clock arrival at the registers
+set noc_arrival [at_mean_arrival clk_noc]
+set host_arrival [at_mean_arrival clk_host]
+set apb_arrival [at_mean_arrival pclk]
+
+# Host ports (AHB-Lite and irq), clk_host
+set host_inputs [get_ports -filter "direction == input" host*]
+set host_outputs [get_ports -filter "direction == output" host*]
+set_input_delay {*}$host_arrival -max $budget(host) $host_inputs
+set_input_delay {*}$host_arrival -min 0.0 $host_inputs
+set_output_delay {*}$host_arrival -max $budget(host) $host_outputs
+set_output_delay {*}$host_arrival -min 0.0 $host_outputs
+
+# Gateway link, clk_noc
+set gateway_inputs [get_ports -filter "direction == input" gw_*]
+set gateway_outputs [get_ports -filter "direction == output" gw_*]
+set_input_delay {*}$noc_arrival -max $budget(gateway) $gateway_inputs
+set_input_delay {*}$noc_arrival -min 0.0 $gateway_inputs
+set_output_delay {*}$noc_arrival -max $budget(gateway) $gateway_outputs
+set_output_delay {*}$noc_arrival -min 0.0 $gateway_outputs
+
+# Bridge link, clk_noc
+set bridge_inputs [get_ports -filter "direction == input" br_*]
+set bridge_outputs [get_ports -filter "direction == output" br_*]
+set_input_delay {*}$noc_arrival -max $budget(bridge) $bridge_inputs
+set_input_delay {*}$noc_arrival -min 0.0 $bridge_inputs
+set_output_delay {*}$noc_arrival -max $budget(bridge) $bridge_outputs
+set_output_delay {*}$noc_arrival -min 0.0 $bridge_outputs
+
+# Time reference, clk_noc
+set tref_inputs [get_ports -filter "direction == input" tref_*]
+set tref_outputs [get_ports -filter "direction == output" tref_*]
+set_input_delay {*}$noc_arrival -max $budget(tref) $tref_inputs
+set_input_delay {*}$noc_arrival -min 0.0 $tref_inputs
+set_output_delay {*}$noc_arrival -max $budget(tref) $tref_outputs
+set_output_delay {*}$noc_arrival -min 0.0 $tref_outputs
+
+# APB, pclk
+set apb_inputs [get_ports -filter "direction == input" apb_*]
+set apb_outputs [get_ports -filter "direction == output" apb_*]
+set_input_delay {*}$apb_arrival -max $budget(apb) $apb_inputs
+set_input_delay {*}$apb_arrival -min 0.0 $apb_inputs
+set_output_delay {*}$apb_arrival -max $budget(apb) $apb_outputs
+set_output_delay {*}$apb_arrival -min 0.0 $apb_outputs
+
+# Scan data: a chain may lie in any domain, so each port is timed against all three clocks
+foreach arrival [list $noc_arrival $host_arrival $apb_arrival] {
+  set_input_delay {*}$arrival -max $budget(scan) -add_delay [get_ports scan_in*]
+  set_input_delay {*}$arrival -min 0.0 -add_delay [get_ports scan_in*]
+  set_output_delay {*}$arrival -max $budget(scan) -add_delay [get_ports scan_out*]
+  set_output_delay {*}$arrival -min 0.0 -add_delay [get_ports scan_out*]
+}
+
+# Asynchronous resets
+# Bound each reset input by one clk_noc period: the resets are asserted asynchronously and released
+# through two-stage synchronizers (in shift the tester holds them), so only their arrival is timed.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {noc_rst_n host_rst_n presetn}]
+# No hold relation exists between an asynchronous reset input and any clock.
+set_false_path -hold -from [get_ports {noc_rst_n host_rst_n presetn}]
+
+# Crossings between the asynchronous clocks
+# In func every crossing ends in a two-stage synchronizer, or carries data that a handshake or a Gray
+# pointer holds stable until it is sampled, so each path is bounded by one clk_noc period and has no
+# hold relation. In shift the tester drives the three clocks in phase, so the chains that change
+# domain through a lockup latch are timed as synchronous paths, with no exception.
+if {$mode eq "func"} {
+  # clk_noc to clk_host: bounded by one clk_noc period
+  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_noc] -to [get_clocks clk_host]
+  # clk_noc to clk_host: asynchronous, no hold relation
+  set_false_path -hold -from [get_clocks clk_noc] -to [get_clocks clk_host]
+  # clk_host to clk_noc: bounded by one clk_noc period
+  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_noc]
+  # clk_host to clk_noc: asynchronous, no hold relation
+  set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_noc]
+  # clk_noc to pclk: bounded by one clk_noc period
+  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_noc] -to [get_clocks pclk]
+  # clk_noc to pclk: asynchronous, no hold relation
+  set_false_path -hold -from [get_clocks clk_noc] -to [get_clocks pclk]
+  # pclk to clk_noc: bounded by one clk_noc period
+  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_noc]
+  # pclk to clk_noc: asynchronous, no hold relation
+  set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_noc]
+}

@@ -1,0 +1,30 @@
+# Cloudbank-NOC flow settings
+
+# FLOW_INPUTS is the run-time copy of the repository under build/flow/inputs
+export DESIGN_NAME = cloudbank_noc
+export DESIGN_NICKNAME = cloudbank_noc
+export PLATFORM = ihp-sg13g2
+export FLOW_VARIANT = base
+
+# SRAM views
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+# Pair the cells' fast corner (1.32 V, -40 C) with the SRAMs' fast view at -55 C, because the kit
+# ships no SRAM view at the cells' temperature. SRAM hold figures at that corner are estimates.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Leave out the stock metrics reports, which take minutes a stage at this size;
+# scripts/place_timing.tcl reports the placed timing
+export SKIP_REPORT_METRICS = 1
+
+include $(FLOW_INPUTS)/flow/synth.mk
+include $(FLOW_INPUTS)/flow/floorplan.mk
+include $(FLOW_INPUTS)/flow/place.mk

@@ -1,0 +1,80 @@
+# OpenROAD flow through placement
+
+FLOW_BUILD ?= build/flow
+FLOW_RTL ?= rtl
+FLOW_INPUTS := $(abspath $(FLOW_BUILD))/inputs
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+FLOW_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/cloudbank_noc/base
+FLOW_THREADS := 8
+
+ORFS_ARGS = --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_INPUTS)/flow/config.mk FLOW_INPUTS=$(FLOW_INPUTS) \
+  WORK_HOME=$(abspath $(FLOW_BUILD)) NUM_CORES=$(FLOW_THREADS)
+ORFS_MAKE = $(MAKE) $(ORFS_ARGS)
+
+# Clean with a plain make, so that 'make -n' cleans nothing
+ORFS_CLEAN = make $(ORFS_ARGS)
+
+# Inputs of each stage, by content
+FLOW_SYNTH_INPUTS = $(sort $(wildcard $(FLOW_RTL)/*.sv)) flow/config.mk flow/synth.mk constraints/cloudbank_noc.sdc
+FLOW_FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/pins.tcl \
+  flow/rows.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
+FLOW_PLACE_INPUTS = flow/place.mk flow/resize.tcl flow/place.tcl
+
+# Clean a stage in the flow when the content of its inputs changed since its last run
+define flow_restart
+	@mkdir -p $(FLOW_STAMPS)
+	@sha256sum $(2) > $(FLOW_STAMPS)/$(1).new
+	@if ! cmp -s $(FLOW_STAMPS)/$(1).new $(FLOW_STAMPS)/$(1).sum; then \
+	  echo "flow: $(1) inputs changed, restarting from $(1)"; \
+	  $(ORFS_CLEAN) clean_$(1) > /dev/null; \
+	fi
+	@mv $(FLOW_STAMPS)/$(1).new $(FLOW_STAMPS)/$(1).sum
+endef
+
+define newline
+
+
+endef
+
+# Copy a result out of the flow only when its content changed
+define flow_publish
+	@cmp -s $(1) $(2) || cp $(1) $(2)
+endef
+
+.PHONY: flow-inputs synth floorplan place flow-clean
+
+# Mirror the sources into build/flow/inputs by content, so that a touched file restarts nothing
+flow-inputs:
+	@mkdir -p $(FLOW_INPUTS)/rtl
+	@rsync -rc --delete $(FLOW_RTL)/ $(FLOW_INPUTS)/rtl/
+	@rsync -rc --delete flow constraints $(FLOW_INPUTS)/
+
+synth: flow-inputs
+	$(call flow_restart,synth,$(FLOW_SYNTH_INPUTS))
+	$(ORFS_MAKE) synth
+	$(call flow_publish,$(FLOW_RESULTS)/1_2_yosys.v,$(FLOW_BUILD)/synth.v)
+
+floorplan: synth
+	$(call flow_restart,floorplan,$(FLOW_FLOORPLAN_INPUTS))
+	$(ORFS_MAKE) floorplan
+	$(call flow_publish,$(FLOW_RESULTS)/2_floorplan.odb,$(FLOW_BUILD)/floorplan.odb)
+
+place: floorplan
+	$(call flow_restart,place,$(FLOW_PLACE_INPUTS))
+	$(ORFS_MAKE) place
+	$(ORFS_MAKE) place_repair_timing
+	$(call flow_publish,$(FLOW_RESULTS)/3_6_place_repair_timing.odb,$(FLOW_BUILD)/placed.odb)
+	@mkdir -p $(FLOW_BUILD)/images
+	QT_QPA_PLATFORM=offscreen CBN_ODB=$(abspath $(FLOW_BUILD))/placed.odb CBN_IMAGES=$(abspath $(FLOW_BUILD))/images \
+	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/place_images.tcl > $(FLOW_BUILD)/images/place_images.log 2>&1
+	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath scripts/place_timing.tcl) RUN_LOG_NAME_STEM=3_place_timing \
+	  CBN_ROOT=$(CURDIR) CBN_ODB=$(abspath $(FLOW_BUILD))/placed.odb
+	$(foreach mode,func shift,$(ORFS_MAKE) run RUN_SCRIPT=$(abspath scripts/check_placed.tcl) \
+	  RUN_LOG_NAME_STEM=3_check_placed_$(mode) CBN_MODE=$(mode) CBN_ROOT=$(CURDIR) \
+	  CBN_ODB=$(abspath $(FLOW_BUILD))/placed.odb$(newline))
+	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=3_check_floorplan \
+	  CBN_ROOT=$(CURDIR) CBN_ODB=$(abspath $(FLOW_BUILD))/placed.odb
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
