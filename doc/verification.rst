@@ -69,3 +69,42 @@ resets and samples every control output (``hreadyout``, ``hresp``, ``irq``, the 
 outputs and requests, ``apb_pready``, ``apb_pslverr``, ``scan_out`` and ``tref_time``) for 50 NoC cycles. An
 unknown value fails it. The planted fault ``tests/faults/xprop_unreset_valid.patch`` removes the reset of a link's
 ``out_valid`` register and makes it fail, and sign-off's faults check plants it again on every full run.
+
+Results
+-------
+
+Sign-off's ``bench`` check passed all twelve runs on the RTL of commit 8bd10d9 (17 of 17 items, 47 s including
+the build). The figures of that run are below. The runs took 11.8 s together after a build of about 65 s with
+sign-off's Verilator settings, against the 40 s that sign-off allows.
+
+=================================  ===========  ==========
+Figure                             Goal         Measured
+=================================  ===========  ==========
+``bench_xbar_words_per_kcycle``    >= 5,625     5,625
+``bench_slot_latency_cycles``      <= 6         6
+``bench_cycles`` (workload)        ..           29,343
+=================================  ===========  ==========
+
+What was not run: coverage (taken from RTL freeze on), the bench on the synthesized and final netlists, and the
+scan shift simulation. Sign-off's mutants check fails before it draws a mutant, because the bench does not pass
+on the RTL as Yosys reads it for mutation (``signoff/pending``).
+
+Known weaknesses
+----------------
+
+These were found by reasoning or by unit tests and are not covered by a failing test yet.
+
+* An APB access in the fourth ``pclk`` cycle after ``presetn`` rises is refused when the reset synchronizer's first
+  stage resolves late, one cycle later than the specification's bound.
+* The receive and send engines register a port's ``CFG`` fields every cycle from the host domain and rely on them
+  being stable while the port is active. The specification only lets ``CFG`` change while ``ENABLE`` and ``ACTIVE``
+  are 0, so the values are settled, but the NoC copy is not held at zero while the port is off, and the crossing
+  is not yet described to the crossing check.
+* The register after each peer-up synchronizer is used without a further stage, so a reset edge that meets its
+  clock edge can leave it metastable for one cycle.
+* A slot of length 0 would match a port whose ``LENGTH`` is 0. Check rule 4 keeps such slots out of every accepted
+  table, so the case cannot arise from a checked table.
+* A send event ring's read pointer advances at the edge of the last read rather than the edge after it, so that a
+  slot of the same port one guard cycle later cannot send the same entry twice.
+* If the loader falls behind at a cluster-cycle wrap, it restarts and that cluster cycle fires nothing, with no
+  status bit. A table that passes the loader credit does not cause it in any unit test run so far.
