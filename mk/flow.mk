@@ -10,7 +10,8 @@ FLOW_THREADS := 8
 ORFS_ARGS = --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_INPUTS)/flow/config.mk FLOW_INPUTS=$(FLOW_INPUTS) \
   WORK_HOME=$(abspath $(FLOW_BUILD)) NUM_CORES=$(FLOW_THREADS)
-ORFS_MAKE = $(MAKE) $(ORFS_ARGS)
+# Run ORFS serially: its own rules are not safe under a parallel make that calls this one.
+ORFS_MAKE = $(MAKE) -j1 $(ORFS_ARGS)
 
 # Clean with a plain make, so that 'make -n' cleans nothing
 ORFS_CLEAN = make $(ORFS_ARGS)
