@@ -74,7 +74,7 @@ Results
 -------
 
 Sign-off's ``bench`` check passed all twelve runs on the RTL of commit 8bd10d9 (17 of 17 items, 47 s including
-the build). The figures of that run are below. The runs took 11.8 s together after a build of about 65 s with
+the build), and again on the RTL of commit c7a5d6e after the timing changes (43 s). The figures of that run are below. The runs took 11.8 s together after a build of about 65 s with
 sign-off's Verilator settings, against the 40 s that sign-off allows.
 
 =================================  ===========  ==========

@@ -23,8 +23,8 @@ trees, routing, GDS, the hand-off views and the ECO revision do not yet. What is
 | `clk_host` setup at the slow corner | 10.0 ns, 0.30 ns uncertainty | WNS -0.060 ns after placement and setup repair | run p04 |
 | `pclk` setup at the slow corner | 20.0 ns, 0.60 ns uncertainty | WNS +10.81 ns after placement | run p04 |
 | Hold, slow and fast corner | 40 ps uncertainty | -0.003 ns slow, +0.008 ns fast, ideal clocks, at SRAM inputs | run p04 |
-| Crossbar throughput | at least 5,625 words per 1,000 cycles | 5,625 | bench `workload`, commit 8bd10d9 |
-| Slot instant to first word | at most 6 cycles | 6 on all 36 source and destination pairs | bench `workload`, commit 8bd10d9 |
+| Crossbar throughput | at least 5,625 words per 1,000 cycles | 5,625 | bench `workload` in sign-off's bench check, RTL of commit c7a5d6e |
+| Slot instant to first word | at most 6 cycles | 6 on all 36 source and destination pairs | bench `workload` in sign-off's bench check, RTL of commit c7a5d6e |
 | Starting utilization | 52% | 51.8% at the floorplan | run p04 |
 | Outline | 4:1 rectangle, pin gaps at least 60 um | core 4,566.24 x 1,141.56 um, gaps 456 um (north) and 510 um (south) | run p04 |
 | Size | about 31,000 instances, 8 to 24 message ports | 92,270 placed instances at 8 ports, see below | run p04 |
