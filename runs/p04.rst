@@ -63,3 +63,6 @@ this run records the limit rather than closing it.
 
 Not checked: hold is judged with ideal clocks, and the repair inserted 283 hold buffers that the clock tree will
 make partly unnecessary.
+
+A clean clone of commit 7ae45d7 (same RTL and flow settings) gave the same figures to the picosecond under
+``make ci``, whose whole run took 31 minutes with sign-off's function checks beside the flow.

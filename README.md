@@ -47,7 +47,7 @@ kit in `$PDK_ROOT`, Yosys with its slang frontend, Verilator, Icarus Verilog and
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of the continuous integration (about 30 minutes, over the 20-minute aim, because placement alone takes 24): sign-off's lock, design, bench and mutants checks, beside the flow through global placement with its checks, `signoff --early` on the placed database and the four-state reset check |
+| `make ci` | the test command of the continuous integration (31 minutes on a clean clone, over the 20-minute aim, because placement alone takes 24): sign-off's lock, design, bench and mutants checks, beside the flow through global placement with its checks, `signoff --early` on the placed database and the four-state reset check |
 | `make bench` | the testbench on the RTL, as sign-off runs it (`tb/run_bench.sh` runs it on its own) |
 | `make model` | the Murphi models of the NBW state port and the event ring (outside CI) |
 | `make xprop` | the four-state reset check in Icarus |
