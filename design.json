@@ -9,6 +9,7 @@
     "rtl/cbn_if_ahb.sv",
     "rtl/cbn_if_host_ports.sv",
     "rtl/cbn_if_noc_ports.sv",
+    "rtl/cbn_if_port_lookup.sv",
     "rtl/cbn_if_rx.sv",
     "rtl/cbn_if_tx.sv",
     "rtl/cbn_prefix_adder.sv",

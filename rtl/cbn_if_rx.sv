@@ -91,20 +91,19 @@ module cbn_if_rx
   // window, and the host fields of a port are stable from well before it becomes active until after it is off,
   // so they are used only while the port is active. The active flag and the ring state are taken in the
   // decision cycle.
-  always_comb begin
-    next_length = '0;
-    next_base = '0;
-    next_event = 1'b0;
-    for (int p = 0; p < PORTS; p++) begin
-      if (dst_word.port == PORT_BITS'(p)) begin
-        next_length = port_length[p];
-        next_base = port_base[p];
-        next_event = port_event[p];
-      end
-    end
-  end
-
-  assign next_match = {3'b000, next_length} == dst_word.length;
+  cbn_if_port_lookup #(
+    .PORTS(PORTS)
+  ) u_lookup (
+    .port_length (port_length),
+    .port_base   (port_base),
+    .port_event  (port_event),
+    .port        (dst_word.port),
+    .slot_length (dst_word.length),
+    .length      (next_length),
+    .base        (next_base),
+    .event_port  (next_event),
+    .length_match(next_match)
+  );
 
   // destination input register (E0+4)
   always_ff @(posedge clk or negedge rst_n) begin

@@ -72,20 +72,19 @@ module cbn_if_tx
   // Look up the fields from the dispatcher's command and register them with it. The host fields of a port are
   // stable from well before it becomes active until after it is off, so they are used only while the port is
   // active. The active flag, buffer select and ring state are taken at E0-3.
-  always_comb begin
-    next_length = '0;
-    next_base = '0;
-    next_event = 1'b0;
-    for (int p = 0; p < PORTS; p++) begin
-      if (src_cmd.port == PORT_BITS'(p)) begin
-        next_length = port_length[p];
-        next_base = port_base[p];
-        next_event = port_event[p];
-      end
-    end
-  end
-
-  assign next_match = {3'b000, next_length} == src_cmd.length;
+  cbn_if_port_lookup #(
+    .PORTS(PORTS)
+  ) u_lookup (
+    .port_length (port_length),
+    .port_base   (port_base),
+    .port_event  (port_event),
+    .port        (src_cmd.port),
+    .slot_length (src_cmd.length),
+    .length      (next_length),
+    .base        (next_base),
+    .event_port  (next_event),
+    .length_match(next_match)
+  );
 
   // command register (E0-4)
   always_ff @(posedge clk or negedge rst_n) begin
