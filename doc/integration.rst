@@ -29,10 +29,11 @@ registers comes out of the partner's share.
 Resets
 ------
 
-Each clock has an active-low reset. It may be asserted at any time, asynchronously, and is released inside the
-block through a two-stage synchronizer. In scan mode (``scan_mode`` high) the synchronizers are bypassed and the
-tester controls the resets directly. A reset of one domain alone does not leave a port accepting a transfer while the
-logic behind it is in reset.
+Each clock has an active-low reset. It may be asserted and released at any time, asynchronously to the clocks. Inside
+the block both edges pass a two-stage synchronizer on the reset's own clock, so the domain enters and leaves reset at
+the second or third rising edge of its clock after the pin changes. In scan mode (``scan_mode`` high) the
+synchronizers are bypassed and the tester controls the resets directly. A reset of one domain alone does not leave a
+port accepting a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1

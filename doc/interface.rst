@@ -23,9 +23,9 @@ Port                        Dir    Width  Clock       Meaning
 ``clk_noc``                 in     1      ..          NoC clock, 8 ns
 ``clk_host``                in     1      ..          host clock of all four interfaces, 10 ns, asynchronous to the others
 ``pclk``                    in     1      ..          APB clock, 20 ns, asynchronous to the others
-``noc_rst_n``               in     1      async       NoC domain reset, active low, released through a reset synchronizer
-``host_rst_n``              in     1      async       host domain reset of all four interfaces, active low
-``presetn``                 in     1      async       APB domain reset, active low
+``noc_rst_n``               in     1      async       NoC domain reset, active low, taken in through a reset synchronizer
+``host_rst_n``              in     1      async       host domain reset of all four interfaces, active low, taken in likewise
+``presetn``                 in     1      async       APB domain reset, active low, taken in likewise
 ``hostN_hsel``              in     1      clk_host    AHB-Lite slave select
 ``hostN_haddr``             in     11     clk_host    byte address bits [12:2] (bits [1:0] are not decoded)
 ``hostN_htrans``            in     2      clk_host    transfer type (IDLE, BUSY, NONSEQ, SEQ)
@@ -130,7 +130,7 @@ Access                                                Wait states  Response
 IDLE or BUSY with ``hsel`` high                       1            OKAY in A + 2
 register read or write (except the rows below)        1            OKAY in A + 2, ``hrdata`` valid in A + 2
 buffer write                                          1            OKAY in A + 2, SRAM written at the edge ending A + 2
-buffer read (TX or RX)                                3            OKAY in A + 4, ``hrdata`` valid in A + 4
+buffer read (TX or RX)                                4            OKAY in A + 5, ``hrdata`` valid in A + 5
 ``NBW`` counter read                                  3            OKAY in A + 4
 handshake access (``TIME_SNAP``, ``COUNT``)           4 to 10      OKAY, or ERROR if the NoC domain enters reset
 refused access                                        1            ERROR in A + 2 and A + 3
@@ -258,7 +258,7 @@ high and drops it when it sees it low, but only in a cycle in which no slot of t
 slot's E0 - 3 to its last buffer access). A slot whose E0 - 3 comes after the change uses the new setting.
 ``ACTIVE`` follows ``ENABLE`` within 12 ``clk_host`` cycles when no slot of the port is in progress. Disabling a
 port does not move its ring pointers, its ``NBW`` counter or its buffer select, so you must drain a ring before you
-give it another ``DEPTH`` or ``LENGTH``.
+give it another ``DEPTH`` or ``LENGTH``. It does clear the message-present flag of a send state port.
 
 Refused host accesses
 ~~~~~~~~~~~~~~~~~~~~~
@@ -319,7 +319,7 @@ Address        Name                Bits       Reset   Access  Meaning
 ..             ..                  [1]        0       RO      ``ACTIVE_BANK``: bank that serves the slots (shadow is the other)
 ..             ..                  [2]        0       RO      ``SWAP_PENDING``: a swap was accepted and has not taken effect
 ..             ..                  [3]        0       RO      ``CHECK_BUSY``: a check is running
-..             ..                  [4]        0       RO      ``CHECK_DONE``: the last check ended and no shadow write followed
+..             ..                  [4]        0       RO      ``CHECK_DONE``: the last check ended and no shadow write or swap followed
 ..             ..                  [5]        0       RO      ``CHECK_PASS``: with ``CHECK_DONE``, the table passed
 ..             ..                  [12:8]     6       RO      ``ACTIVE_K``: k of the active bank
 0x008          ``CMD``             [0]        ..      WO      ``CHECK_START``: write 1 to check the shadow bank
@@ -333,6 +333,7 @@ Address        Name                Bits       Reset   Access  Meaning
 0x020          ``TREF_REFUSED``    [15:0]     0       RO/WC   rate corrections refused, saturating
 ..             ..                  [31:16]    0       RO/WC   offsets and sets refused, saturating; any write clears both
 0x024          ``TREF_RATE``       [31:0]     0       RO      rate correction in use, signed, 2^-32 tick per cycle
+0x028          ``TREF_STATUS``     [0]        0       RO      ``OFFSET_BUSY``: an offset is being spread (see Offset spreading)
 0x040 + 8 * o  ``GUARD_COUNT[o]``  [15:0]     0       RO/WC   words blocked by the guardian of output ``o`` (0 to 5), saturating
 ..             ..                  [18:16]    0       RO/WC   source node of the last blocked word; any write clears the count, source and time
 0x044 + 8 * o  ``GUARD_TIME[o]``   [31:0]     0       RO      ``R(n)[31:0]`` in the guardian cycle of the last blocked word
@@ -352,8 +353,9 @@ of the bank that has become the shadow.
 
 Only writes to ``SHADOW_K`` and to the shadow window are shadow writes. Every accepted shadow write aborts a
 running check and clears ``CHECK_BUSY``, ``CHECK_DONE``, ``CHECK_PASS`` and ``CHECK_RESULT``. An accepted swap
-request also clears ``CHECK_DONE`` and ``CHECK_PASS``, because the check result belongs to the bank that is about
-to become active.
+request clears ``CHECK_DONE``, ``CHECK_PASS`` and ``CHECK_RESULT`` too, because the result belongs to the bank that
+is about to become active. Check starts are refused until the swap has taken effect, so the result is still clear
+then, and the bank that has become the shadow must pass its own check before the next swap request is accepted.
 
 Refused APB accesses
 ~~~~~~~~~~~~~~~~~~~~
@@ -367,8 +369,8 @@ any access                                       ``clk_noc`` logic is in reset, 
 shadow window write, ``SHADOW_K`` write          ``SWAP_PENDING`` is 1
 ``SHADOW_K`` write                               the value is below 6 or above 20
 ``CMD`` write with bit 0 set                     ``SWAP_PENDING`` is 1, or bit 1 is also set
-``CMD`` write with bit 1 set                     ``CHECK_DONE`` and ``CHECK_PASS`` are not both 1 (no passed check since the last shadow write)
-write to a read-only register                    always (``STATUS``, ``CHECK_RESULT``, ``TIME_LO``, ``TIME_HI``, ``TREF_RATE``, ``GUARD_TIME[o]``, ``*_DROP_TIME``)
+``CMD`` write with bit 1 set                     ``CHECK_DONE`` and ``CHECK_PASS`` are not both 1 (no passed check of the current shadow bank since the last shadow write or swap)
+write to a read-only register                    always (``STATUS``, ``CHECK_RESULT``, ``TIME_LO``, ``TIME_HI``, ``TREF_RATE``, ``TREF_STATUS``, ``GUARD_TIME[o]``, ``*_DROP_TIME``)
 write to an unlisted register address            always
 ===============================================  ===========================================================
 
@@ -421,20 +423,21 @@ valid word. It tells the partner that the NoC is up, not that a slot is open.
 Links in reset
 ~~~~~~~~~~~~~~
 
-While the ``clk_noc`` logic is in reset every link output is low: ``*_out_valid``, ``*_out_first``,
-``*_out_port``, ``*_out_data``, ``*_in_ready``, ``*_req_valid``, ``*_req_port`` and ``*_req_length``. The link
-inputs are ignored. Assertion of ``noc_rst_n`` clears the outputs asynchronously, so a word or request in flight is
-cut off in the cycle of the assertion. After ``noc_rst_n`` rises, ``*_in_ready`` goes high at the third or fourth
-rising edge of ``clk_noc``, and the first request can follow only after a schedule has been swapped in and started.
-``host_rst_n`` and ``presetn`` have no effect on the links.
+While the ``clk_noc`` logic is in reset every link output is low: ``*_out_valid``, ``*_out_first``, ``*_out_port``,
+``*_out_data``, ``*_in_ready``, ``*_req_valid``, ``*_req_port`` and ``*_req_length``. The link inputs are ignored.
+The outputs clear at the rising edge of ``clk_noc`` at which the domain enters reset, the second or third after
+``noc_rst_n`` falls, so a word or request in flight is cut off there. After ``noc_rst_n`` rises, ``*_in_ready`` goes
+high at the third or fourth rising edge of ``clk_noc``, and the first request can follow only after a schedule has
+been swapped in and started. ``host_rst_n`` and ``presetn`` have no effect on the links.
 
 Time reference
 --------------
 
 The time register holds 64 integer bits and 32 fraction bits in units of the 8 ns tick. Each ``clk_noc`` cycle it
-adds 1.0 plus the rate correction, and the integer part goes to every reader through five register stages. After a
-NoC reset the time, the fraction and the rate correction are zero and the time counts from the first cycle after the
-synchronized release. ``tref_time`` is 0 during reset.
+adds 1.0 plus the rate correction, and one step of an offset while an offset is being spread. The integer part goes
+to every reader through five register stages. After a NoC reset the time, the fraction, the rate correction and the
+offset remainder are zero and the time counts from the first cycle after the synchronized release. ``tref_time`` is
+0 during reset.
 
 An operation is given by ``tref_valid`` high for one cycle ``n`` with ``tref_op`` and ``tref_value``. The pins are
 registered at the end of cycle ``n``, the operation is judged in cycle ``n + 1``, and an accepted operation changes
@@ -445,15 +448,38 @@ the time register at the edge ending cycle ``n + 2``. ``T(n + 3)`` is the first 
 Op       Name     ``tref_value``                                             Effect and acceptance
 =======  =======  =========================================================  ==============================================
 0        rate     signed, 2^-32 tick per cycle                               replaces the rate correction; accepted if -2^20 <= value <= 2^20, which is plus or minus 2^-12 tick per cycle
-1        offset   signed, 2^-32 tick                                         added once to the 96-bit time in the update at the end of n + 2, together with 1.0 and the rate; accepted at any time if -2^32 < value < 2^32 (less than one tick), otherwise only while the schedule is stopped
+1        offset   signed, 2^-32 tick                                         while the schedule is stopped, added whole to the 96-bit time in the update at the end of n + 2, together with 1.0, the rate and any remainder; while it runs, spread as described below; always accepted while the schedule is stopped, and while it runs only if -2^32 < value < 2^32 (less than one tick) and ``OFFSET_BUSY`` is 0 in cycle n + 1
 2        set      unsigned integer ticks                                     integer time becomes the value and the fraction becomes zero; accepted only while the schedule is stopped
 3        ..       ignored                                                    no effect and not counted
 =======  =======  =========================================================  ==============================================
 
 The schedule is stopped when ``CTRL.RUN`` and ``STATUS.RUNNING`` are both 0 in cycle ``n + 1``. A refused rate
 increments ``TREF_REFUSED[15:0]`` and a refused offset or set increments ``TREF_REFUSED[31:16]``, and neither
-changes the time. ``TREF_RATE`` shows the rate correction in use, sign-extended to 32 bits. With the rate bounded to
-2^-12, the integer time skips or repeats at most one tick in any 4,096 cycles.
+changes the time. ``TREF_RATE`` shows the rate correction in use, sign-extended to 32 bits.
+
+Offset spreading
+~~~~~~~~~~~~~~~~
+
+An offset accepted while the schedule runs is not added at once, because repeated offsets would use up the guard
+ticks between slots. It becomes the remainder ``r``, and from the update at the end of cycle ``n + 2`` on, every
+update adds one step ``s`` of it together with 1.0 and the rate correction ``a`` of that update:
+
+.. code-block:: text
+
+   s = sign(r) * min(|r|, 2^20 - |a|)      (units of 2^-32 tick)
+   r = r - s
+
+until ``r`` is zero. ``T(n + 3)`` shows the first step. A new rate counts from its own first update, the one at the
+end of its cycle ``n + 2``, and while the rate is plus or minus 2^20 no step is taken. At a rate of 0, for example,
+an offset of 0.75 tick (3 * 2^30) is added in 3,072 steps of 2^20, in the updates at the end of cycles ``n + 2`` to
+``n + 3073``. While the schedule runs, the rate and the step together therefore stay within 2^-12 tick per cycle of
+1.0, and the integer time skips or repeats at most one tick in any 4,096 cycles.
+
+``TREF_STATUS.OFFSET_BUSY`` is 1 in every cycle whose update adds a step or is followed by an update that does, so
+for the offset above from cycle ``n + 2`` to cycle ``n + 3073``. An offset judged in a cycle in which ``OFFSET_BUSY``
+is 1 is refused and counted while the schedule runs. The remainder is spread to its end whether or not the schedule
+keeps running. An offset added whole while the schedule is stopped takes the remainder with it in the same update. A
+set clears the remainder in the update that loads the time, and so does a NoC reset.
 
 ``tref_time`` is ``R(n) = T(n - 5)``, the integer time as every reader holds it. Receive timestamps, guardian and
 drop times, and the time snapshots are all taken from this value.
@@ -546,13 +572,16 @@ time ``t`` is ``floor(t / 2^k)`` with the active k, and "the first cycle with ``
 ``T >= S``, ``RUNNING`` falls in the first such cycle, and slots that fired earlier complete. Writing ``RUN`` back to
 1 before ``S`` cancels the stop.
 
-A swap request is accepted only after a passed check with no shadow write since. The swap then takes effect as
-follows, where ``m`` is the NoC cycle in which it is accepted, ``k_a`` the active k and ``k_s`` the shadow k.
+A swap request is accepted only after a passed check of the current shadow bank, with no shadow write and no swap
+since. The swap then takes effect as follows, where ``m`` is the NoC cycle in which it is accepted, ``k_a`` the
+active k and ``k_s`` the shadow k.
 
 * If ``RUN`` and ``RUNNING`` are both 0, the swap takes effect at the end of cycle ``m``.
 * Otherwise it takes effect at ``S``, the smallest multiple of ``2^max(k_a, k_s)`` that is at least
   ``(floor(T(m) / 2^k_a) + 2) * 2^k_a``. The old table serves every entry that fires before the first cycle with
-  ``T >= S``, and the new table, with its own k, serves every entry from that cycle on.
+  ``T >= S``, and the new table, with its own k, serves every entry from that cycle on. ``S`` is a multiple of both
+  cluster cycles, so the new table starts at its own position 0 and its entry at instant ``i`` fires in the first
+  cycle with ``T >= S + i``.
 * If the schedule stops before ``S``, the swap takes effect in the cycle in which ``RUNNING`` falls.
 
 When a swap takes effect, ``ACTIVE_BANK`` toggles, ``ACTIVE_K`` becomes the new k, ``SHADOW_K`` shows the k of the
@@ -586,6 +615,7 @@ Condition at E0 - 3                                                    Outcome
 port not active, or configured to receive                              nothing sent, nothing counted
 host domain of the interface in reset, or its release not yet crossed  nothing sent, nothing counted
 ``LENGTH`` differs from the slot length                                nothing sent, length error counted
+send state port without a message present                              nothing sent, nothing counted
 send event port with an empty ring                                     nothing sent, nothing counted
 otherwise                                                              ``length`` words sent back to back from E0
 =====================================================================  ==============================================
@@ -679,9 +709,9 @@ pointers. Such a write is not refused and may be sent torn.
 Send state ports and flip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A send state port has buffers 0 and 1. Buffer ``IN_USE`` is sent in every slot of the port, and after a reset
-``IN_USE`` is 0. While the port is off you may write both buffers. While it is on you write the idle buffer
-(``1 - IN_USE``) and then write 1 to ``FLIP``.
+A send state port has buffers 0 and 1. Buffer ``IN_USE`` is sent in every slot of the port once a message is
+present, and after a reset ``IN_USE`` is 0. While the port is off you may write both buffers. While it is on you
+write the idle buffer (``1 - IN_USE``) and then write 1 to ``FLIP``.
 
 1. ``FLIP_PENDING`` reads 1 from the end of the accepted ``FLIP`` write. Writes to either buffer are refused.
 2. The NoC side sees the request through a synchronizer. In the first cycle in which no slot of the port is between
@@ -692,6 +722,13 @@ A send state port has buffers 0 and 1. Buffer ``IN_USE`` is sent in every slot o
 
 Without a slot of the port in progress, a flip completes within 12 ``clk_host`` cycles of the ``FLIP`` write. A
 flip requested while the port is off completes as well.
+
+The NoC side keeps a message-present flag for each send state port, so that a buffer is never sent before it holds a
+whole message. The flag is set when the NoC side switches its buffer select for a flip (step 2). It is held at 0
+while the NoC side sees ``ENABLE`` at 0, and it is cleared by a reset of either domain, the host reset as the NoC
+side learns it through its synchronizer. A slot of the port whose E0 - 3 finds the flag at 0 sends nothing, so its
+destinations see an idle slot and change nothing. After you enable a port, it therefore sends nothing until its
+first flip, and a flip made while the port was off does not count. The flag is not visible to the host.
 
 Interrupts
 ~~~~~~~~~~
@@ -710,33 +747,36 @@ Status bit           Set by
 Resets of one domain
 --------------------
 
-Each reset input is asserted asynchronously and released through a two-stage reset synchronizer on its own clock,
-so the logic of a domain leaves reset at the second or third rising edge of its clock after the pin rises. Hold
-every reset low for at least 100 ns with all three clocks running, so that the other domains see it and the
-registers that drive SRAM pins are reset at a clock edge. Each domain learns the state of the others through
-synchronizers, and the crossing state between two domains (``NBW`` counters, ring pointers, buffer select, flip and
-snapshot handshakes, the NoC copies of the port configuration) is held at its reset value while either side is in
-reset and until its release has crossed to the other side.
+Each reset input is taken in through a two-stage reset synchronizer on its own clock, when it falls as well as when
+it rises. A domain enters reset at the second or third rising edge of its clock after the pin falls, and leaves it at
+the second or third rising edge after the pin rises. The registers of a domain, the registers that drive SRAM pins
+and the logic in front of them included, therefore see their reset change only at a clock edge, and an SRAM never
+samples a mixture of old and reset values or a change inside its setup window. Below, "in reset" means this
+synchronized reset. Until a domain enters reset it works normally, and a transfer in progress is cut off at that
+edge. Hold every reset low for at least 100 ns with all three clocks running, so that the other domains see it. Each
+domain learns the state of the others through synchronizers, and the crossing state between two domains (``NBW``
+counters, ring pointers, buffer select, flip and snapshot handshakes, the NoC copies of the port configuration) is
+held at its reset value while either side is in reset and until its release has crossed to the other side.
 
 ========================  ==========================================================================================
-Port                      While ``noc_rst_n`` alone is low
+Port                      While the NoC domain alone is in reset
 ========================  ==========================================================================================
 links                     every output low, inputs ignored, a word or request in flight cut off
 ``tref_*``                operations ignored, ``tref_time`` is 0
-APB                       every access completes with ``apb_pslverr``, one in progress within 4 ``pclk`` cycles
+APB                       every access completes with ``apb_pslverr``, one in progress within 4 ``pclk`` cycles of the NoC domain entering reset
 host                      ``NOC_UP`` reads 0, ``IRQ_STATUS.NOC_RESET`` is set, handshake accesses, ``FLIP`` and ``RING_CMD`` writes get ERROR (one in progress too), ``NBW`` reads 1, ``RING`` reads 0, ``IN_USE`` and ``FLIP_PENDING`` read 0, ``ACTIVE`` reads 0, buffers and ``CFG`` stay accessible
 ========================  ==========================================================================================
 
 After the release the schedule is stopped with an empty active table, both k are 6, the time counts from 0 and
 every APB counter is zero. The SRAMs keep their contents, so the shadow window (bank 1) shows what it held. A port
 whose ``ENABLE`` is still 1 becomes active again with empty rings and an odd ``NBW`` counter, so a message that was
-being written when the reset came is never accepted. ``NOC_UP`` rises within 8 ``clk_host`` cycles and APB is
-served within 6 ``pclk`` cycles of the rise of ``noc_rst_n``. An APB access whose setup phase is in the first
-``pclk`` cycle after the rise, and a handshake access whose address phase is in the first ``clk_host`` cycle after
-it, are refused.
+being written when the reset came is never accepted, and a send state port sends nothing until its next flip.
+``NOC_UP`` rises within 8 ``clk_host`` cycles and APB is served within 6 ``pclk`` cycles of the rise of
+``noc_rst_n``. An APB access whose setup phase is in the first ``pclk`` cycle after the rise, and a handshake access
+whose address phase is in the first ``clk_host`` cycle after it, are refused.
 
 ========================  ==========================================================================================
-Port                      While ``host_rst_n`` alone is low
+Port                      While the host domain alone is in reset
 ========================  ==========================================================================================
 host                      ``hreadyout`` high, ``hresp`` low, ``hrdata`` and ``irq`` low, transfers ignored
 links, ``tref_*``, APB    unaffected, the schedule keeps running
@@ -751,7 +791,7 @@ From the third cycle on, transfers are served. Until the NoC side has seen the r
 cycles), the NoC copies stay off, which only delays ``ACTIVE``.
 
 ========================  ==========================================================================================
-Port                      While ``presetn`` alone is low
+Port                      While the APB domain alone is in reset
 ========================  ==========================================================================================
 APB                       ``apb_pready`` and ``apb_pslverr`` high, ``apb_prdata`` zero, so every access is refused
 links, ``tref_*``, host   unaffected, the schedule, the check and a pending swap go on
@@ -785,6 +825,8 @@ check start and shadow write                                    serialized by AP
 ``RUN`` write and a pending swap                                both follow their own rules, a swap meets a stop at the stop
 step (offset, set) and ``RUN`` write                            the step is judged on ``RUN`` and ``RUNNING`` in its cycle ``n + 1``, order against APB free
 rate and offset                                                 can't meet: one ``tref`` operation per cycle
+offset and the remainder of an earlier offset                   the new offset is refused while the schedule runs, and added whole with the remainder while it is stopped
+rate and a remainder being spread                               each step uses the room left by the rate of its own update
 counter clear and increment in one cycle                        the counter reads 1 and the recorded source and time are the new event's
 ``IRQ_STATUS`` clear and set in one cycle                       the bit stays set
 ``CFG`` write and the NoC copy                                  adopted only between slots of the port, so a slot sees the old or the new setting whole, order free
@@ -818,7 +860,7 @@ Decisions
 These details are fixed here and not by the plan.
 
 * Every AHB data phase of the slave has at least one wait state, IDLE and BUSY included, because its inputs are registered before decoding.
-* AHB wait states: register access 1, buffer write 1, buffer read 3, ``NBW`` read 3, handshake access 4 to 10, refused access 1 before the two ERROR cycles (2 for a write to ``CFG``, ``RING_CMD`` or ``FLIP``, whose refusal depends on ``hwdata``, which is registered first).
+* AHB wait states: register access 1, buffer write 1, buffer read 4 (the read data is registered beside the SRAM first), ``NBW`` read 3, handshake access 4 to 10, refused access 1 before the two ERROR cycles (2 for a write to ``CFG``, ``RING_CMD`` or ``FLIP``, whose refusal depends on ``hwdata``, which is registered first).
 * Host writes to read-only or unlisted register addresses are ignored with OKAY, and reads there return zero.
 * Per-port registers start at 0x100 with a stride of 0x20, with the ``CFG`` layout given above.
 * Rings have 2^DEPTH entries (1 to 128) so that Gray-coded 8-bit pointers wrap cleanly.
@@ -829,6 +871,7 @@ These details are fixed here and not by the plan.
 * Every counter register is cleared by any write to it, and an increment in the clearing cycle leaves it at 1.
 * Writes to a send ring are not refused by hardware, while writes to a send state buffer in use are.
 * The NoC side adopts a flip in the first cycle without a slot of the port in progress, so a flip also completes while the schedule is stopped.
+* A send state port sends only after a flip adopted while the port is enabled, with no disable and no reset of either domain since, so a buffer that holds no complete message is never sent.
 * Interrupt status bits are set from synchronized counters and 3-bit Gray event counts, within 5 ``clk_host`` cycles.
 * The host and APB time snapshots are taken by a write to ``TIME_SNAP`` that completes when the value is in place.
 * APB wait states are at most 10. Writes to read-only or unlisted APB addresses, ``SHADOW_K`` outside 6 to 20 and ``CMD`` with both bits set are refused.
@@ -837,6 +880,7 @@ These details are fixed here and not by the plan.
 * A start takes effect at the cluster-cycle boundary after the next one and a stop at the next boundary.
 * A swap takes effect at the first multiple of 2^max(k_a, k_s) at or after the boundary after the next one, at once while stopped.
 * ``tref_op`` 3 is ignored, an offset is a signed 64-bit value in 2^-32 tick, and an operation shows in ``T(n + 3)``.
+* An offset accepted while the schedule runs is spread in steps that leave rate and step within 2^-12 tick per cycle. A remainder is spread to its end after a stop, and an offset added while the schedule is stopped takes it along rather than being refused.
 * ``*_in_ready`` means that the NoC domain is out of reset. Idle link outputs (data, port, length) are zero, and ``*_out_port`` is held between windows.
 * A short message from a link is counted both by the source link and by an interface destination.
 * The guardian watches the owner for one cycle after its window, and outside that the slice selects no source.
@@ -845,3 +889,4 @@ These details are fixed here and not by the plan.
 * A length error takes precedence over an overflow, and slots on a port that is off or of the wrong direction count nothing.
 * An AHB transfer that meets the slave in its own reset is ignored with OKAY, while APB in its own reset refuses with ``apb_pslverr``.
 * Each reset must be held low for at least 100 ns with all three clocks running.
+* Each reset asserts as well as releases through its two-stage synchronizer, so a domain enters reset at the second or third rising edge of its clock after the pin falls, and outputs that a reset clears change at that edge.

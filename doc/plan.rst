@@ -88,8 +88,8 @@ Clock           Period       Pin                                             Con
 
 ``clk_noc`` is the byte clock of the gigabit Ethernet MAC, which lets slot instants and Ethernet timestamps count the
 same 8 ns tick. The three clocks are asynchronous to each other. Each has an active-low reset (``noc_rst_n``,
-``host_rst_n``, ``presetn``), asserted asynchronously and released through a two-stage reset synchronizer. In scan
-mode the synchronizers are bypassed to give the tester direct control of the resets.
+``host_rst_n``, ``presetn``) that passes a two-stage reset synchronizer when it is asserted as well as when it is
+released. In scan mode the synchronizers are bypassed to give the tester direct control of the resets.
 
 The block has two modes. ``func`` times the three clocks at the periods above. ``shift`` times scan shift at 25 MHz
 (40 ns on all three clock pins, from the tester) with ``scan_mode`` and ``scan_en`` held at 1. Setup is checked at
@@ -173,8 +173,8 @@ length ``l_j`` the rules are:
    entry. It never goes below 0, and it is full again at 2^k.
 
 A shadow write aborts a running check and clears its result. A swap is accepted only after a passed check with no
-write since, and while it is pending, shadow writes and check starts are refused. The new bank takes over with its
-k at a cluster-cycle boundary, and the first entry of the next cycle already comes from it.
+write and no swap since, and while it is pending, shadow writes and check starts are refused. The new bank takes over
+with its k at a cluster-cycle boundary, and the first entry of the next cycle already comes from it.
 
 Loader density
 ~~~~~~~~~~~~~~
@@ -204,16 +204,16 @@ join lies at the old table's 2^k, which is the value that its check used.
 Guard ticks under rate correction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The rate correction is bounded to plus or minus 2^-12 tick per cycle, and a larger correction is refused and counted.
-The fraction then gains at most 1 in 4,096 cycles, and the integer time skips or repeats at most one tick in any
-4,096 cycles. Take a slot of length ``l`` at instant ``i`` and the next slot on the same output or source at
-``i + l + 2`` or later. The next E0 comes when ``R`` has advanced ``l + 2`` ticks past ``i`` (or ``l + 1`` ticks if
-the first E0 already came on a skipped tick, in which case no other skip can follow within 4,095 cycles). Because the
-length field has 12 bits, ``l + 1 <= 4,096``, so at most one skip falls in that span and advancing ``l + 2`` ticks
-takes at least ``l + 1`` cycles. The current slot occupies ``l`` cycles, which leaves at least one guard cycle, and
-one is what the destination needs for the timestamp. A repeated tick only lengthens the gap. The rate bound, the
-12-bit length and the two guard ticks are chosen together. If you change one of them, you must redo this
-derivation.
+While the schedule runs, the rate correction and the step of a spread offset together are bounded to plus or minus
+2^-12 tick per cycle, and a larger rate is refused and counted. The fraction then gains at most 1 in 4,096 cycles,
+and the integer time skips or repeats at most one tick in any 4,096 cycles. Take a slot of length ``l`` at instant
+``i`` and the next slot on the same output or source at ``i + l + 2`` or later. The next E0 comes when ``R`` has
+advanced ``l + 2`` ticks past ``i`` (or ``l + 1`` ticks if the first E0 already came on a skipped tick, in which case
+no other skip can follow within 4,095 cycles). Because the length field has 12 bits, ``l + 1 <= 4,096``, so at most
+one skip falls in that span and advancing ``l + 2`` ticks takes at least ``l + 1`` cycles. The current slot occupies
+``l`` cycles, which leaves at least one guard cycle, and one is what the destination needs for the timestamp. A
+repeated tick only lengthens the gap. The rate bound, the 12-bit length and the two guard ticks are chosen together.
+If you change one of them, you must redo this derivation.
 
 Communication interface
 -----------------------
@@ -234,11 +234,13 @@ pointers cross in Gray code. A full receive ring drops the new message and count
 sends nothing.
 
 A source sends only if its port is enabled, its message length equals the slot length, its host domain is out of
-reset and, for an event port, the ring is not empty. The decision is taken at E0 - 3, and once started the source
-sends all ``length`` words, because the TX engine and port B are in the NoC domain. A destination commits a message
-only after ``length`` words and only if the length equals the message length of its port. Otherwise it leaves
-the counter odd or the ring unchanged and counts the error. Neither side reads or writes outside the buffer of its
-port. Port configuration is changed only while a port is disabled, and the NoC side adopts it between slots.
+reset, and the ring is not empty for an event port or a message is present for a state port. The message-present flag
+is set by a flip and cleared by disabling the port or by a reset of either domain, so a buffer that holds no whole
+message is never sent. The decision is taken at E0 - 3, and once started the source sends all ``length`` words,
+because the TX engine and port B are in the NoC domain. A destination commits a message only after ``length`` words
+and only if the length equals the message length of its port. Otherwise it leaves the counter odd or the ring
+unchanged and counts the error. Neither side reads or writes outside the buffer of its port. Port configuration is
+changed only while a port is disabled, and the NoC side adopts it between slots.
 
 Resets of one domain
 --------------------
@@ -246,19 +248,22 @@ Resets of one domain
 Each side learns the other's reset through a synchronizer. While a peer is in reset, and until its release has
 crossed, the crossing state of that pair (pointers, counters, buffer select) is held at its reset value, slots from
 or to that interface move no words, and accesses that need the other side end with an error (``hresp`` or
-``pslverr``) and not with a stall. No port accepts a transfer while the logic behind it is in reset. The registers
-that drive SRAM address, enable and data pins are reset synchronously, so an enable never falls inside the macro's
-setup window. An APB reset alone leaves the running schedule untouched, because the schedule state lives in the NoC
-domain.
+``pslverr``) and not with a stall. No port accepts a transfer while the logic behind it is in reset. Because each
+reset also asserts through its synchronizer, every register of a domain sees its reset change only at a clock edge.
+The registers that drive SRAM address, enable and data pins are reset synchronously besides, so neither they nor the
+logic in front of them change inside the macro's setup window, and an SRAM never samples a mixture of old and reset
+values. An APB reset alone leaves the running schedule untouched, because the schedule state lives in the NoC domain.
 
 Time base
 ---------
 
 The time register has 96 bits, 64 integer bits of 8 ns ticks and 32 fraction bits. Each cycle it adds an increment of
-1.0 tick plus a signed rate correction, and once per accepted offset it adds the offset too. The update is one
-three-operand addition. The time reference port sets the rate, adds an offset or sets the time, with the acceptance
-rules of the interface specification. Steps of one tick or more, and set, are accepted only while the schedule is
-stopped, because a step would skip or repeat slots.
+1.0 tick plus a signed rate correction, and an offset operand: an offset added whole while the schedule is stopped,
+or one step of an offset that is spread while it runs. The update is one three-operand addition. The time reference
+port sets the rate, adds an offset or sets the time, with the acceptance rules of the interface specification. Steps
+of one tick or more, and set, are accepted only while the schedule is stopped, because a step would skip or repeat
+slots. A smaller offset is spread while the schedule runs, in steps that keep rate and step together within 2^-12
+tick per cycle, because repeated offsets added at once would use up the guard ticks.
 
 The update is a loop of one cycle that cannot be pipelined, since every cycle's value depends on the last. A row of
 carry-save adders reduces the three operands to two, and a 96-bit parallel-prefix adder adds them in

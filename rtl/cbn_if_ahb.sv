@@ -68,6 +68,7 @@ module cbn_if_ahb
     LAST,
     WAIT1,
     WAIT2,
+    WAIT3,
     HANDSHAKE,
     COMMAND,
     ERROR1
@@ -124,6 +125,8 @@ module cbn_if_ahb
   logic                 flip_command;
   logic                 command_refuse;
   logic [31:0]          read_value;
+  logic [31:0]          tx_read;
+  logic [31:0]          rx_read;
 
   logic                 irq_enable;
   logic [28:0]          irq_status;
@@ -294,6 +297,18 @@ module cbn_if_ahb
     end
   end
 
+  // capture buffer read data
+  // The macro's clock to output leaves no time for the wire to the AHB data register, so each
+  // buffer has its own read register beside it and hrdata is loaded a cycle later.
+  always_ff @(posedge clk) begin
+    if (phase == WAIT2 && wait_kind == READ_TX) begin
+      tx_read <= tx_dout;
+    end
+    if (phase == WAIT2 && wait_kind == READ_RX) begin
+      rx_read <= rx_dout;
+    end
+  end
+
   // sequence the data phase
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -360,13 +375,22 @@ module cbn_if_ahb
           phase <= WAIT2;
         end
         WAIT2: begin
+          if (wait_kind == READ_NBW) begin
+            phase <= LAST;
+            hreadyout <= 1'b1;
+            hrdata <= {12'd0, noc_resets, nbw_value};
+          end else begin
+            phase <= WAIT3;
+          end
+        end
+        WAIT3: begin
           phase <= LAST;
           hreadyout <= 1'b1;
-          case (wait_kind)
-            READ_TX: hrdata <= tx_dout;
-            READ_RX: hrdata <= rx_dout;
-            default: hrdata <= {12'd0, noc_resets, nbw_value};
-          endcase
+          if (wait_kind == READ_RX) begin
+            hrdata <= rx_read;
+          end else begin
+            hrdata <= tx_read;
+          end
         end
         HANDSHAKE: begin
           if (!noc_up) begin

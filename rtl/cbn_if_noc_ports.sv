@@ -110,6 +110,7 @@ module cbn_if_noc_ports
   logic [PORTS-1:0]         enable_sync;
   logic [PORTS-1:0]         flip_sync;
   logic [PORTS-1:0][7:0]    host_pointer_sync;
+  logic [PORTS-1:0]         present;
   logic                     request_sync;
   logic                     serve;
   logic [PORTS-1:0]         ring_last;
@@ -255,15 +256,19 @@ module cbn_if_noc_ports
   // place the current ring entry for the adopted configuration
   assign adopt_offset = 9'(adopt_entry * adopt_stride);
 
-  // active flags and buffer select
-  // Both are crossing state, held at their reset value until the host reset release has crossed.
+  // active flags, buffer select and message present
+  // All three are crossing state, held at their reset value until the host reset release has crossed. A send
+  // state port holds a whole message only from its first flip after it was enabled, so the flag is set by an
+  // adopted flip and held clear while the port is disabled.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= '0;
       select <= '0;
+      present <= '0;
     end else if (!host_up) begin
       active <= '0;
       select <= '0;
+      present <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
         if (adopt_apply && adopt_port == PORT_BITS'(p)) begin
@@ -271,6 +276,10 @@ module cbn_if_noc_ports
         end
         if (flip_sync[p] != select[p] && !tx_busy[p]) begin
           select[p] <= flip_sync[p];
+          present[p] <= 1'b1;
+        end
+        if (!enable_sync[p]) begin
+          present[p] <= 1'b0;
         end
       end
     end
@@ -463,7 +472,7 @@ module cbn_if_noc_ports
       ring_last[p] = &(7'(gray_to_binary(pointer[p])) | (7'h7F << host_depth[p]));
       tx_on[p] = active[p] && host_send[p];
       rx_on[p] = active[p] && !host_send[p];
-      tx_loaded[p] = !host_event[p] || (pointer[p] != host_pointer_sync[p]);
+      tx_loaded[p] = host_event[p] ? (pointer[p] != host_pointer_sync[p]) : present[p];
       port_length[p] = host_length[p];
       port_base[p] = host_base[p];
     end

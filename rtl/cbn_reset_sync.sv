@@ -9,15 +9,11 @@ module cbn_reset_sync (
   logic meta;
   logic sync;
 
-  // assert asynchronously, release after two edges
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      meta <= 1'b0;
-      sync <= 1'b0;
-    end else begin
-      meta <= 1'b1;
-      sync <= meta;
-    end
+  // Assert and release after two edges. The stages have no reset of their own, so the domain's registers,
+  // the SRAM pin registers among them, only ever see the reset change at a clock edge.
+  always_ff @(posedge clk) begin
+    meta <= rst_n;
+    sync <= meta;
   end
 
   // the tester drives the reset directly in scan mode

@@ -229,6 +229,8 @@ module cbn_sched_check #(
       end else if (clear) begin
         done <= 1'b0;
         pass <= 1'b0;
+        fail_index <= '0;
+        fail_code <= '0;
       end else if (start) begin
         busy <= 1'b1;
         done <= 1'b0;

@@ -43,6 +43,7 @@ module cbn_sched_regs (
   input  logic [15:0]         rate_refused,
   input  logic [15:0]         step_refused,
   input  logic [31:0]         tref_rate,
+  input  logic                offset_busy,
   input  logic [15:0]         guard_count [6],
   input  logic [2:0]          guard_src [6],
   input  logic [31:0]         guard_time [6],
@@ -63,6 +64,7 @@ module cbn_sched_regs (
   localparam logic [9:0] ADDR_TIME_HI = 10'h007;
   localparam logic [9:0] ADDR_TREF_REFUSED = 10'h008;
   localparam logic [9:0] ADDR_TREF_RATE = 10'h009;
+  localparam logic [9:0] ADDR_TREF_STATUS = 10'h00A;
   localparam logic [9:0] ADDR_GUARD = 10'h010;
   localparam logic [9:0] ADDR_GW_COUNT = 10'h020;
   localparam logic [9:0] ADDR_GW_DROP_TIME = 10'h021;
@@ -184,6 +186,7 @@ module cbn_sched_regs (
       ADDR_TIME_HI: read_value = time_snap[63:32];
       ADDR_TREF_REFUSED: read_value = {step_refused, rate_refused};
       ADDR_TREF_RATE: read_value = tref_rate;
+      ADDR_TREF_STATUS: read_value[0] = offset_busy;
       ADDR_GW_COUNT: read_value = {link_short[0], link_drops[0]};
       ADDR_GW_DROP_TIME: read_value = link_drop_time[0];
       ADDR_BR_COUNT: read_value = {link_short[1], link_drops[1]};

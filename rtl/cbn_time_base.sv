@@ -16,6 +16,7 @@ module cbn_time_base #(
   output logic [63:0]                    time_now,
   output logic [READERS-1:0][63:0]       time_branch,
   output logic [31:0]                    tref_rate,
+  output logic                           offset_busy,
   output logic [15:0]                    rate_refused,
   output logic [15:0]                    step_refused
 );
@@ -27,6 +28,7 @@ module cbn_time_base #(
   // one tick in fraction units, and the largest rate correction (2^-12 tick)
   localparam logic [32:0] ONE_TICK = 33'h1_0000_0000;
   localparam logic [63:0] RATE_LIMIT = 64'h0000_0000_0010_0000;
+  localparam logic [21:0] STEP_BOUND = 22'h10_0000;
 
   logic        request_valid;
   logic [1:0]  request_op;
@@ -34,6 +36,7 @@ module cbn_time_base #(
 
   logic        rate_in_range;
   logic        offset_small;
+  logic        offset_request;
   logic        rate_accept;
   logic        rate_refuse;
   logic        step_refuse_running;
@@ -42,13 +45,33 @@ module cbn_time_base #(
   logic [15:0] step_refused_kept;
 
   logic [32:0] increment;
-  logic [95:0] offset_value;
-  logic        offset_always;
+  logic [63:0] whole_value;
+  logic [63:0] offset_value;
   logic [63:0] set_value;
+  logic        whole_pending;
+  logic        whole_select;
   logic        set_request;
   logic        running_judged;
-  logic        offset_enable;
   logic        step_load;
+
+  // spread offset
+  logic [20:0] rate_room;
+  logic [20:0] step_room;
+  logic [20:0] room_next;
+  logic        spread_clear;
+  logic        spread_source;
+  logic        spread_drop;
+  logic [32:0] spread_rest;
+  logic [21:0] spread_code;
+  logic        spread_carry;
+  logic        spread_pending;
+  logic [32:0] source;
+  logic        source_negative;
+  logic        rate_flip;
+  logic [33:0] beyond_held;
+  logic [33:0] beyond_rate;
+  logic [33:0] beyond;
+  logic        over;
 
   logic [95:0] time_register;
   logic [95:0] increment_operand;
@@ -78,47 +101,109 @@ module cbn_time_base #(
   // classify the request
   assign rate_in_range = ($signed(request_value) <= $signed(RATE_LIMIT)) && ($signed(request_value) >= -$signed(RATE_LIMIT));
   assign offset_small = (request_value[63:32] == 32'h0000_0000) || ((request_value[63:32] == 32'hFFFF_FFFF) && (request_value[31:0] != 32'h0000_0000));
+  assign offset_request = request_valid && (request_op == OP_OFFSET);
 
   assign rate_accept = request_valid && (request_op == OP_RATE) && rate_in_range;
   assign rate_refuse = request_valid && (request_op == OP_RATE) && !rate_in_range;
-  assign step_refuse_running = request_valid && (((request_op == OP_OFFSET) && !offset_small) || (request_op == OP_SET));
+
+  // A spread step is due in this update or a later one. While the schedule runs, an offset that meets one
+  // is refused, like a large offset or a set.
+  assign offset_busy = spread_pending && !whole_select && !step_load;
+  assign step_refuse_running = request_valid && (((request_op == OP_OFFSET) && (!offset_small || offset_busy)) || (request_op == OP_SET));
   assign step_refuse = schedule_running && step_refuse_running;
 
-  // Register the offset and set operands with the schedule state of the judging cycle, and apply the
-  // acceptance in front of the adder. schedule_running comes late from the dispatcher's wrap detection,
-  // so it only reaches one flop here and the refusal counters.
+  // a whole offset takes the remainder of an earlier one with it
+  assign whole_value = request_value + 64'(signed'(spread_rest));
+
+  // Register the offset and set operands with the schedule state of the judging cycle, and choose between
+  // them in front of the adder. schedule_running comes late from the dispatcher's wrap detection, so it
+  // only reaches one flop here and the refusal counters.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       increment <= ONE_TICK;
       offset_value <= '0;
-      offset_always <= 1'b0;
       set_value <= '0;
+      whole_pending <= 1'b0;
       set_request <= 1'b0;
       running_judged <= 1'b0;
     end else begin
       if (rate_accept) begin
         increment <= ONE_TICK + request_value[32:0];
       end
-      offset_value <= (request_valid && (request_op == OP_OFFSET)) ? {{32{request_value[63]}}, request_value} : 96'h0;
-      offset_always <= offset_small;
+      offset_value <= spread_clear ? request_value : whole_value;
       set_value <= request_value;
+      whole_pending <= offset_request;
       set_request <= request_valid && (request_op == OP_SET);
       running_judged <= schedule_running;
     end
   end
 
-  // accept the step, the offset operand is zero without an offset request
-  assign offset_enable = offset_always || !running_judged;
+  // a stopped schedule takes an offset whole, a running one the spread steps below
+  assign whole_select = whole_pending && !running_judged;
   assign step_load = set_request && !running_judged;
+  assign spread_clear = step_load || whole_select;
+
+  // room left for a step beside the rate, 2^20 less the rate's magnitude
+  assign rate_room = request_value[63] ? 21'(STEP_BOUND + request_value[21:0]) : 21'(STEP_BOUND - request_value[21:0]);
+  assign room_next = rate_accept ? rate_room : step_room;
+
+  // Spread a small offset from the judging cycle on, as if the schedule ran. If it turns out to be stopped,
+  // the adder takes the whole offset instead of the first step and the spread is cleared. An offset never
+  // meets a rate change in one cycle, so its first step uses the room held now. The size test comes last and
+  // only drops the spread of a large offset.
+  assign spread_source = offset_request && !offset_busy;
+  assign spread_drop = spread_source ? !offset_small : spread_clear;
+  assign source = spread_source ? request_value[32:0] : spread_rest;
+  assign source_negative = source[32];
+
+  // Measure the remainder against the room held, and against the room of a new rate, which is formed from
+  // the rate itself to keep its subtraction off this path
+  assign rate_flip = spread_rest[32] ^ request_value[63];
+  assign beyond_held = source_negative ? {source[32], source} + {13'd0, step_room} : {source[32], source} - {13'd0, step_room};
+  assign beyond_rate = {spread_rest[32], spread_rest} + (spread_rest[32] ? 34'h0_0010_0000 : -34'h0_0010_0000)
+                     + (34'(signed'(request_value[21:0])) ^ {34{rate_flip}}) + 34'(rate_flip);
+  assign beyond = rate_accept ? beyond_rate : beyond_held;
+
+  // Take the room when the remainder reaches it, else the whole remainder. A negative step is kept in
+  // ones' complement and completed by the adder's free carry input, to keep a negation off this path.
+  assign over = source_negative ? beyond[33] : !beyond[33];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_room <= STEP_BOUND[20:0];
+      spread_rest <= '0;
+      spread_code <= '0;
+      spread_carry <= 1'b0;
+      spread_pending <= 1'b0;
+    end else begin
+      step_room <= room_next;
+      if (spread_drop) begin
+        spread_rest <= '0;
+        spread_code <= '0;
+        spread_carry <= 1'b0;
+        spread_pending <= 1'b0;
+      end else if (over) begin
+        spread_rest <= beyond[32:0];
+        spread_code <= {1'b0, room_next} ^ {22{source_negative}};
+        spread_carry <= source_negative;
+        spread_pending <= source != 33'd0;
+      end else begin
+        spread_rest <= '0;
+        spread_code <= source[21:0];
+        spread_carry <= 1'b0;
+        spread_pending <= source != 33'd0;
+      end
+    end
+  end
 
   // add time, increment and step in carry-save form
-  assign step_operand = offset_value & {96{offset_enable}};
+  assign step_operand = whole_select ? {{32{offset_value[63]}}, offset_value} : {{74{spread_code[21]}}, spread_code};
 
   assign increment_operand = {63'h0, increment};
 
   assign partial_sum = time_register ^ increment_operand ^ step_operand;
   assign majority = (time_register[94:0] & increment_operand[94:0]) | (time_register[94:0] & step_operand[94:0]) | (increment_operand[94:0] & step_operand[94:0]);
-  assign partial_carry = {majority, 1'b0};
+  assign partial_carry = {majority, spread_carry && !whole_select};
 
   cbn_prefix_adder #(
     .WIDTH(96)

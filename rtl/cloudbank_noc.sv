@@ -108,6 +108,7 @@ module cloudbank_noc #(
   logic [63:0]              time_now;
   logic [READERS-1:0][63:0] time_branch;
   logic [31:0]              tref_rate;
+  logic                     offset_busy;
   logic [15:0]              rate_refused;
   logic [15:0]              step_refused;
   logic                     schedule_running;
@@ -186,6 +187,7 @@ module cloudbank_noc #(
     .time_now        (time_now),
     .time_branch     (time_branch),
     .tref_rate       (tref_rate),
+    .offset_busy     (offset_busy),
     .rate_refused    (rate_refused),
     .step_refused    (step_refused)
   );
@@ -220,6 +222,7 @@ module cloudbank_noc #(
     .rate_refused    (rate_refused),
     .step_refused    (step_refused),
     .tref_rate       (tref_rate),
+    .offset_busy     (offset_busy),
     .guard_count     (guard_count),
     .guard_src       (guard_src),
     .guard_time      (guard_time),
