@@ -125,3 +125,80 @@ that has not passed.
        clock edge. The odd NBW reset value covers the message itself.
      - ``resets`` (no other port's committed message changes across a NoC reset in mid-write)
      - passes (sign-off bench check, commit 8bd10d9)
+
+Second review
+-------------
+
+A second review worked six more cases through the plan and the specification once the RTL existed. The rules
+settled for them are written into the specification, and the reference model follows them. Each case has a
+directed test in the run named below. The status gives the result on the RTL of commit cec2c13, before any fix for
+these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 29 16 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - With k = 6 active and a k = 7 table swapped in at time 64, the new table would have taken position 64 as its
+       start, and its slots at instants 0, 32 and 64 would have fired within a few cycles on one output.
+     - serious
+     - A swap takes effect at a multiple of 2^max(k_a, k_s), so the new table starts at its own position 0. The
+       specification already had this rule.
+     - ``swap`` (k 6 to 7 and k 7 to 9, each requested where the old boundary is not one of the new table, window
+       starts of the first new cycle compared with the instants)
+     - passes on cec2c13, which already aligned the swap
+   * - P2
+     - Four offsets of +0.75 tick, each accepted inside a 30-word slot, moved the time by 3 ticks in a few cycles.
+       The slot at instant 32 then started 29 cycles after the slot at 0, before its last word had passed.
+     - serious
+     - While the schedule runs, an accepted offset is spread so that rate and offset together stay within 2^-12
+       tick per cycle. An offset that arrives before the last one is spread out is refused and counted.
+     - ``time_base`` (the four offsets, the time compared with the model in every cycle, an idle cycle between
+       windows on every output and source)
+     - fails on cec2c13: the time runs ahead of the model and the slot at 32 has no idle cycle before it
+   * - P3
+     - A NoC reset returned the buffer select of a send state port to 0 while the host's ``ENABLE`` stayed 1, so the
+       next slot sent buffer 0, which held half of a new message, and the destination committed it. SRAM contents
+       went out the same way between the enable and the first flip after power-up.
+     - serious
+     - Each send state port has a message-present flag, set by an adopted flip and cleared while the port is off and
+       by a reset of either domain. A slot of a port without it is idle.
+     - ``state_ports`` (slots before the first flip), ``resets`` (NoC reset after one message and half of the next)
+     - fails on cec2c13: the destination's ``NBW`` reads 4 instead of 1 and the gateway gets words with no slot
+   * - P4
+     - After a swap the old active bank became the shadow bank with a passed check still recorded, so a repeated
+       swap request would have put a bank that was never checked into service.
+     - serious
+     - The check result is cleared when a swap takes effect. A swap needs a passed check of the current shadow bank
+       with no shadow write and no swap since.
+     - ``swap`` (check result and a second request after a swap while stopped and while running)
+     - passes on cec2c13, which cleared the result when it accepted a swap
+   * - P5
+     - A host wrote TX word 0x1F0 while a slot sent a message containing word 0x0F0. ``host_rst_n`` fell just before
+       a ``clk_host`` edge, and the port A pin registers could take the write enable from before the reset and
+       address bit 8 from after it, which overwrote word 0x0F0 of the message in flight.
+     - moderate
+     - Each domain's reset asserts as well as releases through its two-stage synchronizer, so every register of the
+       domain, the SRAM pin registers included, changes only at a clock edge.
+     - ``resets`` (each synchronized reset must change at a rising edge of its own clock, with every reset pin
+       asserted in mid-cycle)
+     - fails on cec2c13: all three resets assert between clock edges
+   * - P6
+     - A short message left the ``NBW`` counter at 5. Had the next message taken it to 6 before its first word, a
+       host that read 6 before and after a torn buffer would have accepted it.
+     - serious
+     - Before the first word the counter is incremented only if it is even, and after the timestamp of a complete
+       message it becomes even. The specification already had this rule.
+     - ``state_ports`` (the first message after reset, a short and a complete message, with the counter read
+       throughout and every value compared with the counter's history)
+     - passes on cec2c13, which already kept the parity
+
+The tests of P1, P4 and P6 pass on that RTL because it already kept those rules. Each of them was seen to fail
+once on a copy of the RTL with the rule removed (the swap adopted at any old boundary, the check result kept across a
+swap, the counter incremented at every message start). Those copies are not part of the repository.

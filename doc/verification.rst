@@ -12,10 +12,16 @@ Testbench
 
 The testbench top is ``cbn_tb`` (``tb/cbn_tb.sv``). It drives the four AHB-Lite hosts, the APB master, the time
 reference and the gateway and bridge partners, which keep the slot contract of the integration notes. The
-reference model in ``model/cbn_model_pkg.sv`` holds the schedule check with its reason codes, the start, stop and
-swap timing, the dispatch order and E0 of every slot, the source decision, the state and event ports and the
-guardian and link counters. Every word seen at a system output and every accepted NBW read is compared with it.
-E0 is taken from ``tref_time``, and the latency at an interface destination from the receive timestamp.
+reference model in ``model/cbn_model_pkg.sv`` holds the schedule check with its reason codes, the check status
+that a swap request needs, the start, stop and swap timing, the dispatch order and E0 of every slot, the source
+decision with the message-present flag of send state ports, the state and event ports with the history of each
+``NBW`` counter, the time register with its offset spreading, and the guardian and link counters. Every word seen
+at a system output and every accepted NBW read is compared with it. E0 is taken from ``tref_time``, and the latency
+at an interface destination from the receive timestamp.
+
+In every run the bench also checks that each output and each source keeps at least one idle cycle between two
+windows, and that each synchronized reset inside ``cloudbank_noc`` changes only at a rising edge of its own clock,
+at the second or third edge after its pin.
 
 Each run is selected by a plusarg. ``tb/run_bench.sh`` builds the bench with Verilator and runs all twelve, and the
 sign-off command runs the same list from ``design.json``.
@@ -30,24 +36,32 @@ Run              What it checks                                                 
 ``rate_fast``    The same tables at a rate correction of +2^-12 tick per cycle: no word lost, no     R1
                  guardian count, latency 6 in cycles
 ``rate_slow``    The same at -2^-12                                                                  R1
-``state_ports``  NBW reads racing the writer, the first read after reset refused, slot length        R4, R7
+``state_ports``  NBW reads racing the writer, the first read after reset refused, slot length        R4, R7, P3, P6
                  differing from the port's length at source and destination with the neighbouring
-                 buffers unchanged, the send state port flip protocol with a refused write
+                 buffers unchanged, the send state port flip protocol with a refused write, nothing
+                 sent before the first flip, the counter read throughout a complete, a short and a
+                 complete message and held to the model's counter history
 ``event_rings``  Receive rings to full with overflow counted, an empty send ring sending nothing,    R4
                  ring pointers, ``RING_CMD`` refusals
 ``check_rules``  Every check rule failing once with its code and index, the loader credit at its     R2, R3, R8
-                 edge on both sides, a write in mid-check then a refused swap, writes refused while a
-                 swap is pending, APB reads and a full check during the densest legal table with a
-                 bound on the APB wait
-``swap``         A swap between a table whose last slot ends at the boundary and one whose first     R2
-                 slot starts at instant 0 on the same output, and a swap that changes k
+                 edge on both sides, a write in mid-check then a refused swap, writes refused while
+                 a swap is pending, APB reads and a full check during the densest legal table with
+                 a bound on the APB wait
+``swap``         A swap between a table whose last slot ends at the boundary and one whose first     R2, P1, P4
+                 slot starts at instant 0 on the same output, a swap that changes k, swaps from k 6
+                 to 7 and 7 to 9 requested where the old boundary is not one of the new table with
+                 the first new cycle's windows checked, the check result cleared after each swap
+                 and a second request refused
 ``guardian``     A babbling gateway blocked and counted with the source and time of the last         R1
                  violation, no word leaking to a destination
-``time_base``    Rate, offset and set with their exact delay, steps and out-of-range rates refused   R1
-                 and counted, both time snapshots
-``resets``       Each reset alone in mid-traffic and mid-slot, the first access after each release,  R4, R12
-                 links low in NoC reset, ``NOC_RESETS`` across a NoC reset inside one NBW read,
-                 other ports' messages unchanged across a NoC reset in mid-write
+``time_base``    Rate, offset and set with their exact delay, steps and out-of-range rates refused   R1, P2
+                 and counted, both time snapshots, four offsets of 0.75 tick inside a 30-word slot
+                 (one spread, three refused) and an offset beside a rate, with ``tref_time``
+                 compared with the time model in every cycle
+``resets``       Each reset alone in mid-traffic and mid-slot, the first access after each release,  R4, R12, P3,
+                 links low in NoC reset, ``NOC_RESETS`` across a NoC reset inside one NBW read,      P5
+                 other ports' messages unchanged across a NoC reset in mid-write, the reset pins
+                 asserted in mid-cycle, a send state port with half a message after a NoC reset
 ``links``        Ready low in mid-slot at a system output (drops and time of the last loss), a       R5
                  partner dropping valid in mid-slot (short message left uncommitted and counted)
 ``short_slots``  Back-to-back one-word slots to the bridge and to an interface                       R6
@@ -84,6 +98,22 @@ Figure                             Goal         Measured
 ``bench_slot_latency_cycles``      <= 6         6
 ``bench_cycles`` (workload)        ..           29,343
 =================================  ===========  ==========
+
+The directed tests of the second review (P1 to P6 of the design review) were run on the RTL of commit cec2c13,
+before its fixes for them. ``state_ports``, ``time_base`` and ``resets`` fail there for P3, P2 and P5, and the other
+nine runs pass. The twelve runs took 8.2 s to 14.4 s together over three runs on a loaded machine, against the
+40 s that sign-off allows.
+
+=================  =======================================================================================
+Run                First failing lines on the RTL of commit cec2c13
+=================  =======================================================================================
+``state_ports``    ``interface 1 port 0 NBW 4 before the first flip at its source, expected 1``
+``time_base``      ``tref_time 16974, time model 16973`` eleven cycles after the four offsets, then
+                   ``slot @32 len 30 5.2->0.1 ... leaves no idle cycle after the window ... on output 0``
+``resets``         ``APB reset asserted ... between clock edges``, the same for the host and NoC resets,
+                   and after the NoC reset with half a message, gateway words with no slot and
+                   ``interface 1 port 0 NBW 4 after slots from a send state port without a message``
+=================  =======================================================================================
 
 What was not run: coverage (taken from RTL freeze on), the bench on the synthesized and final netlists, and the
 scan shift simulation. Sign-off's mutants check fails before it draws a mutant, because the bench does not pass

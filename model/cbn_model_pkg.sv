@@ -218,6 +218,12 @@ package cbn_model_pkg;
     int cluster_cycles;
     longint last_wrap_cycle;
 
+    // check status of the shadow bank
+    bit check_done;
+    bit check_pass;
+    int check_reason;
+    int check_index;
+
     function new();
       running = 1'b0;
       start_pending = 1'b0;
@@ -227,6 +233,35 @@ package cbn_model_pkg;
       swaps = 0;
       cluster_cycles = 0;
       last_wrap_cycle = -1;
+      clear_check();
+    endfunction
+
+    function void clear_check();
+      check_done = 1'b0;
+      check_pass = 1'b0;
+      check_reason = REASON_NONE;
+      check_index = 0;
+    endfunction
+
+    // A check of the shadow bank ran to its end
+    function void check_finished(cbn_table t, int ports);
+      check_pass = t.check(ports);
+      check_done = 1'b1;
+      check_reason = t.reason;
+      check_index = t.index;
+    endfunction
+
+    // A swap needs a passed check of the current shadow bank with no shadow write and no swap since
+    function bit swap_allowed();
+      return check_done && check_pass;
+    endfunction
+
+    // The other bank comes into service and its check result no longer applies
+    function void take_swap();
+      active = pending;
+      swap_pending = 1'b0;
+      swaps++;
+      clear_check();
     endfunction
 
     function longint unsigned cycle_of(longint unsigned t, int k);
@@ -250,9 +285,10 @@ package cbn_model_pkg;
       int kmax;
       longint unsigned earliest;
       pending = t_new;
+      check_done = 1'b0;
+      check_pass = 1'b0;
       if (!running && !start_pending) begin
-        active = t_new;
-        swaps++;
+        take_swap();
         return;
       end
       kmax = active.k > t_new.k ? active.k : t_new.k;
@@ -276,17 +312,11 @@ package cbn_model_pkg;
       if (stop_pending && reader_time >= stop_time) begin
         stop_pending = 1'b0;
         running = 1'b0;
-        if (swap_pending) begin
-          active = pending;
-          swap_pending = 1'b0;
-          swaps++;
-        end
+        if (swap_pending) take_swap();
         return;
       end
       if (swap_pending && reader_time >= swap_time) begin
-        active = pending;
-        swap_pending = 1'b0;
-        swaps++;
+        take_swap();
         base = swap_time;
         next_entry = 0;
         last_wrap_cycle = cycle;
@@ -308,6 +338,197 @@ package cbn_model_pkg;
     endfunction
   endclass
 
+  // Time register of 64 integer and 32 fraction bits. An operation on the pins in cycle n is judged in
+  // cycle n + 1 and acts on the update at the edge ending n + 2. While the schedule runs, an accepted
+  // offset is spread so that rate and offset together stay within 2^-12 tick per cycle of 1.0, and an
+  // offset that arrives before the last one is spread out is refused. While it is stopped, an offset is
+  // added whole together with any remainder.
+  class cbn_time_base;
+    localparam longint STEP_LIMIT = 64'sd1 << 20;
+    localparam longint OFFSET_LIMIT = 64'sd1 << 32;
+
+    logic [95:0] time_register;
+    longint cycle;
+    longint rate;
+    longint remaining;
+    int refused_rates;
+    int refused_steps;
+    longint unsigned history[longint];
+
+    // operations waiting for their judging cycle, and judged ones waiting for their update
+    longint op_cycle[$];
+    int op_kind[$];
+    longint unsigned op_value[$];
+    bit op_running[$];
+    longint act_cycle[$];
+    int act_kind[$];
+    longint unsigned act_value[$];
+    bit act_running[$];
+
+    // Begin with T(first_cycle) = ticks, fraction zero and the given rate
+    function new(longint first_cycle, longint unsigned ticks, longint rate);
+      time_register = {ticks, 32'd0};
+      cycle = first_cycle;
+      this.rate = rate;
+      remaining = 0;
+      refused_rates = 0;
+      refused_steps = 0;
+      history[cycle] = ticks;
+    endfunction
+
+    function void operation(longint n, int kind, longint unsigned value, bit schedule_running);
+      op_cycle.push_back(n);
+      op_kind.push_back(kind);
+      op_value.push_back(value);
+      op_running.push_back(schedule_running);
+    endfunction
+
+    function void clear_counters();
+      refused_rates = 0;
+      refused_steps = 0;
+    endfunction
+
+    function longint magnitude(longint value);
+      return value < 0 ? -value : value;
+    endfunction
+
+    // Judge an operation in cycle n + 1 with the remainder of that cycle
+    function bit accepted(int kind, longint unsigned value, bit schedule_running);
+      longint signed_value;
+      signed_value = longint'(value);
+      case (kind)
+        0: begin
+          if (signed_value >= -STEP_LIMIT && signed_value <= STEP_LIMIT) return 1'b1;
+          refused_rates++;
+          return 1'b0;
+        end
+        1: begin
+          if (!schedule_running) return 1'b1;
+          if (remaining == 0 && signed_value > -OFFSET_LIMIT && signed_value < OFFSET_LIMIT) return 1'b1;
+          refused_steps++;
+          return 1'b0;
+        end
+        2: begin
+          if (!schedule_running) return 1'b1;
+          refused_steps++;
+          return 1'b0;
+        end
+        default: return 1'b0;
+      endcase
+    endfunction
+
+    // Advance the register to T(target)
+    function void advance(longint target);
+      while (cycle < target) begin
+        longint addend;
+        longint step;
+        bit set_done;
+
+        // judge the operation given in the cycle before
+        while (op_cycle.size() > 0 && op_cycle[0] < cycle) begin
+          if (op_cycle[0] == cycle - 1 && accepted(op_kind[0], op_value[0], op_running[0])) begin
+            act_cycle.push_back(op_cycle[0]);
+            act_kind.push_back(op_kind[0]);
+            act_value.push_back(op_value[0]);
+            act_running.push_back(op_running[0]);
+          end
+          void'(op_cycle.pop_front());
+          void'(op_kind.pop_front());
+          void'(op_value.pop_front());
+          void'(op_running.pop_front());
+        end
+
+        // apply an accepted operation at the edge ending n + 2
+        addend = 0;
+        set_done = 1'b0;
+        while (act_cycle.size() > 0 && act_cycle[0] <= cycle - 2) begin
+          if (act_cycle[0] == cycle - 2) begin
+            case (act_kind[0])
+              0: rate = longint'(act_value[0]);
+              1: begin
+                if (act_running[0]) begin
+                  remaining = longint'(act_value[0]);
+                end else begin
+                  addend = longint'(act_value[0]) + remaining;
+                  remaining = 0;
+                end
+              end
+              2: begin
+                time_register = {act_value[0], 32'd0};
+                remaining = 0;
+                set_done = 1'b1;
+              end
+              default: ;
+            endcase
+          end
+          void'(act_cycle.pop_front());
+          void'(act_kind.pop_front());
+          void'(act_value.pop_front());
+          void'(act_running.pop_front());
+        end
+
+        // spread the remainder within the room the rate leaves
+        step = magnitude(remaining);
+        if (step > STEP_LIMIT - magnitude(rate)) step = STEP_LIMIT - magnitude(rate);
+        if (remaining < 0) step = -step;
+        remaining -= step;
+        if (!set_done) time_register = time_register + 96'(longint'(64'h1_0000_0000) + rate + step) + {{32{addend[63]}}, addend};
+        cycle++;
+        history[cycle] = time_register[95:32];
+      end
+    endfunction
+  endclass
+
+  // Synchronized reset of one domain. Each edge of the pin reaches the domain at the second or third
+  // rising edge of its clock, so the synchronized reset changes only at a clock edge.
+  class cbn_reset_watch;
+    string name;
+    bit armed;
+    bit pin;
+    int edges;
+    int checked;
+    realtime last_edge;
+
+    function new(string name);
+      this.name = name;
+      checked = 0;
+      armed = 1'b0;
+      pin = 1'b0;
+      edges = 0;
+      last_edge = 0;
+    endfunction
+
+    function void clock_edge(realtime now);
+      edges++;
+      last_edge = now;
+    endfunction
+
+    function void pin_change(bit value);
+      pin = value;
+      edges = 0;
+    endfunction
+
+    // Judge a change of the synchronized reset and return what is wrong with it
+    function string sync_change(bit value, realtime now);
+      if (!armed) begin
+        armed = value;
+        return "";
+      end
+      checked++;
+      if (now != last_edge) begin
+        return $sformatf("%s reset %s at %0.1f ns, between clock edges (last rising edge at %0.1f ns)", name,
+                         value ? "released" : "asserted", now, last_edge);
+      end
+      if (value != pin) return $sformatf("%s reset %s at %0.1f ns with the pin at %b", name,
+                                         value ? "released" : "asserted", now, pin);
+      if (edges < 2 || edges > 3) begin
+        return $sformatf("%s reset %s at rising edge %0d after the pin, expected the second or third", name,
+                         value ? "released" : "asserted", edges);
+      end
+      return "";
+    endfunction
+  endclass
+
   // Message port of one interface
   class cbn_port;
     bit enable;
@@ -320,6 +541,7 @@ package cbn_model_pkg;
     // send state port
     int unsigned tx_buffer[2][$];
     int tx_active;
+    bit message_present;
 
     // ring of either direction
     word_queue_t ring[int];
@@ -332,6 +554,8 @@ package cbn_model_pkg;
     int unsigned rx_message[$];
     int unsigned rx_time;
     int unsigned nbw;
+    longint nbw_since[$];
+    int unsigned nbw_values[$];
     int unsigned committed[$][$];
     int unsigned committed_time[$];
     longint committed_e0[$];
@@ -345,6 +569,7 @@ package cbn_model_pkg;
     function new();
       enable = 1'b0;
       tx_active = 0;
+      message_present = 1'b0;
       write_pointer = 0;
       read_pointer = 0;
       nbw = 1;
@@ -357,9 +582,12 @@ package cbn_model_pkg;
     // NoC reset: the configuration stays, the crossing state returns to its reset value
     function void noc_reset();
       tx_active = 0;
+      message_present = 1'b0;
       write_pointer = 0;
       read_pointer = 0;
       nbw = 1;
+      nbw_since.delete();
+      nbw_values.delete();
     endfunction
 
     function void configure(bit dir, bit kind, int base, int length, int depth);
@@ -369,6 +597,13 @@ package cbn_model_pkg;
       this.length = length;
       this.depth = depth;
       this.enable = 1'b1;
+      message_present = 1'b0;
+    endfunction
+
+    // Flip adopted by the NoC side: the idle buffer holds a whole message from now on
+    function void flip();
+      tx_active ^= 1;
+      message_present = enable;
     endfunction
 
     function int footprint();
@@ -388,6 +623,7 @@ package cbn_model_pkg;
         return 1'b0;
       end
       if (kind == TYPE_EVENT && ring_count() == 0) return 1'b0;
+      if (kind == TYPE_STATE && !message_present) return 1'b0;
       return 1'b1;
     endfunction
 
@@ -417,8 +653,10 @@ package cbn_model_pkg;
         rx_message = words;
         rx_time = timestamp;
         if (nbw % 2 == 0) nbw++;
+        note_nbw(e0 + LATENCY, nbw);
         if (complete) begin
           nbw++;
+          note_nbw(e0 + LATENCY + slot_length + 1, nbw);
           messages++;
           committed.push_back(words);
           committed_time.push_back(timestamp);
@@ -442,6 +680,19 @@ package cbn_model_pkg;
           short_messages++;
         end
       end
+    endfunction
+
+    // NBW counter by the first NoC cycle that holds each value
+    function void note_nbw(longint cycle, int unsigned value);
+      nbw_since.push_back(cycle);
+      nbw_values.push_back(value);
+    endfunction
+
+    function int unsigned nbw_at(longint cycle);
+      for (int i = nbw_since.size() - 1; i >= 0; i--) begin
+        if (nbw_since[i] <= cycle) return nbw_values[i];
+      end
+      return 1;
     endfunction
 
     // An accepted NBW read must be one of the committed messages; return its position.

@@ -68,52 +68,121 @@ module cbn_tb;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
+  // design inputs, written only by the copy processes below
+  logic        hsel_pin[HOSTS];
+  logic [12:2] haddr_pin[HOSTS];
+  logic [1:0]  htrans_pin[HOSTS];
+  logic        hwrite_pin[HOSTS];
+  logic [2:0]  hsize_pin[HOSTS];
+  logic [31:0] hwdata_pin[HOSTS];
+  logic        out_ready_pin[LINKS];
+  logic [31:0] in_data_pin[LINKS];
+  logic        in_valid_pin[LINKS];
+  logic        noc_rst_n_pin;
+  logic        host_rst_n_pin;
+  logic        presetn_pin;
+  logic        tref_valid_pin;
+  logic [1:0]  tref_op_pin;
+  logic [63:0] tref_value_pin;
+  logic        apb_psel_pin;
+  logic        apb_penable_pin;
+  logic        apb_pwrite_pin;
+  logic [11:2] apb_paddr_pin;
+  logic [31:0] apb_pwdata_pin;
+  logic        scan_en_pin;
+  logic        scan_mode_pin;
+  logic [7:0]  scan_in_pin;
+
+  // Copy every design input in a module process whenever its variable changes
+  // The drivers write the variables from class methods. Verilator does not count those writes when it schedules
+  // combinational logic, so a netlist gate that reads a pin directly would keep the old value until its next
+  // clock edge.
+  for (genvar h = 0; h < HOSTS; h++) begin : g_host_pins
+    initial forever begin
+      hsel_pin[h] = hsel[h];
+      haddr_pin[h] = haddr[h];
+      htrans_pin[h] = htrans[h];
+      hwrite_pin[h] = hwrite[h];
+      hsize_pin[h] = hsize[h];
+      hwdata_pin[h] = hwdata[h];
+      @(hsel[h] or haddr[h] or htrans[h] or hwrite[h] or hsize[h] or hwdata[h]);
+    end
+  end
+
+  for (genvar l = 0; l < LINKS; l++) begin : g_link_pins
+    initial forever begin
+      out_ready_pin[l] = out_ready[l];
+      in_data_pin[l] = in_data[l];
+      in_valid_pin[l] = in_valid[l];
+      @(out_ready[l] or in_data[l] or in_valid[l]);
+    end
+  end
+
+  initial forever begin
+    noc_rst_n_pin = noc_rst_n;
+    host_rst_n_pin = host_rst_n;
+    presetn_pin = presetn;
+    tref_valid_pin = tref_valid;
+    tref_op_pin = tref_op;
+    tref_value_pin = tref_value;
+    apb_psel_pin = apb_psel;
+    apb_penable_pin = apb_penable;
+    apb_pwrite_pin = apb_pwrite;
+    apb_paddr_pin = apb_paddr;
+    apb_pwdata_pin = apb_pwdata;
+    scan_en_pin = scan_en;
+    scan_mode_pin = scan_mode;
+    scan_in_pin = scan_in;
+    @(noc_rst_n or host_rst_n or presetn or tref_valid or tref_op or tref_value or apb_psel or apb_penable or
+      apb_pwrite or apb_paddr or apb_pwdata or scan_en or scan_mode or scan_in);
+  end
+
   cloudbank_noc dut (
     .clk_noc        (clk_noc),
     .clk_host       (clk_host),
     .pclk           (pclk),
-    .noc_rst_n      (noc_rst_n),
-    .host_rst_n     (host_rst_n),
-    .presetn        (presetn),
-    .host0_hsel     (hsel[0]),
-    .host0_haddr    (haddr[0]),
-    .host0_htrans   (htrans[0]),
-    .host0_hwrite   (hwrite[0]),
-    .host0_hsize    (hsize[0]),
-    .host0_hwdata   (hwdata[0]),
+    .noc_rst_n      (noc_rst_n_pin),
+    .host_rst_n     (host_rst_n_pin),
+    .presetn        (presetn_pin),
+    .host0_hsel     (hsel_pin[0]),
+    .host0_haddr    (haddr_pin[0]),
+    .host0_htrans   (htrans_pin[0]),
+    .host0_hwrite   (hwrite_pin[0]),
+    .host0_hsize    (hsize_pin[0]),
+    .host0_hwdata   (hwdata_pin[0]),
     .host0_hready   (hreadyout[0]),
     .host0_hreadyout(hreadyout[0]),
     .host0_hresp    (hresp[0]),
     .host0_hrdata   (hrdata[0]),
     .host0_irq      (irq[0]),
-    .host1_hsel     (hsel[1]),
-    .host1_haddr    (haddr[1]),
-    .host1_htrans   (htrans[1]),
-    .host1_hwrite   (hwrite[1]),
-    .host1_hsize    (hsize[1]),
-    .host1_hwdata   (hwdata[1]),
+    .host1_hsel     (hsel_pin[1]),
+    .host1_haddr    (haddr_pin[1]),
+    .host1_htrans   (htrans_pin[1]),
+    .host1_hwrite   (hwrite_pin[1]),
+    .host1_hsize    (hsize_pin[1]),
+    .host1_hwdata   (hwdata_pin[1]),
     .host1_hready   (hreadyout[1]),
     .host1_hreadyout(hreadyout[1]),
     .host1_hresp    (hresp[1]),
     .host1_hrdata   (hrdata[1]),
     .host1_irq      (irq[1]),
-    .host2_hsel     (hsel[2]),
-    .host2_haddr    (haddr[2]),
-    .host2_htrans   (htrans[2]),
-    .host2_hwrite   (hwrite[2]),
-    .host2_hsize    (hsize[2]),
-    .host2_hwdata   (hwdata[2]),
+    .host2_hsel     (hsel_pin[2]),
+    .host2_haddr    (haddr_pin[2]),
+    .host2_htrans   (htrans_pin[2]),
+    .host2_hwrite   (hwrite_pin[2]),
+    .host2_hsize    (hsize_pin[2]),
+    .host2_hwdata   (hwdata_pin[2]),
     .host2_hready   (hreadyout[2]),
     .host2_hreadyout(hreadyout[2]),
     .host2_hresp    (hresp[2]),
     .host2_hrdata   (hrdata[2]),
     .host2_irq      (irq[2]),
-    .host3_hsel     (hsel[3]),
-    .host3_haddr    (haddr[3]),
-    .host3_htrans   (htrans[3]),
-    .host3_hwrite   (hwrite[3]),
-    .host3_hsize    (hsize[3]),
-    .host3_hwdata   (hwdata[3]),
+    .host3_hsel     (hsel_pin[3]),
+    .host3_haddr    (haddr_pin[3]),
+    .host3_htrans   (htrans_pin[3]),
+    .host3_hwrite   (hwrite_pin[3]),
+    .host3_hsize    (hsize_pin[3]),
+    .host3_hwdata   (hwdata_pin[3]),
     .host3_hready   (hreadyout[3]),
     .host3_hreadyout(hreadyout[3]),
     .host3_hresp    (hresp[3]),
@@ -121,43 +190,48 @@ module cbn_tb;
     .host3_irq      (irq[3]),
     .gw_out_data    (out_data[0]),
     .gw_out_valid   (out_valid[0]),
-    .gw_out_ready   (out_ready[0]),
+    .gw_out_ready   (out_ready_pin[0]),
     .gw_out_first   (out_first[0]),
     .gw_out_port    (out_port[0]),
-    .gw_in_data     (in_data[0]),
-    .gw_in_valid    (in_valid[0]),
+    .gw_in_data     (in_data_pin[0]),
+    .gw_in_valid    (in_valid_pin[0]),
     .gw_in_ready    (in_ready[0]),
     .gw_req_valid   (req_valid[0]),
     .gw_req_port    (req_port[0]),
     .gw_req_length  (req_length[0]),
     .br_out_data    (out_data[1]),
     .br_out_valid   (out_valid[1]),
-    .br_out_ready   (out_ready[1]),
+    .br_out_ready   (out_ready_pin[1]),
     .br_out_first   (out_first[1]),
     .br_out_port    (out_port[1]),
-    .br_in_data     (in_data[1]),
-    .br_in_valid    (in_valid[1]),
+    .br_in_data     (in_data_pin[1]),
+    .br_in_valid    (in_valid_pin[1]),
     .br_in_ready    (in_ready[1]),
     .br_req_valid   (req_valid[1]),
     .br_req_port    (req_port[1]),
     .br_req_length  (req_length[1]),
-    .tref_valid     (tref_valid),
-    .tref_op        (tref_op),
-    .tref_value     (tref_value),
+    .tref_valid     (tref_valid_pin),
+    .tref_op        (tref_op_pin),
+    .tref_value     (tref_value_pin),
     .tref_time      (tref_time),
-    .apb_psel       (apb_psel),
-    .apb_penable    (apb_penable),
-    .apb_pwrite     (apb_pwrite),
-    .apb_paddr      (apb_paddr),
-    .apb_pwdata     (apb_pwdata),
+    .apb_psel       (apb_psel_pin),
+    .apb_penable    (apb_penable_pin),
+    .apb_pwrite     (apb_pwrite_pin),
+    .apb_paddr      (apb_paddr_pin),
+    .apb_pwdata     (apb_pwdata_pin),
     .apb_prdata     (apb_prdata),
     .apb_pready     (apb_pready),
     .apb_pslverr    (apb_pslverr),
-    .scan_en        (scan_en),
-    .scan_mode      (scan_mode),
-    .scan_in        (scan_in),
+    .scan_en        (scan_en_pin),
+    .scan_mode      (scan_mode_pin),
+    .scan_in        (scan_in_pin),
     .scan_out       (scan_out)
   );
+
+  // synchronized reset watches, judged below and counted by the resets run
+  cbn_reset_watch noc_watch = new("NoC");
+  cbn_reset_watch host_watch = new("host");
+  cbn_reset_watch apb_watch = new("APB");
 
   `include "cbn_tb_env.svh"
   `include "cbn_tb_tests.svh"
@@ -187,6 +261,32 @@ module cbn_tb;
   initial begin
     #2.9;
     forever #10.0 pclk = ~pclk;
+  end
+
+  // Check that each synchronized reset changes only at a rising edge of its own clock
+  always @(posedge clk_noc) noc_watch.clock_edge($realtime);
+  always @(posedge clk_host) host_watch.clock_edge($realtime);
+  always @(posedge pclk) apb_watch.clock_edge($realtime);
+  always @(noc_rst_n) noc_watch.pin_change(noc_rst_n);
+  always @(host_rst_n) host_watch.pin_change(host_rst_n);
+  always @(presetn) apb_watch.pin_change(presetn);
+
+  always @(dut.noc_reset_n) begin
+    string problem;
+    problem = noc_watch.sync_change(dut.noc_reset_n, $realtime);
+    if (problem != "") bench.fail(problem);
+  end
+
+  always @(dut.host_reset_n) begin
+    string problem;
+    problem = host_watch.sync_change(dut.host_reset_n, $realtime);
+    if (problem != "") bench.fail(problem);
+  end
+
+  always @(dut.apb_reset_n) begin
+    string problem;
+    problem = apb_watch.sync_change(dut.apb_reset_n, $realtime);
+    if (problem != "") bench.fail(problem);
   end
 
   // Stop a hung run

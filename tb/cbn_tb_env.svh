@@ -61,6 +61,16 @@
   bit partner_babble[LINKS];
   int noc_resets = 0;
 
+  // time register model, on from a set whose fraction and rate are known
+  cbn_time_base time_model;
+  bit time_model_on = 1'b0;
+  longint last_tref_cycle = -1;
+
+  // end of the last window on every output and at every source, for the guard cycle check
+  longint window_end_dst[NODES];
+  longint window_end_src[NODES];
+  longint first_seen[LINKS][$];
+
   always @(posedge clk_noc) noc_cycle <= noc_cycle + 1;
   always @(posedge clk_host) host_cycle <= host_cycle + 1;
   always @(posedge pclk) apb_cycle <= apb_cycle + 1;
@@ -131,7 +141,13 @@
       foreach (counters[o]) counters[o] = new();
       foreach (strict_sources[s]) strict_sources[s] = 1'b1;
       foreach (latency[s, d]) latency[s][d] = -1;
+      clear_windows();
     endtask
+
+    function void clear_windows();
+      foreach (window_end_dst[o]) window_end_dst[o] = -1;
+      foreach (window_end_src[o]) window_end_src[o] = -1;
+    endfunction
 
     // Assert all three resets, then release them apart
     task reset_all();
@@ -191,6 +207,8 @@
       foreach (ifaces[h]) foreach (ifaces[h].ports[p]) ifaces[h].ports[p].noc_reset();
       pending_rx.delete();
       guard_events.delete();
+      clear_windows();
+      time_model_on = 1'b0;
       for (int l = 0; l < LINKS; l++) begin
         expect_out[l].delete();
         window_starts[l].delete();
@@ -207,8 +225,8 @@
       n = noc_cycle;
       time_log[n] = tref_time;
 
-      // links quiet from the cycle after the reset pin falls
-      if (noc_reset_seen && noc_held && n > noc_assert_cycle) begin
+      // links quiet once the synchronized reset has asserted, three edges after the pin at the latest
+      if (noc_reset_seen && noc_held && n > noc_assert_cycle + 2) begin
         for (int l = 0; l < LINKS; l++) begin
           if (noc_held && l == 0 && tref_time !== '0) fail("tref_time not 0 in NoC reset");
           if (noc_held && (out_valid[l] !== 1'b0 || in_ready[l] !== 1'b0 || req_valid[l] !== 1'b0 ||
@@ -228,6 +246,7 @@
         end
       end
       watch_requests(n);
+      if (time_model_on) check_time(n);
       if (model_on) begin
         dispatcher.step(n, tref_time, fired);
         foreach (fired[i]) fire_slot(fired[i], n);
@@ -235,6 +254,32 @@
         finish_guard_events(n);
       end
       check_outputs(n);
+    endfunction
+
+    // Compare the readers' time with the model's T(n - 5)
+    function void check_time(longint n);
+      time_model.advance(n - 5);
+      if (time_model.history.exists(n - 5) && tref_time !== time_model.history[n - 5]) begin
+        fail($sformatf("tref_time %0d, time model %0d (remaining offset %0d, rate %0d)", tref_time,
+                       time_model.history[n - 5], time_model.remaining, time_model.rate));
+        time_model_on = 1'b0;
+      end
+    endfunction
+
+    // Keep at least one idle cycle between two windows on one output or from one source
+    function void check_guard(cbn_slot s, longint n, bit multicast);
+      entry_t e;
+      e = s.entry;
+      if (window_end_dst[e.dst] >= 0 && n <= window_end_dst[e.dst]) begin
+        fail($sformatf("slot %s at E0 %0d leaves no idle cycle after the window ending in cycle %0d on output %0d",
+                       entry_text(e), n, window_end_dst[e.dst] - 1, e.dst));
+      end
+      if (!multicast && window_end_src[e.src] >= 0 && n <= window_end_src[e.src]) begin
+        fail($sformatf("slot %s at E0 %0d leaves no idle cycle after the window ending in cycle %0d at source %0d",
+                       entry_text(e), n, window_end_src[e.src] - 1, e.src));
+      end
+      window_end_dst[e.dst] = n + e.length;
+      window_end_src[e.src] = n + e.length;
     endfunction
 
     // Record every slot request of a system partner; the words follow from E0 on
@@ -266,6 +311,7 @@
       multicast = last_fired != null && last_fired.e0 == n && last_fired.entry.instant == e.instant &&
                   last_fired.entry.length == e.length && last_fired.entry.src == e.src &&
                   last_fired.entry.src_port == e.src_port;
+      check_guard(s, n, multicast);
 
       // source words, read once for a multicast
       if (multicast) begin
@@ -377,6 +423,7 @@
         if (noc_held) continue;
 
         // first and port follow the windows
+        if (out_first[l] === 1'b1) first_seen[l].push_back(n);
         if (window_starts[l].size() > 0 && window_starts[l][0] == n) begin
           void'(window_starts[l].pop_front());
           current_port[l] = window_ports[l].pop_front();
@@ -523,12 +570,16 @@
       if (error) fail($sformatf("APB read of %h refused", word_address << 2));
     endtask
 
-    // Present one time reference operation for one cycle
+    // Present one time reference operation for one cycle and tell the time model
     task tref_apply(int op, longint unsigned value);
       @(negedge clk_noc);
       tref_valid = 1'b1;
       tref_op = 2'(op);
       tref_value = value;
+      last_tref_cycle = noc_cycle;
+      if (time_model_on) begin
+        time_model.operation(noc_cycle, op, value, dispatcher.running || dispatcher.start_pending);
+      end
       @(negedge clk_noc);
       tref_valid = 1'b0;
     endtask

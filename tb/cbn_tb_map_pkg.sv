@@ -55,6 +55,7 @@ package cbn_tb_map_pkg;
   localparam int unsigned APB_TIME_HI = 'h01C >> 2;
   localparam int unsigned APB_TREF_REFUSED = 'h020 >> 2;
   localparam int unsigned APB_TREF_RATE = 'h024 >> 2;
+  localparam int unsigned APB_TREF_STATUS = 'h028 >> 2;
   localparam int unsigned APB_GW_COUNT = 'h080 >> 2;
   localparam int unsigned APB_GW_DROP_TIME = 'h084 >> 2;
   localparam int unsigned APB_BR_COUNT = 'h088 >> 2;
@@ -91,6 +92,14 @@ package cbn_tb_map_pkg;
   localparam int STATUS_CHECK_BUSY = 3;
   localparam int STATUS_CHECK_DONE = 4;
   localparam int STATUS_CHECK_PASS = 5;
+
+  // TREF_STATUS fields
+  localparam int TREF_STATUS_OFFSET_BUSY = 0;
+
+  // port STATE fields
+  localparam int STATE_ACTIVE = 0;
+  localparam int STATE_IN_USE = 1;
+  localparam int STATE_FLIP_PENDING = 2;
 
   // CMD bits
   localparam int unsigned CMD_CHECK_START = 1;

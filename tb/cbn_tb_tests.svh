@@ -25,8 +25,8 @@
       do begin
         ahb_read(h, host_port(p, PORT_STATE), state);
         tries++;
-      end while (state[0] != active && tries < 20);
-      if (state[0] != active) fail($sformatf("host %0d port %0d ACTIVE stays %b", h, p, state[0]));
+      end while (state[STATE_ACTIVE] != active && tries < 20);
+      if (state[STATE_ACTIVE] != active) fail($sformatf("host %0d port %0d ACTIVE stays %b", h, p, state[STATE_ACTIVE]));
     endtask
 
     task write_tx_buffer(int h, int p, int buffer, int version);
@@ -39,6 +39,43 @@
         ahb_write(h, host_tx(port.base + buffer * port.length + w), word);
         port.tx_buffer[buffer].push_back(word);
       end
+    endtask
+
+    task write_idle_buffer(int h, int p, int version);
+      write_tx_buffer(h, p, ifaces[h].ports[p].tx_active ^ 1, version);
+    endtask
+
+    // Request a flip. The model takes it at the write, so call this only where no slot of the port starts soon.
+    task request_flip(int h, int p);
+      ahb_write(h, host_port(p, PORT_FLIP), 1);
+      ifaces[h].ports[p].flip();
+    endtask
+
+    task wait_flip_done(int h, int p);
+      int unsigned state;
+      int tries;
+      tries = 0;
+      do begin
+        ahb_read(h, host_port(p, PORT_STATE), state);
+        tries++;
+      end while (state[STATE_FLIP_PENDING] && tries < 40);
+      if (state[STATE_FLIP_PENDING] || state[STATE_IN_USE] != ifaces[h].ports[p].tx_active[0]) begin
+        fail($sformatf("host %0d port %0d flip not done, STATE %b", h, p, state[2:0]));
+      end
+    endtask
+
+    // Bring the message already written into the idle buffer into use on an active port
+    task flip_in(int h, int p);
+      wait_port_active(h, p);
+      request_flip(h, p);
+      wait_flip_done(h, p);
+    endtask
+
+    task flip_message(int h, int p, int version);
+      wait_port_active(h, p);
+      write_idle_buffer(h, p, version);
+      request_flip(h, p);
+      wait_flip_done(h, p);
     endtask
 
     // Read a receive state port by the NBW protocol
@@ -126,8 +163,14 @@
 
     // Schedule helpers
 
+    // Last position of a cluster cycle at which an APB write still lands in the same cycle
+    function int quiet_end(int k);
+      return k > 6 ? (1 << k) - 60 : (1 << k) - 34;
+    endfunction
+
     task load_shadow(cbn_table t);
       int n;
+      dispatcher.clear_check();
       apb_write(APB_SHADOW_K, t.k);
       n = t.entries.size();
       for (int e = 0; e < n; e++) begin
@@ -167,6 +210,7 @@
       bit model_pass;
       model_pass = t.check(PORTS);
       run_check(t.entries.size(), pass, reason, index);
+      dispatcher.check_finished(t, PORTS);
       $display("BENCH check %s: pass %b reason %0d index %0d (model %b %0d %0d)", name, pass, reason, index,
                model_pass, t.reason, t.index);
       if (pass != model_pass || (!pass && (reason != t.reason || index != t.index)) || (pass && (reason != 0 || index != 0))) begin
@@ -177,13 +221,22 @@
 
     // Request a swap away from a cluster boundary and tell the model
     task swap_table(cbn_table t);
+      if (dispatcher.running || dispatcher.start_pending) begin
+        wait_position(dispatcher.active.k, 8, quiet_end(dispatcher.active.k));
+      end
+      request_swap_now(t);
+    endtask
+
+    task request_swap_now(cbn_table t);
       int unsigned unused;
       bit error;
       int waits;
-      if (dispatcher.running || dispatcher.start_pending) wait_position(dispatcher.active.k, 8, (1 << dispatcher.active.k) - 60);
+      bit allowed;
+      allowed = dispatcher.swap_allowed();
       apb_access(1'b1, APB_CMD, CMD_SWAP_REQUEST, unused, error, waits);
-      if (error) fail("swap request refused");
-      dispatcher.request_swap(t, tref_time);
+      if (error && allowed) fail("swap request refused after a passed check of the shadow bank");
+      if (!error && !allowed) fail("swap request accepted without a passed check of the shadow bank");
+      if (!error) dispatcher.request_swap(t, tref_time);
     endtask
 
     task wait_swap_done(int limit_cycles);
@@ -204,7 +257,7 @@
     endtask
 
     task start_schedule();
-      wait_position(dispatcher.active.k, 8, (1 << dispatcher.active.k) - 60);
+      wait_position(dispatcher.active.k, 8, quiet_end(dispatcher.active.k));
       apb_write(APB_CTRL, 1);
       dispatcher.start(tref_time);
       model_on = 1'b1;
@@ -214,7 +267,7 @@
 
     task stop_schedule();
       int unsigned status;
-      wait_position(dispatcher.active.k, 8, (1 << dispatcher.active.k) - 60);
+      wait_position(dispatcher.active.k, 8, quiet_end(dispatcher.active.k));
       apb_write(APB_CTRL, 0);
       dispatcher.stop(tref_time);
       while (dispatcher.running || dispatcher.stop_pending) @(negedge clk_noc);
@@ -278,13 +331,14 @@
       for (int p = 0; p < 4; p++) begin
         ifaces[h].ports[p].base = 2 * WORKLOAD_LENGTH * p;
         ifaces[h].ports[p].length = WORKLOAD_LENGTH;
-        write_tx_buffer(h, p, 0, 0);
+        write_tx_buffer(h, p, 1, 0);
         configure_port(h, p, DIR_TX, TYPE_STATE, 0, 2 * WORKLOAD_LENGTH * p, WORKLOAD_LENGTH);
       end
       for (int p = 4; p < 8; p++) begin
         configure_port(h, p, DIR_RX, TYPE_STATE, 0, 256 + (WORKLOAD_LENGTH + 1) * (p - 4), WORKLOAD_LENGTH);
       end
       wait_port_active(h, 7);
+      for (int p = 0; p < 4; p++) flip_in(h, p);
     endtask
 
     // Runs
@@ -423,13 +477,28 @@
       while (!(dispatcher.running)) @(negedge clk_noc);
       wait_cluster_cycles(2);
 
+      // nothing sent from a send state port before its first flip
+      ahb_read(1, host_port(0, PORT_NBW), value);
+      $display("BENCH NBW %0d at interface 1 port 0 after two slots from a port never flipped", value[15:0]);
+      if (value[15:0] != 16'(ifaces[1].ports[0].nbw) || ifaces[1].ports[0].messages != 0) begin
+        fail($sformatf("interface 1 port 0 NBW %0d before the first flip at its source, expected 1", value[15:0]));
+      end
+      write_idle_buffer(0, 0, 1);
+      write_idle_buffer(0, 1, 1);
+      wait_position(8, 100, 150);
+      request_flip(0, 0);
+      request_flip(0, 1);
+      wait_flip_done(0, 0);
+      wait_flip_done(0, 1);
+      wait_cluster_cycles(2);
+
       // first complete message accepted
       nbw_read_retry(1, 0, 4, accepted, words, timestamp);
       if (!accepted) fail("NBW read refused after complete messages");
       else judge_read(1, 0, words, timestamp);
 
       // refused writes: the buffer in use and a byte transfer
-      ahb_access(0, 1'b1, host_tx(0), 32'h1234_5678, value, error);
+      ahb_access(0, 1'b1, host_tx(ifaces[0].ports[0].tx_active * 8), 32'h1234_5678, value, error);
       if (!error) fail("write to the send buffer in use was accepted");
       ahb_access(0, 1'b0, HOST_INFO, 0, value, error, 3'b000);
       if (!error) fail("byte transfer accepted");
@@ -440,23 +509,13 @@
       fork
         nbw_reader(1, 0, 0);
       join_none
-      for (int version = 1; version <= 6; version++) begin
-        int unsigned state;
-        int idle;
-        int tries;
-        idle = ifaces[0].ports[0].tx_active ^ 1;
-        write_tx_buffer(0, 0, idle, version);
+      for (int version = 2; version <= 7; version++) begin
+        write_idle_buffer(0, 0, version);
         wait_position(8, 100, 180);
-        ahb_write(0, host_port(0, PORT_FLIP), 1);
-        ifaces[0].ports[0].tx_active = idle;
-        ahb_access(0, 1'b1, host_tx(idle * 8), 32'h0BAD_0000, value, error);
+        request_flip(0, 0);
+        ahb_access(0, 1'b1, host_tx(ifaces[0].ports[0].tx_active * 8), 32'h0BAD_0000, value, error);
         if (!error) fail("buffer write accepted while FLIP_PENDING");
-        tries = 0;
-        do begin
-          ahb_read(0, host_port(0, PORT_STATE), state);
-          tries++;
-        end while (state[2] && tries < 40);
-        if (state[2] || state[1] != idle[0]) fail($sformatf("flip %0d: STATE %b", version, state[2:0]));
+        wait_flip_done(0, 0);
         wait_cluster_cycles(1);
       end
       wait_cluster_cycles(1);
@@ -484,6 +543,89 @@
       final_state_port(1, 0);
       final_state_port(1, 2);
       $display("BENCH %0d NBW reads accepted, %0d refused", accepted_reads, refused_reads);
+      test_nbw_parity();
+    endtask
+
+    // NBW counter odd through every write and even after every commit: the first message after reset, a
+    // short message and a complete one, with the host reading the counter all the time
+    task test_nbw_parity();
+      localparam int SYNC_CYCLES = 8;
+      localparam int LENGTH = 64;
+      cbn_table t;
+      cbn_port port;
+      longint read_first[$];
+      longint read_last[$];
+      int unsigned read_value[$];
+      longint starts[$];
+      int during[3];
+      int after_commit;
+
+      configure_port(1, 3, DIR_RX, TYPE_STATE, 0, 100, LENGTH);
+      wait_port_active(1, 3);
+      port = ifaces[1].ports[3];
+      t = new(8);
+      t.add(0, LENGTH, NODE_GW, 1, 5, 3);
+      install_table(t, "NBW parity");
+
+      // poll the counter while the gateway sends complete, short, complete
+      readers_stop = 1'b0;
+      fork
+        while (!readers_stop) begin
+          longint first;
+          int unsigned value;
+          first = noc_cycle;
+          ahb_read(1, host_port(3, PORT_NBW), value);
+          read_first.push_back(first);
+          read_last.push_back(noc_cycle);
+          read_value.push_back(value);
+        end
+        begin
+          start_schedule();
+          while (!(dispatcher.running)) @(negedge clk_noc);
+          partner_short_after[0] = 20;
+          wait_cluster_cycles(1);
+          partner_short_after[0] = -1;
+          wait_cluster_cycles(1);
+          wait_position(8, 120, 130);
+          stop_schedule();
+          readers_stop = 1'b1;
+        end
+      join
+
+      // every read shows a value the counter held while the read was under way
+      for (int i = 0; i < port.nbw_since.size(); i++) begin
+        if (port.nbw_values[i] % 2 == 1) starts.push_back(port.nbw_since[i]);
+      end
+      if (starts.size() != 3 || port.messages != 2 || port.short_messages != 1) begin
+        fail($sformatf("parity run: %0d messages started, %0d committed, %0d short, expected 3, 2, 1", starts.size(),
+                       port.messages, port.short_messages));
+      end
+      foreach (during[m]) during[m] = 0;
+      after_commit = 0;
+      foreach (read_value[r]) begin
+        bit matched;
+        matched = 1'b0;
+        for (longint c = read_first[r] - SYNC_CYCLES; c <= read_last[r]; c++) begin
+          if (16'(port.nbw_at(c)) == read_value[r][15:0]) matched = 1'b1;
+        end
+        if (!matched) begin
+          fail($sformatf("NBW read %0d in NoC cycles %0d to %0d, the counter held %0d to %0d", read_value[r][15:0],
+                         read_first[r], read_last[r], port.nbw_at(read_first[r] - SYNC_CYCLES),
+                         port.nbw_at(read_last[r])));
+        end
+        foreach (starts[m]) begin
+          if (m < 3 && read_first[r] - SYNC_CYCLES >= starts[m] && read_last[r] <= starts[m] + LENGTH) begin
+            during[m]++;
+            if (read_value[r][0] != 1'b1) fail($sformatf("NBW %0d read during the write of message %0d", read_value[r][15:0], m));
+          end
+        end
+        if (read_value[r][15:0] == 16'(port.nbw) && read_value[r][0] == 1'b0) after_commit++;
+      end
+      $display("BENCH NBW parity: %0d counter reads, %0d %0d %0d inside the three writes, %0d after the last commit",
+               read_value.size(), during[0], during[1], during[2], after_commit);
+      foreach (during[m]) if (during[m] < 2) fail($sformatf("only %0d counter reads inside the write of message %0d", during[m], m));
+      if (after_commit == 0) fail("no counter read after the last commit");
+      final_state_port(1, 3);
     endtask
 
     // Event rings
@@ -812,6 +954,111 @@
       if (status[4:0] != 8) fail($sformatf("SHADOW_K %0d after the k swap", status[4:0]));
       wait_cluster_cycles(2);
       stop_schedule();
+      test_longer_cycles();
+    endtask
+
+    // Request a swap where the old table's boundary after the next is not a boundary of the longer cycle
+    task swap_off_boundary(cbn_table t);
+      int active_k;
+      int longer_k;
+      active_k = dispatcher.active.k;
+      longer_k = active_k > t.k ? active_k : t.k;
+      forever begin
+        wait_position(active_k, 8, quiet_end(active_k));
+        if (((((tref_time >> active_k) + 2) << active_k) & ((64'd1 << longer_k) - 1)) != 0) break;
+        noc_wait(1 << active_k);
+      end
+      request_swap_now(t);
+      $display("BENCH swap from k %0d to k %0d requested at time %0d, takes effect at %0d", active_k, t.k, tref_time,
+               dispatcher.swap_time);
+    endtask
+
+    // Window starts on a link output in the first cluster cycle of a table, against the table's instants
+    task check_first_cycle(int l, cbn_table t, longint start);
+      longint seen[$];
+      foreach (first_seen[l][i]) begin
+        if (first_seen[l][i] >= start && first_seen[l][i] < start + (longint'(1) << t.k)) seen.push_back(first_seen[l][i]);
+      end
+      if (seen.size() != t.entries.size()) begin
+        fail($sformatf("%0d windows on node %0d in the first cycle of the k %0d table, expected %0d", seen.size(),
+                       NODE_GW + l, t.k, t.entries.size()));
+      end else begin
+        foreach (seen[i]) begin
+          if (seen[i] != start + LATENCY + t.entries[i].instant) begin
+            fail($sformatf("window %0d on node %0d at cycle %0d, expected %0d (instant %0d after the swap)", i,
+                           NODE_GW + l, seen[i], start + LATENCY + t.entries[i].instant, t.entries[i].instant));
+          end
+        end
+      end
+    endtask
+
+    task check_result_cleared(string when);
+      int unsigned status;
+      int unsigned result;
+      apb_read(APB_STATUS, status);
+      apb_read(APB_CHECK_RESULT, result);
+      $display("BENCH STATUS %h CHECK_RESULT %h %s", status, result, when);
+      if (status[STATUS_CHECK_DONE] != dispatcher.check_done || status[STATUS_CHECK_PASS] != dispatcher.check_pass ||
+          result[19:16] != 4'(dispatcher.check_reason) || result[8:0] != 9'(dispatcher.check_index)) begin
+        fail($sformatf("check result kept %s: STATUS %h, CHECK_RESULT %h", when, status, result));
+      end
+      if (dispatcher.swap_allowed()) fail($sformatf("model allows a second swap %s", when));
+      expect_apb_error(1'b1, APB_CMD, CMD_SWAP_REQUEST, $sformatf("second swap request %s", when));
+    endtask
+
+    task test_longer_cycles();
+      cbn_table six;
+      cbn_table seven;
+      cbn_table nine;
+      int unsigned status;
+      longint start;
+
+      six = new(6);
+      six.add(0, 20, NODE_GW, NODE_BR, 1, 1);
+      seven = new(7);
+      seven.add(0, 30, NODE_BR, NODE_GW, 2, 2);
+      seven.add(32, 30, NODE_BR, NODE_GW, 3, 3);
+      seven.add(64, 30, NODE_BR, NODE_GW, 4, 4);
+      nine = new(9);
+      nine.add(0, 30, NODE_GW, NODE_BR, 5, 5);
+      nine.add(128, 30, NODE_GW, NODE_BR, 6, 6);
+      nine.add(256, 30, NODE_GW, NODE_BR, 7, 7);
+
+      install_table(six, "k 6");
+      check_result_cleared("after a swap while stopped");
+      start_schedule();
+      while (!(dispatcher.running)) @(negedge clk_noc);
+      wait_cluster_cycles(1);
+
+      // k 6 to 7 with the old boundary at an odd multiple of 64
+      load_shadow(seven);
+      check_table(seven, "k 7");
+      swap_off_boundary(seven);
+      while (!(dispatcher.swaps == 5)) @(negedge clk_noc);
+      start = dispatcher.last_wrap_cycle;
+      wait_cluster_cycles(1);
+      noc_wait(LATENCY + 2);
+      check_first_cycle(0, seven, start);
+      apb_read(APB_STATUS, status);
+      if (status[12:8] != 7) fail($sformatf("ACTIVE_K %0d after the swap to k 7", status[12:8]));
+      check_result_cleared("after a swap while running");
+
+      // k 7 to 9 with the old boundary off a multiple of 512
+      load_shadow(nine);
+      check_table(nine, "k 9");
+      swap_off_boundary(nine);
+      while (!(dispatcher.swaps == 6)) @(negedge clk_noc);
+      start = dispatcher.last_wrap_cycle;
+      wait_cluster_cycles(1);
+      noc_wait(LATENCY + 2);
+      check_first_cycle(1, nine, start);
+      stop_schedule();
+
+      // the bank left behind is accepted again only after its own check
+      check_table(seven, "k 7 bank left in the shadow");
+      swap_table(seven);
+      apb_read(APB_STATUS, status);
+      if (status[12:8] != 7) fail($sformatf("ACTIVE_K %0d after the swap back to k 7", status[12:8]));
     endtask
 
     // Babbling gateway
@@ -827,10 +1074,11 @@
       t.add(60, 6, NODE_GW, NODE_BR, 2, 3);
       ifaces[0].ports[0].base = 0;
       ifaces[0].ports[0].length = 8;
-      write_tx_buffer(0, 0, 0, 0);
+      write_tx_buffer(0, 0, 1, 0);
       configure_port(0, 0, DIR_TX, TYPE_STATE, 0, 0, 8);
       configure_port(1, 0, DIR_RX, TYPE_STATE, 0, 0, 6);
       wait_port_active(1, 0);
+      flip_in(0, 0);
       install_table(t, "guardian");
       start_schedule();
       while (!(dispatcher.running)) @(negedge clk_noc);
@@ -913,25 +1161,17 @@
       if (refused[15:0] != 2) fail($sformatf("refused rates %0d", refused[15:0]));
       tref_apply(TREF_RATE, 0);
 
-      // set and offset while stopped, with the exact pipeline delay
-      @(negedge clk_noc);
-      cycle0 = noc_cycle;
-      tref_valid = 1'b1;
-      tref_op = 2'(TREF_SET);
-      tref_value = 64'h0000_0123_4567_0000;
-      @(negedge clk_noc);
-      tref_valid = 1'b0;
+      // set and offset while stopped, with the exact pipeline delay; the time model runs from the set on
+      tref_apply(TREF_SET, 64'h0000_0123_4567_0000);
+      cycle0 = last_tref_cycle;
+      time_model = new(cycle0 + 3, 64'h0000_0123_4567_0000, 0);
+      time_model_on = 1'b1;
       noc_wait(10);
       if (time_log[cycle0 + 8] != 64'h0000_0123_4567_0000) fail($sformatf("set shows %h in cycle n+8", time_log[cycle0 + 8]));
       if (time_log[cycle0 + 7] == 64'h0000_0123_4567_0000) fail("set shown before cycle n+8");
       if (time_log[cycle0 + 9] != 64'h0000_0123_4567_0001) fail("time does not count on after a set");
-      @(negedge clk_noc);
-      cycle0 = noc_cycle;
-      tref_valid = 1'b1;
-      tref_op = 2'(TREF_OFFSET);
-      tref_value = 64'(1000) << 32;
-      @(negedge clk_noc);
-      tref_valid = 1'b0;
+      tref_apply(TREF_OFFSET, 64'(1000) << 32);
+      cycle0 = last_tref_cycle;
       noc_wait(10);
       if (time_log[cycle0 + 8] - time_log[cycle0 + 7] != 1001) fail($sformatf("offset of 1000 ticks stepped %0d",
                                                                             time_log[cycle0 + 8] - time_log[cycle0 + 7]));
@@ -963,12 +1203,78 @@
       noc_wait(20);
       if (tref_time - time_before != noc_cycle - cycle0) fail($sformatf("time moved %0d in 24 cycles with steps refused", tref_time - time_before));
       apb_read(APB_TREF_REFUSED, refused);
-      if (refused[31:16] != 3) fail($sformatf("refused steps %0d", refused[31:16]));
+      if (refused[31:16] != 3 || time_model.refused_steps != 3) begin
+        fail($sformatf("refused steps %0d, model %0d", refused[31:16], time_model.refused_steps));
+      end
       wait_cluster_cycles(2);
       apb_write(APB_TREF_REFUSED, 0);
+      time_model.clear_counters();
       apb_read(APB_TREF_REFUSED, refused);
       if (refused != 0) fail("TREF_REFUSED not cleared");
+
+      // the half tick may still be spreading when the schedule stops, which the model leaves open
+      time_model_on = 1'b0;
       stop_schedule();
+      test_offset_spreading();
+    endtask
+
+    // Four offsets of 0.75 tick inside a 30-word slot: the first is spread over the cycles that follow and
+    // the other three are refused, so one idle cycle stays between the slots at 0 and 32
+    task test_offset_spreading();
+      cbn_table t;
+      int unsigned refused;
+      int unsigned status;
+      configure_port(0, 0, DIR_RX, TYPE_STATE, 0, 0, 30);
+      configure_port(0, 1, DIR_RX, TYPE_STATE, 0, 40, 30);
+      wait_port_active(0, 1);
+      tref_apply(TREF_SET, 64'h4000);
+      time_model = new(last_tref_cycle + 3, 64'h4000, 0);
+      time_model_on = 1'b1;
+      apb_write(APB_TREF_REFUSED, 0);
+      t = new(6);
+      t.add(0, 30, NODE_GW, 0, 1, 0);
+      t.add(0, 30, NODE_GW, NODE_BR, 1, 1);
+      t.add(32, 30, NODE_BR, 0, 2, 1);
+      t.add(32, 30, NODE_GW, NODE_BR, 3, 2);
+      install_table(t, "offset spreading");
+      start_schedule();
+      while (!(dispatcher.running)) @(negedge clk_noc);
+      wait_cluster_cycles(1);
+      wait_position(6, 2, 2);
+      $display("BENCH four offsets of 0.75 tick from NoC cycle %0d", noc_cycle);
+      repeat (4) tref_apply(TREF_OFFSET, 64'hC000_0000);
+      noc_wait(12);
+      apb_read(APB_TREF_REFUSED, refused);
+      $display("BENCH TREF_REFUSED %h after the four offsets, model %0d", refused, time_model.refused_steps);
+      if (refused[31:16] != 16'(time_model.refused_steps) || time_model.refused_steps != 3) begin
+        fail($sformatf("refused offsets %0d, model %0d, expected 3", refused[31:16], time_model.refused_steps));
+      end
+      apb_read(APB_TREF_STATUS, status);
+      if (status[TREF_STATUS_OFFSET_BUSY] != 1'b1) fail($sformatf("OFFSET_BUSY low while an offset is spread, TREF_STATUS %h", status));
+      while (time_model_on && time_model.remaining != 0) @(negedge clk_noc);
+      $display("BENCH offset spread out by NoC cycle %0d", noc_cycle);
+      noc_wait(16);
+      apb_read(APB_TREF_STATUS, status);
+      if (status[TREF_STATUS_OFFSET_BUSY] != 1'b0) fail($sformatf("OFFSET_BUSY high after the offset was spread, TREF_STATUS %h", status));
+
+      // a rate of 2^-13 leaves half the room for a negative offset
+      tref_apply(TREF_RATE, 64'(1 << 19));
+      noc_wait(10);
+      tref_apply(TREF_OFFSET, -64'h4000_0000);
+      noc_wait(10);
+      tref_apply(TREF_OFFSET, 64'h100);
+      while (time_model_on && time_model.remaining != 0) @(negedge clk_noc);
+      noc_wait(16);
+      tref_apply(TREF_OFFSET, 64'h100);
+      noc_wait(16);
+      apb_read(APB_TREF_REFUSED, refused);
+      if (refused[31:16] != 16'(time_model.refused_steps) || time_model.refused_steps != 4) begin
+        fail($sformatf("refused offsets %0d, model %0d, expected 4", refused[31:16], time_model.refused_steps));
+      end
+      tref_apply(TREF_RATE, 0);
+      wait_cluster_cycles(2);
+      stop_schedule();
+      time_model_on = 1'b0;
     endtask
 
     // Resets of one domain
@@ -992,13 +1298,13 @@
     task setup_reset_ports(int version);
       ifaces[0].ports[0].base = 0;
       ifaces[0].ports[0].length = 16;
-      write_tx_buffer(0, 0, 0, version);
+      write_tx_buffer(0, 0, 1, version);
       ifaces[3].ports[0].base = 0;
       ifaces[3].ports[0].length = 10;
-      write_tx_buffer(3, 0, 0, version);
+      write_tx_buffer(3, 0, 1, version);
       ifaces[1].ports[1].base = 100;
       ifaces[1].ports[1].length = 12;
-      write_tx_buffer(1, 1, 0, version);
+      write_tx_buffer(1, 1, 1, version);
       if (dispatcher.running) wait_position(8, 130, 150);
       configure_port(0, 0, DIR_TX, TYPE_STATE, 0, 0, 16);
       configure_port(1, 0, DIR_RX, TYPE_STATE, 0, 0, 16);
@@ -1008,6 +1314,17 @@
       configure_port(1, 1, DIR_TX, TYPE_STATE, 0, 100, 12);
       configure_port(2, 3, DIR_TX, TYPE_EVENT, 1, 200, 4);
       wait_port_active(1, 1);
+      wait_port_active(0, 0);
+      wait_port_active(3, 0);
+
+      // flip the send buffers in where no slot of these ports is near
+      if (dispatcher.running) wait_position(8, 130, 150);
+      request_flip(0, 0);
+      request_flip(3, 0);
+      request_flip(1, 1);
+      wait_flip_done(0, 0);
+      wait_flip_done(3, 0);
+      wait_flip_done(1, 1);
     endtask
 
     task read_region(int h, int base, int words, output int unsigned region[$]);
@@ -1055,7 +1372,7 @@
       $display("BENCH presetn alone at NoC cycle %0d", noc_cycle);
       wait_position(8, 120, 130);
       presetn = 1'b0;
-      repeat (2) @(negedge pclk);
+      repeat (4) @(negedge pclk);
       if (apb_pready !== 1'b1 || apb_pslverr !== 1'b1 || apb_prdata !== '0) begin
         fail($sformatf("APB in its own reset: pready %b pslverr %b prdata %h", apb_pready, apb_pslverr, apb_prdata));
       end
@@ -1172,10 +1489,12 @@
       check_ring_pointers(2, 3);
 
       // an NBW read spanning a NoC reset and one new message is refused although the counts match
+      flip_message(0, 0, 2);
       single_message();
       ahb_read(1, host_port(0, PORT_NBW), first);
       read_region(1, 0, 17, now);
       pulse_noc_reset();
+      flip_message(0, 0, 3);
       single_message();
       ahb_read(1, host_port(0, PORT_NBW), second);
       $display("BENCH NBW %h before and %h after a NoC reset", first, second);
@@ -1187,6 +1506,60 @@
       end
       if (first[19:0] == second[19:0]) fail("NBW read across a NoC reset would be accepted");
       noc_wait(300);
+      test_no_message_after_reset();
+
+      // every reset was asserted and released at least once in mid-cycle
+      $display("BENCH synchronized reset changes checked: NoC %0d, host %0d, APB %0d", noc_watch.checked,
+               host_watch.checked, apb_watch.checked);
+      if (noc_watch.checked < 8 || host_watch.checked < 2 || apb_watch.checked < 2) begin
+        fail("too few synchronized reset changes checked");
+      end
+    endtask
+
+    // A NoC reset between a sent message and a half-written one leaves nothing to send until the next flip
+    task test_no_message_after_reset();
+      cbn_table t;
+      int messages_before;
+      int unsigned value;
+      bit accepted;
+      int unsigned words[$];
+      int unsigned timestamp;
+
+      // message 4 sent from buffer 1, then half of message 5 in buffer 0
+      pulse_noc_reset();
+      flip_message(0, 0, 4);
+      single_message();
+      if (ifaces[0].ports[0].tx_active != 1) fail("message 4 not in buffer 1");
+      for (int w = 0; w < 8; w++) ahb_write(0, host_tx(w), host_word(0, 0, 5, w));
+      pulse_noc_reset();
+
+      // two cluster cycles of slots from the port to interface 1 and the gateway
+      t = new(8);
+      t.add(0, 16, 0, 1, 0, 0);
+      t.add(0, 16, 0, NODE_GW, 0, 3);
+      install_table(t, "no message after a NoC reset");
+      messages_before = ifaces[1].ports[0].messages;
+      start_schedule();
+      while (!(dispatcher.running)) @(negedge clk_noc);
+      wait_cluster_cycles(2);
+      ahb_read(1, host_port(0, PORT_NBW), value);
+      $display("BENCH NBW %0d at interface 1 port 0 after two slots from a port with no whole message", value[15:0]);
+      if (value[15:0] != 1 || ifaces[1].ports[0].messages != messages_before) begin
+        fail($sformatf("interface 1 port 0 NBW %0d after slots from a send state port without a message, expected 1",
+                       value[15:0]));
+      end
+
+      // the next flip sends whole messages again
+      write_idle_buffer(0, 0, 6);
+      wait_position(8, 100, 150);
+      request_flip(0, 0);
+      wait_flip_done(0, 0);
+      wait_cluster_cycles(2);
+      nbw_read_retry(1, 0, 4, accepted, words, timestamp);
+      if (!accepted) fail("no message accepted after the flip that followed the NoC reset");
+      else if (words[0] != host_word(0, 0, 6, 0)) fail($sformatf("message after the flip starts %h", words[0]));
+      else judge_read(1, 0, words, timestamp);
+      stop_schedule();
     endtask
 
     // Compare NOC_RESETS in NBW and RING with the releases since the last host reset
@@ -1247,10 +1620,11 @@
       t.add(30, 12, NODE_GW, 1, 2, 0);
       ifaces[0].ports[0].base = 0;
       ifaces[0].ports[0].length = 16;
-      write_tx_buffer(0, 0, 0, 0);
+      write_tx_buffer(0, 0, 1, 0);
       configure_port(0, 0, DIR_TX, TYPE_STATE, 0, 0, 16);
       configure_port(1, 0, DIR_RX, TYPE_STATE, 0, 0, 12);
       wait_port_active(1, 0);
+      flip_in(0, 0);
       install_table(t, "links");
       start_schedule();
       while (!(dispatcher.running)) @(negedge clk_noc);
@@ -1304,11 +1678,12 @@
       for (int h = 0; h < 3; h++) begin
         ifaces[h].ports[0].base = 0;
         ifaces[h].ports[0].length = 1;
-        write_tx_buffer(h, 0, 0, 0);
+        write_tx_buffer(h, 0, 1, 0);
         configure_port(h, 0, DIR_TX, TYPE_STATE, 0, 0, 1);
       end
       configure_port(3, 0, DIR_RX, TYPE_STATE, 0, 0, 1);
       wait_port_active(3, 0);
+      for (int h = 0; h < 3; h++) flip_in(h, 0);
       install_table(t, "one-word slots");
       start_schedule();
       while (!(dispatcher.running)) @(negedge clk_noc);
