@@ -7,11 +7,12 @@ BUILD := build
 
 .PHONY: all ci ci-signoff ci-flow bench early xprop signoff clean
 
-all: place
+all: finish scan-sim
 
 # unit fragments
 include mk/model.mk
 include mk/flow.mk
+include mk/scan.mk
 
 # testbench on the RTL, as sign-off runs it
 bench:

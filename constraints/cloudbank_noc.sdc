@@ -30,7 +30,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Scan control
-if {$mode eq "func"} {
+#
+# The flow sets CBN_SCAN_FREE to leave scan_en and scan_mode unset, so that the functional and the
+# shift paths are both timed at the functional clocks and the shift paths get their hold repair.
+# Sign-off holds them by mode.
+if {[info exists ::env(CBN_SCAN_FREE)] && $::env(CBN_SCAN_FREE)} {
+  puts "cloudbank_noc.sdc: scan_en and scan_mode left free for the flow"
+} elseif {$mode eq "func"} {
   # Hold scan_mode at 0: the reset synchronizers and clock gates take their functional inputs.
   set_case_analysis 0 [get_ports scan_mode]
   # Hold scan_en at 0: every scan flop captures its functional input.

@@ -111,8 +111,7 @@ Floorplan
 The macro placer of ORFS finds all nine macros fixed and skips its own placement.
 ``scan_replace`` runs in the floorplan step because it fails on this kit once the
 power grid exists. The scan data inputs and enables of the new flops stay open until
-the chains are stitched, and the step that stitches them must also buffer
-``scan_en``, which reaches every flop.
+the chains are stitched in placement (see `Scan chains`_).
 
 Placement
 ~~~~~~~~~
@@ -387,6 +386,137 @@ the three clocks in phase, so paths between them (chains that change domain thro
 a lockup latch) are timed as synchronous, with no exception. ``clk_host`` and
 ``pclk`` have no path between them, so they carry no exception.
 
+Scan chains
+-----------
+
+Every flop is a scan flop (``sg13g2_sdfrbpq_1``) from the floorplan on.
+``flow/scan_stitch.tcl`` (``POST_GLOBAL_PLACE_SKIP_IO_TCL``) links them into eight
+chains, from ``scan_in[i]`` to ``scan_out[i]``, right after global placement without
+pins. The pins are placed after that, so ``place_pins`` puts each scan pin on the east
+edge next to its chain's end. ``scan_out`` is tied low in the RTL, and the hook
+removes the tie cell and drives the port from the last flop. Every ``SCE`` goes to
+``scan_en``, which then reaches every flop and clock gate. The resize step of
+placement buffers it like the other high-fanout nets.
+
+Each flop's clock domain is found by tracing its clock pin back through clock gates,
+buffers and inverters to a clock port. A domain is a port and an edge, and an odd
+number of inverters makes it a falling-edge domain. The flops are sorted by domain,
+with a clock's falling-edge flops ahead of its rising-edge ones, and the sorted list
+is cut into eight chains whose lengths differ by at most one. A chain therefore
+changes domain only where the list does, at most once per domain boundary.
+
+Within a chain each domain's share is a band of that domain's flops, taken from south
+to north. The first band runs west from the pins, any middle band loops in the west,
+and the last band returns east, so that domain changes lie in the west and both chain
+ends lie near the east edge. A band is walked in narrow columns that alternate in y.
+When the last flop of a band is the first stage of a synchronizer (``meta`` in
+``cbn_sync`` or ``cbn_reset_sync``), the closest earlier flop is moved to the end, so
+such a stage never drives ``scan_out`` or a lockup latch.
+
+Lockup latches
+~~~~~~~~~~~~~~
+
+Where a chain passes from one clock to another on the same edge, an
+``sg13g2_dllrq_1`` is inserted after the launching flop, placed on top of it and
+legalized with the rest. Its ``GATE_N`` is on the launching flop's own clock pin, so
+it is transparent while that clock is low and holds the launched bit over the capture
+edge. It adds no shift cycle. Its ``RESET_B`` is tied high by its own
+``sg13g2_tiehi``. A change of edge needs no latch, since the capture then comes half a
+period after the launch. The current netlist has no falling-edge flop.
+
+Chain file
+~~~~~~~~~~
+
+The hook writes ``scan_chains.txt`` into the flow's reports folder
+(``build/flow/reports/ihp-sg13g2/cloudbank_noc/base``) and prints each chain's
+length, domains, lockup latches and estimated wire length. The file has one line per
+chain element, in shift order, after two comment lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - 1
+     - chain (0 to 7)
+   * - 2
+     - position, from 0 at ``scan_in``
+   * - 3
+     - ``flop`` or ``lockup``
+   * - 4, 5
+     - clock port and edge (``rise`` or ``fall``); for a latch, those of the launching flop
+   * - 6
+     - instance name as in the database
+
+On a copy of the current floorplan database, after global placement without pins
+(a trial, not a flow run), the hook took 1.9 s and gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Domains, in order
+     - Lockup latches
+   * - 0
+     - 1,858
+     - ``clk_host``
+     - 0
+   * - 1
+     - 1,858
+     - ``clk_host`` 1,368, ``clk_noc`` 490
+     - 1
+   * - 2 to 4
+     - 1,858 each
+     - ``clk_noc``
+     - 0
+   * - 5, 6
+     - 1,857 each
+     - ``clk_noc``
+     - 0
+   * - 7
+     - 1,857
+     - ``clk_noc`` 1,722, ``pclk`` 135
+     - 1
+
+The links add up to about 283 mm from flop to flop (19 um on average), before the
+wires to the pins.
+
+Shift simulation
+~~~~~~~~~~~~~~~~
+
+``make scan-sim`` flushes the chains of a gate netlist in Verilator. It takes
+``build/flow/final.v`` and the chain file by default. Set ``SCAN_NETLIST`` and
+``SCAN_CHAINS`` to check another netlist, for example one written by
+``write_verilog`` from a stitched database. ``tests/scan/run_scan_sim.sh`` first
+reads the chain file and works out each chain's latency from the clock edges, then
+checks that the netlist's scan flops and the file's flops are the same set. The cells
+are modelled from the Liberty view by Yosys's ``read_liberty``, the clock gate by
+``tests/scan/sg13g2_slgcp_1.v`` (``read_liberty`` leaves it out), and the SRAMs by
+the PDK's models. The kit's own cell models are not used, because in Icarus their
+flops lose bits behind a zero-delay clock tree.
+
+The bench ``tests/scan/cbn_scan_tb.sv`` holds ``scan_mode`` and ``scan_en`` at 1,
+pulses the three resets, and runs the three clocks in phase at 40 ns. At every
+falling edge it samples ``scan_out`` and drives the next bit of a pseudo-random
+pattern into each ``scan_in``. The shift runs for the longest latency plus 512
+cycles, and each bit must come out of its chain exactly the chain's latency later.
+For a chain of rising-edge flops the latency is the number of flops, and lockup
+latches add nothing. The run fails with the chain, the latency the output really
+shows, or the first wrong cycle when no latency fits. It also fails when a tool, the
+netlist or the chain file is missing, or when the chain file has a line it cannot
+read.
+
+On the trial database above, compiling took about 2 minutes on 4 threads and the
+shift well under a second, and all eight chains passed. ``make scan-cut``
+(``tests/cases/scan_cut_link.sh``) writes a copy of the netlist to
+``build/scan_cut/`` with the ``SCD`` of the middle flop of chain 3 opened, and passes
+only when the simulation fails on that chain. It did, with ``FAIL chain 3: 255 of 512
+bits wrong from cycle 1858, no delay reproduces the pattern``. A chain file with one
+flop moved from chain 2 to chain 3 failed with ``FAIL chain 2: bits come out after
+1858 cycles, the chain file gives 1857``. A trial with 20 ``pclk`` flops moved to the
+falling edge by inverters passed, with chain 7 at 1,856 cycles for 1,857 flops.
+
 Checks
 ------
 
@@ -396,9 +526,11 @@ progress and its findings and fails with an error when any finding remains.
 ``scripts/check_placed.tcl`` runs once for each mode. It reads the constraints, and
 fails on any warning or error that they raise (a name that matches nothing). It
 fails on every endpoint that ``check_setup`` reports unconstrained, on unclocked
-registers and on combinational loops. The scan data and enable pins of the
-unstitched chains have no driver yet, so they are counted apart and not failed. The
-run in ``func`` then checks the layout. It fails on a macro that is not fixed, lies
+registers and on combinational loops. It holds ``scan_en`` and ``scan_mode`` by
+mode, as sign-off does, even where the flow leaves them free (``CBN_SCAN_FREE``). It
+fails on every scan flop whose ``SCD`` is open or undriven, and on every ``SCE`` that
+does not come from ``scan_en`` through buffers. The run in ``func`` then checks the
+layout. It fails on a macro that is not fixed, lies
 outside the core, is off the manufacturing grid or overlaps another, on any
 ``check_placement`` violation, on a supply pin that is not on a supply net, and on
 any ``check_power_grid`` finding for ``VDD`` or ``VSS``.
@@ -423,6 +555,10 @@ Both checks were seen to fail on bad input:
   the ``p02`` database in which ``VDDARRAY!`` of RX buffer 1 was disconnected by
   ``[$inst findITerm VDDARRAY!] disconnect``: ``FAIL supply pin
   g_comm_if\[1\].u_comm_if/u_rx_buffer/u_macro/VDDARRAY! is not on a POWER net``.
+  On a stitched test database with the ``SCD`` of one flop disconnected and the
+  ``SCE`` of another moved to a tie cell, it failed in ``shift`` with ``FAIL shift:
+  scan flop g_comm_if\[3\].u_comm_if/u_ahb/address_q\[7\]$_DFF_PN0_: SCD is open
+  or undriven`` and ``... SCE comes from bad_tie, not scan_en``.
 - ``check_floorplan.tcl`` failed on a test netlist that was floorplanned at 48%
   (``CBN_UTILIZATION=0.48`` on the command line): ``FAIL setting CBN_UTILIZATION is
   0.48, expected 0.52`` and ``FAIL utilization at the floorplan 48.0%, target 52%``.
@@ -502,6 +638,8 @@ What was not run
 
 The flow was run to detailed placement only. The clock tree hook
 (``flow/post_cts.tcl``) and the settings for the clock tree have not been run. The
-scan chains are not stitched, so shift-mode timing covers no chain yet. The figures
+chain stitching has been run only on a trial database, not in a flow run, so
+shift-mode timing covers no chain yet and ``make scan-sim`` has not been run on a
+final netlist. The figures
 at the fast corner pair the cells at -40 C with the SRAMs at -55 C and are estimates
 for the SRAM paths.

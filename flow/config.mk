@@ -21,6 +21,9 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# Time the scan paths with the functional ones, so that repair fixes their hold too
+export CBN_SCAN_FREE = 1
+
 # Leave out the stock metrics reports, which take minutes a stage at this size;
 # scripts/place_timing.tcl reports the placed timing
 export SKIP_REPORT_METRICS = 1
@@ -28,3 +31,6 @@ export SKIP_REPORT_METRICS = 1
 include $(FLOW_INPUTS)/flow/synth.mk
 include $(FLOW_INPUTS)/flow/floorplan.mk
 include $(FLOW_INPUTS)/flow/place.mk
+include $(FLOW_INPUTS)/flow/cts.mk
+include $(FLOW_INPUTS)/flow/route.mk
+include $(FLOW_INPUTS)/flow/finish.mk

@@ -5,6 +5,80 @@ set ::clock_tree_built 1
 read_sdc $::env(CBN_SDC)
 estimate_parasitics -placement
 
+# Clock the SRAM read registers late
+#
+# The macro's clock to output (7 ns at the slow corner) leaves too little of the 8 ns cycle for the
+# wire to the read register, so each group of read registers gets delay cells on its own clock
+# branch, so that none is clocked before its SRAM and the read keeps a margin. The time comes from
+# the register's next stage, which has slack to spare, and a group is delayed only as far as that
+# stage keeps the margin too.
+source [file join [file dirname [info script]] sram_procs.tcl]
+set ::cbn_skew_cell sg13g2_dlygate4sd3_1
+set ::cbn_skew_margin 0.15
+set ::cbn_skew_step 0.5
+set ::cbn_skew_inserted 0
+
+proc cbn_worst_slack {paths} {
+  if {[llength $paths] == 0} { return 1e9 }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc cbn_delay_group {name port} {
+  set outputs [get_pins -quiet "$name/${port}_DOUT*"]
+  set macro_clock [get_pins -quiet "$name/${port}_CLK"]
+  if {[llength $outputs] == 0 || [llength $macro_clock] == 0} return
+
+  # Leave out registers that drive ports: their clock must stay near the mean for the port budgets
+  set cells {}
+  foreach cell [cbn_read_registers $outputs] {
+    if {![cbn_drives_port $cell]} { lappend cells $cell }
+  }
+  if {[llength $cells] == 0} return
+
+  # Delay far enough for the slack margin, and so that no read register is clocked before its SRAM
+  set earliest ""
+  foreach cell $cells {
+    foreach clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
+      set value [get_property $clock_pin arrival_max_rise]
+      if {$earliest eq "" || $value < $earliest} { set earliest $value }
+    }
+  }
+  set lead [expr {$earliest - [get_property $macro_clock arrival_max_rise]}]
+  set input [cbn_worst_slack [find_timing_paths -through $outputs -sort_by_slack -group_path_count 1]]
+  set output [cbn_worst_slack [find_timing_paths -from $cells -sort_by_slack -group_path_count 1]]
+  set for_slack [expr {int(ceil(($::cbn_skew_margin - $input) / $::cbn_skew_step))}]
+  set for_lead [expr {int(ceil(-$lead / $::cbn_skew_step))}]
+  set allowed [expr {int(floor(($output - 2.0 * $::cbn_skew_margin) / $::cbn_skew_step))}]
+  set stages [expr {max(0, min(max($for_slack, $for_lead), $allowed))}]
+  puts [format "post_cts: %s port %s, %d read registers, lead %.3f ns, input slack %.3f ns, output slack %.3f ns, %d delay cells" \
+    $name $port [llength $cells] $lead $input $output $stages]
+
+  # Split the group's clock pins by the tree net that drives them, and delay each part
+  set nets [dict create]
+  foreach cell $cells {
+    foreach clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
+      dict lappend nets [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+    }
+  }
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    dict for {net pins} $nets {
+      set index $::cbn_skew_inserted
+      insert_buffer -buffer_cell $::cbn_skew_cell -load_pins $pins \
+        -buffer_name cbn_read_skew_$index -net_name cbn_read_skew_net_$index
+      incr ::cbn_skew_inserted
+    }
+  }
+}
+
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach port {A B} {
+    cbn_delay_group [$inst getName] $port
+  }
+}
+puts "post_cts: $::cbn_skew_inserted delay cells on read register clocks"
+estimate_parasitics -placement
+
 # Repair setup and hold, then legalize
 repair_timing_helper
 detailed_placement

@@ -1,4 +1,4 @@
-# OpenROAD flow through placement
+# OpenROAD flow from synthesis to GDS
 
 FLOW_BUILD ?= build/flow
 FLOW_RTL ?= rtl
@@ -20,7 +20,11 @@ ORFS_CLEAN = make $(ORFS_ARGS)
 FLOW_SYNTH_INPUTS = $(sort $(wildcard $(FLOW_RTL)/*.sv)) flow/config.mk flow/synth.mk constraints/cloudbank_noc.sdc
 FLOW_FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/pins.tcl \
   flow/rows.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
-FLOW_PLACE_INPUTS = flow/place.mk flow/resize.tcl flow/place.tcl
+FLOW_PLACE_INPUTS = flow/place.mk flow/resize.tcl flow/place.tcl flow/scan_stitch.tcl flow/place_sram.tcl \
+  flow/sram_procs.tcl
+FLOW_CTS_INPUTS = flow/cts.mk flow/post_cts.tcl flow/sram_procs.tcl
+FLOW_ROUTE_INPUTS = flow/route.mk flow/pre_grt.tcl flow/post_grt.tcl
+FLOW_FINISH_INPUTS = flow/finish.mk
 
 # Clean a stage in the flow when the content of its inputs changed since its last run
 define flow_restart
@@ -43,7 +47,7 @@ define flow_publish
 	@cmp -s $(1) $(2) || cp $(1) $(2)
 endef
 
-.PHONY: flow-inputs synth floorplan place flow-clean
+.PHONY: flow-inputs synth floorplan place cts grt route finish flow-clean
 
 # Mirror the sources into build/flow/inputs by content, so that a touched file restarts nothing
 flow-inputs:
@@ -64,8 +68,7 @@ floorplan: synth
 place: floorplan
 	$(call flow_restart,place,$(FLOW_PLACE_INPUTS))
 	$(ORFS_MAKE) place
-	$(ORFS_MAKE) place_repair_timing
-	$(call flow_publish,$(FLOW_RESULTS)/3_6_place_repair_timing.odb,$(FLOW_BUILD)/placed.odb)
+	$(call flow_publish,$(FLOW_RESULTS)/3_place.odb,$(FLOW_BUILD)/placed.odb)
 	@mkdir -p $(FLOW_BUILD)/images
 	QT_QPA_PLATFORM=offscreen CBN_ODB=$(abspath $(FLOW_BUILD))/placed.odb CBN_IMAGES=$(abspath $(FLOW_BUILD))/images \
 	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/place_images.tcl > $(FLOW_BUILD)/images/place_images.log 2>&1
@@ -76,6 +79,36 @@ place: floorplan
 	  CBN_ODB=$(abspath $(FLOW_BUILD))/placed.odb$(newline))
 	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=3_check_floorplan \
 	  CBN_ROOT=$(CURDIR) CBN_ODB=$(abspath $(FLOW_BUILD))/placed.odb
+
+# Clock trees, then setup and hold repair against the port budgets that follow them
+cts: place
+	$(call flow_restart,cts,$(FLOW_CTS_INPUTS))
+	$(ORFS_MAKE) cts
+	$(call flow_publish,$(FLOW_RESULTS)/4_cts.odb,$(FLOW_BUILD)/cts.odb)
+	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=4_clock_report \
+	  CBN_ROOT=$(CURDIR) CBN_ODB=$(abspath $(FLOW_BUILD))/cts.odb CBN_STAGE=cts
+
+# Global routing with repair and antenna diodes, judged before detailed routing
+grt: cts
+	$(call flow_restart,route,$(FLOW_ROUTE_INPUTS))
+	$(ORFS_MAKE) grt
+	$(call flow_publish,$(FLOW_RESULTS)/5_1_grt.odb,$(FLOW_BUILD)/grt.odb)
+
+route: grt
+	$(ORFS_MAKE) route
+	$(call flow_publish,$(FLOW_RESULTS)/5_route.odb,$(FLOW_BUILD)/routed.odb)
+
+# Final database, netlist and GDS, with the reports of the routed block
+finish: route
+	$(call flow_restart,finish,$(FLOW_FINISH_INPUTS))
+	$(ORFS_MAKE) finish
+	$(call flow_publish,$(FLOW_RESULTS)/6_final.odb,$(FLOW_BUILD)/final.odb)
+	$(call flow_publish,$(FLOW_RESULTS)/6_final.gds,$(FLOW_BUILD)/final.gds)
+	$(call flow_publish,$(FLOW_RESULTS)/6_final.v,$(FLOW_BUILD)/final.v)
+	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=6_clock_report \
+	  CBN_ROOT=$(CURDIR) CBN_ODB=$(abspath $(FLOW_BUILD))/final.odb CBN_STAGE=final
+	QT_QPA_PLATFORM=offscreen CBN_ODB=$(abspath $(FLOW_BUILD))/final.odb CBN_IMAGES=$(abspath $(FLOW_BUILD))/images \
+	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/final_images.tcl > $(FLOW_BUILD)/images/final_images.log 2>&1
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

@@ -18,6 +18,8 @@ puts "check_placed: read $::env(CBN_ODB), mode $mode"
 
 # Read the mode's constraints; any warning or error from them is a failure (a name that matches nothing)
 set sdc $::env(CBN_ROOT)/constraints/cloudbank_noc.sdc
+# Hold scan_en and scan_mode by mode, as sign-off does, even where the flow leaves them free
+unset -nocomplain ::env(CBN_SCAN_FREE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 utl::teeStringBegin
 set failed [catch {read_sdc $sdc} message]
@@ -36,25 +38,63 @@ utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set log [string trim [utl::teeStringEnd]]
 
-# Scan pins of unstitched chains float until stitching: count them apart, fail on anything else
-set unstitched 0
+# Fail on every line that check_setup reports
 set reported 0
 foreach line [split $log "\n"] {
   set line [string trim $line]
   if {$line eq "" || [regexp {^Warning: There (is|are) [0-9]+ unconstrained endpoints?\.$} $line]} continue
-  if {[regexp {^(.+)/(SCD|SCE)$} $line -> name pin]} {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
-    if {$inst ne "NULL" && [[$inst findITerm $pin] getNet] eq "NULL"} {
-      incr unstitched
-      continue
-    }
-  }
   incr reported
   if {$reported <= 20} { fail "$mode: check_setup: $line" }
 }
 if {$reported > 20} { fail "$mode: check_setup: [expr {$reported - 20}] more lines" }
-puts "check_placed: $mode endpoints checked ($unstitched open scan pins left out)"
+puts "check_placed: $mode endpoints checked"
+
+# Follow a net back through buffers and inverters: the port and the inversion count, a cell name, or open
+proc net_source {net} {
+  if {$net eq "NULL"} { return open }
+  set key [$net getId]
+  if {[info exists ::net_source($key)]} { return $::net_source($key) }
+  set result open
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { set result [list [$bterm getName] 0] }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set result [net_source [[$inst findITerm A] getNet]]
+      if {[string match sg13g2_inv_* $master] && [llength $result] == 2} {
+        set result [list [lindex $result 0] [expr {[lindex $result 1] + 1}]]
+      }
+    } else {
+      set result [$inst getName]
+    }
+  }
+  set ::net_source($key) $result
+  return $result
+}
+
+# Check that every scan flop has a driven scan input and its enable on scan_en
+set flops 0
+set bad 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} continue
+  incr flops
+  set data [net_source [[$inst findITerm SCD] getNet]]
+  set enable [net_source [[$inst findITerm SCE] getNet]]
+  set problems {}
+  if {$data eq "open"} { lappend problems "SCD is open or undriven" }
+  if {[llength $enable] != 2 || [lindex $enable 0] ne "scan_en" || [lindex $enable 1] % 2} {
+    lappend problems "SCE comes from $enable, not scan_en"
+  }
+  foreach problem $problems {
+    if {$bad < 10} { fail "$mode: scan flop [$inst getName]: $problem" }
+    incr bad
+  }
+}
+if {$bad > 10} { fail "$mode: [expr {$bad - 10}] more scan pin faults" }
+puts "check_placed: $mode scan pins of $flops flops checked ($bad faults)"
 
 # Check the layout once, with the func run
 if {$mode ne "func"} {

@@ -4,6 +4,8 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CBN_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Judge the sign-off view of the mode, with scan held, not the flow's free scan
+set ::env(CBN_SCAN_FREE) 0
 read_sdc $::env(CBN_ROOT)/constraints/cloudbank_noc.sdc
 estimate_parasitics -placement
 

@@ -1,0 +1,99 @@
+# Clock tree insertion delay and skew
+
+# Load one corner only, as sign-off does, so that arrivals do not mix corners
+set corner slow
+if {[info exists ::env(CBN_CORNER)]} { set corner $::env(CBN_CORNER) }
+set temperature [dict get {slow 125C fast m40C} $corner]
+set sram_temperature [dict get {slow 125C fast m55C} $corner]
+set volts [dict get {slow 1p08V fast 1p32V} $corner]
+read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_${corner}_${volts}_${temperature}.lib
+foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+  read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_${corner}_${volts}_${sram_temperature}.lib
+}
+read_db $::env(CBN_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+# Judge the sign-off view of the mode, with scan held, not the flow's free scan
+set ::env(CBN_SCAN_FREE) 0
+read_sdc $::env(CBN_ROOT)/constraints/cloudbank_noc.sdc
+estimate_parasitics -placement
+
+set failures 0
+proc fail {message} {
+  global failures
+  puts "clock_report: FAIL $message"
+  incr failures
+}
+
+proc arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+puts "clock_report: stage $::env(CBN_STAGE), corner $corner, placement parasitics"
+
+# Insertion delay and skew at the register clock pins of each clock, macros apart
+foreach clock {clk_noc clk_host pclk} {
+  set pins [all_registers -clock $clock -clock_pins]
+  if {[llength $pins] == 0} {
+    fail "$clock has no register clock pins"
+    continue
+  }
+  set values {}
+  foreach pin $pins {
+    # Macros are reported against their read registers below
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+    set value [arrival $pin]
+    if {![string is double -strict $value]} {
+      fail "$clock: no arrival at [get_full_name $pin]"
+      continue
+    }
+    lappend values $value
+  }
+  set values [lsort -real $values]
+  set count [llength $values]
+  set sum 0.0
+  foreach value $values { set sum [expr {$sum + $value}] }
+  set low [lindex $values 0]
+  set high [lindex $values end]
+  set p01 [lindex $values [expr {int(0.01 * ($count - 1))}]]
+  set p99 [lindex $values [expr {int(0.99 * ($count - 1))}]]
+  puts [format "clock_report: %-8s %6d sinks, insertion min %.3f mean %.3f max %.3f ns, skew %.3f ns (1%% to 99%%: %.3f ns)" \
+    $clock $count $low [expr {$sum / $count}] $high [expr {$high - $low}] [expr {$p99 - $p01}]]
+}
+
+source $::env(CBN_ROOT)/flow/sram_procs.tcl
+
+# SRAM clock pins against the registers that capture their read data
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  foreach port {A B} {
+    set clock_pin [get_pins -quiet "$name/${port}_CLK"]
+    if {[llength $clock_pin] == 0} continue
+    set macro_arrival [arrival $clock_pin]
+    set outputs [get_pins -quiet "$name/${port}_DOUT*"]
+    set earliest ""
+    foreach cell [cbn_read_registers $outputs] {
+      foreach register_clock [get_pins -of_objects $cell -filter "is_clock == 1"] {
+        set value [arrival $register_clock]
+        if {$earliest eq "" || $value < $earliest} { set earliest $value }
+      }
+    }
+    if {$earliest eq ""} {
+      puts [format "clock_report: %s port %s clock %.3f ns, no read register (port unread)" $name $port $macro_arrival]
+      continue
+    }
+    set lead [expr {$earliest - $macro_arrival}]
+    puts [format "clock_report: %s port %s clock %.3f ns, earliest read register %.3f ns, lead %.3f ns" \
+      $name $port $macro_arrival $earliest $lead]
+    if {$lead < 0} {
+      fail "$name port $port: a read register is clocked [format %.3f [expr {-$lead}]] ns before the SRAM"
+    }
+  }
+}
+
+if {$failures} {
+  puts "clock_report: $failures failures"
+  exit 1
+}
+puts "clock_report: PASS"
