@@ -113,8 +113,15 @@ foreach arrival [list $noc_arrival $host_arrival $apb_arrival] {
 }
 
 # Asynchronous resets
-# Bound each reset input by one clk_noc period: the resets are asserted asynchronously and released
-# through two-stage synchronizers (in shift the tester holds them), so only their arrival is timed.
+# Each reset pin feeds the data input of its synchronizer's first stage, so it is given its own clock to
+# make that stage a timed endpoint (host_rst_n has the host budget already). The bound below replaces the
+# clock's requirement: the pins change at any time, and only their arrival is timed.
+set_input_delay {*}$noc_arrival -max 0.0 [get_ports noc_rst_n]
+set_input_delay {*}$noc_arrival -min 0.0 [get_ports noc_rst_n]
+set_input_delay {*}$apb_arrival -max 0.0 [get_ports presetn]
+set_input_delay {*}$apb_arrival -min 0.0 [get_ports presetn]
+# Bound each reset input by one clk_noc period: the resets are taken in through two-stage
+# synchronizers on both edges (in shift the tester holds them).
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {noc_rst_n host_rst_n presetn}]
 # No hold relation exists between an asynchronous reset input and any clock.
 set_false_path -hold -from [get_ports {noc_rst_n host_rst_n presetn}]
