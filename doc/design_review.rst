@@ -186,9 +186,9 @@ these cases.
      - moderate
      - Each domain's reset asserts as well as releases through its two-stage synchronizer, so every register of the
        domain, the SRAM pin registers included, changes only at a clock edge.
-     - ``resets`` (each synchronized reset must change at a rising edge of its own clock, with every reset pin
-       asserted in mid-cycle)
-     - fails on cec2c13: all three resets assert between clock edges
+     - ``resets`` (every reset pin asserted in mid-cycle; each domain's outputs may change only at a rising edge of
+       its own clock, and show their reset values from the third edge after the pin falls)
+     - fails on cec2c13: outputs of all three domains change between clock edges when their reset pin falls
    * - P6
      - A short message left the ``NBW`` counter at 5. Had the next message taken it to 6 before its first word, a
        host that read 6 before and after a torn buffer would have accepted it.
@@ -199,6 +199,8 @@ these cases.
        throughout and every value compared with the counter's history)
      - passes on cec2c13, which already kept the parity
 
-The tests of P1, P4 and P6 pass on that RTL because it already kept those rules. Each of them was seen to fail
+All six tests pass on the RTL of commit 0faf2a6, which made the fixes for P2, P3 and P5 and also clears
+``CHECK_RESULT`` with the other check bits for P4. The tests of P1, P4 and P6 pass on the earlier RTL because it
+already kept those rules. Each of them was seen to fail
 once on a copy of the RTL with the rule removed (the swap adopted at any old boundary, the check result kept across a
 swap, the counter incremented at every message start). Those copies are not part of the repository.

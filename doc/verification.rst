@@ -20,8 +20,15 @@ at a system output and every accepted NBW read is compared with it. E0 is taken 
 at an interface destination from the receive timestamp.
 
 In every run the bench also checks that each output and each source keeps at least one idle cycle between two
-windows, and that each synchronized reset inside ``cloudbank_noc`` changes only at a rising edge of its own clock,
-at the second or third edge after its pin.
+windows. It watches every output of the three domains from the ports alone: an output may change only at a rising
+edge of its own clock, also when its reset pin falls in mid-cycle, and from the third rising edge after the pin
+falls until the pin rises it must show its reset value. The outputs are ``hostN_hreadyout``, ``hrdata``, ``hresp``
+and ``irq`` on ``clk_host``, every link output and ``tref_time`` on ``clk_noc``, and ``apb_pready``,
+``apb_pslverr`` and ``apb_prdata`` on ``pclk``.
+
+Every run starts by reading every host register of all four interfaces against its reset value, and ends by
+reading ``CFG``, ``STATE``, ``NBW``, ``RING`` and ``COUNT`` of every port, and ``ERR_COUNT`` twice, against the
+model. The bench counts every ERROR response that it receives, so ``ERR_COUNT`` is held to that count.
 
 Each run is selected by a plusarg. ``tb/run_bench.sh`` builds the bench with Verilator and runs all twelve, and the
 sign-off command runs the same list from ``design.json``.
@@ -36,17 +43,22 @@ Run              What it checks                                                 
 ``rate_fast``    The same tables at a rate correction of +2^-12 tick per cycle: no word lost, no     R1
                  guardian count, latency 6 in cycles
 ``rate_slow``    The same at -2^-12                                                                  R1
-``state_ports``  NBW reads racing the writer, the first read after reset refused, slot length        R4, R7, P3, P6
+``state_ports``  Every port of every interface enabled, written, flipped twice and disabled with     R4, R7, P3, P6
+                 writes to the buffer in use refused and writes to other regions taken, then
+                 ``FLIP_DONE`` with ``IRQ_MASK``, ``IRQ_EN``, the clear and the ``irq`` pin. NBW
+                 reads racing the writer, the first read after reset refused, slot length
                  differing from the port's length at source and destination with the neighbouring
                  buffers unchanged, the send state port flip protocol with a refused write, nothing
                  sent before the first flip, the counter read throughout a complete, a short and a
                  complete message and held to the model's counter history
 ``event_rings``  Receive rings to full with overflow counted, an empty send ring sending nothing,    R4
-                 ring pointers, ``RING_CMD`` refusals
+                 ring pointers, ``RING_CMD`` refusals, a send ring and a receive ring on every
+                 interface, switched off and on again with both pointers past the ring size
 ``check_rules``  Every check rule failing once with its code and index, the loader credit at its     R2, R3, R8
                  edge on both sides, a write in mid-check then a refused swap, writes refused while
-                 a swap is pending, APB reads and a full check during the densest legal table with
-                 a bound on the APB wait
+                 a swap is pending, APB reads and full checks during the densest legal table with
+                 a bound on the APB wait, among them a multicast and a same-instant pair with
+                 different source ports
 ``swap``         A swap between a table whose last slot ends at the boundary and one whose first     R2, P1, P4
                  slot starts at instant 0 on the same output, a swap that changes k, swaps from k 6
                  to 7 and 7 to 9 requested where the old boundary is not one of the new table with
@@ -55,16 +67,25 @@ Run              What it checks                                                 
 ``guardian``     A babbling gateway blocked and counted with the source and time of the last         R1
                  violation, no word leaking to a destination
 ``time_base``    Rate, offset and set with their exact delay, steps and out-of-range rates refused   R1, P2
-                 and counted, both time snapshots, four offsets of 0.75 tick inside a 30-word slot
-                 (one spread, three refused) and an offset beside a rate, with ``tref_time``
-                 compared with the time model in every cycle
+                 and counted, time snapshots on all four hosts and on APB at two times whose upper
+                 bits are complements, four offsets of 0.75 tick inside a 30-word slot (one
+                 spread, three refused) and an offset beside a rate, with ``tref_time`` compared
+                 with the time model in every cycle
 ``resets``       Each reset alone in mid-traffic and mid-slot, the first access after each release,  R4, R12, P3,
-                 links low in NoC reset, ``NOC_RESETS`` across a NoC reset inside one NBW read,      P5
-                 other ports' messages unchanged across a NoC reset in mid-write, the reset pins
-                 asserted in mid-cycle, a send state port with half a message after a NoC reset
-``links``        Ready low in mid-slot at a system output (drops and time of the last loss), a       R5
-                 partner dropping valid in mid-slot (short message left uncommitted and counted)
-``short_slots``  Back-to-back one-word slots to the bridge and to an interface                       R6
+                 APB reads set up in the second, third and fourth ``pclk`` cycle after
+                 ``presetn`` rises, ``COUNT`` refused and the other port registers at their reset    P5
+                 values on every host during a NoC reset, links low in NoC reset, ``NOC_RESETS``
+                 across a NoC reset inside one NBW read, other ports' messages unchanged across a
+                 NoC reset in mid-write, every reset pin falling in mid-cycle while an output of
+                 its domain (``irq`` of host 1, ``apb_pslverr``, ``tref_time``) is away from its
+                 reset value, a send state port with half a message after a NoC reset
+``links``        A length error on every port of every interface and ``COUNT`` cleared port by       R5
+                 port, ready low in mid-slot at a system output (drops and time of the last loss),
+                 a partner dropping valid in mid-slot (short message left uncommitted and counted)
+``short_slots``  Back-to-back one-word slots to the bridge and to an interface, then one-word        R6
+                 slots between the same port of interfaces 0 and 2 and of 1 and 3 in both
+                 directions, first as state ports and then as event rings, so that every port of
+                 every interface sends and receives
 ===============  ==================================================================================  ==============
 
 Protocol models
@@ -99,10 +120,16 @@ Figure                             Goal         Measured
 ``bench_cycles`` (workload)        ..           29,343
 =================================  ===========  ==========
 
+On the RTL of commit 8d9c8a0 all twelve runs pass with ``tb/run_bench.sh``, and sign-off's ``bench`` check passed
+them (17 of 17 items, 35 s including the build). With the register sweeps, the port sweeps and the port matrix
+added, the runs took 14.3 s to 18.1 s together over four runs on a loaded machine, against the 40 s that
+sign-off allows, and the workload run now takes 29,718 cycles.
+
 The directed tests of the second review (P1 to P6 of the design review) were run on the RTL of commit cec2c13,
-before its fixes for them. ``state_ports``, ``time_base`` and ``resets`` fail there for P3, P2 and P5, and the other
-nine runs pass. The twelve runs took 8.2 s to 14.4 s together over three runs on a loaded machine, against the
-40 s that sign-off allows.
+before its fixes for them, with a copy of the runner that reads that RTL. ``state_ports``, ``time_base`` and
+``resets`` fail there for P3, P2 and P5, and the other nine runs pass. The output timing check fails only in
+``resets``, where every reset pin falls in mid-cycle, with 17 failures over the three domains. It passes on the
+current RTL, whose reset synchronizers assert at a clock edge.
 
 =================  =======================================================================================
 Run                First failing lines on the RTL of commit cec2c13
@@ -110,14 +137,41 @@ Run                First failing lines on the RTL of commit cec2c13
 ``state_ports``    ``interface 1 port 0 NBW 4 before the first flip at its source, expected 1``
 ``time_base``      ``tref_time 16974, time model 16973`` eleven cycles after the four offsets, then
                    ``slot @32 len 30 5.2->0.1 ... leaves no idle cycle after the window ... on output 0``
-``resets``         ``APB reset asserted ... between clock edges``, the same for the host and NoC resets,
-                   and after the NoC reset with half a message, gateway words with no slot and
-                   ``interface 1 port 0 NBW 4 after slots from a send state port without a message``
+``resets``         ``APB output changed at 15512.500 ns, between rising edges of the APB clock (last at
+                   15492.900 ns), reset pin low since 0 edges``, the same for ``host 1 output`` (its
+                   ``irq``), both links and ``tref_time``, and after the NoC reset with half a message,
+                   gateway words with no slot and ``interface 1 port 0 NBW 4 after slots from a send state
+                   port without a message``
 =================  =======================================================================================
 
+Mutants
+~~~~~~~
+
+Sign-off's mutants check was run on the RTL of commit 8d9c8a0 with four jobs. Both bars are met.
+
+===========  ==========  ===========  =====================================================
+Draw         Caught      Bar          Not caught
+===========  ==========  ===========  =====================================================
+all          28 of 30    26 of 30     1 proved equivalent, 2 survivors
+control      18 of 20    14 of 20     2 proved equivalent, 1 set aside, 2 survivors
+===========  ==========  ===========  =====================================================
+
+The mutants drawn are tied to one interface, one port or one guardian, so the runs exercise every port of every
+interface rather than a few. The four survivors change nothing that a run of the allowed length can see.
+
+* ``&violations`` stuck at 0 in a guardian lets ``GUARD_COUNT`` wrap instead of saturating. The guardian counts at
+  most one word per slot, so 65,535 counts take about 200,000 cycles of one-tick slots, far beyond the bench's
+  time.
+* ``underrun`` stuck at 0 in the flush of a slot queue matters only when the loader falls behind at a wrap. Every
+  table that passes the loader credit rule keeps it ahead (plan, loader density), the hardware check admits no
+  other table, and the time moves by at most 1 + 2^-12 ticks per cycle (see Known weaknesses).
+* A guardian's command delay line without a reset is flushed with zeros within five cycles of any reset, because
+  the dispatcher holds its commands at zero in reset and the specification requires every reset to last 100 ns.
+* ``!noc_up_last`` inverted in the ``NOC_RESETS`` update moves the increment one ``clk_host`` cycle later than the
+  rise of ``NOC_UP``. Only a read or a ``RING_CMD`` judged in exactly that cycle could see it.
+
 What was not run: coverage (taken from RTL freeze on), the bench on the synthesized and final netlists, and the
-scan shift simulation. Sign-off's mutants check fails before it draws a mutant, because the bench does not pass
-on the RTL as Yosys reads it for mutation (``signoff/pending``).
+scan shift simulation.
 
 Known weaknesses
 ----------------

@@ -479,53 +479,54 @@ package cbn_model_pkg;
     endfunction
   endclass
 
-  // Synchronized reset of one domain. Each edge of the pin reaches the domain at the second or third
-  // rising edge of its clock, so the synchronized reset changes only at a clock edge.
-  class cbn_reset_watch;
+  // Clock and reset pin of one domain, seen from the ports. Every output of a domain comes from a register, and
+  // the reset reaches those registers through a synchronizer on both edges, so an output moves only at a rising
+  // edge of its own clock and has its reset value from the third rising edge after the pin falls.
+  class cbn_domain_watch;
     string name;
-    bit armed;
-    bit pin;
-    int edges;
-    int checked;
     realtime last_edge;
+    bit pin_low;
+    int edges_low;
+    int mid_cycle_falls;
+    int reset_changes;
 
     function new(string name);
       this.name = name;
-      checked = 0;
-      armed = 1'b0;
-      pin = 1'b0;
-      edges = 0;
-      last_edge = 0;
+      last_edge = -1.0;
+      pin_low = 1'b1;
+      edges_low = 0;
+      mid_cycle_falls = 0;
+      reset_changes = 0;
     endfunction
 
     function void clock_edge(realtime now);
-      edges++;
       last_edge = now;
+      if (pin_low) edges_low++;
     endfunction
 
-    function void pin_change(bit value);
-      pin = value;
-      edges = 0;
-    endfunction
-
-    // Judge a change of the synchronized reset and return what is wrong with it
-    function string sync_change(bit value, realtime now);
-      if (!armed) begin
-        armed = value;
-        return "";
+    function void pin_change(bit value, realtime now);
+      if (!value && !pin_low) begin
+        edges_low = 0;
+        if (now != last_edge) mid_cycle_falls++;
       end
-      checked++;
+      pin_low = !value;
+    endfunction
+
+    // Judge a change of an output and return what is wrong with it
+    function string output_change(string output_name, realtime now);
+      if (last_edge < 0.0) return "";
+      if (pin_low && edges_low <= 3) reset_changes++;
       if (now != last_edge) begin
-        return $sformatf("%s reset %s at %0.1f ns, between clock edges (last rising edge at %0.1f ns)", name,
-                         value ? "released" : "asserted", now, last_edge);
-      end
-      if (value != pin) return $sformatf("%s reset %s at %0.1f ns with the pin at %b", name,
-                                         value ? "released" : "asserted", now, pin);
-      if (edges < 2 || edges > 3) begin
-        return $sformatf("%s reset %s at rising edge %0d after the pin, expected the second or third", name,
-                         value ? "released" : "asserted", edges);
+        return $sformatf("%s changed at %0.3f ns, between rising edges of the %s clock (last at %0.3f ns)%s",
+                         output_name, now, name, last_edge,
+                         pin_low ? $sformatf(", reset pin low since %0d edges", edges_low) : "");
       end
       return "";
+    endfunction
+
+    // The outputs must show their reset values
+    function bit in_reset();
+      return pin_low && edges_low >= 3;
     endfunction
   endclass
 

@@ -228,10 +228,10 @@ module cbn_tb;
     .scan_out       (scan_out)
   );
 
-  // synchronized reset watches, judged below and counted by the resets run
-  cbn_reset_watch noc_watch = new("NoC");
-  cbn_reset_watch host_watch = new("host");
-  cbn_reset_watch apb_watch = new("APB");
+  // clock and reset pin of each domain, for the output timing check below
+  cbn_domain_watch noc_watch = new("NoC");
+  cbn_domain_watch host_watch = new("host");
+  cbn_domain_watch apb_watch = new("APB");
 
   `include "cbn_tb_env.svh"
   `include "cbn_tb_tests.svh"
@@ -263,30 +263,69 @@ module cbn_tb;
     forever #10.0 pclk = ~pclk;
   end
 
-  // Check that each synchronized reset changes only at a rising edge of its own clock
+  // Track each domain's rising edges and reset pin
   always @(posedge clk_noc) noc_watch.clock_edge($realtime);
   always @(posedge clk_host) host_watch.clock_edge($realtime);
   always @(posedge pclk) apb_watch.clock_edge($realtime);
-  always @(noc_rst_n) noc_watch.pin_change(noc_rst_n);
-  always @(host_rst_n) host_watch.pin_change(host_rst_n);
-  always @(presetn) apb_watch.pin_change(presetn);
+  always @(noc_rst_n) noc_watch.pin_change(noc_rst_n, $realtime);
+  always @(host_rst_n) host_watch.pin_change(host_rst_n, $realtime);
+  always @(presetn) apb_watch.pin_change(presetn, $realtime);
 
-  always @(dut.noc_reset_n) begin
+  // Check that every output changes only at a rising edge of its own clock, also when its reset pin falls
+  // in mid-cycle, and shows its reset value from the third edge after the fall
+  for (genvar h = 0; h < HOSTS; h++) begin : g_host_watch
+    always @(hreadyout[h] or hresp[h] or hrdata[h] or irq[h]) begin
+      string problem;
+      problem = host_watch.output_change($sformatf("host %0d output", h), $realtime);
+      if (problem != "") bench.fail(problem);
+    end
+
+    always @(negedge clk_host) begin
+      if (host_watch.in_reset() && (hreadyout[h] !== 1'b1 || hresp[h] !== 1'b0 || hrdata[h] !== '0 ||
+                                    irq[h] !== 1'b0)) begin
+        bench.fail($sformatf("host %0d in reset: hreadyout %b hresp %b hrdata %h irq %b", h, hreadyout[h], hresp[h],
+                             hrdata[h], irq[h]));
+      end
+    end
+  end
+
+  for (genvar l = 0; l < LINKS; l++) begin : g_link_watch
+    always @(out_data[l] or out_valid[l] or out_first[l] or out_port[l] or in_ready[l] or req_valid[l] or
+             req_port[l] or req_length[l]) begin
+      string problem;
+      problem = noc_watch.output_change($sformatf("link %0d output", l), $realtime);
+      if (problem != "") bench.fail(problem);
+    end
+
+    always @(negedge clk_noc) begin
+      if (noc_watch.in_reset() && (out_data[l] !== '0 || out_valid[l] !== 1'b0 || out_first[l] !== 1'b0 ||
+                                   out_port[l] !== '0 || in_ready[l] !== 1'b0 || req_valid[l] !== 1'b0 ||
+                                   req_port[l] !== '0 || req_length[l] !== '0)) begin
+        bench.fail($sformatf("link %0d outputs not low in NoC reset", l));
+      end
+    end
+  end
+
+  always @(tref_time) begin
     string problem;
-    problem = noc_watch.sync_change(dut.noc_reset_n, $realtime);
+    problem = noc_watch.output_change("tref_time", $realtime);
     if (problem != "") bench.fail(problem);
   end
 
-  always @(dut.host_reset_n) begin
+  always @(negedge clk_noc) begin
+    if (noc_watch.in_reset() && tref_time !== '0) bench.fail($sformatf("tref_time %0d in NoC reset", tref_time));
+  end
+
+  always @(apb_prdata or apb_pready or apb_pslverr) begin
     string problem;
-    problem = host_watch.sync_change(dut.host_reset_n, $realtime);
+    problem = apb_watch.output_change("APB output", $realtime);
     if (problem != "") bench.fail(problem);
   end
 
-  always @(dut.apb_reset_n) begin
-    string problem;
-    problem = apb_watch.sync_change(dut.apb_reset_n, $realtime);
-    if (problem != "") bench.fail(problem);
+  always @(negedge pclk) begin
+    if (apb_watch.in_reset() && (apb_pready !== 1'b1 || apb_pslverr !== 1'b1 || apb_prdata !== '0)) begin
+      bench.fail($sformatf("APB in reset: pready %b pslverr %b prdata %h", apb_pready, apb_pslverr, apb_prdata));
+    end
   end
 
   // Stop a hung run
@@ -305,6 +344,7 @@ module cbn_tb;
     $display("BENCH run %s, clk_noc period %0.3f ns", test, noc_period);
     bench.reset_all();
     bench.check_info();
+    bench.check_reset_registers();
     case (test)
       "workload": bench.test_workload(0);
       "rate_fast": bench.test_workload(1);
@@ -320,6 +360,7 @@ module cbn_tb;
       "short_slots": bench.test_short_slots();
       default: bench.fail($sformatf("unknown test %s", test));
     endcase
+    bench.check_port_registers();
     bench.finish_run();
   end
 

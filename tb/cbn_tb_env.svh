@@ -60,6 +60,8 @@
   bit partner_silent[LINKS];
   bit partner_babble[LINKS];
   int noc_resets = 0;
+  int host_errors[HOSTS];
+  bit host_busy[HOSTS];
 
   // time register model, on from a set whose fraction and rate are known
   cbn_time_base time_model;
@@ -140,6 +142,8 @@
       foreach (ifaces[h]) ifaces[h] = new(h, PORTS);
       foreach (counters[o]) counters[o] = new();
       foreach (strict_sources[s]) strict_sources[s] = 1'b1;
+      foreach (host_errors[h]) host_errors[h] = 0;
+      foreach (host_busy[h]) host_busy[h] = 1'b0;
       foreach (latency[s, d]) latency[s][d] = -1;
       clear_windows();
     endtask
@@ -180,7 +184,86 @@
       $display("BENCH INFO: %0d message ports on each interface", PORTS);
     endtask
 
-    // Count cycles
+    // Registers of every interface after reset, with the NoC domain up
+    task check_reset_registers();
+      fork
+        check_reset_globals(0);
+        check_reset_globals(1);
+        check_reset_globals(2);
+        check_reset_globals(3);
+      join
+      check_port_registers();
+    endtask
+
+    task check_reset_globals(int h);
+      int unsigned expected[int unsigned];
+      expected[HOST_CTRL] = 32'h100;
+      expected[HOST_IRQ_STATUS] = 0;
+      expected[HOST_IRQ_MASK] = 0;
+      expected[HOST_TIME_LO] = 0;
+      expected[HOST_TIME_HI] = 0;
+      expected[HOST_ERR_COUNT] = 0;
+      foreach (expected[address]) begin
+        int unsigned value;
+        ahb_read(h, address, value);
+        if (value != expected[address]) begin
+          fail($sformatf("host %0d register %h reads %h after reset, expected %h", h, address << 2, value,
+                         expected[address]));
+        end
+      end
+    endtask
+
+    // Compare CFG, STATE, NBW, RING and COUNT of every port, and ERR_COUNT, with the model while no slot runs
+    task check_port_registers();
+      fork
+        check_host_registers(0);
+        check_host_registers(1);
+        check_host_registers(2);
+        check_host_registers(3);
+      join
+    endtask
+
+    task check_host_registers(int h);
+      int unsigned value;
+      int unsigned expected;
+      for (int p = 0; p < PORTS; p++) begin
+        cbn_port port;
+        port = ifaces[h].ports[p];
+        ahb_read(h, host_port(p, PORT_CFG), value);
+        expected = port.depth == 0 && !port.enable ? 0 :
+                   cfg_word(port.enable, port.dir, port.kind, $clog2(port.depth), port.base, port.length);
+        if (value != expected) fail($sformatf("host %0d port %0d CFG %h, expected %h", h, p, value, expected));
+        ahb_read(h, host_port(p, PORT_STATE), value);
+        expected = {30'd0, 1'(port.tx_active), port.enable};
+        if (value != expected) fail($sformatf("host %0d port %0d STATE %h, expected %h", h, p, value, expected));
+        ahb_read(h, host_port(p, PORT_NBW), value);
+        expected = {12'd0, 4'(noc_resets), 16'(port.nbw)};
+        if (value != expected) fail($sformatf("host %0d port %0d NBW %h, expected %h", h, p, value, expected));
+        ahb_read(h, host_port(p, PORT_RING), value);
+        expected = {12'd0, 4'(noc_resets), 8'(port.write_pointer), 8'(port.read_pointer)};
+        if (value != expected) fail($sformatf("host %0d port %0d RING %h, expected %h", h, p, value, expected));
+        ahb_read(h, host_port(p, PORT_COUNT), value);
+        expected = {8'd0, saturate8(port.overflows), saturate8(port.short_messages), saturate8(port.length_errors)};
+        if (value != expected) fail($sformatf("host %0d port %0d COUNT %h, expected %h", h, p, value, expected));
+      end
+      check_error_count(h);
+    endtask
+
+    function bit [7:0] saturate8(int count);
+      return count > 255 ? 8'd255 : 8'(count);
+    endfunction
+
+    // ERR_COUNT counts every ERROR response; a read leaves it unchanged
+    task check_error_count(int h);
+      int unsigned value;
+      repeat (2) begin
+        ahb_read(h, HOST_ERR_COUNT, value);
+        if (value != 32'(host_errors[h] > 16'hFFFF ? 16'hFFFF : host_errors[h])) begin
+          fail($sformatf("host %0d ERR_COUNT %0d, expected %0d", h, value, host_errors[h]));
+        end
+      end
+    endtask
+
     // Drive each partner's input pins for the current cycle: slot words first, else babble
     function void drive_links();
       for (int l = 0; l < LINKS; l++) begin
@@ -482,6 +565,10 @@
     task ahb_access(int h, bit write, int unsigned word_address, int unsigned write_data,
                               output int unsigned read_data, output bit error, input bit [2:0] size = 3'b010);
       int waits;
+
+      // one transfer at a time on each host bus, whichever process asks
+      while (host_busy[h]) @(negedge clk_host);
+      host_busy[h] = 1'b1;
       @(negedge clk_host);
       hsel[h] = 1'b1;
       htrans[h] = 2'b10;
@@ -508,10 +595,13 @@
         fail($sformatf("host %0d stalled on address %h", h, word_address << 2));
         error = 1'b1;
         read_data = '0;
+        host_busy[h] = 1'b0;
         return;
       end
       read_data = hrdata[h];
       error = hresp[h];
+      if (error) host_errors[h]++;
+      host_busy[h] = 1'b0;
     endtask
 
     task ahb_write(int h, int unsigned word_address, int unsigned data);

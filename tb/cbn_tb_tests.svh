@@ -29,6 +29,14 @@
       if (state[STATE_ACTIVE] != active) fail($sformatf("host %0d port %0d ACTIVE stays %b", h, p, state[STATE_ACTIVE]));
     endtask
 
+    // Switch a port off and wait until the NoC side has dropped it; the other CFG fields stay
+    task disable_port(int h, int p);
+      ahb_write(h, host_port(p, PORT_CFG), 0);
+      ifaces[h].ports[p].enable = 1'b0;
+      ifaces[h].ports[p].message_present = 1'b0;
+      wait_port_active(h, p, 1'b0);
+    endtask
+
     task write_tx_buffer(int h, int p, int buffer, int version);
       cbn_port port;
       port = ifaces[h].ports[p];
@@ -447,6 +455,21 @@
       t.add(40, 5, 0, NODE_GW, 1, 2);
       t.add(60, 8, NODE_GW, 1, 4, 2);
 
+      // every port of every interface through enable, flips and disable, then the interrupt
+      fork
+        sweep_ports(0);
+        sweep_ports(1);
+        sweep_ports(2);
+        sweep_ports(3);
+      join
+      check_port_registers();
+      fork
+        check_flip_interrupt(0);
+        check_flip_interrupt(1);
+        check_flip_interrupt(2);
+        check_flip_interrupt(3);
+      join
+
       // nothing accepted region_before the first message
       configure_port(1, 0, DIR_RX, TYPE_STATE, 0, 0, 8);
       configure_port(1, 1, DIR_RX, TYPE_STATE, 0, 9, 8);
@@ -544,6 +567,73 @@
       final_state_port(1, 2);
       $display("BENCH %0d NBW reads accepted, %0d refused", accepted_reads, refused_reads);
       test_nbw_parity();
+    endtask
+
+    // Take each port of one interface through the send state protocol without slots: the buffer in use refused,
+    // the idle one written, two flips, and off again. Then as a receive port and as a send event port, whose
+    // regions never block a TX buffer write.
+    task sweep_ports(int h);
+      int unsigned unused;
+      bit error;
+      for (int p = 0; p < PORTS; p++) begin
+        cbn_port port;
+        int base;
+        port = ifaces[h].ports[p];
+        base = 384 + 4 * p;
+        port.base = base;
+        port.length = 2;
+        configure_port(h, p, DIR_TX, TYPE_STATE, 0, base, 2);
+        wait_port_active(h, p);
+        for (int round = 0; round < 3; round++) begin
+          int in_use;
+          in_use = port.tx_active;
+          ahb_access(h, 1'b1, host_tx(base + 2 * in_use + round % 2), 32'h0BAD_0000, unused, error);
+          if (!error) fail($sformatf("host %0d port %0d write to buffer %0d in use accepted", h, p, in_use));
+          ahb_access(h, 1'b1, host_tx(base + 2 * (1 - in_use) + round % 2), host_word(h, p, round, 0), unused, error);
+          if (error) fail($sformatf("host %0d port %0d write to the idle buffer %0d refused", h, p, 1 - in_use));
+          if (round < 2) begin
+            request_flip(h, p);
+            wait_flip_done(h, p);
+          end
+        end
+        disable_port(h, p);
+        ahb_write(h, host_tx(base), host_word(h, p, 3, 0));
+
+        configure_port(h, p, DIR_RX, TYPE_STATE, 0, base, 2);
+        wait_port_active(h, p);
+        ahb_write(h, host_tx(base + 1), host_word(h, p, 4, 0));
+        disable_port(h, p);
+        configure_port(h, p, DIR_TX, TYPE_EVENT, 1, base, 2);
+        wait_port_active(h, p);
+        ahb_write(h, host_tx(base + 3), host_word(h, p, 5, 0));
+        disable_port(h, p);
+      end
+    endtask
+
+    // FLIP_DONE is the only status bit after the sweep; it raises irq only when unmasked and enabled
+    task check_flip_interrupt(int h);
+      int unsigned value;
+      ahb_read(h, HOST_IRQ_STATUS, value);
+      if (value != 32'h0800_0000) fail($sformatf("host %0d IRQ_STATUS %h after flips alone", h, value));
+      ahb_write(h, HOST_IRQ_MASK, 32'h0800_0000);
+      repeat (3) @(negedge clk_host);
+      if (irq[h] !== 1'b0) fail($sformatf("host %0d irq high with IRQ_EN 0", h));
+      ahb_write(h, HOST_CTRL, 32'h1);
+      repeat (3) @(negedge clk_host);
+      if (irq[h] !== 1'b1) fail($sformatf("host %0d irq low with FLIP_DONE set and unmasked", h));
+      ahb_read(h, HOST_CTRL, value);
+      if (value != 32'h101) fail($sformatf("host %0d CTRL %h", h, value));
+      ahb_write(h, HOST_IRQ_MASK, 32'h1000_0000);
+      repeat (3) @(negedge clk_host);
+      if (irq[h] !== 1'b0) fail($sformatf("host %0d irq high with FLIP_DONE masked", h));
+      ahb_write(h, HOST_IRQ_MASK, 32'h0800_0000);
+      ahb_write(h, HOST_IRQ_STATUS, 32'h0800_0000);
+      repeat (3) @(negedge clk_host);
+      if (irq[h] !== 1'b0) fail($sformatf("host %0d irq high after FLIP_DONE was cleared", h));
+      ahb_read(h, HOST_IRQ_STATUS, value);
+      if (value != 0) fail($sformatf("host %0d IRQ_STATUS %h after the clear", h, value));
+      ahb_write(h, HOST_CTRL, 0);
+      ahb_write(h, HOST_IRQ_MASK, 0);
     endtask
 
     // NBW counter odd through every write and even after every commit: the first message after reset, a
@@ -696,11 +786,15 @@
       t = new(8);
       t.add(0, 4, 2, 3, 0, 0);
       t.add(40, 3, NODE_BR, 3, 1, 1);
+      foreach (ring_pairs[i]) begin
+        t.add(210 + 10 * i, 3, ring_pairs[i][0], ring_pairs[i][2], ring_pairs[i][1], ring_pairs[i][3]);
+      end
 
       ifaces[2].ports[0].length = 4;
       configure_port(2, 0, DIR_TX, TYPE_EVENT, 2, 0, 4);
       configure_port(3, 0, DIR_RX, TYPE_EVENT, 2, 0, 4);
       configure_port(3, 1, DIR_RX, TYPE_EVENT, 1, 20, 3);
+      configure_ring_pairs();
       wait_port_active(3, 1);
 
       // empty receive ring refuses a release
@@ -710,6 +804,13 @@
       install_table(t, "event rings");
       start_schedule();
       while (!(dispatcher.running)) @(negedge clk_noc);
+      pairs_done = 0;
+      foreach (ring_pairs[i]) begin
+        automatic int pair = i;
+        fork
+          ring_pair_messages(pair, 1, 3);
+        join_none
+      end
 
       // empty send ring sends nothing
       wait_cluster_cycles(2);
@@ -750,7 +851,70 @@
       check_ring_pointers(2, 0);
       check_ring_pointers(3, 0);
       check_ring_pointers(3, 1);
+      while (pairs_done < 4) @(negedge clk_noc);
       stop_schedule();
+
+      // off and on again with both pointers past the ring size: the next entry follows from the pointer
+      for (int i = 0; i < 4; i++) begin
+        disable_port(ring_pairs[i][0], ring_pairs[i][1]);
+        disable_port(ring_pairs[i][2], ring_pairs[i][3]);
+      end
+      configure_ring_pairs();
+      for (int i = 0; i < 4; i++) wait_port_active(ring_pairs[i][2], ring_pairs[i][3]);
+      start_schedule();
+      while (!(dispatcher.running)) @(negedge clk_noc);
+      pairs_done = 0;
+      foreach (ring_pairs[i]) begin
+        automatic int pair = i;
+        fork
+          ring_pair_messages(pair, 4, 1);
+        join_none
+      end
+      while (pairs_done < 4) @(negedge clk_noc);
+      stop_schedule();
+    endtask
+
+    // One more send ring and receive ring on each interface, one slot each late in the cycle:
+    // {source, port, destination, port}
+    int ring_pairs[4][4] = '{'{0, 5, 1, 6}, '{1, 2, 2, 7}, '{3, 4, 0, 1}, '{2, 6, 3, 3}};
+    int pairs_done;
+
+    task configure_ring_pairs();
+      foreach (ring_pairs[i]) begin
+        configure_port(ring_pairs[i][0], ring_pairs[i][1], DIR_TX, TYPE_EVENT, 1, 100, 3);
+        configure_port(ring_pairs[i][2], ring_pairs[i][3], DIR_RX, TYPE_EVENT, 1, 200, 3);
+      end
+    endtask
+
+    // Send messages one at a time through a pair and release each at the receiver
+    task ring_pair_messages(int pair, int first_version, int count);
+      int source;
+      int source_port;
+      int destination;
+      int destination_port;
+      cbn_port receiver;
+      source = ring_pairs[pair][0];
+      source_port = ring_pairs[pair][1];
+      destination = ring_pairs[pair][2];
+      destination_port = ring_pairs[pair][3];
+      receiver = ifaces[destination].ports[destination_port];
+      for (int v = first_version; v < first_version + count; v++) begin
+        int target;
+        longint deadline;
+        target = receiver.write_pointer + 1;
+        write_tx_ring(source, source_port, v);
+        deadline = noc_cycle + 1200;
+        while (receiver.write_pointer < target && noc_cycle < deadline) @(negedge clk_noc);
+        if (receiver.write_pointer < target) begin
+          fail($sformatf("ring message %0d from host %0d port %0d never reached host %0d port %0d", v, source,
+                         source_port, destination, destination_port));
+        end
+        noc_wait(20);
+        read_rx_ring(destination, destination_port);
+      end
+      check_ring_pointers(source, source_port);
+      check_ring_pointers(destination, destination_port);
+      pairs_done++;
     endtask
 
     // Check rules
@@ -791,6 +955,21 @@
                 dst < NODE_GW ? m % PORTS : m % 32);
         end
       end
+      return t;
+    endfunction
+
+    // Five sources with port 3 at instant 0, then two entries of source 0 at one instant: a multicast, or, with
+    // different source ports, an overlap at the source
+    function cbn_table multicast_table(bit other_port);
+      cbn_table t;
+      t = new(8);
+      t.add(0, 4, 1, 0, 3, 0);
+      t.add(0, 4, 2, 3, 3, 0);
+      t.add(0, 4, 3, 2, 3, 0);
+      t.add(0, 4, NODE_GW, NODE_BR, 3, 0);
+      t.add(0, 4, NODE_BR, NODE_GW, 3, 0);
+      t.add(12, 4, 0, 0, 1, 1);
+      t.add(12, 4, 0, 1, other_port ? 3 : 1, 1);
       return t;
     endfunction
 
@@ -875,6 +1054,12 @@
       wait_swap_done(64);
       start_schedule();
       while (!(dispatcher.running)) @(negedge clk_noc);
+      for (int round = 0; round < 4; round++) begin
+        t = multicast_table(round % 2);
+        load_shadow(t);
+        check_table(t, round % 2 ? "same instant, other source port" : "multicast");
+        noc_wait(7 * round + 3);
+      end
       t = rules_base();
       t.k = 12;
       load_shadow(t);
@@ -1136,6 +1321,7 @@
       int unsigned low;
       int unsigned high;
       longint cycle0;
+      longint unsigned snap_times[2] = '{64'h5555_5555_5555_0000, 64'hAAAA_AAAA_AAAA_0000};
 
       // nominal rate, then the largest rate
       time_delta(1000, delta);
@@ -1160,6 +1346,13 @@
       apb_read(APB_TREF_REFUSED, refused);
       if (refused[15:0] != 2) fail($sformatf("refused rates %0d", refused[15:0]));
       tref_apply(TREF_RATE, 0);
+
+      // snapshots at two times whose upper bits are complements, on every interface and on APB
+      foreach (snap_times[i]) begin
+        tref_apply(TREF_SET, snap_times[i]);
+        noc_wait(10);
+        for (int h = 0; h <= HOSTS; h++) snapshot_check(h);
+      end
 
       // set and offset while stopped, with the exact pipeline delay; the time model runs from the set on
       tref_apply(TREF_SET, 64'h0000_0123_4567_0000);
@@ -1216,6 +1409,37 @@
       time_model_on = 1'b0;
       stop_schedule();
       test_offset_spreading();
+    endtask
+
+    // Take a time snapshot on one host, or on APB for HOSTS, and hold it to the pins around it
+    task snapshot_check(int h);
+      longint unsigned earliest;
+      longint unsigned snapshot;
+      earliest = tref_time;
+      if (h == HOSTS) apb_snapshot(snapshot);
+      else host_snapshot(h, snapshot);
+      if (snapshot < earliest || snapshot > tref_time) begin
+        fail($sformatf("%s snapshot %h outside %h..%h", h == HOSTS ? "APB" : $sformatf("host %0d", h), snapshot,
+                       earliest, tref_time));
+      end
+    endtask
+
+    task host_snapshot(int h, output longint unsigned snapshot);
+      int unsigned low;
+      int unsigned high;
+      ahb_write(h, HOST_TIME_SNAP, 1);
+      ahb_read(h, HOST_TIME_LO, low);
+      ahb_read(h, HOST_TIME_HI, high);
+      snapshot = {high, low};
+    endtask
+
+    task apb_snapshot(output longint unsigned snapshot);
+      int unsigned low;
+      int unsigned high;
+      apb_write(APB_TIME_SNAP, 1);
+      apb_read(APB_TIME_LO, low);
+      apb_read(APB_TIME_HI, high);
+      snapshot = {high, low};
     endtask
 
     // Four offsets of 0.75 tick inside a 30-word slot: the first is spread over the cycles that follow and
@@ -1278,6 +1502,40 @@
     endtask
 
     // Resets of one domain
+
+    // Port registers of one interface during a NoC reset: COUNT refused, the others read their reset values
+    task noc_down_accesses(int h);
+      int unsigned value;
+      bit error;
+      for (int p = 0; p < PORTS; p += 3) begin
+        ahb_access(h, 1'b0, host_port(p, PORT_COUNT), 0, value, error);
+        if (!error) fail($sformatf("host %0d port %0d COUNT read accepted during NoC reset", h, p));
+        ahb_access(h, 1'b1, host_port(p, PORT_COUNT), 0, value, error);
+        if (!error) fail($sformatf("host %0d port %0d COUNT write accepted during NoC reset", h, p));
+        ahb_read(h, host_port(p, PORT_STATE), value);
+        if (value != 0) fail($sformatf("host %0d port %0d STATE %h during NoC reset", h, p, value));
+        ahb_read(h, host_port(p, PORT_NBW), value);
+        if (value[15:0] != 1) fail($sformatf("host %0d port %0d NBW %h during NoC reset", h, p, value));
+        ahb_read(h, host_port(p, PORT_RING), value);
+        if (value[15:0] != 0) fail($sformatf("host %0d port %0d RING %h during NoC reset", h, p, value));
+      end
+    endtask
+
+    // Pulse presetn from a falling pclk edge, then set up one APB read in the given pclk cycle after the rise
+    task apb_reset_access(int cycle, bit refused);
+      int unsigned value;
+      bit error;
+      int waits;
+      @(negedge pclk);
+      presetn = 1'b0;
+      repeat (6) @(negedge pclk);
+      presetn = 1'b1;
+      repeat (cycle - 1) @(negedge pclk);
+      apb_access(1'b0, APB_STATUS, 0, value, error, waits);
+      $display("BENCH APB read set up in pclk cycle %0d after presetn rose: pslverr %b", cycle, error);
+      if (error != refused) fail($sformatf("APB read set up in pclk cycle %0d after presetn rose: pslverr %b", cycle,
+                                           error));
+    endtask
 
     // Access APB and a host in the first cycle after a release; both must finish without a stall
     task first_cycle_accesses(string name, bit apb_refused, bit host_refused, int unsigned host_address,
@@ -1388,18 +1646,28 @@
       repeat (8) @(negedge pclk);
       presetn = 1'b1;
       first_cycle_accesses("presetn", 1'b1, 1'b0, HOST_INFO, 1'b0);
+
+      // setup phases in the second and third pclk cycles after the rise are refused, the fourth is served
+      apb_reset_access(2, 1'b1);
+      apb_reset_access(3, 1'b1);
+      apb_reset_access(4, 1'b0);
       wait_cluster_cycles(2);
       apb_read(APB_STATUS, value);
       if (!value[STATUS_RUNNING]) fail("schedule stopped by the APB reset");
 
       // host reset alone, in mid-slot from interface 0: nothing torn is accepted afterwards
+      // Interface 1 raises its interrupt for the messages of port 0 first, so that the reset moves irq.
       readers_stop = 1'b1;
+      ahb_write(1, HOST_IRQ_MASK, 32'h1);
+      ahb_write(1, HOST_CTRL, 32'h1);
       noc_wait(300);
+      if (irq[1] !== 1'b1) fail("interface 1 irq low after messages on port 0 with RX[0] unmasked");
       $display("BENCH host_rst_n alone at NoC cycle %0d", noc_cycle);
       for (int s = 0; s < HOSTS; s++) strict_sources[s] = 1'b0;
       wait_position(8, 10, 10);
       host_rst_n = 1'b0;
       noc_resets = 0;
+      foreach (host_errors[h]) host_errors[h] = 0;
       for (int h = 0; h < HOSTS; h++) begin
         ifaces[h] = new(h, PORTS);
         ifaces[h].host_ready = 1'b0;
@@ -1466,6 +1734,12 @@
       end
       ahb_read(1, HOST_CTRL, value);
       if (value[8]) fail("NOC_UP reads 1 during NoC reset");
+      fork
+        noc_down_accesses(0);
+        noc_down_accesses(1);
+        noc_down_accesses(2);
+        noc_down_accesses(3);
+      join
       noc_wait(20);
       @(negedge pclk);
       noc_rst_n = 1'b1;
@@ -1508,11 +1782,15 @@
       noc_wait(300);
       test_no_message_after_reset();
 
-      // every reset was asserted and released at least once in mid-cycle
-      $display("BENCH synchronized reset changes checked: NoC %0d, host %0d, APB %0d", noc_watch.checked,
-               host_watch.checked, apb_watch.checked);
-      if (noc_watch.checked < 8 || host_watch.checked < 2 || apb_watch.checked < 2) begin
-        fail("too few synchronized reset changes checked");
+      // every reset pin fell in mid-cycle while some output of its domain was away from its reset value
+      $display("BENCH reset pins fallen in mid-cycle: NoC %0d, host %0d, APB %0d, outputs moved into reset %0d %0d %0d",
+               noc_watch.mid_cycle_falls, host_watch.mid_cycle_falls, apb_watch.mid_cycle_falls,
+               noc_watch.reset_changes, host_watch.reset_changes, apb_watch.reset_changes);
+      if (noc_watch.mid_cycle_falls < 4 || host_watch.mid_cycle_falls < 1 || apb_watch.mid_cycle_falls < 1) begin
+        fail("too few reset pins fallen in mid-cycle");
+      end
+      if (noc_watch.reset_changes == 0 || host_watch.reset_changes == 0 || apb_watch.reset_changes == 0) begin
+        fail("no output moved into reset after a mid-cycle fall of its reset pin");
       end
     endtask
 
@@ -1606,6 +1884,52 @@
       end
     endtask
 
+    // Length errors on every port of every interface, then COUNT cleared port by port
+    task test_port_counts();
+      cbn_table t;
+      t = new(7);
+      for (int m = 0; m < 2 * PORTS; m++) begin
+        t.add(4 * m, 2, NODE_GW, m / PORTS, 0, m % PORTS);
+        t.add(4 * m, 2, NODE_BR, 2 + m / PORTS, 0, m % PORTS);
+      end
+      for (int h = 0; h < HOSTS; h++) begin
+        for (int p = 0; p < PORTS; p++) configure_port(h, p, DIR_RX, TYPE_STATE, 0, 2 * p, 1);
+      end
+      for (int h = 0; h < HOSTS; h++) wait_port_active(h, PORTS - 1);
+      install_table(t, "a slot to every port");
+      start_schedule();
+      while (!(dispatcher.running)) @(negedge clk_noc);
+      wait_cluster_cycles(2);
+      stop_schedule();
+      check_port_registers();
+      for (int h = 0; h < HOSTS; h++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (ifaces[h].ports[p].length_errors == 0) fail($sformatf("host %0d port %0d counted no length error", h, p));
+        end
+      end
+
+      // clear every port, then switch them all off
+      fork
+        clear_counts(0);
+        clear_counts(1);
+        clear_counts(2);
+        clear_counts(3);
+      join
+      check_port_registers();
+      for (int h = 0; h < HOSTS; h++) begin
+        for (int p = 0; p < PORTS; p++) disable_port(h, p);
+      end
+    endtask
+
+    task clear_counts(int h);
+      for (int p = 0; p < PORTS; p++) begin
+        ahb_write(h, host_port(p, PORT_COUNT), 0);
+        ifaces[h].ports[p].length_errors = 0;
+        ifaces[h].ports[p].short_messages = 0;
+        ifaces[h].ports[p].overflows = 0;
+      end
+    endtask
+
     // Link contract breaches
     task test_links();
       cbn_table t;
@@ -1615,6 +1939,7 @@
       int unsigned words[$];
       int unsigned timestamp;
       longint drop_cycle;
+      test_port_counts();
       t = new(8);
       t.add(0, 16, 0, NODE_GW, 0, 3);
       t.add(30, 12, NODE_GW, 1, 2, 0);
@@ -1693,6 +2018,75 @@
       if (ifaces[3].ports[0].messages < 80) fail($sformatf("only %0d one-word messages", ifaces[3].ports[0].messages));
       if (lost_words != 0) fail($sformatf("%0d words lost", lost_words));
       check_latency_pairs(1'b0, 1'b0);
+
+      // every port of every interface sends and receives, as a state port and as an event ring
+      for (int h = 0; h < HOSTS; h++) disable_port(h, 0);
+      for (int direction = 0; direction < 2; direction++) begin
+        port_matrix(1'b0, direction);
+        port_matrix(1'b1, direction);
+      end
+    endtask
+
+    // One-word slots from each port of interfaces 0 and 1 to the same port of interfaces 2 and 3, or back
+    task port_matrix(bit event_ports, int direction);
+      cbn_table t;
+      t = new(8);
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < 2; i++) t.add(3 * p, 1, 2 * direction + i, 2 - 2 * direction + i, p, p);
+      end
+      fork
+        matrix_setup(0, direction == 0, event_ports);
+        matrix_setup(1, direction == 0, event_ports);
+        matrix_setup(2, direction == 1, event_ports);
+        matrix_setup(3, direction == 1, event_ports);
+      join
+      install_table(t, {event_ports ? "event" : "state", " ports, ", direction ? "back" : "across"});
+      start_schedule();
+      while (!(dispatcher.running)) @(negedge clk_noc);
+      wait_cluster_cycles(2);
+      stop_schedule();
+      fork
+        matrix_finish(0, direction == 0, event_ports);
+        matrix_finish(1, direction == 0, event_ports);
+        matrix_finish(2, direction == 1, event_ports);
+        matrix_finish(3, direction == 1, event_ports);
+      join
+      check_port_registers();
+      for (int h = 0; h < HOSTS; h++) begin
+        for (int p = 0; p < PORTS; p++) disable_port(h, p);
+      end
+    endtask
+
+    int matrix_messages[HOSTS][PORTS];
+
+    // Configure every port of one interface, and give each sender a message or a committed ring entry
+    task matrix_setup(int h, bit sender, bit event_ports);
+      for (int p = 0; p < PORTS; p++) begin
+        matrix_messages[h][p] = ifaces[h].ports[p].messages;
+        if (sender && !event_ports) begin
+          ifaces[h].ports[p].base = 2 * p;
+          ifaces[h].ports[p].length = 1;
+          write_tx_buffer(h, p, 1 - ifaces[h].ports[p].tx_active, 20);
+        end
+        configure_port(h, p, sender ? DIR_TX : DIR_RX, event_ports ? TYPE_EVENT : TYPE_STATE, event_ports ? 1 : 0,
+                       event_ports && !sender ? 4 * p : 2 * p, 1);
+      end
+      wait_port_active(h, PORTS - 1);
+      for (int p = 0; p < PORTS; p++) begin
+        if (sender && event_ports) write_tx_ring(h, p, 21);
+        if (sender && !event_ports) flip_in(h, p);
+      end
+    endtask
+
+    // Read what every receiver got
+    task matrix_finish(int h, bit sender, bit event_ports);
+      for (int p = 0; p < PORTS; p++) begin
+        if (!sender && !event_ports) final_state_port(h, p);
+        if (!sender && event_ports) read_rx_ring(h, p);
+        if (!sender && ifaces[h].ports[p].messages == matrix_messages[h][p]) begin
+          fail($sformatf("host %0d port %0d received nothing", h, p));
+        end
+      end
     endtask
 
   endclass
