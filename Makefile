@@ -5,7 +5,7 @@ DESIGN := cloudbank_noc
 CONFIG := signoff/$(DESIGN).toml
 BUILD := build
 
-.PHONY: all ci ci-signoff ci-flow bench early xprop signoff clean
+.PHONY: all ci ci-signoff ci-flow bench early early-ci xprop signoff clean
 
 all: finish scan-sim
 
@@ -31,9 +31,13 @@ ci:
 	$(MAKE) -j2 ci-signoff ci-flow
 
 ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci
 
-ci-flow: xprop early
+ci-flow: xprop early-ci
+
+# constraints and the legalized global placement, as continuous integration judges them
+early-ci: place-ci
+	signoff run $(CONFIG) --early $(BUILD)/flow/global_placed.odb --out $(BUILD)/signoff/early-ci
 
 # whole sign-off
 signoff:

@@ -31,11 +31,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Scan control
 #
-# The flow sets CBN_SCAN_FREE to leave scan_en and scan_mode unset, so that the functional and the
-# shift paths are both timed at the functional clocks and the shift paths get their hold repair.
-# Sign-off holds them by mode.
+# The flow sets CBN_SCAN_FREE to leave scan_en unset, so that the functional and the shift paths are
+# both timed at the functional clocks and the shift paths get their hold repair. scan_mode stays at 0,
+# because with it free the raw reset pins would reach every reset pin through the synchronizer bypass.
+# Sign-off holds both by mode.
 if {[info exists ::env(CBN_SCAN_FREE)] && $::env(CBN_SCAN_FREE)} {
-  puts "cloudbank_noc.sdc: scan_en and scan_mode left free for the flow"
+  puts "cloudbank_noc.sdc: scan_en left free for the flow"
+  set_case_analysis 0 [get_ports scan_mode]
 } elseif {$mode eq "func"} {
   # Hold scan_mode at 0: the reset synchronizers and clock gates take their functional inputs.
   set_case_analysis 0 [get_ports scan_mode]

@@ -9,8 +9,9 @@ detailed placement and the checks on the placed design.
 Running the flow
 ----------------
 
-The top Makefile includes ``mk/flow.mk``, which provides three targets. Each one
-runs the stages before it when needed.
+The top Makefile includes ``mk/flow.mk``, which provides a target for each stage.
+Each one runs the stages before it when needed, and ``make`` alone runs them all and
+the scan shift simulation.
 
 .. list-table::
    :header-rows: 1
@@ -29,9 +30,22 @@ runs the stages before it when needed.
        ``images/density.png`` and ``images/density.csv``
      - ``logs/.../3_*.log``, ``logs/.../3_place_timing.log``,
        ``logs/.../3_check_*.log``
+   * - ``make cts``
+     - ``cts.odb`` (clock trees, repaired)
+     - ``logs/.../4_*.log``, ``logs/.../4_clock_report.log``
+   * - ``make grt``
+     - ``grt.odb`` (global routes, diodes)
+     - ``logs/.../5_1_grt.log``, ``reports/.../congestion.rpt``
+   * - ``make route``
+     - ``routed.odb`` (detailed routes, fill cells)
+     - ``logs/.../5_2_route.log``, ``reports/.../5_route_drc.rpt``
+   * - ``make finish``
+     - ``final.odb``, ``final.gds``, ``final.v``, ``images/routed.png``,
+       ``images/clock.png``, ``images/congestion.png``
+     - ``logs/.../6_*.log``, ``logs/.../6_clock_report.log``
 
 The ORFS work area is ``build/flow`` itself, so the stage databases
-(``1_synth.odb`` to ``3_5_place_dp.odb``) stay in
+(``1_synth.odb`` to ``6_final.odb``) stay in
 ``build/flow/results/ihp-sg13g2/cloudbank_noc/base``. The flow runs on 8 threads.
 
 A stage restarts only when the content of its inputs has changed. Before every run
@@ -52,7 +66,14 @@ of them differs, that stage is cleaned and rerun, and the later stages follow.
      - ``flow/floorplan.mk`` and the hooks ``outline.tcl``, ``floorplan.tcl``,
        ``pins.tcl``, ``rows.tcl``, ``pdn.tcl``, ``tracks.tcl``, ``fastroute.tcl``
    * - place
-     - ``flow/place.mk``, ``flow/resize.tcl``, ``flow/place.tcl``
+     - ``flow/place.mk``, ``flow/resize.tcl``, ``flow/place.tcl``,
+       ``flow/scan_stitch.tcl``, ``flow/place_sram.tcl``, ``flow/sram_procs.tcl``
+   * - cts
+     - ``flow/cts.mk``, ``flow/post_cts.tcl``, ``flow/sram_procs.tcl``
+   * - grt and route
+     - ``flow/route.mk``, ``flow/pre_grt.tcl``, ``flow/post_grt.tcl``
+   * - finish
+     - ``flow/finish.mk``
 
 You can run the flow on other sources, for example a test netlist, with
 ``make place FLOW_RTL=dir FLOW_BUILD=build/flow/other``.
@@ -134,11 +155,61 @@ the buffers that repair adds have no supply connection until then. The stock met
 reports are skipped (``SKIP_REPORT_METRICS = 1``) because they took minutes a stage,
 and ``scripts/place_timing.tcl`` reports the placed timing instead.
 
+After global placement, ``flow/place_sram.tcl`` moves every register that captures an
+SRAM's read data next to that macro's data pins, just outside its halo. The macro's
+clock to output is 7 ns of the 8 ns ``clk_noc`` cycle at the slow corner, and the
+placer otherwise pulls these registers about a millimetre towards the logic that
+reads them (run ``c01``). ``flow/place.tcl`` repairs setup with ideal clocks after
+detailed placement, so that the tree starts from a placement whose timing is known.
+
 At the end, ``make place`` writes the pictures (``scripts/place_images.tcl``), the
 timing report (``scripts/place_timing.tcl``: slack per clock at the slow corner, the
 failing endpoints counted by start and end unit, hold at both corners, and the worst
 path of each clock in full), and runs the two checks described under `Checks`_. It
 fails when either check fails.
+
+Clock trees
+~~~~~~~~~~~
+
+``make cts`` builds the three trees with the stock tree builder. Every tree net stays
+within the Liberty fanout limit of 8 (``CTS_CLUSTER_SIZE = 8``, ``CTS_BUF_DISTANCE =
+100``). The stock repair after the tree is skipped, and ``flow/post_cts.tcl`` does it
+instead:
+
+#. It reads the constraints again with ``clock_tree_built`` set, so that the port
+   budgets count from the mean clock arrival of the built tree.
+#. It delays the clock of each group of SRAM read registers with
+   ``sg13g2_dlygate4sd3_1`` cells (about 0.55 ns each at the slow corner) until no
+   read register is clocked before its macro and the read path keeps 0.15 ns, as far
+   as the registers' own outputs keep twice that. The tree builder clocks the macros
+   up to 0.7 ns after their read registers. Registers that drive a port are left
+   alone, because their clock must stay near the mean arrival for the port budgets.
+#. It repairs setup and hold at both corners (``HOLD_SLACK_MARGIN = 0.05``) and
+   legalizes.
+
+``scripts/clock_report.tcl`` then measures, at one corner, the insertion delay and
+skew of the registers of each clock and the lead of every read register over its
+macro. It fails when a read register is clocked before its macro.
+
+Routing
+~~~~~~~
+
+``make grt`` puts an ``sg13g2_antennanp`` diode beside every SRAM input that a gate
+drives and beside every gate that an SRAM output drives (``flow/pre_grt.tcl``),
+because the macro abstracts carry no antenna areas, and then runs the stock global
+routing with its repair and antenna repair. ``flow/post_grt.tcl`` prints the worst
+setup and hold slack per clock and corner, so that a run can be judged there before
+detailed routing. ``make route`` runs detailed routing with up to three rounds of
+antenna repair and fills the rows with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only,
+since the decap cells break Metal1 spacing on this kit.
+
+Finishing
+~~~~~~~~~
+
+``make finish`` writes ``build/flow/final.odb``, ``final.gds`` (merged with the SRAM
+layouts by KLayout) and ``final.v``, measures the clock trees again on the routed
+database and draws ``images/routed.png``, ``clock.png`` and ``congestion.png``. No
+metal density fill is added.
 
 Floorplan
 ---------

@@ -21,7 +21,7 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
-# Time the scan paths with the functional ones, so that repair fixes their hold too
+# Time the scan paths with the functional ones, so that repair fixes their hold too (scan_en free)
 export CBN_SCAN_FREE = 1
 
 # Leave out the stock metrics reports, which take minutes a stage at this size;

@@ -47,7 +47,7 @@ define flow_publish
 	@cmp -s $(1) $(2) || cp $(1) $(2)
 endef
 
-.PHONY: flow-inputs synth floorplan place cts grt route finish flow-clean
+.PHONY: flow-inputs synth floorplan place place-ci cts grt route finish flow-clean
 
 # Mirror the sources into build/flow/inputs by content, so that a touched file restarts nothing
 flow-inputs:
@@ -79,6 +79,18 @@ place: floorplan
 	  CBN_ODB=$(abspath $(FLOW_BUILD))/placed.odb$(newline))
 	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=3_check_floorplan \
 	  CBN_ROOT=$(CURDIR) CBN_ODB=$(abspath $(FLOW_BUILD))/placed.odb
+
+# For continuous integration: global placement, legalized without repair, with the checks of make place
+place-ci: floorplan
+	$(call flow_restart,place,$(FLOW_PLACE_INPUTS))
+	$(ORFS_MAKE) $(abspath $(FLOW_RESULTS))/3_3_place_gp.odb
+	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath scripts/legalize.tcl) RUN_LOG_NAME_STEM=3_legalize \
+	  CBN_ODB_IN=$(abspath $(FLOW_RESULTS))/3_3_place_gp.odb CBN_ODB=$(abspath $(FLOW_BUILD))/global_placed.odb
+	$(foreach mode,func shift,$(ORFS_MAKE) run RUN_SCRIPT=$(abspath scripts/check_placed.tcl) \
+	  RUN_LOG_NAME_STEM=3_check_global_$(mode) CBN_MODE=$(mode) CBN_ROOT=$(CURDIR) \
+	  CBN_ODB=$(abspath $(FLOW_BUILD))/global_placed.odb$(newline))
+	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=3_check_global_floorplan \
+	  CBN_ROOT=$(CURDIR) CBN_ODB=$(abspath $(FLOW_BUILD))/global_placed.odb
 
 # Clock trees, then setup and hold repair against the port budgets that follow them
 cts: place
