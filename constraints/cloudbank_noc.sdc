@@ -106,12 +106,58 @@ set_input_delay {*}$apb_arrival -min 0.0 $apb_inputs
 set_output_delay {*}$apb_arrival -max $budget(apb) $apb_outputs
 set_output_delay {*}$apb_arrival -min 0.0 $apb_outputs
 
-# Scan data: a chain may lie in any domain, so each port is timed against all three clocks
-foreach arrival [list $noc_arrival $host_arrival $apb_arrival] {
-  set_input_delay {*}$arrival -max $budget(scan) -add_delay [get_ports scan_in*]
-  set_input_delay {*}$arrival -min 0.0 -add_delay [get_ports scan_in*]
-  set_output_delay {*}$arrival -max $budget(scan) -add_delay [get_ports scan_out*]
-  set_output_delay {*}$arrival -min 0.0 -add_delay [get_ports scan_out*]
+# Scan data
+#
+# Time each scan port against the clock of the chain element that it meets, found by following the
+# port's net through buffers. Timing a port against all three clocks made cross-clock relations of a
+# few nanoseconds that blocked the hold repair of the chain ends. Before the chains are stitched a port
+# meets no register, and it is timed against all three clocks.
+proc cbn_scan_clocks {port} {
+  # follow loads forward from an input, drivers backward from an output
+  if {[get_property $port direction] eq "input"} {
+    set toward input
+    set onward output
+  } else {
+    set toward output
+    set onward input
+  }
+  set frontier [list $port]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach object $frontier {
+      # a top-level port's net carries its name
+      if {$depth == 0} {
+        set net [get_nets -quiet [get_full_name $object]]
+      } else {
+        set net [get_nets -quiet -of_objects $object]
+      }
+      if {[llength $net] == 0} continue
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == $toward"] {
+        set cell [get_cells -of_objects $pin]
+        set clock_pins [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
+        if {[llength $clock_pins]} {
+          set clocks [get_property [lindex $clock_pins 0] clocks]
+          if {[llength $clocks]} { return [get_full_name $clocks] }
+        } else {
+          lappend next {*}[get_pins -quiet -of_objects $cell -filter "direction == $onward"]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return {clk_noc clk_host pclk}
+}
+array set scan_arrival [list clk_noc $noc_arrival clk_host $host_arrival pclk $apb_arrival]
+foreach port [get_ports {scan_in* scan_out*}] {
+  foreach clock [cbn_scan_clocks $port] {
+    if {[get_property $port direction] eq "input"} {
+      set_input_delay {*}$scan_arrival($clock) -max $budget(scan) -add_delay $port
+      set_input_delay {*}$scan_arrival($clock) -min 0.0 -add_delay $port
+    } else {
+      set_output_delay {*}$scan_arrival($clock) -max $budget(scan) -add_delay $port
+      set_output_delay {*}$scan_arrival($clock) -min 0.0 -add_delay $port
+    }
+  }
 }
 
 # Asynchronous resets

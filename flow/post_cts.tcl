@@ -9,12 +9,13 @@ estimate_parasitics -placement
 #
 # The macro's clock to output (7 ns at the slow corner) leaves too little of the 8 ns cycle for the
 # wire to the read register, so each group of read registers gets delay cells on its own clock
-# branch, so that none is clocked before its SRAM and the read keeps a margin. The time comes from
+# branch, so that each is clocked at least 50 ps after its SRAM and the read keeps a margin. The time comes from
 # the register's next stage, which has slack to spare, and a group is delayed only as far as that
 # stage keeps the margin too.
 source [file join [file dirname [info script]] sram_procs.tcl]
 set ::cbn_skew_cell sg13g2_dlygate4sd3_1
 set ::cbn_skew_margin 0.15
+set ::cbn_skew_lead 0.05
 set ::cbn_skew_step 0.5
 set ::cbn_skew_inserted 0
 
@@ -47,7 +48,7 @@ proc cbn_delay_group {name port} {
   set input [cbn_worst_slack [find_timing_paths -through $outputs -sort_by_slack -group_path_count 1]]
   set output [cbn_worst_slack [find_timing_paths -from $cells -sort_by_slack -group_path_count 1]]
   set for_slack [expr {int(ceil(($::cbn_skew_margin - $input) / $::cbn_skew_step))}]
-  set for_lead [expr {int(ceil(-$lead / $::cbn_skew_step))}]
+  set for_lead [expr {int(ceil(($::cbn_skew_lead - $lead) / $::cbn_skew_step))}]
   set allowed [expr {int(floor(($output - 2.0 * $::cbn_skew_margin) / $::cbn_skew_step))}]
   set stages [expr {max(0, min(max($for_slack, $for_lead), $allowed))}]
   puts [format "post_cts: %s port %s, %d read registers, lead %.3f ns, input slack %.3f ns, output slack %.3f ns, %d delay cells" \

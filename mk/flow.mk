@@ -69,6 +69,10 @@ place: floorplan
 	$(call flow_restart,place,$(FLOW_PLACE_INPUTS))
 	$(ORFS_MAKE) place
 	$(call flow_publish,$(FLOW_RESULTS)/3_place.odb,$(FLOW_BUILD)/placed.odb)
+	@$(MAKE) --no-print-directory $(FLOW_BUILD)/placed.checked
+
+# Pictures, timing and checks, again only when the placed database changed
+$(FLOW_BUILD)/placed.checked: $(FLOW_BUILD)/placed.odb
 	@mkdir -p $(FLOW_BUILD)/images
 	QT_QPA_PLATFORM=offscreen CBN_ODB=$(abspath $(FLOW_BUILD))/placed.odb CBN_IMAGES=$(abspath $(FLOW_BUILD))/images \
 	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/place_images.tcl > $(FLOW_BUILD)/images/place_images.log 2>&1
@@ -79,6 +83,7 @@ place: floorplan
 	  CBN_ODB=$(abspath $(FLOW_BUILD))/placed.odb$(newline))
 	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=3_check_floorplan \
 	  CBN_ROOT=$(CURDIR) CBN_ODB=$(abspath $(FLOW_BUILD))/placed.odb
+	touch $@
 
 # For continuous integration: global placement, legalized without repair, with the checks of make place
 place-ci: floorplan
@@ -97,8 +102,12 @@ cts: place
 	$(call flow_restart,cts,$(FLOW_CTS_INPUTS))
 	$(ORFS_MAKE) cts
 	$(call flow_publish,$(FLOW_RESULTS)/4_cts.odb,$(FLOW_BUILD)/cts.odb)
+	@$(MAKE) --no-print-directory $(FLOW_BUILD)/cts.checked
+
+$(FLOW_BUILD)/cts.checked: $(FLOW_BUILD)/cts.odb
 	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=4_clock_report \
 	  CBN_ROOT=$(CURDIR) CBN_ODB=$(abspath $(FLOW_BUILD))/cts.odb CBN_STAGE=cts
+	touch $@
 
 # Global routing with repair and antenna diodes, judged before detailed routing
 grt: cts
@@ -117,10 +126,15 @@ finish: route
 	$(call flow_publish,$(FLOW_RESULTS)/6_final.odb,$(FLOW_BUILD)/final.odb)
 	$(call flow_publish,$(FLOW_RESULTS)/6_final.gds,$(FLOW_BUILD)/final.gds)
 	$(call flow_publish,$(FLOW_RESULTS)/6_final.v,$(FLOW_BUILD)/final.v)
+	@$(MAKE) --no-print-directory $(FLOW_BUILD)/final.checked
+
+$(FLOW_BUILD)/final.checked: $(FLOW_BUILD)/final.odb
 	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=6_clock_report \
 	  CBN_ROOT=$(CURDIR) CBN_ODB=$(abspath $(FLOW_BUILD))/final.odb CBN_STAGE=final
+	@mkdir -p $(FLOW_BUILD)/images
 	QT_QPA_PLATFORM=offscreen CBN_ODB=$(abspath $(FLOW_BUILD))/final.odb CBN_IMAGES=$(abspath $(FLOW_BUILD))/images \
 	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/final_images.tcl > $(FLOW_BUILD)/images/final_images.log 2>&1
+	touch $@
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
