@@ -67,3 +67,9 @@ if {$::cbn_diodes == 0} {
 global_connect
 detailed_placement
 check_placement -verbose
+
+# Give Metal3 and Metal5 more room than the floorplan's setting. With 0.5 and 0.15 the first global
+# route of run f01 ended with 125 overflowing edges on those two layers, next to the read registers
+# that place_sram.tcl gathers at the send buffer of interface 2 and at the schedule table.
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal5 0.05
