@@ -10,6 +10,9 @@ a testbench from it alone.
 The parameter ``PORTS`` (8 in this implementation, legal 8 to 24) sets the number of message ports in each interface. Every
 per-port table below is indexed by ``p`` from 0 to ``PORTS - 1``.
 
+The RTL that this document describes is frozen at commit ``0faf2a6``. The design plan gives the frozen netlist's
+figures and outline under "RTL freeze".
+
 Ports
 -----
 

@@ -294,7 +294,7 @@ the starting utilization of 0.52. The macro area is:
 
 With an estimated 0.55 mm2 of cells the core is (0.55 + 1.355) / 0.52 = 3.664 mm2. A 4:1 rectangle of that area is
 ``H = sqrt(3.664 / 4) = 0.957 mm`` high and 3.828 mm wide, so the core is about 3,830 um by 960 um. The cell area is
-an estimate from the plan. The outline is fixed at RTL freeze from the frozen netlist and has not been fixed yet.
+an estimate from the plan. The outline fixed at RTL freeze follows below under `RTL freeze`_.
 
 The macros stand in two rows along the long edges, flush with the core edge, each turned so that its pin edge faces
 the logic channel between the rows. The signal pins of both macros lie along one long edge, so the north row is
@@ -347,6 +347,28 @@ The longest bus runs from interface 0 to the bridge. Interface 0's source link r
 register at the pin edge of TX buffer 0, near x = 343 um, and the bridge link registers are above the bridge gap,
 near x = 3,072 um, on the other side of the channel. That is 2,729 um along and about 500 um across, about 3.2 mm in
 all, split into two cycles by the repeater register.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``0faf2a6``. After freeze an RTL change needs a reason from a report, a review or a
+failing test, named in its commit. The frozen netlist (run ``f01``) sets the outline:
+
+=========================================  ==========================================================
+Figure                                     Frozen netlist
+=========================================  ==========================================================
+Synthesized cells                          87,358 (nine macros and 131 clock gates among them)
+Synthesized standard-cell area             1,395,392 um2
+Synthesized area with the macros           2,750,696 um2
+Core at 52% and 4:1                        4,611.84 x 1,152.90 um (5.317 mm2, 51.7% utilization)
+Die, with 4.8 um margins                   4,621.44 x 1,162.50 um
+Host pin gaps (north)                      467.47 um each
+Gateway and bridge pin gaps (south)        532.70 um each
+Channel between the macro rows             713.36 um high
+=========================================  ==========================================================
+
+The cells are 2.5 times the 0.55 mm2 of the estimate above, so the outline is 20% wider and taller than the
+estimate's, and every pin gap is far above the 60 um minimum.
 
 Power grid
 ----------

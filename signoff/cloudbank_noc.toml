@@ -126,3 +126,11 @@ reason = "Gray-coded NBW counters, one bit changing per increment, multiplexed o
 scheme = "static"
 from = ["g_comm_if[*].u_comm_if.u_host_ports.g_config[*].fields"]
 reason = "a port's CFG word can be rewritten only while ENABLE and ACTIVE both read 0, so the NoC side uses it only while it is stable; the NoC registers that sample it while the port is off are listed as a known weakness in doc/verification.rst"
+
+# Scan ports in func: the locked budgets name them only in shift. The constraints give them 2.0 ns in
+# func too (scan_en is held at 0 there, so only scan_out's last flops and no functional path use them).
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

@@ -1,0 +1,86 @@
+f01: first full pass, scan chains to GDS
+========================================
+
+Run ``f01`` took the RTL of commit ``0faf2a6`` (the review fixes and the buffer read register) through the whole
+flow, with the scan chains stitched, the read registers placed beside their SRAMs and the clock trees built. The
+synthesis, floorplan and placement ran from the settings of commit ``cb6b9d9``, and global and detailed routing
+with those of ``d5992a8``, whose only changes are the two routing fixes below. Placement and the clock trees ran on
+8 threads, routing on 14 (``FLOW_THREADS=14``).
+
+Synthesis and placement
+-----------------------
+
+.. code-block:: text
+
+   Chip area for top module '\cloudbank_noc': 2750695.869200
+     of which used for sequential elements: 748891.785600 (27.23%)
+   check_floorplan: core 4611.84 x 1152.90 um, synthesized area 2750696 um2, utilization 51.7%
+   check_floorplan: pin gap host0     467.47 um
+   check_floorplan: pin gap gateway   532.70 um
+   check_floorplan: 15235 scan flops of 15235 flops
+   scan: 15235 flops in 8 chains, 2 lockup latches
+   place_timing: clk_noc  setup wns 0.007791 ns, tns over the worst 1000 endpoints 0.00 ns, 0 failing
+   place_timing: clk_host setup wns -0.006413 ns, tns over the worst 1000 endpoints -0.01 ns, 1 failing
+   place_timing: pclk     setup wns 10.2473 ns, tns over the worst 1000 endpoints 0.00 ns, 0 failing
+
+The synthesized netlist has 87,358 cells (the nine macros and 131 clock gates among them) and 1,395,392 um2 of
+standard cells. The eight chains hold 1,904 or 1,905 flops each. Setup at placement, with ideal clocks and after the
+placement repair, is met on ``clk_noc`` and 6 ps short on one ``clk_host`` path. The hold figures of this stage
+(-0.655 ns at an SRAM data input) are for ideal clocks and are repaired after the tree.
+
+Two earlier starts of this run stopped in the placement checks and were restarted from synthesis:
+
+* With the resets now taken in as data by their synchronizers' first stages, ``noc_rst_n`` and ``presetn`` left
+  those stages as unconstrained endpoints (``check_placed: FAIL func: check_setup: u_noc_reset/meta$_DFF_P_/D``).
+  Both pins got an input delay on their own clock under the existing bound.
+* The flow's free scan mode left ``scan_mode`` free too, and the placement repair met 3,268 false setup and
+  recovery endpoints through the synchronizer bypass. Only ``scan_en`` is left free now.
+
+Clock trees
+-----------
+
+The tree took 4 minutes 24 seconds with its repair. ``post_cts.tcl`` put 73 delay cells on the clocks of 11
+groups of read registers. After repair, setup was 14 ps short at one endpoint, the host reset synchronizer's first
+stage (``host_rst_n`` carries the host ports' 3.5 ns budget under its 8 ns bound), and hold was met at both
+corners with 1,301 hold buffers.
+
+.. code-block:: text
+
+   clock_report: clk_noc   11611 sinks, insertion min 3.261 mean 3.810 max 4.723 ns, skew 1.462 ns (1% to 99%: 1.183 ns)
+   clock_report: clk_host   3491 sinks, insertion min 2.692 mean 3.014 max 4.063 ns, skew 1.371 ns (1% to 99%: 1.117 ns)
+   clock_report: pclk        135 sinks, insertion min 0.857 mean 0.879 max 0.891 ns, skew 0.034 ns (1% to 99%: 0.033 ns)
+   clock_report: PASS
+
+The spread includes the delayed read registers (up to 0.55 ns late by design) and the registers behind the
+configuration clock gates, which the tree builder clocks 0.4 to 0.6 ns early. A first tree of this run failed
+``clock_report`` on one group whose lead came out at -0.000 ns after repair. ``post_cts.tcl`` now asks for a
+50 ps lead.
+
+Global routing
+--------------
+
+The first global route ended with congestion and no database:
+
+.. code-block:: text
+
+   Metal3          627657        389980           62.13%             2 /  0 / 19
+   Metal5         1196638        524563           43.84%             3 /  0 / 105
+   Total          3269139       1496043           45.76%             5 /  1 / 125
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Of the 99 congested places, 71 lay at x 2,700 um and y 700 to 900 um, next to the send buffer of interface 2, and
+13 at the schedule table. That is where ``place_sram.tcl`` gathers each group of 32 or 64 read registers on one
+spot. Metal3 and Metal5 got more room before global routing (adjustments 0.4 and 0.05 in place of 0.5 and 0.15),
+and the second global route ended with no overflow:
+
+.. code-block:: text
+
+   Metal3          761002        442738           58.18%             0 /  0 /  0
+   Metal5         1366954        469959           34.38%             0 /  0 /  0
+   Total          3572800       1469255           41.12%             0 /  0 /  0
+
+The stock repair after global routing took setup from -0.574 ns to +0.005 ns and held hold at +0.037 ns, and
+antenna repair ended at 0 violations. That run then crashed in the project's own ``post_grt.tcl`` (signal 11
+reading slack from a path object) before it wrote its database, and was repeated with a summary made of report
+commands only. Spreading each group of read registers along its macro's data pins, in place of one spot, is the
+fix for the next run.
