@@ -23,6 +23,16 @@ Synthesis and placement
    place_timing: clk_host setup wns -0.006413 ns, tns over the worst 1000 endpoints -0.01 ns, 1 failing
    place_timing: pclk     setup wns 10.2473 ns, tns over the worst 1000 endpoints 0.00 ns, 0 failing
 
+Worst path of each clock at placement (slow corner, ideal clocks, from ``3_place_timing.log``):
+
+==========  ======================================================  ==================================================  ========
+Clock       Startpoint                                              Endpoint                                            Slack
+==========  ======================================================  ==================================================  ========
+clk_noc     ``u_time_base/time_register[50]``                       ``u_sched/u_dispatch/src_cmd[98]``                  +0.008
+clk_host    ``g_comm_if[1].u_comm_if/u_ahb/phase[0]``               ``g_comm_if[1].u_comm_if/u_ahb/error_counted``      -0.006
+pclk        ``u_apb_regs/apb_prdata[2]``                            ``apb_prdata[2]`` (output)                          +10.247
+==========  ======================================================  ==================================================  ========
+
 The synthesized netlist has 87,358 cells (the nine macros and 131 clock gates among them) and 1,395,392 um2 of
 standard cells. The eight chains hold 1,904 or 1,905 flops each. Setup at placement, with ideal clocks and after the
 placement repair, is met on ``clk_noc`` and 6 ps short on one ``clk_host`` path. The hold figures of this stage
@@ -84,3 +94,28 @@ antenna repair ended at 0 violations. That run then crashed in the project's own
 reading slack from a path object) before it wrote its database, and was repeated with a summary made of report
 commands only. Spreading each group of read registers along its macro's data pins, in place of one spot, is the
 fix for the next run.
+
+Detailed routing
+----------------
+
+Detailed routing started from no overflow and took about an hour on 14 threads. Its violations by iteration:
+
+.. code-block:: text
+
+   Number of violations = 44817   (iteration 0)
+   Number of violations = 11771
+   Number of violations = 11165
+   Number of violations = 327
+   Number of violations = 75
+   Number of violations = 66
+   Number of violations = 60
+   Number of violations = 52
+   Number of violations = 52
+   Number of violations = 1
+   Number of violations = 0
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 10771438 um.
+   Total number of vias = 878996.
+
+Metal5 (3.39 m) and Metal3 (3.20 m) carry most of the wire, TopMetal1 only 37 mm. The antenna check after routing
+found 56 violations, and its repair added 75 diodes and routed again.
