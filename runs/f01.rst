@@ -118,4 +118,27 @@ Detailed routing started from no overflow and took about an hour on 14 threads. 
    Total number of vias = 878996.
 
 Metal5 (3.39 m) and Metal3 (3.20 m) carry most of the wire, TopMetal1 only 37 mm. The antenna check after routing
-found 56 violations, and its repair added 75 diodes and routed again.
+found 56 violations. Its repair added 75 diodes and routed again (1,973 violations at the first iteration, 0 at
+the end), which left 4 antenna violations, and a third round with 4 more diodes ended at 0 router violations and
+0 antenna violations. The whole detailed-routing step, with the three rounds, took 1 hour 53 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 10744938 um.
+   Total number of vias = 884705.
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+Finishing
+---------
+
+Fill (``sg13g2_fill_1`` and ``sg13g2_fill_2`` only), the final report with extraction and the GDS merge took
+8 minutes. The flow's own static IR analysis (its default activity, feeding every TopMetal1 strap) gave a
+worst drop of 5.6 mV on VDD and 9.0 mV on VSS, 0.47% and 0.75% of 1.2 V. Sign-off's figures, with the
+workload's activity, are in the section below. The clock trees measured again on the final database (placement
+parasitics, slow corner) are unchanged but for ``clk_host``'s latest register (4.070 ns), and every read register
+is still at least 50 ps behind its SRAM (``clock_report: PASS``).
+
+.. image:: f01_routed.png

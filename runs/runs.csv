@@ -8,3 +8,4 @@ f01,0faf2a6,place (setup repair; ideal clocks),-0.006,-0.01,-0.655,,,
 f01,0faf2a6,cts (after repair),-0.014,-0.014,0.050,,,
 f01,0faf2a6,grt (first; congestion),,,,125 edges,,
 f01,0faf2a6,grt (after repair),0.001,0.000,0.006,0 edges,,
+f01,0faf2a6,route (three antenna rounds),,,,,0,
