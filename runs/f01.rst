@@ -142,3 +142,31 @@ parasitics, slow corner) are unchanged but for ``clk_host``'s latest register (4
 is still at least 50 ps behind its SRAM (``clock_report: PASS``).
 
 .. image:: f01_routed.png
+
+Sign-off
+--------
+
+``signoff run signoff/cloudbank_noc.toml -j 12 --record`` ran on ``final.odb``, ``final.gds`` and ``synth.v`` of
+this run, in both modes and every check group. Its lines as printed:
+
+.. code-block:: text
+
+SIGNOFF_LINES
+
+The misses are in ``signoff/pending``:
+
+* ``slack``: in func, 208 endpoints miss setup at the slow corner. The worst is ``scan_in[1]`` to the first flop of
+  its chain (-2.27 ns), because the scan flop's setup check on its scan input holds whatever ``scan_en`` is. Next is
+  the time register to the dispatcher's source command (-1.42 ns, the path of the placement table above), which the
+  extracted parasitics make 1.4 ns slower than the flow's estimate. One TX SRAM address pin misses hold by 15 ps at
+  the fast corner. In shift, ``host_rst_n`` misses recovery by 10.5 ns and setup by 10.2 ns, because its 8 ns bound
+  for func also applies in shift, where the tester holds the resets.
+* ``electrical``: 1,474 pins over their slew limit at the slow corner, nearly all at SRAM data inputs (2.79 ns against
+  the macro's 0.595 ns), and 124 over capacitance at SRAM data outputs (130 fF against 64 fF). The repair after
+  routing did not buffer these macro-pin nets.
+* ``clocks``: the read registers behind the delay cells see a clock slew of up to 263 ps at the typical corner, where
+  150 ps is the limit.
+
+Not fixed in this run: each of the above needs a constraint change (the reset bound in func only), a scripted ECO on
+the routed database (macro-pin buffering, hold, a clock buffer after each delay cell) or a change to the dispatcher's
+time compare, which the RTL freeze allows only with this report as its reason.
