@@ -144,6 +144,25 @@ Run                First failing lines on the RTL of commit cec2c13
                    port without a message``
 =================  =======================================================================================
 
+Netlists and scan
+~~~~~~~~~~~~~~~~~
+
+The whole sign-off run of run ``f01`` passed ``gatesim`` (24 of 24 items): every run on the synthesized and on the
+final netlist, from three random starts and from all ones. It passed ``equiv`` and ``crossings`` on the final
+netlist, and ``coverage`` at 97.2% of lines and 93.6% of branches. ``make scan-sim`` shifted a pattern through all
+eight chains of the final netlist of ``f01`` and saw every bit leave after exactly its chain's length:
+
+.. code-block:: text
+
+   scan sim: 15235 scan flops, every one in the chain file
+   scan sim: chain 0 passed, 512 bits out after 1905 cycles
+   scan sim: chain 7 passed, 513 bits out after 1904 cycles
+   scan sim: PASS 8 chains
+
+The same simulation failed on a netlist with one link cut (``tests/cases/scan_cut_link.sh``), on a chain file that
+disagreed with the netlist, and with its tools or inputs missing. Those demonstrations ran on a trial database
+stitched by the same hook, not on the netlist of ``f01``.
+
 Mutants
 ~~~~~~~
 
