@@ -151,7 +151,43 @@ this run, in both modes and every check group. Its lines as printed:
 
 .. code-block:: text
 
-SIGNOFF_LINES
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 33 s
+   PASS  bench        17 of 17 items passed, 45 s
+   PASS  structure    7 of 7 items passed, 108 s
+   PASS  placement    3 of 3 items passed, 145 s
+   PASS  coverage     3 of 3 items passed, 187 s
+   PASS  antenna      1 of 1 items passed, 291 s
+   PASS  equiv        6 of 6 items passed, 334 s
+   PASS  crossings    15 of 15 items passed, 337 s
+   PASS  grid         7 of 7 items passed, 362 s
+   PASS  mutants      2 of 2 items passed, 544 s
+   PASS  macros       11 of 11 items passed, 643 s
+   PASS  gatesim      24 of 24 items passed, 654 s
+   PASS  parasitics   3 of 3 items passed, 813 s
+   FAIL  electrical   7 of 19 items passed, 814 s
+   PASS  corners      12 of 12 items passed, 822 s
+   FAIL  slack        28 of 39 items passed, 822 s
+   PASS  power        5 of 5 items passed, 925 s
+   PASS  exceptions   3 of 3 items passed, 1446 s
+   FAIL  clocks       20 of 22 items passed, 1447 s
+   PASS  constrained  19 of 19 items passed, 1447 s
+   PASS  sdc          24 of 24 items passed, 1448 s
+   PASS  ir           2 of 2 items passed, 1554 s
+   PASS  routing      6 of 6 items passed, 1814 s
+   PASS  rtl          6 of 6 items passed, 1831 s
+   PASS  lvs          11 of 11 items passed, 2428 s
+   (still running when this record was written: drc, levels, goals, faults, record)
+
+Every check that had ended passed except ``slack``, ``electrical`` and ``clocks``, among them ``gatesim``,
+``equiv``, ``rtl``, ``crossings``, ``routing``, ``antenna``, ``grid``, ``power``, ``ir`` and ``lvs``. The ``drc``
+check, which runs the kit's deck with its extra rules in tiles on this 5.4 mm2 die, had not ended after an hour,
+when this record was written; of its six batches of extra rules, the one that had finished reported
+``Number of DRC errors for maximum rule set: 0``. So ``drc`` and the checks that follow the whole run (``goals``,
+``faults``, ``record``, ``levels``) have no figure from this run, and ``runs/signoff.csv`` was not written.
 
 The misses are in ``signoff/pending``:
 

@@ -9,3 +9,5 @@ f01,0faf2a6,cts (after repair),-0.014,-0.014,0.050,,,
 f01,0faf2a6,grt (first; congestion),,,,125 edges,,
 f01,0faf2a6,grt (after repair),0.001,0.000,0.006,0 edges,,
 f01,0faf2a6,route (three antenna rounds),,,,,0,
+f01,0faf2a6,sign-off func slow setup / fast hold (extracted),-2.274,-96.59,-0.015,0 edges,0 router,
+f01,0faf2a6,sign-off shift slow (extracted),-10.502,,-1.428,,,

@@ -12,8 +12,10 @@ level `cloudbank_noc`, with OpenROAD-flow-scripts.
 ![Routed block, run f01](runs/f01_routed.png)
 
 The design is **not signed off**. The RTL is frozen at commit `0faf2a6`, and run `f01` took it through scan
-stitching, clock trees and routing to a GDS. The whole sign-off run of `f01` (both modes, every check group) was the first;
-its misses are in `signoff/pending` and below, and its record is `runs/f01.rst`. The hand-off views and the ECO
+stitching, clock trees and routing to a GDS. The first whole sign-off run of `f01` (both modes, every check group) passed
+every check that had ended except slack, electrical and clocks, whose misses are in `signoff/pending` and below;
+LVS, equivalence, RTL match, gate simulation, crossings, routing, antennas, power and IR drop passed, and DRC had
+not ended when the run was recorded (`runs/f01.rst`). The hand-off views and the ECO
 revision are not started.
 
 ## Targets and results
