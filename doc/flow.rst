@@ -196,10 +196,12 @@ Routing
 
 ``make grt`` puts an ``sg13g2_antennanp`` diode beside every SRAM input that a gate
 drives and beside every gate that an SRAM output drives (``flow/pre_grt.tcl``),
-because the macro abstracts carry no antenna areas, and then runs the stock global
-routing with its repair and antenna repair. ``flow/post_grt.tcl`` prints the worst
-setup and hold slack per clock and corner, so that a run can be judged there before
-detailed routing. ``make route`` runs detailed routing with up to three rounds of
+because the macro abstracts carry no antenna areas. It then lowers the layer
+adjustments of Metal3 and Metal5 to 0.4 and 0.05 for global routing only (placement
+keeps the values of ``flow/fastroute.tcl``), and runs the stock global routing with
+its repair and antenna repair. ``flow/post_grt.tcl`` prints the worst setup and hold
+slack over both corners and the total negative slack, so that a run can be judged
+there before detailed routing. ``make route`` runs detailed routing with up to three rounds of
 antenna repair and fills the rows with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only,
 since the decap cells break Metal1 spacing on this kit.
 

@@ -68,8 +68,9 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-# Give Metal3 and Metal5 more room than the floorplan's setting. With 0.5 and 0.15 the first global
+# Give Metal3 and Metal5 more room than fastroute.tcl does. With 0.5 and 0.15 the first global
 # route of run f01 ended with 125 overflowing edges on those two layers, next to the read registers
-# that place_sram.tcl gathers at the send buffer of interface 2 and at the schedule table.
+# that place_sram.tcl gathers at the send buffer of interface 2 and at the schedule table. The override
+# is set here and not in fastroute.tcl so that placement keeps the congestion estimate it was judged on.
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal5 0.05

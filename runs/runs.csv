@@ -4,6 +4,8 @@ p02,31c8da0,detail_place,-5.283,-2124.74,-0.706,1.27%,,3645448
 p03,5297e39,detail_place,-2.752,-513.27,-0.696,0.82%,,2914138
 p03r,5297e39,place_repair_timing (trial),-0.681,-10.19,0.006,0.82%,,
 p04,c7a5d6e,place_repair_timing,-0.659,-6.28,-0.003,0.71%,,3033262
+c01,c7a5d6e,cts trial (delay cells on read register clocks),-0.228,,0.050,,,
+c01,c7a5d6e,cts trial (read registers moved; delay cells),-0.911,,0.050,,,
 f01,0faf2a6,place (setup repair; ideal clocks),-0.006,-0.01,-0.655,,,
 f01,0faf2a6,cts (after repair),-0.014,-0.014,0.050,,,
 f01,0faf2a6,grt (first; congestion),,,,125 edges,,

@@ -85,6 +85,10 @@ The specification is in `doc/`: `plan.rst` (the design, its floorplan and clocki
 
 ## Open items
 
+Closed in this revision: the six cases of the plan's second review (P1 to P6 in `doc/design_review.rst`, fixed in
+`0faf2a6` or already kept), the mutant check (28 of 30 and 18 of 20 on `a9f0e7b`), placed timing within 5% of each
+period (run f01) and the scan chains (run f01). Open:
+
 - Sign-off of run `f01` misses slack, electrical and clocks (`signoff/pending`). The next pass bounds the reset
   pins in func only, shortens or places the time register's path to the dispatcher, buffers the scan chain heads
   and the SRAM pin nets after routing as a scripted ECO stage, and puts a clock buffer after each delay cell.
