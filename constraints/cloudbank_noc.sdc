@@ -168,9 +168,14 @@ set_input_delay {*}$noc_arrival -max 0.0 [get_ports noc_rst_n]
 set_input_delay {*}$noc_arrival -min 0.0 [get_ports noc_rst_n]
 set_input_delay {*}$apb_arrival -max 0.0 [get_ports presetn]
 set_input_delay {*}$apb_arrival -min 0.0 [get_ports presetn]
-# Bound each reset input by one clk_noc period: the resets are taken in through two-stage
-# synchronizers on both edges (in shift the tester holds them).
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {noc_rst_n host_rst_n presetn}]
+# In func, bound each reset input by one clk_noc period: the resets are taken in through two-stage
+# synchronizers on both edges. In shift, scan_mode takes the synchronizers out, the tester drives the
+# reset pins as clocked inputs of the 40 ns test cycle, and they keep the cycle's setup and recovery
+# checks with no bound of their own.
+if {$mode eq "func"} {
+  # reset inputs: asynchronous in func, bounded by one clk_noc period
+  set_max_delay 8.0 -ignore_clock_latency -from [get_ports {noc_rst_n host_rst_n presetn}]
+}
 # No hold relation exists between an asynchronous reset input and any clock.
 set_false_path -hold -from [get_ports {noc_rst_n host_rst_n presetn}]
 
@@ -196,4 +201,34 @@ if {$mode eq "func"} {
   set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_noc]
   # pclk to clk_noc: asynchronous, no hold relation
   set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_noc]
+}
+
+# Functional data inputs of the scan flops in shift
+# The sg13g2 scan flops check setup and hold at D whatever their scan enable is, and the kit's Liberty
+# gives those checks no condition. In shift scan_en is held at 1, so every scan flop loads SCD and its
+# D input is not sampled; make scan-sim shifts a pattern through all eight chains of the final netlist
+# with the functional logic running and checks that every chain delivers it unchanged. With the three
+# clocks in phase in shift, the functional paths that cross between domains would be timed as
+# synchronous paths between trees whose insertion delays differ by up to 3.9 ns. Each ordered clock
+# pair below removes only those cross-domain paths that end at a scan flop's D input; chain links,
+# lockup latches, SRAM pins and same-clock paths keep their checks.
+if {$mode eq "shift"} {
+  proc cbn_scan_data_pins {clock} {
+    set pins {}
+    foreach cell [all_registers -edge_triggered -clock [get_clocks $clock]] {
+      if {[string match sg13g2_sdf* [get_property $cell ref_name]]} {
+        lappend pins "[get_full_name $cell]/D"
+      }
+    }
+    return $pins
+  }
+  foreach to_clock {clk_noc clk_host pclk} {
+    set data_pins [cbn_scan_data_pins $to_clock]
+    if {[llength $data_pins] == 0} continue
+    foreach from_clock {clk_noc clk_host pclk} {
+      if {$from_clock eq $to_clock} continue
+      # shift: cross-domain functional data into unselected scan flop D inputs (reason above)
+      set_false_path -from [get_clocks $from_clock] -to [get_pins $data_pins]
+    }
+  }
 }

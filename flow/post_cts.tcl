@@ -18,6 +18,8 @@ set ::cbn_skew_margin 0.15
 set ::cbn_skew_lead 0.05
 set ::cbn_skew_step 0.5
 set ::cbn_skew_inserted 0
+set ::cbn_skew_buffer sg13g2_buf_4
+set ::cbn_skew_buffered 0
 
 proc cbn_worst_slack {paths} {
   if {[llength $paths] == 0} { return 1e9 }
@@ -69,6 +71,16 @@ proc cbn_delay_group {name port} {
       incr ::cbn_skew_inserted
     }
   }
+  # A buffer after the last delay cell drives the registers' clock pins: the delay cell's own output
+  # ramps at about 4 ps/fF (typical corner) and broke the 150 ps clock-pin slew limit at eight registers.
+  if {$stages > 0} {
+    dict for {net pins} $nets {
+      set index $::cbn_skew_buffered
+      insert_buffer -buffer_cell $::cbn_skew_buffer -load_pins $pins \
+        -buffer_name cbn_read_skew_buf_$index -net_name cbn_read_skew_buf_net_$index
+      incr ::cbn_skew_buffered
+    }
+  }
 }
 
 foreach inst [[ord::get_db_block] getInsts] {
@@ -77,7 +89,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     cbn_delay_group [$inst getName] $port
   }
 }
-puts "post_cts: $::cbn_skew_inserted delay cells on read register clocks"
+puts "post_cts: $::cbn_skew_inserted delay cells and $::cbn_skew_buffered buffers on read register clocks"
 estimate_parasitics -placement
 
 # Repair setup and hold, then legalize
