@@ -47,7 +47,7 @@ define flow_publish
 	@cmp -s $(1) $(2) || cp $(1) $(2)
 endef
 
-.PHONY: flow-inputs synth floorplan place place-ci cts grt route finish flow-clean
+.PHONY: flow-inputs synth floorplan place place-ci cts grt route eco finish flow-clean
 
 # Mirror the sources into build/flow/inputs by content, so that a touched file restarts nothing
 flow-inputs:
@@ -117,10 +117,29 @@ grt: cts
 
 route: grt
 	$(ORFS_MAKE) route
-	$(call flow_publish,$(FLOW_RESULTS)/5_route.odb,$(FLOW_BUILD)/routed.odb)
+	$(call flow_publish,$(FLOW_RESULTS)/5_3_fillcell.odb,$(FLOW_BUILD)/routed.odb)
+
+# ECO on the routed database (flow/eco.tcl): it reads 5_3_fillcell.odb and writes 5_route.odb, which
+# finishing reads. It runs again when its script or the routed database changed; a run that did not end
+# with its last line leaves the stamp unwritten, so that the next make runs it again.
+FLOW_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/cloudbank_noc/base
+eco: route
+	@mkdir -p $(FLOW_STAMPS)
+	@sha256sum flow/eco.tcl $(FLOW_BUILD)/routed.odb > $(FLOW_STAMPS)/eco.new
+	@if cmp -s $(FLOW_STAMPS)/eco.new $(FLOW_STAMPS)/eco.sum && [ -s $(FLOW_RESULTS)/5_route.odb ]; then \
+	  echo "flow: eco is up to date"; \
+	else \
+	  echo "flow: running the ECO on the routed database"; \
+	  $(ORFS_CLEAN) clean_finish > /dev/null; \
+	  rm -f $(FLOW_STAMPS)/eco.sum $(FLOW_RESULTS)/5_route.odb; \
+	  $(ORFS_MAKE) run RUN_SCRIPT=$(FLOW_INPUTS)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null; \
+	  grep -q "^eco: done" $(FLOW_LOGS)/5_4_eco.log || { echo "flow: the ECO did not end, see $(FLOW_LOGS)/5_4_eco.log"; exit 1; }; \
+	  mv $(FLOW_STAMPS)/eco.new $(FLOW_STAMPS)/eco.sum; \
+	fi
+	$(call flow_publish,$(FLOW_RESULTS)/5_route.odb,$(FLOW_BUILD)/eco.odb)
 
 # Final database, netlist and GDS, with the reports of the routed block
-finish: route
+finish: eco
 	$(call flow_restart,finish,$(FLOW_FINISH_INPUTS))
 	$(ORFS_MAKE) finish
 	$(call flow_publish,$(FLOW_RESULTS)/6_final.odb,$(FLOW_BUILD)/final.odb)

@@ -17,7 +17,7 @@ set dbu [$block getDbUnitsPerMicron]
 puts "check_placed: read $::env(CBN_ODB), mode $mode"
 
 # Read the mode's constraints; any warning or error from them is a failure (a name that matches nothing)
-set sdc $::env(CBN_ROOT)/constraints/cloudbank_noc.sdc
+set sdc $::env(CBN_SDC)
 # Hold scan_en and scan_mode by mode, as sign-off does, even where the flow leaves them free
 unset -nocomplain ::env(CBN_SCAN_FREE)
 source $::env(PLATFORM_DIR)/setRC.tcl

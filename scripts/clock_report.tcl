@@ -15,7 +15,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 # Judge the sign-off view of the mode, with scan held, not the flow's free scan
 set ::env(CBN_SCAN_FREE) 0
-read_sdc $::env(CBN_ROOT)/constraints/cloudbank_noc.sdc
+read_sdc $::env(CBN_SDC)
 estimate_parasitics -placement
 
 set failures 0

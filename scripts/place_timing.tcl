@@ -6,7 +6,7 @@ read_db $::env(CBN_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 # Judge the sign-off view of the mode, with scan held, not the flow's free scan
 set ::env(CBN_SCAN_FREE) 0
-read_sdc $::env(CBN_ROOT)/constraints/cloudbank_noc.sdc
+read_sdc $::env(CBN_SDC)
 estimate_parasitics -placement
 
 # Name a pin by its unit: the first two levels of the instance path

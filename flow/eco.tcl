@@ -1,0 +1,161 @@
+# ECO on the routed block: repair with extracted parasitics, then route the changed nets again
+#
+# Reads the routed and filled database (5_3_fillcell.odb), extracts it with the kit's pattern rules at
+# the capacitance spread of each corner (slow 1.12, fast 0.88), repairs slew, capacitance, setup and
+# hold against those parasitics, places the new and resized cells with every other cell locked,
+# destroys the wires of every net whose pins changed or moved, routes them globally and in detail,
+# repairs antennas, fills and writes 5_route.odb, which the finishing stage reads.
+#
+# Run f01 showed why: the flow's repair at global route works on estimated wires, and the extracted
+# block had 1,474 slew and 124 capacitance misses at the SRAM pins and a setup miss of 1.42 ns on a
+# path that the estimate gave as met.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables route
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+
+# Constraints as after the tree: port budgets follow the tree's latency
+set ::clock_tree_built 1
+read_sdc $::env(CBN_SDC)
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set ::cbn_eco_dir $::env(RESULTS_DIR)/eco
+file mkdir $::cbn_eco_dir
+set ::cbn_rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+if {![file readable $::cbn_rules]} {
+  error "eco: extraction rules $::cbn_rules not found"
+}
+
+# Extract the routed wires once and give each corner its capacitance spread
+proc cbn_extract {tag} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::cbn_rules
+  set nominal $::cbn_eco_dir/${tag}_nominal.spef
+  write_spef $nominal
+  set handle [open $nominal]
+  set text [read $handle]
+  close $handle
+  if {[string first "*C_UNIT 1 PF" $text] < 0} {
+    error "eco: $nominal has no '*C_UNIT 1 PF' line to scale"
+  }
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set path $::cbn_eco_dir/${tag}_${corner}.spef
+    set handle [open $path w]
+    puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+    close $handle
+    read_spef -corner $corner $path
+  }
+  file delete $nominal
+}
+
+proc cbn_summary {label} {
+  puts "eco: ---- $label ----"
+  foreach corner {slow fast} {
+    puts "eco: $label, corner $corner"
+    report_worst_slack -max -corner $corner -digits 3
+    report_worst_slack -min -corner $corner -digits 3
+    report_tns -digits 3
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout
+  report_checks -path_delay max -group_path_count 5 -format end -digits 3
+  report_checks -path_delay min -group_path_count 5 -format end -digits 3
+}
+
+cbn_extract before
+cbn_summary "routed, extracted"
+
+# Every cell's master and place, and every net's pin count, before the edits
+set block [ord::get_db_block]
+set before_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set before_pins [dict create]
+foreach net [$block getNets] {
+  dict set before_pins [$net getName] [llength [$net getITerms]]
+}
+
+# Repair against the extracted parasitics; nets that the repair makes are estimated (EST-0027)
+remove_fillers
+global_route -start_incremental
+repair_design_helper
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Legalize only what changed: cells that kept their master stay where they are
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_insts $name]
+      && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed, or whose cells are new, resized or moved, lose their wires
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_insts $name]
+      && [dict get $before_insts $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $before_pins $name] || [dict get $before_pins $name] != [llength [$net getITerms]]} {
+    dict set touched $name $net
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: [llength $locked] cells locked during legalization, [dict size $touched] nets touched, $destroyed wires destroyed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Detailed routing of the touched nets, then antenna repair as in the routing stage
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: design has unrouted nets"
+}
+
+# Fill, connect and write the database that finishing reads
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# The result, extracted again
+cbn_extract after
+cbn_summary "after the ECO, extracted"
+puts "eco: done"
