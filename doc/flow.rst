@@ -3,8 +3,8 @@ Physical flow
 
 Cloudbank-NOC is placed flat in IHP SG13G2 with OpenROAD-flow-scripts (ORFS). The
 stock flow does the work, and the project adds its own hooks for the outline, the
-macro rows, the pins, the power grid and the scan flops. The flow currently ends with
-detailed placement and the checks on the placed design.
+macro rows, the pins, the power grid, the scan flops, the read-register clocks and an
+ECO on the routed block, and runs from the RTL to a GDS.
 
 Running the flow
 ----------------
@@ -39,6 +39,9 @@ the scan shift simulation.
    * - ``make route``
      - ``routed.odb`` (detailed routes, fill cells)
      - ``logs/.../5_2_route.log``, ``reports/.../5_route_drc.rpt``
+   * - ``make eco``
+     - ``eco.odb`` (repaired against extracted parasitics, rerouted)
+     - ``logs/.../5_4_eco.log``, ``reports/.../5_eco_drc.rpt``
    * - ``make finish``
      - ``final.odb``, ``final.gds``, ``final.v``, ``images/routed.png``,
        ``images/clock.png``, ``images/congestion.png``
@@ -46,7 +49,9 @@ the scan shift simulation.
 
 The ORFS work area is ``build/flow`` itself, so the stage databases
 (``1_synth.odb`` to ``6_final.odb``) stay in
-``build/flow/results/ihp-sg13g2/cloudbank_noc/base``. The flow runs on 8 threads.
+``build/flow/results/ihp-sg13g2/cloudbank_noc/base``. The flow runs on
+``FLOW_THREADS`` threads (8 unless given on the command line); a run's record names
+the count it used, since results repeat exactly only at a fixed count.
 
 A stage restarts only when the content of its inputs has changed. Before every run
 the sources (``rtl/``, ``flow/``, ``constraints/``) are mirrored by content into
@@ -72,6 +77,8 @@ of them differs, that stage is cleaned and rerun, and the later stages follow.
      - ``flow/cts.mk``, ``flow/post_cts.tcl``, ``flow/sram_procs.tcl``
    * - grt and route
      - ``flow/route.mk``, ``flow/pre_grt.tcl``, ``flow/post_grt.tcl``
+   * - eco
+     - ``flow/eco.tcl`` and the content of ``routed.odb``
    * - finish
      - ``flow/finish.mk``
 
@@ -204,6 +211,35 @@ slack over both corners and the total negative slack, so that a run can be judge
 there before detailed routing. ``make route`` runs detailed routing with up to three rounds of
 antenna repair and fills the rows with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only,
 since the decap cells break Metal1 spacing on this kit.
+
+ECO on the routed block
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco`` runs ``flow/eco.tcl`` on the routed and filled database
+(``5_3_fillcell.odb``). The repair before routing works on estimated wires; in run
+f01 the extracted block still had 1,474 slew and 124 capacitance misses at the SRAM
+pins and a setup miss of 1.42 ns on a path that the estimate gave as met
+(``runs/f01.rst``). The stage:
+
+#. reads the constraints as after the tree and extracts the routed wires with the
+   kit's pattern rules (``IHP_rcx_patterns.rules``), scaling the capacitance by 1.12
+   for the slow corner and 0.88 for the fast one, the spread that sign-off applies to
+   the same rules;
+#. removes the fill cells and repairs slew, capacitance and fanout
+   (``repair_design``), setup with a margin of 0.05 ns and hold with
+   ``HOLD_SLACK_MARGIN`` against those parasitics; nets that the repair makes are
+   estimated;
+#. locks every cell that kept its master, legalizes the new and resized cells, and
+   destroys the wires of every net whose pins changed or whose cells are new,
+   resized or moved;
+#. routes those nets globally (incremental) and in detail, repairs antennas in up to
+   ``MAX_REPAIR_ANTENNAS_ITER_DRT`` rounds, fills the rows again and writes
+   ``5_route.odb``, which finishing reads;
+#. extracts the result again and prints the same summary, so that the log shows the
+   slack and the electrical misses before and after.
+
+The stage reruns when ``flow/eco.tcl`` or the content of ``routed.odb`` changed. A run
+whose log does not end with ``eco: done`` fails and leaves no stamp.
 
 Finishing
 ~~~~~~~~~
@@ -440,11 +476,33 @@ Exceptions
      - The tester drives the resets directly, the clock gates pass the clock, and
        every scan flop takes its scan input, so the chains are the timed paths.
    * - ``set_max_delay 8.0 -ignore_clock_latency`` from ``noc_rst_n``,
-       ``host_rst_n`` and ``presetn``, with ``set_false_path -hold``
-     - both
+       ``host_rst_n`` and ``presetn``
+     - func
      - The resets are asserted asynchronously and released through two-stage
-       synchronizers (in shift the tester holds them inactive), so only their
-       arrival is bounded, by one ``clk_noc`` period.
+       synchronizers, so only their arrival is bounded, by one ``clk_noc`` period.
+       In shift ``scan_mode`` takes the synchronizers out and the tester drives the
+       reset pins as clocked inputs of the 40 ns test cycle, which keep the cycle's
+       setup and recovery checks. In run f01 the bound also applied in shift and
+       failed by 10.5 ns at the synchronizer bypass, which the flow (func only) never
+       repairs.
+   * - ``set_false_path -hold`` from ``noc_rst_n``, ``host_rst_n`` and ``presetn``
+     - both
+     - No hold relation exists between an asynchronous reset input and a clock; in
+       shift the tester holds the resets inactive through the shift cycles.
+   * - ``set_false_path`` from each clock to the ``D`` pins of the scan flops of each
+       other clock (six pairs)
+     - shift
+     - The sg13g2 scan flops check setup and hold at ``D`` whatever ``SCE`` is, and
+       the kit's Liberty gives those checks no condition. With ``scan_en`` held at 1
+       every scan flop loads ``SCD``, so ``D`` is not sampled. With the clocks in
+       phase in shift, functional paths between domains whose trees differ by up to
+       3.9 ns in insertion delay were timed as synchronous and missed hold by up to
+       1.43 ns in run f01. Only cross-domain paths into ``D`` are removed; chain
+       links, lockup latches, SRAM pins and same-clock paths keep their checks.
+       ``make scan-sim`` shifts a pattern through every chain of the final netlist
+       with the resets released, so that the functional logic drives every ``D``
+       from the shifted state, and checks that each chain delivers the pattern
+       unchanged.
    * - ``set_max_delay 8.0 -ignore_clock_latency`` between ``clk_noc`` and
        ``clk_host`` and between ``clk_noc`` and ``pclk``, both ways, each with
        ``set_false_path -hold``
@@ -455,8 +513,8 @@ Exceptions
        relation.
 
 There are no clock groups and no other false paths. In ``shift`` the tester drives
-the three clocks in phase, so paths between them (chains that change domain through
-a lockup latch) are timed as synchronous, with no exception. ``clk_host`` and
+the three clocks in phase, so the paths between them that the chains use (chains that
+change domain through a lockup latch) are timed as synchronous, with no exception. ``clk_host`` and
 ``pclk`` have no path between them, so they carry no exception.
 
 Scan chains
