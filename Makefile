@@ -5,14 +5,15 @@ DESIGN := cloudbank_noc
 CONFIG := signoff/$(DESIGN).toml
 BUILD := build
 
-.PHONY: all ci ci-signoff ci-flow bench early early-ci xprop signoff clean
+.PHONY: all ci ci-signoff ci-flow bench early early-ci xprop views-cases signoff clean
 
-all: finish scan-sim
+all: views scan-sim
 
 # unit fragments
 include mk/model.mk
 include mk/flow.mk
 include mk/scan.mk
+include mk/views.mk
 
 # testbench on the RTL, as sign-off runs it
 bench:
@@ -21,6 +22,10 @@ bench:
 # four-state reset check
 xprop:
 	tests/xprop/run_xprop.sh
+
+# the hand-off views check, on a small consistent set and on broken copies of it
+views-cases:
+	tests/cases/views_cases.sh
 
 # constraints and placement judged before routing
 early: place
@@ -33,7 +38,7 @@ ci:
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci
 
-ci-flow: xprop early-ci
+ci-flow: xprop views-cases early-ci
 
 # constraints and the legalized global placement, as continuous integration judges them
 early-ci: place-ci
