@@ -162,17 +162,27 @@ freeze. The base revision signs off at the base limits, and the ECO revision at 
 maximum transition. The ECO revision has the same outline, pins, power grid and clock tree, and the two place
 alike at chip level. Each revision ships the views below, built by the Makefile from its routed database.
 
-==================  ===========================================================================================
-View                Contents
-==================  ===========================================================================================
-GDS                 full layout of ``cloudbank_noc``, macros included
-LEF abstract        outline, pins, supply pins on TopMetal1, obstructions on Metal1 to TopMetal1
-Liberty model       timing model of the top level at the sign-off corners
-netlist             gate-level Verilog, with the scan chains stitched
-SPEF                extracted parasitics, one file per corner
-SDC                 constraints of the ``func`` and ``shift`` modes
-pin order           side and order of each pin, as placed
-==================  ===========================================================================================
+``make views`` writes them into ``build/views``. Each corner's Liberty model and SPEF come from an OpenROAD
+session of their own with only that corner loaded, since a session with several corners gives the fast model the
+slow clock-to-output. The parasitics are extracted with the kit's pattern rules, with the capacitance scaled by
+1.12 at the slow corner and 0.88 at the fast one. The models leave out the input drivers and the clock source
+latency, which the chip's constraints give. ``make views`` ends with ``tests/views/check_views.py``, which fails
+unless the netlist, the LEF, the pin order and the three Liberty models name the same port bits with the same
+directions, each corner has a SPEF and each mode's SDC creates the three clocks.
+
+==========================================  ===========================================================================
+File                                        Contents
+==========================================  ===========================================================================
+``cloudbank_noc.gds``                       full layout of ``cloudbank_noc``, macros included
+``cloudbank_noc.lef``                       LEF abstract: outline, pins, supply pins on TopMetal1, obstructions
+``cloudbank_noc_{slow,typ,fast}.lib``       timing model of the top level at ``slow_1p08V_125C``, ``typ_1p20V_25C``
+                                            and ``fast_1p32V_m40C``
+``cloudbank_noc.v``                         gate-level Verilog, with the scan chains stitched
+``cloudbank_noc_{slow,typ,fast}.spef``      extracted parasitics, one file per corner
+``cloudbank_noc_{func,shift}.sdc``          constraints of the ``func`` and ``shift`` modes after the clock tree
+``cloudbank_noc_pins.csv``                  pin order: side, port, direction, layer and centre of each pin, in order
+                                            along each side
+==========================================  ===========================================================================
 
 The fast-corner figures in the Liberty model rest on SRAM data at ``fast_1p32V_m55C``, because the macros have no
 view at ``fast_1p32V_m40C``. If a revision has not signed off, the README says so and its views come from the best
