@@ -7,7 +7,7 @@ BUILD := build
 
 .PHONY: all ci ci-signoff ci-flow bench early early-ci xprop views-cases signoff clean
 
-all: views scan-sim
+all: views scan-sim scan-func
 
 # unit fragments
 include mk/model.mk

@@ -13,3 +13,13 @@ scan-sim:
 # the same netlist with one link cut, which the simulation must catch
 scan-cut:
 	tests/cases/scan_cut_link.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
+
+.PHONY: scan-func scan-func-control
+
+# scan_in is ignored in func: two copies of the final netlist, one with random scan_in, end equal
+scan-func:
+	tests/scan/run_scan_func.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(BUILD)/scan_func
+
+# the same bench with scan_in loaded in one copy, which it must catch
+scan-func-control:
+	tests/scan/run_scan_func.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(BUILD)/scan_func_control --control
