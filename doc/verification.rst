@@ -163,6 +163,35 @@ The same simulation failed on a netlist with one link cut (``tests/cases/scan_cu
 disagreed with the netlist, and with its tools or inputs missing. Those demonstrations ran on a trial database
 stitched by the same hook, not on the netlist of ``f01``.
 
+``make scan-func`` (``tests/scan/run_scan_func.sh``, bench ``tests/scan/cbn_scan_func_tb.sv``) is the testbench
+assertion behind the func false path from ``scan_in`` (``constraints/cloudbank_noc_scan.sdc``). Two copies of the
+netlist run 256 functional cycles after reset with ``scan_en`` at 0, one with random data on ``scan_in`` and one with
+0; then both shift their whole state out. ``scan_out`` must agree in every cycle. ``make scan-func-control`` runs the
+same bench with ``scan_en`` at 1 in the random copy during the functional cycles, and passes only if the bench finds a
+difference. Both were run on a netlist written from the clock-tree database of run ``f02``, with its chain file
+(Verilator 5.046, 5.4 minutes to compile, 2 s to simulate):
+
+.. code-block:: text
+
+   scan func: 256 functional cycles, then 1921 shift cycles
+   scan func: chain 0 equal in both copies over 2178 cycles
+   scan func: PASS 8 chains
+
+   scan func: 256 functional cycles, then 1921 shift cycles (control: scan_en at 1 in the random copy)
+   scan func: FAIL chain 7: 268 cycles differ, first at cycle 1
+   scan func: FAIL 8 of 8 chains differ
+   scan func: control caught: loading scan_in in func changes the shifted state
+
+The functional inputs other than clocks, resets and scan are left at 0 in both copies, so the functional cycles
+exercise only the logic that runs from reset alone (time base, schedule idle state). Before compiling, the same
+script runs ``tests/scan/check_scan_inputs.py``, which traces each ``scan_in`` port through buffers and delay
+cells and fails unless it reaches exactly one ``SCD`` pin and nothing else but antenna diodes; on the
+clock-tree netlist of ``f02`` each port reached only the ``SCD`` of its chain's first flop. With ``scan_en`` at 0
+the sg13g2 scan flop's function loads ``D``, so that structure leaves ``scan_in`` no way into the state in any
+functional state; the simulation checks the cell models' side of that argument.
+``tests/cases/scan_inputs_cases.sh`` (in CI) shows the structural check failing on a small netlist whose scan input
+also reaches a ``D`` pin.
+
 Mutants
 ~~~~~~~
 

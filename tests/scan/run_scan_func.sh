@@ -31,6 +31,10 @@ done
 mkdir -p "$out"
 start=$(date +%s)
 
+# Structure first: each scan_in reaches, through buffers and delay cells, only its chain's first SCD
+python3 "$here/check_scan_inputs.py" "$netlist" 8 | tee "$out/scan_inputs.log" | tail -1
+grep -q "^scan inputs: PASS 8 scan inputs$" "$out/scan_inputs.log" || fail "a scan input reaches more than its chain's first SCD, see $out/scan_inputs.log"
+
 # Shift long enough to empty the longest chain, with a margin for lockup latches and falling-edge flops
 longest=$(awk '!/^#/ && NF == 6 && $3 == "flop" { count[$1]++ } END { m = 0; for (c in count) if (count[c] > m) m = count[c]; print m }' "$chains")
 [ "$longest" -gt 0 ] || fail "chain file $chains lists no flop"
