@@ -80,10 +80,32 @@ foreach net [$block getNets] {
 }
 
 # Repair against the extracted parasitics; nets that the repair makes are estimated (EST-0027)
+#
+# One repair_design pass leaves misses of its own: on the global-route database of run f02 a second
+# pass took the slew, capacitance and fanout misses from 146 to 52, most of them at the fanout buffers
+# that the first pass had made. So the pass repeats while the count falls, up to four times, before the
+# timing repair and again after the hold buffers, which drive long wires at the SRAM pins.
+proc cbn_electrical_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+}
+proc cbn_repair_design {label} {
+  set misses [cbn_electrical_misses]
+  puts "eco: $label, $misses slew, capacitance and fanout misses"
+  for {set pass 1} {$pass <= 4 && $misses > 0} {incr pass} {
+    repair_design_helper
+    set after [cbn_electrical_misses]
+    puts "eco: $label, repair_design pass $pass: $misses -> $after misses"
+    if {$after >= $misses} break
+    set misses $after
+  }
+}
 remove_fillers
 global_route -start_incremental
-repair_design_helper
+cbn_repair_design "before the timing repair"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+cbn_repair_design "after the timing repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Legalize only what changed: cells that kept their master stay where they are
