@@ -30,8 +30,11 @@ if {![file readable $::cbn_rules]} {
   error "eco: extraction rules $::cbn_rules not found"
 }
 
-# Extract the routed wires once and give each corner its capacitance spread
+# Extract the routed wires once and give each corner its capacitance spread. Placement estimates are
+# made first, so that the repair re-estimates each net it changes, while every other net keeps the
+# extracted parasitics that read_spef puts over the estimates.
 proc cbn_extract {tag} {
+  estimate_parasitics -placement
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::cbn_rules
   set nominal $::cbn_eco_dir/${tag}_nominal.spef
