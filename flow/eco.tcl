@@ -1,14 +1,4 @@
-# ECO on the routed block: repair with extracted parasitics, then route the changed nets again
-#
-# Reads the routed and filled database (5_3_fillcell.odb), extracts it with the kit's pattern rules at
-# the capacitance spread of each corner (slow 1.12, fast 0.88), repairs slew, capacitance, setup and
-# hold against those parasitics, places the new and resized cells with every other cell locked,
-# destroys the wires of every net whose pins changed or moved, routes them globally and in detail,
-# repairs antennas, fills and writes 5_route.odb, which the finishing stage reads.
-#
-# Run f01 showed why: the flow's repair at global route works on estimated wires, and the extracted
-# block had 1,474 slew and 124 capacitance misses at the SRAM pins and a setup miss of 1.42 ns on a
-# path that the estimate gave as met.
+# ECO on the routed block
 
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
@@ -23,6 +13,8 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# Repair against extracted wires: in run f01 the block still missed slew at 1,474 pins and setup by
+# 1.42 ns after extraction, on nets that the global-route estimate gave as met
 set ::cbn_eco_dir $::env(RESULTS_DIR)/eco
 file mkdir $::cbn_eco_dir
 set ::cbn_rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules

@@ -1,11 +1,4 @@
-# Hand-off views of the finished block, one corner a session
-#
-# Inputs (environment): CBN_ODB (final database), CBN_SDC (constraints), CBN_CORNER (slow, typ or fast),
-# CBN_VIEWS (output folder), CBN_RULES (extraction rules), CBN_LIBS (the corner's Liberty files).
-# CBN_VIEW_MODE = shift writes only the shift constraints.
-# Writes cloudbank_noc_CORNER.spef and cloudbank_noc_CORNER.lib; at typ also the LEF abstract, the
-# constraints of both modes as plain SDC and the pin order. Timing models are written with one corner
-# loaded, since with several loaded the fast model takes the slow clock-to-output.
+# Hand-off views of the finished block
 
 proc fail {message} {
   puts "write_views: FAIL $message"
@@ -61,7 +54,8 @@ puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $spread($corne
 close $handle
 read_spef $spef
 
-# The integrator's constraints give the drivers and the source latency, so the model leaves both out
+# Write the model with this corner alone loaded: with several, the fast model took the slow
+# clock-to-output. The integrator's constraints give the drivers and the source latency, so the model leaves both out
 set_drive 0 [all_inputs]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name cloudbank_noc_$corner $views/cloudbank_noc_$corner.lib

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# check_scan_inputs.py passes a netlist whose scan input reaches only SCD, and fails one that also reaches D
+# Scan input check cases
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 check=tests/scan/check_scan_inputs.py

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The views check on a small consistent set (tests/cases/views) passes, and on each broken copy fails
+# Views check cases
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 check=tests/views/check_views.py

@@ -1,8 +1,4 @@
-// Scan inputs in func: two copies of the final netlist run the same functional cycles, one with random
-// data on scan_in and one with 0, both with scan_en at 0; then both shift their state out. Every flop
-// must hold the same value in both copies, and scan_out must agree in every cycle.
-// With +control the first copy runs its functional cycles with scan_en at 1, so that scan_in is loaded;
-// the bench must then find a difference.
+// Scan inputs in func
 `timescale 1ns/1ps
 module cbn_scan_func_tb;
   localparam int CHAINS = 8;
@@ -67,6 +63,7 @@ module cbn_scan_func_tb;
     end
   endtask
 
+  // Run func with random scan_in on one copy, then shift both out; +control sets scan_en in that copy
   initial begin
     int failures;
     failures = 0;

@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Scan inputs in func: run cbn_scan_func_tb on a gate netlist. With --control the bench loads scan_in in
-# one copy, and the run passes only if the bench then reports a difference.
+# Scan inputs in func
 set -euo pipefail
 
 fail() {
@@ -54,6 +53,7 @@ verilator --binary --timing -j 4 --top-module cbn_scan_func_tb -Mdir "$out/obj" 
 compiled=$(date +%s)
 echo "scan func: compiled in $((compiled - start)) s"
 
+# Run, and with --control pass only when the bench sees the loaded scan_in
 plusargs=("+shift_cycles=$shift_cycles")
 [ "$control" -eq 1 ] && plusargs+=("+control")
 status=0
