@@ -22,7 +22,7 @@ set sdc $::env(CBN_SDC)
 unset -nocomplain ::env(CBN_SCAN_FREE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 utl::teeStringBegin
-set failed [catch {read_sdc $sdc} message]
+set failed [catch {read_sdc $sdc; read_sdc [file join [file dirname $sdc] cloudbank_noc_scan.sdc]} message]
 set log [utl::teeStringEnd]
 if {$failed} {
   fail "$mode: read_sdc stopped: $message"

@@ -16,6 +16,7 @@ set ::clock_tree_built 1
 # Judge the sign-off view of the mode, with scan held, not the flow's free scan
 set ::env(CBN_SCAN_FREE) 0
 read_sdc $::env(CBN_SDC)
+read_sdc [file join [file dirname $::env(CBN_SDC)] cloudbank_noc_scan.sdc]
 estimate_parasitics -placement
 
 set failures 0

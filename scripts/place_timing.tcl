@@ -7,6 +7,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Judge the sign-off view of the mode, with scan held, not the flow's free scan
 set ::env(CBN_SCAN_FREE) 0
 read_sdc $::env(CBN_SDC)
+read_sdc [file join [file dirname $::env(CBN_SDC)] cloudbank_noc_scan.sdc]
 estimate_parasitics -placement
 
 # Name a pin by its unit: the first two levels of the instance path

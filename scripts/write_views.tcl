@@ -54,6 +54,11 @@ puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $spread($corne
 close $handle
 read_spef $spef
 
+# Write the func constraints once, before the model's own settings below
+if {$corner eq "typ"} {
+  write_sdc -no_timestamp $views/cloudbank_noc_func.sdc
+}
+
 # Write the model with this corner alone loaded: with several, the fast model took the slow
 # clock-to-output. The integrator's constraints give the drivers and the source latency, so the model leaves both out
 set_drive 0 [all_inputs]
@@ -63,13 +68,13 @@ puts "write_views: wrote $views/cloudbank_noc_$corner.lib and $spef"
 
 if {$corner eq "typ"} {
   write_abstract_lef -bloat_occupied_layers $views/cloudbank_noc.lef
-  write_sdc -no_timestamp $views/cloudbank_noc_func.sdc
 
   # Pin order: every port with its side, layer and centre, in um, ordered along each side
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
   set rows {}
   foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
     set pins [$bterm getBPins]
     if {[llength $pins] == 0} continue
     set box [lindex [[lindex $pins 0] getBoxes] 0]

@@ -3,10 +3,9 @@
 
 Usage: check_views.py VIEWS_DIR [DESIGN]
 
-Reads DESIGN.lef, DESIGN_{slow,typ,fast}.lib, DESIGN.v, DESIGN_pins.csv, DESIGN_{slow,typ,fast}.spef,
-DESIGN_{func,shift}.sdc and DESIGN.gds from VIEWS_DIR, and fails when a file is missing or empty, or
-when the LEF, each Liberty model, the netlist and the pin order do not name the same port bits with the
-same directions.
+Fails when a view is missing or empty, when the LEF, a Liberty model, the netlist and the pin order do
+not name the same signal port bits with the same directions, when a SPEF has no net, or when a mode's
+SDC lacks one of the three clocks.
 """
 import re
 import sys
