@@ -10,8 +10,9 @@ Running the flow
 ----------------
 
 The top Makefile includes ``mk/flow.mk``, which provides a target for each stage.
-Each one runs the stages before it when needed, and ``make`` alone runs them all and
-the scan shift simulation.
+Each one runs the stages before it when needed. ``make`` alone runs them all, writes
+and checks the hand-off views (``make views``, see ``doc/integration.rst``), and then
+runs the scan shift simulation and the scan-input check on the final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +79,8 @@ of them differs, that stage is cleaned and rerun, and the later stages follow.
    * - grt and route
      - ``flow/route.mk``, ``flow/pre_grt.tcl``, ``flow/post_grt.tcl``
    * - eco
-     - ``flow/eco.tcl`` and the content of ``routed.odb``
+     - ``flow/eco.tcl``, ``constraints/cloudbank_noc_scan.sdc`` and the content of
+       ``routed.odb``
    * - finish
      - ``flow/finish.mk``
 
@@ -186,11 +188,14 @@ instead:
 #. It reads the constraints again with ``clock_tree_built`` set, so that the port
    budgets count from the mean clock arrival of the built tree.
 #. It delays the clock of each group of SRAM read registers with
-   ``sg13g2_dlygate4sd3_1`` cells (about 0.55 ns each at the slow corner) until no
-   read register is clocked before its macro and the read path keeps 0.15 ns, as far
-   as the registers' own outputs keep twice that. The tree builder clocks the macros
-   up to 0.7 ns after their read registers. Registers that drive a port are left
-   alone, because their clock must stay near the mean arrival for the port budgets.
+   ``sg13g2_dlygate4sd3_1`` cells (about 0.55 ns each at the slow corner) until every
+   read register is clocked at least 50 ps after its macro and the read path keeps
+   0.15 ns, as far as the registers' own outputs keep twice that margin. The tree
+   builder clocks the macros up to 0.7 ns after their read registers. An
+   ``sg13g2_buf_4`` after the last delay cell of each branch drives the registers'
+   clock pins, because the delay cell's own output ramps too slowly for the 150 ps
+   clock-pin slew limit. Registers that drive a port are left alone, because their
+   clock must stay near the mean arrival for the port budgets.
 #. It repairs setup and hold at both corners (``HOLD_SLACK_MARGIN = 0.05``) and
    legalizes.
 
@@ -221,14 +226,16 @@ f01 the extracted block still had 1,474 slew and 124 capacitance misses at the S
 pins and a setup miss of 1.42 ns on a path that the estimate gave as met
 (``runs/f01.rst``). The stage:
 
-#. reads the constraints as after the tree and extracts the routed wires with the
+#. reads both constraint files as after the tree and extracts the routed wires with the
    kit's pattern rules (``IHP_rcx_patterns.rules``), scaling the capacitance by 1.12
    for the slow corner and 0.88 for the fast one, the spread that sign-off applies to
    the same rules;
 #. removes the fill cells and repairs slew, capacitance and fanout
    (``repair_design``), setup with a margin of 0.05 ns and hold with
-   ``HOLD_SLACK_MARGIN`` against those parasitics; nets that the repair makes are
-   estimated;
+   ``HOLD_SLACK_MARGIN`` against those parasitics, while nets that the repair makes are
+   estimated. ``repair_design`` repeats, up to four passes, while its misses fall,
+   since one pass leaves misses at the fanout buffers that it makes. It runs before
+   the timing repair and again after the hold repair, which is then run once more;
 #. locks every cell that kept its master, legalizes the new and resized cells, and
    destroys the wires of every net whose pins changed or whose cells are new,
    resized or moved;
@@ -238,8 +245,9 @@ pins and a setup miss of 1.42 ns on a path that the estimate gave as met
 #. extracts the result again and prints the same summary, so that the log shows the
    slack and the electrical misses before and after.
 
-The stage reruns when ``flow/eco.tcl`` or the content of ``routed.odb`` changed. A run
-whose log does not end with ``eco: done`` fails and leaves no stamp.
+The stage reruns when ``flow/eco.tcl``, ``constraints/cloudbank_noc_scan.sdc`` or the
+content of ``routed.odb`` changed, or when ``5_route.odb`` is missing. A run whose log
+does not end with ``eco: done`` fails and leaves no stamp.
 
 Finishing
 ~~~~~~~~~
@@ -383,7 +391,13 @@ Constraints
 
 ``constraints/cloudbank_noc.sdc`` holds both modes. The mode comes from
 ``CBN_MODE`` (``func`` or ``shift``, as a Tcl or an environment variable). The flow
-sets no mode and so times ``func``. Sign-off sets the mode for each of its sessions. The file works before and after the clock
+sets no mode and so times ``func``, but with ``CBN_SCAN_FREE`` set it leaves
+``scan_en`` free (``scan_mode`` stays at 0), so that the shift paths are timed at the
+functional clocks and get their hold repair. Sign-off sets the mode for each of its
+sessions and holds both scan controls. ``constraints/cloudbank_noc_scan.sdc`` adds
+the func exception for the scan inputs. Sign-off, the ECO stage, the placement and
+clock checks and ``make views`` read it after the main file; the stages up to
+detailed routing read the main file alone. The file works before and after the clock
 tree. The clocks are ideal until ``::clock_tree_built`` is set, and then propagated.
 The port delays come from ``at_mean_arrival`` (``/opt/signoff/sdc.tcl``), which gives
 ``-clock`` before the tree and adds a reference pin at the mean register arrival
@@ -455,8 +469,9 @@ Input and output delays count from the mean clock arrival at the registers. Ever
      - 2.0
      - 10.0
 
-A chain may lie in any clock domain, so the scan ports are timed against all three
-clocks. In ``func`` they carry no data, since ``scan_en`` is held at 0.
+Each scan port is timed against the clock of the flop at its end of the chain,
+found by following its net through buffers, and against all three clocks before the
+chains are stitched. In ``func`` they carry no data, since ``scan_en`` is held at 0.
 
 Exceptions
 ~~~~~~~~~~
@@ -512,7 +527,24 @@ Exceptions
        sampled, so each path is bounded by one ``clk_noc`` period and has no hold
        relation.
 
-There are no clock groups and no other false paths. In ``shift`` the tester drives
+There are no clock groups and no other false paths but the one below, in
+``constraints/cloudbank_noc_scan.sdc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Mode
+     - Reason
+   * - ``set_false_path -setup`` from ``scan_in*``
+     - func
+     - Each ``scan_in`` reaches, through buffers, only the ``SCD`` of its chain's first
+       flop, which ``scan_en`` at 0 leaves unselected. Timed at the 8 ns cycle, the
+       hold delay that a late-clocked chain head needs at the fast corner missed setup
+       at the slow one (run f01, -2.27 ns at ``scan_in[1]``). The hold check stays, and
+       shift times the same path at its 40 ns cycle. ``make scan-func`` is the
+       testbench check (``doc/verification.rst``).
+ In ``shift`` the tester drives
 the three clocks in phase, so the paths between them that the chains use (chains that
 change domain through a lockup latch) are timed as synchronous, with no exception. ``clk_host`` and
 ``pclk`` have no path between them, so they carry no exception.
@@ -767,10 +799,6 @@ left 0.82% of the routing tiles overflowed.
 What was not run
 ----------------
 
-The flow was run to detailed placement only. The clock tree hook
-(``flow/post_cts.tcl``) and the settings for the clock tree have not been run. The
-chain stitching has been run only on a trial database, not in a flow run, so
-shift-mode timing covers no chain yet and ``make scan-sim`` has not been run on a
-final netlist. The figures
-at the fast corner pair the cells at -40 C with the SRAMs at -55 C and are estimates
-for the SRAM paths.
+The figures at the fast corner pair the cells at -40 C with the SRAMs at -55 C and
+are estimates for the SRAM paths. The run records in ``runs/`` say, for each run,
+which stages and checks ran and which did not.

@@ -160,7 +160,8 @@ Hand-off views
 Two revisions ship, because the approval of the tightened hold and transition targets is pending at netlist
 freeze. The base revision signs off at the base limits, and the ECO revision at 60 ps hold uncertainty and 0.8 ns
 maximum transition. The ECO revision has the same outline, pins, power grid and clock tree, and the two place
-alike at chip level. Each revision ships the views below, built by the Makefile from its routed database.
+alike at chip level. Each revision ships the views below. The Makefile builds those of the base revision from
+its routed database; the ECO revision's constraints are not written yet.
 
 ``make views`` writes them into ``build/views``. Each corner's Liberty model and SPEF come from an OpenROAD
 session of their own with only that corner loaded, since a session with several corners gives the fast model the
