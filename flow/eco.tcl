@@ -50,14 +50,19 @@ proc cbn_extract {tag} {
 proc cbn_summary {label} {
   puts "eco: ---- $label ----"
   foreach corner {slow fast} {
-    puts "eco: $label, corner $corner"
-    report_worst_slack -max -corner $corner -digits 3
-    report_worst_slack -min -corner $corner -digits 3
-    report_tns -digits 3
+    foreach {check delay} {setup max hold min} {
+      puts "eco: $label, worst $check endpoints at $corner"
+      if {[catch {report_checks -path_delay $delay -scenes $corner -group_path_count 3 -format end -digits 3} message]} {
+        puts "eco: $label, the $check report at $corner stopped: $message"
+      }
+    }
   }
-  report_check_types -max_slew -max_capacitance -max_fanout
-  report_checks -path_delay max -group_path_count 5 -format end -digits 3
-  report_checks -path_delay min -group_path_count 5 -format end -digits 3
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  puts [format "eco: %s: %d setup and %d hold endpoints fail, %d slew, %d capacitance and %d fanout misses" $label \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 }
 
 cbn_extract before
