@@ -60,9 +60,9 @@ proc cbn_summary {label} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -digits 3
-  puts [format "eco: %s: %d setup and %d hold endpoints fail, %d slew, %d capacitance and %d fanout misses" $label \
+  puts [format "eco: %s: %d setup and %d hold endpoints fail, %d slew and %d capacitance misses" $label \
     [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+    [sta::max_capacitance_violation_count]]
 }
 
 cbn_extract before
@@ -85,13 +85,13 @@ foreach net [$block getNets] {
 # pass took the slew, capacitance and fanout misses from 146 to 52, most of them at the fanout buffers
 # that the first pass had made. So the pass repeats while the count falls, up to four times, before the
 # timing repair and again after the hold buffers, which drive long wires at the SRAM pins.
+# Count slew and capacitance misses only: sta::max_fanout_violation_count crashed OpenROAD here
 proc cbn_electrical_misses {} {
-  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-    + [sta::max_fanout_violation_count]}]
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 proc cbn_repair_design {label} {
   set misses [cbn_electrical_misses]
-  puts "eco: $label, $misses slew, capacitance and fanout misses"
+  puts "eco: $label, $misses slew and capacitance misses"
   for {set pass 1} {$pass <= 4 && $misses > 0} {incr pass} {
     repair_design_helper
     set after [cbn_electrical_misses]
