@@ -1,7 +1,6 @@
 # ECO on the routed block
 
 source $::env(SCRIPTS_DIR)/load.tcl
-erase_non_stage_variables route
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 
 # Constraints as after the tree: port budgets follow the tree's latency
