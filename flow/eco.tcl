@@ -155,14 +155,46 @@ dict for {name net} $touched {
 puts "eco: [llength $locked] cells locked during legalization, [dict size $touched] nets touched, $destroyed wires destroyed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Detailed routing of the touched nets, then antenna repair as in the routing stage
+# Route in detail, again after destroying any wire that the router reads back as non-orthogonal
+#
+# Read back from the database in a new session, wires of 74 nets that the router itself had written stopped it
+# with DRT-1010 (unsupported non-orthogonal wire) in run f02; routing those nets again from their guides
+# clears it.
+proc cbn_detailed_route {args} {
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} return
+    set names {}
+    foreach line [split $log "\n"] {
+      if {[regexp {DRT-1010\].* on net (\S+)} $line -> name]} { lappend names $name }
+    }
+    if {[llength $names] == 0} { error $message }
+    set destroyed 0
+    foreach name [lsort -unique $names] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} { error "eco: DRT-1010 names net $name, which the database lacks" }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    }
+    if {$destroyed == 0} { error $message }
+    puts "eco: detailed routing attempt $attempt stopped with DRT-1010 on [llength [lsort -unique $names]] nets, $destroyed wires destroyed"
+  }
+  error "eco: detailed routing still stops with DRT-1010 after 5 attempts"
+}
+
+# Antenna repair as in the routing stage
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_args
+cbn_detailed_route {*}$route_args
 set rounds 0
 while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
-  detailed_route {*}$route_args
+  cbn_detailed_route {*}$route_args
   incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
