@@ -144,6 +144,20 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# Route the nets at macro pins and block ports again too: the router reads their pin-access jogs back
+# from the database as non-orthogonal wires (DRT-1010 on 74, then 41 more such nets in run f02)
+set edge_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+  set edge [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isBlock]} { set edge 1 }
+  }
+  if {$edge} {
+    dict set touched [$net getName] $net
+    incr edge_nets
+  }
+}
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -152,14 +166,12 @@ dict for {name net} $touched {
     incr destroyed
   }
 }
-puts "eco: [llength $locked] cells locked during legalization, [dict size $touched] nets touched, $destroyed wires destroyed"
+puts "eco: [llength $locked] cells locked during legalization, [dict size $touched] nets to route again ($edge_nets of them only for their macro or port pins), $destroyed wires destroyed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Route in detail, again after destroying any wire that the router reads back as non-orthogonal
 #
-# Read back from the database in a new session, wires of 74 nets that the router itself had written stopped it
-# with DRT-1010 (unsupported non-orthogonal wire) in run f02; routing those nets again from their guides
-# clears it.
+# Any other net that stops the router with DRT-1010 loses its wire and is routed again from its guides
 proc cbn_detailed_route {args} {
   for {set attempt 1} {$attempt <= 5} {incr attempt} {
     utl::teeStringBegin
