@@ -12,60 +12,17 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# Repair against extracted wires: in run f01 the block still missed slew at 1,474 pins and setup by
-# 1.42 ns after extraction, on nets that the global-route estimate gave as met
-set ::cbn_eco_dir $::env(RESULTS_DIR)/eco
-file mkdir $::cbn_eco_dir
-set ::cbn_rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-if {![file readable $::cbn_rules]} {
-  error "eco: extraction rules $::cbn_rules not found"
+# Read the parasitics that eco_extract.tcl wrote in a session of its own. With the extraction in this
+# session, the detailed router of run f02 read wires of 115 nets as non-orthogonal (DRT-1010) and then
+# met 2 million shorts at its first iteration; extraction orders the routed wires for its own use, the
+# suspected cause. Placement estimates go under the extracted values, so that the repair re-estimates
+# each net that it changes.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  set spef $::env(RESULTS_DIR)/eco/before_$corner.spef
+  if {![file readable $spef]} { error "eco: $spef not found; eco_extract.tcl makes it" }
+  read_spef -corner $corner $spef
 }
-
-# Extract the routed wires once and give each corner its capacitance spread. Placement estimates are
-# made first, so that the repair re-estimates each net it changes, while every other net keeps the
-# extracted parasitics that read_spef puts over the estimates.
-proc cbn_extract {tag} {
-  estimate_parasitics -placement
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::cbn_rules
-  set nominal $::cbn_eco_dir/${tag}_nominal.spef
-  write_spef $nominal
-  set handle [open $nominal]
-  set text [read $handle]
-  close $handle
-  if {[string first "*C_UNIT 1 PF" $text] < 0} {
-    error "eco: $nominal has no '*C_UNIT 1 PF' line to scale"
-  }
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set path $::cbn_eco_dir/${tag}_${corner}.spef
-    set handle [open $path w]
-    puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
-    close $handle
-    read_spef -corner $corner $path
-  }
-  file delete $nominal
-}
-
-proc cbn_summary {label} {
-  puts "eco: ---- $label ----"
-  foreach corner {slow fast} {
-    foreach {check delay} {setup max hold min} {
-      puts "eco: $label, worst $check endpoints at $corner"
-      if {[catch {report_checks -path_delay $delay -scenes $corner -group_path_count 3 -format end -digits 3} message]} {
-        puts "eco: $label, the $check report at $corner stopped: $message"
-      }
-    }
-  }
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -digits 3
-  puts [format "eco: %s: %d setup and %d hold endpoints fail, %d slew and %d capacitance misses" $label \
-    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count]]
-}
-
-cbn_extract before
-cbn_summary "routed, extracted"
 
 # Every cell's master and place, and every net's pin count, before the edits
 set block [ord::get_db_block]
@@ -144,20 +101,6 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-# Route the nets at macro pins and block ports again too: the router reads their pin-access jogs back
-# from the database as non-orthogonal wires (DRT-1010 on 74, then 41 more such nets in run f02)
-set edge_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
-  set edge [expr {[llength [$net getBTerms]] > 0}]
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] isBlock]} { set edge 1 }
-  }
-  if {$edge} {
-    dict set touched [$net getName] $net
-    incr edge_nets
-  }
-}
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -166,7 +109,7 @@ dict for {name net} $touched {
     incr destroyed
   }
 }
-puts "eco: [llength $locked] cells locked during legalization, [dict size $touched] nets to route again ($edge_nets of them only for their macro or port pins), $destroyed wires destroyed"
+puts "eco: [llength $locked] cells locked during legalization, [dict size $touched] nets to route again, $destroyed wires destroyed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Route in detail, again after destroying any wire that the router reads back as non-orthogonal
@@ -221,7 +164,4 @@ global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 
-# The result, extracted again
-cbn_extract after
-cbn_summary "after the ECO, extracted"
 puts "eco: done"

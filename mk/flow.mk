@@ -119,21 +119,28 @@ route: grt
 	$(ORFS_MAKE) route
 	$(call flow_publish,$(FLOW_RESULTS)/5_3_fillcell.odb,$(FLOW_BUILD)/routed.odb)
 
-# ECO on the routed database (flow/eco.tcl): it reads 5_3_fillcell.odb and writes 5_route.odb, which
-# finishing reads. It runs again when its script or the routed database changed; a run that did not end
-# with its last line leaves the stamp unwritten, so that the next make runs it again.
+# ECO on the routed database: flow/eco_extract.tcl extracts 5_3_fillcell.odb, flow/eco.tcl repairs and
+# routes it into 5_route.odb, which finishing reads, and eco_extract.tcl reports the result. The stage
+# runs again when its scripts, the scan constraints or the routed database changed, or 5_route.odb is
+# missing; a session that did not end with its last line leaves the stamp unwritten.
 FLOW_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/cloudbank_noc/base
 eco: route
 	@mkdir -p $(FLOW_STAMPS)
-	@sha256sum flow/eco.tcl constraints/cloudbank_noc_scan.sdc $(FLOW_BUILD)/routed.odb > $(FLOW_STAMPS)/eco.new
+	@sha256sum flow/eco.tcl flow/eco_extract.tcl constraints/cloudbank_noc_scan.sdc $(FLOW_BUILD)/routed.odb > $(FLOW_STAMPS)/eco.new
 	@if cmp -s $(FLOW_STAMPS)/eco.new $(FLOW_STAMPS)/eco.sum && [ -s $(FLOW_RESULTS)/5_route.odb ]; then \
 	  echo "flow: eco is up to date"; \
 	else \
 	  echo "flow: running the ECO on the routed database"; \
 	  $(ORFS_CLEAN) clean_finish > /dev/null; \
 	  rm -f $(FLOW_STAMPS)/eco.sum $(FLOW_RESULTS)/5_route.odb; \
+	  $(ORFS_MAKE) run RUN_SCRIPT=$(FLOW_INPUTS)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before \
+	    CBN_ECO_DB=5_3_fillcell.odb CBN_ECO_TAG=before > /dev/null; \
+	  grep -q "^eco_extract: done before" $(FLOW_LOGS)/5_4_eco_before.log || { echo "flow: the extraction before the ECO did not end, see $(FLOW_LOGS)/5_4_eco_before.log"; exit 1; }; \
 	  $(ORFS_MAKE) run RUN_SCRIPT=$(FLOW_INPUTS)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null; \
 	  grep -q "^eco: done" $(FLOW_LOGS)/5_4_eco.log || { echo "flow: the ECO did not end, see $(FLOW_LOGS)/5_4_eco.log"; exit 1; }; \
+	  $(ORFS_MAKE) run RUN_SCRIPT=$(FLOW_INPUTS)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after \
+	    CBN_ECO_DB=5_route.odb CBN_ECO_TAG=after > /dev/null; \
+	  grep -q "^eco_extract: done after" $(FLOW_LOGS)/5_4_eco_after.log || { echo "flow: the extraction after the ECO did not end, see $(FLOW_LOGS)/5_4_eco_after.log"; exit 1; }; \
 	  mv $(FLOW_STAMPS)/eco.new $(FLOW_STAMPS)/eco.sum; \
 	fi
 	$(call flow_publish,$(FLOW_RESULTS)/5_route.odb,$(FLOW_BUILD)/eco.odb)

@@ -1,0 +1,52 @@
+# Extraction for the ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set tag $::env(CBN_ECO_TAG)
+load_design $::env(CBN_ECO_DB) 5_1_grt.sdc
+set ::clock_tree_built 1
+read_sdc $::env(CBN_SDC)
+read_sdc [file join [file dirname $::env(CBN_SDC)] cloudbank_noc_scan.sdc]
+set_propagated_clock [all_clocks]
+
+# Extract once with the kit's pattern rules, then scale the capacitance to each corner's spread
+set folder $::env(RESULTS_DIR)/eco
+file mkdir $folder
+set rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+if {![file readable $rules]} {
+  error "eco_extract: extraction rules $rules not found"
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+set nominal $folder/${tag}_nominal.spef
+write_spef $nominal
+set handle [open $nominal]
+set text [read $handle]
+close $handle
+file delete $nominal
+if {[string first "*C_UNIT 1 PF" $text] < 0} {
+  error "eco_extract: the extracted SPEF has no '*C_UNIT 1 PF' line to scale"
+}
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set path $folder/${tag}_${corner}.spef
+  set handle [open $path w]
+  puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+  close $handle
+  read_spef -corner $corner $path
+}
+
+# Report the worst endpoints of each corner and the miss counts
+foreach corner {slow fast} {
+  foreach {check delay} {setup max hold min} {
+    puts "eco_extract: $tag, worst $check endpoints at $corner"
+    if {[catch {report_checks -path_delay $delay -scenes $corner -group_path_count 3 -format end -digits 3} message]} {
+      puts "eco_extract: $tag, the $check report at $corner stopped: $message"
+    }
+  }
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+puts [format "eco_extract: %s: %d setup and %d hold endpoints fail, %d slew and %d capacitance misses" $tag \
+  [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] [sta::max_slew_violation_count] \
+  [sta::max_capacitance_violation_count]]
+puts "eco_extract: done $tag"
