@@ -42,7 +42,8 @@ runs the scan shift simulation and the scan-input check on the final netlist.
      - ``logs/.../5_2_route.log``, ``reports/.../5_route_drc.rpt``
    * - ``make eco``
      - ``eco.odb`` (repaired against extracted parasitics, rerouted)
-     - ``logs/.../5_4_eco.log``, ``reports/.../5_eco_drc.rpt``
+     - ``logs/.../5_4_eco_before.log``, ``5_4_eco.log``, ``5_4_eco_after.log``,
+       ``reports/.../5_eco_drc.rpt``
    * - ``make finish``
      - ``final.odb``, ``final.gds``, ``final.v``, ``images/routed.png``,
        ``images/clock.png``, ``images/congestion.png``
@@ -79,8 +80,8 @@ of them differs, that stage is cleaned and rerun, and the later stages follow.
    * - grt and route
      - ``flow/route.mk``, ``flow/pre_grt.tcl``, ``flow/post_grt.tcl``
    * - eco
-     - ``flow/eco.tcl``, ``constraints/cloudbank_noc_scan.sdc`` and the content of
-       ``routed.odb``
+     - ``flow/eco.tcl``, ``flow/eco_extract.tcl``, ``constraints/cloudbank_noc_scan.sdc``
+       and the content of ``routed.odb``
    * - finish
      - ``flow/finish.mk``
 
@@ -220,34 +221,38 @@ since the decap cells break Metal1 spacing on this kit.
 ECO on the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco`` runs ``flow/eco.tcl`` on the routed and filled database
-(``5_3_fillcell.odb``). The repair before routing works on estimated wires; in run
-f01 the extracted block still had 1,474 slew and 124 capacitance misses at the SRAM
-pins and a setup miss of 1.42 ns on a path that the estimate gave as met
-(``runs/f01.rst``). The stage:
+``make eco`` repairs the routed and filled database (``5_3_fillcell.odb``) against
+extracted parasitics. The repair before routing works on estimated wires, and in run
+``f02`` the extracted block missed setup by up to 1.49 ns and slew or capacitance at
+1,634 pins where the estimate after global routing gave setup as met
+(``runs/f02.rst``). The stage runs three OpenROAD sessions:
 
-#. reads both constraint files as after the tree and extracts the routed wires with the
-   kit's pattern rules (``IHP_rcx_patterns.rules``), scaling the capacitance by 1.12
-   for the slow corner and 0.88 for the fast one, the spread that sign-off applies to
-   the same rules;
-#. removes the fill cells and repairs slew, capacitance and fanout
-   (``repair_design``), setup with a margin of 0.05 ns and hold with
-   ``HOLD_SLACK_MARGIN`` against those parasitics, while nets that the repair makes are
-   estimated. ``repair_design`` repeats, up to four passes, while its misses fall,
-   since one pass leaves misses at the fanout buffers that it makes. It runs before
-   the timing repair and again after the hold repair, which is then run once more;
-#. locks every cell that kept its master, legalizes the new and resized cells, and
-   destroys the wires of every net whose pins changed or whose cells are new,
-   resized or moved;
-#. routes those nets globally (incremental) and in detail, repairs antennas in up to
-   ``MAX_REPAIR_ANTENNAS_ITER_DRT`` rounds, fills the rows again and writes
-   ``5_route.odb``, which finishing reads;
-#. extracts the result again and prints the same summary, so that the log shows the
-   slack and the electrical misses before and after.
+#. ``flow/eco_extract.tcl`` extracts the routed wires with the kit's pattern rules
+   (``IHP_rcx_patterns.rules``), scales the capacitance by 1.12 for the slow corner
+   and 0.88 for the fast one, the spread that sign-off applies to the same rules,
+   writes one SPEF per corner and reports the worst endpoints and the miss counts.
+#. ``flow/eco.tcl`` reads both constraint files as after the tree and those SPEF files
+   over placement estimates, so that every net that the repair changes is estimated
+   again. It removes the fill cells and repairs slew and capacitance
+   (``repair_design``, repeated up to four passes while its misses fall, since one pass
+   leaves misses at the fanout buffers that it makes), setup with a margin of 0.05 ns
+   and hold with ``HOLD_SLACK_MARGIN``, then slew and hold once more. It locks every
+   cell that kept its master, legalizes the new and resized cells, destroys the wires of
+   every net whose pins changed or whose cells are new, resized or moved, and routes
+   those nets globally (incremental) and in detail, with up to
+   ``MAX_REPAIR_ANTENNAS_ITER_DRT`` rounds of antenna repair. It fills the rows again and
+   writes ``5_route.odb``, which finishing reads.
+#. ``flow/eco_extract.tcl`` extracts and reports ``5_route.odb`` in the same way, so
+   that the logs show the figures before and after.
 
-The stage reruns when ``flow/eco.tcl``, ``constraints/cloudbank_noc_scan.sdc`` or the
-content of ``routed.odb`` changed, or when ``5_route.odb`` is missing. A run whose log
-does not end with ``eco: done`` fails and leaves no stamp.
+The extraction runs in sessions of its own because, with it inside the repair
+session, the detailed router of run ``f02`` stopped on wires that it read back as
+non-orthogonal (DRT-1010) and then met 2 million shorts at its first iteration. If
+the router still stops with DRT-1010 on some nets, ``eco.tcl`` destroys their wires
+and routes again, up to five times. The stage reruns when ``flow/eco.tcl``,
+``flow/eco_extract.tcl``, ``constraints/cloudbank_noc_scan.sdc`` or the content of
+``routed.odb`` changed, or when ``5_route.odb`` is missing. A session whose log does
+not end with its closing line fails and leaves no stamp.
 
 Finishing
 ~~~~~~~~~
