@@ -14,6 +14,7 @@ from pathlib import Path
 CORNERS = ("slow", "typ", "fast")
 MODES = ("func", "shift")
 CLOCKS = ("clk_noc", "clk_host", "pclk")
+SUPPLIES = set()  # the LEF's supply pins, which OpenROAD's timing models list as pins without arcs
 
 
 class ViewError(Exception):
@@ -40,6 +41,7 @@ def lef_ports(text, design):
         direction = re.search(r"DIRECTION (\w+)", pin.group(2))
         use = re.search(r"USE (\w+)", pin.group(2))
         if use and use.group(1).upper() in ("POWER", "GROUND"):
+            SUPPLIES.add(pin.group(1))
             continue
         if not direction:
             raise ViewError(f"LEF pin {pin.group(1)} has no DIRECTION")
@@ -189,6 +191,8 @@ def main(argv):
         print(f"check_views: FAIL {error}")
         return 1
     for name, ports in views.items():
+        if name.startswith("Liberty"):
+            ports = {port: direction for port, direction in ports.items() if port not in SUPPLIES}
         compare("netlist", netlist, name, ports, problems)
     for problem in problems:
         print(f"check_views: FAIL {problem}")
