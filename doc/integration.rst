@@ -167,9 +167,9 @@ its routed database; the ECO revision's constraints are not written yet.
 session of their own with only that corner loaded, since a session with several corners gives the fast model the
 slow clock-to-output. The parasitics are extracted with the kit's pattern rules, with the capacitance scaled by
 1.12 at the slow corner and 0.88 at the fast one. The models leave out the input drivers and the clock source
-latency, which the chip's constraints give. ``make views`` ends with ``tests/views/check_views.py``, which fails
-unless the netlist, the LEF, the pin order and the three Liberty models name the same port bits with the same
-directions, each corner has a SPEF and each mode's SDC creates the three clocks.
+latency, which the chip's constraints give, and list ``VDD`` and ``VSS`` as pins without timing arcs. ``make views`` ends with ``tests/views/check_views.py``, which fails
+unless the netlist, the LEF, the pin order and the three Liberty models name the same signal port bits with the
+same directions, each corner has a SPEF and each mode's SDC creates the three clocks.
 
 ==========================================  ===========================================================================
 File                                        Contents
