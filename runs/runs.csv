@@ -13,3 +13,11 @@ f01,0faf2a6,grt (after repair),0.001,0.000,0.006,0 edges,,
 f01,0faf2a6,route (three antenna rounds),,,,,0,
 f01,0faf2a6,sign-off func slow setup / fast hold (extracted),-2.274,-96.59,-0.015,0 edges,0 router,
 f01,0faf2a6,sign-off shift slow (extracted),-10.502,,-1.428,,,
+f02,7b92b8e,place (setup repair; ideal clocks),-0.006,-0.01,-0.655,,,
+f02,7b92b8e,cts (after repair),-0.014,-0.014,0.050,,,
+f02,7b92b8e,grt (after repair; first attempt),0.008,0.000,0.006,0 edges,,
+f02,7b92b8e,route (two antenna rounds),,,,,0,3335322
+f02,bab8346,eco before (extracted at sign-off's spread),-1.493,-99.221,-0.185,,,
+f02,bab8346,eco after (repaired and rerouted; extracted),-0.827,-8.715,0.030,,0,
+f02,bab8346,sign-off func slow setup / fast hold (extracted),-0.827,-8.715,0.057,,,
+f02,bab8346,sign-off shift (extracted),14.590,,0.057,,,
