@@ -122,7 +122,7 @@ proc cbn_scan_clocks {port} {
     set onward input
   }
   set frontier [list $port]
-  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $frontier]} {incr depth} {
     set next {}
     foreach object $frontier {
       # a top-level port's net carries its name
@@ -164,20 +164,21 @@ foreach port [get_ports {scan_in* scan_out*}] {
 # Each reset pin feeds the data input of its synchronizer's first stage, so it is given its own clock to
 # make that stage a timed endpoint (host_rst_n has the host budget already). The bound below replaces the
 # clock's requirement: the pins change at any time, and only their arrival is timed.
-set_input_delay {*}$noc_arrival -max 0.0 [get_ports noc_rst_n]
+# In shift the tester drives them with the other inputs, so they take the shift budget there.
+set reset_budget [expr {$mode eq "func" ? 0.0 : $budget(tref)}]
+set_input_delay {*}$noc_arrival -max $reset_budget [get_ports noc_rst_n]
 set_input_delay {*}$noc_arrival -min 0.0 [get_ports noc_rst_n]
-set_input_delay {*}$apb_arrival -max 0.0 [get_ports presetn]
+set_input_delay {*}$apb_arrival -max $reset_budget [get_ports presetn]
 set_input_delay {*}$apb_arrival -min 0.0 [get_ports presetn]
-# In func, bound each reset input by one clk_noc period: the resets are taken in through two-stage
-# synchronizers on both edges. In shift, scan_mode takes the synchronizers out, the tester drives the
-# reset pins as clocked inputs of the 40 ns test cycle, and they keep the cycle's setup and recovery
-# checks with no bound of their own.
+# In func, bound each reset input by one clk_noc period, since the resets are taken in through
+# two-stage synchronizers on both edges. In shift, scan_mode takes the synchronizers out, and the
+# reset pins are clocked inputs of the test cycle with its setup, recovery, hold and removal checks.
 if {$mode eq "func"} {
   # reset inputs: asynchronous in func, bounded by one clk_noc period
   set_max_delay 8.0 -ignore_clock_latency -from [get_ports {noc_rst_n host_rst_n presetn}]
+  # reset inputs: asynchronous in func, no hold relation with any clock
+  set_false_path -hold -from [get_ports {noc_rst_n host_rst_n presetn}]
 }
-# No hold relation exists between an asynchronous reset input and any clock.
-set_false_path -hold -from [get_ports {noc_rst_n host_rst_n presetn}]
 
 # Crossings between the asynchronous clocks
 # In func every crossing ends in a two-stage synchronizer, or carries data that a handshake or a Gray
@@ -209,9 +210,10 @@ if {$mode eq "func"} {
 # D input is not sampled; make scan-sim shifts a pattern through all eight chains of the final netlist
 # with the functional logic running and checks that every chain delivers it unchanged. With the three
 # clocks in phase in shift, the functional paths that cross between domains would be timed as
-# synchronous paths between trees whose insertion delays differ by up to 3.9 ns. Each ordered clock
-# pair below removes only those cross-domain paths that end at a scan flop's D input; chain links,
-# lockup latches, SRAM pins and same-clock paths keep their checks.
+# synchronous paths between trees whose insertion delays differ by up to 3.9 ns. For each ordered
+# clock pair, the cross-domain paths that end at a scan flop's D input lose their hold check and keep
+# the func bound of one clk_noc period; chain links, lockup latches, SRAM pins and same-clock paths
+# keep their checks.
 if {$mode eq "shift"} {
   proc cbn_scan_data_pins {clock} {
     set pins {}
@@ -227,8 +229,10 @@ if {$mode eq "shift"} {
     if {[llength $data_pins] == 0} continue
     foreach from_clock {clk_noc clk_host pclk} {
       if {$from_clock eq $to_clock} continue
-      # shift: cross-domain functional data into unselected scan flop D inputs (reason above)
-      set_false_path -from [get_clocks $from_clock] -to [get_pins $data_pins]
+      # shift: cross-domain functional data into unselected scan flop D inputs, bounded (reason above)
+      set_max_delay 8.0 -ignore_clock_latency -from [get_clocks $from_clock] -to [get_pins $data_pins]
+      # shift: cross-domain functional data into unselected scan flop D inputs, no hold (reason above)
+      set_false_path -hold -from [get_clocks $from_clock] -to [get_pins $data_pins]
     }
   }
 }
