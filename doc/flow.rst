@@ -475,8 +475,9 @@ Input and output delays count from the mean clock arrival at the registers. Ever
      - 10.0
 
 Each scan port is timed against the clock of the flop at its end of the chain,
-found by following its net through buffers, and against all three clocks before the
-chains are stitched. In ``func`` they carry no data, since ``scan_en`` is held at 0.
+found by following its net through buffers (up to 64 levels, since hold repair puts
+eight or more on a chain head's net), and against all three clocks before the chains
+are stitched. In ``func`` they carry no data, since ``scan_en`` is held at 0.
 
 Exceptions
 ~~~~~~~~~~
@@ -496,33 +497,30 @@ Exceptions
      - The tester drives the resets directly, the clock gates pass the clock, and
        every scan flop takes its scan input, so the chains are the timed paths.
    * - ``set_max_delay 8.0 -ignore_clock_latency`` from ``noc_rst_n``,
-       ``host_rst_n`` and ``presetn``
+       ``host_rst_n`` and ``presetn``, with ``set_false_path -hold``
      - func
      - The resets are asserted asynchronously and released through two-stage
-       synchronizers, so only their arrival is bounded, by one ``clk_noc`` period.
-       In shift ``scan_mode`` takes the synchronizers out and the tester drives the
-       reset pins as clocked inputs of the 40 ns test cycle, which keep the cycle's
-       setup and recovery checks. In run f01 the bound also applied in shift and
-       failed by 10.5 ns at the synchronizer bypass, which the flow (func only) never
-       repairs.
-   * - ``set_false_path -hold`` from ``noc_rst_n``, ``host_rst_n`` and ``presetn``
-     - both
-     - No hold relation exists between an asynchronous reset input and a clock; in
-       shift the tester holds the resets inactive through the shift cycles.
-   * - ``set_false_path`` from each clock to the ``D`` pins of the scan flops of each
-       other clock (six pairs)
+       synchronizers, so only their arrival is bounded, by one ``clk_noc`` period, and
+       they have no hold relation with a clock. In shift ``scan_mode`` takes the
+       synchronizers out, and the reset pins are clocked inputs of the 40 ns test cycle
+       with the shift budget of 10 ns and all their checks. In run f01 the bound also
+       applied in shift and failed by 10.5 ns at the synchronizer bypass, which the flow
+       (func only) never repairs.
+   * - ``set_max_delay 8.0 -ignore_clock_latency`` with ``set_false_path -hold``, from
+       each clock to the ``D`` pins of the scan flops of each other clock (six pairs)
      - shift
      - The sg13g2 scan flops check setup and hold at ``D`` whatever ``SCE`` is, and
        the kit's Liberty gives those checks no condition. With ``scan_en`` held at 1
        every scan flop loads ``SCD``, so ``D`` is not sampled. With the clocks in
        phase in shift, functional paths between domains whose trees differ by up to
        3.9 ns in insertion delay were timed as synchronous and missed hold by up to
-       1.43 ns in run f01. Only cross-domain paths into ``D`` are removed; chain
-       links, lockup latches, SRAM pins and same-clock paths keep their checks.
-       ``make scan-sim`` shifts a pattern through every chain of the final netlist
-       with the resets released, so that the functional logic drives every ``D``
-       from the shifted state, and checks that each chain delivers the pattern
-       unchanged.
+       1.43 ns in run f01. Only the hold check of cross-domain paths into ``D`` is
+       removed, and they keep the func bound of one ``clk_noc`` period, which sign-off
+       requires of every crossing; chain links, lockup latches, SRAM pins and same-clock
+       paths keep their checks. ``make scan-sim`` shifts a pattern through every chain
+       of the final netlist with the resets released, so that the functional logic
+       drives every ``D`` from the shifted state, and checks that each chain delivers
+       the pattern unchanged.
    * - ``set_max_delay 8.0 -ignore_clock_latency`` between ``clk_noc`` and
        ``clk_host`` and between ``clk_noc`` and ``pclk``, both ways, each with
        ``set_false_path -hold``
@@ -549,10 +547,11 @@ There are no clock groups and no other false paths but the one below, in
        at the slow one (run f01, -2.27 ns at ``scan_in[1]``). The hold check stays, and
        shift times the same path at its 40 ns cycle. ``make scan-func`` is the
        testbench check (``doc/verification.rst``).
- In ``shift`` the tester drives
-the three clocks in phase, so the paths between them that the chains use (chains that
-change domain through a lockup latch) are timed as synchronous, with no exception. ``clk_host`` and
-``pclk`` have no path between them, so they carry no exception.
+
+In ``shift`` the tester drives the three clocks in phase, so the paths between them
+that the chains use (chains that change domain through a lockup latch) are timed as
+synchronous, with no exception. ``clk_host`` and ``pclk`` have no path between them,
+so they carry no exception.
 
 Scan chains
 -----------
