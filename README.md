@@ -38,8 +38,8 @@ ECO revision is not started.
 | Sign-off timing, func | setup and hold at every corner | setup misses at 42 of 31,164 endpoints at the slow corner, worst -0.827 ns (time register to the dispatcher) and -0.499 ns (interface 1's AHB phase to its error counter), 8.715 ns in all; hold met at every corner (worst +0.057 ns) | run f02, sign-off slack |
 | Sign-off timing, shift | setup, hold and recovery at 40 ns | met at every corner (setup +14.59 ns, hold +0.057 ns) | run f02, sign-off slack |
 | Slew and capacitance | Liberty and 1.2 ns | 206 pins over slew and 76 over capacitance at the slow corner (worst 3.50 ns at the loads of a repair buffer driving 516 fF) | run f02, sign-off electrical |
-| Clock-pin slew and port skew | at most 150 ps at typical | met (sign-off clocks passes) | run f02, sign-off clocks |
-| Constraints | sdc, constrained, exceptions | exceptions passed; sdc and constrained failed on the first form of this revision's scan and shift exceptions. The corrected constraints pass all three in `signoff --early` on the placed and the final database of f02 | run f02, sign-off; `signoff --early` at HEAD |
+| Clock-pin slew and port skew | at most 150 ps at typical | met; the clocks check failed only on its stale pending row from f01, now removed | run f02, sign-off clocks |
+| Constraints | sdc, constrained, exceptions | exceptions passed; sdc and constrained failed on the first form of this revision's scan and shift exceptions. The corrected constraints pass all three in `signoff --early` on the placed and the final database of f02 | run f02, sign-off; `signoff --early` at `7afa04e` |
 | Static IR drop | 3% per rail | sign-off ir check passes (workload activity, fed over the 61 TopMetal1 strap pins of each rail); the flow's own analysis gave 0.48% VDD and 0.74% VSS | run f02, sign-off |
 | Layout checks | DRC, LVS, routing, antennas | LVS 11 of 11, routing 6 of 6 and antenna checks pass; DRC had not ended after 80 minutes: the main deck and four of its six batches of extra rules had finished with no violation | run f02, sign-off |
 | Starting utilization | 52% | 51.7% | run f02 |
