@@ -1,6 +1,6 @@
 # Cloudbank-NOC flow settings
 
-# FLOW_INPUTS is the run-time copy of the repository under build/flow/inputs
+# FLOW_INPUTS is the run-time copy of rtl/, flow/ and constraints/ under build/flow/inputs
 export DESIGN_NAME = cloudbank_noc
 export DESIGN_NICKNAME = cloudbank_noc
 export PLATFORM = ihp-sg13g2

@@ -1,6 +1,6 @@
 # Placement settings
 
-# Keep global placement wirelength driven on this kit with the scan flops in place
+# Drive global placement by routability, not timing, with the scan flops in place
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60

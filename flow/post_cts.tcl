@@ -9,9 +9,9 @@ estimate_parasitics -placement
 #
 # The macro's clock to output (7 ns at the slow corner) leaves too little of the 8 ns cycle for the
 # wire to the read register, so each group of read registers gets delay cells on its own clock
-# branch, so that each is clocked at least 50 ps after its SRAM and the read keeps a margin. The time comes from
-# the register's next stage, which has slack to spare, and a group is delayed only as far as that
-# stage keeps the margin too.
+# branch, aiming at a clock at least 50 ps after its SRAM with a margin on the read. The time comes
+# from the register's next stage, so a group is delayed only as far as that stage keeps twice the
+# margin, which can leave the 50 ps unmet; clock_report.tcl fails a register clocked before its SRAM.
 source [file join [file dirname [info script]] sram_procs.tcl]
 set ::cbn_skew_cell sg13g2_dlygate4sd3_1
 set ::cbn_skew_margin 0.15
