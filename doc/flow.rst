@@ -80,7 +80,8 @@ of them differs, that stage is cleaned and rerun, and the later stages follow.
    * - grt and route
      - ``flow/route.mk``, ``flow/pre_grt.tcl``, ``flow/post_grt.tcl``
    * - eco
-     - ``flow/eco.tcl``, ``flow/eco_extract.tcl``, ``constraints/cloudbank_noc_scan.sdc``
+     - ``flow/eco.tcl``, ``flow/eco_extract.tcl``, ``flow/extract.tcl``,
+       ``constraints/cloudbank_noc_scan.sdc``
        and the content of ``routed.odb``
    * - finish
      - ``flow/finish.mk``
@@ -250,7 +251,8 @@ session, the detailed router of run ``f02`` stopped on wires that it read back a
 non-orthogonal (DRT-1010) and then met 2 million shorts at its first iteration. If
 the router still stops with DRT-1010 on some nets, ``eco.tcl`` destroys their wires
 and routes again, up to five times. The stage reruns when ``flow/eco.tcl``,
-``flow/eco_extract.tcl``, ``constraints/cloudbank_noc_scan.sdc`` or the content of
+``flow/eco_extract.tcl``, ``flow/extract.tcl`` (the extraction that ``make views`` shares),
+``constraints/cloudbank_noc_scan.sdc`` or the content of
 ``routed.odb`` changed, or when ``5_route.odb`` is missing. A session whose log does
 not end with its closing line fails and leaves no stamp.
 

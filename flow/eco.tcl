@@ -125,9 +125,10 @@ proc cbn_detailed_route {args} {
     foreach line [split $log "\n"] {
       if {[regexp {DRT-1010\].* on net (\S+)} $line -> name]} { lappend names $name }
     }
+    set names [lsort -unique $names]
     if {[llength $names] == 0} { error $message }
     set destroyed 0
-    foreach name [lsort -unique $names] {
+    foreach name $names {
       set net [[ord::get_db_block] findNet $name]
       if {$net eq "NULL"} { error "eco: DRT-1010 names net $name, which the database lacks" }
       set wire [$net getWire]
@@ -137,7 +138,7 @@ proc cbn_detailed_route {args} {
       }
     }
     if {$destroyed == 0} { error $message }
-    puts "eco: detailed routing attempt $attempt stopped with DRT-1010 on [llength [lsort -unique $names]] nets, $destroyed wires destroyed"
+    puts "eco: detailed routing attempt $attempt stopped with DRT-1010 on [llength $names] nets, $destroyed wires destroyed"
   }
   error "eco: detailed routing still stops with DRT-1010 after 5 attempts"
 }

@@ -8,29 +8,11 @@ read_sdc $::env(CBN_SDC)
 read_sdc [file join [file dirname $::env(CBN_SDC)] cloudbank_noc_scan.sdc]
 set_propagated_clock [all_clocks]
 
-# Extract once with the kit's pattern rules, then scale the capacitance to each corner's spread
-set folder $::env(RESULTS_DIR)/eco
-file mkdir $folder
-set rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-if {![file readable $rules]} {
-  error "eco_extract: extraction rules $rules not found"
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
-set nominal $folder/${tag}_nominal.spef
-write_spef $nominal
-set handle [open $nominal]
-set text [read $handle]
-close $handle
-file delete $nominal
-if {[string first "*C_UNIT 1 PF" $text] < 0} {
-  error "eco_extract: the extracted SPEF has no '*C_UNIT 1 PF' line to scale"
-}
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set path $folder/${tag}_${corner}.spef
-  set handle [open $path w]
-  puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
-  close $handle
+# Extract once with the kit's pattern rules at each corner's spread
+source [file join [file dirname [info script]] extract.tcl]
+set files [cbn_extract_corners $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules $::env(RESULTS_DIR)/eco $tag \
+  {slow 1.12 fast 0.88}]
+dict for {corner path} $files {
   read_spef -corner $corner $path
 }
 

@@ -126,7 +126,7 @@ route: grt
 FLOW_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/cloudbank_noc/base
 eco: route
 	@mkdir -p $(FLOW_STAMPS)
-	@sha256sum flow/eco.tcl flow/eco_extract.tcl constraints/cloudbank_noc_scan.sdc $(FLOW_BUILD)/routed.odb > $(FLOW_STAMPS)/eco.new
+	@sha256sum flow/eco.tcl flow/eco_extract.tcl flow/extract.tcl constraints/cloudbank_noc_scan.sdc $(FLOW_BUILD)/routed.odb > $(FLOW_STAMPS)/eco.new
 	@if cmp -s $(FLOW_STAMPS)/eco.new $(FLOW_STAMPS)/eco.sum && [ -s $(FLOW_RESULTS)/5_route.odb ]; then \
 	  echo "flow: eco is up to date"; \
 	else \

@@ -39,19 +39,11 @@ if {$mode eq "shift"} {
 }
 
 # Parasitics: the kit's pattern rules at this corner's capacitance spread, as sign-off extracts them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(CBN_RULES)
-set nominal $views/.nominal_$corner.spef
-write_spef $nominal
-set handle [open $nominal]
-set text [read $handle]
-close $handle
-file delete $nominal
-if {[string first "*C_UNIT 1 PF" $text] < 0} { fail "extracted SPEF has no '*C_UNIT 1 PF' line" }
-set spef $views/cloudbank_noc_$corner.spef
-set handle [open $spef w]
-puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $spread($corner) PF"] $text]
-close $handle
+source [file join [file dirname [info script]] .. flow extract.tcl]
+if {[catch {cbn_extract_corners $::env(CBN_RULES) $views cloudbank_noc [list $corner $spread($corner)]} files]} {
+  fail $files
+}
+set spef [dict get $files $corner]
 read_spef $spef
 
 # Write the func constraints once, before the model's own settings below

@@ -14,7 +14,6 @@ from pathlib import Path
 CORNERS = ("slow", "typ", "fast")
 MODES = ("func", "shift")
 CLOCKS = ("clk_noc", "clk_host", "pclk")
-SUPPLIES = set()  # the LEF's supply pins, which OpenROAD's timing models list as pins without arcs
 
 
 class ViewError(Exception):
@@ -33,22 +32,24 @@ def expand(name, msb, lsb):
 
 
 def lef_ports(text, design):
+    """Signal ports with their directions, and the supply pins"""
     match = re.search(rf"^MACRO {re.escape(design)}\s*$(.*?)^END {re.escape(design)}\s*$", text, re.M | re.S)
     if not match:
         raise ViewError(f"LEF has no MACRO {design}")
     ports = {}
+    supplies = set()
     for pin in re.finditer(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", match.group(1), re.M | re.S):
         direction = re.search(r"DIRECTION (\w+)", pin.group(2))
         use = re.search(r"USE (\w+)", pin.group(2))
         if use and use.group(1).upper() in ("POWER", "GROUND"):
-            SUPPLIES.add(pin.group(1))
+            supplies.add(pin.group(1))
             continue
         if not direction:
             raise ViewError(f"LEF pin {pin.group(1)} has no DIRECTION")
         ports[pin.group(1).replace("\\", "")] = direction.group(1).lower()
     if not ports:
         raise ViewError("LEF macro has no signal pin")
-    return ports
+    return ports, supplies
 
 
 def liberty_ports(text, design):
@@ -174,10 +175,12 @@ def main(argv):
     problems = []
     try:
         netlist = verilog_ports(read(folder / f"{design}.v"), design)
-        views = {"LEF": lef_ports(read(folder / f"{design}.lef"), design),
-                 "pin order": pin_order_ports(read(folder / f"{design}_pins.csv"))}
+        lef, supplies = lef_ports(read(folder / f"{design}.lef"), design)
+        views = {"LEF": lef, "pin order": pin_order_ports(read(folder / f"{design}_pins.csv"))}
+        # OpenROAD's timing models list the supply pins as pins without arcs
         for corner in CORNERS:
-            views[f"Liberty {corner}"] = liberty_ports(read(folder / f"{design}_{corner}.lib"), design)
+            ports = liberty_ports(read(folder / f"{design}_{corner}.lib"), design)
+            views[f"Liberty {corner}"] = {port: direction for port, direction in ports.items() if port not in supplies}
         for corner in CORNERS:
             if "*D_NET" not in read(folder / f"{design}_{corner}.spef"):
                 problems.append(f"{design}_{corner}.spef has no net")
@@ -191,8 +194,6 @@ def main(argv):
         print(f"check_views: FAIL {error}")
         return 1
     for name, ports in views.items():
-        if name.startswith("Liberty"):
-            ports = {port: direction for port, direction in ports.items() if port not in SUPPLIES}
         compare("netlist", netlist, name, ports, problems)
     for problem in problems:
         print(f"check_views: FAIL {problem}")
