@@ -13,7 +13,8 @@ Run ``f02`` is the first run made by ``make`` alone from an empty ``build/``, on
 
 The stages up to detailed routing ran from commit ``7b92b8e`` (``make route``), the ECO, finishing and the views
 from ``bab8346``, and the views check and the scan simulations from ``a35b349``. No file that an earlier stage reads
-changed in between, so ``make`` at the commit of this record finds every stage up to date. The ECO stage stopped
+changed in between. The constraint correction after the run (``7afa04e``, see below) changes an input of
+synthesis, so ``make`` after it runs the whole flow again. The ECO stage stopped
 on faults of its own script and of the router before it ran through; the ECO section lists each attempt.
 
 Synthesis to global routing

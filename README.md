@@ -111,7 +111,8 @@ GDS (run f02). Open:
   `D` inputs bounded by 8 ns with only their hold cut, the reset pins timed as clocked test inputs in shift), and
   `signoff --early` passes on f02's placed and final databases. The whole sign-off run, and the shift timing of the
   reset pins' hold and removal checks, have not been run with it. Since the constraints are an input of synthesis
-  in the flow, `make` at this commit runs the whole flow again; run f02's databases come from the commit before.
+  in the flow, `make` at this commit runs the whole flow again; run f02's databases come from commits `7b92b8e` to
+  `a35b349`.
 - Global routing needs more room on Metal3 and Metal5 because each group of SRAM read registers is placed on one
   spot; spreading them along their macro's data pins is the planned fix.
 - The shift timing sessions of sign-off took about 30 minutes each in run f02, against 2 for func. The shift
