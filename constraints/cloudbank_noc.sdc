@@ -160,6 +160,18 @@ foreach port [get_ports {scan_in* scan_out*}] {
   }
 }
 
+# A scan_in port's only load, through buffers, is the SCD input of the first flop of its chain. In func
+# scan_en is held at 0, so that flop loads D and SCD is not sampled; make scan-func runs the final
+# netlist in func with random data on scan_in in one copy and 0 in another, then shifts both out and
+# finds every flop equal. The sg13g2 scan flop checks SCD whatever its enable is, so func would time the
+# chain head at the 8 ns cycle, where the hold delay that the late-clocked first flop needs at the fast
+# corner misses setup at the slow one (run f01: -2.27 ns at scan_in[1]). The hold check stays, so the
+# flow, which leaves scan_en free, still repairs its hold; shift times the same path at its 40 ns cycle.
+if {$mode eq "func"} {
+  # func: setup from the scan inputs, whose only loads are unselected SCD inputs (reason above)
+  set_false_path -setup -from [get_ports scan_in*]
+}
+
 # Asynchronous resets
 # Each reset pin feeds the data input of its synchronizer's first stage, so it is given its own clock to
 # make that stage a timed endpoint (host_rst_n has the host budget already). The bound below replaces the

@@ -24,6 +24,17 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # Time the scan paths with the functional ones, so that repair fixes their hold too (scan_en free)
 export CBN_SCAN_FREE = 1
 
+# Layer RC of the parasitic estimates, fitted by scripts/fit_layer_rc.py to the sign-off extraction of
+# a routed database, at each corner's capacitance spread; the platform's figures gave Metal5 less than
+# half the extracted capacitance and every metal about six times its resistance
+export LAYER_PARASITICS_FILE = $(FLOW_INPUTS)/flow/layer_rc.tcl
+
+# repair_design aims 20% inside the slew and capacitance limits: the fitted estimate still misses single
+# nets' extracted capacitance by 9% on average, and sign-off judges every pin (run f02 ended with 206
+# slew and 76 capacitance misses at the slow corner)
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Leave out the stock metrics reports, which take minutes a stage at this size;
 # scripts/place_timing.tcl reports the placed timing
 export SKIP_REPORT_METRICS = 1

@@ -6,7 +6,6 @@ load_design 5_3_fillcell.odb 5_1_grt.sdc
 # Constraints as after the tree: port budgets follow the tree's latency
 set ::clock_tree_built 1
 read_sdc $::env(CBN_SDC)
-read_sdc [file join [file dirname $::env(CBN_SDC)] cloudbank_noc_scan.sdc]
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)

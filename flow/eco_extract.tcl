@@ -5,7 +5,6 @@ set tag $::env(CBN_ECO_TAG)
 load_design $::env(CBN_ECO_DB) 5_1_grt.sdc
 set ::clock_tree_built 1
 read_sdc $::env(CBN_SDC)
-read_sdc [file join [file dirname $::env(CBN_SDC)] cloudbank_noc_scan.sdc]
 set_propagated_clock [all_clocks]
 
 # Extract once with the kit's pattern rules at each corner's spread

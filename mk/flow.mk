@@ -19,7 +19,7 @@ ORFS_CLEAN = make $(ORFS_ARGS)
 # Inputs of each stage, by content
 FLOW_SYNTH_INPUTS = $(sort $(wildcard $(FLOW_RTL)/*.sv)) flow/config.mk flow/synth.mk constraints/cloudbank_noc.sdc
 FLOW_FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/pins.tcl \
-  flow/rows.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
+  flow/rows.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl flow/layer_rc.tcl
 FLOW_PLACE_INPUTS = flow/place.mk flow/resize.tcl flow/place.tcl flow/scan_stitch.tcl flow/place_sram.tcl \
   flow/sram_procs.tcl
 FLOW_CTS_INPUTS = flow/cts.mk flow/post_cts.tcl flow/sram_procs.tcl
@@ -121,12 +121,12 @@ route: grt
 
 # ECO on the routed database: flow/eco_extract.tcl extracts 5_3_fillcell.odb, flow/eco.tcl repairs and
 # routes it into 5_route.odb, which finishing reads, and eco_extract.tcl reports the result. The stage
-# runs again when its scripts, the scan constraints or the routed database changed, or 5_route.odb is
+# runs again when its scripts, the layer RC or the routed database changed, or 5_route.odb is
 # missing; a session that did not end with its last line leaves the stamp unwritten.
 FLOW_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/cloudbank_noc/base
 eco: route
 	@mkdir -p $(FLOW_STAMPS)
-	@sha256sum flow/eco.tcl flow/eco_extract.tcl flow/extract.tcl constraints/cloudbank_noc_scan.sdc $(FLOW_BUILD)/routed.odb > $(FLOW_STAMPS)/eco.new
+	@sha256sum flow/eco.tcl flow/eco_extract.tcl flow/extract.tcl flow/layer_rc.tcl $(FLOW_BUILD)/routed.odb > $(FLOW_STAMPS)/eco.new
 	@if cmp -s $(FLOW_STAMPS)/eco.new $(FLOW_STAMPS)/eco.sum && [ -s $(FLOW_RESULTS)/5_route.odb ]; then \
 	  echo "flow: eco is up to date"; \
 	else \

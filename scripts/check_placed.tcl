@@ -20,9 +20,14 @@ puts "check_placed: read $::env(CBN_ODB), mode $mode"
 set sdc $::env(CBN_SDC)
 # Hold scan_en and scan_mode by mode, as sign-off does, even where the flow leaves them free
 unset -nocomplain ::env(CBN_SCAN_FREE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+# The flow's layer RC (flow/layer_rc.tcl, fitted to the sign-off extraction)
+if {![info exists ::env(LAYER_PARASITICS_FILE)] || ![file readable $::env(LAYER_PARASITICS_FILE)]} {
+  puts "[file rootname [file tail [info script]]]: FAIL LAYER_PARASITICS_FILE is not set or not readable"
+  exit 1
+}
+source $::env(LAYER_PARASITICS_FILE)
 utl::teeStringBegin
-set failed [catch {read_sdc $sdc; read_sdc [file join [file dirname $sdc] cloudbank_noc_scan.sdc]} message]
+set failed [catch {read_sdc $sdc} message]
 set log [utl::teeStringEnd]
 if {$failed} {
   fail "$mode: read_sdc stopped: $message"

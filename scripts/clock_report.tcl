@@ -11,12 +11,16 @@ foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} 
   read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_${corner}_${volts}_${sram_temperature}.lib
 }
 read_db $::env(CBN_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+# The flow's layer RC (flow/layer_rc.tcl, fitted to the sign-off extraction)
+if {![info exists ::env(LAYER_PARASITICS_FILE)] || ![file readable $::env(LAYER_PARASITICS_FILE)]} {
+  puts "[file rootname [file tail [info script]]]: FAIL LAYER_PARASITICS_FILE is not set or not readable"
+  exit 1
+}
+source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 # Judge the sign-off view of the mode, with scan held, not the flow's free scan
 set ::env(CBN_SCAN_FREE) 0
 read_sdc $::env(CBN_SDC)
-read_sdc [file join [file dirname $::env(CBN_SDC)] cloudbank_noc_scan.sdc]
 estimate_parasitics -placement
 
 set failures 0

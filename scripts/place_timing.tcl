@@ -3,11 +3,15 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CBN_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+# The flow's layer RC (flow/layer_rc.tcl, fitted to the sign-off extraction)
+if {![info exists ::env(LAYER_PARASITICS_FILE)] || ![file readable $::env(LAYER_PARASITICS_FILE)]} {
+  puts "[file rootname [file tail [info script]]]: FAIL LAYER_PARASITICS_FILE is not set or not readable"
+  exit 1
+}
+source $::env(LAYER_PARASITICS_FILE)
 # Judge the sign-off view of the mode, with scan held, not the flow's free scan
 set ::env(CBN_SCAN_FREE) 0
 read_sdc $::env(CBN_SDC)
-read_sdc [file join [file dirname $::env(CBN_SDC)] cloudbank_noc_scan.sdc]
 estimate_parasitics -placement
 
 # Name a pin by its unit: the first two levels of the instance path

@@ -27,7 +27,6 @@ if {[info exists ::env(CBN_VIEW_MODE)] && $::env(CBN_VIEW_MODE) ne ""} { set mod
 set ::clock_tree_built 1
 set ::CBN_MODE $mode
 read_sdc $::env(CBN_SDC)
-read_sdc [file join [file dirname $::env(CBN_SDC)] cloudbank_noc_scan.sdc]
 set_propagated_clock [all_clocks]
 if {$mode eq "shift"} {
   write_sdc -no_timestamp $views/cloudbank_noc_shift.sdc

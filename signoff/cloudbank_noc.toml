@@ -17,12 +17,12 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # timing modes
 [[mode]]
 name = "func"
-sdc = ["constraints/cloudbank_noc.sdc", "constraints/cloudbank_noc_scan.sdc"]
+sdc = ["constraints/cloudbank_noc.sdc"]
 vars = { CBN_MODE = "func" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/cloudbank_noc.sdc", "constraints/cloudbank_noc_scan.sdc"]
+sdc = ["constraints/cloudbank_noc.sdc"]
 vars = { CBN_MODE = "shift" }
 
 # own checks, each seen to fail on a planted fault
