@@ -42,7 +42,8 @@ runs the scan shift simulation and the scan-input check on the final netlist.
      - ``logs/.../5_2_route.log``, ``reports/.../5_route_drc.rpt``
    * - ``make eco``
      - ``eco.odb`` (repaired against extracted parasitics, rerouted)
-     - ``logs/.../5_4_eco_before.log``, ``5_4_eco.log``, ``5_4_eco_after.log``,
+     - ``logs/.../5_4_eco_before.log``, ``5_4_eco1.log``, ``5_4_eco_mid.log``,
+       ``5_4_eco2.log`` (where a second round ran), ``5_4_eco_after.log``,
        ``reports/.../5_eco_drc.rpt``
    * - ``make finish``
      - ``final.odb``, ``final.gds``, ``final.v``, ``images/routed.png``,
@@ -71,7 +72,8 @@ of them differs, that stage is cleaned and rerun, and the later stages follow.
      - ``rtl/*.sv``, ``flow/config.mk``, ``flow/synth.mk``, ``constraints/cloudbank_noc.sdc``
    * - floorplan
      - ``flow/floorplan.mk`` and the hooks ``outline.tcl``, ``floorplan.tcl``,
-       ``pins.tcl``, ``rows.tcl``, ``pdn.tcl``, ``tracks.tcl``, ``fastroute.tcl``
+       ``pins.tcl``, ``rows.tcl``, ``pdn.tcl``, ``tracks.tcl``, ``fastroute.tcl``,
+       and the layer RC ``layer_rc.tcl``
    * - place
      - ``flow/place.mk``, ``flow/resize.tcl``, ``flow/place.tcl``,
        ``flow/scan_stitch.tcl``, ``flow/place_sram.tcl``, ``flow/sram_procs.tcl``
@@ -81,8 +83,7 @@ of them differs, that stage is cleaned and rerun, and the later stages follow.
      - ``flow/route.mk``, ``flow/pre_grt.tcl``, ``flow/post_grt.tcl``
    * - eco
      - ``flow/eco.tcl``, ``flow/eco_extract.tcl``, ``flow/extract.tcl``,
-       ``constraints/cloudbank_noc_scan.sdc``
-       and the content of ``routed.odb``
+       ``flow/layer_rc.tcl`` and the content of ``routed.odb``
    * - finish
      - ``flow/finish.mk``
 
@@ -205,6 +206,55 @@ instead:
 skew of the registers of each clock and the lead of every read register over its
 macro. It fails when a read register is clocked before its macro.
 
+Parasitic estimates
+~~~~~~~~~~~~~~~~~~~
+
+Every stage from the floorplan on, and the placement and clock checks, estimate wire
+parasitics from ``flow/layer_rc.tcl`` (``LAYER_PARASITICS_FILE``) instead of the
+platform's ``setRC.tcl``. The file is generated: ``scripts/fit_layer_rc.tcl`` writes,
+for every routed signal and clock net of a database, the extracted wire capacitance and
+resistance and the routed length on each layer, and ``scripts/fit_layer_rc.py`` fits
+one capacitance and one resistance per um to each layer, and one resistance to each
+via layer, by least squares over all nets. The capacitance is written at each
+corner's spread (1.12 slow, 0.88 fast), as sign-off scales its extraction. The
+present file comes from the final database of run ``f02`` and its typical extraction
+(``build/views/cloudbank_noc_typ.spef``) over 105,172 nets, with a capacitance error of
+9.1% and a resistance error of 0.2% (sum of absolute errors over the sum):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Fitted (fF/um, ohm/um)
+     - Platform ``setRC.tcl``
+   * - Metal2
+     - 0.151, 0.438
+     - 0.169, 2.535
+   * - Metal3
+     - 0.200, 0.442
+     - 0.183, 1.543
+   * - Metal4
+     - 0.188, 0.437
+     - 0.166, 0.631
+   * - Metal5
+     - 0.199, 0.439
+     - 0.086, 0.684
+   * - Via1 to Via4
+     - 20 ohm
+     - 2 ohm
+
+Routed run ``f02`` had no wire on Metal1 or TopMetal2, so the file gives them no
+figure. To fit it again from another routed run::
+
+    CBN_ODB=build/flow/final.odb CBN_SPEF=build/views/cloudbank_noc_typ.spef \
+      CBN_LIBS="<typical Liberty of the cells and both SRAMs>" CBN_CSV=nets.csv \
+      openroad -no_init -exit scripts/fit_layer_rc.tcl
+    python3 scripts/fit_layer_rc.py nets.csv flow/layer_rc.tcl --source "run NAME"
+
+``repair_design`` aims 20% inside the slew and capacitance limits (``SLEW_MARGIN``,
+``CAP_MARGIN``), since single nets still miss their extracted capacitance by 9% on
+average.
+
 Routing
 ~~~~~~~
 
@@ -226,13 +276,13 @@ ECO on the routed block
 extracted parasitics. The repair before routing works on estimated wires, and in run
 ``f02`` the extracted block missed setup by up to 1.49 ns and slew or capacitance at
 1,634 pins where the estimate after global routing gave setup as met
-(``runs/f02.rst``). The stage runs three OpenROAD sessions:
+(``runs/f02.rst``). The stage runs OpenROAD sessions of its own, in this order:
 
 #. ``flow/eco_extract.tcl`` extracts the routed wires with the kit's pattern rules
    (``IHP_rcx_patterns.rules``), scales the capacitance by 1.12 for the slow corner
    and 0.88 for the fast one, the spread that sign-off applies to the same rules,
    writes one SPEF per corner and reports the worst endpoints and the miss counts.
-#. ``flow/eco.tcl`` reads both constraint files as after the tree and those SPEF files
+#. ``flow/eco.tcl`` reads the constraints as after the tree and those SPEF files
    over placement estimates, so that every net that the repair changes is estimated
    again. It removes the fill cells and repairs slew and capacitance
    (``repair_design``, repeated up to four passes while its misses fall, since one pass
@@ -242,8 +292,16 @@ extracted parasitics. The repair before routing works on estimated wires, and in
    every net whose pins changed or whose cells are new, resized or moved, and routes
    those nets globally (incremental) and in detail, with up to
    ``MAX_REPAIR_ANTENNAS_ITER_DRT`` rounds of antenna repair. It fills the rows again and
-   writes ``5_route.odb``, which finishing reads.
-#. ``flow/eco_extract.tcl`` extracts and reports ``5_route.odb`` in the same way, so
+   writes ``5_4_eco1.odb``.
+#. ``flow/eco_extract.tcl`` extracts and reports ``5_4_eco1.odb`` in the same way (tag
+   ``mid``) and ends with a verdict: ``misses`` where any setup or hold endpoint, slew
+   or capacitance pin still fails, else ``clean``.
+#. On ``misses``, a second round of ``flow/eco.tcl`` repairs ``5_4_eco1.odb`` against
+   the ``mid`` extraction into ``5_route.odb``; on ``clean``, ``5_4_eco1.odb`` is
+   copied to ``5_route.odb``. Finishing reads ``5_route.odb``. A second round serves
+   because the repair estimates every net that it changes, and run ``f02`` (one round)
+   ended with misses at nets that its own repair had made.
+#. ``flow/eco_extract.tcl`` extracts and reports ``5_route.odb`` (tag ``after``), so
    that the logs show the figures before and after.
 
 The extraction runs in sessions of its own because, with it inside the repair
@@ -252,8 +310,7 @@ non-orthogonal (DRT-1010) and then met 2 million shorts at its first iteration. 
 the router still stops with DRT-1010 on some nets, ``eco.tcl`` destroys their wires
 and routes again, up to five times. The stage reruns when ``flow/eco.tcl``,
 ``flow/eco_extract.tcl``, ``flow/extract.tcl`` (the extraction that ``make views`` shares),
-``constraints/cloudbank_noc_scan.sdc`` or the content of
-``routed.odb`` changed, or when ``5_route.odb`` is missing. A session whose log does
+``flow/layer_rc.tcl`` or the content of ``routed.odb`` changed, or when ``5_route.odb`` is missing. A session whose log does
 not end with its closing line fails and leaves no stamp.
 
 Finishing
@@ -401,10 +458,8 @@ Constraints
 sets no mode and so times ``func``, but with ``CBN_SCAN_FREE`` set it leaves
 ``scan_en`` free (``scan_mode`` stays at 0), so that the shift paths are timed at the
 functional clocks and get their hold repair. Sign-off sets the mode for each of its
-sessions and holds both scan controls. ``constraints/cloudbank_noc_scan.sdc`` adds
-the func exception for the scan inputs. Sign-off, the ECO stage, the placement and
-clock checks and ``make views`` read it after the main file; the stages up to
-detailed routing read the main file alone. The file works before and after the clock
+sessions and holds both scan controls. Every stage, check and view reads this one
+file, the func exception for the scan inputs included. The file works before and after the clock
 tree. The clocks are ideal until ``::clock_tree_built`` is set, and then propagated.
 The port delays come from ``at_mean_arrival`` (``/opt/signoff/sdc.tcl``), which gives
 ``-clock`` before the tree and adds a reference pin at the mean register arrival
@@ -532,8 +587,8 @@ Exceptions
        sampled, so each path is bounded by one ``clk_noc`` period and has no hold
        relation.
 
-There are no clock groups and no other false paths but the one below, in
-``constraints/cloudbank_noc_scan.sdc``:
+There are no clock groups and no other false paths but the one below, in the scan
+port section of the same file:
 
 .. list-table::
    :header-rows: 1

@@ -164,7 +164,7 @@ disagreed with the netlist, and with its tools or inputs missing. Those demonstr
 stitched by the same hook, not on the netlist of ``f01``.
 
 ``make scan-func`` (``tests/scan/run_scan_func.sh``, bench ``tests/scan/cbn_scan_func_tb.sv``) is the testbench
-assertion behind the func setup false path from ``scan_in`` (``constraints/cloudbank_noc_scan.sdc``). Two copies of the
+assertion behind the func setup false path from ``scan_in`` (``constraints/cloudbank_noc.sdc``, scan port section). Two copies of the
 netlist run 256 functional cycles after reset with ``scan_en`` at 0, one with random data on ``scan_in`` and one with
 0; then both shift their whole state out. ``scan_out`` must agree in every cycle. ``make scan-func-control`` runs the
 same bench with ``scan_en`` at 1 in the random copy during the functional cycles, and passes only if the bench finds a

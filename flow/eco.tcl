@@ -1,7 +1,11 @@
-# ECO on the routed block
+# ECO on the routed block: one round, from CBN_ECO_IN with the parasitics that eco_extract.tcl wrote
+# under the tag CBN_ECO_SPEF, into CBN_ECO_OUT (database files in the results folder)
 
+foreach name {CBN_ECO_IN CBN_ECO_SPEF CBN_ECO_OUT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { error "eco: $name is not set" }
+}
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design $::env(CBN_ECO_IN) 5_1_grt.sdc
 
 # Constraints as after the tree: port budgets follow the tree's latency
 set ::clock_tree_built 1
@@ -18,7 +22,7 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # each net that it changes.
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  set spef $::env(RESULTS_DIR)/eco/before_$corner.spef
+  set spef $::env(RESULTS_DIR)/eco/$::env(CBN_ECO_SPEF)_$corner.spef
   if {![file readable $spef]} { error "eco: $spef not found; eco_extract.tcl makes it" }
   read_spef -corner $corner $spef
 }
@@ -161,7 +165,7 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/$::env(CBN_ECO_OUT)
+orfs_write_sdc $::env(RESULTS_DIR)/[file rootname $::env(CBN_ECO_OUT)].sdc
 
 puts "eco: done"

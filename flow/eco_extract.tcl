@@ -27,7 +27,9 @@ foreach corner {slow fast} {
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
-puts [format "eco_extract: %s: %d setup and %d hold endpoints fail, %d slew and %d capacitance misses" $tag \
-  [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] [sta::max_slew_violation_count] \
-  [sta::max_capacitance_violation_count]]
+set counts [list [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+puts [format "eco_extract: %s: %d setup and %d hold endpoints fail, %d slew and %d capacitance misses" $tag {*}$counts]
+# The verdict that decides whether the ECO takes another round
+puts "eco_extract: $tag: [expr {[tcl::mathop::+ {*}$counts] > 0 ? "misses" : "clean"}]"
 puts "eco_extract: done $tag"

@@ -119,11 +119,20 @@ route: grt
 	$(ORFS_MAKE) route
 	$(call flow_publish,$(FLOW_RESULTS)/5_3_fillcell.odb,$(FLOW_BUILD)/routed.odb)
 
-# ECO on the routed database: flow/eco_extract.tcl extracts 5_3_fillcell.odb, flow/eco.tcl repairs and
-# routes it into 5_route.odb, which finishing reads, and eco_extract.tcl reports the result. The stage
-# runs again when its scripts, the layer RC or the routed database changed, or 5_route.odb is
-# missing; a session that did not end with its last line leaves the stamp unwritten.
+# ECO on the routed database, in sessions of their own (OpenROAD's extraction in the session of a later
+# detailed_route broke the router in run f02). flow/eco_extract.tcl extracts 5_3_fillcell.odb (tag
+# before); flow/eco.tcl repairs and routes it into 5_4_eco1.odb; eco_extract.tcl extracts that (tag mid).
+# Where it still misses setup, hold, slew or capacitance, a second round of eco.tcl repairs 5_4_eco1.odb
+# against the mid extraction into 5_route.odb; otherwise 5_4_eco1.odb is 5_route.odb. A last extraction
+# (tag after) reports the result, and finishing reads 5_route.odb. The stage runs again when its
+# scripts, the layer RC or the routed database changed, or 5_route.odb is missing; a session that did
+# not end with its last line stops the stage and leaves the stamp unwritten.
 FLOW_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/cloudbank_noc/base
+# One ORFS session of the ECO: script, log stem, variables, the log's last line
+define eco_session
+$(ORFS_MAKE) run RUN_SCRIPT=$(FLOW_INPUTS)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null; \
+	  grep -q "^$(4)$$" $(FLOW_LOGS)/$(2).log || { echo "flow: session $(2) did not end, see $(FLOW_LOGS)/$(2).log"; exit 1; };
+endef
 eco: route
 	@mkdir -p $(FLOW_STAMPS)
 	@sha256sum flow/eco.tcl flow/eco_extract.tcl flow/extract.tcl flow/layer_rc.tcl $(FLOW_BUILD)/routed.odb > $(FLOW_STAMPS)/eco.new
@@ -132,15 +141,20 @@ eco: route
 	else \
 	  echo "flow: running the ECO on the routed database"; \
 	  $(ORFS_CLEAN) clean_finish > /dev/null; \
-	  rm -f $(FLOW_STAMPS)/eco.sum $(FLOW_RESULTS)/5_route.odb; \
-	  $(ORFS_MAKE) run RUN_SCRIPT=$(FLOW_INPUTS)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before \
-	    CBN_ECO_DB=5_3_fillcell.odb CBN_ECO_TAG=before > /dev/null; \
-	  grep -q "^eco_extract: done before" $(FLOW_LOGS)/5_4_eco_before.log || { echo "flow: the extraction before the ECO did not end, see $(FLOW_LOGS)/5_4_eco_before.log"; exit 1; }; \
-	  $(ORFS_MAKE) run RUN_SCRIPT=$(FLOW_INPUTS)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null; \
-	  grep -q "^eco: done" $(FLOW_LOGS)/5_4_eco.log || { echo "flow: the ECO did not end, see $(FLOW_LOGS)/5_4_eco.log"; exit 1; }; \
-	  $(ORFS_MAKE) run RUN_SCRIPT=$(FLOW_INPUTS)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after \
-	    CBN_ECO_DB=5_route.odb CBN_ECO_TAG=after > /dev/null; \
-	  grep -q "^eco_extract: done after" $(FLOW_LOGS)/5_4_eco_after.log || { echo "flow: the extraction after the ECO did not end, see $(FLOW_LOGS)/5_4_eco_after.log"; exit 1; }; \
+	  rm -f $(FLOW_STAMPS)/eco.sum $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_eco1.odb; \
+	  $(call eco_session,eco_extract,5_4_eco_before,CBN_ECO_DB=5_3_fillcell.odb CBN_ECO_TAG=before,eco_extract: done before) \
+	  $(call eco_session,eco,5_4_eco1,CBN_ECO_IN=5_3_fillcell.odb CBN_ECO_SPEF=before CBN_ECO_OUT=5_4_eco1.odb,eco: done) \
+	  $(call eco_session,eco_extract,5_4_eco_mid,CBN_ECO_DB=5_4_eco1.odb CBN_ECO_TAG=mid,eco_extract: done mid) \
+	  if grep -q "^eco_extract: mid: misses$$" $(FLOW_LOGS)/5_4_eco_mid.log; then \
+	    echo "flow: misses after the first ECO round, running a second"; \
+	    $(call eco_session,eco,5_4_eco2,CBN_ECO_IN=5_4_eco1.odb CBN_ECO_SPEF=mid CBN_ECO_OUT=5_route.odb,eco: done) \
+	  elif grep -q "^eco_extract: mid: clean$$" $(FLOW_LOGS)/5_4_eco_mid.log; then \
+	    cp $(FLOW_RESULTS)/5_4_eco1.odb $(FLOW_RESULTS)/5_route.odb; \
+	    cp $(FLOW_RESULTS)/5_4_eco1.sdc $(FLOW_RESULTS)/5_route.sdc; \
+	  else \
+	    echo "flow: no verdict in $(FLOW_LOGS)/5_4_eco_mid.log"; exit 1; \
+	  fi; \
+	  $(call eco_session,eco_extract,5_4_eco_after,CBN_ECO_DB=5_route.odb CBN_ECO_TAG=after,eco_extract: done after) \
 	  mv $(FLOW_STAMPS)/eco.new $(FLOW_STAMPS)/eco.sum; \
 	fi
 	$(call flow_publish,$(FLOW_RESULTS)/5_route.odb,$(FLOW_BUILD)/eco.odb)
