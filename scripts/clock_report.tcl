@@ -16,7 +16,19 @@ if {![info exists ::env(LAYER_PARASITICS_FILE)] || ![file readable $::env(LAYER_
   puts "[file rootname [file tail [info script]]]: FAIL LAYER_PARASITICS_FILE is not set or not readable"
   exit 1
 }
-source $::env(LAYER_PARASITICS_FILE)
+# Take this corner's lines, without their -corner option, since this session has one unnamed corner
+set handle [open $::env(LAYER_PARASITICS_FILE)]
+set rc_lines 0
+foreach line [split [read $handle] "\n"] {
+  if {[string first "-corner $corner " $line] < 0} continue
+  eval [string map [list "-corner $corner " ""] $line]
+  incr rc_lines
+}
+close $handle
+if {$rc_lines == 0} {
+  puts "clock_report: FAIL no line for corner $corner in $::env(LAYER_PARASITICS_FILE)"
+  exit 1
+}
 set ::clock_tree_built 1
 # Judge the sign-off view of the mode, with scan held, not the flow's free scan
 set ::env(CBN_SCAN_FREE) 0
