@@ -5,7 +5,7 @@ DESIGN := cloudbank_noc
 CONFIG := signoff/$(DESIGN).toml
 BUILD := build
 
-.PHONY: all ci ci-signoff ci-flow bench early early-ci xprop views-cases scan-inputs-cases signoff clean
+.PHONY: all ci ci-signoff ci-flow bench early early-ci xprop views-cases scan-inputs-cases layer-rc-cases signoff clean
 
 all: views scan-sim scan-func
 
@@ -31,6 +31,10 @@ views-cases:
 scan-inputs-cases:
 	tests/cases/scan_inputs_cases.sh
 
+# the layer RC fit, on exact figures and on broken copies
+layer-rc-cases:
+	tests/cases/layer_rc_cases.sh
+
 # constraints and placement judged before routing
 early: place
 	signoff run $(CONFIG) --early $(BUILD)/flow/placed.odb --out $(BUILD)/signoff/early
@@ -42,7 +46,7 @@ ci:
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci
 
-ci-flow: xprop views-cases scan-inputs-cases early-ci
+ci-flow: xprop views-cases scan-inputs-cases layer-rc-cases early-ci
 
 # constraints and the legalized global placement, as continuous integration judges them
 early-ci: place-ci

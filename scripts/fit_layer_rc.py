@@ -28,14 +28,14 @@ def fail(message):
 def read(path):
     with open(path, newline="") as handle:
         reader = csv.DictReader(handle)
-        missing = [c for c in ["net", "type", "cap_pf", "res_kohm"] + ALL_METALS + ALL_CUTS
+        missing = [c for c in ["net", "type", "cap_f", "res_ohm"] + ALL_METALS + ALL_CUTS
                    if c not in (reader.fieldnames or [])]
         if missing:
             fail(f"{path} lacks columns {missing}")
         rows = []
         for number, row in enumerate(reader, start=2):
             try:
-                rows.append((row["type"], float(row["cap_pf"]), float(row["res_kohm"]),
+                rows.append((row["type"], float(row["cap_f"]), float(row["res_ohm"]),
                              [float(row[m]) for m in ALL_METALS], [float(row[c]) for c in ALL_CUTS]))
             except (TypeError, ValueError):
                 fail(f"{path} line {number} does not parse")

@@ -24,7 +24,7 @@ foreach layer [$tech getLayers] {
 }
 
 set stream [open $::env(CBN_CSV) w]
-puts $stream "net,type,cap_pf,res_kohm,[join [lmap l $layers {lindex $l 0}] ,]"
+puts $stream "net,type,cap_f,res_ohm,[join [lmap l $layers {lindex $l 0}] ,]"
 set count 0
 foreach net [get_nets *] {
   set db_net [sta::sta_to_db_net $net]
