@@ -20,6 +20,9 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # met 2 million shorts at its first iteration; extraction orders the routed wires for its own use, the
 # suspected cause. Placement estimates go under the extracted values, so that the repair re-estimates
 # each net that it changes.
+# Remove the fill cells before the estimate: an earlier round connected their supply pins, and removing
+# them after it left the estimator with changed nets, which stopped repair_design (EST-0104)
+remove_fillers
 estimate_parasitics -placement
 foreach corner {slow fast} {
   set spef $::env(RESULTS_DIR)/eco/$::env(CBN_ECO_SPEF)_$corner.spef
@@ -59,7 +62,6 @@ proc cbn_repair_design {label} {
     set misses $after
   }
 }
-remove_fillers
 global_route -start_incremental
 cbn_repair_design "before the timing repair"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
