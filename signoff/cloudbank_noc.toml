@@ -7,6 +7,12 @@ synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
+# layout decks
+[decks]
+# Leave out the kit's extra rules, as a release over 10,000 cells does: their front-end and latch-up
+# batches ran for over two hours on this 5.4 mm2 die in run f02 (runs/f02.rst gives their result there)
+extra_rules = false
+
 # message buffers and schedule table
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
