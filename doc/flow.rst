@@ -282,9 +282,11 @@ extracted parasitics. The repair before routing works on estimated wires, and in
    (``IHP_rcx_patterns.rules``), scales the capacitance by 1.12 for the slow corner
    and 0.88 for the fast one, the spread that sign-off applies to the same rules,
    writes one SPEF per corner and reports the worst endpoints and the miss counts.
-#. ``flow/eco.tcl`` reads the constraints as after the tree and those SPEF files
-   over placement estimates, so that every net that the repair changes is estimated
-   again. It removes the fill cells and repairs slew and capacitance
+#. ``flow/eco.tcl`` reads the constraints as after the tree, removes the fill cells,
+   and reads those SPEF files over placement estimates, so that every net that the
+   repair changes is estimated again. The fill cells go first because a later round's
+   input has fill cells with connected supply pins, and removing them after the
+   estimate stops ``repair_design`` (EST-0104, run ``f03``). It repairs slew and capacitance
    (``repair_design``, repeated up to four passes while its misses fall, since one pass
    leaves misses at the fanout buffers that it makes), setup with a margin of 0.05 ns
    and hold with ``HOLD_SLACK_MARGIN``, then slew and hold once more. It locks every

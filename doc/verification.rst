@@ -147,10 +147,10 @@ Run                First failing lines on the RTL of commit cec2c13
 Netlists and scan
 ~~~~~~~~~~~~~~~~~
 
-The whole sign-off run of run ``f02`` passed ``gatesim`` (24 of 24 items): every run on the synthesized and on the
+The whole sign-off runs of runs ``f02`` and ``f03`` passed ``gatesim`` (24 of 24 items): every run on the synthesized and on the
 final netlist, from three random starts and from all ones. It passed ``equiv`` and ``crossings`` on the final
 netlist, and ``coverage`` at 97.2% of lines and 93.6% of branches. ``make scan-sim`` shifted a pattern through all
-eight chains of the final netlist of ``f02`` and saw every bit leave after exactly its chain's length:
+eight chains of the final netlist of ``f03`` (as of ``f02`` before it) and saw every bit leave after exactly its chain's length:
 
 .. code-block:: text
 
@@ -168,8 +168,8 @@ assertion behind the func setup false path from ``scan_in`` (``constraints/cloud
 netlist run 256 functional cycles after reset with ``scan_en`` at 0, one with random data on ``scan_in`` and one with
 0; then both shift their whole state out. ``scan_out`` must agree in every cycle. ``make scan-func-control`` runs the
 same bench with ``scan_en`` at 1 in the random copy during the functional cycles, and passes only if the bench finds a
-difference. Both were run on the final netlist of run ``f02``, with its chain file (Verilator 5.046, 5.4 minutes
-to compile, 2 s to simulate):
+difference. Both were run on the final netlists of runs ``f02`` and ``f03``, with their chain files (Verilator 5.046,
+about 5 minutes to compile, 2 s to simulate); the lines below are from ``f03``:
 
 .. code-block:: text
 
@@ -186,7 +186,7 @@ The functional inputs other than clocks, resets and scan are left at 0 in both c
 exercise only the logic that runs from reset alone (time base, schedule idle state). Before compiling, the same
 script runs ``tests/scan/check_scan_inputs.py``, which traces each ``scan_in`` port through buffers and delay
 cells and fails unless it reaches exactly one ``SCD`` pin and nothing else but antenna diodes; on the
-final netlist of ``f02`` each port reached only the ``SCD`` of its chain's first flop. With ``scan_en`` at 0
+final netlists of ``f02`` and ``f03`` each port reached only the ``SCD`` of its chain's first flop. With ``scan_en`` at 0
 the sg13g2 scan flop's function loads ``D``, so that structure leaves ``scan_in`` no way into the state in any
 functional state; the simulation checks the cell models' side of that argument.
 ``tests/cases/scan_inputs_cases.sh`` (in CI) shows the structural check failing on a small netlist whose scan input

@@ -224,3 +224,32 @@ The timing checks show what this revision fixed and what it did not:
 
 What was not run: a second ECO round, and a sign-off run of the final database after the views check was changed
 (the views do not enter sign-off).
+
+Sign-off again with the corrected constraints
+---------------------------------------------
+
+The whole run was repeated on this run's databases from a work tree at ``bc672dd``, which holds the corrected
+constraint file (``signoff run -j 5 --record``, beside run ``f03``'s flow). Every check that ended passed except
+``slack`` and ``electrical``, which gave the figures above and stood on their pending rows. ``sdc``,
+``constrained``, ``exceptions`` and ``clocks`` passed, and so did shift, now with the reset pins' hold and removal
+checks in it:
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 1314 s
+   OPEN  electrical   7 of 19 items passed, 1736 s
+   OPEN  slack        41 of 42 items passed, 1740 s
+   PASS  exceptions   3 of 3 items passed, 2296 s
+   PASS  constrained  19 of 19 items passed, 2296 s
+   PASS  clocks       22 of 22 items passed, 2296 s
+   PASS  sdc          24 of 24 items passed, 2297 s
+   PASS  routing      6 of 6 items passed, 2491 s
+   PASS  rtl          6 of 6 items passed, 3556 s
+   PASS  mutants      2 of 2 items passed, 4719 s
+
+``drc`` again did not end. Its main deck (``back``, ``front``, ``wells``) and the extra-rule batches 1, 2, 3 and 5
+found no violation; batch 0 (181 front-end rules) and batch 4 (the latch-up rules) were still running after 4 hours
+28 minutes and 4 hours 18 minutes when the run was stopped, to give memory back after the out-of-memory killer had
+ended ``f03``'s first sign-off run beside it. ``goals``, ``faults``, ``record`` and ``levels`` were not reached,
+and ``runs/signoff.csv`` was not written. Since then the configuration leaves the extra rules out, as a release of
+over 10,000 cells does (``[decks] extra_rules = false``).

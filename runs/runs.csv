@@ -21,3 +21,10 @@ f02,bab8346,eco before (extracted at sign-off's spread),-1.493,-99.221,-0.185,,,
 f02,bab8346,eco after (repaired and rerouted; extracted),-0.827,-8.715,0.030,,0,
 f02,bab8346,sign-off func slow setup / fast hold (extracted),-0.827,-8.715,0.057,,,
 f02,bab8346,sign-off shift (extracted),14.590,,0.057,,,
+f03,f3127e9,place (setup repair; ideal clocks; fitted layer RC),0.027,0.000,,,,
+f03,f3127e9,cts (after repair),-0.245,-0.3,0.050,,,
+f03,9a7e124,grt (after repair; first attempt),-0.144,-0.593,0.050,0 edges,,
+f03,9a7e124,route (one antenna round),,,,,0,3362262
+f03,756e528,eco before (extracted at sign-off's spread),-0.097,-0.459,-0.001,,,
+f03,756e528,eco mid (after round 1; extracted),-0.026,-0.029,0.047,,0,
+f03,3cb51de,eco after (after round 2; extracted),0.009,0.000,0.051,,0,
