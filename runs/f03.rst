@@ -144,3 +144,38 @@ and its check passed. ``make scan-sim`` and ``make scan-func`` passed on the fin
    scan func: control caught: loading scan_in in func changes the shifted state
 
 The last line is ``make scan-func-control``, which loads ``scan_in`` in the random copy and must be caught.
+
+Sign-off
+--------
+
+The first whole run (``-j 12``, started at the end of finishing) was ended by the out-of-memory killer after 19
+minutes, with ``f02``'s run and a scan simulation compile beside it. The second, alone on the machine
+(``signoff run signoff/cloudbank_noc.toml -j 12 --record``, 31 minutes, from ``d8b03b7`` with the slack row taken
+out of ``signoff/pending``), recorded ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 818 s
+   PASS  lvs          11 of 11 items passed, 1111 s
+   PASS  drc          3 of 3 items passed, 1137 s
+   OPEN  electrical   13 of 19 items passed, 1400 s
+   PASS  slack        42 of 42 items passed, 1402 s
+   FAIL  clocks       19 of 22 items passed, 1677 s
+   PASS  sdc          24 of 24 items passed, 1678 s
+   PASS  routing      6 of 6 items passed, 1852 s
+   SIGNOFF FAIL cloudbank_noc (not signed off): 28 passed; failed: clocks; open: electrical; not applicable: frozen, rebuilt, levels, record
+
+Every other check passed (lock, design, size, bench, structure, placement, antenna, crossings, coverage, equiv,
+grid, gatesim, macros, power, mutants, ir, parasitics, corners, exceptions, constrained, goals, faults). ``drc`` ran
+the main deck only (``extra_rules = false``). Slack is met in both modes at every corner: func setup +0.009 ns at the
+slow corner and hold +0.042 ns at the fast one, shift setup +1.427 ns (``runs/f03_paths.txt``). The two misses:
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 58 pins over; worst ANTENNA_27/A 2.97 ns (at most 1.2)
+   fail port_skew/func/slow_1p08V_125C/clk_noc: 0.52046 ns (at most 0.5), g_comm_if[3].u_comm_if/u_noc_ports/g_port[1].nbw_bank[1]$_DFFE_PN0P_/CLK at 2.653, mean 3.174; 2 of 321 port registers over
+   fail slew/func/typ_1p20V_25C: 199.29 ps (at most 150), u_sched/g_queue[4].u_queue/data[0][60]$_DFFE_PP_/CLK; 1 of 15237 pins over
+
+``electrical`` stood on its pending row. The ``clocks`` misses are new in this run, since the fitted estimates gave
+a different tree, and had no row when the run was recorded, so the run ends FAIL; the row was added after it. The
+slew misses are the three kinds listed under the ECO. ``clocks`` was not run again.

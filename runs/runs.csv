@@ -28,3 +28,5 @@ f03,9a7e124,route (one antenna round),,,,,0,3362262
 f03,756e528,eco before (extracted at sign-off's spread),-0.097,-0.459,-0.001,,,
 f03,756e528,eco mid (after round 1; extracted),-0.026,-0.029,0.047,,0,
 f03,3cb51de,eco after (after round 2; extracted),0.009,0.000,0.051,,0,
+f03,d8b03b7,sign-off func slow setup / fast hold (extracted),0.009,0.000,0.042,0 edges,0,3362262
+f03,d8b03b7,sign-off shift (extracted),1.427,,0.042,,,
