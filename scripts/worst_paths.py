@@ -34,11 +34,11 @@ def main():
     args = parser.parse_args()
 
     root = Path(args.timing)
-    corners = sorted(p for p in root.glob("*/*") if p.is_dir())
+    order = {"slow": 0, "typ": 1, "fast": 2}
+    corners = sorted((p for p in root.glob("*/*") if p.is_dir()),
+                     key=lambda p: (p.parent.name, order.get(p.name.split("_")[0], 9), p.name))
     if not corners:
         sys.exit(f"worst_paths: FAIL no MODE/CORNER folder under {root}")
-    order = {"slow": 0, "typ": 1, "fast": 2}
-    corners.sort(key=lambda p: (p.parent.name, order.get(p.name.split("_")[0], 9)))
     print(f"Worst {args.count} paths per mode, corner and check, sign-off timing of run {args.run} "
           f"(slack in ns; written by scripts/worst_paths.py from MODE/CORNER/setup.rpt and hold.rpt)")
     print()

@@ -10,7 +10,7 @@ gds = "build/flow/final.gds"
 # layout decks
 [decks]
 # Leave out the kit's extra rules, as a release over 10,000 cells does: their front-end and latch-up
-# batches ran for over two hours on this 5.4 mm2 die in run f02 (runs/f02.rst gives their result there)
+# batches had not ended after four hours on this 5.4 mm2 die in run f02 (runs/f02.rst)
 extra_rules = false
 
 # message buffers and schedule table

@@ -12,9 +12,11 @@ level `cloudbank_noc`, with OpenROAD-flow-scripts.
 ![Routed block, run f03](runs/f03_routed.png)
 
 The design is **not signed off**. The RTL is frozen at commit `0faf2a6`. Run `f03`, made by `make` from an empty
-build folder (its second ECO round run by hand after a script fix, see the open items), took it through scan stitching, clock trees, routing and a two-round post-route ECO to a GDS and the
-hand-off views, with the flow's parasitic estimates fitted to the extraction that sign-off uses. Its whole sign-off run (both
-modes, every check group, recorded in `runs/signoff.csv`) passed 28 checks, slack among them (setup +0.009 ns, hold
+build folder (its second ECO round run by hand after a script fix, see the open items), took it through scan
+stitching, clock trees, routing and a two-round post-route ECO to a GDS and the hand-off views, with the flow's
+parasitic estimates fitted to the extraction that sign-off uses. Its stages ran from commits `f3127e9` to `3cb51de`
+and its sign-off from `d8b03b7` (`runs/f03.rst`). The whole sign-off run (both modes, every check group, recorded in
+`runs/signoff.csv`) passed 28 checks, slack among them (setup +0.009 ns, hold
 +0.042 ns), with DRC, LVS, equivalence, RTL match, gate simulation, crossings, power and IR drop. It ended SIGNOFF
 FAIL on `clocks` (a port skew 20 ps over and one clock pin 49 ps over, new in this run and listed in
 `signoff/pending` only after it) and OPEN on `electrical` (58 slew misses, listed). Runs `f02` and `f03` are
@@ -97,8 +99,8 @@ The specification is in `doc/`: `plan.rst` (the design, its floorplan and clocki
 
 Closed in this revision: the flow's parasitic estimates now come from a layer RC fitted to the sign-off extraction
 (`flow/layer_rc.tcl`, written by `scripts/fit_layer_rc.py`), and the ECO stage repairs in up to two rounds with an
-extraction between them. Run f03 meets setup and hold at the sign-off spread by the flow's own extraction, against
--0.827 ns at 42 endpoints in run f02. The func exception for the scan inputs is in the main constraint file, which
+extraction between them. In run f03 sign-off's slack check passes in both modes at every corner, against -0.827 ns
+at 42 endpoints in run f02, so its pending row is removed. The func exception for the scan inputs is in the main constraint file, which
 every stage and sign-off read. Open:
 
 - Sign-off of run `f03` misses electrical: 58 pins over the slew limit at the slow corner, in
