@@ -94,3 +94,9 @@ min = 5625
 [[goal]]
 figure = "bench_slot_latency_cycles"
 max = 6
+
+# outline fixed at RTL freeze: 52% starting utilization of the frozen netlist
+# (core 4,611.84 x 1,152.90 um, die 4,621.44 x 1,168.02 um = 5,397,933 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 5400000
