@@ -11,6 +11,9 @@ set dbu [$block getDbUnitsPerMicron]
 set gap [expr {int(($::env(CBN_MACRO_HALO) + 3.0) * $dbu)}]
 
 # Collect, for every read register, the places of the data pins that reach it
+#
+# Registers gathered at the middle of their port crowded Metal3 and Metal5 there in run f03, so each
+# now takes the place of its own data pins.
 set targets [dict create]
 set cells [dict create]
 set groups 0
@@ -18,39 +21,34 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   foreach port {A B} {
-    set outputs [get_pins -quiet "[$inst getName]/${port}_DOUT*"]
-    if {[llength $outputs] == 0} continue
-
-    # Find the middle of the port's data pins, and step out of the halo from the nearer edge
-    set sum_x 0
-    set sum_y 0
     set count 0
+    set registers [dict create]
     foreach iterm [$inst getITerms] {
-      if {![string match "${port}_DOUT*" [[$iterm getMTerm] getName]]} continue
+      set pin_name [[$iterm getMTerm] getName]
+      if {![string match "${port}_DOUT*" $pin_name]} continue
       lassign [$iterm getAvgXY] found x y
       if {!$found} continue
-      incr sum_x $x
-      incr sum_y $y
+      set pin [get_pins -quiet "[$inst getName]/$pin_name"]
+      if {[llength $pin] == 0} continue
+
+      # Step out of the halo from the nearer edge
+      if {$y - [$box yMin] <= [$box yMax] - $y} {
+        set y [expr {[$box yMin] - $gap}]
+      } else {
+        set y [expr {[$box yMax] + $gap}]
+      }
+      foreach cell [cbn_read_registers $pin] {
+        set name [get_full_name $cell]
+        dict lappend targets $name [list $x $y]
+        dict set cells $name $cell
+        dict set registers $name 1
+      }
       incr count
     }
     if {$count == 0} continue
-    set x [expr {$sum_x / $count}]
-    set y [expr {$sum_y / $count}]
-    if {$y - [$box yMin] <= [$box yMax] - $y} {
-      set y [expr {[$box yMin] - $gap}]
-    } else {
-      set y [expr {[$box yMax] + $gap}]
-    }
-
-    set registers [cbn_read_registers $outputs]
-    foreach cell $registers {
-      set name [get_full_name $cell]
-      dict lappend targets $name [list $x $y]
-      dict set cells $name $cell
-    }
     incr groups
-    puts [format "place_sram: %s port %s, %d read registers to (%.1f, %.1f)" [$inst getName] $port \
-      [llength $registers] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    puts [format "place_sram: %s port %s, %d data pins, %d read registers" [$inst getName] $port \
+      $count [dict size $registers]]
   }
 }
 if {$groups == 0} {
