@@ -92,6 +92,48 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "post_cts: $::cbn_skew_inserted delay cells and $::cbn_skew_buffered buffers on read register clocks"
 estimate_parasitics -placement
 
+# Bring the port registers into their window
+#
+# Sign-off holds every register on a port path within 500 ps of its clock's mean arrival there, and the
+# tree builder does not balance that set on its own (run f03 had two clk_noc port registers 520 ps
+# early at the slow corner). Each port register more than 250 ps early gets delay cells on its own clock
+# pin, as many as bring it nearest the mean, and the rest of the window is left for routing. The scan
+# ports are left out, because func holds them by case analysis.
+set ::cbn_window 0.25
+set ::cbn_window_inserted 0
+set port_registers [dict create]
+foreach pin [cbn_port_register_clock_pins] {
+  set clock [get_property $pin clocks]
+  if {[llength $clock] != 1} continue
+  dict set port_registers [get_full_name $clock] [get_full_name $pin] $pin
+}
+dict for {clock pins} $port_registers {
+  set sum 0.0
+  dict for {name pin} $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  set mean [expr {$sum / [dict size $pins]}]
+  set early 0
+  set late 0
+  dict for {name pin} $pins {
+    set offset [expr {$mean - [get_property $pin arrival_max_rise]}]
+    if {$offset < -$::cbn_window} { incr late }
+    if {$offset <= $::cbn_window} continue
+    set stages [expr {max(1, int(round($offset / $::cbn_skew_step)))}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set index $::cbn_window_inserted
+      insert_buffer -buffer_cell $::cbn_skew_cell -load_pins $pin \
+        -buffer_name cbn_port_skew_$index -net_name cbn_port_skew_net_$index
+      incr ::cbn_window_inserted
+    }
+    incr early
+  }
+  puts [format "post_cts: %s, %d port registers, mean clock arrival %.3f ns, %d more than %.2f ns early, %d late" \
+    $clock [dict size $pins] $mean $early $::cbn_window $late]
+}
+puts "post_cts: $::cbn_window_inserted delay cells on port register clocks"
+estimate_parasitics -placement
+
 # Repair setup and hold, then legalize
 repair_timing_helper
 detailed_placement

@@ -43,3 +43,47 @@ proc cbn_drives_port {cell} {
   }
   return 0
 }
+
+# Find the clock pins of the registers on port paths, through any gates between
+#
+# The scan inputs and the reset ports are left out: in func they reach no register but their
+# synchronizers, and a search through the synchronizer bypass would reach every register of the domain.
+# The scan outputs stay in, because the last register of each chain drives one in func too.
+proc cbn_port_register_clock_pins {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set seen [dict create INPUT {} OUTPUT {}]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ([string match scan_* $name] && ![string match scan_out* $name]) || [string match *rst_n $name] || $name eq "presetn"} continue
+    if {[llength [get_clocks -quiet $name]]} continue
+    set frontier [list [get_nets [$net getName]]]
+    set side [$bterm getIoType]
+    set forward [expr {$side eq "INPUT"}]
+    while {[llength $frontier]} {
+      set next {}
+      foreach net $frontier {
+        set direction [expr {$forward ? "input" : "output"}]
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == $direction"] {
+          set cell [get_cells -of_objects $pin]
+          set key [get_full_name $cell]
+          if {[dict exists $seen $side $key]} continue
+          dict set seen $side $key 1
+          set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
+          if {[llength $clock_pin] == 1} {
+            dict set found [get_full_name $clock_pin] $clock_pin
+          }
+          if {[llength $clock_pin]} continue
+          set other [expr {$forward ? "output" : "input"}]
+          foreach next_pin [get_pins -quiet -of_objects $cell -filter "direction == $other"] {
+            set next_net [get_nets -quiet -of_objects $next_pin]
+            if {[llength $next_net]} { lappend next $next_net }
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  return [dict values $found]
+}

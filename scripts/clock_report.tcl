@@ -48,7 +48,24 @@ proc arrival {pin} {
 
 puts "clock_report: stage $::env(CBN_STAGE), corner $corner, placement parasitics"
 
+proc report_insertion {clock label values} {
+  set values [lsort -real $values]
+  set count [llength $values]
+  if {$count == 0} return
+  set sum 0.0
+  foreach value $values { set sum [expr {$sum + $value}] }
+  set low [lindex $values 0]
+  set high [lindex $values end]
+  set p01 [lindex $values [expr {int(0.01 * ($count - 1))}]]
+  set p99 [lindex $values [expr {int(0.99 * ($count - 1))}]]
+  puts [format "clock_report: %-8s %-14s %6d sinks, insertion min %.3f mean %.3f max %.3f ns, skew %.3f ns (1%% to 99%%: %.3f ns)" \
+    $clock $label $count $low [expr {$sum / $count}] $high [expr {$high - $low}] [expr {$p99 - $p01}]]
+}
+
 # Insertion delay and skew at the register clock pins of each clock, macros apart
+#
+# Registers behind the delay cells of flow/post_cts.tcl (read registers and early port registers) are
+# late by design, so they are reported apart from the rest of the tree as well as with it.
 foreach clock {clk_noc clk_host pclk} {
   set pins [all_registers -clock $clock -clock_pins]
   if {[llength $pins] == 0} {
@@ -56,6 +73,8 @@ foreach clock {clk_noc clk_host pclk} {
     continue
   }
   set values {}
+  set tree {}
+  set delayed {}
   foreach pin $pins {
     # Macros are reported against their read registers below
     if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
@@ -65,17 +84,16 @@ foreach clock {clk_noc clk_host pclk} {
       continue
     }
     lappend values $value
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] && [string match *cbn_*_skew* [get_full_name $driver]]} {
+      lappend delayed $value
+    } else {
+      lappend tree $value
+    }
   }
-  set values [lsort -real $values]
-  set count [llength $values]
-  set sum 0.0
-  foreach value $values { set sum [expr {$sum + $value}] }
-  set low [lindex $values 0]
-  set high [lindex $values end]
-  set p01 [lindex $values [expr {int(0.01 * ($count - 1))}]]
-  set p99 [lindex $values [expr {int(0.99 * ($count - 1))}]]
-  puts [format "clock_report: %-8s %6d sinks, insertion min %.3f mean %.3f max %.3f ns, skew %.3f ns (1%% to 99%%: %.3f ns)" \
-    $clock $count $low [expr {$sum / $count}] $high [expr {$high - $low}] [expr {$p99 - $p01}]]
+  report_insertion $clock "all" $values
+  report_insertion $clock "tree" $tree
+  report_insertion $clock "delay cells" $delayed
 }
 
 source $::env(CBN_ROOT)/flow/sram_procs.tcl
