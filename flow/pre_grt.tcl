@@ -63,7 +63,84 @@ if {$::cbn_diodes == 0} {
   error "pre_grt: no SRAM pin found for antenna diodes"
 }
 
-# Connect and legalize the diodes
+# Buffer trees on held inputs
+#
+# buffer_ports leaves out inputs under case analysis, so scan_mode reached the bypass gates of the three
+# reset synchronizers over 1.3 mm without a buffer (2.97 ns of slew in run f03). Give every input port
+# whose net is not a single buffer a buffer beside each unit that it reaches, at most eight loads to a
+# buffer, and one buffer at the port that drives them.
+set ::cbn_port_buffers 0
+proc cbn_buffer_port {port} {
+  set bterm [$::cbn_block findBTerm [get_full_name $port]]
+  if {[$bterm getNet] eq "NULL"} return
+  set net [get_nets [[$bterm getNet] getName]]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] == 0} return
+  set cells [get_cells -quiet -of_objects $loads]
+  if {[llength $loads] == 1 && [get_property [get_lib_cells -of_objects $cells] is_buffer]} return
+  set groups [dict create]
+  foreach pin $loads {
+    set unit [lindex [split [get_full_name [get_cells -of_objects $pin]] /] 0]
+    dict lappend groups $unit $pin
+  }
+  set dbu [$::cbn_block getDbUnitsPerMicron]
+  set box [$bterm getBBox]
+  set port_x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set port_y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+
+  # Drive up to eight loads of one unit from one buffer at the port
+  if {[llength $loads] <= 8 && [dict size $groups] == 1} {
+    set index $::cbn_port_buffers
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list $port_x $port_y] \
+      -buffer_name cbn_port_root_$index -net_name cbn_port_root_net_$index
+    incr ::cbn_port_buffers
+    puts "pre_grt: [get_full_name $port] buffered, [llength $loads] loads"
+    return
+  }
+
+  set branches {}
+  dict for {unit pins} $groups {
+    for {set first 0} {$first < [llength $pins]} {incr first 8} {
+      set chunk [lrange $pins $first [expr {$first + 7}]]
+      set sum_x 0
+      set sum_y 0
+      foreach pin $chunk {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [expr {double($sum_x) / [llength $chunk] / $dbu}]
+      set y [expr {double($sum_y) / [llength $chunk] / $dbu}]
+      set index $::cbn_port_buffers
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $chunk -location [list $x $y] \
+        -buffer_name cbn_port_branch_$index -net_name cbn_port_branch_net_$index
+      set branch_net [get_nets -of_objects [lindex $chunk 0]]
+      set branch [get_cells -of_objects [get_pins -of_objects $branch_net -filter "direction == output"]]
+      lappend branches [get_pins -of_objects $branch -filter "direction == input"]
+      incr ::cbn_port_buffers
+    }
+  }
+
+  set index $::cbn_port_buffers
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $branches -location [list $port_x $port_y] \
+    -buffer_name cbn_port_root_$index -net_name cbn_port_root_net_$index
+  incr ::cbn_port_buffers
+  puts "pre_grt: [get_full_name $port] buffered, [llength $loads] loads in [llength $branches] branches"
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach port [get_ports -quiet * -filter "direction == input"] {
+  if {[get_full_name $port] in $clock_ports} continue
+  cbn_buffer_port $port
+}
+puts "pre_grt: $::cbn_port_buffers buffers on held inputs"
+
+# Connect and legalize the diodes and buffers
 global_connect
 detailed_placement
 check_placement -verbose
