@@ -62,7 +62,73 @@ proc cbn_repair_design {label} {
     set misses $after
   }
 }
+# Strengthen the drivers of the nets that the extraction finds over their slew limit
+#
+# repair_design judges a net by its own estimate once it has touched it, and in run f03 it counted 58
+# extracted slew misses as repaired in both rounds. A buffer or inverter on such a net takes the largest
+# cell of its kind; any other driver gets a sg13g2_buf_8 beside it. Nets driven by ports are left to
+# the buffers that pre_grt.tcl places.
+proc cbn_extracted_slew_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set port [[ord::get_db_block] findBTerm $name]
+      if {$port eq "NULL"} { error "eco: slew report names $name, which is neither pin nor port" }
+      set net [get_nets [[$port getNet] getName]]
+    }
+    if {[llength $net]} { dict set nets [get_full_name $net] $net }
+  }
+  return [dict values $nets]
+}
+proc cbn_strengthen_drivers {} {
+  set resized 0
+  set buffered 0
+  set skipped 0
+  foreach net [cbn_extracted_slew_nets] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      incr skipped
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set library [get_lib_cells -of_objects $cell]
+    if {[get_property $library is_buffer] || [get_property $library is_inverter]} {
+      regexp {^(.*)_[0-9]+$} $master -> family
+      set strongest $master
+      set drive 0
+      foreach candidate [get_lib_cells -quiet */${family}_*] {
+        set name [get_name $candidate]
+        if {[get_property $candidate dont_use] || ![regexp {_([0-9]+)$} $name -> strength]} continue
+        if {$strength > $drive} {
+          set drive $strength
+          set strongest $name
+        }
+      }
+      if {$strongest ne $master} {
+        replace_cell [get_full_name $cell] $strongest
+        incr resized
+        continue
+      }
+    }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name cbn_slew_buffer -net_name cbn_slew_net
+    incr buffered
+  }
+  puts "eco: extracted slew misses, $resized drivers resized, $buffered buffered, $skipped nets without a cell driver"
+}
 global_route -start_incremental
+cbn_strengthen_drivers
 cbn_repair_design "before the timing repair"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
