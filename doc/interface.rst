@@ -83,7 +83,9 @@ behind the time register, so all readers agree in every cycle. The position with
 ``k`` bits of the time.
 
 E0 of a slot is the first cycle ``n`` in which the low ``k`` bits of ``R(n)`` reach or pass the slot instant. The
-dispatcher compares the time register itself, in cycle E0 - 5, and every later stage counts cycles, not ticks.
+dispatcher compares the time register itself, in cycle E0 - 5, and every later stage counts cycles, not ticks. It
+reads bits 52 to 32 from a copy of its own that loads the same next value as the time register, so that the copy can be
+placed at the dispatcher. The copy always equals the time register.
 
 ========  ====================================================================================================
 Edge      Register loaded at the edge that ends the cycle
@@ -256,9 +258,12 @@ Configuration and enable
 sets ``ENABLE`` may also set every other field in the same write. While the port is on, a write with bit 0 clear
 clears ``ENABLE`` and leaves the other fields unchanged, and a write with bit 0 set is refused.
 
-The NoC side keeps its own copy of the configuration. It loads the copy when it sees the synchronized ``ENABLE``
-high and drops it when it sees it low, but only in a cycle in which no slot of that port is in progress (from the
-slot's E0 - 3 to its last buffer access). A slot whose E0 - 3 comes after the change uses the new setting.
+The NoC side makes the port active when it sees the synchronized ``ENABLE`` high and inactive when it sees it low,
+but only in a cycle in which no slot of that port is in progress (from the slot's E0 - 3 to its last buffer access).
+A slot whose E0 - 3 comes after the change uses the new setting. The NoC side keeps no copy of the other fields. It
+reads them from ``CFG`` in the host domain without a synchronizer and acts on them only while the port is active
+and when it makes the port active, which is why ``CFG`` may change only while the port is off. Registers of the NoC
+side that sample the fields of a port that is off can catch a change in mid-cycle, and their values are not used.
 ``ACTIVE`` follows ``ENABLE`` within 12 ``clk_host`` cycles when no slot of the port is in progress. Disabling a
 port does not move its ring pointers, its ``NBW`` counter or its buffer select, so you must drain a ring before you
 give it another ``DEPTH`` or ``LENGTH``. It does clear the message-present flag of a send state port.
@@ -758,8 +763,17 @@ samples a mixture of old and reset values or a change inside its setup window. B
 synchronized reset. Until a domain enters reset it works normally, and a transfer in progress is cut off at that
 edge. Hold every reset low for at least 100 ns with all three clocks running, so that the other domains see it. Each
 domain learns the state of the others through synchronizers, and the crossing state between two domains (``NBW``
-counters, ring pointers, buffer select, flip and snapshot handshakes, the NoC copies of the port configuration) is
-held at its reset value while either side is in reset and until its release has crossed to the other side.
+counters, ring pointers, buffer select, flip and snapshot handshakes, the active flag of each port) is held at its
+reset value while either side is in reset and until its release has crossed to the other side.
+
+Each interface learns that the other domain has entered reset from an up flag, ``NOC_UP`` on the host side and its
+counterpart on the NoC side. The other domain's reset clears the flag's synchronizer at once, so the register after
+it drops the flag at the first rising edge of its own clock, one edge before a register reset of the other domain
+can show through a data synchronizer. When the reset comes inside the setup window of that edge, the register can
+be metastable and resolve either way, and the flag then drops at the first or the second edge. The register has the
+slack of the paths that it drives to resolve before the next edge samples it, and no further stage follows it,
+because that stage would let the data synchronizers show the reset first. Each reset is seen once, with
+``NOC_RESET`` set and one release counted in ``NOC_RESETS``.
 
 ========================  ==========================================================================================
 Port                      While the NoC domain alone is in reset
@@ -791,7 +805,7 @@ transfer whose address phase is in the first two ``clk_host`` cycles after ``hos
 is still in reset. It is ignored and answered OKAY with no wait state, as AHB-Lite requires of a slave in reset, so
 the core cluster's master, which is released by the same pin through an equal synchronizer, must not start earlier.
 From the third cycle on, transfers are served. Until the NoC side has seen the release (at most 4 ``clk_noc``
-cycles), the NoC copies stay off, which only delays ``ACTIVE``.
+cycles), the NoC side keeps every port inactive, which only delays ``ACTIVE``.
 
 ========================  ==========================================================================================
 Port                      While the APB domain alone is in reset
@@ -802,7 +816,9 @@ links, ``tref_*``, host   unaffected, the schedule, the check and a pending swap
 
 An access cut off by ``presetn`` has no effect unless the NoC side had already performed it. The schedule registers
 live in the NoC domain and keep their values. An access whose setup phase is in the first three ``pclk`` cycles after
-``presetn`` rises is refused with ``apb_pslverr``, and from the fourth cycle on accesses are served.
+``presetn`` rises is refused with ``apb_pslverr``, and from the fifth cycle on accesses are served. An access in the
+fourth cycle is served, unless ``presetn`` rises so close to a ``pclk`` edge that the synchronizer takes the rise
+one edge late. It is then refused.
 
 Collisions and order
 --------------------

@@ -7,6 +7,7 @@ module cbn_sched #(
   input  logic                scan_en,
 
   input  logic [63:0]         time_now,
+  input  logic [20:0]         time_dispatch,
   output cbn_pkg::src_cmd_t   src_cmd [6],
   output cbn_pkg::dst_cmd_t   dst_cmd [6],
   output logic                schedule_running,
@@ -212,7 +213,7 @@ module cbn_sched #(
   cbn_sched_dispatch u_dispatch (
     .clk          (clk_noc),
     .rst_n        (noc_rst_n),
-    .time_low     (time_now[20:0]),
+    .time_low     (time_dispatch),
     .run_request  (run_request),
     .active_k     (load_k),
     .ahead        (ahead),

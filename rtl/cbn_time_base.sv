@@ -14,6 +14,7 @@ module cbn_time_base #(
   input  logic                           schedule_running,
   input  logic                           clear_counters,
   output logic [63:0]                    time_now,
+  output logic [20:0]                    time_dispatch,
   output logic [READERS-1:0][63:0]       time_branch,
   output logic [31:0]                    tref_rate,
   output logic                           offset_busy,
@@ -214,6 +215,7 @@ module cbn_time_base #(
   );
 
   // time register
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       time_register <= '0;
@@ -225,6 +227,23 @@ module cbn_time_base #(
   end
 
   assign time_now = time_register[95:32];
+
+  // The dispatcher compares the time's low bits every cycle, and with the time register shared by the adder,
+  // the loader and the broadcast tree it was placed a millimetre away (worst func path of run f03, +0.009 ns).
+  // This copy takes the same next value, so it always equals time_register[52:32]. Both registers carry keep,
+  // which stops synthesis from merging them.
+
+  // dispatcher copy
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_dispatch <= '0;
+    end else if (step_load) begin
+      time_dispatch <= set_value[20:0];
+    end else begin
+      time_dispatch <= next_sum[52:32];
+    end
+  end
 
   // The increment is 1.0 plus the rate, so its low word is the rate sign-extended to 32 bits.
   assign tref_rate = increment[31:0];

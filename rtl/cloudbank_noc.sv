@@ -106,6 +106,7 @@ module cloudbank_noc #(
   logic apb_reset_n;
 
   logic [63:0]              time_now;
+  logic [20:0]              time_dispatch;
   logic [READERS-1:0][63:0] time_branch;
   logic [31:0]              tref_rate;
   logic                     offset_busy;
@@ -185,6 +186,7 @@ module cloudbank_noc #(
     .schedule_running(schedule_running),
     .clear_counters  (clear_counters[0]),
     .time_now        (time_now),
+    .time_dispatch   (time_dispatch),
     .time_branch     (time_branch),
     .tref_rate       (tref_rate),
     .offset_busy     (offset_busy),
@@ -209,6 +211,7 @@ module cloudbank_noc #(
     .noc_rst_n       (noc_reset_n),
     .scan_en         (scan_en),
     .time_now        (time_now),
+    .time_dispatch   (time_dispatch),
     .src_cmd         (src_cmd),
     .dst_cmd         (dst_cmd),
     .schedule_running(schedule_running),
