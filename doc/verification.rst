@@ -50,7 +50,10 @@ Run              What it checks                                                 
                  differing from the port's length at source and destination with the neighbouring
                  buffers unchanged, the send state port flip protocol with a refused write, nothing
                  sent before the first flip, the counter read throughout a complete, a short and a
-                 complete message and held to the model's counter history
+                 complete message and held to the model's counter history. ``CFG`` of a send and a
+                 receive port rewritten in every host access while they are off and their slots
+                 run, with nothing sent, stored or counted, then both on again with their own
+                 ``CFG``
 ``event_rings``  Receive rings to full with overflow counted, an empty send ring sending nothing,    R4
                  ring pointers, ``RING_CMD`` refusals, a send ring and a receive ring on every
                  interface, switched off and on again with both pointers past the ring size
@@ -73,12 +76,15 @@ Run              What it checks                                                 
                  with the time model in every cycle
 ``resets``       Each reset alone in mid-traffic and mid-slot, the first access after each release,  R4, R12, P3,
                  APB reads set up in the second, third and fourth ``pclk`` cycle after
-                 ``presetn`` rises, ``COUNT`` refused and the other port registers at their reset    P5
+                 ``presetn`` rises, and in the third, fourth and fifth after a rise 0.1 ns after a   P5
+                 ``pclk`` edge, ``COUNT`` refused and the other port registers at their reset
                  values on every host during a NoC reset, links low in NoC reset, ``NOC_RESETS``
-                 across a NoC reset inside one NBW read, other ports' messages unchanged across a
-                 NoC reset in mid-write, every reset pin falling in mid-cycle while an output of
-                 its domain (``irq`` of host 1, ``apb_pslverr``, ``tref_time``) is away from its
-                 reset value, a send state port with half a message after a NoC reset
+                 across a NoC reset inside one NBW read, NoC resets entering at each of the five
+                 phases of ``clk_noc`` against ``clk_host`` with ``NOC_RESET`` set and one release
+                 counted each time, other ports' messages unchanged across a NoC reset in
+                 mid-write, every reset pin falling in mid-cycle while an output of its domain
+                 (``irq`` of host 1, ``apb_pslverr``, ``tref_time``) is away from its reset value,
+                 a send state port with half a message after a NoC reset
 ``links``        A length error on every port of every interface and ``COUNT`` cleared port by       R5
                  port, ready low in mid-slot at a system output (drops and time of the last loss),
                  a partner dropping valid in mid-slot (short message left uncommitted and counted)
@@ -144,12 +150,80 @@ Run                First failing lines on the RTL of commit cec2c13
                    port without a message``
 =================  =======================================================================================
 
+Reset edges and port configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three behaviours at the clock-domain crossings are stated in the interface specification (Resets of one domain,
+Configuration and enable) rather than changed in the RTL, and the ``resets`` and ``state_ports`` runs check them.
+
+The APB domain leaves reset at the second or third ``pclk`` edge after ``presetn`` rises, depending on when the
+synchronizer's first stage resolves, and the slave counts three more edges before it serves. An access in the
+fourth cycle is therefore served when the rise is taken on time and refused when it is taken one edge late, and
+accesses are served from the fifth cycle on. No edge count in the RTL can remove that cycle of doubt, and a shorter
+count would serve the third cycle. The ``resets`` run raises ``presetn`` 0.1 ns after a rising ``pclk`` edge, which
+the synchronizer takes as it takes a rise just before that edge whose first stage resolves late, and counts the
+cycles from that edge.
+
+The NoC side reads the ``CFG`` fields of a port from the host domain in place and uses them only while the port is
+active or is being made active. Holding a NoC copy at zero while the port is off would put a mask in front of every
+field of every port. In run ``f03`` the fields reach 29 groups of NoC registers over 8,064 crossing paths, and the
+values that these registers take while the port is off are not used. The crossing check takes the fields as a
+static crossing with that reason (``signoff/cloudbank_noc.toml``). The ``state_ports`` run rewrites ``CFG`` of
+interface 0 port 1 (send) and interface 1 port 1 (receive) 120 times each over 600 NoC cycles while both are off and
+their slots run. The writes go through both directions and types, every depth, the lengths of the slots and bases
+inside the neighbouring regions.
+
+Each interface's up flag is cleared by the other domain's reset at once, so the register that samples it can be
+metastable when that reset meets its clock edge. A further stage would drop the flag at the same edge as the data
+synchronizers show the reset, or one edge after them. For one cycle a buffer select, ring pointer or handshake
+toggle could then be taken from its reset value, which is a spurious flip, ring entry or handshake on the NoC side
+and a spurious status bit on the host side. Keeping the order with a stage on every data synchronizer as well would
+move the ``NBW`` read timing and the other latencies of the specification. The register is instead left to resolve
+within the slack of the paths that it drives. The slacks below were taken with OpenSTA from the hand-off views of
+run ``f03`` (netlist, slow-corner SPEF and the func SDC that the flow wrote). No failure rate was worked out,
+because the kit's Liberty models give no metastability time constant for their flip-flops.
+
+=======================================  ==========  ======================================================
+Register                                 Slack (ns)  Worst endpoint
+=======================================  ==========  ======================================================
+host-up flag of the NoC ports            0.52        ``adopt_entry`` of interface 0
+``noc_up`` of the host side              1.38        ``phase``, ``hreadyout`` and ``hresp`` of interface 1
+host-up flag of the receive engine       2.56        ``received`` of interface 1
+host-up flag of the send engine          3.25        ring pointer of interface 0 port 7
+``noc_ready`` of the APB slave           15.73       ``apb_wdata``
+=======================================  ==========  ======================================================
+
+The ``resets`` run enters a NoC reset at each of the five phases of ``clk_noc`` against ``clk_host`` (the reset
+reaches the flag's synchronizer from 0.2 ns to 8.2 ns after a ``clk_host`` edge) and checks ``NOC_RESET`` and
+``NOC_RESETS`` after each.
+
+To show that the runs can fail, the two new checks were run against the old statement and against a planted fault.
+The fault was put in a copy of the RTL. It takes a receive port that is off as on while its ``CFG`` says event.
+
+==========================================  ==================  ================================================
+Case                                        Bench of 86ea3f4    This bench
+==========================================  ==================  ================================================
+``resets``, fourth cycle after a late rise  not checked         FAIL when served is expected (the old bound),
+                                                                ``APB read set up in pclk cycle 4 after a late
+                                                                presetn rise: pslverr 1``, PASS when refused is
+                                                                expected
+``state_ports`` with the planted fault      PASS                FAIL with 3 errors, first ``destination port off
+                                                                counted: COUNT 0000000f, before 0000000e``
+``state_ports`` and ``resets`` on the RTL   PASS                PASS
+==========================================  ==================  ================================================
+
+On the unchanged RTL of commit 86ea3f4 with this bench, sign-off's ``bench`` check passed all twelve runs (17 of 17
+items, 23 s including the build, 6.1 s of simulation), ``coverage`` passed at 98.0% of lines and 94.8% of
+branches, ``mutants`` caught 28 of 30 and 18 of 20 in control logic as before, and the four-state reset check
+passed. On the synthesized and final netlists of run ``f03``, which come from the same RTL, ``gatesim`` passed 24 of
+24 items with this bench, and ``crossings`` passed on the final netlist (15 of 15).
+
 Netlists and scan
 ~~~~~~~~~~~~~~~~~
 
 The whole sign-off runs of runs ``f02`` and ``f03`` passed ``gatesim`` (24 of 24 items): every run on the synthesized and on the
 final netlist, from three random starts and from all ones. It passed ``equiv`` and ``crossings`` on the final
-netlist, and ``coverage`` at 97.2% of lines and 93.6% of branches. ``make scan-sim`` shifted a pattern through all
+netlist, and ``coverage``, at 98.0% of lines and 94.8% of branches in ``f03``. ``make scan-sim`` shifted a pattern through all
 eight chains of the final netlist of ``f03`` (as of ``f02`` before it) and saw every bit leave after exactly its chain's length:
 
 .. code-block:: text
@@ -218,22 +292,16 @@ interface rather than a few. The four survivors change nothing that a run of the
 * ``!noc_up_last`` inverted in the ``NOC_RESETS`` update moves the increment one ``clk_host`` cycle later than the
   rise of ``NOC_UP``. Only a read or a ``RING_CMD`` judged in exactly that cycle could see it.
 
-What was not run: coverage (taken from RTL freeze on), the bench on the synthesized and final netlists, and the
-scan shift simulation.
+Coverage, the bench on the netlists and the scan shift simulation ran for run ``f03``, whose whole sign-off ran from
+commit d8b03b7. ``coverage`` passed at 98.0% of lines and 94.8% of branches, ``gatesim`` passed 24 of 24 items on
+the synthesized and final netlists, and ``mutants`` passed again. ``make scan-sim`` passed on the final netlist of
+``f03`` (see Netlists and scan).
 
 Known weaknesses
 ----------------
 
 These were found by reasoning or by unit tests and are not covered by a failing test yet.
 
-* An APB access in the fourth ``pclk`` cycle after ``presetn`` rises is refused when the reset synchronizer's first
-  stage resolves late, one cycle later than the specification's bound.
-* The receive and send engines register a port's ``CFG`` fields every cycle from the host domain and rely on them
-  being stable while the port is active. The specification only lets ``CFG`` change while ``ENABLE`` and ``ACTIVE``
-  are 0, so the values are settled, but the NoC copy is not held at zero while the port is off, and the crossing
-  is not yet described to the crossing check.
-* The register after each peer-up synchronizer is used without a further stage, so a reset edge that meets its
-  clock edge can leave it metastable for one cycle.
 * A slot of length 0 would match a port whose ``LENGTH`` is 0. Check rule 4 keeps such slots out of every accepted
   table, so the case cannot arise from a checked table.
 * A send event ring's read pointer advances at the edge of the last read rather than the edge after it, so that a

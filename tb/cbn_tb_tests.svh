@@ -447,6 +447,8 @@
       int unsigned value;
       int unsigned region_before[$];
       int unsigned region_after[$];
+      int unsigned source_count;
+      int unsigned destination_count;
       bit error;
 
       t = new(8);
@@ -545,6 +547,39 @@
       readers_stop = 1'b1;
       noc_wait(400);
       if (refused_reads == 0) fail("no racing read was refused");
+
+      // rewrite CFG of a source and a destination port while they are off, through their slots
+      wait_position(8, 100, 150);
+      fork
+        disable_port(0, 1);
+        disable_port(1, 1);
+      join
+      ahb_read(0, host_port(1, PORT_COUNT), source_count);
+      ahb_read(1, host_port(1, PORT_COUNT), destination_count);
+      fork
+        churn_off_port(0, 1, 600);
+        churn_off_port(1, 1, 600);
+      join
+      ahb_read(0, host_port(1, PORT_COUNT), value);
+      if (value != source_count) fail($sformatf("source port off counted: COUNT %h, before %h", value, source_count));
+      ahb_read(1, host_port(1, PORT_COUNT), value);
+      if (value != destination_count) begin
+        fail($sformatf("destination port off counted: COUNT %h, before %h", value, destination_count));
+      end
+      ahb_read(1, host_port(1, PORT_NBW), value);
+      if (value[15:0] != 1) fail($sformatf("destination port off: NBW %0d", value[15:0]));
+
+      // switch both on again with their own CFG, which the next slots use
+      wait_position(8, 100, 150);
+      fork
+        configure_port(0, 1, DIR_TX, TYPE_STATE, 0, 16, 8);
+        configure_port(1, 1, DIR_RX, TYPE_STATE, 0, 9, 8);
+      join
+      fork
+        wait_port_active(0, 1);
+        wait_port_active(1, 1);
+      join
+      wait_cluster_cycles(2);
       stop_schedule();
 
       // length errors at the destination and at the source, and untouched neighbours
@@ -567,6 +602,22 @@
       final_state_port(1, 2);
       $display("BENCH %0d NBW reads accepted, %0d refused", accepted_reads, refused_reads);
       test_nbw_parity();
+    endtask
+
+    // Rewrite the CFG of a port that is off in back-to-back writes for the given number of NoC cycles. The
+    // fields run through both directions and types, every depth, the lengths of the port's slots and bases
+    // inside its neighbours' regions.
+    task churn_off_port(int h, int p, int cycles);
+      longint last_cycle;
+      int writes;
+      last_cycle = noc_cycle + cycles;
+      writes = 0;
+      while (noc_cycle < last_cycle) begin
+        ahb_write(h, host_port(p, PORT_CFG), cfg_word(1'b0, writes[0], writes[1], writes % 8, (writes * 9) % 48,
+                                                      1 + writes % 9));
+        writes++;
+      end
+      $display("BENCH host %0d port %0d CFG rewritten %0d times while off", h, p, writes);
     endtask
 
     // Take each port of one interface through the send state protocol without slots: the buffer in use refused,
@@ -1521,20 +1572,28 @@
       end
     endtask
 
-    // Pulse presetn from a falling pclk edge, then set up one APB read in the given pclk cycle after the rise
-    task apb_reset_access(int cycle, bit refused);
+    // Pulse presetn, then set up one APB read in the given pclk cycle after the rise. The rise comes at a falling
+    // pclk edge, or with late set 0.1 ns after a rising edge, which the synchronizer takes as it takes a rise just
+    // before that edge when its first stage resolves late. Cycles are counted from that rising edge.
+    task apb_reset_access(int cycle, bit refused, bit late = 1'b0);
       int unsigned value;
       bit error;
       int waits;
+      string rise;
       @(negedge pclk);
       presetn = 1'b0;
       repeat (6) @(negedge pclk);
+      if (late) begin
+        @(posedge pclk);
+        #0.1;
+      end
       presetn = 1'b1;
       repeat (cycle - 1) @(negedge pclk);
       apb_access(1'b0, APB_STATUS, 0, value, error, waits);
-      $display("BENCH APB read set up in pclk cycle %0d after presetn rose: pslverr %b", cycle, error);
-      if (error != refused) fail($sformatf("APB read set up in pclk cycle %0d after presetn rose: pslverr %b", cycle,
-                                           error));
+      rise = late ? "late " : "";
+      $display("BENCH APB read set up in pclk cycle %0d after a %spresetn rise: pslverr %b", cycle, rise, error);
+      if (error != refused) fail($sformatf("APB read set up in pclk cycle %0d after a %spresetn rise: pslverr %b",
+                                           cycle, rise, error));
     endtask
 
     // Access APB and a host in the first cycle after a release; both must finish without a stall
@@ -1651,6 +1710,11 @@
       apb_reset_access(2, 1'b1);
       apb_reset_access(3, 1'b1);
       apb_reset_access(4, 1'b0);
+
+      // a rise taken one edge late moves the first served cycle to the fifth
+      apb_reset_access(3, 1'b1, 1'b1);
+      apb_reset_access(4, 1'b1, 1'b1);
+      apb_reset_access(5, 1'b0, 1'b1);
       wait_cluster_cycles(2);
       apb_read(APB_STATUS, value);
       if (!value[STATUS_RUNNING]) fail("schedule stopped by the APB reset");
@@ -1779,6 +1843,16 @@
         fail($sformatf("NBW %h and %h, expected NOC_RESETS %0d and %0d", first, second, noc_resets - 1, noc_resets));
       end
       if (first[19:0] == second[19:0]) fail("NBW read across a NoC reset would be accepted");
+
+      // enter NoC resets at each of the five phases of clk_noc against clk_host
+      for (int phase = 0; phase < 5; phase++) begin
+        ahb_write(1, HOST_IRQ_STATUS, 32'h1000_0000);
+        do @(negedge clk_noc); while (noc_cycle % 5 != phase);
+        pulse_noc_reset();
+        ahb_read(1, HOST_IRQ_STATUS, value);
+        if (!value[28]) fail($sformatf("NOC_RESET not set by a NoC reset at phase %0d, IRQ_STATUS %h", phase, value));
+        check_noc_resets($sformatf("after a NoC reset at phase %0d", phase));
+      end
       noc_wait(300);
       test_no_message_after_reset();
 
