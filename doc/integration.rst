@@ -146,13 +146,30 @@ outside reflects its position across the island.
 Power
 -----
 
-The block uses Metal1 to TopMetal1. Its supply pins (``VDD``, ``VSS``) are the vertical TopMetal1 straps that
-run across the whole core, and it has nothing on TopMetal2. The chip grid owns TopMetal2 over the block and
-connects to the TopMetal1 straps by vias wherever they cross.
+The block uses Metal1 to TopMetal1. Its supply pins (``VDD``, ``VSS``) are the vertical TopMetal1 straps, 2.2 um
+wide at a 75.6 um pitch, that run across the whole core, and it has nothing on TopMetal2. The chip grid owns
+TopMetal2 over the block and connects to the TopMetal1 straps by vias wherever they cross. The block assumes
+horizontal chip-grid straps on TopMetal2 at the same 75.6 um pitch, with ``VDD`` and ``VSS`` alternating 37.8 um
+apart. A coarser chip grid must be checked again at its own crossings.
 
-The block's static drop limit is 3% of the supply per rail, measured from its TopMetal1 pins to the cell and macro
-supply pins with the pins taken as ideal sources. The drop of the chip grid from the pads to those pins adds to it,
-and the chip budget must keep its share apart from the block's 3%.
+The block's static drop limit is 3% of the supply per rail, measured from the crossings with the chip grid to the
+cell and macro supply pins, with each crossing taken as an ideal source. Sign-off places these sources on TopMetal1
+at the strap centres, at y = 21.16 um + n x 75.6 um for ``VSS`` and 37.8 um higher for ``VDD`` in block coordinates
+(976 points on ``VSS`` and 915 on ``VDD``). The drop of the chip grid from the pads to the crossings adds to it, and
+the chip budget must keep its share apart from the block's 3%.
+
+The figures below come from run f03's final database, sign-off ir with chip-grid sources, at the workload's 150 mW
+(``func`` mode, ``typ_1p20V_25C``).
+
+======  ===============  ==================================================
+Rail    Worst drop       Location (um)
+======  ===============  ==================================================
+VDD     1.47 mV (0.12%)  ``delaybuf_31_clk_host`` at (2110.3, 933.2)
+VSS     1.43 mV (0.12%)  ``clkbuf_8_67_0_clk_noc_regs`` at (1355.8, 672.5)
+======  ===============  ==================================================
+
+With the straps fed over their whole length, run f03's whole sign-off gave 1.45 mV and 1.41 mV, so nearly all of
+the drop lies in the rails and via stacks below TopMetal1.
 
 Hand-off views
 --------------
