@@ -361,7 +361,7 @@ Synthesized cells                          87,358 (nine macros and 131 clock gat
 Synthesized standard-cell area             1,395,392 um2
 Synthesized area with the macros           2,750,696 um2
 Core at 52% and 4:1                        4,611.84 x 1,152.90 um (5.317 mm2, 51.7% utilization)
-Die, with 4.8 um margins                   4,621.44 x 1,162.50 um
+Die, with 4.8 and 7.56 um margins          4,621.44 x 1,168.02 um
 Host pin gaps (north)                      467.47 um each
 Gateway and bridge pin gaps (south)        532.70 um each
 Channel between the macro rows             713.36 um high
