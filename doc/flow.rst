@@ -168,11 +168,18 @@ reports are skipped (``SKIP_REPORT_METRICS = 1``) because they took minutes a st
 and ``scripts/place_timing.tcl`` reports the placed timing instead.
 
 After global placement, ``flow/place_sram.tcl`` moves every register that captures an
-SRAM's read data next to that macro's data pins, just outside its halo. The macro's
-clock to output is 7 ns of the 8 ns ``clk_noc`` cycle at the slow corner, and the
-placer otherwise pulls these registers about a millimetre towards the logic that
-reads them (run ``c01``). ``flow/place.tcl`` repairs setup with ideal clocks after
-detailed placement, so that the tree starts from a placement whose timing is known.
+SRAM's read data next to the data pin that feeds it, just outside the macro's halo, so
+that the read registers of one port spread along its data pins. The macro's clock to
+output is 7 ns of the 8 ns ``clk_noc`` cycle at the slow corner, and the placer
+otherwise pulls these registers about a millimetre towards the logic that reads them
+(run ``c01``). Up to run ``f03`` each port's registers went to the middle of its data
+pins, where they crowded Metal3 and Metal5 in global routing. ``flow/place.tcl``
+repairs setup with ideal clocks after detailed placement, so that the tree starts
+from a placement whose timing is known. It sources ``LAYER_PARASITICS_FILE`` again
+first, because the stock detailed placement step sources the platform's
+``setRC.tcl`` after loading the design. Up to run ``f03`` that repair therefore ran on
+the platform's wire figures, and ``scripts/place_timing.tcl``, which reads the fitted
+ones, found the placed design 0.8 to 1.0 ns worse than the repair had left it.
 
 At the end, ``make place`` writes the pictures (``scripts/place_images.tcl``), the
 timing report (``scripts/place_timing.tcl``: slack per clock at the slow corner, the
@@ -199,12 +206,27 @@ instead:
    clock pins, because the delay cell's own output ramps too slowly for the 150 ps
    clock-pin slew limit. Registers that drive a port are left alone, because their
    clock must stay near the mean arrival for the port budgets.
+#. It brings every register on a port path within 250 ps of its clock's mean
+   arrival at the slow corner, since sign-off allows 500 ps and the tree builder does
+   not balance that set of its own. A register more than 250 ps early gets delay cells
+   on its own clock pin, as many as bring it nearest the mean. The set is the registers
+   reached from a data input or reaching an output through gates, with the scan
+   inputs and the reset ports left out because ``func`` holds them (321 ``clk_noc``,
+   341 ``clk_host`` and 80 ``pclk`` registers, as sign-off counts them). In run
+   ``f03``, before this step, two chain-end registers that drive ``scan_out`` were
+   clocked 520 ps early.
 #. It repairs setup and hold at both corners (``HOLD_SLACK_MARGIN = 0.05``) and
    legalizes.
 
 ``scripts/clock_report.tcl`` then measures, at one corner, the insertion delay and
 skew of the registers of each clock and the lead of every read register over its
-macro. It fails when a read register is clocked before its macro.
+macro. It fails when a read register is clocked before its macro. It reports the
+registers behind the delay cells of ``flow/post_cts.tcl`` apart from the rest of the
+tree, because their lateness is designed. In run ``f03`` the ``clk_noc`` insertion
+spread over 3.985 to 5.470 ns at the slow corner. Of that, the 192 delayed read
+registers lay between 5.025 and 5.470 ns, and the rest of the tree spanned 3.985 to
+4.622 ns (0.468 ns from the 1st to the 99th percentile), so about 0.85 ns of the
+spread was designed read delay and 0.64 ns was the tree's own skew.
 
 Parasitic estimates
 ~~~~~~~~~~~~~~~~~~~
@@ -260,7 +282,13 @@ Routing
 
 ``make grt`` puts an ``sg13g2_antennanp`` diode beside every SRAM input that a gate
 drives and beside every gate that an SRAM output drives (``flow/pre_grt.tcl``),
-because the macro abstracts carry no antenna areas. It then lowers the layer
+because the macro abstracts carry no antenna areas. It then buffers every data input
+whose net is not a single buffer, because the stock port buffering leaves out inputs
+held by case analysis. ``scan_mode`` reached the six bypass gates of the three reset
+synchronizers over 1.3 mm without a buffer in run ``f03`` (2.97 ns of slew). Each unit
+that such a port reaches gets an ``sg13g2_buf_4`` beside its loads (at most eight), and
+one ``sg13g2_buf_8`` at the port drives them, so that the repair after global routing
+can buffer the long wires like any other net. It then lowers the layer
 adjustments of Metal3 and Metal5 to 0.4 and 0.05 for global routing only (placement
 keeps the values of ``flow/fastroute.tcl``), and runs the stock global routing with
 its repair and antenna repair. ``flow/post_grt.tcl`` prints the worst setup and hold
@@ -286,7 +314,12 @@ extracted parasitics. The repair before routing works on estimated wires, and in
    and reads those SPEF files over placement estimates, so that every net that the
    repair changes is estimated again. The fill cells go first because a later round's
    input has fill cells with connected supply pins, and removing them after the
-   estimate stops ``repair_design`` (EST-0104, run ``f03``). It repairs slew and capacitance
+   estimate stops ``repair_design`` (EST-0104, run ``f03``). Every net that the
+   extraction finds over its slew limit then gets a stronger driver: a buffer or
+   inverter becomes the largest cell of its kind, and any other driver gets an
+   ``sg13g2_buf_8`` beside it. ``repair_design`` judges a net by its own estimate once it
+   has changed it, and in run ``f03`` it counted 58 extracted slew misses as repaired in
+   both rounds, so that step works from the extracted report. It repairs slew and capacitance
    (``repair_design``, repeated up to four passes while its misses fall, since one pass
    leaves misses at the fanout buffers that it makes), setup with a margin of 0.05 ns
    and hold with ``HOLD_SLACK_MARGIN``, then slew and hold once more. It locks every
