@@ -227,24 +227,46 @@ if {$mode eq "func"} {
 # the func bound of one clk_noc period; chain links, lockup latches, SRAM pins and same-clock paths
 # keep their checks.
 if {$mode eq "shift"} {
-  proc cbn_scan_data_pins {clock} {
-    set pins {}
+  # Collect the D inputs of each clock's scan flops
+  foreach clock {clk_noc clk_host pclk} {
+    set data_pins($clock) {}
     foreach cell [all_registers -edge_triggered -clock [get_clocks $clock]] {
       if {[string match sg13g2_sdf* [get_property $cell ref_name]]} {
-        lappend pins "[get_full_name $cell]/D"
+        set pin [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+        lappend data_pins($clock) $pin
+        set data_pin_clock($pin) $clock
       }
     }
-    return $pins
   }
+
+  # Find the D inputs that a path from another clock reaches
+  # The exceptions name only these pins, as found by the timer before any exception is set. The other D
+  # inputs give them nothing to act on, and the timer sorts every pin of an exception that starts at a
+  # clock whenever it names a path on that clock's tree, which made a shift session of sign-off take
+  # about 20 minutes with all 15,000 D inputs listed (run f03).
+  foreach from_clock {clk_noc clk_host pclk} {
+    set other_pins {}
+    foreach to_clock {clk_noc clk_host pclk} {
+      set crossing($from_clock,$to_clock) {}
+      if {$to_clock ne $from_clock} { lappend other_pins {*}$data_pins($to_clock) }
+    }
+    if {[llength $other_pins] == 0} continue
+    foreach end [find_timing_paths -from [get_clocks $from_clock] -to $other_pins -path_delay min_max \
+                   -group_path_count 10000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set pin [get_property $end endpoint]
+      lappend crossing($from_clock,$data_pin_clock($pin)) $pin
+    }
+  }
+
   foreach to_clock {clk_noc clk_host pclk} {
-    set data_pins [cbn_scan_data_pins $to_clock]
-    if {[llength $data_pins] == 0} continue
     foreach from_clock {clk_noc clk_host pclk} {
       if {$from_clock eq $to_clock} continue
+      set pins [lsort -unique $crossing($from_clock,$to_clock)]
+      if {[llength $pins] == 0} continue
       # shift: cross-domain functional data into unselected scan flop D inputs, bounded (reason above)
-      set_max_delay 8.0 -ignore_clock_latency -from [get_clocks $from_clock] -to [get_pins $data_pins]
+      set_max_delay 8.0 -ignore_clock_latency -from [get_clocks $from_clock] -to $pins
       # shift: cross-domain functional data into unselected scan flop D inputs, no hold (reason above)
-      set_false_path -hold -from [get_clocks $from_clock] -to [get_pins $data_pins]
+      set_false_path -hold -from [get_clocks $from_clock] -to $pins
     }
   }
 }

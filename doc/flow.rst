@@ -599,7 +599,8 @@ Exceptions
        applied in shift and failed by 10.5 ns at the synchronizer bypass, which the flow
        (func only) never repairs.
    * - ``set_max_delay 8.0 -ignore_clock_latency`` with ``set_false_path -hold``, from
-       each clock to the ``D`` pins of the scan flops of each other clock (six pairs)
+       each clock to the ``D`` pins of the other clocks' scan flops that a path from it
+       reaches (four pairs, 3,797 pins in run f03)
      - shift
      - The sg13g2 scan flops check setup and hold at ``D`` whatever ``SCE`` is, and
        the kit's Liberty gives those checks no condition. With ``scan_en`` held at 1
@@ -612,7 +613,10 @@ Exceptions
        paths keep their checks. ``make scan-sim`` shifts a pattern through every chain
        of the final netlist with the resets released, so that the functional logic
        drives every ``D`` from the shifted state, and checks that each chain delivers
-       the pattern unchanged.
+       the pattern unchanged. The pins are found by the timer before the exceptions are
+       set. Listing all 15,235 scan flop ``D`` pins, most of which no other clock
+       reaches, times the same paths but made a shift session of sign-off take 20
+       minutes instead of 6.5 (run f03's layout).
    * - ``set_max_delay 8.0 -ignore_clock_latency`` between ``clk_noc`` and
        ``clk_host`` and between ``clk_noc`` and ``pclk``, both ways, each with
        ``set_false_path -hold``

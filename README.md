@@ -123,8 +123,12 @@ every stage and sign-off read. Open:
   violation; the front-end and latch-up batches had not ended after more than four hours.
 - Global routing needs more room on Metal3 and Metal5 because each group of SRAM read registers is placed on one
   spot; spreading them along their macro's data pins is the planned fix.
-- The shift timing sessions of sign-off take about 30 minutes each, against 2 for func. The shift exceptions, which
-  name about 15,000 pins, are the likely cause; that was not measured apart.
+- The shift timing sessions of sign-off took about 20 minutes each in run f03, against under 2 for func. OpenSTA sorts
+  every pin of an exception that starts at a clock whenever it names a path on that clock's tree, and sign-off reads
+  the clock paths at each of the 15,254 register clock pins several times. The shift exceptions now name only the
+  3,797 scan flop D inputs that a path from another clock reaches, instead of all 15,235. On run f03's layout a shift
+  session of sign-off now takes 6.5 minutes instead of 20, with the same slack at every endpoint and corner. The rest
+  of the difference to func comes from the 2,908 clk_host to clk_noc crossings, which are still listed.
 - Four mutants survive by design of the test length or because they change nothing at the ports
   (`doc/verification.rst`); the bars are met.
 - Known weaknesses are listed in `doc/verification.rst`: the NoC engines read the host's CFG fields without a
