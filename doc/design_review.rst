@@ -108,7 +108,7 @@ that has not passed.
      - The north fallback is dropped. The minimum pin gap is 60 um, derived from the pins, which holds down to
        0.392 mm2 of cells.
      - floorplan check of the flow (gap widths), RTL-freeze outline against the 60 um minimum
-     - passes (floorplan check of run p03: gaps 467 and 533 um)
+     - passes (floorplan check of run p03, commit 5297e39: gaps 467 and 533 um)
    * - R11
      - Hold at ``fast_1p32V_m40C`` has SRAM Liberty only at ``fast_1p32V_m55C``, so the SRAM hold figures had no
        model at the corner that is checked.

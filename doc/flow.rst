@@ -239,7 +239,7 @@ resistance and the routed length on each layer, and ``scripts/fit_layer_rc.py`` 
 one capacitance and one resistance per um to each layer, and one resistance to each
 via layer, by least squares over all nets. The capacitance is written at each
 corner's spread (1.12 slow, 0.88 fast), as sign-off scales its extraction. The
-present file comes from the final database of run ``f02`` and its typical extraction
+present file comes from the final database of run ``f02`` (commit ``bab8346``) and its typical extraction
 (``build/views/cloudbank_noc_typ.spef``) over 105,172 nets, with a capacitance error of
 9.1% and a resistance error of 0.2% (sum of absolute errors over the sum):
 
@@ -265,7 +265,7 @@ present file comes from the final database of run ``f02`` and its typical extrac
      - 20 ohm
      - 2 ohm
 
-Routed run ``f02`` had no wire on Metal1 or TopMetal2, so the file gives them no
+Routed run ``f02`` (commit ``bab8346``) had no wire on Metal1 or TopMetal2, so the file gives them no
 figure. To fit it again from another routed run::
 
     CBN_ODB=build/flow/final.odb CBN_SPEF=build/views/cloudbank_noc_typ.spef \
@@ -275,7 +275,7 @@ figure. To fit it again from another routed run::
 
 ``repair_design`` aims 20% inside the slew and capacitance limits (``SLEW_MARGIN``,
 ``CAP_MARGIN``), since single nets still miss their extracted capacitance by 9% on
-average.
+average (run ``f02``, commit ``bab8346``).
 
 Routing
 ~~~~~~~
@@ -595,19 +595,19 @@ Exceptions
        synchronizers, so only their arrival is bounded, by one ``clk_noc`` period, and
        they have no hold relation with a clock. In shift ``scan_mode`` takes the
        synchronizers out, and the reset pins are clocked inputs of the 40 ns test cycle
-       with the shift budget of 10 ns and all their checks. In run f01 the bound also
+       with the shift budget of 10 ns and all their checks. In run f01 (from commit d5992a8 on) the bound also
        applied in shift and failed by 10.5 ns at the synchronizer bypass, which the flow
        (func only) never repairs.
    * - ``set_max_delay 8.0 -ignore_clock_latency`` with ``set_false_path -hold``, from
        each clock to the ``D`` pins of the other clocks' scan flops that a path from it
-       reaches (four pairs, 3,797 pins in run f03)
+       reaches (four pairs, 3,797 pins in run f03, commit 1966a65)
      - shift
      - The sg13g2 scan flops check setup and hold at ``D`` whatever ``SCE`` is, and
        the kit's Liberty gives those checks no condition. With ``scan_en`` held at 1
        every scan flop loads ``SCD``, so ``D`` is not sampled. With the clocks in
        phase in shift, functional paths between domains whose trees differ by up to
        3.9 ns in insertion delay were timed as synchronous and missed hold by up to
-       1.43 ns in run f01. Only the hold check of cross-domain paths into ``D`` is
+       1.43 ns in run f01 (from commit d5992a8 on). Only the hold check of cross-domain paths into ``D`` is
        removed, and they keep the func bound of one ``clk_noc`` period, which sign-off
        requires of every crossing; chain links, lockup latches, SRAM pins and same-clock
        paths keep their checks. ``make scan-sim`` shifts a pattern through every chain
@@ -616,7 +616,7 @@ Exceptions
        the pattern unchanged. The pins are found by the timer before the exceptions are
        set. Listing all 15,235 scan flop ``D`` pins, most of which no other clock
        reaches, times the same paths but made a shift session of sign-off take 20
-       minutes instead of 6.5 (run f03's layout).
+       minutes instead of 6.5 (run f03's layout, commit 1966a65).
    * - ``set_max_delay 8.0 -ignore_clock_latency`` between ``clk_noc`` and
        ``clk_host`` and between ``clk_noc`` and ``pclk``, both ways, each with
        ``set_false_path -hold``
@@ -640,7 +640,7 @@ port section of the same file:
      - Each ``scan_in`` reaches, through buffers, only the ``SCD`` of its chain's first
        flop, which ``scan_en`` at 0 leaves unselected. Timed at the 8 ns cycle, the
        hold delay that a late-clocked chain head needs at the fast corner missed setup
-       at the slow one (run f01, -2.27 ns at ``scan_in[1]``). The hold check stays, and
+       at the slow one (run f01 from commit d5992a8 on, -2.27 ns at ``scan_in[1]``). The hold check stays, and
        shift times the same path at its 40 ns cycle. ``make scan-func`` is the
        testbench check (``doc/verification.rst``).
 

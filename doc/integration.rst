@@ -158,8 +158,8 @@ at the strap centres, at y = 21.16 um + n x 75.6 um for ``VSS`` and 37.8 um high
 (976 points on ``VSS`` and 915 on ``VDD``). The drop of the chip grid from the pads to the crossings adds to it, and
 the chip budget must keep its share apart from the block's 3%.
 
-The figures below come from run f03's final database, sign-off ir with chip-grid sources, at the workload's 150 mW
-(``func`` mode, ``typ_1p20V_25C``).
+The figures below come from sign-off ir at commit 9629dc0 with chip-grid sources, on run f03's final database at
+the workload's 150 mW (``func`` mode, ``typ_1p20V_25C``).
 
 ======  ===============  ==================================================
 Rail    Worst drop       Location (um)
@@ -168,8 +168,8 @@ VDD     1.47 mV (0.12%)  ``delaybuf_31_clk_host`` at (2110.3, 933.2)
 VSS     1.43 mV (0.12%)  ``clkbuf_8_67_0_clk_noc_regs`` at (1355.8, 672.5)
 ======  ===============  ==================================================
 
-With the straps fed over their whole length, run f03's whole sign-off gave 1.45 mV and 1.41 mV, so nearly all of
-the drop lies in the rails and via stacks below TopMetal1.
+With the straps fed over their whole length, run f03's whole sign-off (commit d8b03b7) gave 1.45 mV and 1.41 mV, so
+nearly all of the drop lies in the rails and via stacks below TopMetal1.
 
 Hand-off views
 --------------

@@ -58,7 +58,7 @@ still be accepted and the ring can drain (``liveness``).
 Results
 -------
 
-The figures below were measured with ``make -f mk/model.mk model`` on two threads.
+The figures below were measured on the models of commit dd9a8ff with ``make -f mk/model.mk model`` on two threads.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +87,7 @@ Counterexamples and decisions
 
 Each planted fault below must give a counterexample. You run them with ``make -f mk/model.mk model-faults``, which
 edits a copy of the model in ``build/model/`` and fails if the edit matched nothing or the checker found no error.
-All eight were caught in the last run.
+All eight were caught on the models of commit dd9a8ff.
 
 .. list-table::
    :header-rows: 1

@@ -352,7 +352,8 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit ``0faf2a6``. After freeze an RTL change needs a reason from a report, a review or a
-failing test, named in its commit. The frozen netlist (run ``f01``) sets the outline:
+failing test, named in its commit. The frozen netlist (run ``f01``, synthesized at commit ``cb6b9d9``) sets the
+outline:
 
 =========================================  ==========================================================
 Figure                                     Frozen netlist

@@ -166,12 +166,12 @@ cycles from that edge.
 
 The NoC side reads the ``CFG`` fields of a port from the host domain in place and uses them only while the port is
 active or is being made active. Holding a NoC copy at zero while the port is off would put a mask in front of every
-field of every port. In run ``f03`` the fields reach 29 groups of NoC registers over 8,064 crossing paths, and the
-values that these registers take while the port is off are not used. The crossing check takes the fields as a
-static crossing with that reason (``signoff/cloudbank_noc.toml``). The ``state_ports`` run rewrites ``CFG`` of
-interface 0 port 1 (send) and interface 1 port 1 (receive) 120 times each over 600 NoC cycles while both are off and
-their slots run. The writes go through both directions and types, every depth, the lengths of the slots and bases
-inside the neighbouring regions.
+field of every port. In run ``f03`` (from commit f3127e9 on) the fields reach 29 groups of NoC registers over 8,064
+crossing paths, and the values that these registers take while the port is off are not used. The crossing check
+takes the fields as a static crossing with that reason (``signoff/cloudbank_noc.toml``). The ``state_ports`` run
+rewrites ``CFG`` of interface 0 port 1 (send) and interface 1 port 1 (receive) 120 times each over 600 NoC cycles
+while both are off and their slots run. The writes go through both directions and types, every depth, the lengths of
+the slots and bases inside the neighbouring regions.
 
 Each interface's up flag is cleared by the other domain's reset at once, so the register that samples it can be
 metastable when that reset meets its clock edge. A further stage would drop the flag at the same edge as the data
@@ -180,8 +180,8 @@ toggle could then be taken from its reset value, which is a spurious flip, ring 
 and a spurious status bit on the host side. Keeping the order with a stage on every data synchronizer as well would
 move the ``NBW`` read timing and the other latencies of the specification. The register is instead left to resolve
 within the slack of the paths that it drives. The slacks below were taken with OpenSTA from the hand-off views of
-run ``f03`` (netlist, slow-corner SPEF and the func SDC that the flow wrote). No failure rate was worked out,
-because the kit's Liberty models give no metastability time constant for their flip-flops.
+run ``f03``, written at commit 3cb51de (netlist, slow-corner SPEF and the func SDC that the flow wrote). No failure
+rate was worked out, because the kit's Liberty models give no metastability time constant for their flip-flops.
 
 =======================================  ==========  ======================================================
 Register                                 Slack (ns)  Worst endpoint
@@ -201,7 +201,7 @@ To show that the runs can fail, the two new checks were run against the old stat
 The fault was put in a copy of the RTL. It takes a receive port that is off as on while its ``CFG`` says event.
 
 ==========================================  ==================  ================================================
-Case                                        Bench of 86ea3f4    This bench
+Case                                        Bench of 86ea3f4    Bench of a5c74c1
 ==========================================  ==================  ================================================
 ``resets``, fourth cycle after a late rise  not checked         FAIL when served is expected (the old bound),
                                                                 ``APB read set up in pclk cycle 4 after a late
@@ -212,8 +212,8 @@ Case                                        Bench of 86ea3f4    This bench
 ``state_ports`` and ``resets`` on the RTL   PASS                PASS
 ==========================================  ==================  ================================================
 
-On the unchanged RTL of commit 86ea3f4 with this bench, sign-off's ``bench`` check passed all twelve runs (17 of 17
-items, 23 s including the build, 6.1 s of simulation), ``coverage`` passed at 98.0% of lines and 94.8% of
+On the unchanged RTL of commit 86ea3f4 with the bench of a5c74c1, sign-off's ``bench`` check passed all twelve runs
+(17 of 17 items, 23 s including the build, 6.1 s of simulation), ``coverage`` passed at 98.0% of lines and 94.8% of
 branches, ``mutants`` caught 28 of 30 and 18 of 20 in control logic as before, and the four-state reset check
 passed. On the synthesized and final netlists of run ``f03``, which come from the same RTL, ``gatesim`` passed 24 of
 24 items with this bench, and ``crossings`` passed on the final netlist (15 of 15).
@@ -221,10 +221,11 @@ passed. On the synthesized and final netlists of run ``f03``, which come from th
 Netlists and scan
 ~~~~~~~~~~~~~~~~~
 
-The whole sign-off runs of runs ``f02`` and ``f03`` passed ``gatesim`` (24 of 24 items): every run on the synthesized and on the
-final netlist, from three random starts and from all ones. It passed ``equiv`` and ``crossings`` on the final
-netlist, and ``coverage``, at 98.0% of lines and 94.8% of branches in ``f03``. ``make scan-sim`` shifted a pattern through all
-eight chains of the final netlist of ``f03`` (as of ``f02`` before it) and saw every bit leave after exactly its chain's length:
+The whole sign-off runs of runs ``f02`` (commit bab8346) and ``f03`` (commit d8b03b7) passed ``gatesim`` (24 of 24
+items): every run on the synthesized and on the final netlist, from three random starts and from all ones. It passed
+``equiv`` and ``crossings`` on the final netlist, and ``coverage``. ``make scan-sim`` shifted a pattern through all
+eight chains of the final netlist of ``f03`` (commit 3cb51de), as through those of ``f02`` (commit a35b349) before
+it, and saw every bit leave after exactly its chain's length:
 
 .. code-block:: text
 
@@ -242,8 +243,8 @@ assertion behind the func setup false path from ``scan_in`` (``constraints/cloud
 netlist run 256 functional cycles after reset with ``scan_en`` at 0, one with random data on ``scan_in`` and one with
 0; then both shift their whole state out. ``scan_out`` must agree in every cycle. ``make scan-func-control`` runs the
 same bench with ``scan_en`` at 1 in the random copy during the functional cycles, and passes only if the bench finds a
-difference. Both were run on the final netlists of runs ``f02`` and ``f03``, with their chain files (Verilator 5.046,
-about 5 minutes to compile, 2 s to simulate); the lines below are from ``f03``:
+difference. Both were run on the final netlists of runs ``f02`` (commit a35b349) and ``f03`` (commit 3cb51de), with
+their chain files (Verilator 5.046, about 5 minutes to compile, 2 s to simulate); the lines below are from ``f03``:
 
 .. code-block:: text
 
@@ -293,9 +294,8 @@ interface rather than a few. The four survivors change nothing that a run of the
   rise of ``NOC_UP``. Only a read or a ``RING_CMD`` judged in exactly that cycle could see it.
 
 Coverage, the bench on the netlists and the scan shift simulation ran for run ``f03``, whose whole sign-off ran from
-commit d8b03b7. ``coverage`` passed at 98.0% of lines and 94.8% of branches, ``gatesim`` passed 24 of 24 items on
-the synthesized and final netlists, and ``mutants`` passed again. ``make scan-sim`` passed on the final netlist of
-``f03`` (see Netlists and scan).
+commit d8b03b7. ``coverage`` passed, ``gatesim`` passed 24 of 24 items on the synthesized and final netlists, and
+``mutants`` passed again. ``make scan-sim`` passed on the final netlist of ``f03`` (see Netlists and scan).
 
 Known weaknesses
 ----------------
