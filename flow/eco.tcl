@@ -129,6 +129,14 @@ proc cbn_strengthen_drivers {} {
 }
 global_route -start_incremental
 cbn_strengthen_drivers
+
+# Estimate and read the extraction again: cells replaced outside the repair commands leave the estimator
+# inconsistent, and repair_design then stopped with EST-0104 (run f04). Resized drivers keep their wires,
+# so the extracted values still hold for their nets.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco/$::env(CBN_ECO_SPEF)_$corner.spef
+}
 cbn_repair_design "before the timing repair"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
