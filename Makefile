@@ -5,7 +5,7 @@ DESIGN := cloudbank_noc
 CONFIG := signoff/$(DESIGN).toml
 BUILD := build
 
-.PHONY: all ci ci-signoff ci-flow bench early early-ci xprop views-cases scan-inputs-cases layer-rc-cases signoff clean
+.PHONY: all ci ci-signoff ci-flow bench early early-ci xprop views-cases scan-inputs-cases layer-rc-cases eco-checks-cases signoff clean
 
 all: views scan-sim scan-func
 
@@ -14,6 +14,7 @@ include mk/model.mk
 include mk/flow.mk
 include mk/scan.mk
 include mk/views.mk
+include mk/eco_revision.mk
 
 # testbench on the RTL, as sign-off runs it
 bench:
@@ -35,6 +36,10 @@ scan-inputs-cases:
 layer-rc-cases:
 	tests/cases/layer_rc_cases.sh
 
+# the ECO revision's hold area and frozen layout checks, on small good and broken databases
+eco-checks-cases:
+	tests/cases/eco_checks_cases.sh
+
 # constraints and placement judged before routing
 early: place
 	signoff run $(CONFIG) --early $(BUILD)/flow/placed.odb --out $(BUILD)/signoff/early
@@ -46,7 +51,7 @@ ci:
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci
 
-ci-flow: xprop views-cases scan-inputs-cases layer-rc-cases early-ci
+ci-flow: xprop views-cases scan-inputs-cases layer-rc-cases eco-checks-cases early-ci
 
 # constraints and the legalized global placement, as continuous integration judges them
 early-ci: place-ci

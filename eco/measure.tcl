@@ -1,0 +1,66 @@
+# ECO measurement of one mode
+
+set tag $::env(CBN_ECO_TAG)
+set mode $::env(CBN_MODE)
+set cbn_eco_db $::env(CBN_ECO_DB)
+source [file join [file dirname [info script]] load.tcl]
+cbn_eco_read_spef $::env(CBN_ECO_SPEF)
+
+# Report the worst endpoints of each corner
+foreach corner {slow fast} {
+  foreach {check delay} {setup max hold min} {
+    puts "measure: $tag $mode, worst $check endpoints at $corner"
+    if {[catch {report_checks -path_delay $delay -scenes $corner -group_path_count 5 -format end -digits 3} message]} {
+      puts "measure: $tag $mode, the $check report at $corner stopped: $message"
+    }
+  }
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# Count hold endpoints by slack band at each corner
+#
+# Endpoints that meet the raised uncertainty by less than 20 ps are counted too, as the ones that a
+# small change in the layout can make fail.
+foreach corner {slow fast} {
+  set fail 0
+  set close 0
+  set ends [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max 0.020]
+  foreach path $ends {
+    set slack [get_property $path slack]
+    if {$slack < 0} { incr fail } else { incr close }
+  }
+  puts [format "measure: %s %s %s: %d hold endpoints below 0, %d from 0 to 0.020 ns" $tag $mode $corner $fail $close]
+}
+
+# Count the pins and nets that miss a transition or capacitance limit
+set report $::env(REPORTS_DIR)/measure_${tag}_${mode}_electrical.rpt
+report_check_types -max_slew -max_capacitance -violators > $report
+set handle [open $report]
+set section ""
+set nets [dict create slew {} capacitance {}]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^max slew} $line]} { set section slew }
+  if {[regexp {^max capacitance} $line]} { set section capacitance }
+  if {$section ne "" && [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet $name]
+    }
+    if {[llength $net]} { dict lappend nets $section [get_full_name $net] }
+  }
+}
+close $handle
+foreach section {slew capacitance} {
+  puts [format "measure: %s %s: %d nets miss a %s limit" $tag $mode [llength [lsort -unique [dict get $nets $section]]] $section]
+}
+
+set counts [list [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+puts [format "measure: %s %s: %d setup and %d hold endpoints fail, %d slew and %d capacitance misses" $tag $mode {*}$counts]
+puts "measure: $tag $mode: [expr {[tcl::mathop::+ {*}$counts] > 0 ? "misses" : "clean"}]"
+puts "measure: done $tag $mode"

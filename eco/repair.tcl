@@ -1,0 +1,320 @@
+# ECO revision, one repair round
+
+foreach name {CBN_ECO_IN CBN_ECO_SPEF CBN_ECO_OUT CBN_ECO_HOLD_MARGIN CBN_ECO_SLEW_MARGIN} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { error "repair: $name is not set" }
+}
+set cbn_eco_db $::env(CBN_ECO_IN)
+source [file join [file dirname [info script]] load.tcl]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Remove the fill cells before any estimate, as in the base ECO stage (EST-0104 in run f03)
+remove_fillers
+
+# Hold the clock tree
+#
+# Clock nets and the cells that only the clock reaches keep their wires, masters and places; the flags
+# go on the database objects, because hierarchical names with brackets do not match as timer patterns.
+# Registers and clock gates have data inputs, and repair_design stops on a net with a held load
+# (RSZ-3006), so they are kept at their size by taking every size of their cells out of use instead.
+set block [ord::get_db_block]
+set clock_nets 0
+set clock_cells 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  $net setDoNotTouch 1
+  incr clock_nets
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || [$inst isDoNotTouch]} continue
+    set only_clock 1
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] ne "CLOCK"} {
+        set only_clock 0
+      }
+    }
+    if {$only_clock} {
+      $inst setDoNotTouch 1
+      incr clock_cells
+    }
+  }
+}
+set held_stems [dict create]
+foreach cell [all_registers] {
+  if {[regexp {^(.*)_[0-9]+$} [get_property $cell ref_name] -> stem]} { dict set held_stems $stem 1 }
+}
+foreach stem {sg13g2_slgcp sg13g2_lgcp} { dict set held_stems $stem 1 }
+foreach stem [dict keys $held_stems] {
+  set_dont_use [get_lib_cells -quiet ${stem}_*]
+}
+puts "repair: $clock_nets clock nets and $clock_cells clock cells held, register cells out of use: [dict keys $held_stems]"
+
+# Every cell's master and place, and every net's pin count, before the edits
+set before_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set before_pins [dict create]
+foreach net [$block getNets] {
+  dict set before_pins [$net getName] [llength [$net getITerms]]
+}
+
+global_route -start_incremental
+
+# Buffer every data input that drives logic directly
+#
+# The flow buffers no input held by case analysis (scan_mode, with its antenna diodes on 1.3 mm of
+# wire), and repair_design leaves such a net alone too. One strong buffer beside the port drives the
+# net. This comes before the estimate, because a netlist edit between the estimate and the repair
+# stops it (EST-0104).
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports} continue
+  set loads [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"]
+  set logic 0
+  foreach pin $loads {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]
+        && ![string match sg13g2_antenna* $master]} {
+      incr logic
+    }
+  }
+  if {$logic == 0} continue
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net $name -location [list $x $y] -buffer_name ${name}_eco_buffer \
+    -net_name ${name}_eco_buffered
+  puts "repair: input $name with [llength $loads] loads buffered at ($x, $y)"
+}
+
+# Estimate, then read the extraction over it: placement estimates stay under the extracted values,
+# so that the repair re-estimates each net that it changes
+estimate_parasitics -placement
+cbn_eco_read_spef $::env(CBN_ECO_SPEF)
+
+# Nets that miss a slew limit at either corner, by the timer's own report
+proc cbn_slew_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet $name]
+    }
+    if {[llength $net]} { lappend nets [get_full_name $net] }
+  }
+  return [lsort -unique $nets]
+}
+
+# Upsize the drivers of the missing nets one step at a time, while the count falls
+#
+# The next drive strength of the same function is taken (nand2_1 to nand2_2), which keeps the
+# repair to one resized cell a net. Registers and clock cells keep their size, and their nets are
+# left to the buffering below.
+proc cbn_next_size {master} {
+  if {![regexp {^(.*)_([0-9]+)$} $master -> stem size] || [dict exists $::held_stems $stem]} { return "" }
+  set sizes {}
+  foreach lib_cell [get_lib_cells -quiet ${stem}_*] {
+    set name [get_name $lib_cell]
+    if {![regexp {_([0-9]+)$} $name -> other] || "${stem}_$other" ne $name || $other <= $size} continue
+    set usable 1
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} { set usable 0 }
+    }
+    if {$usable} { lappend sizes $other }
+  }
+  if {[llength $sizes] == 0} { return "" }
+  return ${stem}_[lindex [lsort -integer $sizes] 0]
+}
+set nets [cbn_slew_nets]
+puts "repair: [llength $nets] nets miss a slew limit"
+for {set pass 1} {$pass <= 3 && [llength $nets] > 0} {incr pass} {
+  set resized 0
+  foreach name $nets {
+    set net [get_nets $name]
+    if {[[sta::sta_to_db_net $net] isDoNotTouch]} continue
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $pin]
+      if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
+      set size [cbn_next_size [get_property $cell ref_name]]
+      if {$size eq ""} continue
+      replace_cell $cell [lindex [get_lib_cells $size] 0]
+      incr resized
+    }
+  }
+  set after [cbn_slew_nets]
+  puts "repair: sizing pass $pass: $resized drivers upsized, [llength $nets] -> [llength $after] nets"
+  if {$resized == 0 || [llength $after] >= [llength $nets]} break
+  set nets $after
+}
+
+# Estimate and read the extraction again: the sizing edits, made outside the repair commands, leave
+# the estimator's state inconsistent, which would stop repair_design (EST-0104). The sized nets keep
+# their wires, so their extracted values still hold.
+estimate_parasitics -placement
+cbn_eco_read_spef $::env(CBN_ECO_SPEF)
+
+# Buffer what sizing left, while the count falls
+proc cbn_electrical_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+proc cbn_repair_design {label} {
+  set misses [cbn_electrical_misses]
+  puts "repair: $label, $misses slew and capacitance misses"
+  for {set pass 1} {$pass <= 4 && $misses > 0} {incr pass} {
+    repair_design -slew_margin $::env(CBN_ECO_SLEW_MARGIN) -cap_margin $::env(CBN_ECO_SLEW_MARGIN) -verbose
+    set after [cbn_electrical_misses]
+    puts "repair: $label, repair_design pass $pass: $misses -> $after misses"
+    if {$after >= $misses} break
+    set misses $after
+  }
+}
+cbn_repair_design "after sizing"
+
+# Setup, then delay cells for hold
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(CBN_ECO_HOLD_MARGIN) -verbose
+cbn_repair_design "after the hold repair"
+
+# Legalize only what changed: cells that kept their master stay where they are
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_insts $name]
+      && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Count the edits against the start of the round
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_insts $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $before_insts $name] master x y
+  if {$master ne [[$inst getMaster] getName]} { incr resized }
+  if {[list $x $y] ne [$inst getLocation]} { incr moved }
+}
+puts "repair: $added cells added, $resized resized, $moved moved"
+
+# Nets whose pins changed, or whose cells are new, resized or moved, lose their wires
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_insts $name]
+      && [dict get $before_insts $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $before_pins $name] || [dict get $before_pins $name] != [llength [$net getITerms]]} {
+    dict set touched $name $net
+  }
+}
+set clock_touched {}
+dict for {name net} $touched {
+  if {[$net getSigType] eq "CLOCK"} { lappend clock_touched $name }
+}
+if {[llength $clock_touched]} {
+  error "repair: the edits reach clock nets: [lrange $clock_touched 0 9]"
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "repair: [llength $locked] cells locked during legalization, [dict size $touched] nets to route again, $destroyed wires destroyed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_[file rootname $::env(CBN_ECO_OUT)].rpt
+
+# Route in detail, destroying the wires of nets that stop the router and routing again
+#
+# DRT-1010 (a wire read back as non-orthogonal) stopped the base ECO stage; DRT-1231 (a pin without
+# an access point) can stop an ECO on nets that it did not touch. Either way the named nets lose
+# their wires and are routed again from their guides.
+proc cbn_detailed_route {args} {
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} return
+    set names {}
+    foreach line [split $log "\n"] {
+      if {[regexp {DRT-(1010|1231)\].* net (\S+)} $line -> code name]} { lappend names [string trim $name "."] }
+    }
+    set names [lsort -unique $names]
+    if {[llength $names] == 0} { error $message }
+    set destroyed 0
+    foreach name $names {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} { error "repair: the router names net $name, which the database lacks" }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    }
+    if {$destroyed == 0} { error $message }
+    puts "repair: detailed routing attempt $attempt stopped on [llength $names] nets, $destroyed wires destroyed"
+  }
+  error "repair: detailed routing still stops after 5 attempts"
+}
+
+# Antenna repair as in the routing stage
+set stem [file rootname $::env(CBN_ECO_OUT)]
+set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -output_maze $::env(RESULTS_DIR)/${stem}_maze.log \
+  -drc_report_iter_step 5 -verbose 1]
+cbn_detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  cbn_detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
+if {![design_is_routed]} {
+  error "repair: design has unrouted nets"
+}
+
+# Fill, connect and write the round's database
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/$::env(CBN_ECO_OUT)
+orfs_write_sdc $::env(RESULTS_DIR)/$stem.sdc
+
+puts "repair: done"

@@ -71,7 +71,7 @@ kit in `$PDK_ROOT`, Yosys with its slang frontend, Verilator, Icarus Verilog, Py
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of the continuous integration: sign-off's lock, design, bench and mutants checks, beside the flow through global placement, legalized, with the placement and floorplan checks, `signoff --early` on it, the four-state reset check and the cases of the views and scan-input checks and of the layer RC fit |
+| `make ci` | the test command of the continuous integration: sign-off's lock, design, bench and mutants checks, beside the flow through global placement, legalized, with the placement and floorplan checks, `signoff --early` on it, the four-state reset check and the cases of the views and scan-input checks, of the layer RC fit and of the ECO revision's checks |
 | `make` | the whole flow to `build/flow/final.gds` with the ECO stage, the hand-off views in `build/views`, then the scan shift simulation and the scan-input check of the final netlist |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow up to that stage, each with its checks and reports (`doc/flow.rst`) |
 | `make views` | the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC of both modes, pin order) and their port check (`doc/integration.rst`) |
@@ -80,7 +80,8 @@ kit in `$PDK_ROOT`, Yosys with its slang frontend, Verilator, Icarus Verilog, Py
 | `make bench` | the testbench on the RTL, as sign-off runs it (`tb/run_bench.sh` runs it on its own) |
 | `make model` | the Murphi models of the NBW state port and the event ring (outside CI) |
 | `make xprop` | the four-state reset check in Icarus |
-| `make views-cases`, `scan-inputs-cases`, `layer-rc-cases` | the views check, the scan-input check and the layer RC fit on small good and broken inputs |
+| `make eco-revision` | the ECO revision (hold uncertainty 60 ps, transition 0.8 ns) from the base's final database to `build/eco/final.odb`, `final.v` and `final.gds`, in rounds measured by extraction (`runs/e01.rst`); `make eco-checks` then checks its hold buffer area and that its macros and power grid equal the start's |
+| `make views-cases`, `scan-inputs-cases`, `layer-rc-cases`, `eco-checks-cases` | the views check, the scan-input check, the layer RC fit and the ECO revision's checks on small good and broken inputs |
 | `make early` | `signoff run --early` on the placed database |
 | `make signoff` | the whole sign-off run |
 
