@@ -226,7 +226,10 @@ tree, because their lateness is designed. In run ``f03`` the ``clk_noc`` inserti
 spread over 3.985 to 5.470 ns at the slow corner. Of that, the 192 delayed read
 registers lay between 5.025 and 5.470 ns, and the rest of the tree spanned 3.985 to
 4.622 ns (0.468 ns from the 1st to the 99th percentile), so about 0.85 ns of the
-spread was designed read delay and 0.64 ns was the tree's own skew.
+spread was designed read delay and 0.64 ns was the tree's own skew. In run ``f04`` (commit ``1966a65``) the 160
+delayed read registers lay between 5.17 and 5.37 ns and the rest of the tree between 4.03 and 4.78 ns. Most of
+that tree spread sits behind the 131 clock gates, which the tree builder balances against the free branches only
+coarsely: the free registers spanned 4.31 to 4.66 ns and the gated ones 4.03 to 4.78 ns.
 
 Parasitic estimates
 ~~~~~~~~~~~~~~~~~~~
@@ -319,7 +322,9 @@ extracted parasitics. The repair before routing works on estimated wires, and in
    inverter becomes the largest cell of its kind, and any other driver gets an
    ``sg13g2_buf_8`` beside it. ``repair_design`` judges a net by its own estimate once it
    has changed it, and in run ``f03`` it counted 58 extracted slew misses as repaired in
-   both rounds, so that step works from the extracted report. It repairs slew and capacitance
+   both rounds, so that step works from the extracted report. The parasitics are then estimated and read
+   again, because cells replaced outside the repair commands stop ``repair_design`` otherwise (EST-0104, run
+   ``f04``). It repairs slew and capacitance
    (``repair_design``, repeated up to four passes while its misses fall, since one pass
    leaves misses at the fanout buffers that it makes), setup with a margin of 0.05 ns
    and hold with ``HOLD_SLACK_MARGIN``, then slew and hold once more. It locks every

@@ -30,3 +30,14 @@ f03,756e528,eco mid (after round 1; extracted),-0.026,-0.029,0.047,,0,
 f03,3cb51de,eco after (after round 2; extracted),0.009,0.000,0.051,,0,
 f03,d8b03b7,sign-off func slow setup / fast hold (extracted),0.009,0.000,0.042,0 edges,0,3362262
 f03,d8b03b7,sign-off shift (extracted),1.427,,0.042,,,
+t04,e1498a9,place (f03 synthesis; fitted RC restored before the repair),-0.058,-0.18,,,,
+t04,e1498a9,grt (after repair),-0.070,-0.138,0.052,0 edges (5 extra iterations),,
+f04,1966a65,place (setup repair; ideal clocks; placement check),-0.041,-0.05,,,,
+f04,1966a65,cts (after repair),-0.256,-0.4,0.050,,,
+f04,1966a65,grt (after repair),-0.122,-0.203,0.048,0 edges (7 extra iterations),,
+f04,1966a65,route (three antenna rounds),,,,,0,
+f04,1966a65,eco before (extracted; first attempt stopped with EST-0104),-0.197,-0.834,-0.027,,0,
+f04,48ac248,eco mid (after round 1; extracted),0.051,0.000,0.028,,0,
+f04,48ac248,eco after (after round 2; extracted),0.051,0.000,0.026,,0,
+f04,48ac248,sign-off func slow setup / fast hold (extracted),0.051,0.000,0.023,0 edges,0,3366429
+f04,48ac248,sign-off shift (extracted),0.407,,0.023,,,

@@ -9,47 +9,51 @@ every slot reaches its destination exactly 6 cycles after the slot instant. The 
 (50 MHz). Nine SRAM macros hold the message buffers and the schedule table. The block is implemented flat, as one
 level `cloudbank_noc`, with OpenROAD-flow-scripts.
 
-![Routed block, run f03](runs/f03_routed.png)
+![Routed block, run f04](runs/f04_routed.png)
 
-The design is **not signed off**. The RTL is frozen at commit `0faf2a6`. Run `f03`, made by `make` from an empty
-build folder (its second ECO round run by hand after a script fix, see the open items), took it through scan
-stitching, clock trees, routing and a two-round post-route ECO to a GDS and the hand-off views, with the flow's
-parasitic estimates fitted to the extraction that sign-off uses. Its stages ran from commits `f3127e9` to `3cb51de`
-and its sign-off from `d8b03b7` (`runs/f03.rst`). The whole sign-off run (both modes, every check group, recorded in
-`runs/signoff.csv`) passed 28 checks, slack among them (setup +0.009 ns, hold
-+0.042 ns), with DRC, LVS, equivalence, RTL match, gate simulation, crossings, power and IR drop. It ended SIGNOFF
-FAIL on `clocks` (a port skew 20 ps over and one clock pin 49 ps over, new in this run and listed in
-`signoff/pending` only after it) and OPEN on `electrical` (58 slew misses, listed). Runs `f02` and `f03` are
-recorded in `runs/`. The ECO revision is not started.
+The design is **not signed off**. Run `f04`, a `make` from an empty build folder at commit `1966a65` that stopped in
+the ECO on a script fault and went on from the routed database after the fix (`48ac248`), took the RTL through scan
+stitching, clock trees, routing and a two-round post-route ECO to a GDS, the hand-off views, the scan shift
+simulation and the scan-input check. Its whole sign-off run (both modes, every check group but the kit's extra DRC
+rules, recorded in `runs/signoff.csv`) passed 28 checks, slack among them (setup +0.051 ns, hold +0.023 ns), with
+DRC, LVS, equivalence, gate simulation, crossings, power and IR drop. It ended SIGNOFF FAIL on `clocks`, whose
+measured items all passed but whose stale pending row from run `f03` was still listed, and OPEN on `electrical`
+(8 slew misses on the `scan_mode` tree and one scan output, listed in `signoff/pending`). The ECO revision
+(hold uncertainty 60 ps, transition 0.8 ns) has scripts, constraints and its own sign-off configuration, and one
+trial on run `f03` (`runs/e01.rst`); it has not been built from `f04` or signed off. The kit's extra DRC rules were
+not run in any sign-off.
 
 ## Targets and results
 
-| Target | Specification | Measured | Source |
+The base revision's figures come from run `f04` (flow from commit `1966a65`, its ECO stage from `48ac248`, sign-off
+from `48ac248`, `runs/f04.rst`). The ECO revision has only been tried, on run `f03`'s final database (trial `e01`,
+`runs/e01.rst`); it is not built from `f04` yet.
+
+| Target | Specification | Base revision, run f04 | ECO revision, trial e01 on f03 |
 |---|---|---|---|
-| Setup at placement, all clocks | slow corner, 3% uncertainty, 5% derate, ideal clocks | +0.027 ns after the flow's repair (the placement check reads -0.825 ns for `clk_noc` and -1.007 ns for `clk_host`, see open items) | run f03 |
-| Setup and hold at global routing | all clocks, both corners, fitted estimate | setup -0.144 ns (-0.593 ns in all), hold +0.050 ns, no overflow at the first attempt | run f03 |
-| Setup and hold, extracted, through the ECO | both corners, the flow's extraction at sign-off's spread | setup -0.097 ns at 7 endpoints before, -0.026 ns at 2 after the first round, +0.009 ns after the second; hold -0.001, +0.047, +0.051 ns | run f03, `flow/eco_extract.tcl` |
-| Clock trees | fanout 8 at most, read registers clocked no earlier than their SRAM | insertion 3.99 to 5.47 ns (`clk_noc`), 2.86 to 4.33 ns (`clk_host`), 0.95 to 1.00 ns (`pclk`); every read register 119 ps or more after its SRAM | run f03, `scripts/clock_report.tcl` |
-| Routing | no router or antenna violation | 0 router and 0 antenna violations after routing and after each ECO round; 10.80 m of wire | run f03 |
-| Crossbar throughput | at least 5,625 words per 1,000 cycles | 5,625 | bench `workload`, sign-off bench check on `a9f0e7b` |
-| Slot instant to first word | at most 6 cycles | 6 on all 36 source and destination pairs | bench `workload`, sign-off bench check on `a9f0e7b` |
-| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 | sign-off mutants check, run f03 |
-| Coverage | 90% of lines and branches | 97.2% of lines, 93.6% of branches (the coverage check passes in run f03 on the same RTL and bench) | sign-off coverage check, run f01 |
-| Sign-off timing, func | setup and hold at every corner, 5% OCV | met: setup +0.009 ns at the slow corner (time register to the dispatcher), hold +0.042 ns at the fast corner | run f03, sign-off slack (`runs/f03_paths.txt`) |
-| Sign-off timing, shift | setup, hold and recovery at 40 ns | met: setup +1.427 ns, hold +0.042 ns | run f03, sign-off slack |
-| Slew and capacitance | Liberty and 1.2 ns | 58 pins over slew at the slow corner (14 at the fast), none over capacitance; the worst 2.97 ns on the unbuffered `scan_mode` port net | run f03, sign-off electrical |
-| Clock-pin slew and port skew | at most 150 ps at typical | missed: `clk_noc` port skew 0.520 ns against 0.5 at the slow corner (2 of 321 port registers), one clock pin at 199 ps at typical | run f03, sign-off clocks |
-| Constraints | sdc, constrained, exceptions | all three pass (17 exceptions, 15,536 excepted endpoints, every bound 8 ns) | run f03, sign-off |
-| Layout checks | DRC, LVS, routing, antennas | DRC 0 with the main deck (extra rules left out, as at a release); LVS 11 of 11; routing 6 of 6; antenna check passes | run f03, sign-off |
-| Static IR drop | 3% per rail | sign-off ir check passes (workload activity, fed over the 61 TopMetal1 strap pins of each rail); the flow's own analysis gave 0.56% on VDD and 0.66% on VSS | run f03 |
-| Starting utilization | 52% | 51.7% | run f03 |
-| Outline | 4:1 rectangle, pin gaps at least 60 um | core 4,611.84 x 1,152.90 um, gaps 467.47 um (north) and 532.70 um (south) | run f02 (same floorplan in f03) |
-| Size | about 31,000 instances, 8 to 24 message ports | 87,358 synthesized cells at 8 ports, see below | run f03 |
-| Scan | eight chains, lockups between domains | 8 chains of 1,904 or 1,905 flops, 2 lockup latches | run f03 |
-| Scan shift | every chain shifts at its length | 8 of 8 chains pass on the final netlist (`make scan-sim`) | run f03 |
-| Scan inputs in func | `scan_in` ignored with `scan_en` at 0 | each `scan_in` reaches only its chain's first `SCD`; two netlist copies with and without random `scan_in` end equal (`make scan-func`), and the control with a loaded `scan_in` is caught | run f03 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | written by `make views`; 762 port bits agree in the netlist, LEF, pin order and three Liberty models | run f03, `tests/views/check_views.py` |
-| Hold buffers (ECO revision) | under 8% of cell area | not yet run | |
+| Setup at placement | slow corner, 3% uncertainty, 5% derate, ideal clocks | -0.041 ns (`clk_noc`), -0.012 ns (`clk_host`) in `scripts/place_timing.tcl`, 3 endpoints | |
+| Setup and hold at global routing | both corners, fitted estimate | setup -0.122 ns (-0.203 ns in all), hold +0.048 ns, no overflow after 7 extra iterations | |
+| Setup and hold, extracted, through the ECO | both corners, the flow's extraction at sign-off's spread | setup -0.197 ns at 9 endpoints before, +0.051 ns after each round; hold -0.027, +0.028, +0.026 ns; slew misses 109, 4, 8 | |
+| Sign-off timing, func | setup and hold at every corner, 5% OCV | met: setup +0.051 ns at the slow corner (dispatcher time copy to a slot command register), hold +0.023 ns at the fast corner (`br_in_data[31]`) | setup +0.084 ns, hold +0.021 ns at 60 ps (sign-off slack) |
+| Sign-off timing, shift | setup, hold and recovery at 40 ns | met: setup +0.407 ns, hold +0.023 ns | passes |
+| Slew and capacitance | Liberty, 1.2 ns (ECO: 0.8 ns) | 8 pins over slew at the slow corner (4 at typical and fast), none over capacitance: 7 on the `scan_mode` branch net (2.24 ns), 1 at `scan_out[7]` (1.84 ns) | 100 pins over 0.8 ns at the slow corner (26 nets) |
+| Clock-pin slew and port skew | 150 ps at typical, port registers within 0.5 ns of the mean | met: `clk_noc` port skew 0.421 ns (0 of 321 over), clock-pin slew 127 ps; the check failed on a stale pending row only | not run |
+| Clock trees | fanout 8 at most, read registers clocked no earlier than their SRAM | `clk_noc` tree 4.03 to 4.78 ns, delayed read registers 5.17 to 5.37 ns; every port register within 250 ps of its clock's mean after the tree | clock tree frozen (sign-off frozen check passes) |
+| Routing | no router or antenna violation | 0 router and 0 antenna violations; 10.65 m of wire | not run |
+| Layout checks | DRC, LVS, routing, antennas | DRC 0 with the main deck (extra rules not run); LVS 11 of 11; routing 6 of 6; antenna check passes | not run |
+| Equivalence | final netlist equal to the frozen netlist | passes | passes |
+| Static IR drop | 3% per rail, fed at the chip grid's crossings | 0.124% on VDD, 0.107% on VSS (150.4 mW workload) | not run |
+| Instances touched by the ECO | at most 4% of the base's instances | | 654 of 4,291 (289 added, 242 resized, 123 moved) |
+| Hold buffers | under 8% of standard-cell area | | 1.16% (`make eco-checks`) |
+| Crossbar throughput | at least 5,625 words per 1,000 cycles | 5,625 (bench `workload`) | same netlist |
+| Slot instant to first word | at most 6 cycles | 6 on all 36 source and destination pairs | same netlist |
+| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 | |
+| Coverage | 90% of lines and branches | 97.97% of lines, 94.80% of branches | |
+| Constraints | sdc, constrained, exceptions | all three pass (17 exceptions, 15,536 excepted endpoints, every bound 8 ns) | |
+| Outline | 4:1 rectangle, die at most 5,400,000 um2, pin gaps at least 60 um | die 4,621.44 x 1,168.02 um (5,397,933 um2), gaps 467.47 um (north) and 532.70 um (south) | same outline (frozen) |
+| Size | about 88,000 cells at 8 ports (at most 93,000) | 87,344 synthesized cells | |
+| Scan | eight chains, lockups between domains, every chain shifts | 8 chains, 2 lockup latches; 8 of 8 chains shift on the final netlist (`make scan-sim`); `make scan-func` passes | |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | written by `make views`; 762 port bits agree in the netlist, LEF, pin order and three Liberty models | not written |
 
 The size is over the plan's estimate of 31,000 instances. The first generic synthesis gave 112,803 cells at 16
 message ports and 71,260 at 8, so `PORTS` is 8, the value nearest 31,000 within the accepted range
@@ -61,7 +65,9 @@ queues and check, and the five-stage time broadcast.
 ## RTL freeze
 
 The RTL is frozen at commit `0faf2a6` (the design plan, section "RTL freeze", gives the figures). After freeze an
-RTL change needs a reason from a report, a review or a failing test, named in its commit.
+RTL change needs a reason from a report, a review or a failing test, named in its commit. One change has been made
+since: the dispatcher reads the time's low bits from its own copy of the time register (commit `971fdff`), because
+the shared register was placed a millimetre away and its path was the worst func path of run `f03` (+0.009 ns).
 
 ## Building and testing
 
@@ -98,41 +104,30 @@ The specification is in `doc/`: `plan.rst` (the design, its floorplan and clocki
 
 ## Open items
 
-Closed in this revision: the flow's parasitic estimates now come from a layer RC fitted to the sign-off extraction
-(`flow/layer_rc.tcl`, written by `scripts/fit_layer_rc.py`), and the ECO stage repairs in up to two rounds with an
-extraction between them. In run f03 sign-off's slack check passes in both modes at every corner, against -0.827 ns
-at 42 endpoints in run f02, so its pending row is removed. The func exception for the scan inputs is in the main constraint file, which
-every stage and sign-off read. Open:
+Closed with run `f04` (`runs/f04.rst`): port skew by construction (every port register within 250 ps of its clock's
+mean after the tree, scan outputs included), the placement check and the flow's repair reading the same figures (the
+repair had run on the platform's wire RC), the read registers spread along their SRAM's data pins, the ECO's own slew
+list taken from the extraction, 42 ps more setup margin on the time to dispatcher loop, the IR drop fed at the chip
+grid's crossings, shift sign-off sessions in about a third of their time, and the three crossing weaknesses stated in
+the specification with tests. Open:
 
-- Sign-off of run `f03` misses electrical: 58 pins over the slew limit at the slow corner, in
-  `signoff/pending`. The worst sit on the `scan_mode` port net, which the flow leaves unbuffered because the input is
-  held by case analysis, and on TX SRAM data and enable pins behind `sg13g2_buf_1` fanout buffers. The ECO's
-  `repair_design` counts them repaired by its own estimate while the extraction still finds them. Next: a buffer tree
-  on `scan_mode` placed before global routing, and an ECO step that sizes or buffers the drivers of the pins that the
-  extraction lists.
-- Sign-off clocks misses in run `f03`: `clk_noc` port skew 0.520 ns against 0.5 (interface 3's NBW bank register
-  clocked 0.52 ns before the mean of the port registers) and one clock pin at 199 ps against 150 ps at typical, both
-  new with the tree that the fitted estimates gave. Next: repair those registers' and that leaf's clocks after the
-  tree in `flow/post_cts.tcl`.
-- Run f03's ECO stopped in its second round on a fault of `flow/eco.tcl` (fill cells removed after the parasitic
-  estimate, EST-0104). The fix (`3cb51de`) changes nothing for the first round, whose input had no connected fill
-  cells, but that was not shown by a rerun: the second round and the last extraction were run by hand with the
-  stage's own commands. A clean `make` at this commit runs both rounds with the fixed script; that was not done.
-- The placement check (`scripts/place_timing.tcl`) read run f03's placed database 0.8 to 1.0 ns worse than the
-  flow's own repair did, where both agreed in run f02; the cause was not found.
-- The kit's extra DRC rules are left out of sign-off, as at a release. In run f02 four of their six batches found no
+- `electrical` (`signoff/pending`): 8 slew misses in run `f04`. Seven lie on the net from the new `scan_mode` port
+  buffer to its branch buffers at the three reset synchronizers, up to 3.8 mm long, which the flow never repairs
+  because `scan_mode` is held by case analysis in its constraints; one is the `scan_out[7]` port. Next: repeaters on
+  the long branches of a held input, and the ECO's slew list taken with the scan ports not held.
+- `clocks`: the recorded run failed only on `f03`'s pending row, now removed; `signoff run --only clocks` without it is
+  recorded in `runs/f04.rst`.
+- The `clk_noc` tree's own spread (4.03 to 4.78 ns, 1st to 99th percentile 0.62 ns) is larger than in `f03` and comes
+  mostly from the branches behind the 131 clock gates; delay cells on early gated branches are the next step.
+- Run `f04`'s `make` stopped once in the ECO (EST-0104) and went on from the routed database after the fix; one `make`
+  from an empty folder at the closing commit has not been run.
+- The kit's extra DRC rules are left out of sign-off, as at a release. In run `f02` four of their six batches found no
   violation; the front-end and latch-up batches had not ended after more than four hours.
-- Global routing needs more room on Metal3 and Metal5 because each group of SRAM read registers is placed on one
-  spot; spreading them along their macro's data pins is the planned fix.
-- The shift timing sessions of sign-off took about 20 minutes each in run f03, against under 2 for func. OpenSTA sorts
-  every pin of an exception that starts at a clock whenever it names a path on that clock's tree, and sign-off reads
-  the clock paths at each of the 15,254 register clock pins several times. The shift exceptions now name only the
-  3,797 scan flop D inputs that a path from another clock reaches, instead of all 15,235. On run f03's layout a shift
-  session of sign-off now takes 6.5 minutes instead of 20, with the same slack at every endpoint and corner. The rest
-  of the difference to func comes from the 2,908 clk_host to clk_noc crossings, which are still listed.
+- The ECO revision has only been tried on run `f03` (one round: 26 nets still over 0.8 ns, `runs/e01.rst`). Its
+  measurement on run `f04` finds no hold miss at 60 ps and 413 nets over 0.8 ns, within the budget of 4% of 106,963
+  cells. `make signoff` for both revisions, the views of the ECO revision and the release are not done.
+- The up-flag register after each peer-up synchronizer resolves within its path slack (0.52 ns at the worst, from
+  run `f03`'s views) rather than through a further stage; no failure rate was computed, since the kit's Liberty
+  gives no metastability constant.
 - Four mutants survive by design of the test length or because they change nothing at the ports
   (`doc/verification.rst`); the bars are met.
-- Known weaknesses are listed in `doc/verification.rst`: the NoC engines read the host's CFG fields without a
-  synchronizer (listed as a static crossing), the NBW counters share one synchronizer through a multiplexer, and the
-  peer-up flags feed logic through one register.
-- The hold and transition ECO revision is not started.
