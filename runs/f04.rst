@@ -125,7 +125,8 @@ The whole sign-off ran on the final database from commit ``48ac248`` (``signoff 
 ``runs/signoff.csv``. It passed 28 checks and ended SIGNOFF FAIL on ``clocks`` and OPEN on ``electrical``. Every
 measured item of ``clocks`` passed; the check failed only on ``f03``'s row in ``signoff/pending``, under which
 nothing failed any more (``nothing fails under the pending row cloudbank_noc:clocks: remove the row``). The row is
-removed, and ``signoff run --only clocks`` with it removed is recorded below.
+removed. ``signoff run signoff/cloudbank_noc.toml --only clocks -j 12`` on the same database with the row removed
+(commit ``7cf3fd4``, 14 minutes) gave ``PASS  clocks       22 of 22 items passed``.
 
 ====================================  ===========================================  ===========================================
 Check                                 Run f03                                      Run f04

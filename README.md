@@ -115,8 +115,8 @@ the specification with tests. Open:
   buffer to its branch buffers at the three reset synchronizers, up to 3.8 mm long, which the flow never repairs
   because `scan_mode` is held by case analysis in its constraints; one is the `scan_out[7]` port. Next: repeaters on
   the long branches of a held input, and the ECO's slew list taken with the scan ports not held.
-- `clocks`: the recorded run failed only on `f03`'s pending row, now removed; `signoff run --only clocks` without it is
-  recorded in `runs/f04.rst`.
+- `clocks`: the recorded run failed only on `f03`'s pending row, now removed; `signoff run --only clocks` on the same
+  database without it passes 22 of 22 items (`runs/f04.rst`). A whole run without the row has not been recorded.
 - The `clk_noc` tree's own spread (4.03 to 4.78 ns, 1st to 99th percentile 0.62 ns) is larger than in `f03` and comes
   mostly from the branches behind the 131 clock gates; delay cells on early gated branches are the next step.
 - Run `f04`'s `make` stopped once in the ECO (EST-0104) and went on from the routed database after the fix; one `make`
