@@ -41,3 +41,5 @@ f04,48ac248,eco mid (after round 1; extracted),0.051,0.000,0.028,,0,
 f04,48ac248,eco after (after round 2; extracted),0.051,0.000,0.026,,0,
 f04,48ac248,sign-off func slow setup / fast hold (extracted),0.051,0.000,0.023,0 edges,0,3366429
 f04,48ac248,sign-off shift (extracted),0.407,,0.023,,,
+e01,c7f8441,eco revision round 0 (f03 final; ECO constraints; sign-off parasitics),0.009,0.000,0.031,,,
+e01,c7f8441,eco revision round 1 (sign-off slack; 100 slew pins over 0.8 ns),0.084,0.000,0.021,,,
