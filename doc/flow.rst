@@ -197,6 +197,15 @@ instead:
 
 #. It reads the constraints again with ``clock_tree_built`` set, so that the port
    budgets count from the mean clock arrival of the built tree.
+#. It balances the clock-gated branches against the free registers. For each clock gate
+   it finds the registers behind it, through the tree's buffers, and compares their mean
+   clock arrival at the slow corner with the mean of the clock's registers that no gate
+   reaches. A gate whose registers lead by more than 0.10 ns gets an
+   ``sg13g2_dlygate4sd1_1`` (about 0.2 ns) or, for a lead under 0.25 ns, an
+   ``sg13g2_buf_2`` on its own clock pin, in up to three passes, each measured again. The
+   tree builder balances the 131 gates only coarsely, so in run ``f04`` they made most of
+   the tree's spread (next paragraphs). A delay cell only makes a branch later, so the late
+   branches stay as built.
 #. It delays the clock of each group of SRAM read registers with
    ``sg13g2_dlygate4sd3_1`` cells (about 0.55 ns each at the slow corner) until every
    read register is clocked at least 50 ps after its macro and the read path keeps
@@ -230,6 +239,36 @@ spread was designed read delay and 0.64 ns was the tree's own skew. In run ``f04
 delayed read registers lay between 5.17 and 5.37 ns and the rest of the tree between 4.03 and 4.78 ns. Most of
 that tree spread sits behind the 131 clock gates, which the tree builder balances against the free branches only
 coarsely: the free registers spanned 4.31 to 4.66 ns and the gated ones 4.03 to 4.78 ns.
+
+The gate balancing step was added after run ``f04`` and judged at the tree and at global routing in trial
+``t06``, which ran ``make grt`` from ``f04``'s placed database with the gate balancing and the long-wire repeaters of
+``flow/pre_grt.tcl`` (see Routing). It delayed 72 gates in its first pass, 36 in the second and 4 in the third (112
+cells). ``scripts/clock_report.tcl`` at the tree, slow corner, placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree part (delay-cell registers left out)
+     - Run ``f04``
+     - Trial ``t06``
+   * - ``clk_noc`` insertion, min to max
+     - 4.034 to 4.781 ns
+     - 4.311 to 4.781 ns
+   * - ``clk_noc`` skew, 1st to 99th percentile
+     - 0.622 ns
+     - 0.292 ns
+   * - ``clk_host`` insertion, min to max
+     - 2.772 to 3.515 ns
+     - 3.049 to 3.515 ns
+   * - ``clk_host`` skew, 1st to 99th percentile
+     - 0.636 ns
+     - 0.298 ns
+
+The designed read delay is unchanged (160 ``clk_noc`` registers at 5.17 to 5.37 ns). What remains of the tree's
+own spread is the late gated branches (up to 4.78 ns against the free registers' 4.66 ns), which no delay cell
+can bring forward. After global routing ``t06`` read a worst setup slack of -0.102 ns (total -0.158 ns) and a worst
+hold slack of +0.016 ns over both corners, against -0.122 ns (total -0.203 ns) and +0.048 ns in ``f04``; the
+routed block's figures are in the run record of the closing run.
 
 Parasitic estimates
 ~~~~~~~~~~~~~~~~~~~
@@ -291,7 +330,17 @@ held by case analysis. ``scan_mode`` reached the six bypass gates of the three r
 synchronizers over 1.3 mm without a buffer in run ``f03`` (2.97 ns of slew). Each unit
 that such a port reaches gets an ``sg13g2_buf_4`` beside its loads (at most eight), and
 one ``sg13g2_buf_8`` at the port drives them, so that the repair after global routing
-can buffer the long wires like any other net. It then lowers the layer
+can buffer the long wires like any other net. Then it lifts the case analysis of the
+flow's constraints (read back from the session with ``write_sdc``, so ``scan_mode``)
+and runs ``repair_design`` with a longest wire of 1.5 mm (``CBN_MAX_WIRE_LENGTH``),
+before setting the case analysis again. Run ``f04`` ended with two pins' nets over the
+slew limit after extraction, both 3.8 mm long: the ``scan_mode`` port buffer's net to
+the branch at ``u_apb_reset`` (2.24 ns) and the output buffer of ``scan_out[7]``, which
+placement put beside its register at the far end of the block (1.84 ns). The
+placement estimate put both under the limit, and ``repair_design`` leaves a net that
+case analysis holds constant. On ``f04``'s tree database (trial ``t05``) the step found
+85 wires over 1.5 mm and 123 slew misses with ``scan_mode`` free, and inserted 330
+buffers in 220 nets (+0.2% area). It then lowers the layer
 adjustments of Metal3 and Metal5 to 0.4 and 0.05 for global routing only (placement
 keeps the values of ``flow/fastroute.tcl``), and runs the stock global routing with
 its repair and antenna repair. ``flow/post_grt.tcl`` prints the worst setup and hold

@@ -162,9 +162,67 @@ for {set pass 1} {$pass <= 3 && [llength $nets] > 0} {incr pass} {
   set nets $after
 }
 
+# Buffer the nets that sizing could not mend
+#
+# Trial e01 left register outputs routed far from their loads (tx_read[20] of interface 2 at 1.67 ns):
+# a register keeps its size, and repair_design leaves the net because its own estimate of the wire is
+# under the limit while the extraction is not. Such a net gets a sg13g2_buf_8 beside its driver, which
+# then drives the wire. A net whose driver is already the largest buffer is split instead: the buffer
+# goes to the middle of its loads, so that each part carries half the wire. The estimate and the
+# extraction are read again before this step and after it: an edit made outside the repair commands
+# after another one leaves the estimator inconsistent (EST-0104 in trial e02 after the sizing).
+proc cbn_buffer_slew_nets {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set beside 0
+  set split 0
+  foreach name [cbn_slew_nets] {
+    set net [get_nets $name]
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net isDoNotTouch]} continue
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} continue
+    set cell [get_cells -of_objects $drivers]
+    set master [get_property $cell ref_name]
+    if {$master eq "sg13g2_buf_16"} {
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach iterm [$db_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+      foreach bterm [$db_net getBTerms] {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr count
+      }
+      if {$count == 0} continue
+      lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+      set x [expr {($x + $sum_x / $count) / 2.0 / $dbu}]
+      set y [expr {($y + $sum_y / $count) / 2.0 / $dbu}]
+      incr split
+    } else {
+      lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+      set x [expr {double($x) / $dbu}]
+      set y [expr {double($y) / $dbu}]
+      incr beside
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $name -location [list $x $y] -buffer_name cbn_eco_slew_buffer \
+      -net_name cbn_eco_slew_net
+  }
+  puts "repair: nets left by sizing: $beside buffered beside their driver, $split split halfway to their loads"
+}
 # Estimate and read the extraction again: the sizing edits, made outside the repair commands, leave
 # the estimator's state inconsistent, which would stop repair_design (EST-0104). The sized nets keep
 # their wires, so their extracted values still hold.
+estimate_parasitics -placement
+cbn_eco_read_spef $::env(CBN_ECO_SPEF)
+cbn_buffer_slew_nets
 estimate_parasitics -placement
 cbn_eco_read_spef $::env(CBN_ECO_SPEF)
 

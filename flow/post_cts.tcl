@@ -5,6 +5,120 @@ set ::clock_tree_built 1
 read_sdc $::env(CBN_SDC)
 estimate_parasitics -placement
 
+# Balance the clock-gated branches against the free registers
+#
+# The tree builder balances the 131 clock-gated branches only coarsely: in run f04 the clk_noc registers
+# behind a clock gate arrived from 4.03 to 4.78 ns at the slow corner and the free ones from 4.31 to
+# 4.66 ns, so the early gated branches made most of the 0.75 ns spread of the tree. Each gate whose
+# registers arrive on average more than CBN_GATE_LEAD ns before the mean of its clock's free registers
+# gets delay cells on its own clock pin, in passes measured again after each one. A delay cell can only
+# make a branch later, so the late branches stay as built.
+set ::cbn_gate_lead 0.10
+set ::cbn_gate_inserted 0
+
+# Register clock pins of standard cells, leaving out the clock gates themselves and the SRAMs
+proc cbn_register_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match sg13g2_*lgcp* [get_property $cell ref_name]]} continue
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# Register clock pins that a clock gate's output reaches through the tree's buffers and inverters
+proc cbn_gated_pins {gate} {
+  set found {}
+  set frontier [get_pins -of_objects $gate -filter "direction == output"]
+  for {set depth 0} {$depth < 12 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach pin $frontier {
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set library [get_lib_cells -of_objects $cell]
+        if {[get_property $library is_buffer] || [get_property $library is_inverter]} {
+          lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+        } elseif {[get_property $load is_clock]} {
+          lappend found $load
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+proc cbn_mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc cbn_balance_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+      set gate [sta::find_instance [$inst getName]]
+      if {$gate eq "NULL" || $gate eq ""} { error "post_cts: no timing instance for [$inst getName]" }
+      lappend gates $gate
+    }
+  }
+  if {[llength $gates] == 0} { error "post_cts: no clock gate found" }
+  set gated_pins [dict create]
+  set gate_clock [dict create]
+  set gated_names [dict create]
+  foreach gate $gates {
+    set pins [cbn_gated_pins $gate]
+    if {[llength $pins] == 0} continue
+    dict set gated_pins [get_full_name $gate] $pins
+    foreach pin [get_pins -of_objects $gate] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} { dict set gate_clock [get_full_name $gate] $pin }
+    }
+    if {![dict exists $gate_clock [get_full_name $gate]]} { error "post_cts: [get_full_name $gate] has no CLK pin" }
+    foreach pin $pins { dict set gated_names [get_full_name $pin] 1 }
+  }
+  set free [dict create]
+  foreach pin [cbn_register_clock_pins] {
+    if {[dict exists $gated_names [get_full_name $pin]]} continue
+    set clock [get_property $pin clocks]
+    if {[llength $clock] != 1} continue
+    dict lappend free [get_full_name $clock] $pin
+  }
+  set targets [dict create]
+  dict for {clock pins} $free {
+    dict set targets $clock [cbn_mean_arrival $pins]
+    puts [format "post_cts: %s, %d free registers, mean clock arrival %.3f ns" $clock [llength $pins] [dict get $targets $clock]]
+  }
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set delayed 0
+    set worst 0.0
+    dict for {name pins} $gated_pins {
+      set clock [get_property [lindex $pins 0] clocks]
+      if {[llength $clock] != 1 || ![dict exists $targets [get_full_name $clock]]} continue
+      set lead [expr {[dict get $targets [get_full_name $clock]] - [cbn_mean_arrival $pins]}]
+      if {$lead > $worst} { set worst $lead }
+      if {$lead <= $::cbn_gate_lead} continue
+      # About 0.2 ns for the delay cell and 0.1 ns for the buffer at the slow corner with one pin to drive
+      set cell [expr {$lead > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+      set index $::cbn_gate_inserted
+      insert_buffer -buffer_cell $cell -load_pins [dict get $gate_clock $name] \
+        -buffer_name cbn_gate_skew_$index -net_name cbn_gate_skew_net_$index
+      incr ::cbn_gate_inserted
+      incr delayed
+    }
+    puts [format "post_cts: gate balancing pass %d, earliest gated branch %.3f ns before its free registers, %d gates delayed" \
+      $pass $worst $delayed]
+    estimate_parasitics -placement
+    if {$delayed == 0} break
+  }
+  puts "post_cts: $::cbn_gate_inserted delay cells on clock gate inputs"
+}
+cbn_balance_gates
+
 # Clock the SRAM read registers late
 #
 # The macro's clock to output (7 ns at the slow corner) leaves too little of the 8 ns cycle for the

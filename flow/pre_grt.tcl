@@ -140,6 +140,40 @@ foreach port [get_ports -quiet * -filter "direction == input"] {
 }
 puts "pre_grt: $::cbn_port_buffers buffers on held inputs"
 
+# Repeaters on long nets, with the held inputs free
+#
+# Run f04 ended with two nets over the slew limit after extraction, both 3.8 mm long: the scan_mode port
+# buffer's net to the branch buffer at u_apb_reset (2.24 ns) and the output buffer of scan_out[7], placed
+# beside its register at the far end of the block (1.84 ns). The placement estimate put both under the
+# limit, and repair_design leaves any net that case analysis holds constant. So the case analysis of the
+# flow's constraints is lifted here, and repair_design splits every net longer than CBN_MAX_WIRE_LENGTH um
+# before global routing, then the case analysis is set again.
+set held {}
+set sdc_copy [file join $::env(OBJECTS_DIR) pre_grt_case.sdc]
+write_sdc -no_timestamp $sdc_copy
+set stream [open $sdc_copy]
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $line -> value port]} {
+    lappend held [string trim $port] $value
+  }
+}
+close $stream
+if {[llength $held] == 0} {
+  error "pre_grt: the constraints hold no port by case analysis; expected scan_mode"
+}
+foreach {port value} $held {
+  unset_case_analysis [get_ports $port]
+}
+estimate_parasitics -placement
+set before [llength [$::cbn_block getInsts]]
+repair_design -max_wire_length $::env(CBN_MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) \
+  -cap_margin $::env(CAP_MARGIN) -verbose
+puts "pre_grt: repair_design with [join [dict keys $held] {, }] free and wires under\
+  $::env(CBN_MAX_WIRE_LENGTH) um: [expr {[llength [$::cbn_block getInsts]] - $before}] cells added"
+foreach {port value} $held {
+  set_case_analysis $value [get_ports $port]
+}
+
 # Connect and legalize the diodes and buffers
 global_connect
 detailed_placement
