@@ -5,7 +5,7 @@ DESIGN := cloudbank_noc
 CONFIG := signoff/$(DESIGN).toml
 BUILD := build
 
-.PHONY: all ci ci-signoff ci-flow bench early early-ci xprop views-cases scan-inputs-cases layer-rc-cases eco-checks-cases signoff clean
+.PHONY: all ci ci-signoff ci-flow bench early early-ci xprop views-cases scan-inputs-cases layer-rc-cases eco-checks-cases signoff signoff-base clean
 
 all: views scan-sim scan-func
 
@@ -57,9 +57,16 @@ ci-flow: xprop views-cases scan-inputs-cases layer-rc-cases eco-checks-cases ear
 early-ci: place-ci
 	signoff run $(CONFIG) --early $(BUILD)/flow/global_placed.odb --out $(BUILD)/signoff/early-ci
 
-# whole sign-off
-signoff:
-	signoff run $(CONFIG) --out $(BUILD)/signoff/full
+# Sign-off of both revisions: the base and the ECO revision to GDS with their views, then both sign-off
+# configurations, the project's own checks of each revision and a verdict for each
+# (scripts/signoff_revisions.sh). SIGNOFF_ARGS goes to each signoff run, e.g. SIGNOFF_ARGS="-j 8 --record".
+SIGNOFF_ARGS ?= -j 8
+signoff: all eco-views
+	scripts/signoff_revisions.sh $(BUILD) $(ECO_BUILD) $(SIGNOFF_ARGS)
+
+# whole sign-off of the base revision alone, on what is built
+signoff-base:
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full
 
 clean:
 	rm -rf $(BUILD)/*

@@ -40,7 +40,7 @@ runs the scan shift simulation and the scan-input check on the final netlist.
    * - ``make route``
      - ``routed.odb`` (detailed routes, fill cells)
      - ``logs/.../5_2_route.log``, ``reports/.../5_route_drc.rpt``
-   * - ``make eco``
+   * - ``make route-eco``
      - ``eco.odb`` (repaired against extracted parasitics, rerouted)
      - ``logs/.../5_4_eco_before.log``, ``5_4_eco1.log``, ``5_4_eco_mid.log``,
        ``5_4_eco2.log`` (where a second round ran), ``5_4_eco_after.log``,
@@ -352,7 +352,7 @@ since the decap cells break Metal1 spacing on this kit.
 ECO on the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco`` repairs the routed and filled database (``5_3_fillcell.odb``) against
+``make route-eco`` repairs the routed and filled database (``5_3_fillcell.odb``) against
 extracted parasitics. The repair before routing works on estimated wires, and in run
 ``f02`` the extracted block missed setup by up to 1.49 ns and slew or capacitance at
 1,634 pins where the estimate after global routing gave setup as met

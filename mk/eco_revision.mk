@@ -33,7 +33,11 @@ sum=$$( { sha256sum $(ECO_INPUTS)/eco/$(1).tcl $(ECO_INPUTS)/eco/load.tcl $(ECO_
 	  fi;
 endef
 
-.PHONY: eco-revision eco-revision-finish eco-checks
+.PHONY: eco eco-revision eco-revision-finish eco-checks eco-views
+
+# The ECO revision from the base's final database, to its own database, netlist and GDS in build/eco
+eco: finish
+	$(MAKE) --no-print-directory eco-revision ECO_START=$(FLOW_BUILD)/final.odb
 
 # Rounds: extract round N's database, time it in both modes, and stop when both are clean; otherwise
 # repair it into round N+1. The last round's database is taken as it is, and its misses are printed.
@@ -94,3 +98,10 @@ eco-checks:
 	scripts/frozen_layout.sh $(ECO_START) $(ECO_BUILD)/final.odb
 	CBN_ODB=$(ECO_BUILD)/final.odb CBN_HOLD_AREA_PCT=8 \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/hold_area.tcl
+
+# Hand-off views of the ECO revision, with its own constraints, and the views check on them. Its pin order
+# must equal the base's line for line, so the base's views come first.
+ECO_VIEWS := $(BUILD)/eco_views
+eco-views: eco views
+	$(call write_views,$(ECO_BUILD)/final.odb,eco/cloudbank_noc_eco.sdc,$(ECO_VIEWS))
+	python3 tests/views/check_views.py $(ECO_VIEWS) cloudbank_noc --same-pins $(VIEWS)

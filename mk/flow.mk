@@ -47,7 +47,7 @@ define flow_publish
 	@cmp -s $(1) $(2) || cp $(1) $(2)
 endef
 
-.PHONY: flow-inputs synth floorplan place place-ci cts grt route eco finish flow-clean
+.PHONY: flow-inputs synth floorplan place place-ci cts grt route route-eco finish flow-clean
 
 # Mirror the sources into build/flow/inputs by content, so that a touched file restarts nothing
 flow-inputs:
@@ -133,7 +133,7 @@ define eco_session
 $(ORFS_MAKE) run RUN_SCRIPT=$(FLOW_INPUTS)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null; \
 	  grep -q "^$(4)$$" $(FLOW_LOGS)/$(2).log || { echo "flow: session $(2) did not end, see $(FLOW_LOGS)/$(2).log"; exit 1; };
 endef
-eco: route
+route-eco: route
 	@mkdir -p $(FLOW_STAMPS)
 	@sha256sum flow/eco.tcl flow/eco_extract.tcl flow/extract.tcl flow/layer_rc.tcl $(FLOW_BUILD)/routed.odb > $(FLOW_STAMPS)/eco.new
 	@if cmp -s $(FLOW_STAMPS)/eco.new $(FLOW_STAMPS)/eco.sum && [ -s $(FLOW_RESULTS)/5_route.odb ]; then \
@@ -160,7 +160,7 @@ eco: route
 	$(call flow_publish,$(FLOW_RESULTS)/5_route.odb,$(FLOW_BUILD)/eco.odb)
 
 # Final database, netlist and GDS, with the reports of the routed block
-finish: eco
+finish: route-eco
 	$(call flow_restart,finish,$(FLOW_FINISH_INPUTS))
 	$(ORFS_MAKE) finish
 	$(call flow_publish,$(FLOW_RESULTS)/6_final.odb,$(FLOW_BUILD)/final.odb)

@@ -13,21 +13,28 @@ VIEWS_LIBS_fast := $(call views_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 
 .PHONY: views views-check
 
-# One openroad session a corner, then the shift constraints in a session of their own
-views: finish
-	@mkdir -p $(VIEWS)
-	$(foreach corner,slow typ fast,CBN_ODB=$(abspath $(FLOW_BUILD))/final.odb CBN_SDC=$(abspath constraints/cloudbank_noc.sdc) \
-	  CBN_CORNER=$(corner) CBN_VIEWS=$(abspath $(VIEWS)) CBN_RULES=$(VIEWS_PLATFORM)/IHP_rcx_patterns.rules \
+# Views of one revision: database, constraints, folder. One openroad session a corner, then the shift
+# constraints in a session of their own. A session with several corners loaded gave the fast model the
+# slow corner's clock-to-output.
+define write_views
+	@mkdir -p $(3)
+	$(foreach corner,slow typ fast,CBN_ODB=$(abspath $(1)) CBN_SDC=$(abspath $(2)) \
+	  CBN_CORNER=$(corner) CBN_VIEWS=$(abspath $(3)) CBN_RULES=$(VIEWS_PLATFORM)/IHP_rcx_patterns.rules \
 	  CBN_LIBS="$(VIEWS_LIBS_$(corner))" openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/write_views.tcl \
-	  > $(VIEWS)/write_views_$(corner).log 2>&1 && grep -q "^write_views: done $(corner)" $(VIEWS)/write_views_$(corner).log \
-	  || { tail -20 $(VIEWS)/write_views_$(corner).log; exit 1; }$(newline))
-	CBN_ODB=$(abspath $(FLOW_BUILD))/final.odb CBN_SDC=$(abspath constraints/cloudbank_noc.sdc) CBN_VIEW_MODE=shift \
-	  CBN_CORNER=typ CBN_VIEWS=$(abspath $(VIEWS)) CBN_RULES=$(VIEWS_PLATFORM)/IHP_rcx_patterns.rules \
+	  > $(3)/write_views_$(corner).log 2>&1 && grep -q "^write_views: done $(corner)" $(3)/write_views_$(corner).log \
+	  || { tail -20 $(3)/write_views_$(corner).log; exit 1; }$(newline))
+	CBN_ODB=$(abspath $(1)) CBN_SDC=$(abspath $(2)) CBN_VIEW_MODE=shift \
+	  CBN_CORNER=typ CBN_VIEWS=$(abspath $(3)) CBN_RULES=$(VIEWS_PLATFORM)/IHP_rcx_patterns.rules \
 	  CBN_LIBS="$(VIEWS_LIBS_typ)" openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/write_views.tcl \
-	  > $(VIEWS)/write_views_shift.log 2>&1 && grep -q "^write_views: done shift" $(VIEWS)/write_views_shift.log \
-	  || { tail -20 $(VIEWS)/write_views_shift.log; exit 1; }
-	cp $(FLOW_BUILD)/final.gds $(VIEWS)/cloudbank_noc.gds
-	cp $(FLOW_BUILD)/final.v $(VIEWS)/cloudbank_noc.v
+	  > $(3)/write_views_shift.log 2>&1 && grep -q "^write_views: done shift" $(3)/write_views_shift.log \
+	  || { tail -20 $(3)/write_views_shift.log; exit 1; }
+	cp $(dir $(1))final.gds $(3)/cloudbank_noc.gds
+	cp $(dir $(1))final.v $(3)/cloudbank_noc.v
+endef
+
+# Base revision
+views: finish
+	$(call write_views,$(FLOW_BUILD)/final.odb,constraints/cloudbank_noc.sdc,$(VIEWS))
 	$(MAKE) --no-print-directory views-check
 
 # The views agree on the ports

@@ -61,6 +61,42 @@ fresh
 sed -i 's/input \[1:0\] data_in;/input [2:0] data_in;/' "$work/views/tiny.v"
 expect_fail "the netlist has a port bit that the views lack"
 
+# the pin order of two revisions: a copy passes, a copy with two pins swapped fails
+fresh
+cp -r "$work/views" "$work/other"
+if python3 "$check" "$work/views" tiny --same-pins "$work/other" > "$work/out.txt" 2>&1 \
+   && grep -q "^check_views: PASS pin order identical" "$work/out.txt"; then
+  echo "views cases: two revisions with one pin order pass"
+else
+  echo "views cases: FAIL two revisions with one pin order did not pass"
+  cat "$work/out.txt"
+  failures=$((failures + 1))
+fi
+rm -rf "$work/other"
+cp -r "$work/views" "$work/other"
+python3 - "$work/other/tiny_pins.csv" <<'PY'
+import sys
+path = sys.argv[1]
+lines = open(path).read().splitlines()
+data = [index for index, line in enumerate(lines) if line and not line.startswith("#") and not line.startswith("side,")]
+first, second = data[0], data[1]
+a, b = lines[first].split(","), lines[second].split(",")
+a[1], b[1] = b[1], a[1]
+lines[first], lines[second] = ",".join(a), ",".join(b)
+open(path, "w").write("\n".join(lines) + "\n")
+PY
+if python3 "$check" "$work/views" tiny --same-pins "$work/other" > "$work/out.txt" 2>&1; then
+  echo "views cases: FAIL the check passed two revisions whose pin order swaps two pins"
+  failures=$((failures + 1))
+elif grep -q "^check_views: FAIL pin order differs" "$work/out.txt"; then
+  echo "views cases: caught: two revisions whose pin order swaps two pins ($(grep -m1 '^check_views: FAIL' "$work/out.txt"))"
+else
+  echo "views cases: FAIL the check stopped without a finding where two revisions swap two pins"
+  cat "$work/out.txt"
+  failures=$((failures + 1))
+fi
+rm -rf "$work/other"
+
 if [ "$failures" -ne 0 ]; then
   echo "views cases: FAIL $failures"
   exit 1

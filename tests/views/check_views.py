@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Check that the hand-off views of a block agree on its ports.
 
-Usage: check_views.py VIEWS_DIR [DESIGN]
+Usage: check_views.py VIEWS_DIR [DESIGN] [--same-pins OTHER_VIEWS_DIR]
 
 Fails when a view is missing or empty, when the LEF, a Liberty model, the netlist and the pin order do
 not name the same signal port bits with the same directions, when a SPEF has no net, or when a mode's
-SDC lacks one of the three clocks.
+SDC lacks one of the three clocks. With --same-pins, it also fails unless the pin order file of
+OTHER_VIEWS_DIR (another revision of the block) lists the same pins on the same sides, layers and
+places in the same order, line for line.
 """
 import re
 import sys
@@ -166,13 +168,41 @@ def compare(reference_name, reference, name, ports, problems):
             break
 
 
+def pin_order_lines(text):
+    """The pin order's data lines, as written"""
+    return [line for line in text.splitlines() if line and not line.startswith("#")]
+
+
+def same_pins(folder, other, design, problems):
+    """The pin order of two revisions, line for line"""
+    ours = pin_order_lines(read(folder / f"{design}_pins.csv"))
+    theirs = pin_order_lines(read(other / f"{design}_pins.csv"))
+    pin_order_ports("\n".join(theirs))
+    if len(ours) != len(theirs):
+        problems.append(f"pin order of {other} has {len(theirs) - 1} pins, this one {len(ours) - 1}")
+    for number, (line, other_line) in enumerate(zip(ours, theirs), 1):
+        if line != other_line:
+            problems.append(f"pin order differs from {other} at line {number}: '{line}' against '{other_line}'")
+            break
+    return len(ours) - 1
+
+
 def main(argv):
+    other = None
+    if "--same-pins" in argv:
+        index = argv.index("--same-pins")
+        if index + 1 >= len(argv):
+            print(__doc__)
+            return 2
+        other = Path(argv[index + 1])
+        argv = argv[:index] + argv[index + 2:]
     if len(argv) not in (2, 3):
         print(__doc__)
         return 2
     folder = Path(argv[1])
     design = argv[2] if len(argv) == 3 else "cloudbank_noc"
     problems = []
+    compared = None
     try:
         netlist = verilog_ports(read(folder / f"{design}.v"), design)
         lef, supplies = lef_ports(read(folder / f"{design}.lef"), design)
@@ -190,6 +220,8 @@ def main(argv):
                 if not re.search(rf"create_clock\b.*-name {clock}\b", text):
                     problems.append(f"{design}_{mode}.sdc creates no clock {clock}")
         read(folder / f"{design}.gds")
+        if other is not None:
+            compared = same_pins(folder, other, design, problems)
     except ViewError as error:
         print(f"check_views: FAIL {error}")
         return 1
@@ -201,6 +233,8 @@ def main(argv):
         return 1
     print(f"check_views: PASS {len(netlist)} port bits agree in the netlist, LEF, pin order and "
           f"{len(CORNERS)} Liberty models; SPEF, both modes' constraints and the GDS are present")
+    if compared is not None:
+        print(f"check_views: PASS pin order identical to {other}, {compared} pins line for line")
     return 0
 
 

@@ -89,7 +89,10 @@ kit in `$PDK_ROOT`, Yosys with its slang frontend, Verilator, Icarus Verilog, Py
 | `make eco-revision` | the ECO revision (hold uncertainty 60 ps, transition 0.8 ns) from the base's final database to `build/eco/final.odb`, `final.v` and `final.gds`, in rounds measured by extraction (`runs/e01.rst`); `make eco-checks` then checks its hold buffer area and that its macros and power grid equal the start's |
 | `make views-cases`, `scan-inputs-cases`, `layer-rc-cases`, `eco-checks-cases` | the views check, the scan-input check, the layer RC fit and the ECO revision's checks on small good and broken inputs |
 | `make early` | `signoff run --early` on the placed database |
-| `make signoff` | the whole sign-off run |
+| `make eco` | the base to `build/flow/final.odb`, then the ECO revision from it (`make eco-revision` with that start) |
+| `make eco-views` | the hand-off views of the ECO revision in `build/eco_views`, with its own constraints, and the views check with the base's pin order compared line for line |
+| `make signoff` | from a clean checkout: both revisions to GDS with their views, then `scripts/signoff_revisions.sh`: each revision's sign-off configuration, its scan shift simulation, scan-input check and hold-buffer share, the four-state reset check once on the shared RTL, and a verdict for each revision (`SIGNOFF_ARGS` goes to each signoff run) |
+| `make signoff-base` | the whole sign-off run of the base revision alone, on what is built |
 
 `scripts/fit_layer_rc.tcl` and `scripts/fit_layer_rc.py` fit the flow's layer RC to a routed database
 (`doc/flow.rst`), and `scripts/worst_paths.py` writes the worst paths of a sign-off run (`runs/f03_paths.txt`).
