@@ -167,10 +167,11 @@ for {set pass 1} {$pass <= 3 && [llength $nets] > 0} {incr pass} {
 # Trial e01 left register outputs routed far from their loads (tx_read[20] of interface 2 at 1.67 ns):
 # a register keeps its size, and repair_design leaves the net because its own estimate of the wire is
 # under the limit while the extraction is not. Such a net gets a sg13g2_buf_8 beside its driver, which
-# then drives the wire. A net whose driver is already the largest buffer is split instead: the buffer
-# goes to the middle of its loads, so that each part carries half the wire. The estimate and the
-# extraction are read again before this step and after it: an edit made outside the repair commands
-# after another one leaves the estimator inconsistent (EST-0104 in trial e02 after the sizing).
+# then drives the wire. A net driven by a buffer or an inverter, which sizing has already taken as far
+# as it helps, is split instead: the new buffer goes halfway to the middle of its loads, so that each
+# part carries half the wire (trial e02 left output ports at 1.16 ns behind upsized output buffers).
+# The estimate and the extraction are read again before this step and after it: an edit made outside
+# the repair commands after another one leaves the estimator inconsistent (EST-0104 in trial e02).
 proc cbn_buffer_slew_nets {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -183,8 +184,8 @@ proc cbn_buffer_slew_nets {} {
     set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $drivers] != 1} continue
     set cell [get_cells -of_objects $drivers]
-    set master [get_property $cell ref_name]
-    if {$master eq "sg13g2_buf_16"} {
+    set library [get_lib_cells -of_objects $cell]
+    if {[get_property $library is_buffer] || [get_property $library is_inverter]} {
       set sum_x 0.0
       set sum_y 0.0
       set count 0
