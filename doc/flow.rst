@@ -267,8 +267,9 @@ cells). ``scripts/clock_report.tcl`` at the tree, slow corner, placement parasit
 The designed read delay is unchanged (160 ``clk_noc`` registers at 5.17 to 5.37 ns). What remains of the tree's
 own spread is the late gated branches (up to 4.78 ns against the free registers' 4.66 ns), which no delay cell
 can bring forward. After global routing ``t06`` read a worst setup slack of -0.102 ns (total -0.158 ns) and a worst
-hold slack of +0.016 ns over both corners, against -0.122 ns (total -0.203 ns) and +0.048 ns in ``f04``; the
-routed block's figures are in the run record of the closing run.
+hold slack of +0.016 ns over both corners, against -0.122 ns (total -0.203 ns) and +0.048 ns in ``f04``. Run
+``f05`` (commit ``d58d6b8``) then built the same trees from an empty folder, with the figures of the table above
+on its final database, and signed off with a ``clk_noc`` port skew of 0.205 ns (``runs/f05.rst``).
 
 Parasitic estimates
 ~~~~~~~~~~~~~~~~~~~

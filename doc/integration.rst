@@ -158,15 +158,15 @@ at the strap centres, at y = 21.16 um + n x 75.6 um for ``VSS`` and 37.8 um high
 (976 points on ``VSS`` and 915 on ``VDD``). The drop of the chip grid from the pads to the crossings adds to it, and
 the chip budget must keep its share apart from the block's 3%.
 
-The figures below come from sign-off ir at commit 9629dc0 with chip-grid sources, on run f03's final database at
-the workload's 150 mW (``func`` mode, ``typ_1p20V_25C``).
+The figures below come from sign-off ir in the whole sign-off of run f05 (commit 30eaa5c), on its final database
+at the workload's 150.7 mW (``func`` mode, ``typ_1p20V_25C``).
 
-======  ===============  ==================================================
+======  ===============  ==========================================================================
 Rail    Worst drop       Location (um)
-======  ===============  ==================================================
-VDD     1.47 mV (0.12%)  ``delaybuf_31_clk_host`` at (2110.3, 933.2)
-VSS     1.43 mV (0.12%)  ``clkbuf_8_67_0_clk_noc_regs`` at (1355.8, 672.5)
-======  ===============  ==================================================
+======  ===============  ==========================================================================
+VDD     1.49 mV (0.12%)  ``g_comm_if[2].u_comm_if/u_ahb/cbn_read_skew_1620172`` at (2826.9, 918.9)
+VSS     1.27 mV (0.11%)  ``u_sched/hold20783`` at (2395.4, 242.1)
+======  ===============  ==========================================================================
 
 With the straps fed over their whole length, run f03's whole sign-off (commit d8b03b7) gave 1.45 mV and 1.41 mV, so
 nearly all of the drop lies in the rails and via stacks below TopMetal1.

@@ -43,3 +43,12 @@ f04,48ac248,sign-off func slow setup / fast hold (extracted),0.051,0.000,0.023,0
 f04,48ac248,sign-off shift (extracted),0.407,,0.023,,,
 e01,c7f8441,eco revision round 0 (f03 final; ECO constraints; sign-off parasitics),0.009,0.000,0.031,,,
 e01,c7f8441,eco revision round 1 (sign-off slack; 100 slew pins over 0.8 ns),0.084,0.000,0.021,,,
+t05,d58d6b8,grt (f04 tree database; long-wire repeaters with scan_mode free),-0.091,-0.371,0.048,0 edges (8 extra iterations),,
+t06,d58d6b8,grt (f04 placed database; gate balancing and long-wire repeaters),-0.102,-0.158,0.016,0 edges (7 extra iterations),,
+f05,d58d6b8,place (setup repair; ideal clocks; placement check),-0.041,-0.05,,,,
+f05,d58d6b8,grt (after repair),-0.102,-0.158,0.016,0 edges (7 extra iterations),,
+f05,d58d6b8,route (one antenna round),,,,,0,
+f05,d58d6b8,eco before (extracted),-0.095,-0.095,0.006,,0,
+f05,d58d6b8,eco mid = after (after round 1; extracted; clean),0.037,0.000,0.024,,0,
+f05,30eaa5c,sign-off func slow setup / fast hold (extracted; SIGNOFF PASS),0.037,0.000,0.040,0 edges,0,3365443
+f05,30eaa5c,sign-off shift (extracted),1.140,,0.040,,,
