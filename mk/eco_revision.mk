@@ -84,14 +84,21 @@ eco-revision:
 # Final database, netlist and GDS of the last round, through the stock finishing report and stream-out
 eco-revision-finish:
 	@round=$$(cat $(ECO_RESULTS)/last_round); \
-	cp $(ECO_RESULTS)/eco_$$round.odb $(ECO_RESULTS)/6_1_fill.odb; \
-	cp $(ECO_RESULTS)/eco_$$round.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ECO_ORFS) do-6_report > $(ECO_LOGS)/6_report.out
-	$(ECO_ORFS) do-gds > $(ECO_LOGS)/6_gds.out
-	cp $(ECO_RESULTS)/6_final.odb $(ECO_BUILD)/final.odb
-	cp $(ECO_RESULTS)/6_final.v $(ECO_BUILD)/final.v
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/final.gds
-	@echo "eco revision: $(ECO_BUILD)/final.odb, final.v and final.gds written"
+	sum=$$(sha256sum $(ECO_RESULTS)/eco_$$round.odb $(ECO_RESULTS)/eco_$$round.sdc | sha256sum | cut -d' ' -f1); \
+	if [ -s $(ECO_BUILD)/final.odb ] && [ -s $(ECO_BUILD)/final.gds ] && [ "$$(cat $(ECO_RESULTS)/finish.sum 2>/dev/null)" = "$$sum" ]; then \
+	  echo "eco revision: finishing of round $$round is up to date"; \
+	else \
+	  rm -f $(ECO_RESULTS)/finish.sum; \
+	  cp $(ECO_RESULTS)/eco_$$round.odb $(ECO_RESULTS)/6_1_fill.odb; \
+	  cp $(ECO_RESULTS)/eco_$$round.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
+	  $(ECO_ORFS) do-6_report > $(ECO_LOGS)/6_report.out && \
+	  $(ECO_ORFS) do-gds > $(ECO_LOGS)/6_gds.out && \
+	  cp $(ECO_RESULTS)/6_final.odb $(ECO_BUILD)/final.odb && \
+	  cp $(ECO_RESULTS)/6_final.v $(ECO_BUILD)/final.v && \
+	  cp $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/final.gds && \
+	  echo $$sum > $(ECO_RESULTS)/finish.sum || exit 1; \
+	  echo "eco revision: $(ECO_BUILD)/final.odb, final.v and final.gds written"; \
+	fi
 
 # Hold buffers under 8% of the standard-cell area, and the macros and power grid as in the start
 eco-checks:
