@@ -2,11 +2,11 @@ Cloudbank-NOC integration notes
 ===============================
 
 ``cloudbank_noc`` is a flat hard block in IHP SG13G2 that fills the channel between the core cluster (north) and
-the peripheral island (south). Its outline is a rectangle four times as wide as it is tall, about 3,830 um by
-960 um on the present cell estimate. The outline and the pin positions are fixed at RTL freeze from the frozen
-netlist, and until then you should plan with the figures of the *Cloudbank-NOC design plan* (``doc/plan.rst``). The
-register map and the cycle-exact behaviour of the ports are given in the *Cloudbank-NOC interface specification*
-(``doc/interface.rst``). These notes cover what the chip needs to connect and place the block.
+the peripheral island (south). Its outline is a rectangle four times as wide as it is tall, 4,621.44 um by
+1,168.02 um, fixed with the pin positions at RTL freeze from the frozen netlist (*Cloudbank-NOC design plan*,
+section RTL freeze, ``doc/plan.rst``). The register map and the cycle-exact behaviour of the ports are given in the
+*Cloudbank-NOC interface specification* (``doc/interface.rst``). These notes cover what the chip needs to connect
+and place the block.
 
 Clocks
 ------
@@ -171,22 +171,260 @@ VSS     1.27 mV (0.11%)  ``u_sched/hold20783`` at (2395.4, 242.1)
 With the straps fed over their whole length, run f03's whole sign-off (commit d8b03b7) gave 1.45 mV and 1.41 mV, so
 nearly all of the drop lies in the rails and via stacks below TopMetal1.
 
+Revisions
+---------
+
+Two revisions ship, because the approval of the tightened hold and transition limits is pending at netlist freeze.
+Both are signed off. The base revision (run f05, commit d58d6b8) meets the base limits of 40 ps hold uncertainty and
+1.2 ns maximum transition. The ECO revision (run e03, from f05's final database) meets 60 ps and 0.8 ns. It is the
+base revision repaired by ECO, with 432 cells added, 233 resized and 107 moved, and the same netlist logic, outline,
+pins, pin order, power grid, macros and clock tree.
+
+Take the base revision while the approval is pending. The ECO revision replaces it view for view without a change
+at chip level, since its LEF abstract and pin order are those of the base. Its timing differs by a few tens of
+picoseconds at the ports (tables below), and its hold slack at the ports is 20 ps lower, as the higher uncertainty
+asks. Chip-level timing must be closed again with the ECO revision's models when it is taken.
+
+Clock latency and port timing
+-----------------------------
+
+The Liberty models give each clock's insertion delay from the clock pin to the registers, and each port's setup
+and hold or clock-to-output time against its clock pin. A negative setup time means that the data may arrive after
+the clock edge at the pin, because the block's clock tree delays the capture. The tables come from
+``scripts/views_timing.py`` on each revision's views. Setup is the worst at the slow corner, hold the worst at the
+fast corner, and clock-to-output is given at the constraints' 10 fF load. Reset inputs show their recovery time as
+setup. The scan ports are timed in ``func`` with ``scan_en`` and ``scan_mode`` low.
+
+Base revision (run f05), clock insertion delay, min to max:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``clk_host``
+     - 2.188 to 3.835
+     - 1.434 to 2.507
+     - 1.004 to 1.740
+   * - ``clk_noc``
+     - 2.882 to 4.331
+     - 1.863 to 2.829
+     - 1.298 to 1.965
+   * - ``pclk``
+     - 0.683 to 0.737
+     - 0.432 to 0.473
+     - 0.286 to 0.325
+
+Base revision (run f05), port timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+     - Clock to output, fast min (ns)
+     - Clock to output, slow max (ns)
+   * - ``apb``
+     - ``pclk``
+     - 0.129
+     - 0.148
+     - 0.498
+     - 1.729
+   * - ``br``
+     - ``clk_noc``
+     - -1.373
+     - 1.231
+     - 1.736
+     - 5.287
+   * - ``gw``
+     - ``clk_noc``
+     - -1.773
+     - 1.255
+     - 1.743
+     - 4.841
+   * - ``host0``
+     - ``clk_host``
+     - -0.819
+     - 1.070
+     - 1.460
+     - 3.800
+   * - ``host1``
+     - ``clk_host``
+     - -0.649
+     - 1.048
+     - 1.465
+     - 3.930
+   * - ``host2``
+     - ``clk_host``
+     - -1.174
+     - 1.053
+     - 1.477
+     - 3.759
+   * - ``host3``
+     - ``clk_host``
+     - -1.325
+     - 1.052
+     - 1.451
+     - 3.923
+   * - ``host_rst_n``
+     - ``clk_host``
+     - -1.957
+     - 
+     - 
+     - 
+   * - ``noc_rst_n``
+     - ``clk_noc``
+     - -2.020
+     - 
+     - 
+     - 
+   * - ``presetn``
+     - ``pclk``
+     - 0.076
+     - 
+     - 
+     - 
+   * - ``scan``
+     - ``clk_host``
+     - 
+     - -0.495
+     - 1.501
+     - 3.367
+   * - ``scan``
+     - ``clk_noc``
+     - 
+     - 1.148
+     - 1.641
+     - 4.245
+   * - ``scan``
+     - ``pclk``
+     - 
+     - 
+     - 1.009
+     - 2.355
+   * - ``tref``
+     - ``clk_noc``
+     - -1.624
+     - 1.286
+     - 1.736
+     - 4.455
+
+The ECO revision (run e03) has the same clock insertion delays within 16 ps, since only the router's moves of
+neighbouring wires change the clock nets' parasitics. Its port timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+     - Clock to output, fast min (ns)
+     - Clock to output, slow max (ns)
+   * - ``apb``
+     - ``pclk``
+     - 0.129
+     - 0.148
+     - 0.498
+     - 1.831
+   * - ``br``
+     - ``clk_noc``
+     - -1.489
+     - 1.233
+     - 1.750
+     - 5.022
+   * - ``gw``
+     - ``clk_noc``
+     - -1.781
+     - 1.256
+     - 1.746
+     - 4.843
+   * - ``host0``
+     - ``clk_host``
+     - -0.851
+     - 1.071
+     - 1.461
+     - 3.802
+   * - ``host1``
+     - ``clk_host``
+     - -0.650
+     - 1.050
+     - 1.467
+     - 3.933
+   * - ``host2``
+     - ``clk_host``
+     - -1.179
+     - 1.054
+     - 1.478
+     - 3.762
+   * - ``host3``
+     - ``clk_host``
+     - -1.327
+     - 1.053
+     - 1.452
+     - 3.922
+   * - ``host_rst_n``
+     - ``clk_host``
+     - -1.952
+     - 
+     - 
+     - 
+   * - ``noc_rst_n``
+     - ``clk_noc``
+     - -2.021
+     - 
+     - 
+     - 
+   * - ``presetn``
+     - ``pclk``
+     - 0.076
+     - 
+     - 
+     - 
+   * - ``scan``
+     - ``clk_host``
+     - 
+     - -0.494
+     - 1.502
+     - 3.370
+   * - ``scan``
+     - ``clk_noc``
+     - 
+     - 1.150
+     - 1.639
+     - 4.247
+   * - ``scan``
+     - ``pclk``
+     - 
+     - 
+     - 1.009
+     - 2.355
+   * - ``tref``
+     - ``clk_noc``
+     - -1.599
+     - 1.254
+     - 1.738
+     - 4.454
+
 Hand-off views
 --------------
 
-Two revisions ship, because the approval of the tightened hold and transition targets is pending at netlist
-freeze. The base revision signs off at the base limits, and the ECO revision at 60 ps hold uncertainty and 0.8 ns
-maximum transition. The ECO revision has the same outline, pins, power grid and clock tree, and the two place
-alike at chip level. Each revision ships the views below. The Makefile builds those of the base revision from
-its routed database; the ECO revision's constraints are not written yet.
+Each revision ships the views below. ``make views`` writes the base revision's into ``build/views`` and ``make
+eco-views`` the ECO revision's into ``build/eco_views``, with its own constraints (``eco/cloudbank_noc_eco.sdc``),
+which add the two tightened limits to the base's.
 
-``make views`` writes them into ``build/views``. Each corner's Liberty model and SPEF come from an OpenROAD
-session of their own with only that corner loaded, since a session with several corners gives the fast model the
-slow clock-to-output. The parasitics are extracted with the kit's pattern rules, with the capacitance scaled by
-1.12 at the slow corner and 0.88 at the fast one. The models leave out the input drivers and the clock source
-latency, which the chip's constraints give, and list ``VDD`` and ``VSS`` as pins without timing arcs. ``make views`` ends with ``tests/views/check_views.py``, which fails
-unless the netlist, the LEF, the pin order and the three Liberty models name the same signal port bits with the
-same directions, each corner has a SPEF and each mode's SDC creates the three clocks.
+Each corner's Liberty model and SPEF come from an OpenROAD session of their own with only that corner loaded, since
+a session with several corners gives the fast model the slow clock-to-output. The parasitics are extracted with the
+kit's pattern rules, with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. The models
+leave out the input drivers and the clock source latency, which the chip's constraints give, and list ``VDD`` and
+``VSS`` as pins without timing arcs. ``make views`` ends with ``tests/views/check_views.py``, which fails unless
+the netlist, the LEF, the pin order and the three Liberty models name the same signal port bits with the same
+directions, each corner has a SPEF and each mode's SDC creates the three clocks. For the ECO revision it also fails
+unless the pin order equals the base's line for line.
 
 ==========================================  ===========================================================================
 File                                        Contents
@@ -203,5 +441,4 @@ File                                        Contents
 ==========================================  ===========================================================================
 
 The fast-corner figures in the Liberty model rest on SRAM data at ``fast_1p32V_m55C``, because the macros have no
-view at ``fast_1p32V_m40C``. If a revision has not signed off, the README says so and its views come from the best
-routed database.
+view at ``fast_1p32V_m40C``. The SRAMs' hold figures at the fast corner are therefore estimates, for both revisions.

@@ -52,3 +52,11 @@ f05,d58d6b8,eco before (extracted),-0.095,-0.095,0.006,,0,
 f05,d58d6b8,eco mid = after (after round 1; extracted; clean),0.037,0.000,0.024,,0,
 f05,30eaa5c,sign-off func slow setup / fast hold (extracted; SIGNOFF PASS),0.037,0.000,0.040,0 edges,0,3365443
 f05,30eaa5c,sign-off shift (extracted),1.140,,0.040,,,
+e02,d58d6b8,eco revision round 0 (f04 final; ECO constraints; sign-off parasitics; 413 nets over 0.8 ns),0.051,0.000,0.006,,,
+e02,d58d6b8,eco revision round 1 (extracted; 30 nets over 0.8 ns),,0.000,,,,
+e02,d58d6b8,eco revision round 2 (extracted; 4 nets over 0.8 ns; stopped in round 3),,0.000,,,,
+e03,30eaa5c,eco revision round 0 (f05 final; ECO constraints; extracted; 461 nets over 0.8 ns),0.037,0.000,0.004,,,
+e03,30eaa5c,eco revision round 1 (extracted; 6 nets over 0.8 ns),0.024,0.000,0.024,,,
+e03,30eaa5c,eco revision round 2 (extracted; clean),0.024,0.000,0.029,,,
+e03,f5bd8d2,sign-off func slow setup / fast hold at 60 ps (extracted; SIGNOFF PASS),0.024,0.000,0.020,0 edges,0,3375926
+e03,f5bd8d2,sign-off shift (extracted),1.176,,0.020,,,

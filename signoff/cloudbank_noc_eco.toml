@@ -154,9 +154,9 @@ modes = ["func"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# ECO size: cells added, resized or moved, at most 4% of the 107,280 placed cells of the base's final
-# database (run f03's sign-off)
+# ECO size: cells added, resized or moved, at most 4% of the 107,023 placed cells of the base's final
+# database (run f05's sign-off)
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_resized + cells_moved"
-max = 4291
+max = 4281

@@ -17,40 +17,45 @@ simulation and the scan-input check. Its whole sign-off run at commit `30eaa5c` 
 the kit's extra DRC rules, recorded in `runs/signoff.csv`) ended **SIGNOFF PASS** with 30 checks passed, among them
 slack (setup +0.037 ns, hold +0.040 ns), clocks, electrical, DRC, LVS, equivalence, gate simulation, crossings,
 power and IR drop (`runs/f05.rst`). Later commits change no input of a flow stage. The kit's extra DRC rules were not
-run, which sign-off allows for a block over 10,000 cells. The ECO revision (hold uncertainty 60 ps, transition
-0.8 ns) is built from `f05`'s final database by `make eco`; it is not signed off yet (see Open items).
+run, which sign-off allows for a block over 10,000 cells.
+
+The ECO revision (hold uncertainty 60 ps, transition 0.8 ns) is **signed off** too. Run `e03`, `make eco` on
+`f05`'s final database, repaired it in two rounds measured by extraction (461 nets over 0.8 ns to none, 772 cells
+added, resized or moved against a budget of 4,281) with no RTL change, and its whole sign-off run at commit `f5bd8d2`
+ended **SIGNOFF PASS** with 31 checks passed, the frozen check among them (`runs/e03.rst`). Release 1.0, which needs
+one `make signoff` from a clean checkout and `signoff run --release` on both configurations, has not been made.
 
 ## Targets and results
 
 The base revision's figures come from run `f05` (flow from commit `d58d6b8`, sign-off at `30eaa5c`,
-`runs/f05.rst`). The ECO revision's column is from trial `e01` on run `f03`'s final database (`runs/e01.rst`) until
-its run from `f05` is recorded.
+`runs/f05.rst`), the ECO revision's from run `e03` (`make eco` at `30eaa5c` on `f05`'s final database, sign-off at
+`f5bd8d2`, `runs/e03.rst`).
 
-| Target | Specification | Base revision, run f05 | ECO revision, trial e01 on f03 |
+| Target | Specification | Base revision, run f05 | ECO revision, run e03 |
 |---|---|---|---|
 | Setup at placement | slow corner, 3% uncertainty, 5% derate, ideal clocks | -0.041 ns (`clk_noc`), -0.012 ns (`clk_host`) in `scripts/place_timing.tcl`, 3 endpoints | |
 | Setup and hold at global routing | both corners, fitted estimate | setup -0.102 ns (-0.158 ns in all), hold +0.016 ns, no overflow after 7 extra iterations | |
-| Setup and hold, extracted, through the ECO | both corners, the flow's extraction at sign-off's spread | setup -0.095 ns at 1 endpoint before, +0.037 ns after one round; hold +0.006, +0.024 ns; no slew miss before or after | |
-| Sign-off timing, func | setup and hold at every corner, 5% OCV | met: setup +0.037 ns at the slow corner (run request to a slot command register), hold +0.040 ns at the fast corner (`host0_haddr[11]`) | setup +0.084 ns, hold +0.021 ns at 60 ps (sign-off slack) |
-| Sign-off timing, shift | setup, hold and recovery at 40 ns | met: setup +1.140 ns, hold +0.040 ns | passes |
-| Slew and capacitance | Liberty, 1.2 ns (ECO: 0.8 ns) | met: no pin over at any corner, worst slew 1.173 ns | 100 pins over 0.8 ns at the slow corner (26 nets) |
-| Clock-pin slew and port skew | 150 ps at typical, port registers within 0.5 ns of the mean | met: `clk_noc` port skew 0.205 ns (0 of 321 over), clock-pin slew 127 ps | not run |
-| Clock trees | fanout 8 at most, read registers clocked no earlier than their SRAM | `clk_noc` tree 4.31 to 4.78 ns (0.29 ns from the 1st to the 99th percentile), delayed read registers 5.17 to 5.37 ns; clock-gated branches balanced against the free registers | clock tree frozen (sign-off frozen check passes) |
-| Routing | no router or antenna violation | 0 router and 0 antenna violations; 10.65 m of wire | not run |
-| Layout checks | DRC, LVS, routing, antennas | DRC 0 with the main deck (extra rules not run); LVS 11 of 11; routing 6 of 6; antenna check passes | not run |
+| Setup and hold, extracted, through the ECO | both corners, the flow's extraction at sign-off's spread | setup -0.095 ns at 1 endpoint before, +0.037 ns after one round; hold +0.006, +0.024 ns; no slew miss before or after | round 0 (`f05`): 461 nets over 0.8 ns, setup +0.037 ns, hold +0.004 ns at 60 ps; round 1: 6 nets; round 2: none, setup +0.024 ns, hold +0.029 ns |
+| Sign-off timing, func | setup and hold at every corner, 5% OCV | met: setup +0.037 ns at the slow corner (run request to a slot command register), hold +0.040 ns at the fast corner (`host0_haddr[11]`) | met: setup +0.024 ns (same path), hold +0.020 ns at 60 ps (same path) |
+| Sign-off timing, shift | setup, hold and recovery at 40 ns | met: setup +1.140 ns, hold +0.040 ns | met: setup +1.176 ns, hold +0.020 ns |
+| Slew and capacitance | Liberty, 1.2 ns (ECO: 0.8 ns) | met: no pin over at any corner, worst slew 1.173 ns | met: no pin over 0.8 ns at any corner, worst 0.800 ns at `gw_out_valid` |
+| Clock-pin slew and port skew | 150 ps at typical, port registers within 0.5 ns of the mean | met: `clk_noc` port skew 0.205 ns (0 of 321 over), clock-pin slew 127 ps | met: `clk_noc` port skew 0.209 ns, clock-pin slew 127 ps |
+| Clock trees | fanout 8 at most, read registers clocked no earlier than their SRAM | `clk_noc` tree 4.31 to 4.78 ns (0.29 ns from the 1st to the 99th percentile), delayed read registers 5.17 to 5.37 ns; clock-gated branches balanced against the free registers | frozen (sign-off frozen check: no change) |
+| Routing | no router or antenna violation | 0 router and 0 antenna violations; 10.65 m of wire | 0 router and 0 antenna violations; 10.67 m of wire |
+| Layout checks | DRC, LVS, routing, antennas | DRC 0 with the main deck (extra rules not run); LVS 11 of 11; routing 6 of 6; antenna check passes | DRC 0 with the main deck (extra rules not run); LVS 11 of 11; routing 6 of 6; antenna check passes |
 | Equivalence | final netlist equal to the frozen netlist | passes | passes |
-| Static IR drop | 3% per rail, fed at the chip grid's crossings | 0.124% on VDD, 0.106% on VSS (150.7 mW workload) | not run |
-| Instances touched by the ECO | at most 4% of the base's instances | | 654 of 4,291 (289 added, 242 resized, 123 moved) |
-| Hold buffers | under 8% of standard-cell area | | 1.16% (`make eco-checks`) |
-| Crossbar throughput | at least 5,625 words per 1,000 cycles | 5,625 (bench `workload`) | same netlist |
-| Slot instant to first word | at most 6 cycles | 6 on all 36 source and destination pairs | same netlist |
-| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 | |
-| Coverage | 90% of lines and branches | 97.97% of lines, 94.80% of branches | |
-| Constraints | sdc, constrained, exceptions | all three pass (17 exceptions, 15,536 excepted endpoints, every bound 8 ns) | |
-| Outline | 4:1 rectangle, die at most 5,400,000 um2, pin gaps at least 60 um | die 4,621.44 x 1,168.02 um (5,397,933 um2), gaps 467.47 um (north) and 532.70 um (south) | same outline (frozen) |
-| Size | about 88,000 cells at 8 ports (at most 93,000) | 87,335 synthesized cells | |
-| Scan | eight chains, lockups between domains, every chain shifts | 8 chains, 2 lockup latches; 8 of 8 chains shift on the final netlist (`make scan-sim`); `make scan-func` passes | |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | written by `make views`; 762 port bits agree in the netlist, LEF, pin order and three Liberty models | not written |
+| Static IR drop | 3% per rail, fed at the chip grid's crossings | 0.124% on VDD, 0.106% on VSS (150.7 mW workload) | 0.122% on VDD, 0.105% on VSS (150.8 mW workload) |
+| Instances touched by the ECO | at most 4% of the base's instances | | 772 of 4,281 (432 added, 233 resized, 107 moved) |
+| Hold buffers | under 8% of standard-cell area | | 1.13% (1,397 hold buffers, `make eco-checks`) |
+| Crossbar throughput | at least 5,625 words per 1,000 cycles | 5,625 (bench `workload`) | same netlist; bench 5,625 |
+| Slot instant to first word | at most 6 cycles | 6 on all 36 source and destination pairs | same netlist; bench 6 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 | same RTL; 28 of 30, 18 of 20 |
+| Coverage | 90% of lines and branches | 97.97% of lines, 94.80% of branches | same RTL; 97.97% of lines, 94.80% of branches |
+| Constraints | sdc, constrained, exceptions | all three pass (17 exceptions, 15,536 excepted endpoints, every bound 8 ns) | all three pass |
+| Outline | 4:1 rectangle, die at most 5,400,000 um2, pin gaps at least 60 um | die 4,621.44 x 1,168.02 um (5,397,933 um2), gaps 467.47 um (north) and 532.70 um (south) | same outline (frozen check: no change) |
+| Size | about 88,000 cells at 8 ports (at most 93,000) | 87,335 synthesized cells | same netlist |
+| Scan | eight chains, lockups between domains, every chain shifts | 8 chains, 2 lockup latches; 8 of 8 chains shift on the final netlist (`make scan-sim`); `make scan-func` passes | same chains; see Open items |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | written by `make views`; 762 port bits agree in the netlist, LEF, pin order and three Liberty models | written by `make eco-views`; 762 port bits agree, pin order identical to the base's line for line |
 
 The size is over the plan's estimate of 31,000 instances. The first generic synthesis gave 112,803 cells at 16
 message ports and 71,260 at 8, so `PORTS` is 8, the value nearest 31,000 within the accepted range
@@ -104,14 +109,17 @@ The specification is in `doc/`: `plan.rst` (the design, its floorplan and clocki
 
 ## Open items
 
-The base revision is signed off by run `f05` (`runs/f05.rst`). It closed the last slew misses of run `f04` with
-repeaters on wires over 1.5 mm before global routing, placed with the held inputs free, and halved the clock tree's
-own spread by balancing the clock-gated branches. Open:
+Both revisions are signed off: the base by run `f05` (`runs/f05.rst`), the ECO revision by run `e03`
+(`runs/e03.rst`). Open:
 
-- The ECO revision is not signed off. `make eco` runs it from `f05`'s final database; its whole sign-off, its views,
-  `make signoff` for both revisions and release 1.0 are not done. Trial `e02` on run `f04` (scripts of `d58d6b8`)
-  took the nets over 0.8 ns from 413 to 30 in its first round and to 4 in its second (9 pins, three of them
-  `gw_req` output ports), with no setup or hold miss; it was stopped in its third round.
+- Release 1.0 is not made. It needs one `make signoff` from a clean checkout at the release commit, which rebuilds
+  both revisions (about 1.5 hours for the base and 1.2 for the ECO revision on this machine, then about 50 minutes
+  of sign-off), and `signoff run --release` on both configurations, recorded in `runs/` with a release note.
+- The ECO revision's worst slew pin (`gw_out_valid`) is 0.1 ps under 0.8 ns, and its hold slack at the fast corner
+  is +0.020 ns, so a rebuild that moves wires differently can miss either. `make eco` then repairs in a further round.
+- Run `e03`'s sign-off judged the ECO size against 4,291 cells, 4% of run `f03`'s placed cells, which stood in
+  `signoff/cloudbank_noc_eco.toml` then. The goal is now 4,281, 4% of `f05`'s 107,023 placed cells; the 772 cells
+  of `e03` are under both.
 - The kit's extra DRC rules are left out of sign-off, as at a release. In run `f02` four of their six batches found no
   violation; the front-end and latch-up batches had not ended after more than four hours.
 - The up-flag register after each peer-up synchronizer resolves within its path slack (0.52 ns at the worst, from
