@@ -411,6 +411,39 @@ layouts by KLayout) and ``final.v``, measures the clock trees again on the route
 database and draws ``images/routed.png``, ``clock.png`` and ``congestion.png``. No
 metal density fill is added.
 
+ECO revision
+~~~~~~~~~~~~
+
+The ECO revision meets the tightened hold uncertainty (60 ps) and transition limit (0.8 ns) on the base's final
+database, with the base's netlist logic, outline, pins, power grid, macros and clock tree unchanged. ``make eco``
+builds the base to ``build/flow/final.odb`` and then runs ``make eco-revision`` from it into ``build/eco``. The
+constraints are ``eco/cloudbank_noc_eco.sdc``, which reads the base's and sets the two limits.
+
+The ECO runs in rounds, each in OpenROAD sessions of its own. A round extracts its database at each corner's
+spread (``eco/extract.tcl``), times it in ``func`` and in ``shift`` (``eco/measure.tcl``), and ends the ECO when
+both modes are clean, or after ``ECO_ROUNDS`` (3) rounds. Otherwise ``eco/repair.tcl`` repairs it into the next
+round's database against the extracted parasitics:
+
+#. The fill cells are removed. The clock nets and the cells that only the clock reaches are held, and every size
+   of the register and clock-gate cells is taken out of use.
+#. Every data input that still drives logic directly gets a ``sg13g2_buf_16`` beside its port (none in run
+   ``e03``, since the base buffers every input).
+#. Drivers of nets over a slew limit are upsized one step at a time while the count falls.
+#. A net that sizing leaves gets a ``sg13g2_buf_8`` beside its driver, or halfway to its loads where the driver
+   is a buffer or an inverter. ``repair_design`` leaves such a net, because its own estimate of the wire is under
+   the limit while the extraction is not.
+#. ``repair_design`` buffers what is left, setup repair follows with a 0.02 ns margin, and hold repair with delay
+   cells at ``ECO_HOLD_MARGIN`` (0.03 ns).
+#. Cells that kept their master are locked during legalization, the wires of every touched net are destroyed, and
+   incremental global routing, detailed routing, antenna repair, fill and ``global_connect`` follow.
+
+Each session is run again only when its script, its database or its settings changed. The last round goes
+through the stock finishing report and stream-out into ``build/eco/final.odb``, ``final.v`` and ``final.gds``.
+``make eco-checks`` compares the macros and every supply shape with the base's database and measures the hold
+buffers' share of the standard-cell area, and ``make eco-views`` writes the revision's views. Run ``e03`` took
+``f05``'s 461 nets over 0.8 ns to none in two rounds, with 772 cells added, resized or moved
+(``runs/e03.rst``).
+
 Floorplan
 ---------
 
