@@ -111,9 +111,28 @@ corner, and checked them. Its pin order equals the base's line for line:
    check_views: PASS 762 port bits agree in the netlist, LEF, pin order and 3 Liberty models; SPEF, both modes' constraints and the GDS are present
    check_views: PASS pin order identical to build/views, 762 pins line for line
 
+Both revisions together
+-----------------------
+
+``scripts/signoff_revisions.sh build build/eco -j 8``, the last step of ``make signoff``, then ran on these built
+results at commit ``2ed37da`` (68 minutes, nothing else on the machine). It ran both sign-off configurations again
+without recording, and the project's own checks of each revision:
+
+.. code-block:: text
+
+   signoff revisions: four-state reset check (RTL, both revisions): pass
+   signoff revisions: base: SIGNOFF PASS cloudbank_noc: 31 passed; not applicable: frozen, rebuilt, levels
+   signoff revisions: eco: SIGNOFF PASS cloudbank_noc_eco: 32 passed; not applicable: rebuilt, levels
+   signoff revisions: base revision: SIGNED OFF (SIGNOFF PASS, own checks pass)
+   signoff revisions: eco revision: SIGNED OFF (SIGNOFF PASS, own checks pass)
+
+The scan shift simulation passed all 8 chains on both final netlists, the scan-input check passed on both, and the
+hold buffers are 1.13% of the standard-cell area in both (1,387 in the base, 1,397 in the ECO revision). The record
+check, which compares the figures with ``runs/signoff.csv``, passed on both.
+
 Not run
 -------
 
 * The kit's extra DRC rules were not run (``[decks] extra_rules = false``), as for the base.
-* ``make signoff`` from a clean checkout, which rebuilds both revisions, was not run; ``scripts/signoff_revisions.sh``
-  was run once on these built results (``runs/release.rst`` when it exists, otherwise the README).
+* ``make signoff`` from a clean checkout, which rebuilds both revisions before this step, was not run, and neither
+  was ``signoff run --release``. Release 1.0 waits for both.

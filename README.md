@@ -22,8 +22,11 @@ run, which sign-off allows for a block over 10,000 cells.
 The ECO revision (hold uncertainty 60 ps, transition 0.8 ns) is **signed off** too. Run `e03`, `make eco` on
 `f05`'s final database, repaired it in two rounds measured by extraction (461 nets over 0.8 ns to none, 772 cells
 added, resized or moved against a budget of 4,281) with no RTL change, and its whole sign-off run at commit `f5bd8d2`
-ended **SIGNOFF PASS** with 31 checks passed, the frozen check among them (`runs/e03.rst`). Release 1.0, which needs
-one `make signoff` from a clean checkout and `signoff run --release` on both configurations, has not been made.
+ended **SIGNOFF PASS** with 31 checks passed, the frozen check among them (`runs/e03.rst`). The last step of
+`make signoff` (`scripts/signoff_revisions.sh`) then ran on the built results of both revisions at commit `2ed37da`
+and ended with both signed off: SIGNOFF PASS on each configuration, and the scan shift simulation, scan-input
+check and hold-buffer share of each revision passing. Release 1.0, which needs one `make signoff` from a clean
+checkout and `signoff run --release` on both configurations, has not been made.
 
 ## Targets and results
 
@@ -46,7 +49,7 @@ The base revision's figures come from run `f05` (flow from commit `d58d6b8`, sig
 | Equivalence | final netlist equal to the frozen netlist | passes | passes |
 | Static IR drop | 3% per rail, fed at the chip grid's crossings | 0.124% on VDD, 0.106% on VSS (150.7 mW workload) | 0.122% on VDD, 0.105% on VSS (150.8 mW workload) |
 | Instances touched by the ECO | at most 4% of the base's instances | | 772 of 4,281 (432 added, 233 resized, 107 moved) |
-| Hold buffers | under 8% of standard-cell area | | 1.13% (1,397 hold buffers, `make eco-checks`) |
+| Hold buffers | under 8% of standard-cell area | 1.13% (1,387 hold buffers) | 1.13% (1,397 hold buffers, `make eco-checks`) |
 | Crossbar throughput | at least 5,625 words per 1,000 cycles | 5,625 (bench `workload`) | same netlist; bench 5,625 |
 | Slot instant to first word | at most 6 cycles | 6 on all 36 source and destination pairs | same netlist; bench 6 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 | same RTL; 28 of 30, 18 of 20 |
@@ -54,7 +57,7 @@ The base revision's figures come from run `f05` (flow from commit `d58d6b8`, sig
 | Constraints | sdc, constrained, exceptions | all three pass (17 exceptions, 15,536 excepted endpoints, every bound 8 ns) | all three pass |
 | Outline | 4:1 rectangle, die at most 5,400,000 um2, pin gaps at least 60 um | die 4,621.44 x 1,168.02 um (5,397,933 um2), gaps 467.47 um (north) and 532.70 um (south) | same outline (frozen check: no change) |
 | Size | about 88,000 cells at 8 ports (at most 93,000) | 87,335 synthesized cells | same netlist |
-| Scan | eight chains, lockups between domains, every chain shifts | 8 chains, 2 lockup latches; 8 of 8 chains shift on the final netlist (`make scan-sim`); `make scan-func` passes | same chains; see Open items |
+| Scan | eight chains, lockups between domains, every chain shifts | 8 chains, 2 lockup latches; 8 of 8 chains shift on the final netlist (`make scan-sim`); `make scan-func` passes | 8 of 8 chains shift on the final netlist; scan-input check passes (`scripts/signoff_revisions.sh`) |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | written by `make views`; 762 port bits agree in the netlist, LEF, pin order and three Liberty models | written by `make eco-views`; 762 port bits agree, pin order identical to the base's line for line |
 
 The size is over the plan's estimate of 31,000 instances. The first generic synthesis gave 112,803 cells at 16
