@@ -130,9 +130,19 @@ The scan shift simulation passed all 8 chains on both final netlists, the scan-i
 hold buffers are 1.13% of the standard-cell area in both (1,387 in the base, 1,397 in the ECO revision). The record
 check, which compares the figures with ``runs/signoff.csv``, passed on both.
 
+The release bars, ``signoff run --release -j 4`` on each configuration, were then run on the same built results
+at commit ``4e1d006``, side by side and beside the continuous integration run (about 50 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS cloudbank_noc: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS cloudbank_noc_eco: 32 passed; not applicable: rebuilt, levels
+
+These runs are not the release: release 1.0 needs ``make signoff`` from a clean checkout at the release commit first.
+
 Not run
 -------
 
 * The kit's extra DRC rules were not run (``[decks] extra_rules = false``), as for the base.
-* ``make signoff`` from a clean checkout, which rebuilds both revisions before this step, was not run, and neither
-  was ``signoff run --release``. Release 1.0 waits for both.
+* ``make signoff`` from a clean checkout, which rebuilds both revisions before this step, was not run. Release 1.0
+  waits for it, and for ``signoff run --release`` on its results.

@@ -25,8 +25,9 @@ added, resized or moved against a budget of 4,281) with no RTL change, and its w
 ended **SIGNOFF PASS** with 31 checks passed, the frozen check among them (`runs/e03.rst`). The last step of
 `make signoff` (`scripts/signoff_revisions.sh`) then ran on the built results of both revisions at commit `2ed37da`
 and ended with both signed off: SIGNOFF PASS on each configuration, and the scan shift simulation, scan-input
-check and hold-buffer share of each revision passing. Release 1.0, which needs one `make signoff` from a clean
-checkout and `signoff run --release` on both configurations, has not been made.
+check and hold-buffer share of each revision passing. `signoff run --release` on both configurations passed on
+the same results at commit `4e1d006`. Release 1.0, which needs one `make signoff` from a clean checkout at the
+release commit and `signoff run --release` on its results, has not been made.
 
 ## Targets and results
 
