@@ -41,7 +41,7 @@ def groups(text, pattern):
 
 
 def read_model(path, load):
-    """Per port: direction and its arcs as (clock, kind, value)"""
+    """Per port: its arcs as (clock, kind, value)"""
     text = path.read_text()
     ports = {}
     for match, body in groups(text, r'\bpin\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{'):
@@ -84,7 +84,7 @@ def read_model(path, load):
                     raise ValueError(f"{path}: the clock-to-output arc of {name} has no delay table")
                 arcs.append((clock.group(1), "output_min", min(delays)))
                 arcs.append((clock.group(1), "output_max", max(delays)))
-        ports[name] = (direction.group(1), arcs)
+        ports[name] = arcs
     if not ports:
         raise ValueError(f"{path}: no pin found")
     return ports
@@ -94,6 +94,15 @@ def interface(port):
     name = port.split("[")[0]
     match = re.match(r"(host\d|gw|br|apb|tref|scan)_", name)
     return match.group(1) if match else name
+
+
+def print_table(header, rows):
+    print(".. list-table::")
+    print("   :header-rows: 1")
+    print()
+    for row in [header] + rows:
+        for number, cell in enumerate(row):
+            print(f"   {'*' if number == 0 else ' '} - {cell}")
 
 
 def main():
@@ -113,7 +122,7 @@ def main():
         except ValueError as error:
             print(f"views timing: FAIL {error}")
             return 1
-        for port, (direction, arcs) in model.items():
+        for port, arcs in model.items():
             for clock, kind, value in arcs:
                 figures[(interface(port), clock)][(corner, kind)].append(value)
     if not figures:
@@ -129,30 +138,16 @@ def main():
         values = figures[key].get((corner, kind))
         return f"{pick(values):.3f}" if values else ""
 
-    print(".. list-table::")
-    print("   :header-rows: 1")
+    clocks = [[f"``{key[0]}``"] + [f"{worst(key, corner, 'latency_min', min)} to {worst(key, corner, 'latency_max', max)}"
+                                    for corner in ("slow", "typ", "fast")]
+              for key in sorted(latencies)]
+    print_table(["Clock", "Slow (ns)", "Typical (ns)", "Fast (ns)"], clocks)
     print()
-    header = ["Clock", "Slow (ns)", "Typical (ns)", "Fast (ns)"]
-    for number, cell in enumerate(header):
-        print(f"   {'*' if number == 0 else ' '} - {cell}")
-    for key in sorted(latencies):
-        row = [f"``{key[0]}``"] + [f"{worst(key, corner, 'latency_min', min)} to {worst(key, corner, 'latency_max', max)}"
-                                   for corner in ("slow", "typ", "fast")]
-        for number, cell in enumerate(row):
-            print(f"   {'*' if number == 0 else ' '} - {cell}")
-    print()
-    print(".. list-table::")
-    print("   :header-rows: 1")
-    print()
-    header = ["Interface", "Clock", "Setup, slow (ns)", "Hold, fast (ns)", "Clock to output, fast min (ns)",
-              "Clock to output, slow max (ns)"]
-    for number, cell in enumerate(header):
-        print(f"   {'*' if number == 0 else ' '} - {cell}")
-    for key in sorted(set(figures) - set(latencies)):
-        row = [f"``{key[0]}``", f"``{key[1]}``", worst(key, "slow", "setup", max), worst(key, "fast", "hold", max),
-               worst(key, "fast", "output_min", min), worst(key, "slow", "output_max", max)]
-        for number, cell in enumerate(row):
-            print(f"   {'*' if number == 0 else ' '} - {cell}")
+    ports = [[f"``{key[0]}``", f"``{key[1]}``", worst(key, "slow", "setup", max), worst(key, "fast", "hold", max),
+              worst(key, "fast", "output_min", min), worst(key, "slow", "output_max", max)]
+             for key in sorted(set(figures) - set(latencies))]
+    print_table(["Interface", "Clock", "Setup, slow (ns)", "Hold, fast (ns)", "Clock to output, fast min (ns)",
+                 "Clock to output, slow max (ns)"], ports)
     return 0
 
 
