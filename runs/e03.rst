@@ -100,6 +100,10 @@ the ECO was planned. It is now 4,281, 4% of ``f05``'s 107,023 placed cells, and 
 of the ECO revision is 0.1 ps under its limit. The worst paths of each mode, corner and check are in
 ``runs/e03_paths.txt``.
 
+The routed ECO revision, drawn by ``scripts/final_images.tcl`` from ``build/eco/final.odb``:
+
+.. image:: e03_routed.png
+
 Views
 -----
 
