@@ -14,3 +14,4 @@ block (``cloudbank_noc``) in IHP SG13G2.
    verification
    flow
    integration
+   release

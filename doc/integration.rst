@@ -175,7 +175,7 @@ Revisions
 ---------
 
 Two revisions ship, because the approval of the tightened hold and transition limits is pending at netlist freeze.
-Both are signed off. The base revision (run f05, commit d58d6b8) meets the base limits of 40 ps hold uncertainty and
+Both are signed off, and release 1.0 (``doc/release.rst``, commit ``6edac7b``, run ``r01``) holds both. The base revision (run f05, commit d58d6b8) meets the base limits of 40 ps hold uncertainty and
 1.2 ns maximum transition. The ECO revision (run e03, from f05's final database) meets 60 ps and 0.8 ns. It is the
 base revision repaired by ECO, with 432 cells added, 233 resized and 107 moved, and the same netlist logic, outline,
 pins, pin order, power grid, macros and clock tree.

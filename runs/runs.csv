@@ -60,3 +60,7 @@ e03,30eaa5c,eco revision round 1 (extracted; 6 nets over 0.8 ns),0.024,0.000,0.0
 e03,30eaa5c,eco revision round 2 (extracted; clean),0.024,0.000,0.029,,,
 e03,f5bd8d2,sign-off func slow setup / fast hold at 60 ps (extracted; SIGNOFF PASS),0.024,0.000,0.020,0 edges,0,3375926
 e03,f5bd8d2,sign-off shift (extracted),1.176,,0.020,,,
+r01,6edac7b,base sign-off func slow setup / fast hold (make signoff from a clean clone; equal to f05; SIGNOFF PASS; release bars PASS),0.037,0.000,0.040,0 edges,0,3365443
+r01,6edac7b,base sign-off shift (extracted),1.140,,0.040,,,
+r01,6edac7b,ECO revision sign-off func slow setup / fast hold at 60 ps (make signoff; equal to e03; SIGNOFF PASS),0.024,0.000,0.020,0 edges,0,3375926
+r01,6edac7b,ECO revision sign-off shift (extracted),1.176,,0.020,,,

@@ -25,15 +25,35 @@ added, resized or moved against a budget of 4,281) with no RTL change, and its w
 ended **SIGNOFF PASS** with 31 checks passed, the frozen check among them (`runs/e03.rst`). The last step of
 `make signoff` (`scripts/signoff_revisions.sh`) then ran on the built results of both revisions at commit `2ed37da`
 and ended with both signed off: SIGNOFF PASS on each configuration, and the scan shift simulation, scan-input
-check and hold-buffer share of each revision passing. `signoff run --release` on both configurations passed on
-the same results at commit `4e1d006`. Release 1.0, which needs one `make signoff` from a clean checkout at the
-release commit and `signoff run --release` on its results, has not been made.
+check and hold-buffer share of each revision passing.
+
+**Release 1.0** is commit `6edac7b` (`doc/release.rst`). Run `r01`, one `make signoff` from a fresh clone of it
+into an empty build folder, rebuilt both revisions and ended with both signed off, and `signoff run --release`
+passed on both configurations (`runs/r01.rst`). Both revisions came out equal to runs `f05` and `e03`, so the
+figures below stand for the release.
+
+## Release 1.0
+
+Release 1.0 is commit `6edac7b`. The note `doc/release.rst` lists what it contains (both revisions and their views,
+which `make signoff` at that commit rebuilds, with the SHA-256 of run `r01`'s view files) and what stays open.
+
+| Step of run `r01` (commit `6edac7b`, fresh clone, empty build folder) | Result |
+|---|---|
+| `make signoff FLOW_THREADS=10 ECO_THREADS=6 SIGNOFF_ARGS="-j 8"` | exit 0 in 5 h 51 min; base revision SIGNED OFF, ECO revision SIGNED OFF |
+| within it, `signoff run signoff/cloudbank_noc.toml` | SIGNOFF PASS, 31 checks; scan shift simulation, scan-input check and hold-buffer share (1.13%) pass |
+| within it, `signoff run signoff/cloudbank_noc_eco.toml` | SIGNOFF PASS, 32 checks; scan shift simulation, scan-input check and hold-buffer share (1.13%) pass |
+| `signoff run signoff/cloudbank_noc.toml --release` | SIGNOFF PASS, 31 checks |
+| `signoff run signoff/cloudbank_noc_eco.toml --release` | SIGNOFF PASS, 32 checks (second attempt; the first was killed by the out-of-memory killer beside another sign-off run) |
+| against runs `f05` and `e03` | equal final databases, netlists, LEF and Liberty models; GDS and SPEF differ only in their dates; every sign-off figure equal but the RTL simulation's run time |
+
+Commits after `6edac7b` change only the release note, this README and the run records.
 
 ## Targets and results
 
 The base revision's figures come from run `f05` (flow from commit `d58d6b8`, sign-off at `30eaa5c`,
 `runs/f05.rst`), the ECO revision's from run `e03` (`make eco` at `30eaa5c` on `f05`'s final database, sign-off at
-`f5bd8d2`, `runs/e03.rst`).
+`f5bd8d2`, `runs/e03.rst`). Release 1.0's run `r01` (`6edac7b`) gave the same figures in both columns
+(`runs/r01.rst`).
 
 | Target | Specification | Base revision, run f05 | ECO revision, run e03 |
 |---|---|---|---|
@@ -109,21 +129,19 @@ you want results to survive the work tree.
 
 The specification is in `doc/`: `plan.rst` (the design, its floorplan and clocking, with the main sizes derived),
 `interface.rst` (every port and register, complete enough to verify from), `integration.rst`, `design_review.rst`,
-`verification.rst`, `model.rst` and `flow.rst`. Run records are in `runs/`, with the run table `runs/runs.csv`.
+`verification.rst`, `model.rst` and `flow.rst`; `release.rst` is the note of release 1.0. Run records are in `runs/`, with the run table `runs/runs.csv`.
 
 ## Open items
 
 Both revisions are signed off: the base by run `f05` (`runs/f05.rst`), the ECO revision by run `e03`
-(`runs/e03.rst`). Open:
+(`runs/e03.rst`), and both again in release 1.0's run `r01` (`runs/r01.rst`). Open:
 
-- Release 1.0 is not made. It needs one `make signoff` from a clean checkout at the release commit, which rebuilds
-  both revisions (about 1.5 hours for the base and 1.2 for the ECO revision on this machine, then about 50 minutes
-  of sign-off), and `signoff run --release` on both configurations, recorded in `runs/` with a release note.
 - The ECO revision's worst slew pin (`gw_out_valid`) is 0.1 ps under 0.8 ns, and its hold slack at the fast corner
-  is +0.020 ns, so a rebuild that moves wires differently can miss either. `make eco` then repairs in a further round.
-- Run `e03`'s sign-off judged the ECO size against 4,291 cells, 4% of run `f03`'s placed cells, which stood in
-  `signoff/cloudbank_noc_eco.toml` then. The goal is now 4,281, 4% of `f05`'s 107,023 placed cells; the 772 cells
-  of `e03` are under both.
+  is +0.020 ns. Run `r01` reproduced both at the same thread counts; a build at other thread counts routes
+  differently and can miss either, and `make eco` then repairs in a further round.
+- Run `e03`'s recorded sign-off judged the ECO size against 4,291 cells, 4% of run `f03`'s placed cells, which stood
+  in `signoff/cloudbank_noc_eco.toml` then. The goal is now 4,281, 4% of `f05`'s 107,023 placed cells; run `r01`'s
+  release run judged the same 772 cells against it.
 - The kit's extra DRC rules are left out of sign-off, as at a release. In run `f02` four of their six batches found no
   violation; the front-end and latch-up batches had not ended after more than four hours.
 - The up-flag register after each peer-up synchronizer resolves within its path slack (0.52 ns at the worst, from
@@ -134,3 +152,7 @@ Both revisions are signed off: the base by run `f05` (`runs/f05.rst`), the ECO r
 - `eco/repair.tcl` repeats the routing half of `flow/eco.tcl` (locking, rerouting, antenna rounds, fill), and
   `eco/measure.tcl` the report loop of `flow/eco_extract.tcl`. A shared file would serve both, but changing
   `flow/eco.tcl` reruns the base's ECO stage, so it waits for the next base change.
+- The base's ECO round logs "66 nets to route again, 0 wires destroyed": none of the nets that it touched had a wire
+  left when the script came to destroy it. Where the wires went was not found; sign-off's routing, DRC and LVS
+  checks pass on the result.
+- `make eco-views` writes the base views again each time (it depends on the phony `views` target), about 10 minutes.
