@@ -148,5 +148,5 @@ Not run
 -------
 
 * The kit's extra DRC rules were not run (``[decks] extra_rules = false``), as for the base.
-* ``make signoff`` from a clean checkout, which rebuilds both revisions before this step, was not run. Release 1.0
-  waits for it, and for ``signoff run --release`` on its results.
+* ``make signoff`` from a clean checkout, which rebuilds both revisions before this step, was not run in this run.
+  Run ``r01`` (``runs/r01.rst``) made it for release 1.0, with ``signoff run --release`` on its results.
