@@ -175,10 +175,11 @@ Revisions
 ---------
 
 Two revisions ship, because the approval of the tightened hold and transition limits is pending at netlist freeze.
-Both are signed off, and release 1.0 (``doc/release.rst``, commit ``6edac7b``, run ``r01``) holds both. The base revision (run f05, commit d58d6b8) meets the base limits of 40 ps hold uncertainty and
-1.2 ns maximum transition. The ECO revision (run e03, from f05's final database) meets 60 ps and 0.8 ns. It is the
-base revision repaired by ECO, with 432 cells added, 233 resized and 107 moved, and the same netlist logic, outline,
-pins, pin order, power grid, macros and clock tree.
+Both are signed off, and release 1.0 (``doc/release.rst``, commit ``6edac7b``, run ``r01``) holds both. The base
+revision (run f05, commit d58d6b8) meets the base limits of 40 ps hold uncertainty and 1.2 ns maximum transition.
+The ECO revision (run e03, from f05's final database) meets 60 ps and 0.8 ns. It is the base revision repaired by
+ECO, with 432 cells added, 233 resized and 107 moved, and the same netlist logic, outline, pins, pin order, power
+grid, macros and clock tree.
 
 Take the base revision while the approval is pending. The ECO revision replaces it view for view without a change
 at chip level, since its LEF abstract and pin order are those of the base. Its timing differs by a few tens of

@@ -4,11 +4,12 @@ Cloudbank-NOC release 1.0
 Release 1.0 of ``cloudbank_noc`` is commit ``6edac7b``. The repository holds the sources, constraints, flow and
 checks; the layout and its views are not committed, and ``make signoff`` at that commit rebuilds them. Run ``r01``
 (``runs/r01.rst``) is that build: one ``make signoff`` from a fresh clone into an empty build folder, followed by
-``signoff run --release`` on both sign-off configurations. Both revisions ended signed off: SIGNOFF PASS on each configuration, in ``make signoff`` and
-with the release bars, and each revision's own checks passing.
+``signoff run --release`` on both sign-off configurations. Both revisions ended signed off: SIGNOFF PASS on each
+configuration, in ``make signoff`` and with the release bars, and each revision's own checks passing.
 
-Commits after ``6edac7b`` change only this note, the README and the run records in ``runs/``; no input of the flow,
-the ECO revision, the views or sign-off.
+Commits after ``6edac7b`` change only documents (this note, the README, ``doc/index.rst`` and
+``doc/integration.rst``) and the run records in ``runs/``; no input of the flow, the ECO revision, the views or
+sign-off.
 
 Contents
 --------
@@ -109,15 +110,20 @@ ECO's budget of 4,281, IR drop 0.124% and 0.122% on VDD, DRC 0, LVS 11 of 11) ar
 Open
 ----
 
+The same items as the README's open items:
+
 * The kit's extra DRC rules are not part of sign-off, which allows that for a block over 10,000 cells. In run
   ``f02`` four of their six batches found no violation; the front-end and latch-up batches had not ended after more
   than four hours.
 * The ECO revision's margins are thin: worst slew 0.7999 ns against 0.8 ns (``gw_out_valid``), hold +0.020 ns at
   60 ps. ``r01`` reproduced them exactly; a build at another thread count routes differently and may need the third
   repair round that ``make eco`` allows.
-* The up-flag register after each peer-up synchronizer resolves within its path slack (0.52 ns at the worst, from run ``f03``'s views) rather
-  than through a further stage; no failure rate was computed, since the kit's Liberty gives no metastability
-  constant.
+* The up-flag register after each peer-up synchronizer resolves within its path slack (0.52 ns at the worst, from
+  run ``f03``'s views) rather than through a further stage; no failure rate was computed, since the kit's Liberty
+  gives no metastability constant.
+* Run ``e03``'s recorded sign-off judged the ECO size against 4,291 cells, 4% of run ``f03``'s placed cells, which
+  stood in ``signoff/cloudbank_noc_eco.toml`` then; the goal is now 4,281, 4% of ``f05``'s placed cells, and
+  ``r01``'s release run judged the same 772 cells against it.
 * Four mutants survive (``doc/verification.rst``); the mutant bars are met.
 * ``make eco-views`` writes the base views again each time, because it depends on the phony ``views`` target.
 * ``eco/repair.tcl`` repeats the routing half of ``flow/eco.tcl`` and ``eco/measure.tcl`` the report loop of

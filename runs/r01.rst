@@ -47,13 +47,14 @@ sign-off figure equal but the RTL simulation's run time.
 Base revision
 -------------
 
-Every stage's database has the same checksum as in run ``f05`` (``d58d6b8``; no flow-stage input has changed
-since) but the global-route one, whose difference was not examined; detailed routing from it gave the same routed
-database, and the final database, the final netlist, the LEF abstract and the three Liberty models are equal too. The final GDS differs from ``f05``'s only in the dates of its library and structure headers: read record by
-record, 354 of its 16,273,745 records differ, all of them ``BGNLIB`` or ``BGNSTR`` dates. The base's ECO stage again
-took one round. The machine was slower than during ``f05`` (the placement, tree and routing stages took 1.7 to 2.3
-times as long, single-thread ones too): the base part of the make, from synthesis to the scan-input check, took 2 hours 41 minutes (``f05``: 1
-hour 33), and detailed routing 77 minutes (``f05``: 41).
+Every stage's database has the same checksum as in run ``f05`` (``d58d6b8``; no flow-stage input has changed since)
+but the global-route one, whose difference was not examined; detailed routing from it gave the same routed database,
+and the final database, the final netlist, the LEF abstract and the three Liberty models are equal too. The final
+GDS differs from ``f05``'s only in the dates of its library and structure headers: read record by record, 354 of its
+16,273,745 records differ, all of them ``BGNLIB`` or ``BGNSTR`` dates. The base's ECO stage again took one round.
+The machine was slower than during ``f05`` (the placement, tree and routing stages took 1.7 to 2.3 times as long,
+single-thread ones too): the base part of the make, from synthesis to the scan-input check, took 2 hours 41 minutes
+(``f05``: 1 hour 33), and detailed routing 77 minutes (``f05``: 41).
 
 ``signoff run signoff/cloudbank_noc.toml --release -j 8`` (34 minutes, beside the ECO revision's first round) ended:
 
@@ -94,6 +95,14 @@ file equals the one of ``e03`` (and of ``f05`` for the base) except the GDS and 
 differing line is the ``*DATE`` of the write. The views check passed on both folders, with the pin order of the two
 revisions identical line for line (762 pins).
 
+The flow's routed picture of the base (``build/flow/images/routed.png``) is byte for byte the one of ``f05``, so
+``runs/f05_routed.png`` shows the release's base revision; the ECO revision's database equals ``e03``'s, which
+``runs/e03_routed.png`` shows:
+
+.. image:: f05_routed.png
+
+.. image:: e03_routed.png
+
 ``signoff run signoff/cloudbank_noc_eco.toml --release -j 8``, the second attempt (22 minutes, beside
 ``make signoff``'s last own checks only), ended:
 
@@ -123,10 +132,9 @@ Against the README
 ------------------
 
 The README's targets table gives the base revision's figures from run ``f05`` and the ECO revision's from run
-``e03``. Run ``r01`` built the same final databases and gave the same sign-off figures, so each figure of both columns
-stands for release 1.0 as written; the release runs' record checks compared the main figures with
+``e03``. Run ``r01`` built the same final databases and gave the same sign-off figures, so each figure of both
+columns stands for release 1.0 as written; the release runs' record checks compared the main figures with
 ``runs/signoff.csv`` and passed.
-
 
 What was not run
 ----------------

@@ -34,8 +34,8 @@ figures below stand for the release.
 
 ## Release 1.0
 
-Release 1.0 is commit `6edac7b`. The note `doc/release.rst` lists what it contains (both revisions and their views,
-which `make signoff` at that commit rebuilds, with the SHA-256 of run `r01`'s view files) and what stays open.
+The release note `doc/release.rst` lists what release 1.0 contains (both revisions and their views, which
+`make signoff` at `6edac7b` rebuilds, with the SHA-256 of run `r01`'s view files) and what stays open.
 
 | Step of run `r01` (commit `6edac7b`, fresh clone, empty build folder) | Result |
 |---|---|
@@ -46,7 +46,8 @@ which `make signoff` at that commit rebuilds, with the SHA-256 of run `r01`'s vi
 | `signoff run signoff/cloudbank_noc_eco.toml --release` | SIGNOFF PASS, 32 checks (second attempt; the first was killed by the out-of-memory killer beside another sign-off run) |
 | against runs `f05` and `e03` | equal final databases, netlists, LEF and Liberty models; GDS and SPEF differ only in their dates; every sign-off figure equal but the RTL simulation's run time |
 
-Commits after `6edac7b` change only the release note, this README and the run records.
+Commits after `6edac7b` change only documents (the release note, this README, `doc/index.rst`,
+`doc/integration.rst`) and the run records.
 
 ## Targets and results
 
@@ -129,7 +130,8 @@ you want results to survive the work tree.
 
 The specification is in `doc/`: `plan.rst` (the design, its floorplan and clocking, with the main sizes derived),
 `interface.rst` (every port and register, complete enough to verify from), `integration.rst`, `design_review.rst`,
-`verification.rst`, `model.rst` and `flow.rst`; `release.rst` is the note of release 1.0. Run records are in `runs/`, with the run table `runs/runs.csv`.
+`verification.rst`, `model.rst` and `flow.rst`; `release.rst` is the note of release 1.0. Run records are in
+`runs/`, with the run table `runs/runs.csv`.
 
 ## Open items
 
