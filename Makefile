@@ -49,7 +49,7 @@ ci:
 	$(MAKE) -j2 ci-signoff ci-flow
 
 ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/ci
 
 ci-flow: xprop views-cases scan-inputs-cases layer-rc-cases eco-checks-cases early-ci
 

@@ -2,7 +2,7 @@
 
 ECO_BUILD ?= build/eco
 ECO_START ?= build/flow/final.odb
-ECO_THREADS ?= 4
+ECO_THREADS ?= 6
 ECO_ROUNDS ?= 3
 ECO_HOLD_MARGIN ?= 0.03
 ECO_SLEW_MARGIN ?= 5
@@ -107,8 +107,18 @@ eco-checks:
 	  openroad -no_init -no_splash -threads 1 -exit scripts/hold_area.tcl
 
 # Hand-off views of the ECO revision, with its own constraints, and the views check on them. Its pin order
-# must equal the base's line for line, so the base's views come first.
+# must equal the base's line for line, so the base's view files come first, written only if stale.
 ECO_VIEWS := $(BUILD)/eco_views
-eco-views: eco views
-	$(call write_views,$(ECO_BUILD)/final.odb,eco/cloudbank_noc_eco.sdc,$(ECO_VIEWS))
+ECO_VIEWS_INPUTS = $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v eco/cloudbank_noc_eco.sdc \
+  constraints/cloudbank_noc.sdc scripts/write_views.tcl mk/views.mk
+eco-views: eco
+	@$(MAKE) --no-print-directory $(VIEWS)/views.done $(ECO_VIEWS)/views.done
 	python3 tests/views/check_views.py $(ECO_VIEWS) cloudbank_noc --same-pins $(VIEWS)
+
+$(ECO_VIEWS)/inputs.sum: FORCE
+	$(call views_inputs_sum,$@,$(ECO_VIEWS_INPUTS))
+
+$(ECO_VIEWS)/views.done: $(ECO_VIEWS)/inputs.sum
+	@rm -f $@
+	$(call write_views,$(ECO_BUILD)/final.odb,eco/cloudbank_noc_eco.sdc,$(ECO_VIEWS))
+	@touch $@

@@ -5,7 +5,7 @@ FLOW_RTL ?= rtl
 FLOW_INPUTS := $(abspath $(FLOW_BUILD))/inputs
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
 FLOW_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/cloudbank_noc/base
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 10
 
 ORFS_ARGS = --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_INPUTS)/flow/config.mk FLOW_INPUTS=$(FLOW_INPUTS) \

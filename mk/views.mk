@@ -11,7 +11,7 @@ VIEWS_LIBS_slow := $(call views_libs,slow_1p08V_125C,slow_1p08V_125C)
 VIEWS_LIBS_typ := $(call views_libs,typ_1p20V_25C,typ_1p20V_25C)
 VIEWS_LIBS_fast := $(call views_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 
-.PHONY: views views-check
+.PHONY: views views-check FORCE
 
 # Views of one revision: database, constraints, folder. One openroad session a corner, then the shift
 # constraints in a session of their own. A session with several corners loaded gave the fast model the
@@ -32,10 +32,32 @@ define write_views
 	cp $(dir $(1))final.v $(3)/cloudbank_noc.v
 endef
 
+# Content of a revision's view inputs: the sum file is rewritten only when it changes, so that its date
+# tells make when the views are stale
+define views_inputs_sum
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+VIEWS_INPUTS = $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v constraints/cloudbank_noc.sdc \
+  scripts/write_views.tcl mk/views.mk
+
 # Base revision
 views: finish
-	$(call write_views,$(FLOW_BUILD)/final.odb,constraints/cloudbank_noc.sdc,$(VIEWS))
+	@$(MAKE) --no-print-directory $(VIEWS)/views.done
 	$(MAKE) --no-print-directory views-check
+
+$(VIEWS)/inputs.sum: FORCE
+	$(call views_inputs_sum,$@,$(VIEWS_INPUTS))
+
+FORCE:
+
+# The base views' files, written again only when the content of their inputs changed
+$(VIEWS)/views.done: $(VIEWS)/inputs.sum
+	@rm -f $@
+	$(call write_views,$(FLOW_BUILD)/final.odb,constraints/cloudbank_noc.sdc,$(VIEWS))
+	@touch $@
 
 # The views agree on the ports
 views-check:
