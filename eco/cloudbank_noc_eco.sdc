@@ -8,4 +8,5 @@ foreach clock {clk_noc clk_host pclk} {
 }
 
 # Transition on core nets, lowered from 1.2 ns by the same tightening
-set_max_transition 0.8 [current_design]
+set core_max_transition 0.8
+set_max_transition $core_max_transition [current_design]

@@ -97,9 +97,16 @@ foreach port [get_ports -filter "direction == input"] {
 }
 
 # Estimate, then read the extraction over it: placement estimates stay under the extracted values,
-# so that the repair re-estimates each net that it changes
-estimate_parasitics -placement
-cbn_eco_read_spef $::env(CBN_ECO_SPEF)
+# so that the repair re-estimates each net that it changes. Transition is judged at the margin.
+set margin_transition [cbn_eco_margin_transition]
+proc cbn_annotate {} {
+  estimate_parasitics -placement
+  cbn_eco_read_spef $::env(CBN_ECO_SPEF)
+  set_max_transition $::margin_transition [current_design]
+}
+cbn_annotate
+puts [format "repair: transition judged at %.3f ns, %s%% under the limit of %.3f ns" $margin_transition \
+  $::env(CBN_ECO_SLEW_MARGIN) $core_max_transition]
 
 # Nets that miss a slew limit at either corner, by the timer's own report
 proc cbn_slew_nets {} {
@@ -221,21 +228,20 @@ proc cbn_buffer_slew_nets {} {
 # Estimate and read the extraction again: the sizing edits, made outside the repair commands, leave
 # the estimator's state inconsistent, which would stop repair_design (EST-0104). The sized nets keep
 # their wires, so their extracted values still hold.
-estimate_parasitics -placement
-cbn_eco_read_spef $::env(CBN_ECO_SPEF)
+cbn_annotate
 cbn_buffer_slew_nets
-estimate_parasitics -placement
-cbn_eco_read_spef $::env(CBN_ECO_SPEF)
+cbn_annotate
 
 # Buffer what sizing left, while the count falls
 proc cbn_electrical_misses {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
+# Keep 5% under the capacitance limits. The transition margin is in the limit already.
 proc cbn_repair_design {label} {
   set misses [cbn_electrical_misses]
   puts "repair: $label, $misses slew and capacitance misses"
   for {set pass 1} {$pass <= 4 && $misses > 0} {incr pass} {
-    repair_design -slew_margin $::env(CBN_ECO_SLEW_MARGIN) -cap_margin $::env(CBN_ECO_SLEW_MARGIN) -verbose
+    repair_design -slew_margin 0 -cap_margin 5 -verbose
     set after [cbn_electrical_misses]
     puts "repair: $label, repair_design pass $pass: $misses -> $after misses"
     if {$after >= $misses} break
@@ -369,10 +375,11 @@ if {![design_is_routed]} {
   error "repair: design has unrouted nets"
 }
 
-# Fill, connect and write the round's database
+# Fill, connect and write the round's database with the revision's own transition limit
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+set_max_transition $core_max_transition [current_design]
 orfs_write_db $::env(RESULTS_DIR)/$::env(CBN_ECO_OUT)
 orfs_write_sdc $::env(RESULTS_DIR)/$stem.sdc
 

@@ -4,8 +4,10 @@ ECO_BUILD ?= build/eco
 ECO_START ?= build/flow/final.odb
 ECO_THREADS ?= 6
 ECO_ROUNDS ?= 3
+# Margins that every round must keep by the flow's extraction: hold slack in ns, and transition in percent
+# of the revision's limit on every net and port (doc/flow.rst, "ECO revision margins")
 ECO_HOLD_MARGIN ?= 0.03
-ECO_SLEW_MARGIN ?= 5
+ECO_SLEW_MARGIN ?= 10
 # Parasitics of the start database, as a pattern with %c for the corner (slow, fast); empty: extract it
 ECO_START_SPEF ?=
 ECO_INPUTS := $(abspath $(ECO_BUILD))/inputs
@@ -60,6 +62,7 @@ eco-revision:
 	  for mode in func shift; do \
 	    $(call eco_revision_session,measure,eco_$${round}_measure_$$mode,CBN_MODE=$$mode CBN_SCAN_FREE=0 \
 	      CBN_ECO_DB=$(abspath $(ECO_RESULTS))/eco_$$round.odb CBN_ECO_TAG=eco_$$round \
+	      CBN_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) CBN_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	      CBN_ECO_SPEF=$(abspath $(ECO_RESULTS))/spef/eco_$${round}_%c.spef,measure: done eco_$$round $$mode,$(ECO_RESULTS)/eco_$$round.odb) \
 	    grep -E "^measure: eco_$$round $$mode( slow| fast)?:" $(ECO_LOGS)/eco_$${round}_measure_$$mode.log; \
 	  done; \
