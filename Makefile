@@ -5,7 +5,7 @@ DESIGN := cloudbank_noc
 CONFIG := signoff/$(DESIGN).toml
 BUILD := build
 
-.PHONY: all ci ci-signoff ci-flow bench early early-ci xprop views-cases scan-inputs-cases layer-rc-cases eco-checks-cases signoff signoff-base clean
+.PHONY: all ci ci-signoff ci-flow bench early early-ci xprop views-cases scan-inputs-cases layer-rc-cases eco-checks-cases power-feeds power-feeds-check signoff signoff-base clean
 
 all: views scan-sim scan-func
 
@@ -40,6 +40,17 @@ layer-rc-cases:
 eco-checks-cases:
 	tests/cases/eco_checks_cases.sh
 
+# IR feed points of both sign-off configurations, on the core of the frozen outline: 4,611.84 x 1,152.90 um
+# inside margins of 4.8 and 7.56 um (design plan, "RTL freeze")
+POWER_FEEDS ?= signoff/cloudbank_noc.power.toml
+POWER_CORE := 4.8 7.56 4616.64 1160.46
+power-feeds:
+	scripts/power_feeds.py --core $(POWER_CORE) --out $(POWER_FEEDS)
+
+# the committed feed points against a fresh generation
+power-feeds-check:
+	scripts/power_feeds.py --core $(POWER_CORE) --check $(POWER_FEEDS)
+
 # constraints and placement judged before routing
 early: place
 	signoff run $(CONFIG) --early $(BUILD)/flow/placed.odb --out $(BUILD)/signoff/early
@@ -51,7 +62,7 @@ ci:
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/ci
 
-ci-flow: xprop views-cases scan-inputs-cases layer-rc-cases eco-checks-cases early-ci
+ci-flow: xprop views-cases scan-inputs-cases layer-rc-cases eco-checks-cases power-feeds-check early-ci
 
 # constraints and the legalized global placement, as continuous integration judges them
 early-ci: place-ci
