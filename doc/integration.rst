@@ -158,6 +158,13 @@ at the strap centres, at y = 21.16 um + n x 75.6 um for ``VSS`` and 37.8 um high
 (976 points on ``VSS`` and 915 on ``VDD``). The drop of the chip grid from the pads to the crossings adds to it, and
 the chip budget must keep its share apart from the block's 3%.
 
+The feed points are generated, not typed in. ``make power-feeds`` runs ``scripts/power_feeds.py``, which takes the
+TopMetal1 strap width, pitch and offset from ``flow/pdn.tcl``, crosses the straps with the chip-grid rows above,
+keeps the crossings inside the core and writes them to ``signoff/cloudbank_noc.power.toml``. Both sign-off
+configurations include that file. The chip-grid rows are set in the generator, so a change of the chip grid is made
+there. Run ``make power-feeds`` again after you change either grid. ``make power-feeds-check``, part of ``make ci``,
+fails while the committed points differ from a fresh generation.
+
 The figures below come from sign-off ir in the whole sign-off of run f05 (commit 30eaa5c), on its final database
 at the workload's 150.7 mW (``func`` mode, ``typ_1p20V_25C``).
 
@@ -167,6 +174,17 @@ Rail    Worst drop       Location (um)
 VDD     1.49 mV (0.12%)  ``g_comm_if[2].u_comm_if/u_ahb/cbn_read_skew_1620172`` at (2826.9, 918.9)
 VSS     1.27 mV (0.11%)  ``u_sched/hold20783`` at (2395.4, 242.1)
 ======  ===============  ==========================================================================
+
+The ECO revision, fed at the same crossings, was measured on run e03's database with ``signoff run
+signoff/cloudbank_noc_eco.toml --only power,ir`` at commit e16beef (output in ``/var/cache/cloudbank_noc/hB/eco_ir``)
+at the workload's 150.8 mW, with the same worst locations.
+
+======  ===============
+Rail    Worst drop
+======  ===============
+VDD     1.48 mV (0.12%)
+VSS     1.27 mV (0.11%)
+======  ===============
 
 With the straps fed over their whole length, run f03's whole sign-off (commit d8b03b7) gave 1.45 mV and 1.41 mV, so
 nearly all of the drop lies in the rails and via stacks below TopMetal1.
