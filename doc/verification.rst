@@ -168,10 +168,10 @@ The NoC side reads the ``CFG`` fields of a port from the host domain in place an
 active or is being made active. Holding a NoC copy at zero while the port is off would put a mask in front of every
 field of every port. In run ``f03`` (from commit f3127e9 on) the fields reach 29 groups of NoC registers over 8,064
 crossing paths, and the values that these registers take while the port is off are not used. The crossing check
-takes the fields as a static crossing with that reason (``signoff/cloudbank_noc.common.toml``). The ``state_ports`` run
-rewrites ``CFG`` of interface 0 port 1 (send) and interface 1 port 1 (receive) 120 times each over 600 NoC cycles
-while both are off and their slots run. The writes go through both directions and types, every depth, the lengths of
-the slots and bases inside the neighbouring regions.
+takes the fields as a static crossing with that reason (``signoff/cloudbank_noc.common.toml``). The
+``state_ports`` run rewrites ``CFG`` of interface 0 port 1 (send) and interface 1 port 1 (receive) 120 times each
+over 600 NoC cycles while both are off and their slots run. The writes go through both directions and types,
+every depth, the lengths of the slots and bases inside the neighbouring regions.
 
 Each interface's up flag is cleared by the other domain's reset at once, so the register that samples it can be
 metastable when that reset meets its clock edge. A further stage would drop the flag at the same edge as the data
@@ -307,26 +307,39 @@ decks and the func budgets of the scan ports), and ``signoff/cloudbank_noc.power
 ``make power-feeds`` writes. A shared setting is therefore changed once for both revisions. The table below is the
 only list of what each configuration file sets for itself.
 
-==========================  ==================================  ====================================  ==============================================
-Setting                     Base revision                       ECO revision                          Reason
-==========================  ==================================  ====================================  ==============================================
-Locked limits               ``cloudbank_noc.limits.toml``       ``cloudbank_noc_eco.limits.toml``     The ECO revision meets the tightened hold
-                                                                                                      uncertainty and transition limit. Included
-                                                                                                      files cannot override one another, so each
-                                                                                                      revision has a limits file of its own.
-Database and GDS            ``build/flow/final.odb``, ``.gds``  ``$eco_build/final.odb``, ``.gds``    Each revision is judged on its own layout.
-Mode constraints            ``constraints/cloudbank_noc.sdc``   ``eco/cloudbank_noc_eco.sdc``         The ECO constraints read the base's and set
-                                                                                                      the tightened hold uncertainty and
-                                                                                                      transition on top.
-``[vars]``                  none                                ``eco_build``, ``eco_start``          ``-D eco_build=FOLDER`` points a run at
-                                                                                                      another ECO build. ``eco_start`` names the
-                                                                                                      database that the ECO started from.
-``[frozen]``                none                                logic, ports, pins, pin order,        The ECO may change only sizes, buffers and
-                                                                outline and clock tree against        delay cells off the clock tree.
-                                                                ``eco_start``
-ECO size goal               none                                ``eco_cells_changed``                 The cells that the ECO adds, resizes or moves
-                                                                                                      are bounded by 4% of the base's placed cells.
-==========================  ==================================  ====================================  ==============================================
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Base revision
+     - ECO revision
+     - Reason
+   * - Locked limits
+     - ``cloudbank_noc.limits.toml``
+     - ``cloudbank_noc_eco.limits.toml``
+     - The ECO revision meets the tightened hold uncertainty and transition limit. Included files cannot override
+       one another, so each revision has a limits file of its own.
+   * - Database and GDS
+     - ``build/flow/final.odb`` and ``.gds``
+     - ``$eco_build/final.odb`` and ``.gds``
+     - Each revision is judged on its own layout.
+   * - Mode constraints
+     - ``constraints/cloudbank_noc.sdc``
+     - ``eco/cloudbank_noc_eco.sdc``
+     - The ECO constraints read the base's and set the tightened hold uncertainty and transition on top.
+   * - ``[vars]``
+     - none
+     - ``eco_build``, ``eco_start``
+     - ``-D eco_build=FOLDER`` points a run at another ECO build, and ``eco_start`` names the database that the
+       ECO started from.
+   * - ``[frozen]``
+     - none
+     - logic, ports, pins, pin order, outline and clock tree against ``eco_start``
+     - The ECO may change only sizes, buffers and delay cells off the clock tree.
+   * - ECO size goal
+     - none
+     - ``eco_cells_changed``
+     - The cells that the ECO adds, resizes or moves are bounded by 4% of the base's placed cells.
 
 Known weaknesses
 ----------------
