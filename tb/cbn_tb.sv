@@ -12,6 +12,8 @@ module cbn_tb;
   localparam int AHB_WAIT_LIMIT = 200;
   localparam int APB_WAIT_LIMIT = 60;
   localparam longint WATCHDOG_CYCLES = 200000;
+  localparam longint SATURATION_WATCHDOG_CYCLES = 240000;
+  longint watchdog_cycles = WATCHDOG_CYCLES;
 
   // clocks and resets
   logic clk_noc = 1'b0;
@@ -330,7 +332,7 @@ module cbn_tb;
 
   // Stop a hung run
   initial begin
-    wait (noc_cycle >= WATCHDOG_CYCLES);
+    wait (noc_cycle >= watchdog_cycles);
     bench.fail($sformatf("watchdog at NoC cycle %0d: tref_time %0d, model running %b, start pending %b, swaps %0d",
                          noc_cycle, tref_time, dispatcher.running, dispatcher.start_pending, dispatcher.swaps));
     bench.finish_run();
@@ -341,6 +343,7 @@ module cbn_tb;
     string test;
     bench.idle_inputs();
     if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (test == "guard_saturation") watchdog_cycles = SATURATION_WATCHDOG_CYCLES;
     $display("BENCH run %s, clk_noc period %0.3f ns", test, noc_period);
     bench.reset_all();
     bench.check_info();
@@ -354,6 +357,7 @@ module cbn_tb;
       "check_rules": bench.test_check_rules();
       "swap": bench.test_swap();
       "guardian": bench.test_guardian();
+      "guard_saturation": bench.test_guard_saturation();
       "time_base": bench.test_time_base();
       "resets": bench.test_resets();
       "links": bench.test_links();

@@ -9,6 +9,18 @@
   localparam int WORKLOAD_LENGTH = WORKLOAD_PERIOD - GUARD;
   localparam int WORKLOAD_IDEAL = 5625;
 
+  // accesses around the rise of NOC_UP (resets run)
+  localparam int EDGE_CTRL = 0;
+  localparam int EDGE_RING = 1;
+  localparam int EDGE_CMD_NEW = 2;
+  localparam int EDGE_CMD_OLD = 3;
+  localparam int EDGE_PORT = 5;
+  int unsigned edge_value[HOSTS];
+  bit edge_error[HOSTS];
+
+  // guardian count saturation (guard_saturation run)
+  localparam int GUARD_MAX = 16'hFFFF;
+
   class cbn_tb_tests extends cbn_tb_env;
 
     // Port set-up
@@ -1354,6 +1366,94 @@
       final_state_port(1, 0);
     endtask
 
+    // Babbling gateway until GUARD_COUNT saturates (the extra bench's guard_saturation run)
+    // One-word slots from the gateway to interface 1 (port 7, off) and the bridge every three ticks, as dense as the
+    // destination rule and the loader credit allow (170 entries at k = 8), so each of the two guardians blocks one
+    // word per slot. 65,535 blocked words take about 197,000 cycles. Every read is held to the model's count,
+    // saturated at 65,535, between the start and the end of the read.
+    task test_guard_saturation();
+      cbn_table t;
+      int unsigned value;
+      longint saturated_at;
+      t = new(8);
+      for (int i = 0; i + 1 + GUARD <= t.cycle_ticks(); i += 1 + GUARD) begin
+        t.add(i, 1, NODE_GW, 1, 0, 7);
+        t.add(i, 1, NODE_GW, NODE_BR, 0, 4);
+      end
+      install_table(t, "guardian saturation");
+      partner_babble[0] = 1'b1;
+      start_schedule();
+      while (!(dispatcher.running)) @(negedge clk_noc);
+
+      // follow both counts up to saturation, then past it
+      saturated_at = -1;
+      while (counters[1].violations < GUARD_MAX + 600 || counters[NODE_BR].violations < GUARD_MAX + 600) begin
+        noc_wait(counters[1].violations < GUARD_MAX - 4000 ? 8000 : 400);
+        check_guard_count(1, "while babbling");
+        check_guard_count(NODE_BR, "while babbling");
+        if (saturated_at < 0 && counters[1].violations >= GUARD_MAX) begin
+          saturated_at = noc_cycle;
+          $display("BENCH guardian 1 model count reached %0d at NoC cycle %0d", GUARD_MAX, noc_cycle);
+        end
+      end
+
+      // it stays saturated while the babbling goes on
+      for (int r = 0; r < 4; r++) begin
+        noc_wait(500);
+        for (int o = 1; o <= NODE_BR; o += NODE_BR - 1) begin
+          apb_read(apb_guard_count(o), value);
+          $display("BENCH guardian %0d count %0d after %0d blocked words", o, value[15:0], counters[o].violations);
+          if (value[15:0] != GUARD_MAX || value[18:16] != NODE_GW) begin
+            fail($sformatf("guardian %0d count %0d source %0d after %0d blocked words, expected %0d from node %0d", o,
+                           value[15:0], value[18:16], counters[o].violations, GUARD_MAX, NODE_GW));
+          end
+        end
+      end
+      stop_schedule();
+      partner_babble[0] = 1'b0;
+      noc_wait(40);
+
+      // exact counts and times after the stop, then a clear
+      for (int o = 0; o < NODES; o++) begin
+        int expected;
+        expected = counters[o].violations > GUARD_MAX ? GUARD_MAX : counters[o].violations;
+        apb_read(apb_guard_count(o), value);
+        if (value[15:0] != 16'(expected)) begin
+          fail($sformatf("guardian %0d count %0d after the stop, expected %0d (%0d blocked words)", o, value[15:0],
+                         expected, counters[o].violations));
+        end
+        if (counters[o].violations > 0) begin
+          apb_read(apb_guard_time(o), value);
+          if (value != 32'(counters[o].last_violation_time)) begin
+            fail($sformatf("guardian %0d time %h, model %h", o, value, 32'(counters[o].last_violation_time)));
+          end
+        end
+      end
+      $display("BENCH %0d and %0d words blocked at guardians 1 and %0d", counters[1].violations,
+               counters[NODE_BR].violations, NODE_BR);
+      if (counters[1].violations < GUARD_MAX + 600) fail("guardian 1 not driven past saturation");
+      for (int o = 1; o <= NODE_BR; o += NODE_BR - 1) begin
+        apb_write(apb_guard_count(o), 0);
+        counters[o].violations = 0;
+        apb_read(apb_guard_count(o), value);
+        if (value[15:0] != 0) fail($sformatf("guardian %0d count %0d after a clear", o, value[15:0]));
+      end
+    endtask
+
+    // Read GUARD_COUNT[o] while words are blocked: between the model's saturated counts before and after the read
+    task check_guard_count(int o, string when);
+      int unsigned value;
+      int low;
+      int high;
+      low = counters[o].violations > GUARD_MAX ? GUARD_MAX : counters[o].violations;
+      apb_read(apb_guard_count(o), value);
+      high = counters[o].violations > GUARD_MAX ? GUARD_MAX : counters[o].violations;
+      if (int'(value[15:0]) < low || int'(value[15:0]) > high || (low > 0 && value[18:16] != NODE_GW)) begin
+        fail($sformatf("guardian %0d count %0d source %0d %s, expected %0d to %0d (%0d blocked words)", o, value[15:0],
+                       value[18:16], when, low, high, counters[o].violations));
+      end
+    endtask
+
     // Time base
     task time_delta(int cycles, output longint unsigned delta);
       longint unsigned first;
@@ -1855,6 +1955,7 @@
       end
       noc_wait(300);
       test_no_message_after_reset();
+      test_noc_up_edge();
 
       // every reset pin fell in mid-cycle while some output of its domain was away from its reset value
       $display("BENCH reset pins fallen in mid-cycle: NoC %0d, host %0d, APB %0d, outputs moved into reset %0d %0d %0d",
@@ -1866,6 +1967,151 @@
       if (noc_watch.reset_changes == 0 || host_watch.reset_changes == 0 || apb_watch.reset_changes == 0) begin
         fail("no output moved into reset after a mid-cycle fall of its reset pin");
       end
+    endtask
+
+    // NOC_RESETS in the clk_host cycles around the rise of NOC_UP
+    // Each NoC reset below is released at the same phase of both clocks (4 clk_host cycles are 5 clk_noc cycles
+    // at the 8 ns period), so NOC_UP rises in the same cycle after each release. One access follows each release,
+    // on all four hosts at once, decoded in a chosen clk_host cycle after it. CTRL reads find the first cycle whose
+    // read shows NOC_UP at 1 (the rise). While NOC_UP is 0 the release has not been seen and NOC_RESETS holds the
+    // old count; from the cycle after the rise on, RING shows the new count and RING_CMD needs it. In the rise
+    // cycle itself the bench takes either.
+    task test_noc_up_edge();
+      int up_at[HOSTS];
+      int first_up;
+      int last_up;
+      string line;
+      for (int h = 0; h < HOSTS; h++) begin
+        ifaces[h].ports[EDGE_PORT].base = 300;
+        configure_port(h, EDGE_PORT, DIR_TX, TYPE_EVENT, 2, 300, 2);
+      end
+      for (int h = 0; h < HOSTS; h++) wait_port_active(h, EDGE_PORT);
+
+      // the rise: CTRL read in cycle d after the release, until every host has read NOC_UP twice
+      foreach (up_at[h]) up_at[h] = -1;
+      for (int d = 0; d <= 12; d++) begin
+        bit all_up;
+        noc_edge_access(EDGE_CTRL, d);
+        all_up = 1'b1;
+        line = "";
+        for (int h = 0; h < HOSTS; h++) begin
+          bit up;
+          up = edge_value[h][8];
+          line = {line, $sformatf(" %b", up)};
+          if (edge_error[h]) fail($sformatf("host %0d CTRL read %0d cycles after a NoC release refused", h, d));
+          if (up && up_at[h] < 0) up_at[h] = d;
+          if (!up && up_at[h] >= 0) fail($sformatf("host %0d NOC_UP 0 in cycle %0d after a NoC release, 1 in %0d", h, d,
+                                                   up_at[h]));
+          if (up_at[h] < 0 || d == up_at[h]) all_up = 1'b0;
+        end
+        $display("BENCH NOC_UP in cycle %0d after a NoC release:%s", d, line);
+        if (all_up) break;
+      end
+      first_up = 100;
+      last_up = -1;
+      foreach (up_at[h]) begin
+        if (up_at[h] < 0) fail($sformatf("host %0d NOC_UP still 0 12 cycles after a NoC release", h));
+        if (up_at[h] < first_up) first_up = up_at[h];
+        if (up_at[h] > last_up) last_up = up_at[h];
+      end
+      if (last_up < 0) return;
+
+      // RING read decoded in cycle d
+      for (int d = (first_up > 0 ? first_up - 1 : 0); d <= last_up + 2; d++) begin
+        noc_edge_access(EDGE_RING, d);
+        line = "";
+        for (int h = 0; h < HOSTS; h++) begin
+          int count;
+          count = int'(edge_value[h][19:16]);
+          line = {line, $sformatf(" %0d", count)};
+          if (edge_error[h]) fail($sformatf("host %0d RING read %0d cycles after a NoC release refused", h, d));
+          if (d < up_at[h] && count != ((noc_resets - 1) & 15)) begin
+            fail($sformatf("host %0d NOC_RESETS %0d read in cycle %0d after a NoC release, NOC_UP rises in %0d: expected %0d",
+                           h, count, d, up_at[h], (noc_resets - 1) & 15));
+          end
+          if (d > up_at[h] && count != (noc_resets & 15)) begin
+            fail($sformatf("host %0d NOC_RESETS %0d read in cycle %0d after a NoC release, NOC_UP rose in %0d: expected %0d",
+                           h, count, d, up_at[h], noc_resets & 15));
+          end
+        end
+        $display("BENCH NOC_RESETS read in cycle %0d after NoC release %0d (NOC_UP from cycle %0d):%s", d, noc_resets,
+                 first_up, line);
+      end
+
+      // RING_CMD with the new count, then with the count of before the reset, judged in cycle d + 1
+      for (int d = (first_up > 1 ? first_up - 2 : 0); d <= last_up + 1; d++) begin
+        noc_edge_access(EDGE_CMD_NEW, d);
+        line = "";
+        for (int h = 0; h < HOSTS; h++) begin
+          line = {line, $sformatf(" %b", edge_error[h])};
+          if (d + 1 < up_at[h] && !edge_error[h]) begin
+            fail($sformatf("host %0d RING_CMD judged in cycle %0d after a NoC release accepted, NOC_UP rises in %0d", h,
+                           d + 1, up_at[h]));
+          end
+          if (d + 1 > up_at[h] && edge_error[h]) begin
+            fail($sformatf("host %0d RING_CMD with the new NOC_RESETS %0d judged in cycle %0d refused, NOC_UP rose in %0d",
+                           h, noc_resets & 15, d + 1, up_at[h]));
+          end
+        end
+        $display("BENCH RING_CMD with the new NOC_RESETS judged in cycle %0d after a NoC release, refused:%s", d + 1,
+                 line);
+      end
+      for (int d = (first_up > 1 ? first_up - 2 : 0); d <= last_up + 1; d++) begin
+        noc_edge_access(EDGE_CMD_OLD, d);
+        line = "";
+        for (int h = 0; h < HOSTS; h++) begin
+          line = {line, $sformatf(" %b", edge_error[h])};
+          if (d + 1 != up_at[h] && !edge_error[h]) begin
+            fail($sformatf("host %0d RING_CMD with the old NOC_RESETS %0d judged in cycle %0d accepted, NOC_UP rises in %0d",
+                           h, (noc_resets - 1) & 15, d + 1, up_at[h]));
+          end
+        end
+        $display("BENCH RING_CMD with the old NOC_RESETS judged in cycle %0d after a NoC release, refused:%s", d + 1,
+                 line);
+      end
+
+      // a last reset clears the rings that took a command, and the ports go off again
+      pulse_noc_reset();
+      check_noc_resets("after the NOC_UP edge accesses");
+      for (int h = 0; h < HOSTS; h++) disable_port(h, EDGE_PORT);
+    endtask
+
+    // Pulse the NoC reset, release it at a fixed phase of both clocks and make one access on every host, decoded in
+    // clk_host cycle d after the release (cycle 0 begins 15 ns after the rise of noc_rst_n)
+    task noc_edge_access(int kind, int d);
+      noc_wait(30);
+      noc_rst_n = 1'b0;
+      noc_held = 1'b1;
+      noc_assert_cycle = noc_cycle;
+      model_noc_reset();
+      noc_wait(20);
+      do @(negedge clk_host); while (host_cycle % 4 != 3);
+      noc_rst_n = 1'b1;
+      noc_held = 1'b0;
+      noc_release_cycle = noc_cycle;
+      noc_resets++;
+      repeat (d) @(negedge clk_host);
+      fork
+        edge_access(0, kind);
+        edge_access(1, kind);
+        edge_access(2, kind);
+        edge_access(3, kind);
+      join
+    endtask
+
+    task edge_access(int h, int kind);
+      int unsigned value;
+      bit error;
+      case (kind)
+        EDGE_CTRL: ahb_access(h, 1'b0, HOST_CTRL, 0, value, error);
+        EDGE_RING: ahb_access(h, 1'b0, host_port(EDGE_PORT, PORT_RING), 0, value, error);
+        EDGE_CMD_NEW: ahb_access(h, 1'b1, host_port(EDGE_PORT, PORT_RING_CMD), {12'd0, 4'(noc_resets), 16'd1}, value,
+                                 error);
+        default: ahb_access(h, 1'b1, host_port(EDGE_PORT, PORT_RING_CMD), {12'd0, 4'(noc_resets - 1), 16'd1}, value,
+                            error);
+      endcase
+      edge_value[h] = value;
+      edge_error[h] = error;
     endtask
 
     // A NoC reset between a sent message and a half-written one leaves nothing to send until the next flip
