@@ -31,7 +31,12 @@ reading ``CFG``, ``STATE``, ``NBW``, ``RING`` and ``COUNT`` of every port, and `
 model. The bench counts every ERROR response that it receives, so ``ERR_COUNT`` is held to that count.
 
 Each run is selected by a plusarg. ``tb/run_bench.sh`` builds the bench with Verilator and runs all twelve, and the
-sign-off command runs the same list from ``design.json``.
+sign-off command runs the same list from ``design.json``. A thirteenth run, ``guard_saturation``, is sign-off's extra
+bench (``[[extra_bench]]``, the same top and files), which counts for coverage and mutants but is not repeated on the
+netlists: a babbling gateway with one-word slots to interface 1 and the bridge every three ticks, as dense as the
+destination rule and the loader credit allow, drives both guardians past 65,535 blocked words in about 212,000
+cycles (5 s on RTL, where the twelve take about 4 s), and ``GUARD_COUNT`` must follow the model and then stay at 65,535.
+``tb/run_bench.sh guard_saturation`` runs it alone.
 
 ===============  ==================================================================================  ==============
 Run              What it checks                                                                      Review rows
@@ -84,7 +89,9 @@ Run              What it checks                                                 
                  counted each time, other ports' messages unchanged across a NoC reset in
                  mid-write, every reset pin falling in mid-cycle while an output of its domain
                  (``irq`` of host 1, ``apb_pslverr``, ``tref_time``) is away from its reset value,
-                 a send state port with half a message after a NoC reset
+                 a send state port with half a message after a NoC reset, ``RING`` reads and
+                 ``RING_CMD`` writes with the new and the old ``NOC_RESETS`` on all four hosts in
+                 each ``clk_host`` cycle around the rise of ``NOC_UP``, one NoC reset each
 ``links``        A length error on every port of every interface and ``COUNT`` cleared port by       R5
                  port, ready low in mid-slot at a system output (drops and time of the last loss),
                  a partner dropping valid in mid-slot (short message left uncommitted and counted)
@@ -270,28 +277,36 @@ also reaches a ``D`` pin.
 Mutants
 ~~~~~~~
 
-Sign-off's mutants check was run on the RTL of commit 8d9c8a0 with four jobs. Both bars are met.
+Sign-off's mutants check was run on the unchanged RTL with the bench of commit fa6962d and the ``guard_saturation``
+extra bench added to the configuration, as
+``signoff run signoff/cloudbank_noc.toml --only lock,design,bench,mutants -j 4`` (run folder
+``/var/cache/cloudbank_noc/hA/mutants``, 336 s). Both bars are met.
 
 ===========  ==========  ===========  =====================================================
 Draw         Caught      Bar          Not caught
 ===========  ==========  ===========  =====================================================
-all          28 of 30    26 of 30     1 proved equivalent, 2 survivors
-control      18 of 20    14 of 20     2 proved equivalent, 1 set aside, 2 survivors
+all          29 of 30    26 of 30     1 proved equivalent, 1 survivor
+control      19 of 20    14 of 20     3 proved equivalent, 1 survivor
 ===========  ==========  ===========  =====================================================
 
-The mutants drawn are tied to one interface, one port or one guardian, so the runs exercise every port of every
-interface rather than a few. The four survivors change nothing that a run of the allowed length can see.
+At a release only the design's own bench counts, which catches 28 of 30 and 19 of 20. The mutants drawn are tied to
+one interface, one port or one guardian, so the runs exercise every port of every interface rather than a few. Two
+former survivors are now caught, and were also caught when applied by hand to every instance in a copy of the RTL,
+where all other runs pass:
 
-* ``&violations`` stuck at 0 in a guardian lets ``GUARD_COUNT`` wrap instead of saturating. The guardian counts at
-  most one word per slot, so 65,535 counts take about 200,000 cycles of one-tick slots, far beyond the bench's
-  time.
+* ``&violations`` stuck at 0 in guardian 1 lets ``GUARD_COUNT`` wrap. ``guard_saturation`` reads 101 after 65,640
+  blocked words.
+* ``!noc_up_last`` inverted in interface 2 moves the ``NOC_RESETS`` increment one ``clk_host`` cycle after the rise of
+  ``NOC_UP``. ``resets`` reads the old count in the cycle after the rise, and a ``RING_CMD`` judged then is refused
+  with the new count and accepted with the old one.
+
+The two survivors change nothing that a run of the allowed length can see.
+
 * ``underrun`` stuck at 0 in the flush of a slot queue matters only when the loader falls behind at a wrap. Every
   table that passes the loader credit rule keeps it ahead (plan, loader density), the hardware check admits no
   other table, and the time moves by at most 1 + 2^-12 ticks per cycle (see Known weaknesses).
 * A guardian's command delay line without a reset is flushed with zeros within five cycles of any reset, because
   the dispatcher holds its commands at zero in reset and the specification requires every reset to last 100 ns.
-* ``!noc_up_last`` inverted in the ``NOC_RESETS`` update moves the increment one ``clk_host`` cycle later than the
-  rise of ``NOC_UP``. Only a read or a ``RING_CMD`` judged in exactly that cycle could see it.
 
 Coverage, the bench on the netlists and the scan shift simulation ran for run ``f03``, whose whole sign-off ran from
 commit d8b03b7. ``coverage`` passed, ``gatesim`` passed 24 of 24 items on the synthesized and final netlists, and
@@ -352,3 +367,6 @@ These were found by reasoning or by unit tests and are not covered by a failing 
   slot of the same port one guard cycle later cannot send the same entry twice.
 * If the loader falls behind at a cluster-cycle wrap, it restarts and that cluster cycle fires nothing, with no
   status bit. A table that passes the loader credit does not cause it in any unit test run so far.
+* In the ``clk_host`` cycle in which ``NOC_UP`` first reads 1 after a NoC reset, ``NOC_RESETS`` still holds the old
+  count, so a ``RING_CMD`` judged in that cycle with the count of before the reset is accepted. The ``resets`` run
+  shows it on all four hosts and leaves that one cycle unchecked; from the next cycle on the count is the new one.
