@@ -19,6 +19,14 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# guardian count past saturation: one run of about 212,000 cycles, kept out of the bench and so out of
+# gatesim, which repeats every bench run eight times on the netlists
+[[extra_bench]]
+top = "cbn_tb"
+files = ["model/cbn_model_pkg.sv", "tb/cbn_tb_map_pkg.sv", "tb/cbn_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=guard_saturation"]
+
 # own checks, each seen to fail on a planted fault
 [[fault]]
 name = "xprop_unreset_valid"
