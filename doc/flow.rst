@@ -53,8 +53,9 @@ runs the scan shift simulation and the scan-input check on the final netlist.
 The ORFS work area is ``build/flow`` itself, so the stage databases
 (``1_synth.odb`` to ``6_final.odb``) stay in
 ``build/flow/results/ihp-sg13g2/cloudbank_noc/base``. The flow runs on
-``FLOW_THREADS`` threads (8 unless given on the command line); a run's record names
-the count it used, since results repeat exactly only at a fixed count.
+``FLOW_THREADS`` threads (10 unless given on the command line) and the ECO revision on
+``ECO_THREADS`` (6). These are the counts that release 1.0 was built with. A run's record
+names the counts it used, since results repeat exactly only at fixed counts.
 
 A stage restarts only when the content of its inputs has changed. Before every run
 the sources (``rtl/``, ``flow/``, ``constraints/``) are mirrored by content into
@@ -421,19 +422,21 @@ constraints are ``eco/cloudbank_noc_eco.sdc``, which reads the base's and sets t
 
 The ECO runs in rounds, each in OpenROAD sessions of its own. A round extracts its database at each corner's
 spread (``eco/extract.tcl``), times it in ``func`` and in ``shift`` (``eco/measure.tcl``), and ends the ECO when
-both modes are clean, or after ``ECO_ROUNDS`` (3) rounds. Otherwise ``eco/repair.tcl`` repairs it into the next
-round's database against the extracted parasitics:
+both modes are clean, or after ``ECO_ROUNDS`` (3) rounds. A mode is clean when no limit is missed and every
+margin below is kept. Otherwise ``eco/repair.tcl`` repairs it into the next round's database against the
+extracted parasitics:
 
 #. The fill cells are removed. The clock nets and the cells that only the clock reaches are held, and every size
    of the register and clock-gate cells is taken out of use.
 #. Every data input that still drives logic directly gets a ``sg13g2_buf_16`` beside its port (none in run
    ``e03``, since the base buffers every input).
-#. Drivers of nets over a slew limit are upsized one step at a time while the count falls.
+#. Drivers of nets over the transition limit less its margin are upsized one step at a time while the count
+   falls.
 #. A net that sizing leaves gets a ``sg13g2_buf_8`` beside its driver, or halfway to its loads where the driver
    is a buffer or an inverter. ``repair_design`` leaves such a net, because its own estimate of the wire is under
    the limit while the extraction is not.
 #. ``repair_design`` buffers what is left, setup repair follows with a 0.02 ns margin, and hold repair with delay
-   cells at ``ECO_HOLD_MARGIN`` (0.03 ns).
+   cells at ``ECO_HOLD_MARGIN``.
 #. Cells that kept their master are locked during legalization, the wires of every touched net are destroyed, and
    incremental global routing, detailed routing, antenna repair, fill and ``global_connect`` follow.
 
@@ -443,6 +446,48 @@ through the stock finishing report and stream-out into ``build/eco/final.odb``, 
 buffers' share of the standard-cell area, and ``make eco-views`` writes the revision's views. Run ``e03`` took
 ``f05``'s 461 nets over 0.8 ns to none in two rounds, with 772 cells added, resized or moved
 (``runs/e03.rst``).
+
+ECO revision margins
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO revision is handed over as a view-for-view replacement of the base, so its figures must survive the
+chip's own extraction and port loads. Every round is therefore judged against margins, not the bare limits.
+The sessions read the constraints again after the extraction, so the port delays count from the same
+reference pin that sign-off chooses. Read before it, ``at_mean_arrival`` picked another pin, and run ``e03``'s
+repair saw the hold path from ``host0_haddr[11]`` at +0.055 ns where sign-off found +0.020 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Value
+     - Covers
+   * - Transition, ``ECO_SLEW_MARGIN``
+     - 10% of 0.8 ns, so every net and port stays under 0.72 ns
+     - port load and extraction, derived below
+   * - Hold, ``ECO_HOLD_MARGIN``
+     - 0.03 ns at 60 ps uncertainty
+     - the flow's extraction against sign-off's and small changes of the routes
+
+The transition margin is the sum of two terms.
+
+* Port load. The constraints give every output 10 fF. An output port is driven through its wire by an output
+  buffer, whose transition grows about in proportion to its load. In run ``e03`` the worst port was
+  ``gw_out_valid``, driven by a ``sg13g2_buf_2`` with 244 fF of wire and port load at 0.78 ns. The cell's slow
+  Liberty table gives 3.1 ns/pF there, so another 10 fF at the port (twice the assumed load) adds 31 ps, or 4% of
+  the limit.
+* Extraction. The flow extracts each corner at the kit's pattern rules scaled by 1.12 (slow) and 0.88 (fast).
+  Sign-off and the flow agreed on the worst transition of run ``e03`` (0.7999 ns at ``gw_out_valid`` in both). A
+  chip extraction sees wiring over the block that the block's extraction does not, which adds capacitance to its
+  upper signal layers. Allowing 5% more wire capacitance on a wire-dominated net adds about 5% to its transition.
+
+4% and 5% round up to 10%, or 80 ps. On run ``e03``'s database 578 pins (178 nets) lie between 0.72 and
+0.8 ns by the flow's extraction (``eco/measure.tcl`` with the margin). The budget of 4,281 changed cells
+leaves room for them.
+
+The hold margin stays at 0.03 ns. On run ``e03``'s database, with the constraints read after the extraction,
+the flow gives +0.0227 ns on the worst hold path and sign-off +0.0199 ns, so 3 ps of the margin is
+the difference of the two extractions.
 
 Floorplan
 ---------
