@@ -399,7 +399,18 @@ The extraction runs in sessions of its own because, with it inside the repair
 session, the detailed router of run ``f02`` stopped on wires that it read back as
 non-orthogonal (DRT-1010) and then met 2 million shorts at its first iteration. If
 the router still stops with DRT-1010 on some nets, ``eco.tcl`` destroys their wires
-and routes again, up to five times. The stage reruns when ``flow/eco.tcl``,
+and routes again, up to five times.
+
+Note that ``repair_timing`` removes wires itself when the block is wholly routed. It then
+takes its parasitics as from detailed routing, and the incremental global router destroys
+the wire of each net that an edit marks, so in run ``f05`` none of the 66 touched nets had
+a wire left for ``eco.tcl`` to destroy, and the detailed router routed them from their
+guides. A pin swap changes no master, place or pin count, so ``eco.tcl`` does not count the
+swapped nets as touched. If the block is not wholly routed at the setup repair (after the
+slew step has inserted a buffer), those nets would keep wires that miss their new pins
+(``runs/f05_eco_wires.rst``).
+
+The stage reruns when ``flow/eco.tcl``,
 ``flow/eco_extract.tcl``, ``flow/extract.tcl`` (the extraction that ``make views`` shares),
 ``flow/layer_rc.tcl`` or the content of ``routed.odb`` changed, or when ``5_route.odb`` is missing. A session whose log does
 not end with its closing line fails and leaves no stamp.
