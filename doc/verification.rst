@@ -277,10 +277,10 @@ also reaches a ``D`` pin.
 Mutants
 ~~~~~~~
 
-Sign-off's mutants check was run on the unchanged RTL with the bench of commit fa6962d and the ``guard_saturation``
-extra bench added to the configuration, as
-``signoff run signoff/cloudbank_noc.toml --only lock,design,bench,mutants -j 4`` (run folder
-``/var/cache/cloudbank_noc/hA/mutants``, 336 s). Both bars are met.
+Sign-off's mutants check runs the bench and the ``guard_saturation`` extra bench, which both configurations include
+(``signoff/cloudbank_noc.common.toml``). The figures below come from ``make ci``'s sign-off run
+(``signoff run signoff/cloudbank_noc.toml --only lock,design,bench,mutants,coverage -j 4``) at commit ``a6917f8``,
+which took 305 s for the mutants. Both bars are met.
 
 ===========  ==========  ===========  =====================================================
 Draw         Caught      Bar          Not caught
@@ -308,6 +308,9 @@ The two survivors change nothing that a run of the allowed length can see.
 * A guardian's command delay line without a reset is flushed with zeros within five cycles of any reset, because
   the dispatcher holds its commands at zero in reset and the specification requires every reset to last 100 ns.
 
+The same run's ``coverage`` check passed at 97.97% of lines and 94.95% of branches, with the extra bench. ``make ci``
+runs both checks on every landing.
+
 Coverage, the bench on the netlists and the scan shift simulation ran for run ``f03``, whose whole sign-off ran from
 commit d8b03b7. ``coverage`` passed, ``gatesim`` passed 24 of 24 items on the synthesized and final netlists, and
 ``mutants`` passed again. ``make scan-sim`` passed on the final netlist of ``f03`` (see Netlists and scan).
@@ -317,8 +320,8 @@ Sign-off configurations
 
 Each revision has its own sign-off configuration, ``signoff/cloudbank_noc.toml`` for the base and
 ``signoff/cloudbank_noc_eco.toml`` for the ECO revision. Both include ``signoff/cloudbank_noc.common.toml``, which
-holds every setting that they share (design, macros, crossings, structure allowances, inserted scan ports, faults,
-decks and the func budgets of the scan ports), and ``signoff/cloudbank_noc.power.toml``, the IR feed points that
+holds every setting that they share (design, extra bench, macros, crossings, structure allowances, inserted scan
+ports, faults, decks and the func budgets of the scan ports), and ``signoff/cloudbank_noc.power.toml``, the IR feed points that
 ``make power-feeds`` writes. A shared setting is therefore changed once for both revisions. The table below is the
 only list of what each configuration file sets for itself.
 
