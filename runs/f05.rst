@@ -72,7 +72,9 @@ Slew misses                 0                      0
 ==========================  =====================  =====================
 
 The one setup miss is ``f04``'s worst path again, into the slot command register ``src_cmd[98]`` of the
-dispatcher. The repair resized 11 cells, swapped pins on 3 and added 3 hold buffers.
+dispatcher. The repair resized 11 cells and swapped pins on 3. Its hold repair reported 3 hold buffers
+(``RSZ-0032``), but the database that it wrote has 20 new hold buffers and one antenna diode
+(``runs/f05_eco_wires.rst``).
 
 Sign-off
 --------

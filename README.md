@@ -104,7 +104,7 @@ kit in `$PDK_ROOT`, Yosys with its slang frontend, Verilator, Icarus Verilog, Py
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of the continuous integration: sign-off's lock, design, bench and mutants checks, beside the flow through global placement, legalized, with the placement and floorplan checks, `signoff --early` on it, the four-state reset check and the cases of the views and scan-input checks, of the layer RC fit and of the ECO revision's checks |
+| `make ci` | the test command of the continuous integration: sign-off's lock, design, bench, mutants and coverage checks, beside the flow through global placement, legalized, with the placement and floorplan checks, `signoff --early` on it, the four-state reset check, the IR feed point check and the cases of the views and scan-input checks, of the layer RC fit and of the ECO revision's checks |
 | `make` | the whole flow to `build/flow/final.gds` with the ECO stage, the hand-off views in `build/views`, then the scan shift simulation and the scan-input check of the final netlist |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `route-eco`, `finish` | the flow up to that stage, each with its checks and reports (`doc/flow.rst`) |
 | `make views` | the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC of both modes, pin order) and their port check (`doc/integration.rst`) |
@@ -117,14 +117,17 @@ kit in `$PDK_ROOT`, Yosys with its slang frontend, Verilator, Icarus Verilog, Py
 | `make views-cases`, `scan-inputs-cases`, `layer-rc-cases`, `eco-checks-cases` | the views check, the scan-input check, the layer RC fit and the ECO revision's checks on small good and broken inputs |
 | `make early` | `signoff run --early` on the placed database |
 | `make eco` | the base to `build/flow/final.odb`, then the ECO revision from it (`make eco-revision` with that start) |
-| `make eco-views` | the hand-off views of the ECO revision in `build/eco_views`, with its own constraints, and the views check with the base's pin order compared line for line |
+| `make eco-views` | the hand-off views of the ECO revision in `build/eco_views`, with its own constraints, and the views check with the base's pin order compared line for line; the views of either revision are written again only when the content of their inputs changed |
+| `make power-feeds` | the IR feed points of both sign-off configurations (`signoff/cloudbank_noc.power.toml`) from the power grid of `flow/pdn.tcl` and the chip grid (`doc/integration.rst`, "Power"); `make power-feeds-check` fails while the committed file differs from a fresh generation |
 | `make signoff` | from a clean checkout: both revisions to GDS with their views, then `scripts/signoff_revisions.sh`: each revision's sign-off configuration, its scan shift simulation, scan-input check and hold-buffer share, the four-state reset check once on the shared RTL, and a verdict for each revision (`SIGNOFF_ARGS` goes to each signoff run) |
 | `make signoff-base` | the whole sign-off run of the base revision alone, on what is built |
 
 `scripts/fit_layer_rc.tcl` and `scripts/fit_layer_rc.py` fit the flow's layer RC to a routed database
 (`doc/flow.rst`), and `scripts/worst_paths.py` writes the worst paths of a sign-off run (`runs/f05_paths.txt`).
-`FLOW_THREADS` sets the flow's thread count (8 unless given). Make `build/` a link to a folder under `/var/cache` if
-you want results to survive the work tree.
+`FLOW_THREADS` (10 unless given) and `ECO_THREADS` (6) set the thread counts of the flow and of the ECO revision.
+Every figure below was built at these counts. The router gives other results at other counts, so a build at other
+counts can differ from the figures here and then fails sign-off's record check. Make `build/` a link to a folder
+under `/var/cache` if you want results to survive the work tree.
 
 ## Documents
 
