@@ -64,3 +64,9 @@ r01,6edac7b,base sign-off func slow setup / fast hold (make signoff from a clean
 r01,6edac7b,base sign-off shift (extracted),1.140,,0.040,,,
 r01,6edac7b,ECO revision sign-off func slow setup / fast hold at 60 ps (make signoff; equal to e03; SIGNOFF PASS),0.024,0.000,0.020,0 edges,0,3375926
 r01,6edac7b,ECO revision sign-off shift (extracted),1.176,,0.020,,,
+e04,71bd62f,eco revision round 0 (f05 final; ECO constraints; extracted; 461 nets over 0.8 ns; 822 over 0.72 ns),0.037,0.000,0.023,,,
+e04,71bd62f,eco revision round 1 (extracted; 28 nets over 0.72 ns; 5 hold endpoints under 0.03 ns),0.023,0.000,0.027,,,
+e04,71bd62f,eco revision round 2 (extracted; 1 hold endpoint under 0.03 ns),0.014,0.000,0.028,,,
+e04,71bd62f,eco revision round 3 (extracted; every margin kept),0.041,0.000,0.030,,,
+e04,4c529ca,sign-off func slow setup / fast hold at 60 ps (extracted; SIGNOFF PASS; recorded),0.041,0.000,0.030,0 edges,0,3379867
+e04,4c529ca,sign-off shift (extracted),1.080,,0.030,,,
