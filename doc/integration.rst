@@ -175,16 +175,15 @@ VDD     1.49 mV (0.12%)  ``g_comm_if[2].u_comm_if/u_ahb/cbn_read_skew_1620172`` 
 VSS     1.27 mV (0.11%)  ``u_sched/hold20783`` at (2395.4, 242.1)
 ======  ===============  ==========================================================================
 
-The ECO revision, fed at the same crossings, was measured on run e03's database with ``signoff run
-signoff/cloudbank_noc_eco.toml --only power,ir`` at commit e16beef (output in ``/var/cache/cloudbank_noc/hB/eco_ir``)
-at the workload's 150.8 mW, with the same worst locations.
+The ECO revision, fed at the same crossings, gave these figures in the whole sign-off of run e04 (commit 4c529ca)
+at the workload's 150.8 mW.
 
-======  ===============
-Rail    Worst drop
-======  ===============
-VDD     1.48 mV (0.12%)
-VSS     1.27 mV (0.11%)
-======  ===============
+======  ===============  ==========================================================================
+Rail    Worst drop       Location (um)
+======  ===============  ==========================================================================
+VDD     1.49 mV (0.12%)  ``clkbuf_6_54_0_clk_noc_regs`` at (2812.6, 919.0)
+VSS     1.27 mV (0.11%)  ``u_sched/hold20783`` at (2395.4, 242.1)
+======  ===============  ==========================================================================
 
 With the straps fed over their whole length, run f03's whole sign-off (commit d8b03b7) gave 1.45 mV and 1.41 mV, so
 nearly all of the drop lies in the rails and via stacks below TopMetal1.
@@ -193,16 +192,19 @@ Revisions
 ---------
 
 Two revisions ship, because the approval of the tightened hold and transition limits is pending at netlist freeze.
-Both are signed off, and release 1.0 (``doc/release.rst``, commit ``6edac7b``, run ``r01``) holds both. The base
-revision (run f05, commit d58d6b8) meets the base limits of 40 ps hold uncertainty and 1.2 ns maximum transition.
-The ECO revision (run e03, from f05's final database) meets 60 ps and 0.8 ns. It is the base revision repaired by
-ECO, with 432 cells added, 233 resized and 107 moved, and the same netlist logic, outline, pins, pin order, power
-grid, macros and clock tree.
+Both are signed off. Release 1.0 (``doc/release.rst``, commit ``6edac7b``, run ``r01``) holds the base revision of
+run f05 and the ECO revision of run e03. The base revision (run f05, commit d58d6b8) meets the base limits of 40 ps
+hold uncertainty and 1.2 ns maximum transition. The ECO revision of run e04 (from f05's final database) meets 60 ps
+and 0.8 ns with margins: every net and port stays under 0.72 ns and every hold path keeps +0.030 ns, by sign-off's
+extraction at the constraints' 10 fF port load (``doc/flow.rst``, "ECO revision margins"). It is the base revision
+repaired by ECO, with 543 cells added, 342 resized and 156 moved, and the same netlist logic, outline, pins, pin
+order, power grid, macros and clock tree. Run e04's revision is not part of release 1.0, whose ECO revision is run
+e03's.
 
 Take the base revision while the approval is pending. The ECO revision replaces it view for view without a change
 at chip level, since its LEF abstract and pin order are those of the base. Its timing differs by a few tens of
-picoseconds at the ports (tables below), and its hold slack at the ports is 20 ps lower, as the higher uncertainty
-asks. Chip-level timing must be closed again with the ECO revision's models when it is taken.
+picoseconds at the ports (tables below), and its hold slack is 10 ps lower than the base's, as the higher
+uncertainty asks. Chip-level timing must be closed again with the ECO revision's models when it is taken.
 
 Clock latency and port timing
 -----------------------------
@@ -332,7 +334,7 @@ Base revision (run f05), port timing:
      - 1.736
      - 4.455
 
-The ECO revision (run e03) has the same clock insertion delays within 16 ps, since only the router's moves of
+The ECO revision (run e04) has the same clock insertion delays within 20 ps, since only the router's moves of
 neighbouring wires change the clock nets' parasitics. Its port timing:
 
 .. list-table::
@@ -348,47 +350,47 @@ neighbouring wires change the clock nets' parasitics. Its port timing:
      - ``pclk``
      - 0.129
      - 0.148
-     - 0.498
-     - 1.831
+     - 0.497
+     - 1.809
    * - ``br``
      - ``clk_noc``
-     - -1.489
+     - -1.532
      - 1.233
-     - 1.750
-     - 5.022
+     - 1.739
+     - 4.968
    * - ``gw``
      - ``clk_noc``
      - -1.781
-     - 1.256
-     - 1.746
-     - 4.843
+     - 1.258
+     - 1.760
+     - 4.846
    * - ``host0``
      - ``clk_host``
      - -0.851
-     - 1.071
+     - 1.041
      - 1.461
      - 3.802
    * - ``host1``
      - ``clk_host``
-     - -0.650
+     - -0.652
      - 1.050
-     - 1.467
-     - 3.933
+     - 1.466
+     - 3.937
    * - ``host2``
      - ``clk_host``
      - -1.179
      - 1.054
      - 1.478
-     - 3.762
+     - 3.761
    * - ``host3``
      - ``clk_host``
-     - -1.327
+     - -1.330
      - 1.053
      - 1.452
-     - 3.922
+     - 3.920
    * - ``host_rst_n``
      - ``clk_host``
-     - -1.952
+     - -1.956
      - 
      - 
      - 
@@ -409,25 +411,26 @@ neighbouring wires change the clock nets' parasitics. Its port timing:
      - 
      - -0.494
      - 1.502
-     - 3.370
+     - 3.369
    * - ``scan``
      - ``clk_noc``
      - 
-     - 1.150
+     - 1.148
      - 1.639
-     - 4.247
+     - 4.270
    * - ``scan``
      - ``pclk``
      - 
      - 
-     - 1.009
-     - 2.355
+     - 1.008
+     - 2.352
    * - ``tref``
      - ``clk_noc``
-     - -1.599
-     - 1.254
+     - -1.556
+     - 1.265
      - 1.738
-     - 4.454
+     - 4.450
+
 
 Hand-off views
 --------------
