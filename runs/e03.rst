@@ -100,6 +100,11 @@ the ECO was planned. It is now 4,281, 4% of ``f05``'s 107,023 placed cells, and 
 of the ECO revision is 0.1 ps under its limit. The worst paths of each mode, corner and check are in
 ``runs/e03_paths.txt``.
 
+The ECO configuration of this sign-off had no ``[power]`` table, so the IR check fed the ECO revision over its whole
+TopMetal1 straps (0.122% / 0.105%), while the base was fed at the chip grid's crossings. Fed at the crossings, the
+same database gives 0.124% / 0.106% (``signoff run signoff/cloudbank_noc_eco.toml --only power,ir`` with the shared
+feed points, ``runs/e04.rst``).
+
 The routed ECO revision, drawn by ``scripts/final_images.tcl`` from ``build/eco/final.odb``:
 
 .. image:: e03_routed.png
