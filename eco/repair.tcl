@@ -53,15 +53,9 @@ foreach stem [dict keys $held_stems] {
 }
 puts "repair: $clock_nets clock nets and $clock_cells clock cells held, register cells out of use: [dict keys $held_stems]"
 
-# Every cell's master and place, and every net's pin count, before the edits
-set before_insts [dict create]
-foreach inst [$block getInsts] {
-  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set before_pins [dict create]
-foreach net [$block getNets] {
-  dict set before_pins [$net getName] [llength [$net getITerms]]
-}
+# Record the cells and nets before the edits
+source $::env(FLOW_INPUTS)/flow/eco_route.tcl
+cbn_eco_snapshot
 
 global_route -start_incremental
 
@@ -255,22 +249,8 @@ repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap -skip_buf
 repair_timing -hold -hold_margin $::env(CBN_ECO_HOLD_MARGIN) -verbose
 cbn_repair_design "after the hold repair"
 
-# Legalize only what changed: cells that kept their master stay where they are
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_insts $name]
-      && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# Legalize only what changed
+set locked [cbn_eco_legalize]
 
 # Count the edits against the start of the round
 set added 0
@@ -278,36 +258,18 @@ set resized 0
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before_insts $name]} {
+  if {![dict exists $::cbn_before_insts $name]} {
     incr added
     continue
   }
-  lassign [dict get $before_insts $name] master x y
+  lassign [dict get $::cbn_before_insts $name] master x y
   if {$master ne [[$inst getMaster] getName]} { incr resized }
   if {[list $x $y] ne [$inst getLocation]} { incr moved }
 }
 puts "repair: $added cells added, $resized resized, $moved moved"
 
-# Nets whose pins changed, or whose cells are new, resized or moved, lose their wires
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_insts $name]
-      && [dict get $before_insts $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $before_pins $name] || [dict get $before_pins $name] != [llength [$net getITerms]]} {
-    dict set touched $name $net
-  }
-}
+# Route the touched nets again, none of them a clock net
+set touched [cbn_eco_touched_nets]
 set clock_touched {}
 dict for {name net} $touched {
   if {[$net getSigType] eq "CLOCK"} { lappend clock_touched $name }
@@ -315,70 +277,11 @@ dict for {name net} $touched {
 if {[llength $clock_touched]} {
   error "repair: the edits reach clock nets: [lrange $clock_touched 0 9]"
 }
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "repair: [llength $locked] cells locked during legalization, [dict size $touched] nets to route again, $destroyed wires destroyed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_[file rootname $::env(CBN_ECO_OUT)].rpt
-
-# Route in detail, destroying the wires of nets that stop the router and routing again
-#
-# DRT-1010 (a wire read back as non-orthogonal) stopped the base ECO stage; DRT-1231 (a pin without
-# an access point) can stop an ECO on nets that it did not touch. Either way the named nets lose
-# their wires and are routed again from their guides.
-proc cbn_detailed_route {args} {
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$args} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} return
-    set names {}
-    foreach line [split $log "\n"] {
-      if {[regexp {DRT-(1010|1231)\].* net (\S+)} $line -> code name]} { lappend names [string trim $name "."] }
-    }
-    set names [lsort -unique $names]
-    if {[llength $names] == 0} { error $message }
-    set destroyed 0
-    foreach name $names {
-      set net [[ord::get_db_block] findNet $name]
-      if {$net eq "NULL"} { error "repair: the router names net $name, which the database lacks" }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-      }
-    }
-    if {$destroyed == 0} { error $message }
-    puts "repair: detailed routing attempt $attempt stopped on [llength $names] nets, $destroyed wires destroyed"
-  }
-  error "repair: detailed routing still stops after 5 attempts"
-}
-
-# Antenna repair as in the routing stage
 set stem [file rootname $::env(CBN_ECO_OUT)]
-set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -output_maze $::env(RESULTS_DIR)/${stem}_maze.log \
-  -drc_report_iter_step 5 -verbose 1]
-cbn_detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  cbn_detailed_route {*}$route_args
-  incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
-if {![design_is_routed]} {
-  error "repair: design has unrouted nets"
-}
+cbn_eco_reroute repair $touched $locked $::env(REPORTS_DIR)/congestion_$stem.rpt $::env(REPORTS_DIR)/${stem}_drc.rpt \
+  $::env(RESULTS_DIR)/${stem}_maze.log $::env(REPORTS_DIR)/${stem}_antennas.log
 
-# Fill, connect and write the round's database with the revision's own transition limit
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+# Write the round's database with the revision's own transition limit
 set_max_transition $core_max_transition [current_design]
 orfs_write_db $::env(RESULTS_DIR)/$::env(CBN_ECO_OUT)
 orfs_write_sdc $::env(RESULTS_DIR)/$stem.sdc

@@ -30,16 +30,9 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 
-# Every cell's master and place, and every net's pin count, before the edits
-set block [ord::get_db_block]
-set before_insts [dict create]
-foreach inst [$block getInsts] {
-  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set before_pins [dict create]
-foreach net [$block getNets] {
-  dict set before_pins [$net getName] [llength [$net getITerms]]
-}
+# Record the cells and nets before the edits
+source [file join [file dirname [info script]] eco_route.tcl]
+cbn_eco_snapshot
 
 # Repair against the extracted parasitics; nets that the repair makes are estimated (EST-0027)
 #
@@ -143,104 +136,12 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 cbn_repair_design "after the timing repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
-# Legalize only what changed: cells that kept their master stay where they are
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_insts $name]
-      && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# Legalize, then route the touched nets again
+set locked [cbn_eco_legalize]
+cbn_eco_reroute eco [cbn_eco_touched_nets] $locked $::env(REPORTS_DIR)/congestion_eco.rpt \
+  $::env(REPORTS_DIR)/5_eco_drc.rpt $::env(RESULTS_DIR)/eco_maze.log $::env(REPORTS_DIR)/eco_antennas.log
 
-# Nets whose pins changed, or whose cells are new, resized or moved, lose their wires
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_insts $name]
-      && [dict get $before_insts $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $before_pins $name] || [dict get $before_pins $name] != [llength [$net getITerms]]} {
-    dict set touched $name $net
-  }
-}
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "eco: [llength $locked] cells locked during legalization, [dict size $touched] nets to route again, $destroyed wires destroyed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# Route in detail, again after destroying any wire that the router reads back as non-orthogonal
-#
-# Any other net that stops the router with DRT-1010 loses its wire and is routed again from its guides
-proc cbn_detailed_route {args} {
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$args} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} return
-    set names {}
-    foreach line [split $log "\n"] {
-      if {[regexp {DRT-1010\].* on net (\S+)} $line -> name]} { lappend names $name }
-    }
-    set names [lsort -unique $names]
-    if {[llength $names] == 0} { error $message }
-    set destroyed 0
-    foreach name $names {
-      set net [[ord::get_db_block] findNet $name]
-      if {$net eq "NULL"} { error "eco: DRT-1010 names net $name, which the database lacks" }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-      }
-    }
-    if {$destroyed == 0} { error $message }
-    puts "eco: detailed routing attempt $attempt stopped with DRT-1010 on [llength $names] nets, $destroyed wires destroyed"
-  }
-  error "eco: detailed routing still stops with DRT-1010 after 5 attempts"
-}
-
-# Antenna repair as in the routing stage
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -drc_report_iter_step 5 -verbose 1]
-cbn_detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  cbn_detailed_route {*}$route_args
-  incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  error "eco: design has unrouted nets"
-}
-
-# Fill, connect and write the database that finishing reads
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+# Write the database that finishing reads
 orfs_write_db $::env(RESULTS_DIR)/$::env(CBN_ECO_OUT)
 orfs_write_sdc $::env(RESULTS_DIR)/[file rootname $::env(CBN_ECO_OUT)].sdc
 

@@ -19,11 +19,12 @@ ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(abspath $(ECO_BUILD)) NUM_CORES=$(ECO_THREADS) CBN_SDC=$(ECO_INPUTS)/eco/cloudbank_noc_eco.sdc
 
 # One session: script, log stem, variables, the log's last line, the database that it reads. A session is
-# not run again while the content of its script, its database and its variables is the one that its log
-# ended with.
+# not run again while the content of its scripts (its own, the shared loading, rerouting and extraction),
+# its constraints, its database and its variables is the one that its log ended with.
 define eco_revision_session
 sum=$$( { sha256sum $(ECO_INPUTS)/eco/$(1).tcl $(ECO_INPUTS)/eco/load.tcl $(ECO_INPUTS)/eco/cloudbank_noc_eco.sdc \
-	    $(ECO_INPUTS)/constraints/cloudbank_noc.sdc $(5) | cut -d' ' -f1; echo "$(3)"; } | sha256sum | cut -d' ' -f1 ); \
+	    $(ECO_INPUTS)/constraints/cloudbank_noc.sdc $(ECO_INPUTS)/flow/eco_route.tcl $(ECO_INPUTS)/flow/extract.tcl \
+	    $(5) | cut -d' ' -f1; echo "$(3)"; } | sha256sum | cut -d' ' -f1 ); \
 	  if [ -s $(ECO_LOGS)/$(2).log ] && [ "$$(cat $(ECO_LOGS)/$(2).sum 2>/dev/null)" = "$$sum" ] \
 	     && grep -q "^$(4)$$" $(ECO_LOGS)/$(2).log; then \
 	    echo "eco revision: session $(2) is up to date"; \

@@ -135,7 +135,8 @@ $(ORFS_MAKE) run RUN_SCRIPT=$(FLOW_INPUTS)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2) 
 endef
 route-eco: route
 	@mkdir -p $(FLOW_STAMPS)
-	@sha256sum flow/eco.tcl flow/eco_extract.tcl flow/extract.tcl flow/layer_rc.tcl $(FLOW_BUILD)/routed.odb > $(FLOW_STAMPS)/eco.new
+	@sha256sum flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/extract.tcl flow/layer_rc.tcl $(FLOW_BUILD)/routed.odb \
+	  > $(FLOW_STAMPS)/eco.new
 	@if cmp -s $(FLOW_STAMPS)/eco.new $(FLOW_STAMPS)/eco.sum && [ -s $(FLOW_RESULTS)/5_route.odb ]; then \
 	  echo "flow: eco is up to date"; \
 	else \
