@@ -397,20 +397,27 @@ extracted parasitics. The repair before routing works on estimated wires, and in
 
 The extraction runs in sessions of its own because, with it inside the repair
 session, the detailed router of run ``f02`` stopped on wires that it read back as
-non-orthogonal (DRT-1010) and then met 2 million shorts at its first iteration. If
-the router still stops with DRT-1010 on some nets, ``eco.tcl`` destroys their wires
-and routes again, up to five times.
+non-orthogonal (DRT-1010) and then met 2 million shorts at its first iteration.
+
+The second half of a round is shared with the ECO revision's repair rounds in
+``flow/eco_route.tcl``. It legalizes the changed cells with the others locked, destroys
+the wires of every touched net and routes them again, with incremental global routing,
+detailed routing and the antenna rounds of the routing stage, then fills and connects.
+A net counts as touched when one of its cells is new, resized or moved or when its pins
+changed, compared by cell and pin name so that a pin swap is seen. If the router stops
+with DRT-1010 or DRT-1231 on some nets, their wires are destroyed and routed again, up
+to five times.
 
 Note that ``repair_timing`` removes wires itself when the block is wholly routed. It then
 takes its parasitics as from detailed routing, and the incremental global router destroys
 the wire of each net that an edit marks, so in run ``f05`` none of the 66 touched nets had
 a wire left for ``eco.tcl`` to destroy, and the detailed router routed them from their
-guides. A pin swap changes no master, place or pin count, so ``eco.tcl`` does not count the
-swapped nets as touched. If the block is not wholly routed at the setup repair (after the
-slew step has inserted a buffer), those nets would keep wires that miss their new pins
-(``runs/f05_eco_wires.rst``).
+guides (``runs/f05_eco_wires.rst``). The three cells whose pins the setup repair swapped
+were not counted then, since their masters, places and pin counts stayed the same; their
+six nets had lost their wires to ``repair_timing`` as well. Compared by name, the same
+round counts 72 nets and writes the same database (run ``b05``, ``runs/b05.rst``).
 
-The stage reruns when ``flow/eco.tcl``,
+The stage reruns when ``flow/eco.tcl``, ``flow/eco_route.tcl``,
 ``flow/eco_extract.tcl``, ``flow/extract.tcl`` (the extraction that ``make views`` shares),
 ``flow/layer_rc.tcl`` or the content of ``routed.odb`` changed, or when ``5_route.odb`` is missing. A session whose log does
 not end with its closing line fails and leaves no stamp.
@@ -449,9 +456,10 @@ extracted parasitics:
 #. ``repair_design`` buffers what is left, setup repair follows with a 0.02 ns margin, and hold repair with delay
    cells at ``ECO_HOLD_MARGIN``.
 #. Cells that kept their master are locked during legalization, the wires of every touched net are destroyed, and
-   incremental global routing, detailed routing, antenna repair, fill and ``global_connect`` follow.
+   incremental global routing, detailed routing, antenna repair, fill and ``global_connect`` follow, in the same
+   ``flow/eco_route.tcl`` as the base's ECO stage.
 
-Each session is run again only when its script, its database or its settings changed. The last round goes
+Each session is run again only when its scripts, its constraints, its database or its settings changed. The last round goes
 through the stock finishing report and stream-out into ``build/eco/final.odb``, ``final.v`` and ``final.gds``.
 ``make eco-checks`` compares the macros and every supply shape with the base's database and measures the hold
 buffers' share of the standard-cell area, and ``make eco-views`` writes the revision's views. Run ``e03`` took

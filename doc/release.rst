@@ -1,5 +1,8 @@
-Cloudbank-NOC release 1.0
-=========================
+Cloudbank-NOC releases
+======================
+
+Release 1.0
+-----------
 
 Release 1.0 of ``cloudbank_noc`` is commit ``6edac7b``. The repository holds the sources, constraints, flow and
 checks; the layout and its views are not committed, and ``make signoff`` at that commit rebuilds them. Run ``r01``
@@ -7,12 +10,11 @@ checks; the layout and its views are not committed, and ``make signoff`` at that
 ``signoff run --release`` on both sign-off configurations. Both revisions ended signed off: SIGNOFF PASS on each
 configuration, in ``make signoff`` and with the release bars, and each revision's own checks passing.
 
-Commits after ``6edac7b`` change only documents (this note, the README, ``doc/index.rst`` and
-``doc/integration.rst``) and the run records in ``runs/``; no input of the flow, the ECO revision, the views or
-sign-off.
+The commits from ``6edac7b`` to ``01f9a92`` changed only documents (this note, the README, ``doc/index.rst`` and
+``doc/integration.rst``) and the run records in ``runs/``. The commits after ``01f9a92`` belong to release 1.0.1.
 
 Contents
---------
+~~~~~~~~
 
 Two revisions of one block, built from the same RTL (frozen at ``0faf2a6``, with the one change after freeze in
 ``971fdff``; *Cloudbank-NOC design plan*, section RTL freeze):
@@ -78,7 +80,7 @@ runs ``f05`` and ``e03`` wrote.
    ee40a962233e21252a4c5e5a6d540449c36fce5ac6fa142bc31c0762b5dce05b  eco_views/cloudbank_noc_pins.csv
 
 Signed off
-----------
+~~~~~~~~~~
 
 Run ``r01`` at commit ``6edac7b``:
 
@@ -108,27 +110,88 @@ ECO's budget of 4,281, IR drop 0.124% and 0.122% on VDD, DRC 0, LVS 11 of 11) ar
 ``e03``, which ``r01`` reproduced; the README's targets table gives them all.
 
 Open
-----
+~~~~
 
-The same items as the README's open items:
+The items open at release 1.0 are those of the README's open items at ``6edac7b``. The current open list is the
+README's (section Open items) and is kept nowhere else. Release 1.0.1 below says which of 1.0's items it closed.
 
-* The kit's extra DRC rules are not part of sign-off, which allows that for a block over 10,000 cells. In run
-  ``f02`` four of their six batches found no violation; the front-end and latch-up batches had not ended after more
-  than four hours.
-* The ECO revision's margins are thin: worst slew 0.7999 ns against 0.8 ns (``gw_out_valid``), hold +0.020 ns at
-  60 ps. ``r01`` reproduced them exactly; a build at another thread count routes differently and may need the third
-  repair round that ``make eco`` allows.
-* The up-flag register after each peer-up synchronizer resolves within its path slack (0.52 ns at the worst, from
-  run ``f03``'s views) rather than through a further stage; no failure rate was computed, since the kit's Liberty
-  gives no metastability constant.
-* Run ``e03``'s recorded sign-off judged the ECO size against 4,291 cells, 4% of run ``f03``'s placed cells, which
-  stood in ``signoff/cloudbank_noc_eco.toml`` then; the goal is now 4,281, 4% of ``f05``'s placed cells, and
-  ``r01``'s release run judged the same 772 cells against it.
-* Four mutants survive (``doc/verification.rst``); the mutant bars are met.
-* ``make eco-views`` writes the base views again each time, because it depends on the phony ``views`` target.
-* ``eco/repair.tcl`` repeats the routing half of ``flow/eco.tcl`` and ``eco/measure.tcl`` the report loop of
-  ``flow/eco_extract.tcl``; merging them changes an input of the base's ECO stage.
-* The base's ECO round reports "66 nets to route again, 0 wires destroyed" after resizing 11 cells and adding 3 hold
-  buffers: none of the touched nets had a wire left when the script came to destroy it. Where the wires went was
-  not found (a ``replace_cell`` under incremental global routing kept them in a scratch session on the same
-  database). Sign-off's routing, DRC and LVS checks pass on the result.
+Release 1.0.1
+-------------
+
+Release 1.0.1 corrects what release 1.0 hands over, with the same RTL, frozen netlist, floorplan, pins, power grid
+and clock tree. It is not built yet. Its corrections are on ``main``, and its release build (below) has not been
+run, so no commit is named as the release.
+
+Changes from 1.0
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Item
+     - Change
+     - Evidence
+   * - ECO revision's IR feed
+     - The ECO configuration was a drifted copy of the base's, without its ``[power]`` table, so sign-off fed the
+       ECO revision over its whole TopMetal1 straps. Both configurations now include
+       ``signoff/cloudbank_noc.common.toml`` for every shared setting and ``signoff/cloudbank_noc.power.toml`` for
+       the feed points, and keep only their differences (``doc/verification.rst``, "Sign-off configurations"). The
+       ECO configuration takes the base's current CFG crossing reason.
+     - Run ``e03``'s database fed at the crossings: 0.124% on VDD, 0.106% on VSS. Run ``e04``'s whole sign-off: the
+       same. The base gives ``f05``'s figures bit for bit with the shared files.
+   * - Feed points
+     - ``scripts/power_feeds.py`` writes the 1,891 points from ``flow/pdn.tcl``'s straps and the chip grid's rows
+       (``make power-feeds``). ``make power-feeds-check`` is part of ``make ci``.
+     - The generated points equal those of ``30eaa5c`` (run ``f05``'s sign-off) and ``6edac7b`` (run ``r01``) point
+       for point and in order. The check fails on a copy with one point moved.
+   * - ECO revision's margins
+     - Every round keeps a 10% transition margin on every net and port and 0.03 ns of hold by the flow's
+       extraction (``doc/flow.rst``, "ECO revision margins"). The ECO sessions read the constraints again after the
+       extraction, so the port delays count from sign-off's reference pin.
+     - Run ``e04`` (``runs/e04.rst``): worst transition 0.720 ns (was 0.7999 ns), hold +0.030 ns at 60 ps (was
+       +0.020 ns), setup +0.041 ns, 1,041 of 4,281 ECO cells, SIGNOFF PASS, recorded.
+   * - Thread counts
+     - ``FLOW_THREADS`` defaults to 10 and ``ECO_THREADS`` to 6, the counts of runs ``f05``, ``e03``, ``r01`` and
+       ``e04``, so a bare ``make signoff`` builds at them.
+     - README, "Building and testing".
+   * - Coverage in CI
+     - ``make ci`` runs sign-off's coverage check.
+     - ``.ci/run`` on a clean clone of ``b7627af`` with an empty ``HOME``: pass in 8 min 52 s.
+   * - Two surviving mutants
+     - The ``guard_saturation`` run (an extra bench of both configurations) drives two guardians past 65,535
+       blocked words. The ``resets`` run reads ``NOC_RESETS`` and judges ``RING_CMD`` in each ``clk_host`` cycle
+       around the rise of ``NOC_UP``.
+     - Mutants 29 of 30 and 19 of 20 (``doc/verification.rst``, "Mutants"). Each new test failed on its mutant
+       applied to a copy of the RTL and passes on the RTL.
+   * - "66 nets to route again, 0 wires destroyed"
+     - ``repair_timing`` destroys the wires of the nets it edits when the block is wholly routed, and the router
+       routed them again, connected (``runs/f05_eco_wires.rst``). The touched-net rule missed pin swaps. It now
+       compares each net's pins by name, in ``flow/eco_route.tcl``, which holds the rerouting half that
+       ``flow/eco.tcl`` and ``eco/repair.tcl`` shared.
+     - Runs ``b05`` and ``e05`` (``runs/b05.rst``): the base's ECO stage and the ECO revision rebuilt with the shared
+       file gave the same databases as ``f05`` and ``e04``.
+   * - ``make eco-views``
+     - It depends on the base views' files, which are written again only when the content of their inputs changed.
+     - README, "Building and testing".
+
+Release build
+~~~~~~~~~~~~~
+
+The release commit is built once from a fresh clone into an empty build folder, with no arguments:
+
+.. code-block:: sh
+
+   make signoff
+   signoff run signoff/cloudbank_noc.toml --release -j 8 --out build/signoff/release_base
+   signoff run signoff/cloudbank_noc_eco.toml --release -j 8 --out build/signoff/release_eco
+
+The two release runs go one after the other and never beside another whole sign-off run, because in run ``r01``
+the out-of-memory killer stopped an ECO release run that ran beside ``make signoff``'s base sign-off.
+
+Signed off now
+~~~~~~~~~~~~~~
+
+The base revision by run ``f05`` (sign-off at ``30eaa5c``) and the ECO revision by run ``e04`` (sign-off at
+``4c529ca``), each ending SIGNOFF PASS and recorded in ``runs/signoff.csv``. The README's targets table gives their
+figures with their runs, and its open items are the only open list.

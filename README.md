@@ -16,71 +16,70 @@ RTL through scan stitching, clock trees, routing and the post-route ECO to a GDS
 simulation and the scan-input check. Its whole sign-off run at commit `30eaa5c` (both modes, every check group but
 the kit's extra DRC rules, recorded in `runs/signoff.csv`) ended **SIGNOFF PASS** with 30 checks passed, among them
 slack (setup +0.037 ns, hold +0.040 ns), clocks, electrical, DRC, LVS, equivalence, gate simulation, crossings,
-power and IR drop (`runs/f05.rst`). Later commits change no input of a flow stage. The kit's extra DRC rules were not
-run, which sign-off allows for a block over 10,000 cells.
+power and IR drop (`runs/f05.rst`). The kit's extra DRC rules were not run, which sign-off allows for a block over
+10,000 cells. The only later change to a flow stage's input moved the post-route ECO's rerouting into
+`flow/eco_route.tcl`; run `b05` ran that stage again with it and wrote a database identical to `f05`'s
+(`runs/b05.rst`).
 
-The ECO revision (hold uncertainty 60 ps, transition 0.8 ns) is **signed off** too. Run `e03`, `make eco` on
-`f05`'s final database, repaired it in two rounds measured by extraction (461 nets over 0.8 ns to none, 772 cells
-added, resized or moved against a budget of 4,281) with no RTL change, and its whole sign-off run at commit `f5bd8d2`
-ended **SIGNOFF PASS** with 31 checks passed, the frozen check among them (`runs/e03.rst`). The last step of
-`make signoff` (`scripts/signoff_revisions.sh`) then ran on the built results of both revisions at commit `2ed37da`
-and ended with both signed off: SIGNOFF PASS on each configuration, and the scan shift simulation, scan-input
-check and hold-buffer share of each revision passing.
+The ECO revision (hold uncertainty 60 ps, transition 0.8 ns) is **signed off** with margins. Run `e04`,
+`make eco-revision` at commit `71bd62f` on `f05`'s final database, repaired it in three rounds measured by
+extraction until every net and port stayed under 0.72 ns and every hold path kept 0.03 ns (822 nets over 0.72 ns
+to none, 1,041 cells added, resized or moved against a budget of 4,281), with no RTL change. Its whole sign-off run
+at commit `4c529ca` ended **SIGNOFF PASS** with 31 checks passed, the frozen check among them, and was recorded in
+`runs/signoff.csv` (`runs/e04.rst`). Run `e05` rebuilt it with the shared rerouting file and got the same
+databases (`runs/b05.rst`).
 
-**Release 1.0** is commit `6edac7b` (`doc/release.rst`). Run `r01`, one `make signoff` from a fresh clone of it
-into an empty build folder, rebuilt both revisions and ended with both signed off, and `signoff run --release`
-passed on both configurations (`runs/r01.rst`). Both revisions came out equal to runs `f05` and `e03`, so the
-figures below stand for the release.
+**Release 1.0** is commit `6edac7b` (`doc/release.rst`), with the ECO revision of run `e03`. Run `r01`, one
+`make signoff` from a fresh clone of it into an empty build folder, rebuilt both revisions and ended with both
+signed off, and `signoff run --release` passed on both configurations (`runs/r01.rst`).
 
-## Release 1.0
+**Release 1.0.1** is not built yet. Its corrections are on `main` (`doc/release.rst`, "Release 1.0.1"): the ECO
+revision's margins (run `e04`), one source for the settings of both sign-off configurations, generated IR feed
+points, build defaults that rebuild the release, coverage in CI and two new tests. Its release build, a bare
+`make signoff` from a clean clone and `signoff run --release` on each configuration, has not been run.
 
-The release note `doc/release.rst` lists what release 1.0 contains (both revisions and their views, which
-`make signoff` at `6edac7b` rebuilds, with the SHA-256 of run `r01`'s view files) and what stays open.
+## Releases
 
-| Step of run `r01` (commit `6edac7b`, fresh clone, empty build folder) | Result |
-|---|---|
-| `make signoff FLOW_THREADS=10 ECO_THREADS=6 SIGNOFF_ARGS="-j 8"` | exit 0 in 5 h 51 min; base revision SIGNED OFF, ECO revision SIGNED OFF |
-| within it, `signoff run signoff/cloudbank_noc.toml` | SIGNOFF PASS, 31 checks; scan shift simulation, scan-input check and hold-buffer share (1.13%) pass |
-| within it, `signoff run signoff/cloudbank_noc_eco.toml` | SIGNOFF PASS, 32 checks; scan shift simulation, scan-input check and hold-buffer share (1.13%) pass |
-| `signoff run signoff/cloudbank_noc.toml --release` | SIGNOFF PASS, 31 checks |
-| `signoff run signoff/cloudbank_noc_eco.toml --release` | SIGNOFF PASS, 32 checks (second attempt; the first was killed by the out-of-memory killer beside another sign-off run) |
-| against runs `f05` and `e03` | equal final databases, netlists, LEF and Liberty models; GDS and SPEF differ only in their dates; every sign-off figure equal but the RTL simulation's run time |
+| Release | Commit | Base revision | ECO revision | Build and release bars |
+|---|---|---|---|---|
+| 1.0 | `6edac7b` | run `f05` | run `e03` (margins thin: 0.7999 ns, +0.020 ns) | run `r01`: `make signoff FLOW_THREADS=10 ECO_THREADS=6 SIGNOFF_ARGS="-j 8"` exit 0 in 5 h 51 min, both SIGNED OFF; `--release` SIGNOFF PASS on both configurations |
+| 1.0.1 | not yet | run `f05` (rerouting file checked by run `b05`) | run `e04` | not run |
 
-Commits after `6edac7b` change only documents (the release note, this README, `doc/index.rst`,
-`doc/integration.rst`) and the run records.
+`doc/release.rst` lists what each release contains, with the SHA-256 of run `r01`'s view files for release 1.0.
 
 ## Targets and results
 
 The base revision's figures come from run `f05` (flow from commit `d58d6b8`, sign-off at `30eaa5c`,
-`runs/f05.rst`), the ECO revision's from run `e03` (`make eco` at `30eaa5c` on `f05`'s final database, sign-off at
-`f5bd8d2`, `runs/e03.rst`). Release 1.0's run `r01` (`6edac7b`) gave the same figures in both columns
-(`runs/r01.rst`).
+`runs/f05.rst`), which release 1.0's run `r01` reproduced. The ECO revision's come from run `e04` (`make eco-revision`
+at `71bd62f` on `f05`'s final database, sign-off at `4c529ca`, `runs/e04.rst`). Release 1.0's ECO revision is run
+`e03`'s, whose figures are in `runs/e03.rst` and `runs/r01.rst`. Mutants and coverage come from `make ci`'s sign-off
+run at `a6917f8` (`doc/verification.rst`).
 
-| Target | Specification | Base revision, run f05 | ECO revision, run e03 |
+| Target | Specification | Base revision, run f05 | ECO revision, run e04 |
 |---|---|---|---|
 | Setup at placement | slow corner, 3% uncertainty, 5% derate, ideal clocks | -0.041 ns (`clk_noc`), -0.012 ns (`clk_host`) in `scripts/place_timing.tcl`, 3 endpoints | |
 | Setup and hold at global routing | both corners, fitted estimate | setup -0.102 ns (-0.158 ns in all), hold +0.016 ns, no overflow after 7 extra iterations | |
-| Setup and hold, extracted, through the ECO | both corners, the flow's extraction at sign-off's spread | setup -0.095 ns at 1 endpoint before, +0.037 ns after one round; hold +0.006, +0.024 ns; no slew miss before or after | round 0 (`f05`): 461 nets over 0.8 ns, setup +0.037 ns, hold +0.004 ns at 60 ps; round 1: 6 nets; round 2: none, setup +0.024 ns, hold +0.029 ns |
-| Sign-off timing, func | setup and hold at every corner, 5% OCV | met: setup +0.037 ns at the slow corner (run request to a slot command register), hold +0.040 ns at the fast corner (`host0_haddr[11]`) | met: setup +0.024 ns (same path), hold +0.020 ns at 60 ps (same path) |
-| Sign-off timing, shift | setup, hold and recovery at 40 ns | met: setup +1.140 ns, hold +0.040 ns | met: setup +1.176 ns, hold +0.020 ns |
-| Slew and capacitance | Liberty, 1.2 ns (ECO: 0.8 ns) | met: no pin over at any corner, worst slew 1.173 ns | met: no pin over 0.8 ns at any corner, worst 0.800 ns at `gw_out_valid` |
-| Clock-pin slew and port skew | 150 ps at typical, port registers within 0.5 ns of the mean | met: `clk_noc` port skew 0.205 ns (0 of 321 over), clock-pin slew 127 ps | met: `clk_noc` port skew 0.209 ns, clock-pin slew 127 ps |
+| Setup and hold, extracted, through the ECO | both corners, the flow's extraction at sign-off's spread | setup -0.095 ns at 1 endpoint before, +0.037 ns after one round; hold +0.006, +0.024 ns; no slew miss before or after | round 0 (`f05`): 461 nets over 0.8 ns and 822 over 0.72 ns, setup +0.037 ns, hold +0.023 ns at 60 ps; rounds 1 and 2: 28 and 0 nets over 0.72 ns, 5 and 1 hold endpoints under 0.03 ns; round 3: every margin kept, setup +0.041 ns, hold +0.030 ns |
+| Sign-off timing, func | setup and hold at every corner, 5% OCV | met: setup +0.037 ns at the slow corner (run request to a slot command register), hold +0.040 ns at the fast corner (`host0_haddr[11]`) | met: setup +0.041 ns (time register to the same slot command register), hold +0.030 ns at 60 ps (a host's write data into its message buffer) |
+| Sign-off timing, shift | setup, hold and recovery at 40 ns | met: setup +1.140 ns, hold +0.040 ns | met: setup +1.080 ns, hold +0.030 ns |
+| Slew and capacitance | Liberty, 1.2 ns (ECO: 0.8 ns) | met: no pin over at any corner, worst slew 1.173 ns | met with the 10% margin: no pin over 0.72 ns at any corner, worst 0.720 ns at `host3_hrdata[23]` |
+| Clock-pin slew and port skew | 150 ps at typical, port registers within 0.5 ns of the mean | met: `clk_noc` port skew 0.205 ns (0 of 321 over), clock-pin slew 127 ps | met: `clk_noc` port skew 0.210 ns, clock-pin slew 126 ps |
 | Clock trees | fanout 8 at most, read registers clocked no earlier than their SRAM | `clk_noc` tree 4.31 to 4.78 ns (0.29 ns from the 1st to the 99th percentile), delayed read registers 5.17 to 5.37 ns; clock-gated branches balanced against the free registers | frozen (sign-off frozen check: no change) |
-| Routing | no router or antenna violation | 0 router and 0 antenna violations; 10.65 m of wire | 0 router and 0 antenna violations; 10.67 m of wire |
+| Routing | no router or antenna violation | 0 router and 0 antenna violations; 10.65 m of wire | 0 router and 0 antenna violations; 10.68 m of wire |
 | Layout checks | DRC, LVS, routing, antennas | DRC 0 with the main deck (extra rules not run); LVS 11 of 11; routing 6 of 6; antenna check passes | DRC 0 with the main deck (extra rules not run); LVS 11 of 11; routing 6 of 6; antenna check passes |
 | Equivalence | final netlist equal to the frozen netlist | passes | passes |
-| Static IR drop | 3% per rail, fed at the chip grid's crossings | 0.124% on VDD, 0.106% on VSS (150.7 mW workload) | 0.122% on VDD, 0.105% on VSS (150.8 mW workload) |
-| Instances touched by the ECO | at most 4% of the base's instances | | 772 of 4,281 (432 added, 233 resized, 107 moved) |
-| Hold buffers | under 8% of standard-cell area | 1.13% (1,387 hold buffers) | 1.13% (1,397 hold buffers, `make eco-checks`) |
+| Static IR drop | 3% per rail, fed at the chip grid's crossings | 0.124% on VDD, 0.106% on VSS (150.7 mW workload) | 0.124% on VDD, 0.106% on VSS (150.8 mW workload) |
+| Instances touched by the ECO | at most 4% of the base's instances | | 1,041 of 4,281 (543 added, 342 resized, 156 moved) |
+| Hold buffers | under 8% of standard-cell area | 1.13% (1,387 hold buffers) | 1.13% (1,400 hold buffers, `make eco-checks`) |
 | Crossbar throughput | at least 5,625 words per 1,000 cycles | 5,625 (bench `workload`) | same netlist; bench 5,625 |
 | Slot instant to first word | at most 6 cycles | 6 on all 36 source and destination pairs | same netlist; bench 6 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 | same RTL; 28 of 30, 18 of 20 |
-| Coverage | 90% of lines and branches | 97.97% of lines, 94.80% of branches | same RTL; 97.97% of lines, 94.80% of branches |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 (28 of 30 and 19 of 20 by the bench alone, which binds at a release) | same RTL and bench |
+| Coverage | 90% of lines and branches | 97.97% of lines, 94.95% of branches (94.80% by the bench alone) | same RTL and bench |
 | Constraints | sdc, constrained, exceptions | all three pass (17 exceptions, 15,536 excepted endpoints, every bound 8 ns) | all three pass |
 | Outline | 4:1 rectangle, die at most 5,400,000 um2, pin gaps at least 60 um | die 4,621.44 x 1,168.02 um (5,397,933 um2), gaps 467.47 um (north) and 532.70 um (south) | same outline (frozen check: no change) |
 | Size | about 88,000 cells at 8 ports (at most 93,000) | 87,335 synthesized cells | same netlist |
-| Scan | eight chains, lockups between domains, every chain shifts | 8 chains, 2 lockup latches; 8 of 8 chains shift on the final netlist (`make scan-sim`); `make scan-func` passes | 8 of 8 chains shift on the final netlist; scan-input check passes (`scripts/signoff_revisions.sh`) |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | written by `make views`; 762 port bits agree in the netlist, LEF, pin order and three Liberty models | written by `make eco-views`; 762 port bits agree, pin order identical to the base's line for line |
+| Scan | eight chains, lockups between domains, every chain shifts | 8 chains, 2 lockup latches; 8 of 8 chains shift on the final netlist (`make scan-sim`); `make scan-func` passes | 8 of 8 chains shift on the final netlist; scan-input check passes |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | written by `make views`; 762 port bits agree in the netlist, LEF, pin order and three Liberty models | written by `make eco-views`; 762 port bits agree, LEF and pin order identical to the base's |
 
 The size is over the plan's estimate of 31,000 instances. The first generic synthesis gave 112,803 cells at 16
 message ports and 71,260 at 8, so `PORTS` is 8, the value nearest 31,000 within the accepted range
@@ -133,31 +132,37 @@ under `/var/cache` if you want results to survive the work tree.
 
 The specification is in `doc/`: `plan.rst` (the design, its floorplan and clocking, with the main sizes derived),
 `interface.rst` (every port and register, complete enough to verify from), `integration.rst`, `design_review.rst`,
-`verification.rst`, `model.rst` and `flow.rst`; `release.rst` is the note of release 1.0. Run records are in
+`verification.rst`, `model.rst` and `flow.rst`; `release.rst` holds the notes of releases 1.0 and 1.0.1. Run records are in
 `runs/`, with the run table `runs/runs.csv`.
 
 ## Open items
 
-Both revisions are signed off: the base by run `f05` (`runs/f05.rst`), the ECO revision by run `e03`
-(`runs/e03.rst`), and both again in release 1.0's run `r01` (`runs/r01.rst`). Open:
+This is the project's one list of open items; `doc/release.rst` points here. Both revisions are signed off: the
+base by run `f05` (`runs/f05.rst`), the ECO revision by run `e04` (`runs/e04.rst`), and release 1.0's pair (`f05`
+and `e03`) again in its run `r01` (`runs/r01.rst`). Open:
 
-- The ECO revision's worst slew pin (`gw_out_valid`) is 0.1 ps under 0.8 ns, and its hold slack at the fast corner
-  is +0.020 ns. Run `r01` reproduced both at the same thread counts; a build at other thread counts routes
-  differently and can miss either, and `make eco` then repairs in a further round.
-- Run `e03`'s recorded sign-off judged the ECO size against 4,291 cells, 4% of run `f03`'s placed cells, which stood
-  in `signoff/cloudbank_noc_eco.toml` then. The goal is now 4,281, 4% of `f05`'s 107,023 placed cells; run `r01`'s
-  release run judged the same 772 cells against it.
+- Release 1.0.1 is not built. Its release build is one bare `make signoff` from a fresh clone of the release commit
+  into an empty build folder, then `signoff run signoff/cloudbank_noc.toml --release` and `signoff run
+  signoff/cloudbank_noc_eco.toml --release`, never two whole sign-off runs side by side (run `r01`'s second one was
+  killed for memory). Run `e04`'s ECO rounds alone took 2 h 19 min, so the build takes about 5 h 30 min on this
+  machine.
+- The ECO revision keeps its margins at 6 threads (`ECO_THREADS`), the count of run `e04`. A build at another count
+  routes differently, and its figures can differ from the recorded ones.
 - The kit's extra DRC rules are left out of sign-off, as at a release. In run `f02` four of their six batches found no
   violation; the front-end and latch-up batches had not ended after more than four hours.
 - The up-flag register after each peer-up synchronizer resolves within its path slack (0.52 ns at the worst, from
   run `f03`'s views) rather than through a further stage; no failure rate was computed, since the kit's Liberty
   gives no metastability constant.
-- Four mutants survive by design of the test length or because they change nothing at the ports
-  (`doc/verification.rst`); the bars are met.
-- `eco/repair.tcl` repeats the routing half of `flow/eco.tcl` (locking, rerouting, antenna rounds, fill), and
-  `eco/measure.tcl` the report loop of `flow/eco_extract.tcl`. A shared file would serve both, but changing
-  `flow/eco.tcl` reruns the base's ECO stage, so it waits for the next base change.
-- The base's ECO round logs "66 nets to route again, 0 wires destroyed": none of the nets that it touched had a wire
-  left when the script came to destroy it. Where the wires went was not found; sign-off's routing, DRC and LVS
-  checks pass on the result.
-- `make eco-views` writes the base views again each time (it depends on the phony `views` target), about 10 minutes.
+- Two mutants survive, and at a release, where the extra bench does not count, a third (`&violations` in a
+  guardian, caught only by the 212,000-cycle `guard_saturation` run); the bars are met either way
+  (`doc/verification.rst`, "Mutants").
+- In the `clk_host` cycle in which `NOC_UP` first reads 1 after a NoC reset, `NOC_RESETS` still holds the old count,
+  so a `RING_CMD` judged in that cycle with the count from before the reset is accepted. The `resets` run shows it
+  on all four hosts. The RTL is frozen, so it stands as a known weakness (`doc/verification.rst`).
+- `eco/measure.tcl` repeats the report loop of `flow/eco_extract.tcl`, and now also judges the margins. Only the
+  rerouting half is shared (`flow/eco_route.tcl`).
+- The IR feed points are generated from `flow/pdn.tcl`, but the core outline that bounds them is typed into the
+  `Makefile` (`POWER_CORE`) and the chip grid's rows into `scripts/power_feeds.py`; a change to either must be made
+  there too.
+- Run `e03`'s recorded sign-off judged the ECO size against 4,291 cells, 4% of run `f03`'s placed cells; the goal has
+  since been 4,281, 4% of `f05`'s 107,023 placed cells, which runs `r01` and `e04` were judged against.
