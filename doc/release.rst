@@ -139,7 +139,8 @@ Changes from 1.0
        the feed points, and keep only their differences (``doc/verification.rst``, "Sign-off configurations"). The
        ECO configuration takes the base's current CFG crossing reason.
      - Run ``e03``'s database fed at the crossings: 0.124% on VDD, 0.106% on VSS. Run ``e04``'s whole sign-off: the
-       same. The base gives ``f05``'s figures bit for bit with the shared files.
+       same. The base gives ``f05``'s IR and power figures bit for bit with the shared files, and its whole sign-off on
+       ``f05``'s database at ``3db4ad3`` ended SIGNOFF PASS with the record check passing (``runs/b05.rst``).
    * - Feed points
      - ``scripts/power_feeds.py`` writes the 1,891 points from ``flow/pdn.tcl``'s straps and the chip grid's rows
        (``make power-feeds``). ``make power-feeds-check`` is part of ``make ci``.

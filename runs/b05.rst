@@ -60,3 +60,18 @@ Views written only when stale
 nothing, nor did one after ``touch scripts/write_views.tcl constraints/cloudbank_noc.sdc``. With a line added to
 ``scripts/write_views.tcl``, ``make -n`` listed the five view sessions again. ``make eco-views`` now asks for these
 files instead of the phony ``views`` target.
+
+Base sign-off with the shared configuration
+-------------------------------------------
+
+The whole base sign-off ran again on run ``f05``'s final database at commit ``3db4ad3``, where the configuration
+includes the shared settings, the generated feed points and the ``guard_saturation`` extra bench
+(``signoff run signoff/cloudbank_noc.toml -j 8``, 20 minutes). Its record check compared it with ``f05``'s row of
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1158 s
+   PASS  mutants      2 of 2 items passed, 1234 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cloudbank_noc: 31 passed; not applicable: frozen, rebuilt, levels

@@ -72,3 +72,4 @@ e04,4c529ca,sign-off func slow setup / fast hold at 60 ps (extracted; SIGNOFF PA
 e04,4c529ca,sign-off shift (extracted),1.080,,0.030,,,
 b05,744f3fa,base ECO stage and finishing again with flow/eco_route.tcl (f05's build; extracted after the ECO; databases equal to f05's),0.037,0.000,0.024,,,
 e05,744f3fa,eco revision again with flow/eco_route.tcl (round 3 extracted; three rounds; databases equal to e04's),0.041,0.000,0.030,,,
+b05,3db4ad3,base sign-off again with the shared configuration on f05's final database (SIGNOFF PASS; record passes),0.037,0.000,0.040,0 edges,0,3365443
