@@ -66,7 +66,7 @@ Base sign-off with the shared configuration
 
 The whole base sign-off ran again on run ``f05``'s final database at commit ``3db4ad3``, where the configuration
 includes the shared settings, the generated feed points and the ``guard_saturation`` extra bench
-(``signoff run signoff/cloudbank_noc.toml -j 8``, 20 minutes). Its record check compared it with ``f05``'s row of
+(``signoff run signoff/cloudbank_noc.toml -j 8``, 24 minutes). Its record check compared it with ``f05``'s row of
 ``runs/signoff.csv``:
 
 .. code-block:: text
