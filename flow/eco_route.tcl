@@ -104,7 +104,7 @@ proc cbn_detailed_route {prefix args} {
 
 # Destroy the touched nets' wires, then route, repair antennas as the routing stage does, fill and connect
 #
-# The files are given by stem: the congestion report, the router's violation report and maze log, and the
+# The files are given as full paths: the congestion report, the router's violation report and maze log, and the
 # antenna report.
 proc cbn_eco_reroute {prefix touched locked congestion drc maze antennas} {
   set destroyed 0
