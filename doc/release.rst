@@ -118,9 +118,51 @@ README's (section Open items) and is kept nowhere else. Release 1.0.1 below says
 Release 1.0.1
 -------------
 
-Release 1.0.1 corrects what release 1.0 hands over, with the same RTL, frozen netlist, floorplan, pins, power grid
-and clock tree. It is not built yet. Its corrections are on ``main``, and its release build (below) has not been
-run, so no commit is named as the release.
+Release 1.0.1 of ``cloudbank_noc`` is commit ``314e079``. It corrects what release 1.0 hands over, with the same
+RTL, frozen netlist, floorplan, pins, power grid and clock tree. Run ``r02`` (``runs/r02.rst``) is its build: one
+bare ``make signoff`` from a fresh clone of ``314e079`` into an empty build folder, followed by
+``signoff run --release`` on both sign-off configurations, one after the other. Both revisions ended signed off:
+SIGNOFF PASS on each configuration, in ``make signoff`` and with the release bars, and each revision's own checks
+passing. ``.ci/run`` passed on a clean clone of ``314e079`` with an empty ``HOME`` in 6 minutes 58 seconds.
+
+The commits after ``314e079`` change only documents (this note, the README) and the run records in ``runs/``.
+
+Contents
+~~~~~~~~
+
+The same two revisions, folders and view files as release 1.0 (above, "Contents"). The base revision is run
+``f05``'s, as in 1.0; the ECO revision is run ``e04``'s, built with the margins below, in place of run ``e03``'s.
+
+The view files of run ``r02``, by ``sha256sum`` in its build folder. The GDS and SPEF files carry the date they
+were written, so a rebuild gives other sums for those two kinds; every other file of ``r02`` equals the one that
+runs ``f05`` (base) and ``e04`` (ECO revision) wrote, and the base's equal release 1.0's.
+
+.. code-block:: text
+
+   403f7c47f21b59415707bb5bca555957dfc94b0047359de4670661de6048e9b2  views/cloudbank_noc.gds
+   2c6dac3b8786467f9867ed47bb15c60f82ac55fd1dd7b0e0e4c75557f9afda82  views/cloudbank_noc.lef
+   94219c0f6b9ff58e42e263653f28a9f0c2409e3c4a6d5ca7973d1cc30e62121d  views/cloudbank_noc.v
+   633d59ab34b2daefcbc7a136e87d9d6f7e3e8cd3304081babd7a30d04e045e4a  views/cloudbank_noc_fast.lib
+   dfb7e579b7d0daa7ab86f6eddc7fc7f2730e89db241ac0f129e39705577e5f9d  views/cloudbank_noc_fast.spef
+   3fc157582daf2019ea4cd869d1a21bb9d49d0bdc195b04af995c76329c3439f1  views/cloudbank_noc_func.sdc
+   ee40a962233e21252a4c5e5a6d540449c36fce5ac6fa142bc31c0762b5dce05b  views/cloudbank_noc_pins.csv
+   32f62f0b9467e862efbadaa44d5729cbd2440bb5e554c91a9ac167bc598754ec  views/cloudbank_noc_shift.sdc
+   db8b1fbb825fcb488d368c78ab73a04f8ef6f02eb2cfece44b4a949c999a370d  views/cloudbank_noc_slow.lib
+   1a750dcc432f64af14b59058dee78ee0fea89e59d1273abb8bb92c629d7fdc31  views/cloudbank_noc_slow.spef
+   d7871824e6f890d69e045663a0c216c16fc0b0a70468b069408ee25a05760fd6  views/cloudbank_noc_typ.lib
+   a58ad698203beb16413f7968233d65cf09e2abf8ce07d7a0dc620708f817645a  views/cloudbank_noc_typ.spef
+   568f2a27354f6da53d094e02d40239400869d1c1c7c52abb0f9c73dec87a2312  eco_views/cloudbank_noc.gds
+   2c6dac3b8786467f9867ed47bb15c60f82ac55fd1dd7b0e0e4c75557f9afda82  eco_views/cloudbank_noc.lef
+   e995d0e573a63b14500b118407c36801d12662d15006f348b92e8ff04cf557a6  eco_views/cloudbank_noc.v
+   45fecd97e8f064da25d253d2c72727245e84b70da8558c88cd80b1b7a1bdb52f  eco_views/cloudbank_noc_fast.lib
+   f9f569585b9d9bae29bed544642738f4f2cfeb610d83a03c7b0e10336c157b7e  eco_views/cloudbank_noc_fast.spef
+   8db4bca802af2e8a35d46a89e69fed19be5b97a330e1160361e283e5c39111b9  eco_views/cloudbank_noc_func.sdc
+   ee40a962233e21252a4c5e5a6d540449c36fce5ac6fa142bc31c0762b5dce05b  eco_views/cloudbank_noc_pins.csv
+   ab206589b84cb5e46108cbb189a05e7268f7db1bf4c5de0d4f0165c376e921de  eco_views/cloudbank_noc_shift.sdc
+   1a5b52561555a34f5d602aeaada1368148a575f93b03f58fecbdae51a6b9b7cf  eco_views/cloudbank_noc_slow.lib
+   a9ad78487f98be1d22e88b6b29700f8c98727220525f7a12b2e5d0227ef07bc1  eco_views/cloudbank_noc_slow.spef
+   72f506adbf80f5c7d9427404c540145ca313b52cb427a1abbb54e17d8a67f2f9  eco_views/cloudbank_noc_typ.lib
+   785bfcb7bb4559ac13c95dd06d3984cd2d2dbcac8e16ac5323924ec07bcc9532  eco_views/cloudbank_noc_typ.spef
 
 Changes from 1.0
 ~~~~~~~~~~~~~~~~
@@ -158,7 +200,8 @@ Changes from 1.0
      - README, "Building and testing".
    * - Coverage in CI
      - ``make ci`` runs sign-off's coverage check.
-     - ``.ci/run`` on a clean clone of ``b7627af`` with an empty ``HOME``: pass in 8 min 52 s.
+     - ``.ci/run`` on a clean clone of ``b7627af`` with an empty ``HOME``: pass in 8 min 52 s; on ``314e079``, the
+       release commit: pass in 6 min 58 s.
    * - Two surviving mutants
      - The ``guard_saturation`` run (an extra bench of both configurations) drives two guardians past 65,535
        blocked words. The ``resets`` run reads ``NOC_RESETS`` and judges ``RING_CMD`` in each ``clk_host`` cycle
@@ -179,7 +222,7 @@ Changes from 1.0
 Release build
 ~~~~~~~~~~~~~
 
-The release commit is built once from a fresh clone into an empty build folder, with no arguments:
+Run ``r02`` built the release commit once from a fresh clone into an empty build folder, with no arguments:
 
 .. code-block:: sh
 
@@ -187,12 +230,57 @@ The release commit is built once from a fresh clone into an empty build folder, 
    signoff run signoff/cloudbank_noc.toml --release -j 8 --out build/signoff/release_base
    signoff run signoff/cloudbank_noc_eco.toml --release -j 8 --out build/signoff/release_eco
 
-The two release runs go one after the other and never beside another whole sign-off run, because in run ``r01``
-the out-of-memory killer stopped an ECO release run that ran beside ``make signoff``'s base sign-off.
+The two release runs went one after the other and never beside another whole sign-off run, because in run ``r01``
+the out-of-memory killer stopped an ECO release run that ran beside ``make signoff``'s base sign-off. The base's
+release run went beside the ECO revision's first round, as soon as the base was complete.
 
-Signed off now
-~~~~~~~~~~~~~~
+``make signoff`` took 4 hours 51 minutes and ended with exit 0; the base's release run took 23 minutes and the ECO
+revision's 27 (``runs/r02.rst``).
 
-The base revision by run ``f05`` (sign-off at ``30eaa5c``) and the ECO revision by run ``e04`` (sign-off at
-``4c529ca``), each ending SIGNOFF PASS and recorded in ``runs/signoff.csv``. The README's targets table gives their
-figures with their runs, and its open items are the only open list.
+Signed off
+~~~~~~~~~~
+
+Run ``r02`` at commit ``314e079``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - 
+     - Base revision
+     - ECO revision
+   * - ``make signoff``, sign-off configuration
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 32 checks (frozen and record among them)
+   * - ``make signoff``, own checks
+     - scan shift simulation (8 chains), scan-input check, hold-buffer share 1.13%: pass
+     - scan shift simulation (8 chains), scan-input check, hold-buffer share 1.13%: pass
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 32 checks
+   * - Verdict of ``scripts/signoff_revisions.sh``
+     - SIGNED OFF
+     - SIGNED OFF
+
+The four-state reset check passed once on the shared RTL. The figures (setup +0.037 ns and hold +0.040 ns in the
+base; setup +0.041 ns, hold +0.030 ns at 60 ps and worst transition 0.720 ns in the ECO revision; 1,041 cells of
+the ECO's budget of 4,281; IR drop 0.124% on VDD and 0.106% on VSS in both, fed at the chip grid's crossings; DRC 0,
+LVS 11 of 11) are those of runs ``f05`` and ``e04``, which ``r02`` reproduced; the README's targets table gives them
+all. At the release bars, where the extra bench does not count, the mutant score is 28 of 30 and 19 of 20 and branch
+coverage 94.80%.
+
+Closed from 1.0's open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Release 1.0 was not made (at ``6edac7b``): run ``r01`` made it.
+* The ECO revision's thin margins (worst slew 0.1 ps under 0.8 ns, hold +0.020 ns): run ``e04``'s margins,
+  rebuilt by ``r02``.
+* Four surviving mutants: two are now caught (``guard_saturation`` and the ``resets`` run), one of them only by the
+  extra bench, which does not count at a release.
+* ``eco/repair.tcl`` repeated the routing half of ``flow/eco.tcl``: both use ``flow/eco_route.tcl``. The repeated
+  report loop of ``eco/measure.tcl`` stays open.
+
+Open
+~~~~
+
+The open list is the README's (section Open items) and is kept nowhere else.

@@ -73,3 +73,7 @@ e04,4c529ca,sign-off shift (extracted),1.080,,0.030,,,
 b05,744f3fa,base ECO stage and finishing again with flow/eco_route.tcl (f05's build; extracted after the ECO; databases equal to f05's),0.037,0.000,0.024,,,
 e05,744f3fa,eco revision again with flow/eco_route.tcl (round 3 extracted; three rounds; databases equal to e04's),0.041,0.000,0.030,,,
 b05,3db4ad3,base sign-off again with the shared configuration on f05's final database (SIGNOFF PASS; record passes),0.037,0.000,0.040,0 edges,0,3365443
+r02,314e079,base sign-off func slow setup / fast hold (bare make signoff from a clean clone; equal to f05; SIGNOFF PASS; release bars PASS),0.037,0.000,0.040,0 edges,0,3365443
+r02,314e079,base sign-off shift (extracted),1.140,,0.040,,,
+r02,314e079,ECO revision sign-off func slow setup / fast hold at 60 ps (make signoff; equal to e04; SIGNOFF PASS; release bars PASS),0.041,0.000,0.030,0 edges,0,3379867
+r02,314e079,ECO revision sign-off shift (extracted),1.080,,0.030,,,

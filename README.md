@@ -33,25 +33,27 @@ databases (`runs/b05.rst`).
 `make signoff` from a fresh clone of it into an empty build folder, rebuilt both revisions and ended with both
 signed off, and `signoff run --release` passed on both configurations (`runs/r01.rst`).
 
-**Release 1.0.1** is not built yet. Its corrections are on `main` (`doc/release.rst`, "Release 1.0.1"): the ECO
-revision's margins (run `e04`), one source for the settings of both sign-off configurations, generated IR feed
-points, build defaults that rebuild the release, coverage in CI and two new tests. Its release build, a bare
-`make signoff` from a clean clone and `signoff run --release` on each configuration, has not been run.
+**Release 1.0.1** is commit `314e079` (`doc/release.rst`, "Release 1.0.1"), with the base revision of run `f05` and
+the ECO revision of run `e04`. It corrects release 1.0: the ECO revision's margins, one source for the settings of
+both sign-off configurations, generated IR feed points, build defaults that rebuild the release, coverage in CI and
+two new tests. Run `r02`, one bare `make signoff` from a fresh clone of it into an empty build folder, rebuilt both
+revisions into `f05`'s and `e04`'s final databases and ended with both signed off, and `signoff run --release`
+passed on both configurations (`runs/r02.rst`).
 
 ## Releases
 
 | Release | Commit | Base revision | ECO revision | Build and release bars |
 |---|---|---|---|---|
 | 1.0 | `6edac7b` | run `f05` | run `e03` (margins thin: 0.7999 ns, +0.020 ns) | run `r01`: `make signoff FLOW_THREADS=10 ECO_THREADS=6 SIGNOFF_ARGS="-j 8"` exit 0 in 5 h 51 min, both SIGNED OFF; `--release` SIGNOFF PASS on both configurations |
-| 1.0.1 | not yet | run `f05` (rerouting file checked by run `b05`) | run `e04` | not run |
+| 1.0.1 | `314e079` | run `f05` | run `e04` | run `r02`: `make signoff` (no arguments) exit 0 in 4 h 51 min, both SIGNED OFF; `--release` SIGNOFF PASS on both configurations |
 
-`doc/release.rst` lists what each release contains, with the SHA-256 of run `r01`'s view files for release 1.0.
+`doc/release.rst` lists what each release contains, with the SHA-256 of the view files of run `r01` for release 1.0 and of run `r02` for release 1.0.1.
 
 ## Targets and results
 
 The base revision's figures come from run `f05` (flow from commit `d58d6b8`, sign-off at `30eaa5c`,
-`runs/f05.rst`), which release 1.0's run `r01` reproduced. The ECO revision's come from run `e04` (`make eco-revision`
-at `71bd62f` on `f05`'s final database, sign-off at `4c529ca`, `runs/e04.rst`). Release 1.0's ECO revision is run
+`runs/f05.rst`), which release 1.0's run `r01` and release 1.0.1's run `r02` reproduced. The ECO revision's come from run `e04` (`make eco-revision`
+at `71bd62f` on `f05`'s final database, sign-off at `4c529ca`, `runs/e04.rst`), which run `r02` reproduced. Release 1.0's ECO revision is run
 `e03`'s, whose figures are in `runs/e03.rst` and `runs/r01.rst`. Mutants and coverage come from `make ci`'s sign-off
 run at `a6917f8` (`doc/verification.rst`).
 
@@ -139,13 +141,9 @@ The specification is in `doc/`: `plan.rst` (the design, its floorplan and clocki
 
 This is the project's one list of open items; `doc/release.rst` points here. Both revisions are signed off: the
 base by run `f05` (`runs/f05.rst`), the ECO revision by run `e04` (`runs/e04.rst`), and release 1.0's pair (`f05`
-and `e03`) again in its run `r01` (`runs/r01.rst`). Open:
+and `e03`) again in its run `r01` (`runs/r01.rst`), release 1.0.1's pair (`f05` and `e04`) in its run `r02`
+(`runs/r02.rst`). Open:
 
-- Release 1.0.1 is not built. Its release build is one bare `make signoff` from a fresh clone of the release commit
-  into an empty build folder, then `signoff run signoff/cloudbank_noc.toml --release` and `signoff run
-  signoff/cloudbank_noc_eco.toml --release`, never two whole sign-off runs side by side (run `r01`'s second one was
-  killed for memory). Run `e04`'s ECO rounds alone took 2 h 19 min, so the build takes about 5 h 30 min on this
-  machine.
 - The ECO revision keeps its margins at 6 threads (`ECO_THREADS`), the count of run `e04`. A build at another count
   routes differently, and its figures can differ from the recorded ones.
 - The kit's extra DRC rules are left out of sign-off, as at a release. In run `f02` four of their six batches found no
