@@ -48,8 +48,10 @@ Base revision
 -------------
 
 The base part of the make, from synthesis to the scan-input func check, took 1 hour 53 minutes (04:40 to 06:33
-UTC); detailed routing took 52 minutes. Every stage's database has the same checksum as in run ``f05`` but the
-global-route one, as in run ``r01``; detailed routing from it gave ``f05``'s routed database, and the ECO stage
+UTC); detailed routing took 52 minutes. Every stage's checksum in the flow's table equals run ``f05``'s but three:
+the two synthesis steps (``1_1_yosys_canonicalize.rtlil`` and ``1_2_yosys.v``, which equal ``f05``'s once the build
+folder's name is replaced, as for the synthesized netlist below) and global route, as in run ``r01``. Detailed
+routing from the global-route database gave ``f05``'s routed database, and the ECO stage
 (one round: no slew or capacitance miss before or after the timing repair, 72 nets routed again) and finishing gave
 ``f05``'s final database and netlist:
 
@@ -105,8 +107,8 @@ the same counts:
    measure: eco_3 shift: clean
    eco revision: round 3 is clean
 
-Each round's database has ``e04``'s checksum (``eco_1.odb`` ``d0815fd1...``, ``eco_2.odb`` ``aa2a8352...``), and so
-have the final database and netlist:
+Each round's database has ``e04``'s checksum (``eco_1.odb`` ``d0815fd1...``, ``eco_2.odb`` ``aa2a8352...``,
+``eco_3.odb`` ``fac72b33...``), and so have the final database and netlist:
 
 .. code-block:: text
 
@@ -146,11 +148,11 @@ Sign-off in make signoff
 ------------------------
 
 ``scripts/signoff_revisions.sh build build/eco -j 8`` ran the four-state reset check, both configurations and each
-revision's own checks in 46 minutes (08:45 to 09:31 UTC): the base's sign-off 21 minutes, the ECO revision's 24. The base run's 100 figures equal those
-of run ``b05``'s base sign-off, and the ECO run's 106 figures those of ``e04``'s recorded run, except the RTL
-simulation's run time in each. The hold-buffer share is 1,387 buffers, 1.13% of the standard-cell area, in the base
-and 1,400, 1.13%, in the ECO revision; the scan shift simulation shifted all 8 chains of each final netlist, and the
-scan-input check passed on each.
+revision's own checks in 46 minutes (08:45 to 09:31 UTC): the base's sign-off 21 minutes, the ECO revision's 24.
+The base run's 100 figures equal those of run ``b05``'s base sign-off, and the ECO run's 106 figures those of
+``e04``'s recorded run, except the RTL simulation's run time in each. The hold-buffer share is 1,387 buffers, 1.13%
+of the standard-cell area, in the base and 1,400, 1.13%, in the ECO revision; the scan shift simulation shifted all
+8 chains of each final netlist, and the scan-input check passed on each.
 
 Against the README
 ------------------

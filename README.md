@@ -47,15 +47,16 @@ passed on both configurations (`runs/r02.rst`).
 | 1.0 | `6edac7b` | run `f05` | run `e03` (margins thin: 0.7999 ns, +0.020 ns) | run `r01`: `make signoff FLOW_THREADS=10 ECO_THREADS=6 SIGNOFF_ARGS="-j 8"` exit 0 in 5 h 51 min, both SIGNED OFF; `--release` SIGNOFF PASS on both configurations |
 | 1.0.1 | `314e079` | run `f05` | run `e04` | run `r02`: `make signoff` (no arguments) exit 0 in 4 h 51 min, both SIGNED OFF; `--release` SIGNOFF PASS on both configurations |
 
-`doc/release.rst` lists what each release contains, with the SHA-256 of the view files of run `r01` for release 1.0 and of run `r02` for release 1.0.1.
+`doc/release.rst` lists what each release contains, with the SHA-256 of the view files of run `r01` for release 1.0
+and of run `r02` for release 1.0.1.
 
 ## Targets and results
 
-The base revision's figures come from run `f05` (flow from commit `d58d6b8`, sign-off at `30eaa5c`,
-`runs/f05.rst`), which release 1.0's run `r01` and release 1.0.1's run `r02` reproduced. The ECO revision's come from run `e04` (`make eco-revision`
-at `71bd62f` on `f05`'s final database, sign-off at `4c529ca`, `runs/e04.rst`), which run `r02` reproduced. Release 1.0's ECO revision is run
-`e03`'s, whose figures are in `runs/e03.rst` and `runs/r01.rst`. Mutants and coverage come from `make ci`'s sign-off
-run at `a6917f8` (`doc/verification.rst`).
+The base revision's figures come from run `f05` (flow from commit `d58d6b8`, sign-off at `30eaa5c`, `runs/f05.rst`),
+which release 1.0's run `r01` and release 1.0.1's run `r02` reproduced. The ECO revision's come from run `e04`
+(`make eco-revision` at `71bd62f` on `f05`'s final database, sign-off at `4c529ca`, `runs/e04.rst`), which run `r02`
+reproduced. Release 1.0's ECO revision is run `e03`'s, whose figures are in `runs/e03.rst` and `runs/r01.rst`.
+Mutants and coverage come from `make ci`'s sign-off run at `a6917f8` (`doc/verification.rst`).
 
 | Target | Specification | Base revision, run f05 | ECO revision, run e04 |
 |---|---|---|---|
