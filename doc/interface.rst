@@ -11,7 +11,9 @@ The parameter ``PORTS`` (8 in this implementation, legal 8 to 24) sets the numbe
 per-port table below is indexed by ``p`` from 0 to ``PORTS - 1``.
 
 The RTL that this document describes is frozen at commit ``0faf2a6``. The design plan gives the frozen netlist's
-figures and outline under "RTL freeze".
+figures and outline under "RTL freeze". From release 1.1 on, the RTL is the frozen RTL with the reset-count change of
+``eco/fix/reset_count.patch`` applied ("Resets of one domain", "The rise of ``NOC_UP``"). Releases 1.0 and 1.0.1
+ship the frozen RTL, which differs from this document only where that section says so.
 
 Ports
 -----
@@ -281,7 +283,7 @@ write to the RX buffer                                           always
 write to the TX buffer                                           the word lies in the buffer in use of a send state port that is on, or in either buffer of a send state port whose ``FLIP_PENDING`` is 1
 write to ``CFG`` with bit 0 set                                  ``ENABLE`` or ``ACTIVE`` reads 1
 write to ``CFG`` with bit 0 clear                                ``ENABLE`` reads 0 and ``ACTIVE`` reads 1
-write of 1 to ``RING_CMD``                                       the port is not an event port, a receive ring is empty, a send ring is full, ``NOC_UP`` is 0, or bits [19:16] differ from ``NOC_RESETS``
+write of 1 to ``RING_CMD``                                       the port is not an event port, a receive ring is empty, a send ring is full, ``NOC_UP`` is 0, the write is judged in the rise cycle of ``NOC_UP`` ("Resets of one domain"), or bits [19:16] differ from ``NOC_RESETS``
 write of 1 to ``FLIP``                                           the port is not a send state port, ``FLIP_PENDING`` is 1, or ``NOC_UP`` is 0
 ``TIME_SNAP`` write, ``COUNT`` read or write                     ``NOC_UP`` is 0, or the NoC domain enters reset before it answers
 ===============================================================  ==================================================
@@ -775,6 +777,36 @@ slack of the paths that it drives to resolve before the next edge samples it, an
 because that stage would let the data synchronizers show the reset first. Each reset is seen once, with
 ``NOC_RESET`` set and one release counted in ``NOC_RESETS``.
 
+The rise of ``NOC_UP``
+~~~~~~~~~~~~~~~~~~~~~~
+
+Call R the ``clk_host`` cycle in which ``NOC_UP`` first reads 1 after a NoC reset that the interface has seen (the
+rise that follows a host reset, with no NoC reset in between, counts no release and has no R). The host sees
+``NOC_UP`` and ``NOC_RESETS`` change in the same cycle: in every cycle before R both hold their old values, and from
+R on ``NOC_UP`` is 1 and ``NOC_RESETS`` holds the new count. An access takes these values in a fixed cycle of its
+data phase, with ``A`` its address phase:
+
+==============================================  ====================================================================
+Access                                          Cycle whose ``NOC_UP`` and ``NOC_RESETS`` it takes or is judged on
+==============================================  ====================================================================
+``CTRL`` or ``RING`` read                       A + 1 (``hrdata`` loaded at the edge ending A + 1)
+``NBW`` read                                    A + 3 (``hrdata`` loaded at the edge ending A + 3)
+write to ``RING_CMD`` or ``FLIP``               A + 2 (judged on the data sampled at the edge ending A + 1)
+==============================================  ====================================================================
+
+So an ``NBW`` or ``RING`` read whose cycle above is R returns the new count, as a ``CTRL`` read in R returns
+``NOC_UP`` at 1. Every write of 1 to ``RING_CMD`` judged in R is refused with ERROR, whatever count it carries in
+bits [19:16]: a host cannot have read the new count before R, and a release carrying the old count was issued for a
+ring that the reset emptied. Every other cycle and access is as described elsewhere in this document; from R + 1
+on a release carrying the new count is judged by the rules of "Refused host accesses".
+
+Releases 1.0 and 1.0.1 differ in R. There ``NOC_RESETS`` changes one cycle after ``NOC_UP``, in R + 1, so ``NBW``
+and ``RING`` reads in R return the old count, and a ``RING_CMD`` judged in R with the old count is accepted. On a
+send event port such a release moves the host write pointer from 0 to 1, which the reset had cleared, and the next
+slot of the port sends entry 0, which still holds a message written before the reset, while the message that the
+host meant is never sent. A release in R on a receive event port finds the ring empty and is refused in every
+release.
+
 ========================  ==========================================================================================
 Port                      While the NoC domain alone is in reset
 ========================  ==========================================================================================
@@ -905,6 +937,7 @@ These details are fixed here and not by the plan.
 * The guardian watches the owner for one cycle after its window, and outside that the slice selects no source.
 * ``NBW`` becomes odd at E0 + 5 and even at E0 + 6 + length (with the timestamp write), and a receive ring's write pointer advances at E0 + 6 + length. A start and a commit of one port on one edge both apply.
 * ``NBW`` and ``RING`` carry ``NOC_RESETS`` (bits [19:16]), and ``RING_CMD`` must return it, so that no read or release spans a NoC reset unnoticed.
+* ``NOC_RESETS`` changes in the cycle in which ``NOC_UP`` rises, and a ``RING_CMD`` judged in that cycle is refused whatever count it carries (from release 1.1 on).
 * A length error takes precedence over an overflow, and slots on a port that is off or of the wrong direction count nothing.
 * An AHB transfer that meets the slave in its own reset is ignored with OKAY, while APB in its own reset refuses with ``apb_pslverr``.
 * Each reset must be held low for at least 100 ns with all three clocks running.

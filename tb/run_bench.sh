@@ -23,17 +23,19 @@ for cell in $cell_models; do
   fi
   sources+=("$cell")
 done
-sources+=(rtl/cbn_pkg.sv)
-for file in rtl/*.sv; do
-  [ "$file" = rtl/cbn_pkg.sv ] || sources+=("$file")
+# BENCH_SRC names another folder with rtl/, model/ and tb/ (the patched copy of make fix-src)
+src=${BENCH_SRC:-.}
+sources+=("$src/rtl/cbn_pkg.sv")
+for file in "$src"/rtl/*.sv; do
+  [ "$file" = "$src/rtl/cbn_pkg.sv" ] || sources+=("$file")
 done
-sources+=(model/cbn_model_pkg.sv tb/cbn_tb_map_pkg.sv tb/cbn_tb.sv)
+sources+=("$src/model/cbn_model_pkg.sv" "$src/tb/cbn_tb_map_pkg.sv" "$src/tb/cbn_tb.sv")
 
 # Build with the sign-off split and optimization
-echo "run_bench: building in $build"
+echo "run_bench: building $src in $build"
 build_start=$(date +%s)
 if ! verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
-    --timescale 1ns/1ps +define+FUNCTIONAL -Itb --top-module cbn_tb \
+    --timescale 1ns/1ps +define+FUNCTIONAL "-I$src/tb" --top-module cbn_tb \
     --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS OPT_FAST=-O1 \
     --Mdir "$build/obj" -o cbn_tb "${sources[@]}" > "$build/build.log" 2>&1; then
   tail -40 "$build/build.log"
