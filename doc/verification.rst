@@ -91,7 +91,9 @@ Run              What it checks                                                 
                  (``irq`` of host 1, ``apb_pslverr``, ``tref_time``) is away from its reset value,
                  a send state port with half a message after a NoC reset, ``RING`` reads and
                  ``RING_CMD`` writes with the new and the old ``NOC_RESETS`` on all four hosts in
-                 each ``clk_host`` cycle around the rise of ``NOC_UP``, one NoC reset each
+                 each ``clk_host`` cycle around the rise of ``NOC_UP``, one NoC reset each. With
+                 ``eco/fix/bench_reset_count.patch`` it also reads ``NBW`` in those cycles and
+                 checks the rise cycle itself (see The rise of ``NOC_UP`` below)
 ``links``        A length error on every port of every interface and ``COUNT`` cleared port by       R5
                  port, ready low in mid-slot at a system output (drops and time of the last loss),
                  a partner dropping valid in mid-slot (short message left uncommitted and counted)
@@ -224,6 +226,73 @@ On the unchanged RTL of commit 86ea3f4 with the bench of a5c74c1, sign-off's ``b
 branches, ``mutants`` caught 28 of 30 and 18 of 20 in control logic as before, and the four-state reset check
 passed. On the synthesized and final netlists of run ``f03``, which come from the same RTL, ``gatesim`` passed 24 of
 24 items with this bench, and ``crossings`` passed on the final netlist (15 of 15).
+
+The rise of ``NOC_UP``
+~~~~~~~~~~~~~~~~~~~~~~
+
+The reset-count change of release 1.1 (interface specification, "Resets of one domain", "The rise of ``NOC_UP``")
+makes ``NOC_RESETS`` change in the rise cycle R of ``NOC_UP``, together with ``NOC_UP``, and refuses every
+``RING_CMD`` judged in R. Its RTL is ``eco/fix/reset_count.patch`` and its bench is
+``eco/fix/bench_reset_count.patch``, which changes only ``test_noc_up_edge`` and its access tasks in
+``tb/cbn_tb_tests.svh``. The committed bench is left unchanged, because release 1.0.1 was signed off with it. The
+reference model keeps no ``NOC_RESETS`` timing, so neither the model nor the environment changes.
+``scripts/fix_sources.sh`` applies both patches to a copy of ``rtl/``, ``model/`` and ``tb/``.
+
+As before, every access follows a NoC reset of its own, released at the same phase of both clocks, on all four
+hosts at once. At the 8 ns period ``NOC_UP`` rises in cycle 2 after the release on every host. The patched run
+expects the following, with the cycle counted as in the specification's table for R.
+
+==========================  ==================  ===========  ===========  ===========
+Access                      Taken or judged in  Before R     In R         After R
+==========================  ==================  ===========  ===========  ===========
+``RING`` read               A + 1               old count    new count    new count
+``NBW`` read                A + 3               old count    new count    new count
+``RING_CMD``, new count     A + 2               ERROR        ERROR        OKAY
+``RING_CMD``, old count     A + 2               ERROR        ERROR        ERROR
+==========================  ==================  ===========  ===========  ===========
+
+Each kind is taken in cycles 1 to 4 after the release. To reach cycle 1 with an ``NBW`` read, its address phase
+is placed in the cycle of the release itself. The ``NBW`` reads add four NoC resets and 250 ``clk_noc`` cycles to
+the run (13,835 cycles in all).
+
+To run it on the patched RTL, build the copy and run the bench on it:
+
+.. code-block:: text
+
+   scripts/fix_sources.sh /var/cache/cloudbank_noc/tbh/fix
+   BENCH_SRC=/var/cache/cloudbank_noc/tbh/fix/src BENCH_BUILD=/var/cache/cloudbank_noc/tbh/fix/build tb/run_bench.sh
+
+For release 1.0.1's RTL (``rtl/``, unchanged since commit 314e079) copy ``rtl/``, ``model/`` and ``tb/`` to a
+folder, apply only the bench patch with ``patch -d FOLDER -p1 < eco/fix/bench_reset_count.patch`` and pass the
+folder as ``BENCH_SRC``. Each build took 13 s to 15 s with Verilator 5.046.
+
+================================  =========================  ====================  =====================
+Bench                             RTL                        ``resets``            Twelve runs
+================================  =========================  ====================  =====================
+release 1.0.1                     release 1.0.1              PASS, 0.40 s          12 of 12 pass, 6.8 s
+release 1.0.1                     ``reset_count.patch``      PASS, 0.41 s          12 of 12 pass, 7.0 s
+``bench_reset_count.patch``       release 1.0.1              FAIL, 12 errors       11 of 12 pass, 6.9 s
+``bench_reset_count.patch``       ``reset_count.patch``      PASS, 0.44 s          12 of 12 pass, 7.1 s
+================================  =========================  ====================  =====================
+
+On release 1.0.1's RTL the patched run fails in R and nowhere else. ``RING`` and ``NBW`` reads in R return the old
+count, and the send event port accepts a ``RING_CMD`` with the old count judged in R. A ``RING_CMD`` with the new
+count is refused in R on that RTL as well, because the count still differs. Hosts 1 to 3 print the same lines as
+host 0:
+
+.. code-block:: text
+
+   BENCH NOC_UP in cycle 2 after a NoC release: 1 1 1 1
+   BENCH FAIL at NoC cycle 12650: host 0 NOC_RESETS 14 in RING taken in cycle 2 after a NoC release, NOC_UP rises in 2: expected 15
+   BENCH FAIL at NoC cycle 12890: host 0 NOC_RESETS 2 in NBW taken in cycle 2 after a NoC release, NOC_UP rises in 2: expected 3
+   BENCH FAIL at NoC cycle 13370: host 0 RING_CMD with the old NOC_RESETS 10 judged in the rise cycle 2 of NOC_UP accepted
+   BENCH RING_CMD with the old NOC_RESETS judged in cycle 2 after a NoC release, refused: 0 0 0 0
+   BENCH FAIL with 12 errors
+
+On the patched RTL the same lines show the new count in cycle 2 (15 in ``RING``, 3 in ``NBW``) and a refusal of
+both commands on every host. The release 1.0.1 bench passes there too, because it leaves R unchecked. Only
+``tb/run_bench.sh`` was run with the patches. Sign-off's ``bench``, ``coverage``, ``mutants`` and ``gatesim``
+checks and the four-state reset check have not been run on the patched sources.
 
 Netlists and scan
 ~~~~~~~~~~~~~~~~~
@@ -362,7 +431,7 @@ only list of what each configuration file sets for itself.
 Known weaknesses
 ----------------
 
-These were found by reasoning or by unit tests and are not covered by a failing test yet.
+These were found by reasoning or by unit tests. Unless an item says otherwise, no failing test covers them yet.
 
 * A slot of length 0 would match a port whose ``LENGTH`` is 0. Check rule 4 keeps such slots out of every accepted
   table, so the case cannot arise from a checked table.
@@ -370,6 +439,8 @@ These were found by reasoning or by unit tests and are not covered by a failing 
   slot of the same port one guard cycle later cannot send the same entry twice.
 * If the loader falls behind at a cluster-cycle wrap, it restarts and that cluster cycle fires nothing, with no
   status bit. A table that passes the loader credit does not cause it in any unit test run so far.
-* In the ``clk_host`` cycle in which ``NOC_UP`` first reads 1 after a NoC reset, ``NOC_RESETS`` still holds the old
-  count, so a ``RING_CMD`` judged in that cycle with the count of before the reset is accepted. The ``resets`` run
-  shows it on all four hosts and leaves that one cycle unchecked; from the next cycle on the count is the new one.
+* In releases 1.0 and 1.0.1, ``NOC_RESETS`` still holds the old count in the ``clk_host`` cycle in which ``NOC_UP``
+  first reads 1 after a NoC reset, so a ``RING_CMD`` judged in that cycle with the count of before the reset is
+  accepted. Their ``resets`` run leaves that cycle unchecked. Release 1.1's RTL change removes the weakness, and
+  the ``resets`` run with ``eco/fix/bench_reset_count.patch`` checks that cycle on all four hosts and fails on the
+  RTL of release 1.0.1 (see The rise of ``NOC_UP``).
