@@ -3,7 +3,7 @@
 MODEL_DIR := build/model
 MODEL_TIMEOUT := 300
 MODEL_THREADS := 2
-MODELS := nbw ring
+MODELS := nbw ring ring_send
 
 .PHONY: model model-faults
 
@@ -33,7 +33,8 @@ $(MODEL_DIR)/%.pass: model/%.m mk/model.mk
 	@touch $@
 
 # planted faults, each of which must give a counterexample
-MODEL_FAULTS := nbw_hold nbw_odd nbw_epoch nbw_wrap nbw_reset_even ring_full ring_epoch ring_wrap
+MODEL_FAULTS := nbw_hold nbw_odd nbw_epoch nbw_wrap nbw_reset_even ring_full ring_epoch ring_wrap \
+  ring_send_late_count ring_send_rise
 
 fault_model_nbw_hold := nbw
 fault_sed_nbw_hold := s/^  HOLD: 2;/  HOLD: 0;/
@@ -51,10 +52,14 @@ fault_model_ring_epoch := ring
 fault_sed_ring_epoch := s/ | epoch != first_epoch | / | /
 fault_model_ring_wrap := ring
 fault_sed_ring_wrap := s/noc_resets_in_read < EPOCH_MOD - 1)/noc_resets_in_read < EPOCH_MOD)/;s/^  noc_resets_in_read: 0..EPOCH_MOD-1;/  noc_resets_in_read: 0..EPOCH_MOD;/
+fault_model_ring_send_late_count := ring_send
+fault_sed_ring_send_late_count := s/return (noc_resets + 1) % EPOCH_MOD;/return noc_resets;/;s/ | rise | / | /
+fault_model_ring_send_rise := ring_send
+fault_sed_ring_send_rise := s/ | rise | / | /
 
 model-faults: $(addprefix $(MODEL_DIR)/fault_,$(addsuffix .caught,$(MODEL_FAULTS)))
 
-$(MODEL_DIR)/fault_%.caught: mk/model.mk model/nbw.m model/ring.m
+$(MODEL_DIR)/fault_%.caught: mk/model.mk model/nbw.m model/ring.m model/ring_send.m
 	@mkdir -p $(MODEL_DIR)
 	@rm -f $@
 	@echo "fault $*: planting in $(fault_model_$*).m"
