@@ -3,13 +3,14 @@ Protocol models
 
 The receive state port (NBW counter) and the receive event ring carry messages from the ``clk_noc`` domain to the
 ``clk_host`` domain through the two-port message SRAM, with counters and pointers crossing through synchronizers.
-Both protocols are checked with Murphi models (``model/nbw.m`` and ``model/ring.m``) before the RTL relies on them.
+The send event ring carries them the other way through the TX buffer. The three protocols are checked with Murphi
+models (``model/nbw.m``, ``model/ring.m`` and ``model/ring_send.m``) before the RTL relies on them.
 You run them with ``make model``. Each model is translated by rumur into ``build/model/``, compiled with
 ``gcc -O2 -mcx16`` and run on two threads with a time-out of 5 minutes. A counterexample, a crash or a time-out
 fails the target.
 
-Both models use a message of two words plus the timestamp and a data domain of two values, the smallest size at
-which a torn read can be told from a whole one. An SRAM read of a word in the cycle in which port B writes it is
+The receive models use a message of two words plus the timestamp and a data domain of two values, the smallest size
+at which a torn read can be told from a whole one. An SRAM read of a word in the cycle in which port B writes it is
 modelled as an unknown value. Idle fields are undefined so that idle states do not multiply.
 
 NBW state port
@@ -55,10 +56,48 @@ loss), that no commit is made into a full ring, that the host never reads an ent
 occurred during the read, that the pointers stay at most one ring apart, and that from every state an entry can
 still be accepted and the ring can drain (``liveness``).
 
+Send event ring
+---------------
+
+The send ring model covers one send event port across NoC and host resets. The ring has two entries of one word,
+pointers of two bits and a one-bit NoC reset count. The host reads ``RING`` (its own write pointer, its copy of the
+NoC read pointer and ``NOC_RESETS``), writes a message into the entry at its write pointer when the ring is not
+full, and commits it with a ``RING_CMD`` write that carries the count it read. Each of these accesses takes one
+host cycle. The NoC side decides a slot when its read pointer differs from its copy of the host write pointer,
+reads the entry in a later step and then advances the read pointer. The pointers cross in Gray code as in the
+receive ring.
+
+A NoC reset clears both pointers and both copies and drops ``NOC_UP``, and the TX buffer keeps its contents. The
+host holds its write pointer at 0 while ``NOC_UP`` is 0. The rise of ``NOC_UP`` is a step of its own, and the count
+register takes the new count only at the end of the next host cycle, which is either a host access or an idle
+cycle. So the host can see ``NOC_UP`` at 1 while the register still holds the old count, as in releases 1.0 and
+1.0.1. The model then behaves as release 1.1: a ``RING`` read in the rise cycle returns the register's next value,
+and every ``RING_CMD`` judged in the rise cycle is refused. A host reset clears the host side and makes the NoC side
+hold its read pointer at 0. A slot decided before the host reset still sends, but leaves the read pointer at 0.
+
+The checker keeps the messages committed since the last reset of either domain in a queue. The model checks the
+following:
+
+* Every slot sends the oldest committed message that was not yet sent, so no entry written before a NoC reset is
+  sent after it, no message is lost and the order is kept.
+* No commit is accepted into a full ring, and the host never writes an entry that a slot is reading (explicit
+  error rules).
+* The pointers stay at most one ring apart.
+* From every reachable state a commit can still be accepted, a message sent and the ring drained (``liveness``).
+
+Neither of the older models lets the host see ``NOC_UP`` and ``NOC_RESETS`` change separately. ``ring.m`` clears
+its NoC reset flag and increments the count in one rule (``NoC release crosses``), and ``nbw.m`` does both at the
+same host clock edge. A pop judged in the rise cycle therefore always met the new count, and the receive ring is
+empty in that cycle anyway. This, and the lack of a send ring model, is why the models missed the defect of
+releases 1.0 and 1.0.1. Note also that ``ring.m`` counts the rise of ``NOC_UP`` that follows a host reset, which
+the hardware does not.
+
 Results
 -------
 
-The figures below were measured on the models of commit dd9a8ff with ``make -f mk/model.mk model`` on two threads.
+The figures below were measured with ``make -f mk/model.mk model`` on two threads, on the models of commit dd9a8ff
+for ``nbw`` and ``ring`` and on the model committed in 43e2b73 for ``ring_send``. At 43e2b73 the two older models
+gave the same numbers of states and rules fired.
 
 .. list-table::
    :header-rows: 1
@@ -78,6 +117,11 @@ The figures below were measured on the models of commit dd9a8ff with ``make -f m
      - 1,032,928
      - 6 s
      - no error
+   * - ``ring_send``
+     - 5,800
+     - 22,653
+     - 0.02 s
+     - no error
 
 An earlier version of ``nbw`` with the counter modulo 8 (three messages per read) still had 11.3 million liveness
 constraints open when the 5-minute time-out stopped it, so the counter was cut to modulo 4.
@@ -87,7 +131,7 @@ Counterexamples and decisions
 
 Each planted fault below must give a counterexample. You run them with ``make -f mk/model.mk model-faults``, which
 edits a copy of the model in ``build/model/`` and fails if the edit matched nothing or the checker found no error.
-All eight were caught on the models of commit dd9a8ff.
+The first eight were caught on the models of commit dd9a8ff, and all ten on those of commit 43e2b73.
 
 .. list-table::
    :header-rows: 1
@@ -137,15 +181,41 @@ All eight were caught on the models of commit dd9a8ff.
      - The ring is full when the write pointer minus the synchronized read pointer equals the depth, with one
        wrap bit on each pointer.
      - ``event_rings``
+   * - ``ring_send_late_count``: ``NOC_RESETS`` changes one host cycle after ``NOC_UP``, and a ``RING_CMD`` in the
+       rise cycle is judged on the old count (releases 1.0 and 1.0.1)
+     - The host commits a message into entry 0, reads ``RING`` (write pointer 1, count 0) and writes entry 1. A
+       NoC reset clears the pointers, and the commit with count 0 is accepted in the rise cycle, so the NoC side
+       sends entry 0, which still holds the message from before the reset.
+     - ``NOC_UP`` and ``NOC_RESETS`` change in the same host cycle, and every ``RING_CMD`` judged in the rise
+       cycle is refused (``eco/fix/reset_count.patch``, release 1.1).
+     - ``resets`` with ``eco/fix/bench_reset_count.patch``
+   * - ``ring_send_rise``: reads in the rise cycle return the new count, but a ``RING_CMD`` judged there is not
+       refused
+     - The same sequence as above. The commit is compared with the count register, which still holds the old
+       count in the rise cycle, so it is accepted.
+     - The refusal in the rise cycle is needed because the comparison uses the register, not the value that reads
+       return.
+     - ``resets`` with ``eco/fix/bench_reset_count.patch``
 
 What the models leave out
 -------------------------
 
-The models check one port of one interface. The send direction (send state port buffer flip and send ring) is not
-modelled. The cycle timing of the RX engine is not modelled either, because no pipeline model was written. The NBW
-model writes the timestamp into the SRAM before the commit. ``rtl/cbn_if_rx.sv`` asserts ``message_commit`` in the
-cycle in which the timestamp is loaded into the port B write register, one edge before the SRAM samples it. Only the
-two-flop synchronizer latency keeps the host from seeing the even count first, and that was not checked. If the
-commit is moved one cycle later, it can meet the next message start on the same port in the same cycle (one guard
-cycle), so the counter update must then apply both increments and the ring full test must see the advance. Length
-errors, the configuration change of a port and the interrupt are not modelled.
+The models check one port of one interface. The send state port flip is not modelled. The cycle timing of the RX
+engine is not modelled either, because no pipeline model was written. The NBW model writes the timestamp into the
+SRAM before the commit. ``rtl/cbn_if_rx.sv`` asserts ``message_commit`` in the cycle in which the timestamp is
+loaded into the port B write register, one edge before the SRAM samples it. Only the two-flop synchronizer latency
+keeps the host from seeing the even count first, and that was not checked. If the commit is moved one cycle later,
+it can meet the next message start on the same port in the same cycle (one guard cycle), so the counter update must
+then apply both increments and the ring full test must see the advance. Length errors, the configuration change of
+a port and the interrupt are not modelled.
+
+The send ring model has entries of one word, so it cannot show a torn send within an entry. It lets at most one
+change of the one-bit count fall within one command, and it leaves out slot timing and the port's enable.
+
+A slot that saw a host reset is left unchecked by the send ring model, and this is a known miss. Such a slot still
+sends every word, and after the release the host can write the entry that the slot is reading, because both
+pointers are 0 and a TX buffer write to an event port is never refused. If you remove ``keep`` from the checks in
+the rules ``write entry`` and ``read entry``, the checker reports that the host writes an entry that is being sent.
+In its counterexample a slot is decided for entry 0, the host is reset and released, and the host reads ``RING``
+and writes entry 0. The interface specification has no rule against this, so a slot that lasts longer than the
+host reset plus two ``clk_host`` cycles can send a torn message.
