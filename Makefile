@@ -5,7 +5,7 @@ DESIGN := cloudbank_noc
 CONFIG := signoff/$(DESIGN).toml
 BUILD := build
 
-.PHONY: all ci ci-signoff ci-flow bench early early-ci xprop views-cases scan-inputs-cases layer-rc-cases eco-checks-cases power-feeds power-feeds-check signoff signoff-base clean
+.PHONY: all ci ci-signoff ci-fix ci-flow bench early early-ci xprop views-cases scan-inputs-cases layer-rc-cases eco-checks-cases power-feeds power-feeds-check signoff signoff-fix-base signoff-fix-eco signoff-101 signoff-base clean
 
 all: views scan-sim scan-func
 
@@ -15,6 +15,7 @@ include mk/flow.mk
 include mk/scan.mk
 include mk/views.mk
 include mk/eco_revision.mk
+include mk/fix.mk
 
 # testbench on the RTL, as sign-off runs it
 bench:
@@ -57,10 +58,14 @@ early: place
 
 # continuous integration: sign-off's function checks beside the flow through placement
 ci:
-	$(MAKE) -j2 ci-signoff ci-flow
+	$(MAKE) -j3 ci-signoff ci-fix ci-flow
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/ci
+
+# the same checks on the patched RTL and bench that release 1.1 ships
+ci-fix: fix-src
+	signoff run signoff/cloudbank_noc_fix.toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/ci-fix
 
 ci-flow: xprop views-cases scan-inputs-cases layer-rc-cases eco-checks-cases power-feeds-check early-ci
 
@@ -68,12 +73,30 @@ ci-flow: xprop views-cases scan-inputs-cases layer-rc-cases eco-checks-cases pow
 early-ci: place-ci
 	signoff run $(CONFIG) --early $(BUILD)/flow/global_placed.odb --out $(BUILD)/signoff/early-ci
 
-# Sign-off of both revisions: the base and the ECO revision to GDS with their views, then both sign-off
-# configurations, the project's own checks of each revision and a verdict for each
-# (scripts/signoff_revisions.sh). SIGNOFF_ARGS goes to each signoff run, e.g. SIGNOFF_ARGS="-j 8 --record".
+# Sign-off of release 1.1: the two fixed revisions on the released databases of release 1.0.1, which are
+# built first as their starts. The ECO revision and the base's change both start from the base's final
+# database, so they run side by side (ECO_THREADS and FIX_THREADS), and the base's change is signed off
+# while the ECO revision is still being built. Each revision's sign-off and own checks end in a verdict
+# (scripts/signoff_revisions.sh), and the last step fails unless both are signed off. SIGNOFF_ARGS goes to
+# each signoff run, e.g. SIGNOFF_ARGS="-j 8 --record".
 SIGNOFF_ARGS ?= -j 8
-signoff: all eco-views
-	scripts/signoff_revisions.sh $(BUILD) $(ECO_BUILD) $(SIGNOFF_ARGS)
+signoff:
+	$(MAKE) --no-print-directory finish fix-synth
+	$(MAKE) --no-print-directory -j2 eco signoff-fix-base
+	$(MAKE) --no-print-directory signoff-fix-eco
+	scripts/signoff_revisions.sh --verdicts $(BUILD) fix_base fix_eco
+
+# one fixed revision's views, sign-off and own checks; the verdict is judged by make signoff
+signoff-fix-base: fix-base-views
+	-FIX_SRC=$(FIX_SRC) FIX_BASE_BUILD=$(FIX_BASE_BUILD) scripts/signoff_revisions.sh $(BUILD) fix_base -- $(SIGNOFF_ARGS)
+
+signoff-fix-eco: fix-eco-views
+	-ECO_BUILD=$(ECO_BUILD) FIX_SRC=$(FIX_SRC) FIX_ECO_BUILD=$(FIX_ECO_BUILD) \
+	  scripts/signoff_revisions.sh $(BUILD) fix_eco -- $(SIGNOFF_ARGS)
+
+# Sign-off of release 1.0.1's two revisions, as its release build ran it
+signoff-101: all eco-views
+	ECO_BUILD=$(ECO_BUILD) scripts/signoff_revisions.sh $(BUILD) base eco -- $(SIGNOFF_ARGS)
 
 # whole sign-off of the base revision alone, on what is built
 signoff-base:

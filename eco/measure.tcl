@@ -7,17 +7,8 @@ source [file join [file dirname [info script]] load.tcl]
 cbn_eco_read_spef $::env(CBN_ECO_SPEF)
 
 # Report the worst endpoints of each corner
-foreach corner {slow fast} {
-  foreach {check delay} {setup max hold min} {
-    puts "measure: $tag $mode, worst $check endpoints at $corner"
-    if {[catch {report_checks -path_delay $delay -scenes $corner -group_path_count 5 -format end -digits 3} message]} {
-      puts "measure: $tag $mode, the $check report at $corner stopped: $message"
-    }
-  }
-}
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+source $::env(FLOW_INPUTS)/flow/extract.tcl
+cbn_report_worst "measure: $tag $mode" 5
 
 # Count hold endpoints by slack band at each corner
 #
@@ -77,6 +68,60 @@ set margin_slew [sta::max_slew_violation_count]
 puts [format "measure: %s %s: %d slew misses at %.3f ns, %d hold endpoints under %.3f ns" $tag $mode $margin_slew \
   $margin_transition $hold_close $hold_margin]
 set_max_transition $core_max_transition [current_design]
+
+# Judge the paths and nets of a functional change on their own
+#
+# A change on a released database is measured on what it touched, because the start's own figures are kept as
+# they were and are not repaired again. Every path through a touched net must keep the hold margin at both
+# corners, and meet setup by the same margin, and every touched net must stay under the margin transition.
+if {[info exists ::env(CBN_FIX_NETS)] && $::env(CBN_FIX_NETS) ne ""} {
+  set handle [open $::env(CBN_FIX_NETS)]
+  set fix_names [split [string trim [read $handle]] "\n"]
+  close $handle
+  if {[llength $fix_names] == 0} { error "measure: $::env(CBN_FIX_NETS) names no net" }
+  set_max_transition $margin_transition [current_design]
+  set fix_misses 0
+  set worst_setup ""
+  set worst_hold ""
+  foreach name $fix_names {
+    set net [get_nets -quiet $name]
+    if {[llength $net] != 1} { error "measure: touched net $name not found" }
+    foreach corner {slow fast} {
+      foreach delay {max min} {
+        set paths [find_timing_paths -through $net -path_delay $delay -scenes $corner -group_path_count 1]
+        if {[llength $paths] == 0} continue
+        set slack [get_property [lindex $paths 0] slack]
+        if {$delay eq "max"} {
+          if {$worst_setup eq "" || $slack < $worst_setup} { set worst_setup $slack }
+        } elseif {$worst_hold eq "" || $slack < $worst_hold} {
+          set worst_hold $slack
+        }
+        if {$slack < $hold_margin} {
+          incr fix_misses
+          puts [format "measure: %s %s fix: %s slack %.3f ns at %s through %s" $tag $mode \
+            [expr {$delay eq "max" ? "setup" : "hold"}] $slack $corner $name]
+        }
+      }
+    }
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $pin_name]}]
+    if {[llength $net] && [get_full_name $net] in $fix_names} {
+      incr fix_misses
+      puts "measure: $tag $mode fix: $pin_name over [format %.3f $margin_transition] ns"
+    }
+  }
+  set_max_transition $core_max_transition [current_design]
+  puts [format "measure: %s %s fix: %d touched nets, worst setup %s ns, worst hold %s ns through them" $tag $mode \
+    [llength $fix_names] [expr {$worst_setup eq "" ? "none" : [format %.3f $worst_setup]}] \
+    [expr {$worst_hold eq "" ? "none" : [format %.3f $worst_hold]}]]
+  puts "measure: $tag $mode fix: [expr {$fix_misses > 0 ? "misses" : "clean"}]"
+}
 
 # Verdict of the round: clean only with every margin kept
 puts "measure: $tag $mode: limits [expr {[tcl::mathop::+ {*}$counts] > 0 ? "missed" : "met"}]"

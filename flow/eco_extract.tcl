@@ -16,17 +16,7 @@ dict for {corner path} $files {
 }
 
 # Report the worst endpoints of each corner and the miss counts
-foreach corner {slow fast} {
-  foreach {check delay} {setup max hold min} {
-    puts "eco_extract: $tag, worst $check endpoints at $corner"
-    if {[catch {report_checks -path_delay $delay -scenes $corner -group_path_count 3 -format end -digits 3} message]} {
-      puts "eco_extract: $tag, the $check report at $corner stopped: $message"
-    }
-  }
-}
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+cbn_report_worst "eco_extract: $tag" 3
 set counts [list [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 puts [format "eco_extract: %s: %d setup and %d hold endpoints fail, %d slew and %d capacitance misses" $tag {*}$counts]

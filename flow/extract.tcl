@@ -30,3 +30,19 @@ proc cbn_extract_corners {rules folder tag spreads} {
   }
   return $files
 }
+
+# Print the worst endpoints of each corner, the worst slacks and the total negative slack
+proc cbn_report_worst {prefix count} {
+  foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+      puts "$prefix, worst $check endpoints at $corner"
+      if {[catch {report_checks -path_delay $delay -scenes $corner -group_path_count $count -format end -digits 3} \
+             message]} {
+        puts "$prefix, the $check report at $corner stopped: $message"
+      }
+    }
+  }
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+}

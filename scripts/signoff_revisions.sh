@@ -1,21 +1,56 @@
 #!/usr/bin/env bash
-# Sign-off of both revisions, after make has built them (make signoff)
+# Sign-off of built revisions (make signoff)
 #
-# For each revision: the signoff command on its configuration, then the project's own checks of its
-# final netlist and database: the scan shift simulation, the scan-input check and the hold-buffer share.
-# The four-state reset check runs once on the RTL, which both revisions share. Each revision ends with a
-# plain verdict: signed off only with SIGNOFF PASS and every own check passing.
+# For each named revision: the signoff command on its configuration, then the project's own checks of its
+# final netlist and database: the scan shift simulation, the scan-input check and the hold-buffer share,
+# with the four-state reset check on the RTL that the revision carries. Each revision's verdict is written
+# to BUILD/signoff_revisions/verdict_REVISION.txt: signed off only with SIGNOFF PASS and every own check
+# passing. With --verdicts, the script prints the verdicts of the named revisions and fails unless each is
+# signed off.
 #
-# Usage: scripts/signoff_revisions.sh BUILD ECO_BUILD [signoff run options, e.g. -j 8 --record]
+# Usage: scripts/signoff_revisions.sh BUILD REVISION... [-- signoff run options, e.g. -j 8 --record]
+#        scripts/signoff_revisions.sh --verdicts BUILD REVISION...
+# Revisions: base, eco (release 1.0.1), fix_base, fix_eco (release 1.1). ECO_BUILD, FIX_SRC,
+# FIX_BASE_BUILD and FIX_ECO_BUILD name their folders, by default under BUILD.
 set -uo pipefail
 
-[ $# -ge 2 ] || { echo "signoff revisions: usage: signoff_revisions.sh BUILD ECO_BUILD [options]"; exit 2; }
+verdicts_only=0
+if [ "${1:-}" = --verdicts ]; then
+  verdicts_only=1
+  shift
+fi
+[ $# -ge 2 ] || { echo "signoff revisions: usage: signoff_revisions.sh [--verdicts] BUILD REVISION... [-- options]"; exit 2; }
 build=$1
-eco_build=$2
-shift 2
+shift
+revisions=()
+while [ $# -gt 0 ] && [ "$1" != -- ]; do
+  revisions+=("$1")
+  shift
+done
+[ "${1:-}" = -- ] && shift
 cd "$(dirname "$0")/.."
 out=$build/signoff_revisions
 mkdir -p "$out"
+
+# print the verdicts
+if [ $verdicts_only -eq 1 ]; then
+  failed=0
+  for revision in "${revisions[@]}"; do
+    if [ -s "$out/verdict_$revision.txt" ]; then
+      line=$(cat "$out/verdict_$revision.txt")
+    else
+      line="$revision revision: NOT SIGNED OFF (no verdict in $out/verdict_$revision.txt)"
+    fi
+    echo "signoff revisions: $line"
+    [[ $line == *": SIGNED OFF "* ]] || failed=1
+  done
+  exit $failed
+fi
+
+eco_build=${ECO_BUILD:-$build/eco}
+fix_src=${FIX_SRC:-$build/fix}
+fix_base_build=${FIX_BASE_BUILD:-$build/fix_base}
+fix_eco_build=${FIX_ECO_BUILD:-$build/fix_eco}
 chains=$build/flow/reports/ihp-sg13g2/cloudbank_noc/base/scan_chains.txt
 
 # One own check: name, log, command; prints and returns its result
@@ -42,29 +77,52 @@ run_signoff() {
   echo "$verdict"
 }
 
-reset_failed=0
-own_check "four-state reset check (RTL, both revisions)" "$out/xprop.log" tests/xprop/run_xprop.sh || reset_failed=1
-
-verdicts=()
 failed=0
-for revision in base eco; do
-  if [ $revision = base ]; then
-    config=signoff/cloudbank_noc.toml
-    folder=$build/signoff/full
-    netlist=$build/flow/final.v
-    odb=$build/flow/final.odb
-    extra=()
-  else
-    config=signoff/cloudbank_noc_eco.toml
-    folder=$build/signoff/eco
-    netlist=$eco_build/final.v
-    odb=$eco_build/final.odb
-    extra=(-D "eco_build=$eco_build" -D "eco_start=$build/flow/final.odb")
-  fi
+for revision in "${revisions[@]}"; do
+  rtl=rtl
+  case $revision in
+    base)
+      config=signoff/cloudbank_noc.toml
+      folder=$build/signoff/full
+      netlist=$build/flow/final.v
+      odb=$build/flow/final.odb
+      extra=()
+      ;;
+    eco)
+      config=signoff/cloudbank_noc_eco.toml
+      folder=$build/signoff/eco
+      netlist=$eco_build/final.v
+      odb=$eco_build/final.odb
+      extra=(-D "eco_build=$eco_build" -D "eco_start=$build/flow/final.odb")
+      ;;
+    fix_base)
+      config=signoff/cloudbank_noc_fix.toml
+      folder=$build/signoff/fix_base
+      netlist=$fix_base_build/final.v
+      odb=$fix_base_build/final.odb
+      rtl=$fix_src/src/rtl
+      extra=(-D "fix_build=$fix_base_build" -D "fix_start=$build/flow/final.odb")
+      ;;
+    fix_eco)
+      config=signoff/cloudbank_noc_eco_fix.toml
+      folder=$build/signoff/fix_eco
+      netlist=$fix_eco_build/final.v
+      odb=$fix_eco_build/final.odb
+      rtl=$fix_src/src/rtl
+      extra=(-D "fix_build=$fix_eco_build" -D "fix_start=$eco_build/final.odb")
+      ;;
+    *)
+      echo "signoff revisions: unknown revision $revision"
+      exit 2
+      ;;
+  esac
+  rm -f "$out/verdict_$revision.txt"
   echo "signoff revisions: $revision: signoff run $config"
   verdict=$(run_signoff "$config" "$folder" "$out/signoff_$revision.log" "${extra[@]}" "$@")
   echo "signoff revisions: $revision: $verdict"
-  own_failed=$reset_failed
+  own_failed=0
+  own_check "$revision four-state reset check ($rtl)" "$out/xprop_$revision.log" \
+    env XPROP_RTL="$rtl" XPROP_OUT="$out/xprop_$revision" tests/xprop/run_xprop.sh || own_failed=1
   own_check "$revision scan shift simulation" "$out/scan_sim_$revision.log" \
     tests/scan/run_scan_sim.sh "$netlist" "$chains" "$out/scan_sim_$revision" || own_failed=1
   own_check "$revision scan-input check" "$out/scan_inputs_$revision.log" \
@@ -72,16 +130,14 @@ for revision in base eco; do
   own_check "$revision hold-buffer share" "$out/hold_area_$revision.log" \
     env CBN_ODB="$odb" CBN_HOLD_AREA_PCT=8 openroad -no_init -no_splash -threads 1 -exit scripts/hold_area.tcl || own_failed=1
   if [[ $verdict == "SIGNOFF PASS"* ]] && [ $own_failed -eq 0 ]; then
-    verdicts+=("$revision revision: SIGNED OFF (SIGNOFF PASS, own checks pass)")
+    line="$revision revision: SIGNED OFF (SIGNOFF PASS, own checks pass)"
   else
     own="own checks pass"
     [ $own_failed -eq 0 ] || own="an own check failed"
-    verdicts+=("$revision revision: NOT SIGNED OFF (${verdict%% cloudbank*}, $own)")
+    line="$revision revision: NOT SIGNED OFF (${verdict%% cloudbank*}, $own)"
     failed=1
   fi
-done
-
-for line in "${verdicts[@]}"; do
+  echo "$line" > "$out/verdict_$revision.txt"
   echo "signoff revisions: $line"
 done
 exit $failed

@@ -1,10 +1,8 @@
 # Cloudbank-NOC sign-off settings of both revisions
 
-design = "design.json"
+# The design, its synthesized netlist and the guardian bench are set in each configuration, because the
+# fixed revisions read the patched copy of make fix-src.
 patience = 4
-
-[files]
-synth = "build/flow/synth.v"
 
 # layout decks
 [decks]
@@ -18,14 +16,6 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-# guardian count past saturation: one run of about 212,000 cycles, kept out of the bench and so out of
-# gatesim, which repeats every bench run eight times on the netlists
-[[extra_bench]]
-top = "cbn_tb"
-files = ["model/cbn_model_pkg.sv", "tb/cbn_tb_map_pkg.sv", "tb/cbn_tb.sv"]
-inc = ["tb"]
-plusargs = ["+test=guard_saturation"]
 
 # own checks, each seen to fail on a planted fault
 [[fault]]

@@ -2,6 +2,9 @@
 
 include = ["signoff/cloudbank_noc_eco.limits.toml", "signoff/cloudbank_noc.common.toml", "signoff/cloudbank_noc.power.toml"]
 
+# the frozen RTL and its synthesis
+design = "design.json"
+
 # ECO revision: the base's final database repaired for the tightened limits (make eco-revision). The
 # frozen netlist is the base's synthesis, which equiv compares with the final netlist.
 [vars]
@@ -9,6 +12,7 @@ eco_build = "build/eco"        # signoff run ... -D eco_build=FOLDER for another
 eco_start = "build/flow/final.odb"
 
 [files]
+synth = "build/flow/synth.v"
 odb = "$eco_build/final.odb"
 gds = "$eco_build/final.gds"
 
@@ -36,3 +40,11 @@ vars = { CBN_MODE = "shift" }
 figure = "eco_cells_changed"
 value = "cells_added + cells_resized + cells_moved"
 max = 4281
+
+# guardian count past saturation: one run of about 212,000 cycles, kept out of the bench and so out of
+# gatesim, which repeats every bench run eight times on the netlists
+[[extra_bench]]
+top = "cbn_tb"
+files = ["model/cbn_model_pkg.sv", "tb/cbn_tb_map_pkg.sv", "tb/cbn_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=guard_saturation"]
