@@ -5,7 +5,7 @@ DESIGN := cloudbank_noc
 CONFIG := signoff/$(DESIGN).toml
 BUILD := build
 
-.PHONY: all ci ci-signoff ci-fix ci-flow bench early early-ci xprop views-cases scan-inputs-cases layer-rc-cases eco-checks-cases power-feeds power-feeds-check signoff signoff-fix-base signoff-fix-eco signoff-101 signoff-base clean
+.PHONY: all ci ci-signoff ci-fix ci-flow bench early early-ci xprop views-cases scan-inputs-cases layer-rc-cases eco-checks-cases liberty-arcs-cases power-feeds power-feeds-check signoff signoff-fix-base signoff-fix-eco signoff-101 signoff-base clean
 
 all: views scan-sim scan-func
 
@@ -41,6 +41,10 @@ layer-rc-cases:
 eco-checks-cases:
 	tests/cases/eco_checks_cases.sh
 
+# the Liberty arc comparison of the fixed revisions' views, on small equal, moved and broken models
+liberty-arcs-cases:
+	tests/cases/liberty_arcs_cases.sh
+
 # IR feed points of both sign-off configurations, on the core of the frozen outline: 4,611.84 x 1,152.90 um
 # inside margins of 4.8 and 7.56 um (design plan, "RTL freeze")
 POWER_FEEDS ?= signoff/cloudbank_noc.power.toml
@@ -67,7 +71,7 @@ ci-signoff:
 ci-fix: fix-src
 	signoff run signoff/cloudbank_noc_fix.toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/ci-fix
 
-ci-flow: xprop views-cases scan-inputs-cases layer-rc-cases eco-checks-cases power-feeds-check early-ci
+ci-flow: xprop views-cases scan-inputs-cases layer-rc-cases eco-checks-cases liberty-arcs-cases power-feeds-check early-ci
 
 # constraints and the legalized global placement, as continuous integration judges them
 early-ci: place-ci

@@ -204,3 +204,64 @@ All six tests pass on the RTL of commit 0faf2a6, which made the fixes for P2, P3
 already kept those rules. Each of them was seen to fail
 once on a copy of the RTL with the rule removed (the swap adopted at any old boundary, the check result kept across a
 swap, the counter incremented at every message start). Those copies are not part of the repository.
+
+Review of the reset-count change
+--------------------------------
+
+The plan of release 1.1 (the design plan, "Release 1.1: reset-count functional ECO") makes ``NOC_RESETS`` change in
+the ``clk_host`` cycle in which ``NOC_UP`` first reads 1 (cycle R) and refuses every ``RING_CMD`` judged there, as a
+functional ECO on both released databases. Its review found four faults, and the plan was fixed for each before the
+change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 29 16 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R13
+     - The base's own post-route ECO round, run again on the base with the change, repairs setup and hold to
+       0.05 ns without pin-swap or buffer-removal limits. The base ended below that on paths the change never
+       touches (setup +0.037 ns into the dispatcher, hold +0.040 ns at ``host0_haddr[11]``), so the round would
+       resize, swap, remove and add cells there, and the frozen placement and the change's cell goal would fail.
+     - serious
+     - Each fixed database is extracted and measured first at its revision's limits and margins, on the paths and
+       nets that the change touched. A repair runs only where these miss, on the change's nets and cells alone,
+       with everything else held and no pin swap or buffer removal.
+     - ``make fix-base`` and ``make fix-eco`` (measurement before and after), the frozen check with placement kept
+       and the change's own cell goal in ``signoff/cloudbank_noc_fix.toml`` and ``cloudbank_noc_eco_fix.toml``
+     - open until both sign-off runs land
+   * - R14
+     - On a send event port, a NoC release makes ``NOC_UP`` first read 1 in R. A ``RING_CMD`` with the new count
+       judged in R was refused by release 1.0.1, because the register still held the old count. Had reads shown
+       the new count in R with the old refusal rule, it would be accepted, while "everything else unchanged" asks
+       for a refusal, and the frozen bench did not check that case.
+     - moderate
+     - Every ``RING_CMD`` judged in R is refused, whatever count it carries, and ``NBW`` and ``RING`` reads in R
+       return the new count (interface specification, "The rise of ``NOC_UP``").
+     - ``resets`` with the bench patch (both counts refused in R, both reads return the new count, all four hosts)
+     - passes on the patched RTL (commit 7fd8959)
+   * - R15
+     - The plan described the defect on a receive ring. There the ring is empty in R, so a release is refused
+       already, and a bench change written from that description passes on release 1.0.1. The acceptance is on a
+       send ring: ``RING_CMD`` with the old count in R moves the host write pointer from 0 to 1, and the next slot
+       sends entry 0, which holds a message from before the reset.
+     - moderate
+     - The defect is described as a send ring sending a stale entry, and the bench patch tests the send port of
+       the NoC-up edge test.
+     - ``resets`` with the bench patch, and the Murphi model ``ring_send`` with its planted 1.0.1 fault
+     - fails on the frozen RTL (12 errors, all in R), passes on the patched RTL (commit 7fd8959); the model
+       catches the planted fault (commit 43e2b73)
+   * - R16
+     - The plan kept a fallback of adding a register. A new flip-flop adds a ``clk_host`` sink, which the frozen
+       ``clock_tree`` item compares, and a new scan flop re-stitches a chain.
+     - moderate
+     - The fallback is removed. The change reuses the next-state value of ``noc_resets`` and the
+       ``noc_down_seen`` register, so it adds no register, clock sink or scan flop.
+     - the frozen check with ``clock_tree`` kept, and the scan shift simulation through all eight chains of each
+       fixed revision
+     - open until both sign-off runs land

@@ -508,6 +508,83 @@ The hold margin stays at 0.03 ns. On run ``e03``'s database, with the constraint
 the flow gives +0.0227 ns on the worst hold path and sign-off +0.0199 ns, so 3 ps of the margin is
 the difference of the two extractions.
 
+Reset-count change
+------------------
+
+Release 1.1 carries a functional change of the host interfaces (interface specification, "The rise of
+``NOC_UP``"), made as an ECO on both released databases rather than a new implementation. The frozen RTL stays in
+``rtl/``, and ``eco/fix/reset_count.patch`` holds the change. ``make fix-src`` applies it, with the bench patch, to a
+copy in ``build/fix/src`` and writes ``build/fix/design.json`` for that copy. ``make fix-synth`` synthesizes the copy
+with the unchanged synthesis script into ``build/fix/flow/synth.v``, the netlist that sign-off's equivalence check
+compares the fixed revisions with.
+
+=====================  ====================================  ==============================================
+Target                 Start database                        Result
+=====================  ====================================  ==============================================
+``make fix-base``      base final (``build/flow``)           ``build/fix_base/final.odb``, ``.v``, ``.gds``
+``make fix-eco``       ECO revision final (``build/eco``)    ``build/fix_eco/final.odb``, ``.v``, ``.gds``
+=====================  ====================================  ==============================================
+
+Netlist change
+~~~~~~~~~~~~~~
+
+The change was derived from the patch by hand, because the two synthesized netlists cannot be compared gate for
+gate. ABC maps each interface's AHB unit afresh, and the patched synthesis differs from the frozen one by 110 to
+190 cells in each of the four units (87,722 cells against 87,335), almost all of them on paths the patch does not
+touch. Copying the changed registers' fan-in cones from the new netlist would replace most of each unit's
+command and read logic. The patch instead needs only what the frozen netlist already has:
+
+* The reads. Every count bit has exactly two read gates, one for ``NBW`` and one for ``RING`` data, which reach
+  only ``hrdata``. The D input of the ``noc_resets`` register already carries its next-state value, so each read
+  gate's pin moves from the register's output to its D net. That is eight pins and no cell per interface.
+* The refusal. The gate that drives ``apply_ring`` combines the command phase, the command bit and one net that is
+  high when a ring command is refused on its port checks, ``NOC_UP`` or its count. The same net feeds the refusal's
+  response registers. A ``sg13g2_or2_1`` with ``noc_down_seen`` on that net refuses in cycle R too, and its output
+  takes every load of the net. That is one cell per interface.
+
+``eco/fix/apply.tcl`` finds these by query, not by name. The registers keep their names through the flow, so it
+starts from ``noc_resets``, ``noc_down_seen`` and ``apply_ring`` of each interface and walks the netlist, looking
+through buffers and delay cells. It stops with an error when a count bit has other than two read gates, when a
+read gate reaches any register besides ``hrdata``, or when other than one input of the ``apply_ring`` driver
+reads all four count bits. The same walk on the synthesized netlist of interface 0, with the edit applied there,
+gave a netlist that a 14-cycle bounded check from reset in Yosys (``sat -seq 14`` on a miter) found equal to the
+patched synthesis at every output, while the unedited netlist differs from it within that depth. That check was a
+scratch run and is not part of the flow.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+Each new gate goes next to the gate that it drives. The nearest run of abutting fill cells in one row that is wide
+enough is removed, and the gate takes its left end, so no start cell moves. ``cbn_eco_legalize`` then runs the
+detailed placer with every start cell locked, and the touched nets are routed again through
+``flow/eco_route.tcl``, which also places fill cells in what is left of the removed runs. The stage writes a
+database after the edit (``fix_1_edited.odb``), after legalization (``fix_1_placed.odb``) and after routing
+(``fix_1.odb``), with the list of touched nets (``fix_1_nets.txt``).
+
+Measurement and repair
+~~~~~~~~~~~~~~~~~~~~~~
+
+The base's own post-route ECO round is not run again, because its 0.05 ns margins would edit paths that run
+``f05`` left between +0.037 and +0.05 ns and that the change never touches. Instead the start and each fixed round
+are extracted and measured by ``eco/measure.tcl`` at the revision's limits. The start's figures are printed for the
+record. On a fixed round, every path through a touched net must keep 0.03 ns of setup and hold slack at both
+corners, and every touched net must stay 10% under the revision's transition limit, which are the ECO revision's
+margins (see "ECO revision margins"). The base revision uses the same margins on the change's own nets, although
+its start keeps only the bare limits elsewhere. ``eco/fix/base.sdc`` names the base's transition limit for the
+measurement.
+
+Only where a round misses does ``eco/fix/repair.tcl`` run. It holds every net and cell but the touched nets and the
+new gates, and repairs with no pin swap and no buffer removal, so a start cell is never resized, swapped or
+removed.
+
+Cell goal
+~~~~~~~~~
+
+Each fixed configuration bounds the cells added, resized or moved. The change itself adds four gates and moves no
+cell, and it touches eleven nets in each interface: four D nets and four output-side nets of the count registers,
+the refusal net, the new gate's output and the ``noc_down_seen`` net. Allowing one antenna diode or repair
+buffer on each of these 44 nets gives a goal of 48 cells.
+
 Floorplan
 ---------
 
