@@ -1,6 +1,37 @@
 Cloudbank-NOC releases
 ======================
 
+A release of ``cloudbank_noc`` is one commit from which ``make signoff`` rebuilds both revisions, the base and the ECO
+revision, with their views. Its release run is that build from a fresh clone into an empty build folder, followed by
+``signoff run --release`` on both sign-off configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 12 20 50
+
+   * - Release
+     - Commit
+     - Base revision
+     - ECO revision
+     - Build and release bars
+   * - 1.0
+     - ``6edac7b``
+     - run ``f05``
+     - run ``e03`` (margins thin: 0.7999 ns, +0.020 ns)
+     - run ``r01``: ``make signoff FLOW_THREADS=10 ECO_THREADS=6 SIGNOFF_ARGS="-j 8"`` exit 0 in 5 h 51 min, both
+       SIGNED OFF, ``--release`` SIGNOFF PASS on both configurations
+   * - 1.0.1
+     - ``314e079``
+     - run ``f05``
+     - run ``e04``
+     - run ``r02``: ``make signoff`` (no arguments) exit 0 in 4 h 51 min, both SIGNED OFF, ``--release`` SIGNOFF
+       PASS on both configurations
+
+Release 1.0.1 corrects release 1.0 with the ECO revision's margins, one source for the settings of both sign-off
+configurations, generated IR feed points, build defaults that rebuild the release, coverage in CI and two new tests.
+Each release below lists its contents, with the SHA-256 of the view files of run ``r01`` for release 1.0 and of
+run ``r02`` for release 1.0.1.
+
 Release 1.0
 -----------
 
@@ -107,7 +138,8 @@ Run ``r01`` at commit ``6edac7b``:
 The four-state reset check passed once on the shared RTL. The figures (setup +0.037 ns and hold +0.040 ns in the
 base, setup +0.024 ns, hold +0.020 ns at 60 ps and worst slew 0.7999 ns in the ECO revision, 772 cells of the
 ECO's budget of 4,281, IR drop 0.124% and 0.122% on VDD, DRC 0, LVS 11 of 11) are those of runs ``f05`` and
-``e03``, which ``r01`` reproduced; the README's targets table gives them all.
+``e03``, which ``r01`` reproduced. The README's targets table gives the base revision's, and ``runs/e03.rst``
+and ``runs/r01.rst`` give the ECO revision's.
 
 Open
 ~~~~
@@ -125,7 +157,8 @@ bare ``make signoff`` from a fresh clone of ``314e079`` into an empty build fold
 SIGNOFF PASS on each configuration, in ``make signoff`` and with the release bars, and each revision's own checks
 passing. ``.ci/run`` passed on a clean clone of ``314e079`` with an empty ``HOME`` in 6 minutes 58 seconds.
 
-The commits after ``314e079`` change only documents (this note, the README) and the run records in ``runs/``.
+The commits from ``314e079`` to ``e4e2191`` changed only documents (this note, the README) and the run records in
+``runs/``. The reset-count change was begun after ``e4e2191`` and is not part of release 1.0.1.
 
 Contents
 ~~~~~~~~

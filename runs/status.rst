@@ -1,0 +1,71 @@
+Run status
+==========
+
+The base revision of ``cloudbank_noc`` is signed off by run ``f05`` and the ECO revision by run ``e04``. Each run's
+main figures are in ``runs/runs.csv``, and the figures of the recorded sign-off run of each revision in
+``runs/signoff.csv``. The worst paths of a sign-off run (``runs/*_paths.txt``) are written by
+``scripts/worst_paths.py``.
+
+Run records
+-----------
+
+=======================  ===================  ======================  ==============================================================
+Record                   Runs                 Commits                 Subject
+=======================  ===================  ======================  ==============================================================
+``p01.rst``              ``p01``              ``31c8da0``             First placement of the full RTL, stopped in ``repair_design``
+``p02.rst``              ``p02``              ``31c8da0``             Full RTL placed at ``PORTS = 16``, timing far from the periods
+``p03.rst``              ``p03``, ``p03r``    ``5297e39``             Synthesis without the generic ABC pass, ``PORTS = 8``
+``size.rst``             ``p01``, ``p03``     ``31c8da0``,            Size at the first synthesis and the choice of ``PORTS``
+                                              ``5297e39``
+``p04.rst``              ``p04``              ``c7a5d6e``             Shorter receive, time-base and dispatch paths, setup repair at
+                                                                      placement
+``c01.rst``              ``c01``              ``c7a5d6e``             First clock trees on the ``p04`` placement
+``f01.rst``              ``f01``              ``0faf2a6``             First full pass, scan chains to GDS
+``f02.rst``              ``f02``              ``7b92b8e``,            Clean ``make`` to GDS with the post-route ECO
+                                              ``bab8346``
+``f03.rst``              ``f03``              ``f3127e9`` to          Flow estimates fitted to the extraction, and a two-round ECO
+                                              ``d8b03b7``
+``e01.rst``              ``e01``              ``c7f8441``             ECO revision trial on ``f03``'s final database
+``f04.rst``              ``f04``, ``t04``     ``1966a65``,            Closing the base revision (sign-off failed on ``clocks``,
+                                              ``48ac248``,            ``electrical`` open)
+                                              ``e1498a9``
+``f05.rst``              ``f05``, ``t05``,    ``d58d6b8``,            Base revision signed off
+                         ``t06``              ``30eaa5c``
+``f05_eco_wires.rst``    ``f05``              ``d58d6b8``             Wires of the nets repaired in ``f05``'s ECO stage
+``e03.rst``              ``e03``, ``e02``     ``30eaa5c``,            ECO revision signed off, the one of release 1.0
+                                              ``f5bd8d2``,
+                                              ``d58d6b8``
+``r01.rst``              ``r01``              ``6edac7b``             Release 1.0 build
+``e04.rst``              ``e04``              ``71bd62f``,            ECO revision with margins, signed off
+                                              ``4c529ca``
+``b05.rst``              ``b05``, ``e05``     ``744f3fa``,            Both ECOs rebuilt with the shared rerouting file
+                                              ``3db4ad3``
+``r02.rst``              ``r02``              ``314e079``             Release 1.0.1 build
+=======================  ===================  ======================  ==============================================================
+
+Reproduced figures
+------------------
+
+The base revision's figures in the README come from run ``f05`` (flow from commit ``d58d6b8``, sign-off at
+``30eaa5c``), which release 1.0's run ``r01`` and release 1.0.1's run ``r02`` reproduced. The ECO revision's come
+from run ``e04`` (``make eco-revision`` at ``71bd62f`` on ``f05``'s final database, sign-off at ``4c529ca``), which
+run ``r02`` reproduced. Release 1.0's ECO revision is run ``e03``'s, whose figures are in ``runs/e03.rst`` and
+``runs/r01.rst``.
+
+Shared ECO rerouting
+--------------------
+
+Up to release 1.0.1, the only change after run ``f05`` to a flow stage's input moved the post-route ECO's
+rerouting into ``flow/eco_route.tcl`` (commit ``744f3fa``). Run ``b05`` ran the base's ECO stage and finishing again
+with it and wrote a database identical to ``f05``'s. Run ``e05`` rebuilt the ECO revision with the same file and got
+``e04``'s databases. The base's whole sign-off on ``f05``'s database with the shared configuration, at ``3db4ad3``,
+ended SIGNOFF PASS with the record check passing (``runs/b05.rst``).
+
+RTL changes after freeze
+------------------------
+
+The RTL is frozen at commit ``0faf2a6``, and the *Cloudbank-NOC design plan*, section RTL freeze, gives the figures
+of the frozen netlist. After freeze an RTL change needs a reason from a report, a review or a failing test, named in
+its commit. One change has been made in ``rtl/`` since. The dispatcher reads the time's low bits from its own copy
+of the time register (commit ``971fdff``), because the shared register was placed a millimetre away and its path was
+the worst func path of run ``f03`` (+0.009 ns).
