@@ -255,16 +255,11 @@ Each kind is taken in cycles 1 to 4 after the release. To reach cycle 1 with an 
 is placed in the cycle of the release itself. The ``NBW`` reads add four NoC resets and 250 ``clk_noc`` cycles to
 the run (13,835 cycles in all).
 
-To run it on the patched RTL, build the copy and run the bench on it:
-
-.. code-block:: text
-
-   scripts/fix_sources.sh /var/cache/cloudbank_noc/tbh/fix
-   BENCH_SRC=/var/cache/cloudbank_noc/tbh/fix/src BENCH_BUILD=/var/cache/cloudbank_noc/tbh/fix/build tb/run_bench.sh
-
-For release 1.0.1's RTL (``rtl/``, unchanged since commit 314e079) copy ``rtl/``, ``model/`` and ``tb/`` to a
-folder, apply only the bench patch with ``patch -d FOLDER -p1 < eco/fix/bench_reset_count.patch`` and pass the
-folder as ``BENCH_SRC``. Each build took 13 s to 15 s with Verilator 5.046.
+To run it on the patched RTL, ``make fix-bench`` builds the copy in ``build/fix/src`` and runs the bench on it
+(``tb/run_bench.sh`` with ``BENCH_SRC``). For release 1.0.1's RTL (``rtl/``, unchanged since commit 314e079), copy
+``rtl/``, ``model/`` and ``tb/`` to a folder, apply only the bench patch with
+``patch -d FOLDER -p1 < eco/fix/bench_reset_count.patch`` and pass the folder as ``BENCH_SRC``. Each build took 13 s
+to 15 s with Verilator 5.046.
 
 ================================  =========================  ====================  =====================
 Bench                             RTL                        ``resets``            Twelve runs
@@ -290,9 +285,16 @@ host 0:
    BENCH FAIL with 12 errors
 
 On the patched RTL the same lines show the new count in cycle 2 (15 in ``RING``, 3 in ``NBW``) and a refusal of
-both commands on every host. The release 1.0.1 bench passes there too, because it leaves R unchecked. Only
-``tb/run_bench.sh`` was run with the patches. Sign-off's ``bench``, ``coverage``, ``mutants`` and ``gatesim``
-checks and the four-state reset check have not been run on the patched sources.
+both commands on every host. The release 1.0.1 bench passes there too, because it leaves R unchecked.
+
+Sign-off's function checks were then run on the patched copy with ``signoff/cloudbank_noc_fix.toml``
+(``--only lock,design,bench,mutants,coverage -j 4``, the checks that ``make ci-fix`` runs, at commit 5e53079 with the
+patches of commits a26585b and 7fd8959). All five passed. The bench gave 5,625 words per 1,000 cycles and a slot
+latency of 6, as on the frozen RTL. Mutants caught 29 of 30 and 19 of 20 in control logic (28 of 30 by the bench
+alone, which binds at a release), and coverage was 97.98% of lines and 94.96% of branches (94.8% by the bench
+alone). The two survivors are the two of the frozen RTL (``underrun`` stuck at 0 in the flush of queue 1, and
+``command_line`` of guardian 4 never reset). Gate simulation and the four-state reset check on the patched RTL run
+with each fixed revision's sign-off.
 
 Netlists and scan
 ~~~~~~~~~~~~~~~~~

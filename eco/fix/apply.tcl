@@ -229,6 +229,16 @@ for {set host 0} {$host < 4} {incr host} {
     }
   }
   if {$refuse_net eq "NULL"} { error "fix: host $host: no input of [$driver getName] reads the count" }
+
+  # Go back through buffers, which can split the net's loads between the command gate and the response
+  while 1 {
+    set source NULL
+    foreach iterm [$refuse_net getITerms] {
+      if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+    }
+    if {$source eq "NULL" || ![cbn_fix_is_buffer $source]} break
+    set refuse_net [[$source findITerm A] getNet]
+  }
   set down_seen [cbn_fix_register $host {noc_down_seen$_DFFE_PN0P_}]
   set gate [odb::dbInst_create $block $or_master cbn_fix_ring_refuse_$host]
   set gated_net [odb::dbNet_create $block cbn_fix_ring_refuse_net_$host]
@@ -243,7 +253,13 @@ for {set host 0} {$host < 4} {incr host} {
   [$gate findITerm A] connect $refuse_net
   [$gate findITerm B] connect [[$down_seen findITerm Q] getNet]
   [$gate findITerm X] connect $gated_net
-  puts "fix: host $host: [$refuse_net getName] (driven into [$driver getName]) ORed with noc_down_seen by\
+  set reached [cbn_fix_registers_after $gated_net]
+  foreach name {apply_ring hresp hreadyout error_counted} {
+    if {[lsearch -glob $reached "*u_ahb/$name\$*"] < 0} {
+      error "fix: host $host: the gated refusal does not reach $name"
+    }
+  }
+  puts "fix: host $host: [$refuse_net getName] (read by [$driver getName]) ORed with noc_down_seen by\
     [$gate getName] into [llength $loads] loads"
   cbn_fix_place_beside $gate $driver
   lappend fix_cells $gate
