@@ -538,15 +538,26 @@ command and read logic. The patch instead needs only what the frozen netlist alr
   only ``hrdata``. The D input of the ``noc_resets`` register already carries its next-state value, so each read
   gate's pin moves from the register's output to its D net. That is eight pins and no cell per interface.
 * The refusal. The gate that drives ``apply_ring`` combines the command phase, the command bit and one net that is
-  high when a ring command is refused on its port checks, ``NOC_UP`` or its count. The same net feeds the refusal's
-  response registers. A ``sg13g2_or2_1`` with ``noc_down_seen`` on that net refuses in cycle R too, and its output
-  takes every load of the net. That is one cell per interface.
+  high when a ring command is refused on its port checks, ``NOC_UP`` or its count. The same net reaches the
+  refusal's response registers (``hresp``, ``hreadyout``, ``error_counted`` and ``phase``). Inside the AHB unit,
+  ``NOC_UP`` enters that net's logic at exactly one gate pin, where the refusal takes it as its own term. A
+  ``sg13g2_nor2b_1`` there gives ``NOC_UP`` and not ``noc_down_seen`` in its place, which refuses in cycle R too.
+  That is one cell per interface. Both of its inputs come from registers, so it stays off the port-check paths,
+  which are the late ones into the refusal.
+
+A first version put an OR gate with ``noc_down_seen`` on the refusal net itself. On the routed database of the
+base (before its ECO stage) that added 0.44 to 0.61 ns on the path from the address register through the ring
+pointers to ``hresp`` and ``hreadyout``, which left setup at -0.077 and -0.090 ns in interfaces 2 and 3 at the
+slow corner, because the OR gate took the refusal net's long wire behind a ``sg13g2_nand3_1`` with a 0.77 ns
+transition. That trial also showed that the resizer can split the refusal net's loads behind a buffer, so the stage
+works from the net's source, before any buffer.
 
 ``eco/fix/apply.tcl`` finds these by query, not by name. The registers keep their names through the flow, so it
 starts from ``noc_resets``, ``noc_down_seen`` and ``apply_ring`` of each interface and walks the netlist, looking
 through buffers and delay cells. It stops with an error when a count bit has other than two read gates, when a
-read gate reaches any register besides ``hrdata``, or when other than one input of the ``apply_ring`` driver
-reads all four count bits. The same walk on the synthesized netlist of interface 0, with the edit applied there,
+read gate reaches any register besides ``hrdata``, when other than one input of the ``apply_ring`` driver reads
+all four count bits, when that net misses one of the response registers, or when ``NOC_UP`` enters its logic in the
+AHB unit at other than one pin, or through a gate that reaches any other register. The same walk on the synthesized netlist of interface 0, with the edit applied there,
 gave a netlist that a 14-cycle bounded check from reset in Yosys (``sat -seq 14`` on a miter) found equal to the
 patched synthesis at every output, while the unedited netlist differs from it within that depth. That check was a
 scratch run and is not part of the flow.
@@ -582,7 +593,7 @@ Cell goal
 
 Each fixed configuration bounds the cells added, resized or moved. The change itself adds four gates and moves no
 cell, and it touches eleven nets in each interface: four D nets and four output-side nets of the count registers,
-the refusal net, the new gate's output and the ``noc_down_seen`` net. Allowing one antenna diode or repair
+the ``NOC_UP`` net that loses the gated pin, the new gate's output and the ``noc_down_seen`` net. Allowing one antenna diode or repair
 buffer on each of these 44 nets gives a goal of 48 cells.
 
 Floorplan

@@ -16,13 +16,12 @@ synth = "build/fix/flow/synth.v"
 odb = "$fix_build/final.odb"
 gds = "$fix_build/final.gds"
 
-# What the change may not move. Fill cells give way where a new cell goes and are placed again after
-# routing, so they are the only start cells that may be removed.
+# What the change may not move. Fill cells give way where a new gate goes, and the frozen check does not
+# count fill cells among the start's cells, so no exception is needed for them.
 [frozen]
 start = "$fix_start"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "functional change of release 1.1 on the released base: one OR gate and eight moved read pins in each host interface, the gates placed in the space of fill cells, with no start cell moved, resized or removed"
+reason = "functional change of release 1.1 on the released base: one gate and eight moved read pins in each host interface, the gates placed in the space of fill cells, with no start cell moved, resized or removed"
 
 # timing modes
 [[mode]]

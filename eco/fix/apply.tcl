@@ -101,6 +101,25 @@ proc cbn_fix_registers_before {net} {
   return [dict keys $found]
 }
 
+# Logic cells in the fan-in of a net, up to the registers
+proc cbn_fix_cells_before {net} {
+  set seen [dict create]
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[cbn_fix_is_register $inst] || [dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend nets [$input getNet] }
+      }
+    }
+  }
+  return $seen
+}
+
 # Free a place for a new cell next to a cell that it drives
 #
 # Fill cells are the only start cells that give way. The nearest run of abutting fill cells in one row that is
@@ -157,7 +176,7 @@ proc cbn_fix_place_beside {inst target} {
 cbn_eco_snapshot
 global_route -start_incremental
 
-set or_master [$db findMaster sg13g2_or2_1]
+set gate_master [$db findMaster sg13g2_nor2b_1]
 set fix_cells {}
 for {set host 0} {$host < 4} {incr host} {
 
@@ -198,8 +217,11 @@ for {set host 0} {$host < 4} {incr host} {
   # Refuse every ring command in the rise cycle
   #
   # The gate that drives apply_ring combines the phase, the command bit and one net that is high when the
-  # command is refused on its port checks, NOC_UP or its count. An OR with noc_down_seen on that net refuses
-  # in the rise cycle too. The net also reaches the refusal's response registers, which must see the same.
+  # command is refused on its port checks, NOC_UP or its count, and the same net reaches the response registers.
+  # NOC_UP enters that net's logic in the AHB unit at one pin, where the refusal takes it as its own term (the
+  # ring pointers behind the port checks read it too). NOC_UP there is replaced by NOC_UP and not noc_down_seen,
+  # which refuses in the rise cycle too. Both inputs of the new gate come from registers, so it stays off the late
+  # port-check paths into the refusal.
   set apply_ring [cbn_fix_register $host {apply_ring$_DFF_PN0_}]
   set driver_net [[$apply_ring findITerm D] getNet]
   while 1 {
@@ -229,8 +251,6 @@ for {set host 0} {$host < 4} {incr host} {
     }
   }
   if {$refuse_net eq "NULL"} { error "fix: host $host: no input of [$driver getName] reads the count" }
-
-  # Go back through buffers, which can split the net's loads between the command gate and the response
   while 1 {
     set source NULL
     foreach iterm [$refuse_net getITerms] {
@@ -239,29 +259,43 @@ for {set host 0} {$host < 4} {incr host} {
     if {$source eq "NULL" || ![cbn_fix_is_buffer $source]} break
     set refuse_net [[$source findITerm A] getNet]
   }
-  set down_seen [cbn_fix_register $host {noc_down_seen$_DFFE_PN0P_}]
-  set gate [odb::dbInst_create $block $or_master cbn_fix_ring_refuse_$host]
-  set gated_net [odb::dbNet_create $block cbn_fix_ring_refuse_net_$host]
-  set loads {}
-  foreach iterm [$refuse_net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $gated_net
-  }
-  [$gate findITerm A] connect $refuse_net
-  [$gate findITerm B] connect [[$down_seen findITerm Q] getNet]
-  [$gate findITerm X] connect $gated_net
-  set reached [cbn_fix_registers_after $gated_net]
+  set reached [cbn_fix_registers_after $refuse_net]
   foreach name {apply_ring hresp hreadyout error_counted} {
     if {[lsearch -glob $reached "*u_ahb/$name\$*"] < 0} {
-      error "fix: host $host: the gated refusal does not reach $name"
+      error "fix: host $host: the refusal net [$refuse_net getName] does not reach $name"
     }
   }
-  puts "fix: host $host: [$refuse_net getName] (read by [$driver getName]) ORed with noc_down_seen by\
-    [$gate getName] into [llength $loads] loads"
-  cbn_fix_place_beside $gate $driver
+  set cone [cbn_fix_cells_before $refuse_net]
+  set up [$block findInst [format {g_comm_if\[%d\].u_comm_if/noc_up$_DFF_PN0_} $host]]
+  if {$up eq "NULL"} { error "fix: host $host: the noc_up register is not found" }
+  set up_pins {}
+  set unit [format {g_comm_if\[%d\].u_comm_if/u_ahb/} $host]
+  foreach iterm [cbn_fix_leaf_loads [[$up findITerm Q] getNet]] {
+    set name [[$iterm getInst] getName]
+    if {[dict exists $cone $name] && [string first $unit $name] == 0} { lappend up_pins $iterm }
+  }
+  if {[llength $up_pins] != 1} {
+    error "fix: host $host: NOC_UP enters the refusal at [llength $up_pins] pins, expected 1"
+  }
+  set up_pin [lindex $up_pins 0]
+  set target [$up_pin getInst]
+  foreach name [cbn_fix_registers_after [cbn_fix_output $target]] {
+    if {![regexp {u_ahb/(apply_ring|phase\\\[[0-9]+\\\]|hresp|hreadyout|error_counted)\$} $name]} {
+      error "fix: host $host: [$target getName] also reaches $name"
+    }
+  }
+  set down_seen [cbn_fix_register $host {noc_down_seen$_DFFE_PN0P_}]
+  set up_net [$up_pin getNet]
+  set gate [odb::dbInst_create $block $gate_master cbn_fix_ring_refuse_$host]
+  set gated_net [odb::dbNet_create $block cbn_fix_ring_refuse_net_$host]
+  $up_pin disconnect
+  $up_pin connect $gated_net
+  [$gate findITerm A] connect [[$down_seen findITerm Q] getNet]
+  [$gate findITerm B_N] connect $up_net
+  [$gate findITerm Y] connect $gated_net
+  puts "fix: host $host: NOC_UP at [$target getName]/[[$up_pin getMTerm] getName] in the logic of\
+    [$refuse_net getName] (read by [$driver getName]) gated with noc_down_seen by [$gate getName]"
+  cbn_fix_place_beside $gate $target
   lappend fix_cells $gate
 }
 
