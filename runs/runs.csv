@@ -77,3 +77,7 @@ r02,314e079,base sign-off func slow setup / fast hold (bare make signoff from a 
 r02,314e079,base sign-off shift (extracted),1.140,,0.040,,,
 r02,314e079,ECO revision sign-off func slow setup / fast hold at 60 ps (make signoff; equal to e04; SIGNOFF PASS; release bars PASS),0.041,0.000,0.030,0 edges,0,3379867
 r02,314e079,ECO revision sign-off shift (extracted),1.080,,0.030,,,
+g01,e4e2191,base rebuilt on a new machine (make eco views eco-views from a clean clone; final.odb and final.v equal f05's),,,,,,
+xb1,af036d0,base with the reset-count change: extracted by the flow (round 1; 4 cells added; clean on the change),,,,,,
+xb1,af036d0,base with the reset-count change: sign-off func slow setup / fast hold (SIGNOFF PASS),0.037,0.000,0.040,0 edges,0,
+xb1,af036d0,base with the reset-count change: sign-off shift (extracted),1.140,,0.040,,,
