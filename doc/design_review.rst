@@ -234,7 +234,8 @@ change was made.
        with everything else held and no pin swap or buffer removal.
      - ``make fix-base`` and ``make fix-eco`` (measurement before and after), the frozen check with placement kept
        and the change's own cell goal in ``signoff/cloudbank_noc_fix.toml`` and ``cloudbank_noc_eco_fix.toml``
-     - open until both sign-off runs land
+     - passes: runs ``xb1`` and ``xe1`` measured clean without a repair, 4 cells added and none moved, resized or
+       removed, frozen check and goal pass (commit af036d0)
    * - R14
      - On a send event port, a NoC release makes ``NOC_UP`` first read 1 in R. A ``RING_CMD`` with the new count
        judged in R was refused by release 1.0.1, because the register still held the old count. Had reads shown
@@ -264,4 +265,5 @@ change was made.
        ``noc_down_seen`` register, so it adds no register, clock sink or scan flop.
      - the frozen check with ``clock_tree`` kept, and the scan shift simulation through all eight chains of each
        fixed revision
-     - open until both sign-off runs land
+     - passes: frozen check with ``clock_tree`` kept and 8 of 8 chains shift in runs ``xb1`` and ``xe1``
+       (commit af036d0)

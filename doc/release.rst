@@ -317,3 +317,90 @@ Open
 ~~~~
 
 The open list is the README's (section Open items) and is kept nowhere else.
+
+Release 1.1 (in preparation)
+----------------------------
+
+Release 1.1 carries the reset-count change (interface specification, "The rise of ``NOC_UP``") on both revisions of
+release 1.0.1, as a functional ECO on their final databases. It is not yet released: no commit has been named the
+release, and its release build (one bare ``make signoff`` from a fresh clone, then ``signoff run --release`` on
+each configuration) has not been run. What follows is what the development runs have shown.
+
+Changes from 1.0.1
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - RTL
+     - ``eco/fix/reset_count.patch`` on the locked ``rtl/``: ``NBW`` and ``RING`` reads return the count register's
+       next-state value, and every ``RING_CMD`` judged in the rise cycle of ``NOC_UP`` is refused
+   * - Bench
+     - ``eco/fix/bench_reset_count.patch``: the ``resets`` run checks the rise cycle on all four hosts. It fails on
+       release 1.0.1's RTL and passes on the patched RTL (``doc/verification.rst``, "The rise of ``NOC_UP``")
+   * - Models
+     - ``model/ring_send.m``, a send event ring with the count and the up flag seen in separate steps, and the 1.0.1
+       behaviour as a planted fault that ``make model-faults`` catches (``doc/model.rst``)
+   * - Layout
+     - ``make fix-base`` and ``make fix-eco``: one ``sg13g2_nor2b_1`` and eight moved read pins in each host
+       interface, measured by extraction before and after (``doc/flow.rst``, "Reset-count change")
+   * - Sign-off
+     - ``signoff/cloudbank_noc_fix.toml`` and ``cloudbank_noc_eco_fix.toml`` with the locked limits of the fixed
+       revisions, the patched design and synthesis, a frozen check that keeps placement and the clock tree, and a
+       goal of 48 changed cells. The design, its netlist and the guardian bench moved out of the shared settings
+   * - Build
+     - ``make signoff`` builds and signs off the two fixed revisions, with release 1.0.1's databases built first as
+       their starts; ``make signoff-101`` signs off the 1.0.1 pair as before. CI also runs the function checks on the
+       patched copy (``make ci-fix``)
+   * - Views
+     - ``make fix-base-views`` and ``fix-eco-views``, with the LEF and pin order compared with release 1.0.1's and
+       the moved Liberty arcs listed (``scripts/liberty_arcs.py``)
+   * - Flow
+     - ``flow/eco_extract.tcl`` and ``eco/measure.tcl`` share one worst-endpoint report (``cbn_report_worst`` in
+       ``flow/extract.tcl``)
+
+Development runs
+~~~~~~~~~~~~~~~~
+
+Run ``g01`` rebuilt release 1.0.1's databases from a clean clone of ``e4e2191`` on a new machine (``make eco views
+eco-views``, exit 0 in 4 hours 12 minutes beside other work). Its base and ECO revision ``final.odb`` and
+``final.v`` have the SHA-256 of runs ``f05`` and ``e04``, and every view file has run ``r02``'s sum but for the
+dated GDS and SPEF files. Runs ``xb1`` and ``xe1`` applied the change to them and signed each result off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - 
+     - Base with the change, run ``xb1``
+     - ECO revision with the change, run ``xe1``
+   * - Start
+     - ``g01``'s base, equal to ``f05``
+     - ``g01``'s ECO revision, equal to ``e04``
+   * - Sign-off configuration, at ``af036d0``
+     - SIGNOFF PASS, 31 checks (``--record``)
+     - SIGNOFF PASS, 31 checks (``--record``)
+   * - Own checks
+     - four-state reset check on the patched RTL, scan shift (8 chains), scan-input check, hold-buffer share 1.13%:
+       pass
+     - the same: pass
+   * - Verdict of ``scripts/signoff_revisions.sh``
+     - SIGNED OFF
+     - SIGNED OFF
+   * - Setup and hold, func
+     - +0.037 ns, +0.040 ns (as ``f05``)
+     - +0.041 ns, +0.030 ns at 60 ps (as ``e04``)
+   * - Cells added, removed, resized, moved
+     - 4, 0, 0, 0 (goal 48)
+     - 4, 0, 0, 0 (goal 48)
+   * - LEF and pin order
+     - equal to the base's
+     - equal to the ECO revision's
+
+Neither run is the release build. The bare ``make signoff`` of release 1.1 has not run, so its time is not measured.
+From the parts that ran (``g01`` 4 hours 12 minutes for both 1.0.1 revisions and their views, 44 minutes for each
+change, about 22 minutes for each sign-off), it is expected to take about 5.5 hours before the two release runs.
+

@@ -81,3 +81,7 @@ g01,e4e2191,base rebuilt on a new machine (make eco views eco-views from a clean
 xb1,af036d0,base with the reset-count change: extracted by the flow (round 1; 4 cells added; clean on the change),,,,,,
 xb1,af036d0,base with the reset-count change: sign-off func slow setup / fast hold (SIGNOFF PASS),0.037,0.000,0.040,0 edges,0,
 xb1,af036d0,base with the reset-count change: sign-off shift (extracted),1.140,,0.040,,,
+g01,e4e2191,ECO revision rebuilt on a new machine (final.odb and final.v equal e04's; views equal r02's but for dated GDS and SPEF),,,,,,
+xe1,af036d0,ECO revision with the reset-count change: extracted by the flow (round 1; 4 cells added; clean everywhere),0.041,,0.030,,,
+xe1,af036d0,ECO revision with the reset-count change: sign-off func slow setup / fast hold at 60 ps (SIGNOFF PASS),0.041,0.000,0.030,0 edges,0,
+xe1,af036d0,ECO revision with the reset-count change: sign-off shift (extracted),1.080,,0.030,,,

@@ -32,6 +32,23 @@ cloudbank_noc_eco,setup_slack_ns,0.040922
 cloudbank_noc_eco,synth_cells,87335
 cloudbank_noc_eco,timed_endpoints,88086
 cloudbank_noc_eco,wire_length_um,1.06751e+07
+cloudbank_noc_eco_fix,bench_cycles,29718
+cloudbank_noc_eco_fix,bench_slot_latency_cycles,6
+cloudbank_noc_eco_fix,bench_xbar_words_per_kcycle,5625
+cloudbank_noc_eco_fix,cell_area_um2,2.0246e+06
+cloudbank_noc_eco_fix,core_area_um2,5.31699e+06
+cloudbank_noc_eco_fix,die_area_um2,5.39793e+06
+cloudbank_noc_eco_fix,excepted_endpoints,15536
+cloudbank_noc_eco_fix,exceptions,17
+cloudbank_noc_eco_fix,fix_cells_changed,4
+cloudbank_noc_eco_fix,hold_slack_ns,0.030254
+cloudbank_noc_eco_fix,max_delays_ns,8
+cloudbank_noc_eco_fix,period_ns,8
+cloudbank_noc_eco_fix,power_mw,150.834
+cloudbank_noc_eco_fix,setup_slack_ns,0.040933
+cloudbank_noc_eco_fix,synth_cells,87722
+cloudbank_noc_eco_fix,timed_endpoints,88086
+cloudbank_noc_eco_fix,wire_length_um,1.06761e+07
 cloudbank_noc_fix,bench_cycles,29718
 cloudbank_noc_fix,bench_slot_latency_cycles,6
 cloudbank_noc_fix,bench_xbar_words_per_kcycle,5625

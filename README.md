@@ -52,6 +52,15 @@ Its whole sign-off at `4c529ca` ended SIGNOFF PASS with 31 checks, the frozen ch
 `runs/signoff.csv`.
 
 <!-- release lines, newest first -->
+**Release 1.1, in preparation: both revisions with the reset-count change, signed off in development.** The change
+(`eco/fix/reset_count.patch`, interface specification "The rise of `NOC_UP`") makes `NOC_RESETS` change in the cycle
+in which `NOC_UP` rises and refuses every `RING_CMD` judged in that cycle. It is a functional ECO of one gate and eight
+moved pins per host interface on each released database (`make fix-base`, `make fix-eco`). Run `xb1`
+([runs/xb1.rst](runs/xb1.rst)) on the base and run `xe1` ([runs/xe1.rst](runs/xe1.rst)) on the ECO revision, both at
+`af036d0` and started from run `g01`'s rebuild of `f05` and `e04`, ended SIGNOFF PASS with 31 checks, every own check
+passing, and the figures of `f05` and `e04` unchanged. Release 1.1 has no release commit or release build yet
+([doc/release.rst](doc/release.rst), "Release 1.1").
+
 **Release 1.0.1** is commit `314e079`, with the base revision of run `f05` and the ECO revision of run `e04`, rebuilt
 from a fresh clone and signed off by run `r02`. [Cloudbank-NOC releases](doc/release.rst) describes every release.
 
@@ -63,12 +72,13 @@ by `.ci/run`). Only a run of `signoff` that ends in SIGNOFF PASS signs the block
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test: sign-off's lock, design, bench, mutants and coverage checks, the flow through legalized global placement with the placement and floorplan checks and `signoff --early`, the four-state reset check, the IR feed point check, and the cases of the views, scan-input, layer RC fit and ECO checks on small good and broken inputs (`make views-cases`, `scan-inputs-cases`, `layer-rc-cases`, `eco-checks-cases`) |
+| `make ci` | the CI test: sign-off's lock, design, bench, mutants and coverage checks, the flow through legalized global placement with the placement and floorplan checks and `signoff --early`, the four-state reset check, the IR feed point check, the cases of the views, scan-input, layer RC fit, ECO and Liberty arc checks on small good and broken inputs (`make views-cases`, `scan-inputs-cases`, `layer-rc-cases`, `eco-checks-cases`, `liberty-arcs-cases`), and the function checks on the patched RTL of release 1.1 (`make ci-fix`) |
 | `make` | the flow with the ECO stage to `build/flow/final.gds`, the views in `build/views`, the scan shift simulation and the scan-input check |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `route-eco`, `finish` | the flow up to that stage, with its checks and reports ([doc/flow.rst](doc/flow.rst)) |
 | `make views`, `eco-views` | the hand-off views of the base (`build/views`) or ECO revision (`build/eco_views`, own constraints, pin order compared with the base's line for line) and their port check ([doc/integration.rst](doc/integration.rst)) |
 | `make eco-revision`, `eco`, `eco-checks` | the ECO revision from the base's final database to `build/eco/final.odb`, `final.v` and `final.gds`, in rounds measured by extraction (`make eco` builds the base first), and its checks: hold buffer area, macros and power grid against the start's |
-| `make signoff` | from a clean checkout, both revisions with their views, then `scripts/signoff_revisions.sh`: each sign-off configuration, scan shift simulation, scan-input check and hold-buffer share, the four-state reset check once, and a verdict per revision (`SIGNOFF_ARGS` goes to each `signoff` run); `make signoff-base` runs the base's alone on what is built |
+| `make signoff` | from a clean checkout, release 1.1: release 1.0.1's two revisions as starts, the change on each (`fix-base` beside the ECO revision), their views, then for each fixed revision `scripts/signoff_revisions.sh`: its sign-off configuration, the four-state reset check on the patched RTL, scan shift simulation, scan-input check, hold-buffer share and a verdict (`SIGNOFF_ARGS` goes to each `signoff` run); `make signoff-101` signs off the 1.0.1 pair, `make signoff-base` the base alone on what is built |
+| `make fix-src`, `fix-synth`, `fix-bench`, `fix-base`, `fix-eco`, `fix-base-views`, `fix-eco-views` | the reset-count change: the patched copy of `rtl/`, `model/` and `tb/` with its `design.json`, its synthesis, the bench on it, the change on each released database measured before and after, and the views compared with 1.0.1's ([doc/flow.rst](doc/flow.rst), "Reset-count change") |
 | `make early`, `bench`, `xprop`, `model` | `signoff run --early` on the placed database, the testbench as sign-off runs it (`tb/run_bench.sh` alone), the four-state reset check in Icarus, the Murphi models (outside CI) |
 | `make scan-sim`, `scan-func` | the scan shift through all eight chains, and the check that `scan_in` is ignored in func; `scan-cut` and `scan-func-control` show each failing |
 | `make power-feeds` | the IR feed points of both sign-off configurations (`signoff/cloudbank_noc.power.toml`); `make power-feeds-check` fails while the committed file differs from a fresh one |
@@ -96,11 +106,14 @@ This is the project's one list of open items, and `doc/release.rst` points here.
 - Two mutants survive, and at a release, where the extra bench does not count, a third (`&violations` in a guardian,
   caught only by the 212,000-cycle `guard_saturation` run). The bars are met either way (`doc/verification.rst`,
   "Mutants").
-- In the `clk_host` cycle in which `NOC_UP` first reads 1 after a NoC reset, `NOC_RESETS` still holds the old count, so
-  a `RING_CMD` judged then with the count from before the reset is accepted. The `resets` run shows it on all four
-  hosts. The RTL is frozen, so it stands as a known weakness (`doc/verification.rst`).
-- `eco/measure.tcl` repeats the report loop of `flow/eco_extract.tcl` and now also judges the margins. Only the
-  rerouting half is shared (`flow/eco_route.tcl`).
+- Release 1.1 is not made: its bare `make signoff` from a clean clone and the two `--release` runs have not run, and
+  its build time (about 5.5 hours by its parts) is not measured.
+- Releases 1.0 and 1.0.1 accept a `RING_CMD` with the old `NOC_RESETS` in the cycle in which `NOC_UP` first reads 1
+  after a NoC reset, so a send ring can send a stale entry. The fixed revisions of runs `xb1` and `xe1` are signed off
+  without it, and the item closes when release 1.1 is built and signed off.
+- After a host reset, a slot of a send event port that was decided before it keeps reading an entry that the host may
+  rewrite, so a long slot can send a torn message. The send ring model shows it, and no rule or bench run covers it
+  (`doc/verification.rst`, "Known weaknesses").
 - The IR feed points are generated from `flow/pdn.tcl`, but the core outline that bounds them is typed into the
   `Makefile` (`POWER_CORE`) and the chip grid's rows into `scripts/power_feeds.py`. A change to either must be made
   there too.
