@@ -41,6 +41,10 @@ Record                   Runs                 Commits                 Subject
 ``b05.rst``              ``b05``, ``e05``     ``744f3fa``,            Both ECOs rebuilt with the shared rerouting file
                                               ``3db4ad3``
 ``r02.rst``              ``r02``              ``314e079``             Release 1.0.1 build
+``xb1.rst``              ``xb1``, ``g01``     ``e4e2191``,            Base with the reset-count change, signed off (start rebuilt by
+                                              ``af036d0``             ``g01``)
+``xe1.rst``              ``xe1``, ``g01``     ``e4e2191``,            ECO revision with the reset-count change, signed off
+                                              ``af036d0``
 =======================  ===================  ======================  ==============================================================
 
 Reproduced figures
