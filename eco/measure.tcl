@@ -73,13 +73,13 @@ set_max_transition $core_max_transition [current_design]
 #
 # A change on a released database is measured on what it touched, because the start's own figures are kept as
 # they were and are not repaired again. Every path through a touched net must keep the hold margin at both
-# corners, and meet setup by the same margin, and every touched net must stay under the margin transition.
+# corners, and meet setup by the same margin, and no touched net may be among the nets over the margin transition
+# found above.
 if {[info exists ::env(CBN_FIX_NETS)] && $::env(CBN_FIX_NETS) ne ""} {
   set handle [open $::env(CBN_FIX_NETS)]
   set fix_names [split [string trim [read $handle]] "\n"]
   close $handle
   if {[llength $fix_names] == 0} { error "measure: $::env(CBN_FIX_NETS) names no net" }
-  set_max_transition $margin_transition [current_design]
   set fix_misses 0
   set worst_setup ""
   set worst_hold ""
@@ -104,19 +104,12 @@ if {[info exists ::env(CBN_FIX_NETS)] && $::env(CBN_FIX_NETS) ne ""} {
       }
     }
   }
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
-    set pin [get_pins -quiet $pin_name]
-    set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $pin_name]}]
-    if {[llength $net] && [get_full_name $net] in $fix_names} {
+  foreach name [lsort -unique [dict get $margin_nets slew]] {
+    if {$name in $fix_names} {
       incr fix_misses
-      puts "measure: $tag $mode fix: $pin_name over [format %.3f $margin_transition] ns"
+      puts "measure: $tag $mode fix: $name over [format %.3f $margin_transition] ns"
     }
   }
-  set_max_transition $core_max_transition [current_design]
   puts [format "measure: %s %s fix: %d touched nets, worst setup %s ns, worst hold %s ns through them" $tag $mode \
     [llength $fix_names] [expr {$worst_setup eq "" ? "none" : [format %.3f $worst_setup]}] \
     [expr {$worst_hold eq "" ? "none" : [format %.3f $worst_hold]}]]

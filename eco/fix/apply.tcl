@@ -53,7 +53,7 @@ proc cbn_fix_leaf_loads {net} {
   return $leaves
 }
 
-# Registers that a net reaches through logic, forward or backward
+# Registers that a net reaches through logic
 proc cbn_fix_registers_after {net} {
   set found [dict create]
   set seen [dict create]
@@ -77,7 +77,8 @@ proc cbn_fix_registers_after {net} {
   return [dict keys $found]
 }
 
-proc cbn_fix_registers_before {net} {
+# Fan-in of a net up to the registers: the registers (dict key registers) and the logic cells (key cells)
+proc cbn_fix_fanin {net} {
   set found [dict create]
   set seen [dict create]
   set nets [list $net]
@@ -98,26 +99,23 @@ proc cbn_fix_registers_before {net} {
       }
     }
   }
-  return [dict keys $found]
+  return [dict create registers [dict keys $found] cells $seen]
 }
 
-# Logic cells in the fan-in of a net, up to the registers
-proc cbn_fix_cells_before {net} {
-  set seen [dict create]
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets current]
-    foreach iterm [$current getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[cbn_fix_is_register $inst] || [dict exists $seen [$inst getName]]} continue
-      dict set seen [$inst getName] 1
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend nets [$input getNet] }
-      }
-    }
+# Driver of a net, and the net in front of any buffers that drive it
+proc cbn_fix_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
   }
-  return $seen
+  return NULL
+}
+
+proc cbn_fix_source_net {net} {
+  while 1 {
+    set driver [cbn_fix_driver $net]
+    if {$driver eq "NULL" || ![cbn_fix_is_buffer $driver]} { return $net }
+    set net [[$driver findITerm A] getNet]
+  }
 }
 
 # Free a place for a new cell next to a cell that it drives
@@ -223,16 +221,8 @@ for {set host 0} {$host < 4} {incr host} {
   # which refuses in the rise cycle too. Both inputs of the new gate come from registers, so it stays off the late
   # port-check paths into the refusal.
   set apply_ring [cbn_fix_register $host {apply_ring$_DFF_PN0_}]
-  set driver_net [[$apply_ring findITerm D] getNet]
-  while 1 {
-    set driver NULL
-    foreach iterm [$driver_net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "NULL"} { error "fix: the D net of [$apply_ring getName] has no driver" }
-    if {![cbn_fix_is_buffer $driver]} break
-    set driver_net [[$driver findITerm A] getNet]
-  }
+  set driver [cbn_fix_driver [cbn_fix_source_net [[$apply_ring findITerm D] getNet]]]
+  if {$driver eq "NULL"} { error "fix: the D net of [$apply_ring getName] has no driver" }
   set counts {}
   for {set bit 0} {$bit < 4} {incr bit} {
     lappend counts [[cbn_fix_register $host [format {noc_resets\[%d\]$_DFFE_PN0P_} $bit]] getName]
@@ -240,7 +230,7 @@ for {set host 0} {$host < 4} {incr host} {
   set refuse_net NULL
   foreach iterm [$driver getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    set before [cbn_fix_registers_before [$iterm getNet]]
+    set before [dict get [cbn_fix_fanin [$iterm getNet]] registers]
     set found 0
     foreach name $counts {
       if {$name in $before} { incr found }
@@ -251,21 +241,14 @@ for {set host 0} {$host < 4} {incr host} {
     }
   }
   if {$refuse_net eq "NULL"} { error "fix: host $host: no input of [$driver getName] reads the count" }
-  while 1 {
-    set source NULL
-    foreach iterm [$refuse_net getITerms] {
-      if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
-    }
-    if {$source eq "NULL" || ![cbn_fix_is_buffer $source]} break
-    set refuse_net [[$source findITerm A] getNet]
-  }
+  set refuse_net [cbn_fix_source_net $refuse_net]
   set reached [cbn_fix_registers_after $refuse_net]
   foreach name {apply_ring hresp hreadyout error_counted} {
     if {[lsearch -glob $reached "*u_ahb/$name\$*"] < 0} {
       error "fix: host $host: the refusal net [$refuse_net getName] does not reach $name"
     }
   }
-  set cone [cbn_fix_cells_before $refuse_net]
+  set cone [dict get [cbn_fix_fanin $refuse_net] cells]
   set up [$block findInst [format {g_comm_if\[%d\].u_comm_if/noc_up$_DFF_PN0_} $host]]
   if {$up eq "NULL"} { error "fix: host $host: the noc_up register is not found" }
   set up_pins {}
