@@ -235,7 +235,8 @@ change was made.
      - ``make fix-base`` and ``make fix-eco`` (measurement before and after), the frozen check with placement kept
        and the change's own cell goal in ``signoff/cloudbank_noc_fix.toml`` and ``cloudbank_noc_eco_fix.toml``
      - passes: runs ``xb1`` and ``xe1`` measured clean without a repair, 4 cells added and none moved, resized or
-       removed, frozen check and goal pass (commit af036d0)
+       removed, frozen check and goal pass (commit af036d0), and so did release 1.1's build, run ``r03``
+       (commit 099bd8e)
    * - R14
      - On a send event port, a NoC release makes ``NOC_UP`` first read 1 in R. A ``RING_CMD`` with the new count
        judged in R was refused by release 1.0.1, because the register still held the old count. Had reads shown
@@ -266,4 +267,4 @@ change was made.
      - the frozen check with ``clock_tree`` kept, and the scan shift simulation through all eight chains of each
        fixed revision
      - passes: frozen check with ``clock_tree`` kept and 8 of 8 chains shift in runs ``xb1`` and ``xe1``
-       (commit af036d0)
+       (commit af036d0) and in release 1.1's build, run ``r03`` (commit 099bd8e)

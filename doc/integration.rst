@@ -192,14 +192,21 @@ Revisions
 ---------
 
 Two revisions ship, because the approval of the tightened hold and transition limits is pending at netlist freeze.
-Both are signed off. Release 1.0 (``doc/release.rst``, commit ``6edac7b``, run ``r01``) holds the base revision of
-run f05 and the ECO revision of run e03. The base revision (run f05, commit d58d6b8) meets the base limits of 40 ps
-hold uncertainty and 1.2 ns maximum transition. The ECO revision of run e04 (from f05's final database) meets 60 ps
-and 0.8 ns with margins: every net and port stays under 0.72 ns and every hold path keeps +0.030 ns, by sign-off's
-extraction at the constraints' 10 fF port load (``doc/flow.rst``, "ECO revision margins"). It is the base revision
-repaired by ECO, with 543 cells added, 342 resized and 156 moved, and the same netlist logic, outline, pins, pin
-order, power grid, macros and clock tree. Run e04's revision is not part of release 1.0, whose ECO revision is run
-e03's.
+Both are signed off. The base revision (run f05, commit d58d6b8) meets the base limits of 40 ps hold uncertainty
+and 1.2 ns maximum transition. The ECO revision of run e04 (from f05's final database) meets 60 ps and 0.8 ns with
+margins: every net and port stays under 0.72 ns and every hold path keeps +0.030 ns, by sign-off's extraction at
+the constraints' 10 fF port load (``doc/flow.rst``, "ECO revision margins"). It is the base revision repaired by
+ECO, with 543 cells added, 342 resized and 156 moved, and the same netlist logic, outline, pins, pin order, power
+grid, macros and clock tree.
+
+Release 1.1 (``doc/release.rst``, commit ``099bd8e``, run ``r03``) ships both revisions with the reset-count change
+of the interface specification ("The rise of ``NOC_UP``"): one gate and eight moved read pins in each host
+interface, with no other cell moved, resized or removed. ``make fix-base-views`` and ``make fix-eco-views`` write
+their views into ``build/fix_base_views`` and ``build/fix_eco_views``. Their LEF abstract and pin order equal
+release 1.0.1's byte for byte, so release 1.1 replaces 1.0.1 view for view. Their Liberty arcs moved by at most
+9.0 ps in the base and 11.6 ps in the ECO revision, because 44 nets were routed again (each view folder lists the
+moved arcs in ``arcs_slow.txt``, ``arcs_typ.txt`` and ``arcs_fast.txt``). The port timing tables below come from the views of
+runs f05 and e04 (release 1.0.1), so check chip-level timing again with release 1.1's models.
 
 Take the base revision while the approval is pending. The ECO revision replaces it view for view without a change
 at chip level, since its LEF abstract and pin order are those of the base. Its timing differs by a few tens of

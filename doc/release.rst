@@ -26,11 +26,18 @@ revision, with their views. Its release run is that build from a fresh clone int
      - run ``e04``
      - run ``r02``: ``make signoff`` (no arguments) exit 0 in 4 h 51 min, both SIGNED OFF, ``--release`` SIGNOFF
        PASS on both configurations
+   * - 1.1
+     - ``099bd8e``
+     - run ``f05`` with the reset-count change (run ``xb1``)
+     - run ``e04`` with the reset-count change (run ``xe1``)
+     - run ``r03``: ``make signoff`` (no arguments) exit 0 in 5 h 40 min, both SIGNED OFF, ``--release``
+       SIGNOFF PASS on both configurations
 
 Release 1.0.1 corrects release 1.0 with the ECO revision's margins, one source for the settings of both sign-off
 configurations, generated IR feed points, build defaults that rebuild the release, coverage in CI and two new tests.
-Each release below lists its contents, with the SHA-256 of the view files of run ``r01`` for release 1.0 and of
-run ``r02`` for release 1.0.1.
+Release 1.1 adds the reset-count change to both revisions of 1.0.1, as a functional ECO on their final databases.
+Each release below lists its contents, with the SHA-256 of the view files of its release run (``r01``, ``r02`` and
+``r03``).
 
 Release 1.0
 -----------
@@ -318,13 +325,58 @@ Open
 
 The open list is the README's (section Open items) and is kept nowhere else.
 
-Release 1.1 (in preparation)
-----------------------------
+Release 1.1
+-----------
 
-Release 1.1 carries the reset-count change (interface specification, "The rise of ``NOC_UP``") on both revisions of
-release 1.0.1, as a functional ECO on their final databases. It is not yet released: no commit has been named the
-release, and its release build (one bare ``make signoff`` from a fresh clone, then ``signoff run --release`` on
-each configuration) has not been run. What follows is what the development runs have shown.
+Release 1.1 of ``cloudbank_noc`` is commit ``099bd8e``. It carries the reset-count change (interface specification,
+"The rise of ``NOC_UP``") on both revisions of release 1.0.1, as a functional ECO on their final databases: one
+gate and eight moved read pins in each host interface, with no start cell moved, resized or removed. Run ``r03``
+(``runs/r03.rst``) is its build: one bare ``make signoff`` from a fresh clone of ``099bd8e`` into an empty build
+folder, followed by ``signoff run --release`` on both fixed revisions' configurations, one after the other. Both
+fixed revisions ended signed off: SIGNOFF PASS on each configuration, in ``make signoff`` and with the release bars,
+and each revision's own checks passing. CI (``.ci/run``) passed on the landing of ``099bd8e`` in 8 minutes 43 seconds.
+
+Contents
+~~~~~~~~
+
+Two revisions of one block, each release 1.0.1's with the change: the base revision (``build/fix_base``, views in
+``build/fix_base_views``) and the ECO revision (``build/fix_eco``, views in ``build/fix_eco_views``), with the view
+files of release 1.0 (above, "Contents"). The RTL that they carry is ``rtl/`` with ``eco/fix/reset_count.patch``
+applied (``make fix-src``), and their equivalence reference is that copy's synthesis by the unchanged script. The
+LEF and the pin order of both equal release 1.0.1's, and the Liberty arcs that moved are listed in ``arcs_slow.txt``,
+``arcs_typ.txt`` and ``arcs_fast.txt`` of each view folder (at most 9.0 ps in the base and 11.6 ps in the ECO
+revision).
+
+The view files of run ``r03``, by ``sha256sum`` in its build folder. The GDS and SPEF files carry the date they were
+written, so a rebuild gives other sums for those two kinds; every other file equals the one that runs ``xb1`` (base)
+and ``xe1`` (ECO revision) wrote.
+
+.. code-block:: text
+
+   a220087efa4216142622f39ccbc596861ceff728216102c6caabde267b47a617  fix_base_views/cloudbank_noc.gds
+   2c6dac3b8786467f9867ed47bb15c60f82ac55fd1dd7b0e0e4c75557f9afda82  fix_base_views/cloudbank_noc.lef
+   8052b4f42f515d61b9e96ad7566cd3e59b3d26734dedca7cea88e17b77ea0feb  fix_base_views/cloudbank_noc.v
+   75b6b8531fd57fcca2e83235959309a0bcdb44d4e13bc4bfa1d5e9aa3e5d131e  fix_base_views/cloudbank_noc_fast.lib
+   463efc3c4b70b3cbdd428d18b3e57df089505b082b4969864c733c1ebebab667  fix_base_views/cloudbank_noc_fast.spef
+   3fc157582daf2019ea4cd869d1a21bb9d49d0bdc195b04af995c76329c3439f1  fix_base_views/cloudbank_noc_func.sdc
+   ee40a962233e21252a4c5e5a6d540449c36fce5ac6fa142bc31c0762b5dce05b  fix_base_views/cloudbank_noc_pins.csv
+   32f62f0b9467e862efbadaa44d5729cbd2440bb5e554c91a9ac167bc598754ec  fix_base_views/cloudbank_noc_shift.sdc
+   aab9b7fd25520fb24ae220bed41eaf6e98c6fada0ba82b43fdd91873e9958cd0  fix_base_views/cloudbank_noc_slow.lib
+   cd4df701611bd13fc47fd1fee05c689ac5c9ba29ae127c8bf331cbd29d03e5c9  fix_base_views/cloudbank_noc_slow.spef
+   12e29e455569be05fb8da0a5fa9ab30dae38c757d9fd6c2a21f172f091a7fd19  fix_base_views/cloudbank_noc_typ.lib
+   871bd9af6c7eaf4794859c4b8bd839cc751ac81c5fc2522128b33b0c41bd7dc3  fix_base_views/cloudbank_noc_typ.spef
+   ec1e8c095137b37c84f39174b171b18a7a971cd0bf1ac3806a2967d241e29d58  fix_eco_views/cloudbank_noc.gds
+   2c6dac3b8786467f9867ed47bb15c60f82ac55fd1dd7b0e0e4c75557f9afda82  fix_eco_views/cloudbank_noc.lef
+   bdaf58eaa040aba928e7d5f84512cf44cd1c53c81235f7a35a0b13d6c3e17c5a  fix_eco_views/cloudbank_noc.v
+   4a0085f8b570f88d94fa754f2a069a0a081152c6fbb1ae11677e85ffc91e48af  fix_eco_views/cloudbank_noc_fast.lib
+   e95c93f467df3abbb438d0af813023e1fec01010bf9b1ddad6e274d7af21f3db  fix_eco_views/cloudbank_noc_fast.spef
+   8db4bca802af2e8a35d46a89e69fed19be5b97a330e1160361e283e5c39111b9  fix_eco_views/cloudbank_noc_func.sdc
+   ee40a962233e21252a4c5e5a6d540449c36fce5ac6fa142bc31c0762b5dce05b  fix_eco_views/cloudbank_noc_pins.csv
+   ab206589b84cb5e46108cbb189a05e7268f7db1bf4c5de0d4f0165c376e921de  fix_eco_views/cloudbank_noc_shift.sdc
+   c3121cd11a851f2ceb43b1683379f8fabc28b24104cf43f484a667b59ac3b653  fix_eco_views/cloudbank_noc_slow.lib
+   cfe5a98c9e713ba36679a974ebd574fbca8d60e6a6fb7415cd37fcfd86ae3bcb  fix_eco_views/cloudbank_noc_slow.spef
+   180b01e4b52367955886b08f9f270250ce8f0a10fb7ff1d3576f74529c49a735  fix_eco_views/cloudbank_noc_typ.lib
+   34f029c1884dda0a7deada83941ea151b526e77638897c7d6d1cf0faef480869  fix_eco_views/cloudbank_noc_typ.spef
 
 Changes from 1.0.1
 ~~~~~~~~~~~~~~~~~~
@@ -361,6 +413,63 @@ Changes from 1.0.1
    * - Flow
      - ``flow/eco_extract.tcl`` and ``eco/measure.tcl`` share one worst-endpoint report (``cbn_report_worst`` in
        ``flow/extract.tcl``)
+
+Release build
+~~~~~~~~~~~~~
+
+Run ``r03`` built the release commit once from a fresh clone into an empty build folder, with no arguments:
+
+.. code-block:: sh
+
+   make signoff
+   signoff run signoff/cloudbank_noc_fix.toml --release -j 8 --out build/signoff/release_fix_base
+   signoff run signoff/cloudbank_noc_eco_fix.toml --release -j 8 --out build/signoff/release_fix_eco
+
+``make signoff`` built release 1.0.1's base, then the ECO revision beside the change on the base and its sign-off,
+then the change on the ECO revision and its sign-off. It took 5 hours 40 minutes and ended with exit 0. The base's release
+run went beside the ECO revision's second round, as soon as the fixed base's verdict was written, and took 23
+minutes; the ECO revision's went after ``make signoff`` and took 25 minutes. Neither went beside another whole
+sign-off run.
+
+Signed off
+~~~~~~~~~~
+
+Run ``r03`` at commit ``099bd8e``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - 
+     - Base revision with the change
+     - ECO revision with the change
+   * - Start, rebuilt in the same make
+     - ``f05``'s final database, byte for byte
+     - ``e04``'s final database, byte for byte
+   * - ``make signoff``, sign-off configuration
+     - SIGNOFF PASS, 32 checks (frozen and record among them)
+     - SIGNOFF PASS, 32 checks (frozen and record among them)
+   * - ``make signoff``, own checks
+     - four-state reset check on the patched RTL, scan shift simulation (8 chains), scan-input check, hold-buffer
+       share 1.13%: pass
+     - the same: pass
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 32 checks
+     - SIGNOFF PASS, 32 checks
+   * - Verdict of ``scripts/signoff_revisions.sh``
+     - SIGNED OFF
+     - SIGNED OFF
+   * - Setup and hold, func
+     - +0.037 ns, +0.040 ns
+     - +0.041 ns, +0.030 ns at 60 ps
+   * - Cells added, removed, resized, moved
+     - 4, 0, 0, 0 (goal 48)
+     - 4, 0, 0, 0 (goal 48)
+
+The fixed databases are byte for byte those of the development runs ``xb1`` and ``xe1`` (below), and every other
+figure (worst transition, IR drop, power, DRC 0, LVS 11 of 11) is theirs, which the README's targets table gives. At
+the release bars, where the extra bench does not count, the mutant score is 28 of 30 and 19 of 20 and branch
+coverage 94.81%.
 
 Development runs
 ~~~~~~~~~~~~~~~~
@@ -400,7 +509,13 @@ dated GDS and SPEF files. Runs ``xb1`` and ``xe1`` applied the change to them an
      - equal to the base's
      - equal to the ECO revision's
 
-Neither run is the release build. The bare ``make signoff`` of release 1.1 has not run, so its time is not measured.
-From the parts that ran (``g01`` 4 hours 12 minutes for both 1.0.1 revisions and their views, 44 minutes for each
-change, about 22 minutes for each sign-off), it is expected to take about 5.5 hours before the two release runs.
+Closed from 1.0.1's open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+* Releases 1.0 and 1.0.1 accepted a ``RING_CMD`` with the old ``NOC_RESETS`` in the cycle in which ``NOC_UP``
+  first reads 1 after a NoC reset: both fixed revisions of run ``r03`` refuse it, and the patched ``resets`` run
+  checks that cycle on all four hosts.
+* ``eco/measure.tcl`` repeated the report loop of ``flow/eco_extract.tcl``: both use ``cbn_report_worst``.
+* The README had grown long: the release history is here and the run-by-run status in ``runs/status.rst``.
+
+The items that stay open are the README's (section Open items).

@@ -85,3 +85,7 @@ g01,e4e2191,ECO revision rebuilt on a new machine (final.odb and final.v equal e
 xe1,af036d0,ECO revision with the reset-count change: extracted by the flow (round 1; 4 cells added; clean everywhere),0.041,,0.030,,,
 xe1,af036d0,ECO revision with the reset-count change: sign-off func slow setup / fast hold at 60 ps (SIGNOFF PASS),0.041,0.000,0.030,0 edges,0,
 xe1,af036d0,ECO revision with the reset-count change: sign-off shift (extracted),1.080,,0.030,,,
+r03,099bd8e,base with the reset-count change: sign-off func slow setup / fast hold (bare make signoff from a clean clone; equal to xb1; SIGNOFF PASS; release bars PASS),0.037,0.000,0.040,0 edges,0,3365479
+r03,099bd8e,base with the reset-count change: sign-off shift (extracted),1.140,,0.040,,,
+r03,099bd8e,ECO revision with the reset-count change: sign-off func slow setup / fast hold at 60 ps (make signoff; equal to xe1; SIGNOFF PASS; release bars PASS),0.041,0.000,0.030,0 edges,0,3379904
+r03,099bd8e,ECO revision with the reset-count change: sign-off shift (extracted),1.080,,0.030,,,

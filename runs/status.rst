@@ -1,8 +1,9 @@
 Run status
 ==========
 
-The base revision of ``cloudbank_noc`` is signed off by run ``f05`` and the ECO revision by run ``e04``. Each run's
-main figures are in ``runs/runs.csv``, and the figures of the recorded sign-off run of each revision in
+Release 1.1 of ``cloudbank_noc`` is signed off by run ``r03``: the base revision and the ECO revision, each with
+the reset-count change, whose databases equal those of runs ``xb1`` and ``xe1``. Their starts are the base of run
+``f05`` and the ECO revision of run ``e04``, which ``r03`` rebuilt byte for byte. Each run's main figures are in ``runs/runs.csv``, and the figures of the recorded sign-off run of each revision in
 ``runs/signoff.csv``. The worst paths of a sign-off run (``runs/*_paths.txt``) are written by
 ``scripts/worst_paths.py``.
 
@@ -45,16 +46,18 @@ Record                   Runs                 Commits                 Subject
                                               ``af036d0``             ``g01``)
 ``xe1.rst``              ``xe1``, ``g01``     ``e4e2191``,            ECO revision with the reset-count change, signed off
                                               ``af036d0``
+``r03.rst``              ``r03``              ``099bd8e``             Release 1.1 build
 =======================  ===================  ======================  ==============================================================
 
 Reproduced figures
 ------------------
 
-The base revision's figures in the README come from run ``f05`` (flow from commit ``d58d6b8``, sign-off at
-``30eaa5c``), which release 1.0's run ``r01`` and release 1.0.1's run ``r02`` reproduced. The ECO revision's come
-from run ``e04`` (``make eco-revision`` at ``71bd62f`` on ``f05``'s final database, sign-off at ``4c529ca``), which
-run ``r02`` reproduced. Release 1.0's ECO revision is run ``e03``'s, whose figures are in ``runs/e03.rst`` and
-``runs/r01.rst``.
+The README gives release 1.1's figures from run ``r03``, which equal those of runs ``xb1`` and ``xe1`` (the change at
+``af036d0``), and the flow-stage figures of their starts. The base's start is run ``f05`` (flow from commit
+``d58d6b8``, sign-off at ``30eaa5c``), which runs ``r01``, ``r02``, ``g01`` and ``r03`` reproduced. The ECO
+revision's start is run ``e04`` (``make eco-revision`` at ``71bd62f`` on ``f05``'s final database, sign-off at
+``4c529ca``), which runs ``r02``, ``g01`` and ``r03`` reproduced. Release 1.0's ECO revision is run ``e03``'s, whose
+figures are in ``runs/e03.rst`` and ``runs/r01.rst``.
 
 Shared ECO rerouting
 --------------------
