@@ -203,10 +203,10 @@ Release 1.1 (``doc/release.rst``, commit ``099bd8e``, run ``r03``) ships both re
 of the interface specification ("The rise of ``NOC_UP``"): one gate and eight moved read pins in each host
 interface, with no other cell moved, resized or removed. ``make fix-base-views`` and ``make fix-eco-views`` write
 their views into ``build/fix_base_views`` and ``build/fix_eco_views``. Their LEF abstract and pin order equal
-release 1.0.1's byte for byte, so release 1.1 replaces 1.0.1 view for view. Their Liberty arcs moved by at most
-9.0 ps in the base and 11.6 ps in the ECO revision, because 44 nets were routed again (each view folder lists the
-moved arcs in ``arcs_slow.txt``, ``arcs_typ.txt`` and ``arcs_fast.txt``). The port timing tables below come from the views of
-runs f05 and e04 (release 1.0.1), so check chip-level timing again with release 1.1's models.
+release 1.0.1's byte for byte, so release 1.1 replaces 1.0.1 view for view. Their Liberty arcs moved by at most 9.0
+ps in the base and 11.6 ps in the ECO revision, because 44 nets were routed again (each view folder lists the moved
+arcs in ``arcs_slow.txt``, ``arcs_typ.txt`` and ``arcs_fast.txt``). The port timing tables below come from the views
+of runs f05 and e04 (release 1.0.1), so check chip-level timing again with release 1.1's models.
 
 Take the base revision while the approval is pending. The ECO revision replaces it view for view without a change
 at chip level, since its LEF abstract and pin order are those of the base. Its timing differs by a few tens of

@@ -329,12 +329,13 @@ Release 1.1
 -----------
 
 Release 1.1 of ``cloudbank_noc`` is commit ``099bd8e``. It carries the reset-count change (interface specification,
-"The rise of ``NOC_UP``") on both revisions of release 1.0.1, as a functional ECO on their final databases: one
-gate and eight moved read pins in each host interface, with no start cell moved, resized or removed. Run ``r03``
+"The rise of ``NOC_UP``") on both revisions of release 1.0.1, as a functional ECO on their final databases: one gate
+and eight moved read pins in each host interface, with no start cell moved, resized or removed. Run ``r03``
 (``runs/r03.rst``) is its build: one bare ``make signoff`` from a fresh clone of ``099bd8e`` into an empty build
 folder, followed by ``signoff run --release`` on both fixed revisions' configurations, one after the other. Both
 fixed revisions ended signed off: SIGNOFF PASS on each configuration, in ``make signoff`` and with the release bars,
-and each revision's own checks passing. CI (``.ci/run``) passed on the landing of ``099bd8e`` in 8 minutes 43 seconds.
+and each revision's own checks passing. CI (``.ci/run``) passed on the landing of ``099bd8e`` in 8 minutes 43
+seconds.
 
 Contents
 ~~~~~~~~
@@ -426,9 +427,9 @@ Run ``r03`` built the release commit once from a fresh clone into an empty build
    signoff run signoff/cloudbank_noc_eco_fix.toml --release -j 8 --out build/signoff/release_fix_eco
 
 ``make signoff`` built release 1.0.1's base, then the ECO revision beside the change on the base and its sign-off,
-then the change on the ECO revision and its sign-off. It took 5 hours 40 minutes and ended with exit 0. The base's release
-run went beside the ECO revision's second round, as soon as the fixed base's verdict was written, and took 23
-minutes; the ECO revision's went after ``make signoff`` and took 25 minutes. Neither went beside another whole
+then the change on the ECO revision and its sign-off. It took 5 hours 40 minutes and ended with exit 0. The base's
+release run went beside the ECO revision's second round, as soon as the fixed base's verdict was written, and took
+23 minutes; the ECO revision's went after ``make signoff`` and took 25 minutes. Neither went beside another whole
 sign-off run.
 
 Signed off

@@ -211,11 +211,12 @@ Against the README
 The README's targets table gives release 1.1's figures. Each sign-off figure in it (setup and hold in both modes,
 worst transition, port skew, clock-pin slew, wire length, IR drop on both rails, power, cells changed, hold-buffer
 share, throughput, slot latency, mutants and coverage, with the bench-alone figures of the release runs, the
-constraint counts, die size and the patched synthesis's 87,722 cells) was compared with the ``report.json`` files of ``r03``'s four sign-off runs and
-agrees with them. The change's measurement rows agree with ``r03``'s ``fix-base`` and ``fix-eco`` logs. The
-flow-stage rows (placement, global routing, the base's ECO stage and the ECO revision's rounds) are those of the
-starts ``f05`` and ``e04``, whose databases ``r03`` rebuilt byte for byte, and so are the pin gaps, the frozen
-RTL's 87,335 cells and the scan structure; the ECO revision's round counts above are the README's.
+constraint counts, die size and the patched synthesis's 87,722 cells) was compared with the ``report.json`` files of
+``r03``'s four sign-off runs and agrees with them. The change's measurement rows agree with ``r03``'s ``fix-base``
+and ``fix-eco`` logs. The flow-stage rows (placement, global routing, the base's ECO stage and the ECO revision's
+rounds) are those of the starts ``f05`` and ``e04``, whose databases ``r03`` rebuilt byte for byte, and so are the
+pin gaps, the frozen RTL's 87,335 cells and the scan structure; the ECO revision's round counts above are the
+README's.
 
 What was not run
 ----------------

@@ -1,11 +1,11 @@
 Run status
 ==========
 
-Release 1.1 of ``cloudbank_noc`` is signed off by run ``r03``: the base revision and the ECO revision, each with
-the reset-count change, whose databases equal those of runs ``xb1`` and ``xe1``. Their starts are the base of run
-``f05`` and the ECO revision of run ``e04``, which ``r03`` rebuilt byte for byte. Each run's main figures are in ``runs/runs.csv``, and the figures of the recorded sign-off run of each revision in
-``runs/signoff.csv``. The worst paths of a sign-off run (``runs/*_paths.txt``) are written by
-``scripts/worst_paths.py``.
+Release 1.1 of ``cloudbank_noc`` is signed off by run ``r03``: the base revision and the ECO revision, each with the
+reset-count change, whose databases equal those of runs ``xb1`` and ``xe1``. Their starts are the base of run
+``f05`` and the ECO revision of run ``e04``, which ``r03`` rebuilt byte for byte. Each run's main figures are in
+``runs/runs.csv``, and the figures of the recorded sign-off run of each revision in ``runs/signoff.csv``. The worst
+paths of a sign-off run (``runs/*_paths.txt``) are written by ``scripts/worst_paths.py``.
 
 Run records
 -----------

@@ -46,15 +46,15 @@ start run (`f05` for the base, `e04` for the ECO revision), which `r03` rebuilt 
 
 ## Sign-off status
 
-**Release 1.1 is commit `099bd8e` and is signed off.** Run `r03` ([runs/r03.rst](runs/r03.rst)) is one bare
-`make signoff` from a fresh clone of that commit into an empty build folder, followed by `signoff run --release` on
-both sign-off configurations, one after the other. `make signoff` took 5 hours 40 minutes at the default thread
-counts. It rebuilt release 1.0.1's two revisions as starts, applied the
-reset-count change to each (`eco/fix/reset_count.patch`, one gate and eight moved read pins in each host interface)
-and ended with both fixed revisions SIGNED OFF: SIGNOFF PASS in `make signoff` and with the release bars, and every
-own check passing. The fixed databases are those of the development runs `xb1` and `xe1`
-([runs/xb1.rst](runs/xb1.rst), [runs/xe1.rst](runs/xe1.rst)). Earlier releases, with the changes of each, are
-described in [Cloudbank-NOC releases](doc/release.rst).
+**Release 1.1 is commit `099bd8e` and is signed off.** Run `r03` ([runs/r03.rst](runs/r03.rst)) is one bare `make
+signoff` from a fresh clone of that commit into an empty build folder, followed by `signoff run --release` on both
+sign-off configurations, one after the other. `make signoff` took 5 hours 40 minutes at the default thread counts.
+It rebuilt release 1.0.1's two revisions as starts, applied the reset-count change to each
+(`eco/fix/reset_count.patch`, one gate and eight moved read pins in each host interface) and ended with both fixed
+revisions SIGNED OFF: SIGNOFF PASS in `make signoff` and with the release bars, and every own check passing. The
+fixed databases are those of the development runs `xb1` and `xe1` ([runs/xb1.rst](runs/xb1.rst),
+[runs/xe1.rst](runs/xe1.rst)). Earlier releases, with the changes of each, are described in [Cloudbank-NOC
+releases](doc/release.rst).
 
 ## Building and testing
 
@@ -72,6 +72,7 @@ by `.ci/run`). Only a run of `signoff` that ends in SIGNOFF PASS signs the block
 | `make fix-src`, `fix-synth`, `fix-base`, `fix-eco` | the reset-count change: the patched copy of `rtl/`, `model/` and `tb/`, its synthesis, and the change on each revision's final database ([doc/flow.rst](doc/flow.rst), "Reset-count change") |
 | `make views`, `eco-views`, `fix-base-views`, `fix-eco-views` | the hand-off views of each revision and their port check; the fixed revisions' LEF and pin order are compared with 1.0.1's and their moved Liberty arcs listed ([doc/integration.rst](doc/integration.rst)) |
 | `make early`, `bench`, `xprop`, `model`, `scan-sim`, `scan-func` | `signoff run --early` on the placed database, the testbench, the four-state reset check, the Murphi models (outside CI), the scan shift through all eight chains and the check that `scan_in` is ignored in func |
+| `make power-feeds`, `power-feeds-check` | the IR feed points of both sign-off configurations (`signoff/cloudbank_noc.power.toml`) generated from `flow/pdn.tcl`, and the check that the committed file equals a fresh one |
 
 `FLOW_THREADS` (10), `ECO_THREADS` (6) and `FIX_THREADS` (4) set the thread counts of the flow, the ECO revision and
 the change. Every figure here was built at these counts; the router gives other results at other counts. Make
