@@ -205,6 +205,16 @@ The record check against ``xe1``'s row passed. The 106 figures equal ``xe1``'s b
 Its figures equal those of the run in ``make signoff`` but the RTL simulation's run time, the mutant score (28 of
 30) and branch coverage (94.81%), which leave out the extra bench at a release.
 
+Layout
+------
+
+The fixed databases are byte for byte those of runs ``xb1`` and ``xe1``, so their pictures show release 1.1's two
+revisions (the base in ``xb1_routed.png``, the ECO revision in ``xe1_routed.png``); ``r03`` drew none of its own.
+
+.. image:: xb1_routed.png
+
+.. image:: xe1_routed.png
+
 Against the README
 ------------------
 
