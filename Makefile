@@ -5,7 +5,7 @@ DESIGN := cloudbank_noc
 CONFIG := signoff/$(DESIGN).toml
 BUILD := build
 
-.PHONY: all ci ci-signoff ci-fix ci-flow bench early early-ci xprop views-cases scan-inputs-cases layer-rc-cases eco-checks-cases liberty-arcs-cases power-feeds power-feeds-check signoff signoff-fix-base signoff-fix-eco signoff-101 signoff-base clean
+.PHONY: all ci ci-signoff ci-flow bench early early-ci xprop views-cases scan-inputs-cases layer-rc-cases eco-checks-cases liberty-arcs-cases power-feeds power-feeds-check signoff signoff-base-revision signoff-eco-revision signoff-base clean
 
 all: views scan-sim scan-func
 
@@ -15,7 +15,6 @@ include mk/flow.mk
 include mk/scan.mk
 include mk/views.mk
 include mk/eco_revision.mk
-include mk/fix.mk
 
 # testbench on the RTL, as sign-off runs it
 bench:
@@ -62,14 +61,10 @@ early: place
 
 # continuous integration: sign-off's function checks beside the flow through placement
 ci:
-	$(MAKE) -j3 ci-signoff ci-fix ci-flow
+	$(MAKE) -j3 ci-signoff ci-flow
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/ci
-
-# the same checks on the patched RTL and bench that release 1.1 ships
-ci-fix: fix-src
-	signoff run signoff/cloudbank_noc_fix.toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/ci-fix
 
 ci-flow: xprop views-cases scan-inputs-cases layer-rc-cases eco-checks-cases liberty-arcs-cases power-feeds-check early-ci
 
@@ -77,30 +72,25 @@ ci-flow: xprop views-cases scan-inputs-cases layer-rc-cases eco-checks-cases lib
 early-ci: place-ci
 	signoff run $(CONFIG) --early $(BUILD)/flow/global_placed.odb --out $(BUILD)/signoff/early-ci
 
-# Sign-off of release 1.1: the two fixed revisions on the released databases of release 1.0.1, which are
-# built first as their starts. The ECO revision and the base's change both start from the base's final
-# database, so they run side by side (ECO_THREADS and FIX_THREADS), and the base's change is signed off
-# while the ECO revision is still being built. Each revision's sign-off and own checks end in a verdict
+# Sign-off of both revisions: the base from the RTL through the flow, and the ECO revision from the base's
+# final database. The ECO revision and the base's views and sign-off both start from the base's final
+# database, so they run side by side (ECO_THREADS beside sign-off's own), and the base is signed off while
+# the ECO revision is still being built. Each revision's sign-off and own checks end in a verdict
 # (scripts/signoff_revisions.sh), and the last step fails unless both are signed off. SIGNOFF_ARGS goes to
 # each signoff run, e.g. SIGNOFF_ARGS="-j 8 --record".
 SIGNOFF_ARGS ?= -j 8
 signoff:
-	$(MAKE) --no-print-directory finish fix-synth
-	$(MAKE) --no-print-directory -j2 eco signoff-fix-base
-	$(MAKE) --no-print-directory signoff-fix-eco
-	scripts/signoff_revisions.sh --verdicts $(BUILD) fix_base fix_eco
+	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory -j2 eco signoff-base-revision
+	$(MAKE) --no-print-directory signoff-eco-revision
+	scripts/signoff_revisions.sh --verdicts $(BUILD) base eco
 
-# one fixed revision's views, sign-off and own checks; the verdict is judged by make signoff
-signoff-fix-base: fix-base-views
-	-FIX_SRC=$(FIX_SRC) FIX_BASE_BUILD=$(FIX_BASE_BUILD) scripts/signoff_revisions.sh $(BUILD) fix_base -- $(SIGNOFF_ARGS)
+# one revision's views, sign-off and own checks; the verdict is judged by make signoff
+signoff-base-revision: all
+	-scripts/signoff_revisions.sh $(BUILD) base -- $(SIGNOFF_ARGS)
 
-signoff-fix-eco: fix-eco-views
-	-ECO_BUILD=$(ECO_BUILD) FIX_SRC=$(FIX_SRC) FIX_ECO_BUILD=$(FIX_ECO_BUILD) \
-	  scripts/signoff_revisions.sh $(BUILD) fix_eco -- $(SIGNOFF_ARGS)
-
-# Sign-off of release 1.0.1's two revisions, as its release build ran it
-signoff-101: all eco-views
-	ECO_BUILD=$(ECO_BUILD) scripts/signoff_revisions.sh $(BUILD) base eco -- $(SIGNOFF_ARGS)
+signoff-eco-revision: eco-views
+	-ECO_BUILD=$(ECO_BUILD) scripts/signoff_revisions.sh $(BUILD) eco -- $(SIGNOFF_ARGS)
 
 # whole sign-off of the base revision alone, on what is built
 signoff-base:

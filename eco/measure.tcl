@@ -69,53 +69,6 @@ puts [format "measure: %s %s: %d slew misses at %.3f ns, %d hold endpoints under
   $margin_transition $hold_close $hold_margin]
 set_max_transition $core_max_transition [current_design]
 
-# Judge the paths and nets of a functional change on their own
-#
-# A change on a released database is measured on what it touched, because the start's own figures are kept as
-# they were and are not repaired again. Every path through a touched net must keep the hold margin at both
-# corners, and meet setup by the same margin, and no touched net may be among the nets over the margin transition
-# found above.
-if {[info exists ::env(CBN_FIX_NETS)] && $::env(CBN_FIX_NETS) ne ""} {
-  set handle [open $::env(CBN_FIX_NETS)]
-  set fix_names [split [string trim [read $handle]] "\n"]
-  close $handle
-  if {[llength $fix_names] == 0} { error "measure: $::env(CBN_FIX_NETS) names no net" }
-  set fix_misses 0
-  set worst_setup ""
-  set worst_hold ""
-  foreach name $fix_names {
-    set net [get_nets -quiet $name]
-    if {[llength $net] != 1} { error "measure: touched net $name not found" }
-    foreach corner {slow fast} {
-      foreach delay {max min} {
-        set paths [find_timing_paths -through $net -path_delay $delay -scenes $corner -group_path_count 1]
-        if {[llength $paths] == 0} continue
-        set slack [get_property [lindex $paths 0] slack]
-        if {$delay eq "max"} {
-          if {$worst_setup eq "" || $slack < $worst_setup} { set worst_setup $slack }
-        } elseif {$worst_hold eq "" || $slack < $worst_hold} {
-          set worst_hold $slack
-        }
-        if {$slack < $hold_margin} {
-          incr fix_misses
-          puts [format "measure: %s %s fix: %s slack %.3f ns at %s through %s" $tag $mode \
-            [expr {$delay eq "max" ? "setup" : "hold"}] $slack $corner $name]
-        }
-      }
-    }
-  }
-  foreach name [lsort -unique [dict get $margin_nets slew]] {
-    if {$name in $fix_names} {
-      incr fix_misses
-      puts "measure: $tag $mode fix: $name over [format %.3f $margin_transition] ns"
-    }
-  }
-  puts [format "measure: %s %s fix: %d touched nets, worst setup %s ns, worst hold %s ns through them" $tag $mode \
-    [llength $fix_names] [expr {$worst_setup eq "" ? "none" : [format %.3f $worst_setup]}] \
-    [expr {$worst_hold eq "" ? "none" : [format %.3f $worst_hold]}]]
-  puts "measure: $tag $mode fix: [expr {$fix_misses > 0 ? "misses" : "clean"}]"
-}
-
 # Verdict of the round: clean only with every margin kept
 puts "measure: $tag $mode: limits [expr {[tcl::mathop::+ {*}$counts] > 0 ? "missed" : "met"}]"
 puts "measure: $tag $mode: [expr {[tcl::mathop::+ {*}$counts] + $margin_slew + $hold_close > 0 ? "misses" : "clean"}]"

@@ -28,24 +28,48 @@ foreach {name value} [list CBN_UTILIZATION 0.52 CBN_ASPECT 4 MIN_ROUTING_LAYER M
   }
 }
 
-# Check utilization at the floorplan (synthesized area over the core) and the aspect
+# Check the outline against its fixed figures (flow/floorplan.mk, design review R17)
+proc cbn_box_um {box} {
+  return [format "%.2f %.2f %.2f %.2f" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+foreach {name box} [list CBN_CORE $core CBN_DIE $die] {
+  if {![info exists ::env($name)] || [llength $::env($name)] != 4} {
+    fail "setting $name is not four figures"
+    continue
+  }
+  set expected [format "%.2f %.2f %.2f %.2f" {*}$::env($name)]
+  if {[cbn_box_um $box] ne $expected} {
+    fail "[string tolower [string range $name 4 end]] is [cbn_box_um $box] um, fixed at $expected"
+  } else {
+    puts "check_floorplan: [string tolower [string range $name 4 end]] $expected um, as fixed"
+  }
+}
+
+# Check utilization at the floorplan: the synthesized area that sized the outline (release 1.1's frozen
+# netlist, CBN_OUTLINE_AREA) over the core, then this netlist's, which is reported and not judged
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+if {![info exists ::env(CBN_OUTLINE_AREA)] || ![string is double -strict $::env(CBN_OUTLINE_AREA)]} {
+  fail "setting CBN_OUTLINE_AREA is not a figure"
+} else {
+  set utilization [expr {100.0 * $::env(CBN_OUTLINE_AREA) / ($core_width * $core_height)}]
+  puts [format "check_floorplan: core %.2f x %.2f um, outline netlist's area %.0f um2, utilization %.1f%%" \
+    $core_width $core_height $::env(CBN_OUTLINE_AREA) $utilization]
+  if {abs($utilization - $target_utilization) > 1.0} {
+    fail [format "utilization at the floorplan %.1f%%, target %.0f%%" $utilization $target_utilization]
+  }
+}
 set report [open $::env(REPORTS_DIR)/synth_stat.txt]
 set synth_area ""
 foreach line [split [read $report] "\n"] {
   regexp {Chip area for top module '\\cloudbank_noc': ([0-9.]+)} $line -> synth_area
 }
 close $report
-set core_width [um [$core dx]]
-set core_height [um [$core dy]]
 if {$synth_area eq ""} {
   fail "no chip area in synth_stat.txt"
 } else {
-  set utilization [expr {100.0 * $synth_area / ($core_width * $core_height)}]
-  puts [format "check_floorplan: core %.2f x %.2f um, synthesized area %.0f um2, utilization %.1f%%" \
-    $core_width $core_height $synth_area $utilization]
-  if {abs($utilization - $target_utilization) > 1.0} {
-    fail [format "utilization at the floorplan %.1f%%, target %.0f%%" $utilization $target_utilization]
-  }
+  puts [format "check_floorplan: this netlist's synthesized area %.0f um2, %.1f%% of the core (not judged)" \
+    $synth_area [expr {100.0 * $synth_area / ($core_width * $core_height)}]]
 }
 set aspect [expr {$core_width / $core_height}]
 if {abs($aspect - $target_aspect) > 0.02 * $target_aspect} {

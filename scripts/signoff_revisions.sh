@@ -10,8 +10,7 @@
 #
 # Usage: scripts/signoff_revisions.sh BUILD REVISION... [-- signoff run options, e.g. -j 8 --record]
 #        scripts/signoff_revisions.sh --verdicts BUILD REVISION...
-# Revisions: base, eco (release 1.0.1), fix_base, fix_eco (release 1.1). ECO_BUILD, FIX_SRC,
-# FIX_BASE_BUILD and FIX_ECO_BUILD name their folders, by default under BUILD.
+# Revisions: base and eco. ECO_BUILD names the ECO revision's folder, by default BUILD/eco.
 set -uo pipefail
 
 verdicts_only=0
@@ -48,9 +47,6 @@ if [ $verdicts_only -eq 1 ]; then
 fi
 
 eco_build=${ECO_BUILD:-$build/eco}
-fix_src=${FIX_SRC:-$build/fix}
-fix_base_build=${FIX_BASE_BUILD:-$build/fix_base}
-fix_eco_build=${FIX_ECO_BUILD:-$build/fix_eco}
 chains=$build/flow/reports/ihp-sg13g2/cloudbank_noc/base/scan_chains.txt
 
 # One own check: name, log, command; prints and returns its result
@@ -94,22 +90,6 @@ for revision in "${revisions[@]}"; do
       netlist=$eco_build/final.v
       odb=$eco_build/final.odb
       extra=(-D "eco_build=$eco_build" -D "eco_start=$build/flow/final.odb")
-      ;;
-    fix_base)
-      config=signoff/cloudbank_noc_fix.toml
-      folder=$build/signoff/fix_base
-      netlist=$fix_base_build/final.v
-      odb=$fix_base_build/final.odb
-      rtl=$fix_src/src/rtl
-      extra=(-D "fix_build=$fix_base_build" -D "fix_start=$build/flow/final.odb")
-      ;;
-    fix_eco)
-      config=signoff/cloudbank_noc_eco_fix.toml
-      folder=$build/signoff/fix_eco
-      netlist=$fix_eco_build/final.v
-      odb=$fix_eco_build/final.odb
-      rtl=$fix_src/src/rtl
-      extra=(-D "fix_build=$fix_eco_build" -D "fix_start=$eco_build/final.odb")
       ;;
     *)
       echo "signoff revisions: unknown revision $revision"

@@ -1,7 +1,6 @@
 # Cloudbank-NOC sign-off settings of both revisions
 
-# The design, its synthesized netlist and the guardian bench are set in each configuration, because the
-# fixed revisions read the patched copy of make fix-src.
+# The design, its synthesized netlist and the guardian bench are set in each configuration.
 patience = 4
 
 # layout decks

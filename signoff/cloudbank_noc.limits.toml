@@ -100,3 +100,8 @@ max = 6
 [[goal]]
 figure = "die_area_um2"
 max = 5400000
+
+# workload power, from release 1.2: 15% below release 1.1's 150.7 mW
+[[goal]]
+figure = "power_mw"
+max = 128

@@ -105,3 +105,8 @@ max = 6
 [[goal]]
 figure = "die_area_um2"
 max = 5400000
+
+# workload power, from release 1.2 (base limits)
+[[goal]]
+figure = "power_mw"
+max = 128

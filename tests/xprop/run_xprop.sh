@@ -2,7 +2,7 @@
 # Four-state reset check in Icarus
 set -euo pipefail
 cd "$(dirname "$0")/../.."
-# XPROP_RTL names another RTL folder (the patched copy of make fix-src), with its own output folder
+# XPROP_RTL names another RTL folder, with its own output folder
 rtl=${XPROP_RTL:-rtl}
 out=${XPROP_OUT:-build/xprop}
 mkdir -p "$out"
