@@ -394,6 +394,404 @@ pins are balanced so that the read register at the SRAM pins is clocked no earli
 about 0.5 ns left for skew (see below), and a capture clock later than the launch adds to that margin. It also eases
 hold at the SRAM inputs, which need up to about 1.0 ns at the slow corner and about 0.4 ns in the fast model.
 
+Clock gating
+------------
+
+Most of the block's workload power goes into clocking registers that keep their value. A free-running flop draws
+about 4 uW in the workload, nearly all of it in its clock pin, and the clock tree that drives it draws about as much
+again. The RTL therefore puts every register group that loads rarely behind a clock gate, ``cbn_clock_gate``, which
+instantiates ``sg13g2_slgcp_1``. A gated flop and the tree below its gate toggle only in the cycles in which the gate
+is open.
+
+Rules for a gate
+~~~~~~~~~~~~~~~~
+
+The gate's enable is the register's own load condition. It is the OR of every condition under which the RTL may give
+the register a new value, so the register holds the same value in every cycle as it would without the gate. Where a
+value can change only together with a valid bit, as in a command that moves down a delay line, the enable is the
+valid bit of the register and of its input. The code beside each gate says why its enable covers every change.
+
+``scan_en`` drives the gate's test enable. In shift every gate passes the clock, and every flop behind a gate stays in
+its scan chain.
+
+Registers that share one load condition share one gate. A gate pays for itself at about 8 flops. One gate with its
+clock buffer costs about 2 to 4 uW, and a gated flop saves about 3.5 uW times one less its load rate.
+
+Asynchronous resets stay as they are. Gate only registers that reset to zero. A simulator that starts in reset sees
+no falling edge of the reset, so a register behind a closed gate keeps its initial zero there and never loads another
+reset value. The credit of the schedule check and the rate registers of the time base stay on the free clock for
+this reason. The bank gate of ``cbn_sched_regs`` predates this rule, and in a Verilator run its ``bank_k`` reads 0
+instead of 6 until the first write of ``SHADOW_K``. A register with a synchronous reset needs the reset in its
+enable, because the reset is one of its loads.
+
+Take the enable from registers through short logic. The gate is clocked earlier than its flops by the tree below it,
+and the enable must meet the gate's setup there. An enable through long logic or through an SRAM output does not
+belong on a gate.
+
+Registers that are never gated
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Registers
+     - Reason
+   * - synchronizer stages (``cbn_sync``)
+     - Each stage must sample in every cycle, so that a value settles through both stages at the latency that the
+       crossing protocols count on.
+   * - reset synchronizers (``cbn_reset_sync``)
+     - Their two stages must be clocked in every cycle, so that the domain sees an assertion and a release of its
+       reset two edges after the pin.
+   * - destination registers of a clock-domain crossing, such as ``time_snapshot`` and ``hrdata`` in ``cbn_if_ahb``,
+       ``hs_data`` in ``cbn_if_noc_ports``, the held APB request in ``cbn_sched_regs``, ``apb_prdata`` and the
+       looked-up port fields in the TX and RX engines
+     - The crossing check and the written reasons of the sign-off configuration describe them as sampling on the
+       free clock of their domain, and they stay that way.
+   * - registers that load in every cycle, such as the time broadcast stages, the crossbar words and the pin
+       registers
+     - Their gate would be open in every cycle and only add its own power.
+   * - the dispatcher's command fields (``dst_length``, ``src_length_q`` and the ports beside them)
+     - They load on a firing, which comes from the compare with the time register on the block's worst setup path.
+
+Gated register groups
+~~~~~~~~~~~~~~~~~~~~~
+
+The table lists every gate of the RTL, 281 in all, with 7,232 of the 15,361 elaborated flops behind them. A row
+stands for all copies of a gate, and the flop count is the sum over the copies. The load rate is the share of the
+clock's cycles after reset in which any flop behind the gate changes, and the enable rate the share in which the gate
+is open. Both come from the bench's ``workload`` run, in which the schedule runs for about half of the cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 6 6 8 26 8 8
+
+   * - Unit
+     - Register group
+     - Gates
+     - Flops
+     - Clock
+     - Enable
+     - Load rate
+     - Enable rate
+   * - ``cbn_if_host_ports``
+     - ``g_config[p].fields``
+     - 32
+     - 736
+     - ``clk_host``
+     - ``config_load[p]``, an accepted full configuration write to port ``p``
+     - 0.00%
+     - 0.00%
+   * - ``cbn_if_host_ports``
+     - ``host_pointer``
+     - 4
+     - 256
+     - ``clk_host``
+     - ``!noc_up || apply_ring``
+     - 0.00%
+     - 0.01%
+   * - ``cbn_if_noc_ports``
+     - ``g_port[p].ring_bank``
+     - 32
+     - 544
+     - ``clk_noc``
+     - ``!host_up || tx_step || rx_step || adopt``
+     - 0.00%
+     - 0.02%
+   * - ``cbn_if_noc_ports``
+     - ``g_port[p].nbw_bank``
+     - 32
+     - 544
+     - ``clk_noc``
+     - ``!host_up || start || commit``
+     - 0.00% to 0.80%
+     - 0.02% to 0.82%
+   * - ``cbn_if_noc_ports``
+     - ``g_port[p].count_bank``
+     - 32
+     - 768
+     - ``clk_noc``
+     - ``!host_up || clear || length_hit || short_hit || overflow_hit``
+     - 0.00%
+     - 0.02%
+   * - ``cbn_if_ahb``
+     - ``wdata_q``
+     - 4
+     - 128
+     - ``clk_host``
+     - ``decode``
+     - 0.58%
+     - 11.16%
+   * - ``cbn_if_ahb``
+     - ``tx_read``
+     - 4
+     - 128
+     - ``clk_host``
+     - ``phase == WAIT2 && wait_kind == READ_TX``
+     - 0.00%
+     - 0.00%
+   * - ``cbn_if_ahb``
+     - ``rx_read``
+     - 4
+     - 128
+     - ``clk_host``
+     - ``phase == WAIT2 && wait_kind == READ_RX``
+     - 8.48%
+     - 9.53%
+   * - ``cbn_if_ahb``
+     - ``tx_addr``, ``rx_addr``
+     - 4
+     - 72
+     - ``clk_host``
+     - ``!rst_n || buffer_read || buffer_write``
+     - 10.03%
+     - 10.03%
+   * - ``cbn_if_ahb``
+     - ``irq_mask``
+     - 4
+     - 116
+     - ``clk_host``
+     - ``apply_global && apply_register == 3'h3``
+     - 0.00%
+     - 0.00%
+   * - ``cbn_if_ahb``
+     - ``irq_status``
+     - 4
+     - 116
+     - ``clk_host``
+     - ``|irq_set || (apply_global && apply_register == 3'h2)``
+     - 0.02%
+     - 2.04%
+   * - ``cbn_if_ahb``
+     - ``error_count``
+     - 4
+     - 64
+     - ``clk_host``
+     - ``error_counted || (apply_global && apply_register == 3'h7)``
+     - 0.00%
+     - 0.00%
+   * - ``cbn_if_tx``
+     - ``command``
+     - 4
+     - 72
+     - ``clk_noc``
+     - ``src_cmd.valid || command.valid``
+     - 3.23%
+     - 3.23%
+   * - ``cbn_if_rx``
+     - ``message_offset``, ``message_length``
+     - 4
+     - 72
+     - ``clk_noc``
+     - ``word.first``
+     - 0.00%
+     - 1.62%
+   * - ``cbn_if_rx``
+     - ``stamp``
+     - 4
+     - 128
+     - ``clk_noc``
+     - ``stamp_capture``
+     - 1.62%
+     - 1.62%
+   * - ``cbn_if_rx``
+     - ``publish_offset``
+     - 4
+     - 36
+     - ``clk_noc``
+     - ``message_commit``
+     - 0.00%
+     - 1.62%
+   * - ``cbn_if_rx``
+     - ``settle_offset``
+     - 4
+     - 36
+     - ``clk_noc``
+     - ``message_publish``
+     - 0.00%
+     - 1.62%
+   * - ``cbn_time_base``
+     - ``rate_refused``
+     - 1
+     - 16
+     - ``clk_noc``
+     - ``rate_refuse || clear_counters``
+     - 0.00%
+     - 0.00%
+   * - ``cbn_sched``
+     - ``sram_din``
+     - 1
+     - 32
+     - ``clk_noc``
+     - ``regs_grant && regs_write``
+     - 2.59%
+     - 2.60%
+   * - ``cbn_sched_regs``
+     - ``bank_k``, ``bank_count``
+     - 1
+     - 28
+     - ``clk_noc``
+     - ``shadow_k_write || check_count_write``
+     - 0.01%
+     - 0.01%
+   * - ``cbn_sched_regs``
+     - ``time_snap``
+     - 1
+     - 64
+     - ``clk_noc``
+     - ``snap_write``
+     - 0.00%
+     - 0.00%
+   * - ``cbn_sched_loader``
+     - ``g_entry[e].entry_data``, the entries of ``fifo``
+     - 4
+     - 196
+     - ``clk_noc``
+     - ``fifo_push && fifo_write == e``
+     - 2.45%
+     - 2.45%
+   * - ``cbn_sched_queue``
+     - ``g_slot[i].slot_data``, the entries of ``data``
+     - 24
+     - 1,104
+     - ``clk_noc``
+     - ``write_slot[i] || (pop && i < DEPTH - 1)``
+     - 1.62%
+     - 1.62%
+   * - ``cbn_sched_check``
+     - ``entry_valid`` to ``entry_tail``, the judged entry
+     - 1
+     - 116
+     - ``clk_noc``
+     - ``flight_valid[2]``
+     - 1.30%
+     - 1.31%
+   * - ``cbn_sched_check``
+     - ``entry_index``, ``src_seen``, ``last_instant``
+     - 1
+     - 36
+     - ``clk_noc``
+     - ``history_start || history_step``
+     - 1.30%
+     - 1.30%
+   * - ``cbn_sched_check``
+     - ``g_destination[d].end_value``, the entries of ``dst_end``
+     - 6
+     - 126
+     - ``clk_noc``
+     - ``history_start || (history_step && entry_dst == d)``
+     - 0.22%
+     - 0.22%
+   * - ``cbn_sched_check``
+     - ``g_source[s]``, the entries of ``src_instant``, ``src_length`` and ``src_port``
+     - 6
+     - 228
+     - ``clk_noc``
+     - ``verdict && entry_valid && verdict_code == 0 && entry_src == s``
+     - 0.22%
+     - 0.22%
+   * - ``cbn_guardian``
+     - ``g_stage[i].stage``, the stages of ``command_line``
+     - 30
+     - 630
+     - ``clk_noc``
+     - ``stage_input.valid || stage.valid``
+     - 3.23%
+     - 3.23%
+   * - ``cbn_guardian``
+     - ``owner``, ``owner_port``, ``owner_length``
+     - 6
+     - 120
+     - ``clk_noc``
+     - ``command.valid``
+     - 1.58% to 1.62%
+     - 1.62%
+   * - ``cbn_guardian``
+     - ``violations``, ``violation_src``, ``violation_time``
+     - 6
+     - 306
+     - ``clk_noc``
+     - ``word_blocked || clear_counters``
+     - 0.00%
+     - 0.00%
+   * - ``cbn_sys_link``
+     - ``req_valid``, ``req_port``, ``req_length``
+     - 2
+     - 36
+     - ``clk_noc``
+     - ``src_cmd.valid || req_valid``
+     - 3.23%
+     - 3.23%
+   * - ``cbn_sys_link``
+     - ``g_slot[i]``, the stages of ``slot_valid`` and ``slot_length``
+     - 6
+     - 78
+     - ``clk_noc``
+     - ``input_valid || carried_valid``
+     - 3.23%
+     - 3.23%
+   * - ``cbn_sys_link``
+     - ``drops``, ``drop_time``
+     - 2
+     - 96
+     - ``clk_noc``
+     - ``word_dropped || clear_counters``
+     - 0.00%
+     - 0.00%
+   * - ``cbn_sys_link``
+     - ``short_messages``
+     - 2
+     - 32
+     - ``clk_noc``
+     - ``short_seen || clear_counters``
+     - 0.00%
+     - 0.00%
+   * - ``cbn_apb_regs``
+     - ``apb_req_toggle``, ``apb_addr``, ``apb_wdata``, ``apb_write``
+     - 1
+     - 44
+     - ``pclk``
+     - ``!waiting && access && served && !busy``
+     - 7.31%
+     - 7.31%
+
+Release 1.1 had the first 131 of these gates. The 150 added since hold 4,516 flops, and at the figures above they save
+about 15.0 mW of the workload's register power. The tree below each gate saves more, as its buffers toggle only when
+the gate is open.
+
+Measuring load rates
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/load_rates.sh`` measures every register group of the RTL in a bench run. It lists the flops of the
+elaborated design with Yosys, builds the locked bench under a probe top that dumps every register and gate enable,
+runs the ``workload`` test and computes the rates from the dump. It fails if the run does not end in ``BENCH PASS``,
+if the dump holds no register or misses one, or if a gated register changes in a cycle in which its gate was closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Setting
+     - Effect
+   * - ``LOAD_RATES_BUILD``
+     - output folder, ``build/load_rates`` unless you name another
+   * - ``LOAD_RATES_TEST``
+     - the bench test to run, ``workload`` unless you name another
+   * - ``LOAD_RATES_TOP``
+     - how many groups the printed table shows, 40 unless you name another, 0 for all
+   * - ``LOAD_RATES_GATES``
+     - a regular expression of the gates whose saving is summed
+
+The printed table orders the groups by flops times one less the load rate, which is how many of their flops keep
+their value in an average cycle. Totals follow for each unit and each clock, with how many of those flops still get a
+clock edge and the share of all flops that change in a cycle. Every gate follows with its enable rate, its load rate
+and its estimated saving. ``load_rates.json`` in the
+output folder holds every group and gate. ``tests/cases/load_rates_cases.sh`` checks the rate computation on a small
+dump and its refusal of broken ones.
+
+A new gate is right when the workload run passes the script and the bench, and when its enable rate is no lower than
+its load rate. Compare the saving with the table above before you add a gate to a group of fewer than 8 flops.
+
 Timing budget
 -------------
 
@@ -444,10 +842,9 @@ Test
 
 Full scan uses eight chains of nearly equal length, stitched in placement order, with inputs ``scan_in[7:0]`` and
 outputs ``scan_out[7:0]`` on the east edge. A lockup latch is placed wherever a chain passes from one clock domain to
-another, and no chain ends on the first stage of a synchronizer. Register banks of 16 or more flops that are written
-rarely (port configuration, the k of each bank, control) are clock gated with ``sg13g2_slgcp_1`` through
-``cbn_clock_gate``, with ``scan_en`` as the test enable, so that shift reaches the flops behind a gate. The scan shift
-simulation passes a pattern through all eight chains.
+another, and no chain ends on the first stage of a synchronizer. Every clock gate takes ``scan_en`` as its test
+enable, so that shift reaches the flops behind it (see `Clock gating`_). The scan shift simulation passes a pattern
+through all eight chains.
 
 ECO revision
 ------------

@@ -3,6 +3,7 @@ module cbn_apb_regs (
   input  logic        pclk,
   input  logic        presetn,
   input  logic        noc_rst_n,
+  input  logic        scan_en,
 
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -37,6 +38,8 @@ module cbn_apb_regs (
   logic        pending;
   logic        access;
   logic        busy;
+  logic        request_load;
+  logic        request_clock;
 
   // register the APB inputs
   always_ff @(posedge pclk or negedge presetn) begin
@@ -103,13 +106,22 @@ module cbn_apb_regs (
 
   // The request side is reset with the NoC domain, not by presetn, so that an APB reset alone never
   // toggles the request. While the NoC is in reset the toggle cannot change, so its release is quiet.
-  always_ff @(posedge pclk or negedge noc_rst_n) begin
+  assign request_load = !waiting && access && served && !busy;
+
+  cbn_clock_gate u_request_gate (
+    .clk    (pclk),
+    .enable (request_load),
+    .scan_en(scan_en),
+    .gclk   (request_clock)
+  );
+
+  always_ff @(posedge request_clock or negedge noc_rst_n) begin
     if (!noc_rst_n) begin
       apb_req_toggle <= 1'b0;
       apb_addr <= '0;
       apb_wdata <= '0;
       apb_write <= 1'b0;
-    end else if (!waiting && access && served && !busy) begin
+    end else begin
       apb_req_toggle <= !apb_req_toggle;
       apb_addr <= addr_q;
       apb_wdata <= wdata_q;

@@ -177,6 +177,7 @@ module cbn_comm_if
   ) u_ahb (
     .clk            (clk_host),
     .rst_n          (host_rst_n),
+    .scan_en        (scan_en),
     .noc_up         (noc_up),
     .hsel           (hsel),
     .haddr          (haddr),
@@ -344,6 +345,7 @@ module cbn_comm_if
   ) u_tx (
     .clk         (clk_noc),
     .rst_n       (noc_rst_n),
+    .scan_en     (scan_en),
     .host_seen   (host_seen),
     .src_cmd     (src_cmd),
     .port_on     (tx_on),
@@ -371,6 +373,7 @@ module cbn_comm_if
   ) u_rx (
     .clk            (clk_noc),
     .rst_n          (noc_rst_n),
+    .scan_en        (scan_en),
     .dst_word       (dst_word),
     .time_low       (time_now[31:0]),
     .host_seen      (host_seen),

@@ -2,6 +2,7 @@
 module cbn_guardian (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  cbn_pkg::dst_cmd_t     dst_cmd,
   output logic                  owner_active,
   output logic [2:0]            owner,
@@ -37,18 +38,43 @@ module cbn_guardian (
   logic                     word_passes;
   logic                     word_blocked;
 
+  logic                     owner_clock;
+  logic                     record_load;
+  logic                     record_clock;
+
   // command delay line, E0-4 to E0
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < DELAY; i++) begin
-        command_line[i] <= '0;
-      end
-    end else begin
-      command_line[0] <= dst_cmd;
-      for (int i = 1; i < DELAY; i++) begin
-        command_line[i] <= command_line[i-1];
+  // A stage can change only while it or the stage before it holds a valid command. The dispatcher changes
+  // a command's fields only together with its valid bit, so an empty stage already holds its input.
+  for (genvar i = 0; i < DELAY; i++) begin : g_stage
+    dst_cmd_t stage_input;
+    dst_cmd_t stage;
+    logic     stage_load;
+    logic     stage_clock;
+
+    if (i == 0) begin : g_first
+      assign stage_input = dst_cmd;
+    end else begin : g_next
+      assign stage_input = command_line[i-1];
+    end
+
+    assign stage_load = stage_input.valid || stage.valid;
+
+    cbn_clock_gate u_stage_gate (
+      .clk    (clk),
+      .enable (stage_load),
+      .scan_en(scan_en),
+      .gclk   (stage_clock)
+    );
+
+    always_ff @(posedge stage_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        stage <= '0;
+      end else begin
+        stage <= stage_input;
       end
     end
+
+    assign command_line[i] = stage;
   end
 
   assign command = command_line[DELAY-1];
@@ -57,22 +83,36 @@ module cbn_guardian (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       owner_active <= 1'b0;
-      owner <= '0;
       owner_remaining <= '0;
       owner_first <= 1'b0;
-      owner_port <= '0;
-      owner_length <= '0;
     end else if (command.valid) begin
       owner_active <= 1'b1;
-      owner <= command.src;
       owner_remaining <= command.length;
       owner_first <= 1'b1;
-      owner_port <= command.port;
-      owner_length <= command.length;
     end else if (owner_active) begin
       owner_active <= (owner_remaining != 0);
       owner_remaining <= owner_remaining - 1'b1;
       owner_first <= 1'b0;
+    end
+  end
+
+  // keep the slot's owner, port and length
+  cbn_clock_gate u_owner_gate (
+    .clk    (clk),
+    .enable (command.valid),
+    .scan_en(scan_en),
+    .gclk   (owner_clock)
+  );
+
+  always_ff @(posedge owner_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      owner <= '0;
+      owner_port <= '0;
+      owner_length <= '0;
+    end else begin
+      owner <= command.src;
+      owner_port <= command.port;
+      owner_length <= command.length;
     end
   end
 
@@ -120,7 +160,16 @@ module cbn_guardian (
   end
 
   // violation count and record, a new event wins over a clear
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign record_load = word_blocked || clear_counters;
+
+  cbn_clock_gate u_record_gate (
+    .clk    (clk),
+    .enable (record_load),
+    .scan_en(scan_en),
+    .gclk   (record_clock)
+  );
+
+  always_ff @(posedge record_clock or negedge rst_n) begin
     if (!rst_n) begin
       violations <= '0;
       violation_src <= '0;
@@ -133,7 +182,7 @@ module cbn_guardian (
       end
       violation_src <= window_src;
       violation_time <= time_copy;
-    end else if (clear_counters) begin
+    end else begin
       violations <= '0;
       violation_src <= '0;
       violation_time <= '0;

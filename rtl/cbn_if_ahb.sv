@@ -7,6 +7,7 @@ module cbn_if_ahb
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      noc_up,
   input  logic                      hsel,
   input  logic [12:2]               haddr,
@@ -144,6 +145,21 @@ module cbn_if_ahb
   logic [3:0]           noc_resets;
   logic [3:0]           noc_resets_next;
 
+  // clock gates
+  logic                 wdata_clock;
+  logic                 tx_read_load;
+  logic                 tx_read_clock;
+  logic                 rx_read_load;
+  logic                 rx_read_clock;
+  logic                 address_load;
+  logic                 address_clock;
+  logic                 mask_load;
+  logic                 mask_clock;
+  logic                 status_load;
+  logic                 status_clock;
+  logic                 count_load;
+  logic                 count_clock;
+
   // register the address phase inputs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -165,10 +181,15 @@ module cbn_if_ahb
 
   // sample the write data at the end of the decode cycle
   // The copy is held through the wait states, because commands and configuration are applied two edges later.
-  always_ff @(posedge clk) begin
-    if (decode) begin
-      wdata_q <= hwdata;
-    end
+  cbn_clock_gate u_wdata_gate (
+    .clk    (clk),
+    .enable (decode),
+    .scan_en(scan_en),
+    .gclk   (wdata_clock)
+  );
+
+  always_ff @(posedge wdata_clock) begin
+    wdata_q <= hwdata;
   end
 
   // decode the registered address phase
@@ -304,13 +325,29 @@ module cbn_if_ahb
   // capture buffer read data
   // The macro's clock to output leaves no time for the wire to the AHB data register, so each
   // buffer has its own read register beside it and hrdata is loaded a cycle later.
-  always_ff @(posedge clk) begin
-    if (phase == WAIT2 && wait_kind == READ_TX) begin
-      tx_read <= tx_dout;
-    end
-    if (phase == WAIT2 && wait_kind == READ_RX) begin
-      rx_read <= rx_dout;
-    end
+  assign tx_read_load = phase == WAIT2 && wait_kind == READ_TX;
+  assign rx_read_load = phase == WAIT2 && wait_kind == READ_RX;
+
+  cbn_clock_gate u_tx_read_gate (
+    .clk    (clk),
+    .enable (tx_read_load),
+    .scan_en(scan_en),
+    .gclk   (tx_read_clock)
+  );
+
+  always_ff @(posedge tx_read_clock) begin
+    tx_read <= tx_dout;
+  end
+
+  cbn_clock_gate u_rx_read_gate (
+    .clk    (clk),
+    .enable (rx_read_load),
+    .scan_en(scan_en),
+    .gclk   (rx_read_clock)
+  );
+
+  always_ff @(posedge rx_read_clock) begin
+    rx_read <= rx_dout;
   end
 
   // sequence the data phase
@@ -463,20 +500,34 @@ module cbn_if_ahb
       tx_men <= 1'b0;
       tx_wen <= 1'b0;
       tx_ren <= 1'b0;
-      tx_addr <= '0;
       rx_men <= 1'b0;
       rx_ren <= 1'b0;
-      rx_addr <= '0;
     end else begin
       tx_men <= (buffer_read && !is_rx) || buffer_write;
       tx_wen <= buffer_write;
       tx_ren <= buffer_read && !is_rx;
       rx_men <= buffer_read && is_rx;
       rx_ren <= buffer_read && is_rx;
-      if (buffer_read || buffer_write) begin
-        tx_addr <= buffer_word;
-        rx_addr <= buffer_word;
-      end
+    end
+  end
+
+  // The synchronous reset is part of the address load.
+  assign address_load = !rst_n || buffer_read || buffer_write;
+
+  cbn_clock_gate u_address_gate (
+    .clk    (clk),
+    .enable (address_load),
+    .scan_en(scan_en),
+    .gclk   (address_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
+    if (!rst_n) begin
+      tx_addr <= '0;
+      rx_addr <= '0;
+    end else begin
+      tx_addr <= buffer_word;
+      rx_addr <= buffer_word;
     end
   end
 
@@ -565,28 +616,67 @@ module cbn_if_ahb
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_enable <= 1'b0;
-      irq_status <= '0;
-      irq_mask <= '0;
       irq <= 1'b0;
     end else begin
-      logic [28:0] clear;
-      clear = '0;
       if (apply_global && apply_register == 3'h1) begin
         irq_enable <= wdata_q[0];
       end
-      if (apply_global && apply_register == 3'h3) begin
-        irq_mask <= wdata_q[28:0];
-      end
-      if (apply_global && apply_register == 3'h2) begin
-        clear = wdata_q[28:0];
-      end
-      irq_status <= (irq_status & ~clear) | irq_set;
       irq <= irq_enable && |(irq_status & irq_mask);
     end
   end
 
+  // interrupt mask
+  assign mask_load = apply_global && apply_register == 3'h3;
+
+  cbn_clock_gate u_mask_gate (
+    .clk    (clk),
+    .enable (mask_load),
+    .scan_en(scan_en),
+    .gclk   (mask_clock)
+  );
+
+  always_ff @(posedge mask_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_mask <= '0;
+    end else begin
+      irq_mask <= wdata_q[28:0];
+    end
+  end
+
+  // The status changes only on a new event or a write of STATUS.
+  assign status_load = |irq_set || (apply_global && apply_register == 3'h2);
+
+  cbn_clock_gate u_status_gate (
+    .clk    (clk),
+    .enable (status_load),
+    .scan_en(scan_en),
+    .gclk   (status_clock)
+  );
+
+  always_ff @(posedge status_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_status <= '0;
+    end else begin
+      logic [28:0] clear;
+      clear = '0;
+      if (apply_global && apply_register == 3'h2) begin
+        clear = wdata_q[28:0];
+      end
+      irq_status <= (irq_status & ~clear) | irq_set;
+    end
+  end
+
   // count refused accesses
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign count_load = error_counted || (apply_global && apply_register == 3'h7);
+
+  cbn_clock_gate u_count_gate (
+    .clk    (clk),
+    .enable (count_load),
+    .scan_en(scan_en),
+    .gclk   (count_clock)
+  );
+
+  always_ff @(posedge count_clock or negedge rst_n) begin
     if (!rst_n) begin
       error_count <= '0;
     end else begin

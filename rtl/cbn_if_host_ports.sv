@@ -76,6 +76,8 @@ module cbn_if_host_ports
   logic [PORTS-1:0]         in_use_last;
   logic [PORTS-1:0]         config_load;
   logic [PORTS-1:0]         config_clock;
+  logic                     pointer_load;
+  logic                     pointer_clock;
   logic [PORTS-1:0]         blocked;
   logic [7:0]               own_binary;
   logic [7:0]               peer_binary;
@@ -187,18 +189,36 @@ module cbn_if_host_ports
 
   // host ring pointers and flip requests
   // Both are crossing state, held at reset while the NoC domain is down.
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign pointer_load = !noc_up || apply_ring;
+
+  cbn_clock_gate u_pointer_gate (
+    .clk    (clk),
+    .enable (pointer_load),
+    .scan_en(scan_en),
+    .gclk   (pointer_clock)
+  );
+
+  always_ff @(posedge pointer_clock or negedge rst_n) begin
     if (!rst_n) begin
       host_pointer <= '0;
-      host_flip <= '0;
     end else if (!noc_up) begin
       host_pointer <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (apply_port == PORT_BITS'(p)) begin
+          host_pointer[p] <= own_next;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_flip <= '0;
+    end else if (!noc_up) begin
       host_flip <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        if (apply_ring && apply_port == PORT_BITS'(p)) begin
-          host_pointer[p] <= own_next;
-        end
         if (apply_flip && apply_port == PORT_BITS'(p)) begin
           host_flip[p] <= !host_flip[p];
         end

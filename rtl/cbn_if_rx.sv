@@ -6,6 +6,7 @@ module cbn_if_rx
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  dst_word_t              dst_word,
   input  logic [31:0]            time_low,
   input  logic                   host_seen,
@@ -75,6 +76,10 @@ module cbn_if_rx
   logic                 settle;
   logic [PORT_BITS-1:0] settle_port;
   logic [8:0]           settle_offset;
+  logic                 message_clock;
+  logic                 stamp_clock;
+  logic                 publish_clock;
+  logic                 settle_clock;
 
   // register the host-up flag locally
   // Each NoC unit keeps its own copy of the synchronized flag, so no single register drives every decision.
@@ -186,8 +191,6 @@ module cbn_if_rx
       receive_port <= '0;
       complete <= 1'b0;
       keep <= 1'b0;
-      message_offset <= '0;
-      message_length <= '0;
     end else if (word.first) begin
       if (!accept) begin
         state <= IDLE;
@@ -199,8 +202,6 @@ module cbn_if_rx
       receive_port <= word.port;
       complete <= 1'b1;
       keep <= 1'b1;
-      message_offset <= pending ? pending_offset : selected_offset;
-      message_length <= selected_length;
     end else begin
       keep <= keep && host_up;
       case (state)
@@ -217,6 +218,25 @@ module cbn_if_rx
     end
   end
 
+  // keep the window's entry and length
+  // The port stays on the free clock, where synthesis merges it with the error port of the same next value.
+  cbn_clock_gate u_message_gate (
+    .clk    (clk),
+    .enable (word.first),
+    .scan_en(scan_en),
+    .gclk   (message_clock)
+  );
+
+  always_ff @(posedge message_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      message_offset <= '0;
+      message_length <= '0;
+    end else begin
+      message_offset <= pending ? pending_offset : selected_offset;
+      message_length <= selected_length;
+    end
+  end
+
   assign receiving = state != IDLE;
 
   // decide the commit in the timestamp cycle
@@ -229,12 +249,23 @@ module cbn_if_rx
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stamp_capture <= 1'b0;
-      stamp <= '0;
     end else begin
       stamp_capture <= accept;
-      if (stamp_capture) begin
-        stamp <= time_low;
-      end
+    end
+  end
+
+  cbn_clock_gate u_stamp_gate (
+    .clk    (clk),
+    .enable (stamp_capture),
+    .scan_en(scan_en),
+    .gclk   (stamp_clock)
+  );
+
+  always_ff @(posedge stamp_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      stamp <= '0;
+    end else begin
+      stamp <= time_low;
     end
   end
 
@@ -268,18 +299,43 @@ module cbn_if_rx
     if (!rst_n) begin
       message_publish <= 1'b0;
       publish_port <= '0;
-      publish_offset <= '0;
       settle <= 1'b0;
       settle_port <= '0;
-      settle_offset <= '0;
     end else begin
       message_publish <= message_commit;
       publish_port <= receive_port;
-      if (message_commit) begin
-        publish_offset <= message_offset + message_length + 9'd1;
-      end
       settle <= message_publish;
       settle_port <= publish_port;
+    end
+  end
+
+  // step the ring entry on a commit, and its copy one cycle later
+  cbn_clock_gate u_publish_gate (
+    .clk    (clk),
+    .enable (message_commit),
+    .scan_en(scan_en),
+    .gclk   (publish_clock)
+  );
+
+  always_ff @(posedge publish_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      publish_offset <= '0;
+    end else begin
+      publish_offset <= message_offset + message_length + 9'd1;
+    end
+  end
+
+  cbn_clock_gate u_settle_gate (
+    .clk    (clk),
+    .enable (message_publish),
+    .scan_en(scan_en),
+    .gclk   (settle_clock)
+  );
+
+  always_ff @(posedge settle_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_offset <= '0;
+    end else begin
       settle_offset <= publish_offset;
     end
   end

@@ -6,6 +6,7 @@ module cbn_if_tx
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   host_seen,
   input  src_cmd_t               src_cmd,
   input  logic [PORTS-1:0]       port_on,
@@ -57,6 +58,8 @@ module cbn_if_tx
   logic                   read_pending;
   logic                   read_valid;
   logic [31:0]            read_data;
+  logic                   command_load;
+  logic                   command_clock;
 
   // register the host-up flag locally
   // Each NoC unit keeps its own copy of the synchronized flag, so no single register drives every decision.
@@ -87,15 +90,33 @@ module cbn_if_tx
   );
 
   // command register (E0-4)
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The dispatcher changes a command's fields only together with its valid bit, so the register can
+  // change only while it or its input holds a valid command.
+  assign command_load = src_cmd.valid || command.valid;
+
+  cbn_clock_gate u_command_gate (
+    .clk    (clk),
+    .enable (command_load),
+    .scan_en(scan_en),
+    .gclk   (command_clock)
+  );
+
+  always_ff @(posedge command_clock or negedge rst_n) begin
     if (!rst_n) begin
       command <= '0;
+    end else begin
+      command <= src_cmd;
+    end
+  end
+
+  // looked-up fields (E0-4)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       early_match <= 1'b0;
       early_length <= '0;
       early_base <= '0;
       early_event <= 1'b0;
     end else begin
-      command <= src_cmd;
       early_match <= next_match;
       early_length <= next_length;
       early_base <= next_base;

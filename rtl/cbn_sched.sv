@@ -169,6 +169,7 @@ module cbn_sched #(
   cbn_sched_loader u_loader (
     .clk          (clk_noc),
     .rst_n        (noc_rst_n),
+    .scan_en      (scan_en),
     .loading      (loading),
     .run_idle     (!run_request && (!loading || stop)),
     .restart      (restart),
@@ -200,6 +201,7 @@ module cbn_sched #(
     ) u_queue (
       .clk       (clk_noc),
       .rst_n     (noc_rst_n),
+      .scan_en   (scan_en),
       .flush     (stop || underrun),
       .push      (queue_push[d]),
       .push_data (queue_entry),
@@ -238,6 +240,7 @@ module cbn_sched #(
   ) u_check (
     .clk         (clk_noc),
     .rst_n       (noc_rst_n),
+    .scan_en     (scan_en),
     .start       (check_start),
     .cancel      (check_abort),
     .clear       (check_clear),

@@ -4,6 +4,7 @@ module cbn_sched_check #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic        cancel,
@@ -85,6 +86,14 @@ module cbn_sched_check #(
   logic [11:1] rule;
   logic [3:0]  code;
 
+  // clock gates
+  logic        entry_load;
+  logic        entry_clock;
+  logic        history_start;
+  logic        history_step;
+  logic        history_load;
+  logic        history_clock;
+
   assign cycle_ticks = 21'd1 << k;
 
   // unpack the read register
@@ -135,36 +144,43 @@ module cbn_sched_check #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (flight_valid[2]) begin
-      entry_valid <= field_valid;
-      entry_instant <= field_instant;
-      entry_length <= field_length;
-      entry_src <= field_src;
-      entry_dst <= field_dst;
-      entry_src_port <= field_src_port;
-      entry_reserved <= field_reserved;
-      entry_src_bad_port <= (field_src <= 3'd3) && (32'(field_src_port) >= 32'(PORTS));
-      entry_dst_bad_port <= (field_dst <= 3'd3) && (32'(field_dst_port) >= 32'(PORTS));
-      entry_dst_end <= dst_end[(field_dst <= 3'd5) ? field_dst : 3'd0];
-      entry_prev_instant <= src_instant[(field_src <= 3'd5) ? field_src : 3'd0];
-      entry_prev_length <= src_length[(field_src <= 3'd5) ? field_src : 3'd0];
-      entry_prev_port <= src_port[(field_src <= 3'd5) ? field_src : 3'd0];
-      entry_prev_seen <= src_seen[(field_src <= 3'd5) ? field_src : 3'd0];
-      if (field_gap[21]) begin
-        entry_gain <= 4'd0;
-      end else if (field_gap >= 22'd9) begin
-        entry_gain <= 4'd9;
-      end else begin
-        entry_gain <= field_gap[3:0];
-      end
-      if (field_tail[21]) begin
-        entry_tail <= 4'd0;
-      end else if (field_tail >= 22'd9) begin
-        entry_tail <= 4'd9;
-      end else begin
-        entry_tail <= field_tail[3:0];
-      end
+  assign entry_load = flight_valid[2];
+
+  cbn_clock_gate u_entry_gate (
+    .clk    (clk),
+    .enable (entry_load),
+    .scan_en(scan_en),
+    .gclk   (entry_clock)
+  );
+
+  always_ff @(posedge entry_clock) begin
+    entry_valid <= field_valid;
+    entry_instant <= field_instant;
+    entry_length <= field_length;
+    entry_src <= field_src;
+    entry_dst <= field_dst;
+    entry_src_port <= field_src_port;
+    entry_reserved <= field_reserved;
+    entry_src_bad_port <= (field_src <= 3'd3) && (32'(field_src_port) >= 32'(PORTS));
+    entry_dst_bad_port <= (field_dst <= 3'd3) && (32'(field_dst_port) >= 32'(PORTS));
+    entry_dst_end <= dst_end[(field_dst <= 3'd5) ? field_dst : 3'd0];
+    entry_prev_instant <= src_instant[(field_src <= 3'd5) ? field_src : 3'd0];
+    entry_prev_length <= src_length[(field_src <= 3'd5) ? field_src : 3'd0];
+    entry_prev_port <= src_port[(field_src <= 3'd5) ? field_src : 3'd0];
+    entry_prev_seen <= src_seen[(field_src <= 3'd5) ? field_src : 3'd0];
+    if (field_gap[21]) begin
+      entry_gain <= 4'd0;
+    end else if (field_gap >= 22'd9) begin
+      entry_gain <= 4'd9;
+    end else begin
+      entry_gain <= field_gap[3:0];
+    end
+    if (field_tail[21]) begin
+      entry_tail <= 4'd0;
+    end else if (field_tail >= 22'd9) begin
+      entry_tail <= 4'd9;
+    end else begin
+      entry_tail <= field_tail[3:0];
     end
   end
 
@@ -208,16 +224,8 @@ module cbn_sched_check #(
       pass <= 1'b0;
       fail_index <= '0;
       fail_code <= '0;
-      entry_index <= '0;
       count_write <= 1'b0;
       count <= '0;
-      src_seen <= '0;
-      last_instant <= '0;
-      credit <= 5'd18;
-      credit_full <= 1'b1;
-      for (int i = 0; i < 6; i++) begin
-        dst_end[i] <= '0;
-      end
     end else begin
       count_write <= 1'b0;
       if (cancel) begin
@@ -237,14 +245,6 @@ module cbn_sched_check #(
         pass <= 1'b0;
         fail_index <= '0;
         fail_code <= '0;
-        entry_index <= '0;
-        src_seen <= '0;
-        last_instant <= '0;
-        credit <= 5'd18;
-        credit_full <= 1'b1;
-        for (int i = 0; i < 6; i++) begin
-          dst_end[i] <= '0;
-        end
       end else if (verdict && entry_valid && (verdict_code != 4'd0)) begin
         busy <= 1'b0;
         done <= 1'b1;
@@ -261,24 +261,109 @@ module cbn_sched_check #(
           count_write <= 1'b1;
           count <= entry_index;
         end
-      end else if (verdict) begin
-        entry_index <= entry_index + 9'd1;
-        dst_end[entry_dst] <= entry_end;
-        src_seen[entry_src] <= 1'b1;
-        last_instant <= entry_instant;
-        credit <= credit_next;
-        credit_full <= (tail_sum >= 6'd18);
       end
     end
   end
 
-  // update source history
-  always_ff @(posedge clk) begin
-    if (verdict && entry_valid && (verdict_code == 4'd0)) begin
-      src_instant[entry_src] <= entry_instant;
-      src_length[entry_src] <= entry_length;
-      src_port[entry_src] <= entry_src_port;
+  // clear the history at a start and step it on a passed entry
+  // These are the start and last branches of the verdict sequence above, in the same order of precedence.
+  assign history_start = !cancel && !clear && start;
+  assign history_step = !cancel && !clear && !start && verdict && entry_valid && (verdict_code == 4'd0)
+                      && !(busy && (entry_index == 9'd256));
+  assign history_load = history_start || history_step;
+
+  cbn_clock_gate u_history_gate (
+    .clk    (clk),
+    .enable (history_load),
+    .scan_en(scan_en),
+    .gclk   (history_clock)
+  );
+
+  always_ff @(posedge history_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_index <= '0;
+      src_seen <= '0;
+      last_instant <= '0;
+    end else if (history_start) begin
+      entry_index <= '0;
+      src_seen <= '0;
+      last_instant <= '0;
+    end else begin
+      entry_index <= entry_index + 9'd1;
+      src_seen[entry_src] <= 1'b1;
+      last_instant <= entry_instant;
     end
+  end
+
+  // The credit stays on the free clock, because it resets to a value other than zero. A simulator that starts
+  // in reset sees no falling reset edge, so only a clock edge loads the reset value.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit <= 5'd18;
+      credit_full <= 1'b1;
+    end else if (history_start) begin
+      credit <= 5'd18;
+      credit_full <= 1'b1;
+    end else if (history_step) begin
+      credit <= credit_next;
+      credit_full <= (tail_sum >= 6'd18);
+    end
+  end
+
+  // destination ends, one clock gate per destination
+  for (genvar d = 0; d < 6; d++) begin : g_destination
+    logic        end_load;
+    logic        end_clock;
+    logic [20:0] end_value;
+
+    assign end_load = history_start || (history_step && (entry_dst == 3'(d)));
+
+    cbn_clock_gate u_end_gate (
+      .clk    (clk),
+      .enable (end_load),
+      .scan_en(scan_en),
+      .gclk   (end_clock)
+    );
+
+    always_ff @(posedge end_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        end_value <= '0;
+      end else if (history_start) begin
+        end_value <= '0;
+      end else begin
+        end_value <= entry_end;
+      end
+    end
+
+    assign dst_end[d] = end_value;
+  end
+
+  // update source history, one clock gate per source
+  for (genvar s = 0; s < 6; s++) begin : g_source
+    logic        source_load;
+    logic        source_clock;
+    logic [20:0] source_instant;
+    logic [11:0] source_length;
+    logic [4:0]  source_port;
+
+    assign source_load = verdict && entry_valid && (verdict_code == 4'd0) && (entry_src == 3'(s));
+
+    cbn_clock_gate u_source_gate (
+      .clk    (clk),
+      .enable (source_load),
+      .scan_en(scan_en),
+      .gclk   (source_clock)
+    );
+
+    always_ff @(posedge source_clock) begin
+      source_instant <= entry_instant;
+      source_length <= entry_length;
+      source_port <= entry_src_port;
+    end
+
+    assign src_instant[s] = source_instant;
+    assign src_length[s] = source_length;
+    assign src_port[s] = source_port;
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module cbn_sched_loader (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        loading,
   input  logic        run_idle,
@@ -213,10 +214,25 @@ module cbn_sched_loader (
   end
 
   // keep tag, instant, length, source, destination and both ports
-  always_ff @(posedge clk) begin
-    if (fifo_push) begin
-      fifo[fifo_write] <= {flight_tag[2], read_data[62:25], read_data[24:15]};
+  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
+    logic        entry_load;
+    logic        entry_clock;
+    logic [48:0] entry_data;
+
+    assign entry_load = fifo_push && (fifo_write == 2'(e));
+
+    cbn_clock_gate u_entry_gate (
+      .clk    (clk),
+      .enable (entry_load),
+      .scan_en(scan_en),
+      .gclk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_data <= {flight_tag[2], read_data[62:25], read_data[24:15]};
     end
+
+    assign fifo[e] = entry_data;
   end
 
   // hand the head to its destination queue

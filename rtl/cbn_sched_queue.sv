@@ -5,6 +5,7 @@ module cbn_sched_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             flush,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -51,15 +52,31 @@ module cbn_sched_queue #(
     end
   end
 
-  // shift towards the head on a pop
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (write_slot[i]) begin
-        data[i] <= push_data;
-      end else if (pop && (i < DEPTH - 1)) begin
-        data[i] <= data[(i + 1) % DEPTH];
+  // shift towards the head on a pop, one clock gate per slot
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    logic             slot_load;
+    logic             slot_clock;
+    logic [WIDTH-1:0] slot_data;
+
+    assign slot_load = write_slot[i] || (pop && (i < DEPTH - 1));
+
+    cbn_clock_gate u_slot_gate (
+      .clk    (clk),
+      .enable (slot_load),
+      .scan_en(scan_en),
+      .gclk   (slot_clock)
+    );
+
+    // the last slot loads only on a push
+    always_ff @(posedge slot_clock) begin
+      if (write_slot[i] || (i == DEPTH - 1)) begin
+        slot_data <= push_data;
+      end else begin
+        slot_data <= data[(i + 1) % DEPTH];
       end
     end
+
+    assign data[i] = slot_data;
   end
 
   assign head_valid = valid[0];

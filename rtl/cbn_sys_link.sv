@@ -2,6 +2,7 @@
 module cbn_sys_link (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  cbn_pkg::src_cmd_t       src_cmd,
   output logic                    req_valid,
   output logic [4:0]              req_port,
@@ -52,8 +53,25 @@ module cbn_sys_link (
   logic [31:0]             time_pin;
   logic                    word_dropped;
 
+  logic                    request_load;
+  logic                    request_clock;
+  logic                    drop_load;
+  logic                    drop_clock;
+  logic                    short_load;
+  logic                    short_clock;
+
   // slot request to the partner, E0-4
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The request fields are zero without a valid command, so they change only around one.
+  assign request_load = src_cmd.valid || req_valid;
+
+  cbn_clock_gate u_request_gate (
+    .clk    (clk),
+    .enable (request_load),
+    .scan_en(scan_en),
+    .gclk   (request_clock)
+  );
+
+  always_ff @(posedge request_clock or negedge rst_n) begin
     if (!rst_n) begin
       req_valid <= 1'b0;
       req_port <= '0;
@@ -66,20 +84,44 @@ module cbn_sys_link (
   end
 
   // carry the request to E0
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < DELAY; i++) begin
-        slot_valid[i] <= 1'b0;
-        slot_length[i] <= '0;
-      end
-    end else begin
-      slot_valid[0] <= req_valid;
-      slot_length[0] <= req_length;
-      for (int i = 1; i < DELAY; i++) begin
-        slot_valid[i] <= slot_valid[i-1];
-        slot_length[i] <= slot_length[i-1];
+  // A stage changes only while it or the stage before it holds a slot, as the length is zero around one.
+  for (genvar i = 0; i < DELAY; i++) begin : g_slot
+    logic                   input_valid;
+    logic [LENGTH_BITS-1:0] input_length;
+    logic                   carried_valid;
+    logic [LENGTH_BITS-1:0] carried_length;
+    logic                   carried_load;
+    logic                   carried_clock;
+
+    if (i == 0) begin : g_first
+      assign input_valid = req_valid;
+      assign input_length = req_length;
+    end else begin : g_next
+      assign input_valid = slot_valid[i-1];
+      assign input_length = slot_length[i-1];
+    end
+
+    assign carried_load = input_valid || carried_valid;
+
+    cbn_clock_gate u_slot_gate (
+      .clk    (clk),
+      .enable (carried_load),
+      .scan_en(scan_en),
+      .gclk   (carried_clock)
+    );
+
+    always_ff @(posedge carried_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        carried_valid <= 1'b0;
+        carried_length <= '0;
+      end else begin
+        carried_valid <= input_valid;
+        carried_length <= input_length;
       end
     end
+
+    assign slot_valid[i] = carried_valid;
+    assign slot_length[i] = carried_length;
   end
 
   // link input register, E0
@@ -178,7 +220,16 @@ module cbn_sys_link (
   assign word_dropped = valid_pin && !ready_pin;
 
   // drop and short message counters, a new event wins over a clear
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign drop_load = word_dropped || clear_counters;
+
+  cbn_clock_gate u_drop_gate (
+    .clk    (clk),
+    .enable (drop_load),
+    .scan_en(scan_en),
+    .gclk   (drop_clock)
+  );
+
+  always_ff @(posedge drop_clock or negedge rst_n) begin
     if (!rst_n) begin
       drops <= '0;
       drop_time <= '0;
@@ -189,13 +240,22 @@ module cbn_sys_link (
         drops <= drops + 1'b1;
       end
       drop_time <= time_pin;
-    end else if (clear_counters) begin
+    end else begin
       drops <= '0;
       drop_time <= '0;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign short_load = short_seen || clear_counters;
+
+  cbn_clock_gate u_short_gate (
+    .clk    (clk),
+    .enable (short_load),
+    .scan_en(scan_en),
+    .gclk   (short_clock)
+  );
+
+  always_ff @(posedge short_clock or negedge rst_n) begin
     if (!rst_n) begin
       short_messages <= '0;
     end else if (short_seen) begin
@@ -204,7 +264,7 @@ module cbn_sys_link (
       end else if (!(&short_messages)) begin
         short_messages <= short_messages + 1'b1;
       end
-    end else if (clear_counters) begin
+    end else begin
       short_messages <= '0;
     end
   end

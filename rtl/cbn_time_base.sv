@@ -8,6 +8,7 @@ module cbn_time_base #(
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
   input  logic                           tref_valid,
   input  logic [1:0]                     tref_op,
   input  logic [63:0]                    tref_value,
@@ -85,6 +86,9 @@ module cbn_time_base #(
   logic [63:0] stage_one;
   logic [1:0][63:0] stage_two;
   logic [3:0][63:0] stage_three;
+
+  logic        refused_load;
+  logic        refused_clock;
 
   // register the time reference pins
   always_ff @(posedge clk or negedge rst_n) begin
@@ -249,7 +253,16 @@ module cbn_time_base #(
   assign tref_rate = increment[31:0];
 
   // refusal counters, a new refusal wins over a clear
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign refused_load = rate_refuse || clear_counters;
+
+  cbn_clock_gate u_refused_gate (
+    .clk    (clk),
+    .enable (refused_load),
+    .scan_en(scan_en),
+    .gclk   (refused_clock)
+  );
+
+  always_ff @(posedge refused_clock or negedge rst_n) begin
     if (!rst_n) begin
       rate_refused <= '0;
     end else if (rate_refuse) begin
@@ -258,7 +271,7 @@ module cbn_time_base #(
       end else if (!(&rate_refused)) begin
         rate_refused <= rate_refused + 1'b1;
       end
-    end else if (clear_counters) begin
+    end else begin
       rate_refused <= '0;
     end
   end

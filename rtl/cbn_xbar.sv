@@ -2,6 +2,7 @@
 module cbn_xbar (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
   input  cbn_pkg::dst_cmd_t [5:0]              dst_cmd,
   input  cbn_pkg::bus_word_t [5:0]             src_bus,
   input  logic [5:0][31:0]                     time_branch,
@@ -53,6 +54,7 @@ module cbn_xbar (
     cbn_guardian u_guardian (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .dst_cmd       (dst_cmd[output_index]),
       .owner_active  (owner_active),
       .owner         (owner),

@@ -180,6 +180,7 @@ module cloudbank_noc #(
   ) u_time_base (
     .clk             (clk_noc),
     .rst_n           (noc_reset_n),
+    .scan_en         (scan_en),
     .tref_valid      (tref_valid),
     .tref_op         (tref_op),
     .tref_value      (tref_value),
@@ -240,6 +241,7 @@ module cloudbank_noc #(
     .pclk          (pclk),
     .presetn       (apb_reset_n),
     .noc_rst_n     (noc_reset_n),
+    .scan_en       (scan_en),
     .apb_psel      (apb_psel),
     .apb_penable   (apb_penable),
     .apb_pwrite    (apb_pwrite),
@@ -324,6 +326,7 @@ module cloudbank_noc #(
   cbn_xbar u_xbar (
     .clk           (clk_noc),
     .rst_n         (noc_reset_n),
+    .scan_en       (scan_en),
     .dst_cmd       (dst_cmd_packed),
     .src_bus       (src_bus),
     .time_branch   (guard_branch),
@@ -338,6 +341,7 @@ module cloudbank_noc #(
   cbn_sys_link u_gateway_link (
     .clk           (clk_noc),
     .rst_n         (noc_reset_n),
+    .scan_en       (scan_en),
     .src_cmd       (src_cmd[NODE_GW]),
     .req_valid     (gw_req_valid),
     .req_port      (gw_req_port),
@@ -363,6 +367,7 @@ module cloudbank_noc #(
   cbn_sys_link u_bridge_link (
     .clk           (clk_noc),
     .rst_n         (noc_reset_n),
+    .scan_en       (scan_en),
     .src_cmd       (src_cmd[NODE_BR]),
     .req_valid     (br_req_valid),
     .req_port      (br_req_port),
