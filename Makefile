@@ -5,7 +5,7 @@ DESIGN := cloudbank_noc
 CONFIG := signoff/$(DESIGN).toml
 BUILD := build
 
-.PHONY: all ci ci-signoff ci-flow bench early early-ci xprop views-cases scan-inputs-cases layer-rc-cases eco-checks-cases liberty-arcs-cases power-feeds power-feeds-check signoff signoff-base-revision signoff-eco-revision signoff-base clean
+.PHONY: all ci ci-signoff ci-flow bench early early-ci xprop load-rates views-cases scan-inputs-cases layer-rc-cases eco-checks-cases liberty-arcs-cases load-rates-cases power-feeds power-feeds-check signoff signoff-base-revision signoff-eco-revision signoff-base clean
 
 all: views scan-sim scan-func
 
@@ -15,6 +15,7 @@ include mk/flow.mk
 include mk/scan.mk
 include mk/views.mk
 include mk/eco_revision.mk
+include mk/power.mk
 
 # testbench on the RTL, as sign-off runs it
 bench:
@@ -23,6 +24,14 @@ bench:
 # four-state reset check
 xprop:
 	tests/xprop/run_xprop.sh
+
+# register load rates of the workload on the RTL
+load-rates:
+	LOAD_RATES_BUILD=$(BUILD)/load_rates scripts/load_rates.sh
+
+# the load-rate computation, on a small known dump and a broken one
+load-rates-cases:
+	tests/cases/load_rates_cases.sh
 
 # the hand-off views check, on a small consistent set and on broken copies of it
 views-cases:
@@ -66,7 +75,8 @@ ci:
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/ci
 
-ci-flow: xprop views-cases scan-inputs-cases layer-rc-cases eco-checks-cases liberty-arcs-cases power-feeds-check early-ci
+ci-flow: xprop views-cases scan-inputs-cases layer-rc-cases eco-checks-cases liberty-arcs-cases load-rates-cases power-cases \
+  power-feeds-check early-ci
 
 # constraints and the legalized global placement, as continuous integration judges them
 early-ci: place-ci
