@@ -268,3 +268,56 @@ change was made.
        fixed revision
      - passes: frozen check with ``clock_tree`` kept and 8 of 8 chains shift in runs ``xb1`` and ``xe1``
        (commit af036d0) and in release 1.1's build, run ``r03`` (commit 099bd8e)
+   * - R17
+     - The outline script sized the core from the synthesized area over 0.52, rounded up to whole rows. The frozen
+       netlist needs 304.23 rows, so 305. Clock gating removes the hold multiplexer of each gated flop, and a drop of
+       more than about 4,100 um2 gives 304 rows, so the die shrinks by 3.78 um and the LEF outline and edge pins
+       move. Keeping the outline by hand would fail the floorplan check, which holds the synthesized area within one
+       point of 52%.
+     - serious
+     - Release 1.1's core (4,611.84 by 1,152.90 um) and die (4,621.44 by 1,168.02 um) are fixed figures of the
+       floorplan (``flow/floorplan.mk``). The 52% starting utilization is judged on release 1.1's frozen netlist
+       (2,753,088 um2, 51.8%), and the current netlist's share is reported only.
+     - the floorplan check against the fixed figures, and the LEF abstract compared with release 1.1's
+     - floorplan check written (``scripts/check_floorplan.tcl``); no release 1.2 run has passed yet
+   * - R18
+     - Only register clock pins were held to 150 ps. A trunk ``sg13g2_buf_4`` driving 2.3 mm of Metal5 to eight
+       leaf buffers ramps at about 0.88 ns at the slow corner. The base signs off at 1.2 ns, but the ECO revision's
+       0.8 ns limit then misses on a net that its repair may not touch.
+     - serious
+     - Every clock net, clock-gate outputs included, stays under 0.72 ns at the slow corner. The clock report
+       fails a pin over it after the tree and on the final database.
+     - ``scripts/clock_report.tcl`` after the tree and at the base's final database, and the ECO revision's
+       sign-off
+     - check written and seen to fail at 0.5 ns on release 1.1's base (worst 0.714 ns there); no release 1.2 run
+       yet
+   * - R19
+     - The integration notes publish the port timing from the clock pin. Cutting ``clk_noc``'s insertion delay by
+       2 ns moves those arcs by about 2 ns at the slow corner and 0.9 ns at the fast corner, so a neighbour that met
+       the old arcs fails at chip level, while the block's own port budgets, counted from its own mean arrival,
+       still pass.
+     - serious
+     - Each clock's mean insertion at its port registers stays within 0.1 ns of release 1.1's at the slow corner
+       (``clk_noc`` 4.455 ns, ``clk_host`` 3.280 ns, ``pclk`` 1.001 ns, measured on release 1.1's final base). The
+       removed delay goes back as one common delay at the clock's root (``flow/post_cts.tcl``). Every Liberty port
+       arc is compared with release 1.1's and the moved arcs are listed in the integration notes.
+     - the clock report against release 1.1's figures, and the Liberty arc comparison of the views
+     - check written and seen to fail on a 0.155 ns move; no release 1.2 run yet
+   * - R20
+     - Every SRAM's memory enable is already raised only for an access, and the macros' Liberty gives no clock
+       energy with the enables low, so memory gating predicts 0 mW. Worded as "enabled only in cycles in which the
+       data is used", it would drop the enable one cycle early for the AHB read, which captures the macro's held
+       output a cycle later.
+     - minor
+     - No memory gating. The whole saving comes from the clock structure and register clock gating.
+     - the power breakdown, which shows the macros' share in both releases
+     - release 1.1: macros 10.1 mW of 150.7 mW (run ``r03``, sign-off's per-instance power); release 1.2 not
+       measured yet
+   * - R21
+     - A placed design has no clock tree, so none of the 75.4 mW clock network exists, and a new gated clock net
+       has no toggle rate in release 1.1's activity, so the timer clocks it at the full rate.
+     - minor
+     - Each measure is judged after the tree, on activity from a new gate-level run of the ``workload`` test on the
+       changed netlist.
+     - the run record's table of predicted and measured saving per measure
+     - not measured yet

@@ -191,13 +191,43 @@ fails when either check fails.
 Clock trees
 ~~~~~~~~~~~
 
-``make cts`` builds the three trees with the stock tree builder. Every tree net stays
-within the Liberty fanout limit of 8 (``CTS_CLUSTER_SIZE = 8``, ``CTS_BUF_DISTANCE =
-100``). The stock repair after the tree is skipped, and ``flow/post_cts.tcl`` does it
+``make cts`` builds the three trees with the stock tree builder and then sizes them.
+Every tree net stays within the Liberty fanout limit of 8 (``CTS_CLUSTER_SIZE = 8``,
+leaf clusters at most 50 um across). The tree builder characterizes one buffer type,
+so ``flow/clock_tree.tcl`` builds the tree with ``sg13g2_buf_16`` and spaces the trunk
+buffers at the distance that makes a repeated clock wire fastest, sqrt(2 Rd Cin / (r c)).
+With the buffer's drive (0.39 kohm) and input capacitance (16.2 fF) and the clock wire's
+2.56 ohm/um and 0.204 fF/um at the slow corner that is 156 um, used as 150 um (release
+1.1 used 100 um). Dummy loads are left out, since they switch every cycle and drive
+nothing. The clock stays on Metal2 to Metal5 like the signals, because the fitted RC of
+those layers differs by under 1% in resistance (``flow/layer_rc.tcl``), and TopMetal1
+carries the power grid.
+
+In release 1.1 every tree buffer was ``sg13g2_buf_16``, and the 3,282 of them took 43 mW
+of internal power and 57 pF of input capacitance. ``flow/clock_sizing.tcl`` now gives
+each tree buffer the smallest of ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` that keeps
+its loads within bounds at the slow corner, from the leaves up, so that each buffer sees
+the smaller buffers below it. The kit's buffers share one delay table over a load scaled
+to their size, so a stage that drives pins rather than wire keeps its delay and
+transition at a quarter of the size and a quarter of the load.
+
+* A leaf, which drives only sinks, may reach 0.18 ns of transition at the register
+  clock pins (``CBN_LEAF_SLEW``, for the 150 ps limit at the typical corner), and its
+  delay may grow by 0.08 ns (``CBN_LEAF_DELAY``), which delays every register alike.
+* Any other buffer may not make its loads' transition or arrival later
+  (``CBN_STAGE_SLEW`` and ``CBN_STAGE_DELAY`` of 0). A slower ramp slows every stage
+  below it, and an allowance of 2 ps a stage made the ``clk_noc`` insertion delay grow
+  by 0.5 ns over the tree's depth in the first trial.
+* Every clock net still over 0.55 ns at the slow corner (``CBN_SPLIT_SLEW``) gets an
+  ``sg13g2_buf_16`` halfway between its driver and its loads. These are long nets to
+  few loads, such as the macro trees, whose clusters span up to 1.6 mm.
+
+The stock repair after the tree is skipped, and ``flow/post_cts.tcl`` does it
 instead:
 
 #. It reads the constraints again with ``clock_tree_built`` set, so that the port
-   budgets count from the mean clock arrival of the built tree.
+   budgets count from the mean clock arrival of the built tree, and sizes the tree
+   as above.
 #. It balances the clock-gated branches against the free registers. For each clock gate
    it finds the registers behind it, through the tree's buffers, and compares their mean
    clock arrival at the slow corner with the mean of the clock's registers that no gate
@@ -225,12 +255,23 @@ instead:
    341 ``clk_host`` and 80 ``pclk`` registers, as sign-off counts them). In run
    ``f03``, before this step, two chain-end registers that drive ``scan_out`` were
    clocked 520 ps early.
+#. It puts release 1.1's latency back at each clock's root. Chip integration closed
+   its port timing on release 1.1's mean insertion at the port registers
+   (``CBN_PORT_INSERTION``: ``clk_noc`` 4.455 ns, ``clk_host`` 3.280 ns, ``pclk``
+   1.001 ns at the slow corner, measured by ``scripts/clock_report.tcl`` on release
+   1.1's final base). Where the sized tree is faster, an ``sg13g2_buf_8`` and delay
+   cells go on the root net, ahead of every branch, until the mean is within 0.03 ns.
+   The delay is common to launch and capture, so the derate's pessimism does not grow.
 #. It repairs setup and hold at both corners (``HOLD_SLACK_MARGIN = 0.05``) and
    legalizes.
 
 ``scripts/clock_report.tcl`` then measures, at one corner, the insertion delay and
 skew of the registers of each clock and the lead of every read register over its
-macro. It fails when a read register is clocked before its macro. It reports the
+macro. It fails when a read register is clocked before its macro, when a clock's mean
+insertion at its port registers is more than 0.1 ns from release 1.1's, and when any
+pin of a clock net, clock-gate outputs included, ramps slower than 0.72 ns at the
+slow corner, since the ECO revision may not touch the tree but holds it to 0.8 ns
+with a 10% margin. It reports the
 registers behind the delay cells of ``flow/post_cts.tcl`` apart from the rest of the
 tree, because their lateness is designed. In run ``f03`` the ``clk_noc`` insertion
 spread over 3.985 to 5.470 ns at the slow corner. Of that, the 192 delayed read

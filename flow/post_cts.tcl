@@ -5,6 +5,9 @@ set ::clock_tree_built 1
 read_sdc $::env(CBN_SDC)
 estimate_parasitics -placement
 
+# Size the tree buffers for their loads
+source [file join [file dirname [info script]] clock_sizing.tcl]
+
 # Balance the clock-gated branches against the free registers
 #
 # The tree builder balances the 131 clock-gated branches only coarsely: in run f04 the clk_noc registers
@@ -247,6 +250,63 @@ dict for {clock pins} $port_registers {
 }
 puts "post_cts: $::cbn_window_inserted delay cells on port register clocks"
 estimate_parasitics -placement
+
+# Put release 1.1's latency back at each clock's root
+#
+# The smaller tree reaches the registers earlier than release 1.1's, and chip integration closed its
+# port timing on release 1.1's latencies (CBN_PORT_INSERTION, slow corner). The difference goes back as
+# delay cells on the root net, ahead of every branch, so that launch and capture share it. A buffer
+# after them drives the wire to the tree's roots, since a delay cell's own output ramps slowly.
+set ::cbn_root_steps {sg13g2_dlygate4sd3_1 0.45 sg13g2_dlygate4sd1_1 0.20 sg13g2_buf_2 0.06}
+set ::cbn_root_inserted 0
+
+proc cbn_port_mean {pins} {
+  set values {}
+  foreach pin $pins { lappend values [get_property $pin arrival_max_rise] }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc cbn_root_insert {clock cell} {
+  set port_net [get_nets [[[[ord::get_db_block] findBTerm $clock] getNet] getName]]
+  set loads [get_pins -of_objects $port_net -filter "direction == input"]
+  set x 0
+  set y 0
+  foreach load $loads {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $load]] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set location [list [expr {$x / [llength $loads] / double($dbu)}] [expr {$y / [llength $loads] / double($dbu)}]]
+  set index $::cbn_root_inserted
+  insert_buffer -buffer_cell $cell -net $port_net -location $location \
+    -buffer_name cbn_root_delay_$index -net_name cbn_root_delay_net_$index
+  incr ::cbn_root_inserted
+  estimate_parasitics -placement
+}
+
+foreach {clock target} $::env(CBN_PORT_INSERTION) {
+  if {![dict exists $port_registers $clock]} { error "post_cts: $clock has no port registers" }
+  set pins [dict values [dict get $port_registers $clock]]
+  set mean [cbn_port_mean $pins]
+  puts [format "post_cts: %s port registers' mean insertion %.3f ns, release 1.1 %.3f ns" $clock $mean $target]
+  if {$target - $mean < 0.03} continue
+  cbn_root_insert $clock sg13g2_buf_8
+  for {set count 0} {$count < 16} {incr count} {
+    set mean [cbn_port_mean $pins]
+    set shortfall [expr {$target - $mean}]
+    if {$shortfall < 0.03} break
+    set chosen ""
+    foreach {cell step} $::cbn_root_steps {
+      if {$step <= $shortfall + 0.01} { set chosen $cell; break }
+    }
+    if {$chosen eq ""} break
+    cbn_root_insert $clock $chosen
+  }
+  puts [format "post_cts: %s root delay, port registers' mean insertion %.3f ns (%+.3f ns from release 1.1)" \
+    $clock [cbn_port_mean $pins] [expr {[cbn_port_mean $pins] - $target}]]
+}
+puts "post_cts: $::cbn_root_inserted cells at the clock roots"
 
 # Repair setup and hold, then legalize
 repair_timing_helper

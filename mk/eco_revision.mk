@@ -118,6 +118,7 @@ ECO_VIEWS_INPUTS = $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds $(ECO_BUILD)/fi
 eco-views: eco
 	@$(MAKE) --no-print-directory $(VIEWS)/views.done $(ECO_VIEWS)/views.done
 	python3 tests/views/check_views.py $(ECO_VIEWS) cloudbank_noc --same-pins $(VIEWS)
+	$(call release_views_check,$(ECO_VIEWS),eco)
 
 $(ECO_VIEWS)/inputs.sum: FORCE
 	$(call views_inputs_sum,$@,$(ECO_VIEWS_INPUTS))

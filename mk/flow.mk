@@ -22,7 +22,7 @@ FLOW_FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl fl
   flow/rows.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl flow/layer_rc.tcl
 FLOW_PLACE_INPUTS = flow/place.mk flow/resize.tcl flow/place.tcl flow/scan_stitch.tcl flow/place_sram.tcl \
   flow/sram_procs.tcl
-FLOW_CTS_INPUTS = flow/cts.mk flow/post_cts.tcl flow/sram_procs.tcl
+FLOW_CTS_INPUTS = flow/cts.mk flow/clock_tree.tcl flow/clock_sizing.tcl flow/post_cts.tcl flow/sram_procs.tcl
 FLOW_ROUTE_INPUTS = flow/route.mk flow/pre_grt.tcl flow/post_grt.tcl
 FLOW_FINISH_INPUTS = flow/finish.mk
 

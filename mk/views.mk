@@ -59,6 +59,28 @@ $(VIEWS)/views.done: $(VIEWS)/inputs.sum
 	$(call write_views,$(FLOW_BUILD)/final.odb,constraints/cloudbank_noc.sdc,$(VIEWS))
 	@touch $@
 
-# The views agree on the ports
+# Release 1.1's LEF abstract and pin order, by their SHA-256 sums in run r03, and its Liberty models
+VIEWS_RELEASE_LEF_SUM := 2c6dac3b8786467f9867ed47bb15c60f82ac55fd1dd7b0e0e4c75557f9afda82
+VIEWS_RELEASE_PINS_SUM := ee40a962233e21252a4c5e5a6d540449c36fce5ac6fa142bc31c0762b5dce05b
+VIEWS_RELEASE_LIBS := tests/fixtures/release_1_1
+
+# Compare one revision's views with release 1.1's: folder, revision. The LEF and pin order must be equal,
+# and the Liberty arcs that moved are listed in arcs_CORNER.txt.
+define release_views_check
+	@echo "$(VIEWS_RELEASE_LEF_SUM)  $(1)/cloudbank_noc.lef" | sha256sum --check --quiet \
+	  || { echo "views: FAIL $(1)/cloudbank_noc.lef differs from release 1.1's LEF abstract"; exit 1; }
+	@echo "$(VIEWS_RELEASE_PINS_SUM)  $(1)/cloudbank_noc_pins.csv" | sha256sum --check --quiet \
+	  || { echo "views: FAIL $(1)/cloudbank_noc_pins.csv differs from release 1.1's pin order"; exit 1; }
+	@echo "views: $(1): LEF abstract and pin order equal to release 1.1's"
+	@for corner in slow typ fast; do \
+	  gunzip -c $(VIEWS_RELEASE_LIBS)/$(2)/cloudbank_noc_$$corner.lib.gz > $(1)/release_1_1_$$corner.lib || exit 1; \
+	  scripts/liberty_arcs.py $(1)/release_1_1_$$corner.lib $(1)/cloudbank_noc_$$corner.lib > $(1)/arcs_$$corner.txt \
+	    || { cat $(1)/arcs_$$corner.txt; exit 1; }; \
+	  echo "views: $(1): $$corner against release 1.1: $$(grep -m1 'moved' $(1)/arcs_$$corner.txt)"; \
+	done
+endef
+
+# The views agree on the ports and keep release 1.1's abstract
 views-check:
 	python3 tests/views/check_views.py $(VIEWS)
+	$(call release_views_check,$(VIEWS),base)

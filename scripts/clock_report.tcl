@@ -98,6 +98,81 @@ foreach clock {clk_noc clk_host pclk} {
 
 source $::env(CBN_ROOT)/flow/sram_procs.tcl
 
+# Mean insertion delay at the port registers of each clock
+#
+# Chip integration closed its port timing on release 1.1's latencies, so each clock's mean at its port
+# registers stays within 0.1 ns of release 1.1's at the slow corner (CBN_PORT_INSERTION: clock and
+# figure pairs, measured by this script on release 1.1's final database).
+set port_pins [dict create]
+foreach pin [cbn_port_register_clock_pins] {
+  set clock [get_property $pin clocks]
+  if {[llength $clock] != 1} continue
+  dict lappend port_pins [get_full_name $clock] [arrival $pin]
+}
+set port_reference [dict create]
+if {$corner eq "slow"} {
+  if {![info exists ::env(CBN_PORT_INSERTION)] || [llength $::env(CBN_PORT_INSERTION)] % 2} {
+    fail "CBN_PORT_INSERTION is not set to clock and figure pairs"
+  } else {
+    set port_reference $::env(CBN_PORT_INSERTION)
+  }
+}
+foreach clock {clk_noc clk_host pclk} {
+  if {![dict exists $port_pins $clock]} {
+    fail "$clock has no port registers"
+    continue
+  }
+  set values [dict get $port_pins $clock]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  if {![dict exists $port_reference $clock]} {
+    puts [format "clock_report: %-8s %d port registers, mean insertion %.3f ns" $clock [llength $values] $mean]
+    if {$corner eq "slow"} { fail "$clock has no release 1.1 figure in CBN_PORT_INSERTION" }
+    continue
+  }
+  set reference [dict get $port_reference $clock]
+  puts [format "clock_report: %-8s %d port registers, mean insertion %.3f ns, release 1.1 %.3f ns, moved %+.3f ns" \
+    $clock [llength $values] $mean $reference [expr {$mean - $reference}]]
+  if {abs($mean - $reference) > 0.1} {
+    fail [format "%s port registers' mean insertion moved %+.3f ns from release 1.1's (at most 0.1)" $clock [expr {$mean - $reference}]]
+  }
+}
+
+# Transition on every clock net, clock-gate outputs included
+#
+# The ECO revision may not touch the tree, yet holds every net to 0.8 ns with a 10% margin, so every
+# clock net stays under 0.72 ns at the slow corner (CBN_CLOCK_NET_SLEW) from the tree on.
+if {$corner eq "slow"} {
+  set clock_net_limit 0.72
+  if {[info exists ::env(CBN_CLOCK_NET_SLEW)]} { set clock_net_limit $::env(CBN_CLOCK_NET_SLEW) }
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  set nets [sta::find_all_clk_nets]
+  foreach db_net $nets {
+    set net [get_nets -quiet [$db_net getName]]
+    if {[llength $net] != 1} {
+      fail "clock net [$db_net getName] has no timing net"
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set value [get_property $pin slew_max]
+      if {![string is double -strict $value]} continue
+      if {$value > $worst} {
+        set worst $value
+        set worst_pin [get_full_name $pin]
+      }
+      if {$value > $clock_net_limit} { incr over }
+    }
+  }
+  if {[llength $nets] == 0} {
+    fail "no clock net found"
+  } else {
+    puts [format "clock_report: %d clock nets, worst transition %.3f ns at %s, %d pins over %.2f ns" \
+      [llength $nets] $worst $worst_pin $over $clock_net_limit]
+    if {$over} { fail "$over clock-net pins over $clock_net_limit ns" }
+  }
+}
+
 # SRAM clock pins against the registers that capture their read data
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
