@@ -215,9 +215,12 @@ transition at a quarter of the size and a quarter of the load.
   clock pins (``CBN_LEAF_SLEW``, for the 150 ps limit at the typical corner), and its
   delay may grow by 0.08 ns (``CBN_LEAF_DELAY``), which delays every register alike.
 * Any other buffer may not make its loads' transition or arrival later
-  (``CBN_STAGE_SLEW`` and ``CBN_STAGE_DELAY`` of 0). A slower ramp slows every stage
-  below it, and an allowance of 2 ps a stage made the ``clk_noc`` insertion delay grow
-  by 0.5 ns over the tree's depth in the first trial.
+  (``CBN_STAGE_SLEW`` and ``CBN_STAGE_DELAY`` of 0), because a slower ramp also slows
+  every stage below it and the tree is over 20 stages deep. In run ``q01`` the sized
+  tree reached the ``clk_noc`` registers 0.034 ns later than the unsized one.
+* ``replace_cell`` drops the estimated parasitics of the swapped buffer's two nets, so
+  both are estimated again after every swap. Judged without that, a smaller buffer
+  looks fast (``runs/q01.rst``).
 * Every clock net still over 0.55 ns at the slow corner (``CBN_SPLIT_SLEW``) gets an
   ``sg13g2_buf_16`` halfway between its driver and its loads. These are long nets to
   few loads, such as the macro trees, whose clusters span up to 1.6 mm.

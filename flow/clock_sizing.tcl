@@ -13,6 +13,46 @@
 # slower ramp would slow every stage below it, and their arrival within CBN_STAGE_DELAY.
 set ::cbn_clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# Split the tree nets over the fanout limit
+#
+# Where a small tree's clusters lie close together, the tree builder can hang up to 16 leaf buffers on
+# one buffer, over the Liberty fanout limit of 8 that sign-off holds every tree net to. The loads of
+# such a net are split by position into groups of at most CTS_CLUSTER_SIZE, each behind a new buffer at
+# the group's centroid, before the sizing below.
+proc cbn_pin_x {pin} {
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set fanout_limit $::env(CTS_CLUSTER_SIZE)
+set fanout_inserted 0
+set fanout_nets 0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach db_net [sta::find_all_clk_nets] {
+  set net [get_nets -quiet [$db_net getName]]
+  if {[llength $net] != 1} continue
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $loads] <= $fanout_limit} continue
+  set sorted [lmap entry [lsort -integer -index 0 [lmap pin $loads { list [cbn_pin_x $pin] $pin }]] { lindex $entry 1 }]
+  set groups [expr {($fanout_limit - 1 + [llength $sorted]) / $fanout_limit}]
+  set size [expr {([llength $sorted] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+    set group [lrange $sorted $first [expr {$first + $size - 1}]]
+    set x 0.0
+    set y 0.0
+    foreach pin $group {
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $group]}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $group]}]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $group -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name cbn_clock_fanout_$fanout_inserted -net_name cbn_clock_fanout_net_$fanout_inserted
+    incr fanout_inserted
+  }
+  incr fanout_nets
+}
+estimate_parasitics -placement
+puts "clock_sizing: $fanout_nets clock nets over a fanout of $fanout_limit, $fanout_inserted buffers inserted"
+
 proc cbn_is_tree_buffer {inst} {
   set master [[sta::sta_to_db_inst $inst] getMaster]
   return [expr {[lsearch -exact $::cbn_clock_sizes [$master getName]] >= 0}]
@@ -21,7 +61,8 @@ proc cbn_is_tree_buffer {inst} {
 # Find the tree buffers and the buffers each one drives
 set clock_nets [dict create]
 foreach db_net [sta::find_all_clk_nets] {
-  dict set clock_nets [$db_net getName] 1
+  set net [get_nets -quiet [$db_net getName]]
+  if {[llength $net] == 1} { dict set clock_nets [get_full_name $net] 1 }
 }
 set tree_buffers [dict create]
 foreach inst [get_cells -hierarchical *] {

@@ -147,12 +147,17 @@ if {$corner eq "slow"} {
   set worst 0.0
   set worst_pin ""
   set over 0
+  set fanout_over 0
   set nets [sta::find_all_clk_nets]
   foreach db_net $nets {
     set net [get_nets -quiet [$db_net getName]]
     if {[llength $net] != 1} {
       fail "clock net [$db_net getName] has no timing net"
       continue
+    }
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 8} {
+      incr fanout_over
+      puts "clock_report: clock net [get_full_name $net] drives [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] pins, over the fanout limit of 8"
     }
     foreach pin [get_pins -quiet -of_objects $net] {
       set value [get_property $pin slew_max]
@@ -170,6 +175,7 @@ if {$corner eq "slow"} {
     puts [format "clock_report: %d clock nets, worst transition %.3f ns at %s, %d pins over %.2f ns" \
       [llength $nets] $worst $worst_pin $over $clock_net_limit]
     if {$over} { fail "$over clock-net pins over $clock_net_limit ns" }
+    if {$fanout_over} { fail "$fanout_over clock nets over the fanout limit of 8" }
   }
 }
 
