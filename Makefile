@@ -53,10 +53,10 @@ eco-checks-cases:
 liberty-arcs-cases:
 	tests/cases/liberty_arcs_cases.sh
 
-# IR feed points of both sign-off configurations, on the core of the frozen outline: 4,611.84 x 1,152.90 um
-# inside margins of 4.8 and 7.56 um (design plan, "RTL freeze")
+# IR feed points of both sign-off configurations, on the fixed core of flow/floorplan.mk (4,611.84 x 1,152.90 um
+# inside margins of 4.8 and 7.56 um)
 POWER_FEEDS ?= signoff/cloudbank_noc.power.toml
-POWER_CORE := 4.8 7.56 4616.64 1160.46
+POWER_CORE := $(shell sed -n 's/^export CBN_CORE = //p' flow/floorplan.mk)
 power-feeds:
 	scripts/power_feeds.py --core $(POWER_CORE) --out $(POWER_FEEDS)
 

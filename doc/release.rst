@@ -33,6 +33,11 @@ revision, with their views. Its release run is that build from a fresh clone int
      - run ``r03``: ``make signoff`` (no arguments) exit 0 in 5 h 40 min, both SIGNED OFF, ``--release``
        SIGNOFF PASS on both configurations
 
+You rebuild a release from its own commit: clone the repository, check out the commit in the table into the clone,
+link ``build/`` to an empty folder and run ``make signoff`` there. Later commits do not rebuild earlier releases.
+Release 1.1 in particular needs its fixed configurations, the patches in ``eco/fix`` and the targets of
+``mk/fix.mk``, which left the main branch once ``rtl/`` and ``tb/`` took the reset-count change.
+
 Release 1.0.1 corrects release 1.0 with the ECO revision's margins, one source for the settings of both sign-off
 configurations, generated IR feed points, build defaults that rebuild the release, coverage in CI and two new tests.
 Release 1.1 adds the reset-count change to both revisions of 1.0.1, as a functional ECO on their final databases.

@@ -349,21 +349,19 @@ Mutants
 ~~~~~~~
 
 Sign-off's mutants check runs the bench and the ``guard_saturation`` extra bench, which both configurations include
-(``signoff/cloudbank_noc.common.toml``). The figures below come from ``make ci``'s sign-off run
-(``signoff run signoff/cloudbank_noc.toml --only lock,design,bench,mutants,coverage -j 4``) at commit ``a6917f8``,
-which took 305 s for the mutants. Both bars are met.
+(``signoff/cloudbank_noc.common.toml``). The figures below come from a sign-off run of the gated RTL of commit
+``6e8d550`` (``signoff run signoff/cloudbank_noc.toml --only mutants,coverage -j 4``). Both bars are met.
 
 ===========  ==========  ===========  =====================================================
 Draw         Caught      Bar          Not caught
 ===========  ==========  ===========  =====================================================
-all          29 of 30    26 of 30     1 proved equivalent, 1 survivor
-control      19 of 20    14 of 20     3 proved equivalent, 1 survivor
+all          28 of 30    26 of 30     1 proved equivalent, 2 survivors
+control      19 of 20    14 of 20     1 proved equivalent, 1 set aside, 1 survivor
 ===========  ==========  ===========  =====================================================
 
-At a release only the design's own bench counts, which catches 28 of 30 and 19 of 20. The mutants drawn are tied to
-one interface, one port or one guardian, so the runs exercise every port of every interface rather than a few. Two
-former survivors are now caught, and were also caught when applied by hand to every instance in a copy of the RTL,
-where all other runs pass:
+The mutants drawn are tied to one interface, one port or one guardian, so the runs exercise every port of every
+interface rather than a few. Two former survivors were caught on release 1.1's RTL, and were also caught when applied
+by hand to every instance in a copy of the RTL, where all other runs pass:
 
 * ``&violations`` stuck at 0 in guardian 1 lets ``GUARD_COUNT`` wrap. ``guard_saturation`` reads 101 after 65,640
   blocked words.
@@ -371,15 +369,24 @@ where all other runs pass:
   ``NOC_UP``. ``resets`` reads the old count in the cycle after the rise, and a ``RING_CMD`` judged then is refused
   with the new count and accepted with the old one.
 
-The two survivors change nothing that a run of the allowed length can see.
+The clock gating of release 1.2 brought two survivors in gate enables. The bench is fixed for release 1.2, so they
+stay listed:
+
+* ``apply_global && apply_register == 3'h7`` inverted in ``count_load``, the enable of interface 3's error-count
+  gate. The term opens the gate for the ``APPLY`` command that clears ``ERROR_COUNT``. No bench run tells the
+  mutant apart, which suggests that no run clears a nonzero count on that interface. The runs were not traced
+  to confirm it.
+* ``word_blocked`` stuck at 0 in ``record_load``, the enable of guardian 0's violation record. The record then loads
+  only on ``clear_counters``. No bench run tells the mutant apart, which suggests that no run reads guardian 0's
+  record after a blocked word. This was not traced either.
+
+The third survivor, from before, changes nothing that a run of the allowed length can see.
 
 * ``underrun`` stuck at 0 in the flush of a slot queue matters only when the loader falls behind at a wrap. Every
   table that passes the loader credit rule keeps it ahead (plan, loader density), the hardware check admits no
   other table, and the time moves by at most 1 + 2^-12 ticks per cycle (see Known weaknesses).
-* A guardian's command delay line without a reset is flushed with zeros within five cycles of any reset, because
-  the dispatcher holds its commands at zero in reset and the specification requires every reset to last 100 ns.
 
-The same run's ``coverage`` check passed at 97.97% of lines and 94.95% of branches, with the extra bench. ``make ci``
+The same run's ``coverage`` check passed at 98.01% of lines and 94.99% of branches, with the extra bench. ``make ci``
 runs both checks on every landing.
 
 Coverage, the bench on the netlists and the scan shift simulation ran for run ``f03``, whose whole sign-off ran from

@@ -64,18 +64,17 @@ by `.ci/run`). Only a run of `signoff` that ends in SIGNOFF PASS signs the block
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test: sign-off's function checks on the frozen and the patched RTL (lock, design, bench, mutants, coverage), the flow through legalized global placement with `signoff --early`, the four-state reset check, the IR feed point check, and the cases of the project's own checks on good and broken inputs |
-| `make signoff` | release 1.1 from a clean checkout: release 1.0.1's two revisions as starts, the change on each, their views, and for each fixed revision its sign-off configuration and own checks, ending in a verdict (`scripts/signoff_revisions.sh`); `make signoff-101` signs off the 1.0.1 pair |
+| `make ci` | the CI test: sign-off's function checks on the RTL (lock, design, bench, mutants, coverage), the flow through legalized global placement with `signoff --early`, the four-state reset check, the IR feed point check, and the cases of the project's own checks on good and broken inputs |
+| `make signoff` | both revisions from a clean checkout: the base through the flow, the ECO revision from its final database, their views, and for each its sign-off configuration and own checks, ending in a verdict (`scripts/signoff_revisions.sh`) |
 | `make` | the base flow to `build/flow/final.gds`, its views in `build/views`, the scan shift simulation and the scan-input check |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `route-eco`, `finish` | the flow up to that stage, with its checks and reports ([doc/flow.rst](doc/flow.rst)) |
 | `make eco`, `eco-checks` | the ECO revision from the base's final database to `build/eco`, in rounds measured by extraction, and its own checks |
-| `make fix-src`, `fix-synth`, `fix-base`, `fix-eco` | the reset-count change: the patched copy of `rtl/`, `model/` and `tb/`, its synthesis, and the change on each revision's final database ([doc/flow.rst](doc/flow.rst), "Reset-count change") |
-| `make views`, `eco-views`, `fix-base-views`, `fix-eco-views` | the hand-off views of each revision and their port check; the fixed revisions' LEF and pin order are compared with 1.0.1's and their moved Liberty arcs listed ([doc/integration.rst](doc/integration.rst)) |
+| `make views`, `eco-views` | the hand-off views of each revision and their port check, with the LEF and pin order compared with release 1.1's and the Liberty arcs that moved listed ([doc/integration.rst](doc/integration.rst)) |
+| `make power`, `load-rates` | the workload power of a database from a gate-level run of its netlist, with tables by kind, unit and clock-tree level (`POWER_ODB`, `POWER_NETLIST`, `POWER_OUT`), and the register load rates of the workload on the RTL |
 | `make early`, `bench`, `xprop`, `model`, `scan-sim`, `scan-func` | `signoff run --early` on the placed database, the testbench, the four-state reset check, the Murphi models (outside CI), the scan shift through all eight chains and the check that `scan_in` is ignored in func |
 | `make power-feeds`, `power-feeds-check` | the IR feed points of both sign-off configurations (`signoff/cloudbank_noc.power.toml`) generated from `flow/pdn.tcl`, and the check that the committed file equals a fresh one |
 
-`FLOW_THREADS` (10), `ECO_THREADS` (6) and `FIX_THREADS` (4) set the thread counts of the flow, the ECO revision and
-the change. Every figure here was built at these counts; the router gives other results at other counts. Make
+`FLOW_THREADS` (10) and `ECO_THREADS` (6) set the thread counts of the flow and the ECO revision. Every figure here was built at these counts; the router gives other results at other counts. Make
 `build/` a link to a folder under `/var/cache` if you want results to survive the work tree. The specification is
 in `doc/` ([doc/index.rst](doc/index.rst)), and the run records are listed in [Run status](runs/status.rst).
 
@@ -83,6 +82,9 @@ in `doc/` ([doc/index.rst](doc/index.rst)), and the run records are listed in [R
 
 This is the project's one list of open items.
 
+- Release 1.2 is not cut. Its base is built (run `q03`), and its ECO revision, views of both revisions, release
+  build and `--release` runs are still to come. Both power goals stay in `signoff/pending` until each revision's
+  sign-off meets them.
 - The ECO revision keeps its margins at 6 threads (`ECO_THREADS`), the count of run `e04`. At another count it routes
   differently, and its figures can differ from the recorded ones.
 - The kit's extra DRC rules are left out of sign-off, as at a release. In run `f02` four of their six batches found no
@@ -90,16 +92,13 @@ This is the project's one list of open items.
 - The up-flag register after each peer-up synchronizer resolves within its path slack (0.52 ns at the worst, run
   `f03`'s views), not through a further stage. No failure rate was computed, as the kit's Liberty has no metastability
   constant.
-- Two mutants survive, and at a release, where the extra bench does not count, a third (`&violations` in a guardian,
-  caught only by the 212,000-cycle `guard_saturation` run). The bars are met either way (`doc/verification.rst`,
-  "Mutants").
+- Mutants: with the RTL gating, two new mutants survive (the clear term of a host's error-count gate, and
+  `word_blocked` stuck at 0 in guardian 0's record gate) beside the one that survived before in the queue flush. The
+  bars are met (28 of 30, 19 of 20 in control logic; `doc/verification.rst`, "Mutants").
 - After a host reset, a slot of a send event port that was decided before it keeps reading an entry that the host may
   rewrite, so a long slot can send a torn message. The send ring model shows it, and no rule or bench run covers it
   (`doc/verification.rst`, "Known weaknesses").
-- The IR feed points are generated from `flow/pdn.tcl`, but the core outline that bounds them is typed into the
-  `Makefile` (`POWER_CORE`) and the chip grid's rows into `scripts/power_feeds.py`. A change to either must be made
-  there too.
-- `mk/fix.mk` repeats the session function and finishing recipe of `mk/eco_revision.mk` under other names. Merging
-  them changes the ECO revision's session checksums, so its rounds would run again in an existing build folder.
-- Run `e03`'s recorded sign-off judged the ECO size against 4,291 cells, 4% of run `f03`'s placed cells. The goal has
-  since been 4,281, 4% of `f05`'s 107,023 placed cells, which runs `r01` and `e04` were judged against.
+- The chip grid's rows are typed into `scripts/power_feeds.py`. A change to the chip grid must be made there too.
+- The bank gate of `cbn_sched_regs` closes during reset, so in a Verilator run `bank_k` reads 0 instead of 6 until
+  the first write of `SHADOW_K` (`doc/plan.rst`, "Clock gating"). Silicon takes the reset value, and no bench run
+  depends on it.
