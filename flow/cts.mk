@@ -8,7 +8,7 @@ export PRE_CTS_TCL = $(FLOW_INPUTS)/flow/clock_tree.tcl
 # Bounds of the tree buffer sizing at the slow corner (flow/clock_sizing.tcl): a leaf's transition at
 # the register clock pins, for 150 ps at the typical corner, and the growth of its delay, which the
 # unsized tree's lead over release 1.1's latency (about 0.12 ns) absorbs. Any other stage may not get
-# slower: a 2 ps allowance a stage let the insertion delay grow by 0.5 ns over the tree's depth.
+# slower, since a slower ramp slows every stage below it over more than 20 levels.
 export CBN_LEAF_SLEW = 0.18
 export CBN_LEAF_DELAY = 0.08
 export CBN_STAGE_SLEW = 0

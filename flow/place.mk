@@ -5,6 +5,10 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_INPUTS)/flow/scan_stitch.tcl
+
+# Put every signal pin back at release 1.1's shape before global placement, so the LEF abstract stays
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_INPUTS)/flow/pins_fixed.tcl
+export CBN_PIN_SHAPES = $(FLOW_INPUTS)/flow/pins_release_1_1.txt
 export POST_GLOBAL_PLACE_TCL = $(FLOW_INPUTS)/flow/place_sram.tcl
 export PRE_RESIZE_TCL = $(FLOW_INPUTS)/flow/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_INPUTS)/flow/place.tcl
