@@ -225,7 +225,8 @@ if {$mode eq "func"} {
 # synchronous paths between trees whose insertion delays differ by up to 3.9 ns. For each ordered
 # clock pair, the cross-domain paths that end at a scan flop's D input lose their hold check and keep
 # the func bound of one clk_noc period; chain links, lockup latches, SRAM pins and same-clock paths
-# keep their checks.
+# keep their checks. The enable input (GATE) of every clock gate is treated the same way, since in shift
+# scan_en holds each gate's test enable at 1, which keeps its latch open whatever GATE is.
 if {$mode eq "shift"} {
   # Collect the D inputs of each clock's scan flops
   foreach clock {clk_noc clk_host pclk} {
@@ -237,6 +238,17 @@ if {$mode eq "shift"} {
         set data_pin_clock($pin) $clock
       }
     }
+  }
+
+  # Collect the enable inputs of each clock's gates
+  foreach cell [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+    set clock [get_property [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] clocks]
+    if {[llength $clock] != 1} continue
+    set clock [get_full_name $clock]
+    if {$clock ni {clk_noc clk_host pclk}} continue
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == GATE"]
+    lappend data_pins($clock) $pin
+    set data_pin_clock($pin) $clock
   }
 
   # Find the D inputs that a path from another clock reaches
@@ -263,9 +275,9 @@ if {$mode eq "shift"} {
       if {$from_clock eq $to_clock} continue
       set pins [lsort -unique $crossing($from_clock,$to_clock)]
       if {[llength $pins] == 0} continue
-      # shift: cross-domain functional data into unselected scan flop D inputs, bounded (reason above)
+      # shift: cross-domain functional data into unselected scan flop D and clock-gate enable inputs, bounded (reason above)
       set_max_delay 8.0 -ignore_clock_latency -from [get_clocks $from_clock] -to $pins
-      # shift: cross-domain functional data into unselected scan flop D inputs, no hold (reason above)
+      # shift: cross-domain functional data into unselected scan flop D and clock-gate enable inputs, no hold (reason above)
       set_false_path -hold -from [get_clocks $from_clock] -to $pins
     }
   }

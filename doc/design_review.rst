@@ -279,7 +279,9 @@ change was made.
        floorplan (``flow/floorplan.mk``). The 52% starting utilization is judged on release 1.1's frozen netlist
        (2,753,088 um2, 51.8%), and the current netlist's share is reported only.
      - the floorplan check against the fixed figures, and the LEF abstract compared with release 1.1's
-     - floorplan check written (``scripts/check_floorplan.tcl``); no release 1.2 run has passed yet
+     - floorplan check passes in runs ``q02`` and ``q03`` (fixed core and die, 51.8% on the frozen netlist's area,
+       this netlist 51.8%); the LEF failed in ``q03``, whose pin placer moved 511 pins, and the pins are now put
+       back at release 1.1's shapes (``flow/pins_fixed.tcl``), not yet checked by a run
    * - R18
      - Only register clock pins were held to 150 ps. A trunk ``sg13g2_buf_4`` driving 2.3 mm of Metal5 to eight
        leaf buffers ramps at about 0.88 ns at the slow corner. The base signs off at 1.2 ns, but the ECO revision's
@@ -289,8 +291,8 @@ change was made.
        fails a pin over it after the tree and on the final database.
      - ``scripts/clock_report.tcl`` after the tree and at the base's final database, and the ECO revision's
        sign-off
-     - check written and seen to fail at 0.5 ns on release 1.1's base (worst 0.714 ns there); no release 1.2 run
-       yet
+     - passes after the tree and on the final database of run ``q03`` (worst 0.539 ns, placement estimate); seen
+       to fail at 0.5 ns on release 1.1's base (worst 0.714 ns there); the ECO revision is not built yet
    * - R19
      - The integration notes publish the port timing from the clock pin. Cutting ``clk_noc``'s insertion delay by
        2 ns moves those arcs by about 2 ns at the slow corner and 0.9 ns at the fast corner, so a neighbour that met
@@ -302,7 +304,9 @@ change was made.
        removed delay goes back as one common delay at the clock's root (``flow/post_cts.tcl``). Every Liberty port
        arc is compared with release 1.1's and the moved arcs are listed in the integration notes.
      - the clock report against release 1.1's figures, and the Liberty arc comparison of the views
-     - check written and seen to fail on a 0.155 ns move; no release 1.2 run yet
+     - run ``q03``: +0.044, +0.048 and +0.039 ns by the placement estimate; its Liberty models against release
+       1.1's moved 2,865 slow-corner arcs, up to 1.1 ns, and ``clk_noc``'s latest tree path by +0.91 ns, so the
+       window is not met with extracted parasitics (``runs/q03.rst``); seen to fail on a 0.155 ns move
    * - R20
      - Every SRAM's memory enable is already raised only for an access, and the macros' Liberty gives no clock
        energy with the enables low, so memory gating predicts 0 mW. Worded as "enabled only in cycles in which the
@@ -311,8 +315,7 @@ change was made.
      - minor
      - No memory gating. The whole saving comes from the clock structure and register clock gating.
      - the power breakdown, which shows the macros' share in both releases
-     - release 1.1: macros 10.1 mW of 150.7 mW (run ``r03``, sign-off's per-instance power); release 1.2 not
-       measured yet
+     - macros 10.08 mW in both releases: 150.7 mW in run ``r03`` and 90.4 mW in run ``q03``
    * - R21
      - A placed design has no clock tree, so none of the 75.4 mW clock network exists, and a new gated clock net
        has no toggle rate in release 1.1's activity, so the timer clocks it at the full rate.
@@ -320,4 +323,5 @@ change was made.
      - Each measure is judged after the tree, on activity from a new gate-level run of the ``workload`` test on the
        changed netlist.
      - the run record's table of predicted and measured saving per measure
-     - not measured yet
+     - clock structure 37 mW predicted, 29.8 mW measured (``runs/q01.rst``); gating 20 mW predicted, 29.5 mW
+       measured (``runs/q02.rst``)

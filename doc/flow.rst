@@ -262,7 +262,10 @@ instead:
    its port timing on release 1.1's mean insertion at the port registers
    (``CBN_PORT_INSERTION``: ``clk_noc`` 4.455 ns, ``clk_host`` 3.280 ns, ``pclk``
    1.001 ns at the slow corner, measured by ``scripts/clock_report.tcl`` on release
-   1.1's final base). Where the sized tree is faster, an ``sg13g2_buf_8`` and delay
+   1.1's final base with the placement estimate). With sign-off's extraction those means
+   are 3.516, 2.937 and 0.749 ns, and run ``q03`` came out 0.30 ns late on ``clk_noc``
+   there while the estimate showed 0.04 ns (``runs/q03.rst``), so this step does not yet
+   hold the window on extracted wires. Where the sized tree is faster, an ``sg13g2_buf_8`` and delay
    cells go on the root net, ahead of every branch, until the mean is within 0.03 ns.
    The delay is common to launch and capture, so the derate's pessimism does not grow.
 #. It repairs setup and hold at both corners (``HOLD_SLACK_MARGIN = 0.05``) and

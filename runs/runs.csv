@@ -89,3 +89,8 @@ r03,099bd8e,base with the reset-count change: sign-off func slow setup / fast ho
 r03,099bd8e,base with the reset-count change: sign-off shift (extracted),1.140,,0.040,,,
 r03,099bd8e,ECO revision with the reset-count change: sign-off func slow setup / fast hold at 60 ps (make signoff; equal to xe1; SIGNOFF PASS; release bars PASS),0.041,0.000,0.030,0 edges,0,3379904
 r03,099bd8e,ECO revision with the reset-count change: sign-off shift (extracted),1.080,,0.030,,,
+q01,99879e4,tree on the ungated RTL: after the tree (placement estimate; power 118.8 mW after the tree),,,,,,
+q02,6e8d550,gated RTL: global route (power 89.3 mW after the tree; stopped in detailed route),-0.071,,0.042,0.00%,,
+q03,cb73728,gated RTL: global route,-0.080,-0.338,0.037,0.00%,,
+q03,cb73728,gated RTL: sign-off func slow setup / fast hold (SIGNOFF FAIL on shift hold and removal; power 90.447 mW),0.133,0.000,0.049,0 edges,0,1903077
+q03,cb73728,gated RTL: sign-off shift (extracted),1.569,,-0.071,,,

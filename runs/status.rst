@@ -1,7 +1,7 @@
 Run status
 ==========
 
-Release 1.1 of ``cloudbank_noc`` is signed off by run ``r03``: the base revision and the ECO revision, each with the
+Release 1.1 of ``cloudbank_noc``, the last signed-off release, is signed off by run ``r03``: the base revision and the ECO revision, each with the
 reset-count change, whose databases equal those of runs ``xb1`` and ``xe1``. Their starts are the base of run
 ``f05`` and the ECO revision of run ``e04``, which ``r03`` rebuilt byte for byte. Each run's main figures are in
 ``runs/runs.csv``, and the figures of the recorded sign-off run of each revision in ``runs/signoff.csv``. The worst
@@ -47,6 +47,13 @@ Record                   Runs                 Commits                 Subject
 ``xe1.rst``              ``xe1``, ``g01``     ``e4e2191``,            ECO revision with the reset-count change, signed off
                                               ``af036d0``
 ``r03.rst``              ``r03``              ``099bd8e``             Release 1.1 build
+``q00.rst``              ``q00``              ``7473d5b``             Power breakdown of release 1.1 and the saving plan
+``q01.rst``              ``q01``              ``7473d5b`` to          Clock structure trials on the ungated RTL
+                                              ``99879e4``
+``q02.rst``              ``q02``              ``6e8d550``,            Gated RTL with the new trees, stopped in detailed routing
+                                              ``99879e4``
+``q03.rst``              ``q03``              ``cb73728``             First base of release 1.2: 90.4 mW, sign-off failed on
+                                                                      shift timing, pins moved
 =======================  ===================  ======================  ==============================================================
 
 Reproduced figures

@@ -33,7 +33,21 @@ set ::clock_tree_built 1
 # Judge the sign-off view of the mode, with scan held, not the flow's free scan
 set ::env(CBN_SCAN_FREE) 0
 read_sdc $::env(CBN_SDC)
-estimate_parasitics -placement
+# Take extracted parasitics where given (CBN_SPEF, this corner's), else the placement estimate
+set parasitics "placement parasitics"
+if {[info exists ::env(CBN_SPEF)] && $::env(CBN_SPEF) ne ""} {
+  if {![file readable $::env(CBN_SPEF)]} {
+    puts "clock_report: FAIL $::env(CBN_SPEF) is not readable"
+    exit 1
+  }
+  # Read with the file's own hierarchy divider
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(CBN_SPEF)] 1]
+  read_spef $::env(CBN_SPEF)
+  sta::set_path_divider /
+  set parasitics "parasitics of [file tail $::env(CBN_SPEF)]"
+} else {
+  estimate_parasitics -placement
+}
 
 set failures 0
 proc fail {message} {
@@ -46,7 +60,7 @@ proc arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
 
-puts "clock_report: stage $::env(CBN_STAGE), corner $corner, placement parasitics"
+puts "clock_report: stage $::env(CBN_STAGE), corner $corner, $parasitics"
 
 proc report_insertion {clock label values} {
   set values [lsort -real $values]
