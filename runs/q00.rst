@@ -65,6 +65,26 @@ clk_host  other cells                 182   0.420       1,920
 pclk      all                          66   0.505       3,015
 ========  ========================  =====  ======  ==========
 
+By level, counted from the cell that the clock port drives, with the levels under 1 mW each taken together:
+
+========  ==========  =====  ==========  ======  ==========
+Clock     Levels      Cells  ``buf_16``      mW  Wire in um
+========  ==========  =====  ==========  ======  ==========
+clk_noc   0 to 17       386         228   5.622      50,532
+clk_noc   18            200         187   1.143      21,916
+clk_noc   19            266         210   1.118      22,085
+clk_noc   20            246         174   1.836      14,354
+clk_noc   21            168         148   3.710      17,953
+clk_noc   22            317         317  11.150      78,675
+clk_noc   23           1332        1297  33.162     151,954
+clk_noc   24 to 25      185          13   1.002       3,526
+clk_host  0 to 18       437         351   5.194      71,138
+clk_host  19             83          78   2.687      30,646
+clk_host  20            415         407   7.887      53,279
+clk_host  21 to 22       90           7   0.370       1,399
+pclk      0 to 4         66          51   0.504       3,015
+========  ==========  =====  ==========  ======  ==========
+
 Almost all of it is at the leaves: 1,297 ``clk_noc`` leaf buffers take 33.2 mW and 152 mm of wire, the level
 above 11.2 mW, and the 407 ``clk_host`` leaves 7.9 mW. A leaf ``buf_16`` drives about 43 fF (eight clock pins of
 2.8 fF and about 100 um of wire), which an ``sg13g2_buf_4`` drives within 0.18 ns at the slow corner at a quarter
