@@ -112,5 +112,6 @@ This is the project's one list of open items.
   (`doc/verification.rst`, "Known weaknesses").
 - The chip grid's rows are typed into `scripts/power_feeds.py`. A change to the chip grid must be made there too.
 - The bank gate of `cbn_sched_regs` closes during reset, so in a Verilator run `bank_k` reads 0 instead of 6 until
-  the first write of `SHADOW_K` (`doc/plan.rst`, "Clock gating"). Silicon takes the reset value, and no bench run
-  depends on it.
+  the first write of `SHADOW_K` (`doc/plan.rst`, "Clock gating"). The flop's asynchronous reset acts on its
+  level, so the wrong value comes from a simulation that starts in reset with no falling reset edge, and the bench
+  passes with it.
