@@ -42,7 +42,7 @@ start run (`f05` for the base, `e04` for the ECO revision), which `r03` rebuilt 
 | Outline | 4:1 rectangle, die at most 5,400,000 um2, pin gaps at least 60 um | die 4,621.44 x 1,168.02 um (5,397,933 um2), gaps 467.47 um (north), 532.70 um (south), kept by the frozen check | the same |
 | Size | about 88,000 cells at 8 ports (at most 93,000) | 87,335 synthesized cells from the frozen RTL (`runs/size.rst`), 87,722 from the patched RTL | the same |
 | Scan | eight chains, lockups between domains, every chain shifts | 8 chains, 2 lockup latches, 8 of 8 shift, scan-input check passes | 8 of 8 shift, scan-input check passes |
-| Workload power | sign-off's `power_mw` at most 128 mW (`workload` run, func, typical corner) | release 1.1: 150.7 mW (`r03`); release 1.2: 90.4 mW (`q03`, whose sign-off failed on shift timing, [runs/q03.rst](runs/q03.rst)) | release 1.1: 150.8 mW (`r03`); release 1.2: not built yet |
+| Workload power | sign-off's `power_mw` at most 128 mW (`workload` run, func, typical corner) | release 1.1: 150.7 mW (`r03`); release 1.2: 90.4 mW (`q03` at commit `cb73728`, whose sign-off failed on shift timing, [runs/q03.rst](runs/q03.rst)) | release 1.1: 150.8 mW (`r03`); release 1.2: not built yet |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | `make fix-base-views`: 762 port bits agree, LEF and pin order equal to release 1.0.1's | `make fix-eco-views`: the same against the 1.0.1 ECO revision's |
 
 ## Sign-off status
