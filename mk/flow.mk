@@ -124,7 +124,10 @@ route: grt
 # before); flow/eco.tcl repairs and routes it into 5_4_eco1.odb; eco_extract.tcl extracts that (tag mid).
 # Where it still misses setup, hold, slew or capacitance, a second round of eco.tcl repairs 5_4_eco1.odb
 # against the mid extraction into 5_route.odb; otherwise 5_4_eco1.odb is 5_route.odb. A last extraction
-# (tag after) reports the result, and finishing reads 5_route.odb. The stage runs again when its
+# (tag after) reports the result. flow/eco_shift.tcl then times 5_route.odb in shift against that extraction
+# and repairs the hold misses that only shift times (reset pins and crossings, which func takes out of the
+# hold check) into 5_4_shift.odb, which becomes 5_route.odb; the SDC of 5_route.odb stays the func one.
+# Finishing reads 5_route.odb. The stage runs again when its
 # scripts, the layer RC or the routed database changed, or 5_route.odb is missing; a session that did
 # not end with its last line stops the stage and leaves the stamp unwritten.
 FLOW_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/cloudbank_noc/base
@@ -135,14 +138,14 @@ $(ORFS_MAKE) run RUN_SCRIPT=$(FLOW_INPUTS)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2) 
 endef
 route-eco: route
 	@mkdir -p $(FLOW_STAMPS)
-	@sha256sum flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/extract.tcl flow/layer_rc.tcl $(FLOW_BUILD)/routed.odb \
+	@sha256sum flow/eco.tcl flow/eco_shift.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/extract.tcl flow/layer_rc.tcl $(FLOW_BUILD)/routed.odb \
 	  > $(FLOW_STAMPS)/eco.new
 	@if cmp -s $(FLOW_STAMPS)/eco.new $(FLOW_STAMPS)/eco.sum && [ -s $(FLOW_RESULTS)/5_route.odb ]; then \
 	  echo "flow: eco is up to date"; \
 	else \
 	  echo "flow: running the ECO on the routed database"; \
 	  $(ORFS_CLEAN) clean_finish > /dev/null; \
-	  rm -f $(FLOW_STAMPS)/eco.sum $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_eco1.odb; \
+	  rm -f $(FLOW_STAMPS)/eco.sum $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_eco1.odb $(FLOW_RESULTS)/5_4_shift.odb; \
 	  $(call eco_session,eco_extract,5_4_eco_before,CBN_ECO_DB=5_3_fillcell.odb CBN_ECO_TAG=before,eco_extract: done before) \
 	  $(call eco_session,eco,5_4_eco1,CBN_ECO_IN=5_3_fillcell.odb CBN_ECO_SPEF=before CBN_ECO_OUT=5_4_eco1.odb,eco: done) \
 	  $(call eco_session,eco_extract,5_4_eco_mid,CBN_ECO_DB=5_4_eco1.odb CBN_ECO_TAG=mid,eco_extract: done mid) \
@@ -156,6 +159,9 @@ route-eco: route
 	    echo "flow: no verdict in $(FLOW_LOGS)/5_4_eco_mid.log"; exit 1; \
 	  fi; \
 	  $(call eco_session,eco_extract,5_4_eco_after,CBN_ECO_DB=5_route.odb CBN_ECO_TAG=after,eco_extract: done after) \
+	  $(call eco_session,eco_shift,5_4_eco_shift,CBN_ECO_IN=5_route.odb CBN_ECO_SPEF=after CBN_ECO_OUT=5_4_shift.odb \
+	    CBN_MODE=shift CBN_SCAN_FREE=0,eco_shift: done) \
+	  cp $(FLOW_RESULTS)/5_4_shift.odb $(FLOW_RESULTS)/5_route.odb; \
 	  mv $(FLOW_STAMPS)/eco.new $(FLOW_STAMPS)/eco.sum; \
 	fi
 	$(call flow_publish,$(FLOW_RESULTS)/5_route.odb,$(FLOW_BUILD)/eco.odb)
