@@ -47,7 +47,7 @@ define flow_publish
 	@cmp -s $(1) $(2) || cp $(1) $(2)
 endef
 
-.PHONY: flow-inputs synth floorplan place place-ci cts grt route route-eco finish flow-clean
+.PHONY: flow-inputs synth floorplan place place-ci cts grt route route-eco finish flow-clean clock-report-extracted
 
 # Mirror the sources into build/flow/inputs by content, so that a touched file restarts nothing
 flow-inputs:
@@ -182,6 +182,16 @@ $(FLOW_BUILD)/final.checked: $(FLOW_BUILD)/final.odb
 	QT_QPA_PLATFORM=offscreen CBN_ODB=$(abspath $(FLOW_BUILD))/final.odb CBN_IMAGES=$(abspath $(FLOW_BUILD))/images \
 	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/final_images.tcl > $(FLOW_BUILD)/images/final_images.log 2>&1
 	touch $@
+
+# The clock report of the final database on a sign-off SPEF of the slow corner (CLOCK_SPEF), against
+# release 1.1's port-register means taken with its own sign-off SPEF (run r03)
+CLOCK_SPEF ?= $(BUILD)/signoff/full/parasitics/slow_1p08V_125C.spef
+clock-report-extracted:
+	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=6_clock_report_extracted \
+	  CBN_ROOT=$(CURDIR) CBN_ODB=$(abspath $(FLOW_BUILD))/final.odb CBN_STAGE=final CBN_SPEF=$(abspath $(CLOCK_SPEF)) \
+	  CBN_PORT_INSERTION_EXTRACTED="clk_noc 3.516 clk_host 2.937 pclk 0.749" > /dev/null \
+	  || { grep "^clock_report" $(FLOW_LOGS)/6_clock_report_extracted.log; exit 1; }
+	grep "^clock_report" $(FLOW_LOGS)/6_clock_report_extracted.log
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

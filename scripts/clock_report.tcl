@@ -40,10 +40,13 @@ if {[info exists ::env(CBN_SPEF)] && $::env(CBN_SPEF) ne ""} {
     puts "clock_report: FAIL $::env(CBN_SPEF) is not readable"
     exit 1
   }
-  # Read with the file's own hierarchy divider
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(CBN_SPEF)] 1]
-  read_spef $::env(CBN_SPEF)
-  sta::set_path_divider /
+  # Read through a copy with the escaped names behind the clock gates restored, so that those trees are
+  # annotated too
+  source [file join [file dirname [info script]] extracted_spef.tcl]
+  set spef_folder [exec mktemp -d]
+  proc fail {message} { puts "clock_report: FAIL $message"; exit 1 }
+  read_extracted_spef $::env(CBN_SPEF) $spef_folder clock_report
+  file delete -force $spef_folder
   set parasitics "parasitics of [file tail $::env(CBN_SPEF)]"
 } else {
   estimate_parasitics -placement
@@ -116,7 +119,11 @@ source $::env(CBN_ROOT)/flow/sram_procs.tcl
 #
 # Chip integration closed its port timing on release 1.1's latencies, so each clock's mean at its port
 # registers stays within 0.1 ns of release 1.1's at the slow corner (CBN_PORT_INSERTION: clock and
-# figure pairs, measured by this script on release 1.1's final database).
+# figure pairs, measured by this script on release 1.1's final database). The placement estimate reads
+# release 1.1's long buf_16 nets up to 0.94 ns slower than extraction does, so with extracted parasitics
+# the reference is CBN_PORT_INSERTION_EXTRACTED, taken with release 1.1's sign-off SPEF.
+set reference_name CBN_PORT_INSERTION
+if {$parasitics ne "placement parasitics"} { set reference_name CBN_PORT_INSERTION_EXTRACTED }
 set port_pins [dict create]
 foreach pin [cbn_port_register_clock_pins] {
   set clock [get_property $pin clocks]
@@ -125,10 +132,10 @@ foreach pin [cbn_port_register_clock_pins] {
 }
 set port_reference [dict create]
 if {$corner eq "slow"} {
-  if {![info exists ::env(CBN_PORT_INSERTION)] || [llength $::env(CBN_PORT_INSERTION)] % 2} {
-    fail "CBN_PORT_INSERTION is not set to clock and figure pairs"
+  if {![info exists ::env($reference_name)] || [llength $::env($reference_name)] % 2} {
+    fail "$reference_name is not set to clock and figure pairs"
   } else {
-    set port_reference $::env(CBN_PORT_INSERTION)
+    set port_reference $::env($reference_name)
   }
 }
 foreach clock {clk_noc clk_host pclk} {
@@ -140,7 +147,7 @@ foreach clock {clk_noc clk_host pclk} {
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   if {![dict exists $port_reference $clock]} {
     puts [format "clock_report: %-8s %d port registers, mean insertion %.3f ns" $clock [llength $values] $mean]
-    if {$corner eq "slow"} { fail "$clock has no release 1.1 figure in CBN_PORT_INSERTION" }
+    if {$corner eq "slow"} { fail "$clock has no release 1.1 figure in $reference_name" }
     continue
   }
   set reference [dict get $port_reference $clock]

@@ -34,12 +34,12 @@ name = "shift"
 sdc = ["eco/cloudbank_noc_eco.sdc"]
 vars = { CBN_MODE = "shift" }
 
-# ECO size: cells added, resized or moved, at most 4% of the 107,023 placed cells of the base's final
-# database (run f05's sign-off)
+# ECO size: cells added, resized or moved, at most 4% of the 102,411 placed cells of the base's final
+# database (run q05's sign-off)
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_resized + cells_moved"
-max = 4281
+max = 4096
 
 # guardian count past saturation: one run of about 212,000 cycles, kept out of the bench and so out of
 # gatesim, which repeats every bench run eight times on the netlists
