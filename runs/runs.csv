@@ -94,3 +94,6 @@ q02,6e8d550,gated RTL: global route (power 89.3 mW after the tree; stopped in de
 q03,cb73728,gated RTL: global route,-0.080,-0.338,0.037,0.00%,,
 q03,cb73728,gated RTL: sign-off func slow setup / fast hold (SIGNOFF FAIL on shift hold and removal; power 90.447 mW),0.133,0.000,0.049,0 edges,0,1903077
 q03,cb73728,gated RTL: sign-off shift (extracted),1.569,,-0.071,,,
+q05,24d2a7e,gated RTL: global route,-0.242,,0.046,0.00%,,
+q05,24d2a7e,gated RTL: sign-off func slow setup / fast hold (SIGNOFF PASS at 171c0c0; power 90.486 mW),0.178,0.000,0.053,0 edges,0,1902491
+q05,24d2a7e,gated RTL: sign-off shift (extracted),0.982,,0.053,,,

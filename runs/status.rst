@@ -54,6 +54,8 @@ Record                   Runs                 Commits                 Subject
                                               ``99879e4``
 ``q03.rst``              ``q03``              ``cb73728``             First base of release 1.2: 90.4 mW, sign-off failed on
                                                                       shift timing, pins moved
+``q05.rst``              ``q05``              ``24d2a7e``,            Base of release 1.2 signed off at 90.5 mW, pins as in
+                                              ``171c0c0``             release 1.1, port latency window missed
 =======================  ===================  ======================  ==============================================================
 
 Reproduced figures
