@@ -279,9 +279,10 @@ change was made.
        floorplan (``flow/floorplan.mk``). The 52% starting utilization is judged on release 1.1's frozen netlist
        (2,753,088 um2, 51.8%), and the current netlist's share is reported only.
      - the floorplan check against the fixed figures, and the LEF abstract compared with release 1.1's
-     - floorplan check passes in runs ``q02`` and ``q03`` (fixed core and die, 51.8% on the frozen netlist's area,
-       this netlist 51.8%); the LEF failed in ``q03``, whose pin placer moved 511 pins, and the pins are now put
-       back at release 1.1's shapes (``flow/pins_fixed.tcl``), not yet checked by a run
+     - floorplan check passes in runs ``q02``, ``q03`` and ``q05`` (fixed core and die, 51.8% on the frozen
+       netlist's area); the LEF failed in ``q03``, whose pin placer moved 511 pins; with the pins put back at
+       release 1.1's shapes (``flow/pins_fixed.tcl``), run ``q05``'s LEF abstract and pin order equal release
+       1.1's byte for byte
    * - R18
      - Only register clock pins were held to 150 ps. A trunk ``sg13g2_buf_4`` driving 2.3 mm of Metal5 to eight
        leaf buffers ramps at about 0.88 ns at the slow corner. The base signs off at 1.2 ns, but the ECO revision's
@@ -291,8 +292,9 @@ change was made.
        fails a pin over it after the tree and on the final database.
      - ``scripts/clock_report.tcl`` after the tree and at the base's final database, and the ECO revision's
        sign-off
-     - passes after the tree and on the final database of run ``q03`` (worst 0.539 ns, placement estimate); seen
-       to fail at 0.5 ns on release 1.1's base (worst 0.714 ns there); the ECO revision is not built yet
+     - passes after the tree and on the final database of runs ``q03`` and ``q05`` (worst 0.539 and 0.522 ns,
+       placement estimate); seen to fail at 0.5 ns on release 1.1's base (worst 0.714 ns there); the ECO
+       revision's sign-off is in its own run record
    * - R19
      - The integration notes publish the port timing from the clock pin. Cutting ``clk_noc``'s insertion delay by
        2 ns moves those arcs by about 2 ns at the slow corner and 0.9 ns at the fast corner, so a neighbour that met
@@ -300,13 +302,18 @@ change was made.
        still pass.
      - serious
      - Each clock's mean insertion at its port registers stays within 0.1 ns of release 1.1's at the slow corner
-       (``clk_noc`` 4.455 ns, ``clk_host`` 3.280 ns, ``pclk`` 1.001 ns, measured on release 1.1's final base). The
+       (``clk_noc`` 4.455 ns, ``clk_host`` 3.280 ns, ``pclk`` 1.001 ns by the placement estimate, and 3.516, 2.937
+       and 0.749 ns with sign-off's extraction, measured on release 1.1's final base). The
        removed delay goes back as one common delay at the clock's root (``flow/post_cts.tcl``). Every Liberty port
        arc is compared with release 1.1's and the moved arcs are listed in the integration notes.
      - the clock report against release 1.1's figures, and the Liberty arc comparison of the views
-     - run ``q03``: +0.044, +0.048 and +0.039 ns by the placement estimate; its Liberty models against release
-       1.1's moved 2,865 slow-corner arcs, up to 1.1 ns, and ``clk_noc``'s latest tree path by +0.91 ns, so the
-       window is not met with extracted parasitics (``runs/q03.rst``); seen to fail on a 0.155 ns move
+     - not met. With sign-off's extraction, ``make clock-report-extracted`` (release 1.1's extracted means 3.516,
+       2.937 and 0.749 ns) passes on release 1.1's base and fails on run ``q05`` by +0.292 ns (``clk_noc``) and
+       +0.210 ns (``pclk``); ``clk_host`` is within +0.006 ns. By the placement estimate the same run is within
+       +0.047 ns. The cause is the tree builder's balance chains between the register tree and the tree of
+       clock gates and SRAM clock pins (+0.65 ns on ``clk_noc`` and +0.36 ns on ``pclk`` in run ``q03``'s paths), not yet changed
+       (``runs/q05.rst``). The Liberty arcs were compared: 2,897 of 3,002 moved at the slow corner, listed by
+       interface in the integration notes. The comparison was seen to fail on a 0.155 ns move
    * - R20
      - Every SRAM's memory enable is already raised only for an access, and the macros' Liberty gives no clock
        energy with the enables low, so memory gating predicts 0 mW. Worded as "enabled only in cycles in which the
@@ -315,7 +322,7 @@ change was made.
      - minor
      - No memory gating. The whole saving comes from the clock structure and register clock gating.
      - the power breakdown, which shows the macros' share in both releases
-     - macros 10.08 mW in both releases: 150.7 mW in run ``r03`` and 90.4 mW in run ``q03``
+     - macros 10.08 mW in both releases: 150.7 mW in run ``r03`` and 90.5 mW in run ``q05``
    * - R21
      - A placed design has no clock tree, so none of the 75.4 mW clock network exists, and a new gated clock net
        has no toggle rate in release 1.1's activity, so the timer clocks it at the full rate.

@@ -83,7 +83,7 @@ of them differs, that stage is cleaned and rerun, and the later stages follow.
    * - grt and route
      - ``flow/route.mk``, ``flow/pre_grt.tcl``, ``flow/post_grt.tcl``
    * - eco
-     - ``flow/eco.tcl``, ``flow/eco_extract.tcl``, ``flow/extract.tcl``,
+     - ``flow/eco.tcl``, ``flow/eco_shift.tcl``, ``flow/eco_extract.tcl``, ``flow/extract.tcl``,
        ``flow/layer_rc.tcl`` and the content of ``routed.odb``
    * - finish
      - ``flow/finish.mk``
@@ -441,6 +441,16 @@ extracted parasitics. The repair before routing works on estimated wires, and in
    ended with misses at nets that its own repair had made.
 #. ``flow/eco_extract.tcl`` extracts and reports ``5_route.odb`` (tag ``after``), so
    that the logs show the figures before and after.
+#. ``flow/eco_shift.tcl`` times ``5_route.odb`` in ``shift`` (``CBN_MODE=shift``,
+   ``CBN_SCAN_FREE=0``) on the ``after`` extraction and repairs every hold endpoint under
+   ``HOLD_SLACK_MARGIN`` with the same legalization and rerouting. Every other stage times
+   ``func`` with ``scan_en`` free, so the paths that ``func`` takes out of the hold check
+   and ``shift`` times are repaired nowhere else: the reset pins and the crossings between
+   the clocks. In run ``q03`` one of them missed sign-off by 0.4 ps (``host_rst_n`` into a
+   ``clk_noc`` synchronizer's reset). The result, written as ``5_4_shift.odb``, becomes
+   ``5_route.odb``, whose SDC stays the ``func`` one. In run ``q05`` it found nothing under
+   the margin; on a copy of ``q03``'s routed database it added two hold buffers and one
+   antenna diode and left no shift hold endpoint under 0.05 ns.
 
 The extraction runs in sessions of its own because, with it inside the repair
 session, the detailed router of run ``f02`` stopped on wires that it read back as
@@ -464,7 +474,7 @@ were not counted then, since their masters, places and pin counts stayed the sam
 six nets had lost their wires to ``repair_timing`` as well. Compared by name, the same
 round counts 72 nets and writes the same database (run ``b05``, ``runs/b05.rst``).
 
-The stage reruns when ``flow/eco.tcl``, ``flow/eco_route.tcl``,
+The stage reruns when ``flow/eco.tcl``, ``flow/eco_shift.tcl``, ``flow/eco_route.tcl``,
 ``flow/eco_extract.tcl``, ``flow/extract.tcl`` (the extraction that ``make views`` shares),
 ``flow/layer_rc.tcl`` or the content of ``routed.odb`` changed, or when ``5_route.odb`` is missing. A session whose log does
 not end with its closing line fails and leaves no stamp.

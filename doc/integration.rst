@@ -165,25 +165,23 @@ configurations include that file. The chip-grid rows are set in the generator, s
 there. Run ``make power-feeds`` again after you change either grid. ``make power-feeds-check``, part of ``make ci``,
 fails while the committed points differ from a fresh generation.
 
-The figures below come from sign-off ir in the whole sign-off of run f05 (commit 30eaa5c), on its final database
-at the workload's 150.7 mW (``func`` mode, ``typ_1p20V_25C``).
+The block takes 90.5 mW on the workload (the ``workload`` test in ``func`` at the typical corner, sign-off's
+``power`` check of run q05), against 150.7 mW in release 1.1. The clock network takes 36.9 mW of it, the registers
+41.1 mW and the SRAMs 10.1 mW. The saving comes from a clock tree sized for its loads and from clock gates on 7,232
+registers, and the function is that of release 1.1.
+
+The drop figures below come from sign-off ir in the whole sign-off of run q05 (flow at commit 24d2a7e, sign-off at
+171c0c0), on its final database at the workload's 90.5 mW.
 
 ======  ===============  ==========================================================================
 Rail    Worst drop       Location (um)
 ======  ===============  ==========================================================================
-VDD     1.49 mV (0.12%)  ``g_comm_if[2].u_comm_if/u_ahb/cbn_read_skew_1620172`` at (2826.9, 918.9)
-VSS     1.27 mV (0.11%)  ``u_sched/hold20783`` at (2395.4, 242.1)
+VDD     1.65 mV (0.14%)  ``clkbuf_7_113_0_clk_noc_regs`` at (3339.6, 609.1)
+VSS     1.08 mV (0.09%)  ``delaybuf_86_clk_noc`` at (1590.2, 582.4)
 ======  ===============  ==========================================================================
 
-The ECO revision, fed at the same crossings, gave these figures in the whole sign-off of run e04 (commit 4c529ca)
-at the workload's 150.8 mW.
-
-======  ===============  ==========================================================================
-Rail    Worst drop       Location (um)
-======  ===============  ==========================================================================
-VDD     1.49 mV (0.12%)  ``clkbuf_6_54_0_clk_noc_regs`` at (2812.6, 919.0)
-VSS     1.27 mV (0.11%)  ``u_sched/hold20783`` at (2395.4, 242.1)
-======  ===============  ==========================================================================
+Release 1.1's base (run f05, commit 30eaa5c) dropped 1.49 mV on VDD and 1.27 mV on VSS at 150.7 mW, and its ECO
+revision (run e04, commit 4c529ca) the same at 150.8 mW.
 
 With the straps fed over their whole length, run f03's whole sign-off (commit d8b03b7) gave 1.45 mV and 1.41 mV, so
 nearly all of the drop lies in the rails and via stacks below TopMetal1.
@@ -208,6 +206,13 @@ ps in the base and 11.6 ps in the ECO revision, because 44 nets were routed agai
 arcs in ``arcs_slow.txt``, ``arcs_typ.txt`` and ``arcs_fast.txt``). The port timing tables below come from the views
 of runs f05 and e04 (release 1.0.1), so check chip-level timing again with release 1.1's models.
 
+Release 1.2 is a new implementation of both revisions from the gated RTL, with release 1.1's function, outline,
+pins and limits and the workload power cut from 150.7 mW to 90.5 mW. It is not cut yet. Its base revision is run
+q05 (signed off), and its ECO revision is built from q05's final database. Its LEF abstract and pin order equal
+release 1.1's byte for byte, so it replaces release 1.1 at the floorplan without a change. Its timing does not: the
+new clock trees moved nearly every port arc of the Liberty models (section "Moved arcs against release 1.1"), so
+chip-level timing must be closed again with release 1.2's models.
+
 Take the base revision while the approval is pending. The ECO revision replaces it view for view without a change
 at chip level, since its LEF abstract and pin order are those of the base. Its timing differs by a few tens of
 picoseconds at the ports (tables below), and its hold slack is 10 ps lower than the base's, as the higher
@@ -223,7 +228,7 @@ the clock edge at the pin, because the block's clock tree delays the capture. Th
 fast corner, and clock-to-output is given at the constraints' 10 fF load. Reset inputs show their recovery time as
 setup. The scan ports are timed in ``func`` with ``scan_en`` and ``scan_mode`` low.
 
-Base revision (run f05), clock insertion delay, min to max:
+Base revision of release 1.2 (run q05), clock insertion delay, min to max:
 
 .. list-table::
    :header-rows: 1
@@ -233,19 +238,19 @@ Base revision (run f05), clock insertion delay, min to max:
      - Typical (ns)
      - Fast (ns)
    * - ``clk_host``
-     - 2.188 to 3.835
-     - 1.434 to 2.507
-     - 1.004 to 1.740
+     - 2.381 to 3.853
+     - 1.523 to 2.457
+     - 1.051 to 1.666
    * - ``clk_noc``
-     - 2.882 to 4.331
-     - 1.863 to 2.829
-     - 1.298 to 1.965
+     - 3.327 to 4.609
+     - 2.153 to 2.983
+     - 1.487 to 2.045
    * - ``pclk``
-     - 0.683 to 0.737
-     - 0.432 to 0.473
-     - 0.286 to 0.325
+     - 0.882 to 1.026
+     - 0.555 to 0.653
+     - 0.375 to 0.435
 
-Base revision (run f05), port timing:
+Base revision of release 1.2 (run q05), port timing:
 
 .. list-table::
    :header-rows: 1
@@ -258,91 +263,92 @@ Base revision (run f05), port timing:
      - Clock to output, slow max (ns)
    * - ``apb``
      - ``pclk``
-     - 0.129
-     - 0.148
-     - 0.498
-     - 1.729
+     - 0.109
+     - 0.268
+     - 0.591
+     - 1.636
    * - ``br``
      - ``clk_noc``
-     - -1.373
-     - 1.231
-     - 1.736
-     - 5.287
+     - -1.719
+     - 1.350
+     - 1.852
+     - 5.242
    * - ``gw``
      - ``clk_noc``
-     - -1.773
-     - 1.255
-     - 1.743
-     - 4.841
+     - -1.886
+     - 1.341
+     - 1.792
+     - 5.178
    * - ``host0``
      - ``clk_host``
-     - -0.819
-     - 1.070
-     - 1.460
-     - 3.800
+     - -0.881
+     - 0.829
+     - 1.443
+     - 3.889
    * - ``host1``
      - ``clk_host``
-     - -0.649
-     - 1.048
-     - 1.465
-     - 3.930
+     - -0.721
+     - 0.972
+     - 1.434
+     - 4.169
    * - ``host2``
      - ``clk_host``
-     - -1.174
-     - 1.053
-     - 1.477
-     - 3.759
+     - -0.853
+     - 0.886
+     - 1.378
+     - 4.142
    * - ``host3``
      - ``clk_host``
-     - -1.325
-     - 1.052
-     - 1.451
-     - 3.923
+     - -0.703
+     - 0.838
+     - 1.434
+     - 4.043
    * - ``host_rst_n``
      - ``clk_host``
-     - -1.957
+     - -1.920
      - 
      - 
      - 
    * - ``noc_rst_n``
      - ``clk_noc``
-     - -2.020
+     - -2.377
      - 
      - 
      - 
    * - ``presetn``
      - ``pclk``
-     - 0.076
+     - -0.339
      - 
      - 
      - 
    * - ``scan``
      - ``clk_host``
      - 
-     - -0.495
-     - 1.501
-     - 3.367
+     - -0.521
+     - 1.464
+     - 3.335
    * - ``scan``
      - ``clk_noc``
      - 
-     - 1.148
-     - 1.641
-     - 4.245
+     - 1.286
+     - 1.898
+     - 5.252
    * - ``scan``
      - ``pclk``
      - 
      - 
-     - 1.009
-     - 2.355
+     - 1.220
+     - 2.987
    * - ``tref``
      - ``clk_noc``
-     - -1.624
-     - 1.286
-     - 1.736
-     - 4.455
+     - -2.207
+     - 1.305
+     - 1.812
+     - 4.489
 
-The ECO revision (run e04) has the same clock insertion delays within 20 ps, since only the router's moves of
-neighbouring wires change the clock nets' parasitics. Its port timing:
+The ECO revision of release 1.1 (run e04) had the same clock insertion delays as its base within 20 ps, since only
+the router's moves of neighbouring wires change the clock nets' parasitics. Its port timing, until release 1.2's
+ECO revision replaces it here:
 
 .. list-table::
    :header-rows: 1
@@ -438,6 +444,199 @@ neighbouring wires change the clock nets' parasitics. Its port timing:
      - 1.738
      - 4.450
 
+
+Moved arcs against release 1.1
+------------------------------
+
+Every Liberty model of release 1.2's base is compared arc by arc with release 1.1's, and the arcs that moved by
+more than 0.5 ps are listed in ``arcs_slow.txt``, ``arcs_typ.txt`` and ``arcs_fast.txt`` of the view folder. Of
+3,002 arcs, 2,897 moved at the slow corner, 2,839 at the typical and 2,766 at the fast one. The LEF abstract and
+the pin order did not change.
+
+Two effects move them. The mean insertion delay at the port registers, read with sign-off's slow-corner
+extraction, grew by 0.29 ns on ``clk_noc`` and 0.21 ns on ``pclk`` and stayed within 0.01 ns on ``clk_host``
+(``runs/q05.rst``). On top of that, each port register now sits on another branch of a new tree, so its own
+insertion differs from release 1.1's by up to about 1 ns in either direction. Where a pin's setup arc grew and its
+hold arc fell by as much, its port register is now clocked earlier, and the reverse means later. At the fast corner the moves lie
+between -0.37 and +0.41 ns. The table gives the slow corner's moves by interface, from run q05's ``arcs_slow.txt``
+(``scripts/arcs_by_interface.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Arc
+     - Moved arcs
+     - Least move (ps)
+     - Largest move (ps)
+   * - ``apb``
+     - clock to output
+     - 108
+     - -283
+     - +413
+   * - ``apb``
+     - hold
+     - 90
+     - -157
+     - +601
+   * - ``apb``
+     - setup
+     - 90
+     - -598
+     - +157
+   * - ``br``
+     - clock to output
+     - 224
+     - -519
+     - +728
+   * - ``br``
+     - hold
+     - 68
+     - -371
+     - +752
+   * - ``br``
+     - setup
+     - 68
+     - -754
+     - +375
+   * - ``clk_host``
+     - max insertion delay
+     - 2
+     - +10
+     - +110
+   * - ``clk_host``
+     - min insertion delay
+     - 2
+     - +194
+     - +238
+   * - ``clk_noc``
+     - max insertion delay
+     - 2
+     - +262
+     - +278
+   * - ``clk_noc``
+     - min insertion delay
+     - 2
+     - +433
+     - +445
+   * - ``gw``
+     - clock to output
+     - 231
+     - -337
+     - +1000
+   * - ``gw``
+     - hold
+     - 68
+     - -417
+     - +759
+   * - ``gw``
+     - setup
+     - 68
+     - -759
+     - +415
+   * - ``host0``
+     - clock to output
+     - 130
+     - -434
+     - +429
+   * - ``host0``
+     - hold
+     - 100
+     - -715
+     - +442
+   * - ``host0``
+     - setup
+     - 100
+     - -704
+     - +709
+   * - ``host1``
+     - clock to output
+     - 135
+     - -441
+     - +819
+   * - ``host1``
+     - hold
+     - 100
+     - -639
+     - +736
+   * - ``host1``
+     - setup
+     - 100
+     - -789
+     - +643
+   * - ``host2``
+     - clock to output
+     - 124
+     - -475
+     - +782
+   * - ``host2``
+     - hold
+     - 100
+     - -630
+     - +371
+   * - ``host2``
+     - setup
+     - 100
+     - -492
+     - +562
+   * - ``host3``
+     - clock to output
+     - 131
+     - -526
+     - +775
+   * - ``host3``
+     - hold
+     - 100
+     - -856
+     - +70
+   * - ``host3``
+     - setup
+     - 99
+     - -132
+     - +860
+   * - ``pclk``
+     - max insertion delay
+     - 2
+     - +246
+     - +289
+   * - ``pclk``
+     - min insertion delay
+     - 2
+     - +189
+     - +211
+   * - ``resets``
+     - setup
+     - 6
+     - -415
+     - +38
+   * - ``scan``
+     - clock to output
+     - 32
+     - -32
+     - +1051
+   * - ``scan``
+     - hold
+     - 16
+     - -37
+     - +611
+   * - ``tref``
+     - clock to output
+     - 229
+     - -253
+     - +590
+   * - ``tref``
+     - hold
+     - 134
+     - -141
+     - +892
+   * - ``tref``
+     - setup
+     - 134
+     - -903
+     - +141
+
+Close chip-level timing again with release 1.2's models. The moves are those of release 1.2's base, and its ECO
+revision keeps the base's clock tree, so they apply to it as well.
 
 Hand-off views
 --------------

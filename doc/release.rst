@@ -525,3 +525,55 @@ Closed from 1.0.1's open items
 * The README had grown long: the release history is here and the run-by-run status in ``runs/status.rst``.
 
 The items that stay open are the README's (section Open items).
+
+Release 1.2 (not cut)
+---------------------
+
+Release 1.2 cuts the workload power of both revisions to at most 128 mW, with release 1.1's function (the
+reset-count change included), outline, pins and limits. It is a new implementation from ``rtl/``: clock gates on
+7,232 registers and clock trees sized for their loads. Release 1.2 is not cut yet, so it has no commit or release
+run in the table above. Its base revision, run ``q05`` (``runs/q05.rst``), is signed off at 90.5 mW, and its ECO
+revision is built from ``q05``'s final database. The LEF abstract and the pin order equal release 1.1's, and the
+Liberty models moved (``doc/integration.rst``, "Moved arcs against release 1.1").
+
+Power
+~~~~~
+
+The tables come from sign-off's per-instance power on the ``workload`` test (``func``, typical corner, extracted
+parasitics), read by ``scripts/power_breakdown.py`` with the clock-tree table of each database
+(``scripts/clock_tree_table.tcl``): run ``r03``'s base for release 1.1 (``runs/q00.rst``) and run ``q05`` for
+release 1.2. Release 1.1's ECO revision took 150.8 mW and differs from its base by at most 0.12 mW a row.
+
+By kind:
+
+=================================  ============  ============  ============  ============
+Kind                                Release 1.1   Release 1.1   Release 1.2   Release 1.2
+                                          cells            mW         cells            mW
+=================================  ============  ============  ============  ============
+clock-tree buffers and inverters          3,545        73.573         3,950        36.108
+clock-tree delay cells                       74         0.379            79         0.267
+dummy loads                                 441         1.197             0         0.000
+clock gates                                 131         0.237           281         0.541
+registers (flops and latches)            15,258        62.488        15,258        41.061
+combinational cells                      81,221         2.781        76,547         2.429
+SRAM macros                                   9        10.081             9        10.080
+total                                                 150.736                      90.486
+=================================  ============  ============  ============  ============
+
+By unit, with each clock-network cell counted in the unit whose register clock pins it reaches most:
+
+============================  ===========  ===========  ================================================
+Unit                          Release 1.1  Release 1.2  Release 1.2: clock, registers, logic, SRAM (mW)
+                              mW           mW
+============================  ===========  ===========  ================================================
+``g_comm_if[0..3]``                75.260       54.321  22.044, 21.252, 1.163, 9.861
+``u_sched``                        27.599        8.140  4.463, 3.080, 0.379, 0.219
+``u_xbar``                         24.615       11.035  4.404, 6.292, 0.340, 0
+``u_time_base``                    16.176       13.308  5.305, 7.841, 0.161, 0
+both system links                   5.561        2.644  0.534, 2.036, 0.074, 0
+``u_apb_regs``, top, resets         1.523        1.036  0.166, 0.559, 0.311, 0
+total                             150.736       90.486  36.916, 41.061, 2.429, 10.080
+============================  ===========  ===========  ================================================
+
+The clock network fell from 75.4 mW to 36.9 mW and the registers from 62.5 mW to 41.1 mW. The macros and the logic
+changed by less than 0.4 mW.
