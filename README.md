@@ -42,7 +42,7 @@ start run (`f05` for the base, `e04` for the ECO revision), which `r03` rebuilt 
 | Outline | 4:1 rectangle, die at most 5,400,000 um2, pin gaps at least 60 um | die 4,621.44 x 1,168.02 um (5,397,933 um2), gaps 467.47 um (north), 532.70 um (south), kept by the frozen check | the same |
 | Size | about 88,000 cells at 8 ports (at most 93,000) | 87,335 synthesized cells from the frozen RTL (`runs/size.rst`), 87,722 from the patched RTL | the same |
 | Scan | eight chains, lockups between domains, every chain shifts | 8 chains, 2 lockup latches, 8 of 8 shift, scan-input check passes | 8 of 8 shift, scan-input check passes |
-| Workload power | sign-off's `power_mw` at most 128 mW (`workload` run, func, typical corner) | release 1.1: 150.7 mW (`r03`); release 1.2: 90.4 mW (`q03` at commit `cb73728`, whose sign-off failed on shift timing, [runs/q03.rst](runs/q03.rst)) | release 1.1: 150.8 mW (`r03`); release 1.2: not built yet |
+| Workload power | sign-off's `power_mw` at most 128 mW (`workload` run, func, typical corner) | release 1.1: 150.7 mW (`r03`); release 1.2: 90.5 mW (`q05`, SIGNOFF PASS, [runs/q05.rst](runs/q05.rst)) | release 1.1: 150.8 mW (`r03`); release 1.2: not signed off yet |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | `make fix-base-views`: 762 port bits agree, LEF and pin order equal to release 1.0.1's | `make fix-eco-views`: the same against the 1.0.1 ECO revision's |
 
 ## Sign-off status
@@ -55,9 +55,9 @@ Release 1.2 cuts the workload power to at most 128 mW with release 1.1's functio
 holds its RTL, with the reset-count change and clock gates on 7,232 flops, and its clock structure, with tree
 buffers sized for their loads. The power breakdown and the saving plan are in [runs/q00.rst](runs/q00.rst), and the
 two measures saved 29.8 mW and 29.5 mW after the tree ([runs/q01.rst](runs/q01.rst),
-[runs/q02.rst](runs/q02.rst)). The first base, run `q03`, took 90.4 mW in sign-off, but its sign-off failed on two
-shift-mode timing items and its pins moved from release 1.1's. Both revisions of release 1.2 are still to be built
-and signed off. The figures in the table above are release 1.1's except in the power row.
+[runs/q02.rst](runs/q02.rst)). Its base revision, run `q05`, is signed off at 90.5 mW, with the LEF abstract and
+pin order of release 1.1 ([runs/q05.rst](runs/q05.rst)). Its ECO revision is not signed off yet, and the release
+is not cut. The figures in the table above are release 1.1's except in the power row.
 
 ## Building and testing
 
@@ -85,18 +85,21 @@ in `doc/` ([doc/index.rst](doc/index.rst)), and the run records are listed in [R
 
 This is the project's one list of open items.
 
-- Release 1.2 is not cut, and release 1.1 is the last signed-off release. The first base of release 1.2 (run `q03`)
-  met the power goal at 90.4 mW but failed sign-off on shift-mode timing, and its pins moved from release 1.1's
-  ([runs/q03.rst](runs/q03.rst)). The pins and the gate-enable hold are fixed in the flow and constraints since. The
-  0.4 ps removal miss of the host reset pin into a `clk_noc` synchronizer in shift is not: the flow repairs `func`
-  only, and needs a shift-mode hold repair. The ECO revision, the views of both revisions, the release build and the
-  `--release` runs are still to come, and the ECO revision's power goal stays in `signoff/pending` until then.
-- The port-register latency window of design review R19 is judged on the placement estimate, where run `q03` is
-  within 0.05 ns of release 1.1. With sign-off's extraction, `clk_noc` is 0.30 ns and `pclk` 0.21 ns later than
-  release 1.1's ([runs/q03.rst](runs/q03.rst)), so the window must be judged on extracted parasitics and the
-  `clk_noc` tree made faster.
-- The ECO revision's size goal (`signoff/cloudbank_noc_eco.toml`) is still 4% of release 1.1's base (4,281 of 107,023
-  placed cells). It must become 4% of release 1.2's base once that base is built (run `q03` had 102,530).
+- Release 1.2 is not cut, and release 1.1 is the last signed-off release. Its base, run `q05`, is signed off at
+  90.5 mW ([runs/q05.rst](runs/q05.rst)). Its ECO revision is built from `q05`'s final database, and the release
+  build from a fresh clone and the `--release` runs are still to come. The ECO revision's power goal stays in
+  `signoff/pending` until its sign-off passes.
+- The port-register latency window of design review R19 is not met. With sign-off's extraction
+  (`make clock-report-extracted`), run `q05`'s `clk_noc` port registers are clocked 0.29 ns and its `pclk` ones
+  0.21 ns later than release 1.1's, while the placement estimate shows both within 0.05 ns. The cause is the tree
+  builder's balance chains between the register tree and the tree of clock gates and SRAM clock pins, and the
+  changes predicted to close it are untried ([runs/q05.rst](runs/q05.rst)). Nearly every Liberty port arc moved
+  against release 1.1 (up to about 1 ns at the slow corner), so chip-level timing must be closed again with release
+  1.2's models ([doc/integration.rst](doc/integration.rst), "Moved arcs against release 1.1").
+- Repeated code in the flow: `flow/eco_shift.tcl` repeats the loading and parasitics lines of `flow/eco.tcl`,
+  `flow/post_cts.tcl` computes the port-register mean apart from its own mean-arrival procedure, and
+  `flow/clock_sizing.tcl` walks the centroid loop twice. None is merged yet, since a change of a stage input
+  restarts that stage and the merge needs a run to show that the stage's results stay the same.
 - The ECO revision keeps its margins at 6 threads (`ECO_THREADS`), the count of run `e04`. At another count it routes
   differently, and its figures can differ from the recorded ones.
 - The kit's extra DRC rules are left out of sign-off, as at a release. In run `f02` four of their six batches found no
