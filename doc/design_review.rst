@@ -312,7 +312,8 @@ change was made.
        +0.210 ns (``pclk``); ``clk_host`` is within +0.006 ns. By the placement estimate the same run is within
        +0.047 ns. The cause is the tree builder's balance chains between the register tree and the tree of
        clock gates and SRAM clock pins (+0.65 ns on ``clk_noc`` and +0.36 ns on ``pclk`` in run ``q03``'s paths), not yet changed
-       (``runs/q05.rst``). The Liberty arcs were compared: 2,897 of 3,002 moved at the slow corner, listed by
+       (``runs/q05.rst``). Run ``t06`` cut the chains after the tree and predicts the window met, to global
+       routing only (``runs/t06.rst``). The Liberty arcs were compared: 2,897 of 3,002 moved at the slow corner, listed by
        interface in the integration notes. The comparison was seen to fail on a 0.155 ns move
    * - R20
      - Every SRAM's memory enable is already raised only for an access, and the macros' Liberty gives no clock

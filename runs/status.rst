@@ -56,6 +56,8 @@ Record                   Runs                 Commits                 Subject
                                                                       shift timing, pins moved
 ``q05.rst``              ``q05``              ``24d2a7e``,            Base of release 1.2 signed off at 90.5 mW, pins as in
                                               ``171c0c0``             release 1.1, port latency window missed
+``t06.rst``              ``t06``              ``5fbbb19`` (branch     Clock-tree trials for the port latency window, to global
+                                              ``tree-trial-t06``)     routing
 =======================  ===================  ======================  ==============================================================
 
 Reproduced figures

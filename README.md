@@ -92,8 +92,11 @@ This is the project's one list of open items.
 - The port-register latency window of design review R19 is not met. With sign-off's extraction
   (`make clock-report-extracted`), run `q05`'s `clk_noc` port registers are clocked 0.29 ns and its `pclk` ones
   0.21 ns later than release 1.1's, while the placement estimate shows both within 0.05 ns. The cause is the tree
-  builder's balance chains between the register tree and the tree of clock gates and SRAM clock pins, and the
-  changes predicted to close it are untried ([runs/q05.rst](runs/q05.rst)). Nearly every Liberty port arc moved
+  builder's balance chains between the register tree and the tree of clock gates and SRAM clock pins
+  ([runs/q05.rst](runs/q05.rst)). Run `t06` cut those chains after the tree (branch `tree-trial-t06`), with
+  extracted means predicted inside the window, but it went only to global routing, and the tree-stage clock report
+  still judges the estimate against release 1.1's estimate figures, which this tree can't meet
+  ([runs/t06.rst](runs/t06.rst)). Nearly every Liberty port arc moved
   against release 1.1 (up to about 1 ns at the slow corner), so chip-level timing must be closed again with release
   1.2's models ([doc/integration.rst](doc/integration.rst), "Moved arcs against release 1.1").
 - Repeated code in the flow: `flow/eco_shift.tcl` repeats the loading and parasitics lines of `flow/eco.tcl`,
