@@ -167,9 +167,17 @@ route-eco: route
 	$(call flow_publish,$(FLOW_RESULTS)/5_route.odb,$(FLOW_BUILD)/eco.odb)
 
 # Final database, netlist and GDS, with the reports of the routed block
+# ORFS merges the GDS again on every call (its merge depends on a phony check), which rewrites final.gds with a
+# new date after sign-off has read it, so the merge is skipped while the finished files are newer than the
+# routed database.
+FINISH_FILES = $(foreach file,6_final.odb 6_final.gds 6_final.v,$(FLOW_RESULTS)/$(file))
 finish: route-eco
 	$(call flow_restart,finish,$(FLOW_FINISH_INPUTS))
-	$(ORFS_MAKE) finish
+	@if ( for file in $(FINISH_FILES); do [ $$file -nt $(FLOW_RESULTS)/5_route.odb ] || exit 1; done ); then \
+	  echo "flow: finish is up to date"; \
+	else \
+	  $(ORFS_MAKE) finish; \
+	fi
 	$(call flow_publish,$(FLOW_RESULTS)/6_final.odb,$(FLOW_BUILD)/final.odb)
 	$(call flow_publish,$(FLOW_RESULTS)/6_final.gds,$(FLOW_BUILD)/final.gds)
 	$(call flow_publish,$(FLOW_RESULTS)/6_final.v,$(FLOW_BUILD)/final.v)
