@@ -208,7 +208,8 @@ of runs f05 and e04 (release 1.0.1), so check chip-level timing again with relea
 
 Release 1.2 is a new implementation of both revisions from the gated RTL, with release 1.1's function, outline,
 pins and limits and the workload power cut from 150.7 mW to 90.5 mW. It is not cut yet. Its base revision is run
-q05 (signed off), and its ECO revision is built from q05's final database. Its LEF abstract and pin order equal
+q05, and its ECO revision is built from q05's final database in the same run, with 437 cells added, 307 resized
+and 170 moved (914 of the budget of 4,096). Its LEF abstract and pin order equal
 release 1.1's byte for byte, so it replaces release 1.1 at the floorplan without a change. Its timing does not: the
 new clock trees moved nearly every port arc of the Liberty models (section "Moved arcs against release 1.1"), so
 chip-level timing must be closed again with release 1.2's models.
@@ -346,9 +347,9 @@ Base revision of release 1.2 (run q05), port timing:
      - 1.812
      - 4.489
 
-The ECO revision of release 1.1 (run e04) had the same clock insertion delays as its base within 20 ps, since only
-the router's moves of neighbouring wires change the clock nets' parasitics. Its port timing, until release 1.2's
-ECO revision replaces it here:
+The ECO revision of release 1.2 (built from run q05's final database, in run q05) has the same clock insertion
+delays as its base within 4 ps, since its repair keeps the clock tree and only the router's moves of neighbouring
+wires change the clock nets' parasitics. Its port timing:
 
 .. list-table::
    :header-rows: 1
@@ -361,89 +362,88 @@ ECO revision replaces it here:
      - Clock to output, slow max (ns)
    * - ``apb``
      - ``pclk``
-     - 0.129
-     - 0.148
-     - 0.497
-     - 1.809
+     - 0.109
+     - 0.268
+     - 0.591
+     - 1.636
    * - ``br``
      - ``clk_noc``
-     - -1.532
-     - 1.233
-     - 1.739
-     - 4.968
+     - -1.699
+     - 1.333
+     - 1.851
+     - 5.254
    * - ``gw``
      - ``clk_noc``
-     - -1.781
-     - 1.258
-     - 1.760
-     - 4.846
+     - -2.077
+     - 1.379
+     - 1.792
+     - 5.189
    * - ``host0``
      - ``clk_host``
-     - -0.851
-     - 1.041
-     - 1.461
-     - 3.802
+     - -0.879
+     - 0.830
+     - 1.444
+     - 3.885
    * - ``host1``
      - ``clk_host``
-     - -0.652
-     - 1.050
-     - 1.466
-     - 3.937
+     - -0.738
+     - 0.965
+     - 1.437
+     - 4.073
    * - ``host2``
      - ``clk_host``
-     - -1.179
-     - 1.054
-     - 1.478
-     - 3.761
+     - -0.833
+     - 0.884
+     - 1.379
+     - 4.151
    * - ``host3``
      - ``clk_host``
-     - -1.330
-     - 1.053
-     - 1.452
-     - 3.920
+     - -0.700
+     - 0.837
+     - 1.436
+     - 3.894
    * - ``host_rst_n``
      - ``clk_host``
-     - -1.956
+     - -1.918
      - 
      - 
      - 
    * - ``noc_rst_n``
      - ``clk_noc``
-     - -2.021
+     - -2.385
      - 
      - 
      - 
    * - ``presetn``
      - ``pclk``
-     - 0.076
+     - -0.339
      - 
      - 
      - 
    * - ``scan``
      - ``clk_host``
      - 
-     - -0.494
-     - 1.502
-     - 3.369
+     - -0.521
+     - 1.464
+     - 3.334
    * - ``scan``
      - ``clk_noc``
      - 
-     - 1.148
-     - 1.639
-     - 4.270
+     - 1.285
+     - 1.897
+     - 5.254
    * - ``scan``
      - ``pclk``
      - 
      - 
-     - 1.008
-     - 2.352
+     - 1.221
+     - 2.988
    * - ``tref``
      - ``clk_noc``
-     - -1.556
-     - 1.265
-     - 1.738
-     - 4.450
-
+     - -2.217
+     - 1.324
+     - 1.809
+     - 4.489
 
 Moved arcs against release 1.1
 ------------------------------
@@ -635,8 +635,8 @@ between -0.37 and +0.41 ns. The table gives the slow corner's moves by interface
      - -903
      - +141
 
-Close chip-level timing again with release 1.2's models. The moves are those of release 1.2's base, and its ECO
-revision keeps the base's clock tree, so they apply to it as well.
+Close chip-level timing again with release 1.2's models. The ECO revision keeps the base's clock tree, and its
+comparison gives 2,913, 2,859 and 2,794 moved arcs at the three corners.
 
 Hand-off views
 --------------

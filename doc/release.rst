@@ -532,8 +532,8 @@ Release 1.2 (not cut)
 Release 1.2 cuts the workload power of both revisions to at most 128 mW, with release 1.1's function (the
 reset-count change included), outline, pins and limits. It is a new implementation from ``rtl/``: clock gates on
 7,232 registers and clock trees sized for their loads. Release 1.2 is not cut yet, so it has no commit or release
-run in the table above. Its base revision, run ``q05`` (``runs/q05.rst``), is signed off at 90.5 mW, and its ECO
-revision is built from ``q05``'s final database. The LEF abstract and the pin order equal release 1.1's, and the
+run in the table above. Its base revision, run ``q05`` (``runs/q05.rst``), is signed off at 90.49 mW, and its ECO
+revision, built from ``q05``'s final database in the same run, at 90.54 mW. The LEF abstract and the pin order equal release 1.1's, and the
 Liberty models moved (``doc/integration.rst``, "Moved arcs against release 1.1").
 
 Power
@@ -542,7 +542,8 @@ Power
 The tables come from sign-off's per-instance power on the ``workload`` test (``func``, typical corner, extracted
 parasitics), read by ``scripts/power_breakdown.py`` with the clock-tree table of each database
 (``scripts/clock_tree_table.tcl``): run ``r03``'s base for release 1.1 (``runs/q00.rst``) and run ``q05`` for
-release 1.2. Release 1.1's ECO revision took 150.8 mW and differs from its base by at most 0.12 mW a row.
+release 1.2. Release 1.1's ECO revision took 150.8 mW and differs from its base by at most 0.12 mW a row. Release 1.2's ECO
+revision took 90.54 mW, 0.05 mW over its base, and its breakdown was not computed.
 
 By kind:
 

@@ -1,5 +1,5 @@
-Run q05: base revision of release 1.2, signed off
-=================================================
+Run q05: both revisions of release 1.2, signed off
+==================================================
 
 Run ``q05`` is the base revision of release 1.2. It took run ``q04``'s synthesis, floorplan and placement (commit
 ``f8c2693``: the gated RTL, the constraints that take clock-gate enables out of the shift hold check, and the pins
@@ -11,7 +11,7 @@ The base sign-off (``scripts/signoff_revisions.sh`` with ``-j 8 --record``) ende
 against the goal of 128 mW, and the own checks passed. A first sign-off of the same database failed only on the
 pending row of the shift removal miss of run ``q03``, because nothing failed under it any more. The row was removed
 at ``171c0c0`` and the second sign-off passed. The views check found the LEF abstract and the pin order equal to
-release 1.1's.
+release 1.1's. The ECO revision, built from the base's final database, also ended SIGNOFF PASS, at 90.54 mW.
 
 .. image:: q05_routed.png
    :alt: Routed base revision of run q05
@@ -117,8 +117,51 @@ Hand-off
 abstract and the pin order equal release 1.1's byte for byte. Against release 1.1's Liberty models, 2,897 slow,
 2,839 typical and 2,766 fast arcs of 3,002 moved by more than 0.5 ps, and the view folder lists them.
 
+ECO revision
+------------
+
+``make eco-revision`` (``ECO_THREADS=6``, commit ``b246505``) repaired the base's final database in rounds judged
+by the flow's extraction against the revision's margins (0.72 ns transition, +0.030 ns hold at 60 ps):
+
+=====  ======================================  ==============================================
+Round  Measured before the repair              Repair
+=====  ======================================  ==============================================
+0      2,522 slew misses at 0.72 ns            429 added, 296 resized, 162 moved; 1,610 nets
+                                               routed again
+1      71 slew misses at 0.72 ns               8 added, 11 resized, 8 moved; 48 nets
+2      1 shift hold endpoint under 0.030 ns    nothing changed
+3      clean in both modes                     taken
+=====  ======================================  ==============================================
+
+The endpoint of round 2 is the host reset pin into ``g_comm_if[2]``'s up-flag synchronizer in ``shift``, at 0.030
+ns in rounds 2 and 3 alike. Round 3's repair changed no cell, and its new extraction put the endpoint at the margin
+instead of just under it, so round 3 was taken as clean. The revision's sign-off (``signoff run
+signoff/cloudbank_noc_eco.toml -j 8 --record``) passed every check but ``goals``, which failed only on the pending
+row of the power goal that it met. The row was removed at ``646c219``, and the second sign-off passed all 31
+applicable checks. The worst paths are in ``runs/q05_eco_paths.txt``.
+
+========================  ==================  ==================
+Figure                    Release 1.1 (r03)   q05 ECO revision
+========================  ==================  ==================
+``power_mw``              150.833             90.539
+``setup_slack_ns``        +0.041              +0.186
+``hold_slack_ns``         +0.030              +0.027 (shift removal, host reset)
+worst transition          0.720 ns            0.7196 ns
+``eco_cells_changed``     1,041 of 4,281      914 of 4,096
+``placed_cells``          not recorded here   102,892
+``ir_drop_pct``           0.124               0.137
+========================  ==================  ==================
+
+The hold figure is sign-off's 60 ps uncertainty with its own extraction. The flow's extraction gave the same path
++0.030 ns, so sign-off read it 3 ps lower and the margin held it above 0. ``frozen`` found no change of logic,
+ports, pins, pin order, outline or clock tree. The own checks passed: four-state reset check, scan shift through
+the eight chains, scan-input check and hold-buffer share. ``make eco-views`` passed its check, with the pin order
+equal to the base's line for line and the LEF abstract and pin order equal to release 1.1's.
+
 Not checked
 -----------
 
-The kit's extra DRC rules were left out, as at every release. The ECO revision of release 1.2 is built from this
-run's final database in a run of its own.
+The kit's extra DRC rules were left out, as at every release. After the base's sign-off, ``make eco-views``
+called ORFS's finishing again, which merged the base's GDS once more and rewrote ``final.gds`` and the base views
+with a new date, from the same database. ``make finish`` now skips that merge while the finished files are newer
+than the routed database (commit ``f5f5fb8``). No release build was run, so the release bars were not checked.

@@ -97,3 +97,4 @@ q03,cb73728,gated RTL: sign-off shift (extracted),1.569,,-0.071,,,
 q05,24d2a7e,gated RTL: global route,-0.242,,0.046,0.00%,,
 q05,24d2a7e,gated RTL: sign-off func slow setup / fast hold (SIGNOFF PASS at 171c0c0; power 90.486 mW),0.178,0.000,0.053,0 edges,0,1902491
 q05,24d2a7e,gated RTL: sign-off shift (extracted),0.982,,0.053,,,
+q05,b246505,ECO revision: sign-off func slow setup / fast hold (SIGNOFF PASS at 646c219; power 90.539 mW; 914 cells changed),0.186,0.000,0.027,0 edges,0,1914310

@@ -54,8 +54,9 @@ Record                   Runs                 Commits                 Subject
                                               ``99879e4``
 ``q03.rst``              ``q03``              ``cb73728``             First base of release 1.2: 90.4 mW, sign-off failed on
                                                                       shift timing, pins moved
-``q05.rst``              ``q05``              ``24d2a7e``,            Base of release 1.2 signed off at 90.5 mW, pins as in
-                                              ``171c0c0``             release 1.1, port latency window missed
+``q05.rst``              ``q05``              ``24d2a7e``,            Both revisions of release 1.2 signed off (90.49 and 90.54
+                                              ``171c0c0``,            mW), pins as in release 1.1, port latency window missed
+                                              ``646c219``
 ``t06.rst``              ``t06``              ``5fbbb19`` (branch     Clock-tree trials for the port latency window, to global
                                               ``tree-trial-t06``)     routing
 =======================  ===================  ======================  ==============================================================

@@ -42,7 +42,7 @@ start run (`f05` for the base, `e04` for the ECO revision), which `r03` rebuilt 
 | Outline | 4:1 rectangle, die at most 5,400,000 um2, pin gaps at least 60 um | die 4,621.44 x 1,168.02 um (5,397,933 um2), gaps 467.47 um (north), 532.70 um (south), kept by the frozen check | the same |
 | Size | about 88,000 cells at 8 ports (at most 93,000) | 87,335 synthesized cells from the frozen RTL (`runs/size.rst`), 87,722 from the patched RTL | the same |
 | Scan | eight chains, lockups between domains, every chain shifts | 8 chains, 2 lockup latches, 8 of 8 shift, scan-input check passes | 8 of 8 shift, scan-input check passes |
-| Workload power | sign-off's `power_mw` at most 128 mW (`workload` run, func, typical corner) | release 1.1: 150.7 mW (`r03`); release 1.2: 90.5 mW (`q05`, SIGNOFF PASS, [runs/q05.rst](runs/q05.rst)) | release 1.1: 150.8 mW (`r03`); release 1.2: not signed off yet |
+| Workload power | sign-off's `power_mw` at most 128 mW (`workload` run, func, typical corner) | release 1.1: 150.7 mW (`r03`); release 1.2: 90.5 mW (`q05`, SIGNOFF PASS, [runs/q05.rst](runs/q05.rst)) | release 1.1: 150.8 mW (`r03`); release 1.2: 90.54 mW (`q05`'s ECO revision, SIGNOFF PASS, 914 of 4,096 cells changed) |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | `make fix-base-views`: 762 port bits agree, LEF and pin order equal to release 1.0.1's | `make fix-eco-views`: the same against the 1.0.1 ECO revision's |
 
 ## Sign-off status
@@ -56,8 +56,8 @@ holds its RTL, with the reset-count change and clock gates on 7,232 flops, and i
 buffers sized for their loads. The power breakdown and the saving plan are in [runs/q00.rst](runs/q00.rst), and the
 two measures saved 29.8 mW and 29.5 mW after the tree ([runs/q01.rst](runs/q01.rst),
 [runs/q02.rst](runs/q02.rst)). Its base revision, run `q05`, is signed off at 90.5 mW, with the LEF abstract and
-pin order of release 1.1 ([runs/q05.rst](runs/q05.rst)). Its ECO revision is not signed off yet, and the release
-is not cut. The figures in the table above are release 1.1's except in the power row.
+pin order of release 1.1 ([runs/q05.rst](runs/q05.rst)). Its ECO revision, built from `q05`'s final database, is signed off at 90.54 mW. The release is not cut, since its
+build from a fresh clone and the `--release` runs are still to come. The figures in the table above are release 1.1's except in the power row.
 
 ## Building and testing
 
@@ -85,10 +85,10 @@ in `doc/` ([doc/index.rst](doc/index.rst)), and the run records are listed in [R
 
 This is the project's one list of open items.
 
-- Release 1.2 is not cut, and release 1.1 is the last signed-off release. Its base, run `q05`, is signed off at
-  90.5 mW ([runs/q05.rst](runs/q05.rst)). Its ECO revision is built from `q05`'s final database, and the release
-  build from a fresh clone and the `--release` runs are still to come. The ECO revision's power goal stays in
-  `signoff/pending` until its sign-off passes.
+- Release 1.2 is not cut, and release 1.1 is the last signed-off release. Both revisions of release 1.2 are signed
+  off in run `q05` (base 90.49 mW, ECO revision 90.54 mW, [runs/q05.rst](runs/q05.rst)), but the release build from
+  a fresh clone with `make signoff` and the `--release` runs are still to come. The build should wait for the tree
+  changes of run `t06` (next item), since those change both revisions' Liberty models.
 - The port-register latency window of design review R19 is not met. With sign-off's extraction
   (`make clock-report-extracted`), run `q05`'s `clk_noc` port registers are clocked 0.29 ns and its `pclk` ones
   0.21 ns later than release 1.1's, while the placement estimate shows both within 0.05 ns. The cause is the tree
