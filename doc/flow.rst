@@ -485,7 +485,9 @@ Finishing
 ``make finish`` writes ``build/flow/final.odb``, ``final.gds`` (merged with the SRAM
 layouts by KLayout) and ``final.v``, measures the clock trees again on the routed
 database and draws ``images/routed.png``, ``clock.png`` and ``congestion.png``. No
-metal density fill is added.
+metal density fill is added. ORFS merges the GDS again on every call of its finishing, which would give
+``final.gds`` a new date after sign-off has read it, so the stage runs ORFS's finishing only when the
+content of ``5_route.odb`` changed since its last run or a finished file is missing.
 
 ECO revision
 ~~~~~~~~~~~~

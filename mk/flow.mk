@@ -168,15 +168,17 @@ route-eco: route
 
 # Final database, netlist and GDS, with the reports of the routed block
 # ORFS merges the GDS again on every call (its merge depends on a phony check), which rewrites final.gds with a
-# new date after sign-off has read it, so the merge is skipped while the finished files are newer than the
-# routed database.
+# new date after sign-off has read it, so ORFS's finishing runs only when the routed database's content
+# changed since it last ran, or a finished file is missing.
 FINISH_FILES = $(foreach file,6_final.odb 6_final.gds 6_final.v,$(FLOW_RESULTS)/$(file))
 finish: route-eco
 	$(call flow_restart,finish,$(FLOW_FINISH_INPUTS))
-	@if ( for file in $(FINISH_FILES); do [ $$file -nt $(FLOW_RESULTS)/5_route.odb ] || exit 1; done ); then \
+	@sha256sum $(FLOW_RESULTS)/5_route.odb > $(FLOW_STAMPS)/finish_db.new
+	@if cmp -s $(FLOW_STAMPS)/finish_db.new $(FLOW_STAMPS)/finish_db.sum && ls $(FINISH_FILES) > /dev/null 2>&1; then \
 	  echo "flow: finish is up to date"; \
 	else \
-	  $(ORFS_MAKE) finish; \
+	  rm -f $(FLOW_STAMPS)/finish_db.sum; \
+	  $(ORFS_MAKE) finish && mv $(FLOW_STAMPS)/finish_db.new $(FLOW_STAMPS)/finish_db.sum; \
 	fi
 	$(call flow_publish,$(FLOW_RESULTS)/6_final.odb,$(FLOW_BUILD)/final.odb)
 	$(call flow_publish,$(FLOW_RESULTS)/6_final.gds,$(FLOW_BUILD)/final.gds)
@@ -197,9 +199,8 @@ CLOCK_SPEF ?= $(BUILD)/signoff/full/parasitics/slow_1p08V_125C.spef
 clock-report-extracted:
 	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=6_clock_report_extracted \
 	  CBN_ROOT=$(CURDIR) CBN_ODB=$(abspath $(FLOW_BUILD))/final.odb CBN_STAGE=final CBN_SPEF=$(abspath $(CLOCK_SPEF)) \
-	  CBN_PORT_INSERTION_EXTRACTED="clk_noc 3.516 clk_host 2.937 pclk 0.749" > /dev/null \
-	  || { grep "^clock_report" $(FLOW_LOGS)/6_clock_report_extracted.log; exit 1; }
-	grep "^clock_report" $(FLOW_LOGS)/6_clock_report_extracted.log
+	  CBN_PORT_INSERTION_EXTRACTED="clk_noc 3.516 clk_host 2.937 pclk 0.749" > /dev/null; \
+	  status=$$?; grep "^clock_report" $(FLOW_LOGS)/6_clock_report_extracted.log; exit $$status
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

@@ -163,5 +163,5 @@ Not checked
 
 The kit's extra DRC rules were left out, as at every release. After the base's sign-off, ``make eco-views``
 called ORFS's finishing again, which merged the base's GDS once more and rewrote ``final.gds`` and the base views
-with a new date, from the same database. ``make finish`` now skips that merge while the finished files are newer
-than the routed database (commit ``f5f5fb8``). No release build was run, so the release bars were not checked.
+with a new date, from the same database. ``make finish`` now runs ORFS's finishing only when the routed database's
+content changed since it last ran or a finished file is missing. No release build was run, so the release bars were not checked.

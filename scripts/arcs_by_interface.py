@@ -7,7 +7,7 @@ from collections import defaultdict
 
 MOVED = re.compile(r"^liberty arcs: moved (\S+) <- (\S+) (\S+) \S+: ([+-][\d.]+) ps")
 TREE = re.compile(r"^liberty arcs: moved (\S+) (min|max)_clock_tree_path/\S+ \S+: ([+-][\d.]+) ps")
-SUMMARY = re.compile(r"^liberty arcs: (\d+) arcs in both, .* (\d+) moved by more than")
+SUMMARY = re.compile(r"^liberty arcs: \d+ arcs in both, .* (\d+) moved by more than")
 
 
 def interface(pin):
@@ -28,34 +28,30 @@ def kind(arc):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("arcs", nargs="+", help="arcs_CORNER.txt files of a view folder")
+    parser.add_argument("arcs", help="arcs_CORNER.txt of a view folder")
     args = parser.parse_args()
-    print(".. list-table::\n   :header-rows: 1\n\n   * - Corner\n     - Interface\n     - Arc\n     - Moved arcs\n"
+    moves = defaultdict(list)
+    summary = None
+    with open(args.arcs) as handle:
+        for line in handle:
+            if match := MOVED.match(line):
+                pin, _, arc, delta = match.groups()
+                moves[(interface(pin), kind(arc))].append(float(delta))
+            elif match := TREE.match(line):
+                clock, bound, delta = match.groups()
+                moves[(clock, f"{bound} insertion delay")].append(float(delta))
+            elif match := SUMMARY.match(line):
+                summary = int(match.group(1))
+    if summary is None or not moves:
+        sys.exit(f"arcs by interface: {args.arcs} has no comparison summary or no moved arc")
+    counted = sum(len(values) for values in moves.values())
+    if counted != summary:
+        sys.exit(f"arcs by interface: {args.arcs} lists {counted} moved arcs, its summary {summary}")
+    print(".. list-table::\n   :header-rows: 1\n\n   * - Interface\n     - Arc\n     - Moved arcs\n"
           "     - Least move (ps)\n     - Largest move (ps)")
-    for path in args.arcs:
-        corner = re.sub(r"^.*arcs_(\w+)\.txt$", r"\1", path)
-        moves = defaultdict(list)
-        summary = None
-        with open(path) as handle:
-            for line in handle:
-                match = MOVED.match(line)
-                if match:
-                    pin, _, arc, delta = match.groups()
-                    moves[(interface(pin), kind(arc))].append(float(delta))
-                elif TREE.match(line):
-                    clock, bound, delta = TREE.match(line).groups()
-                    moves[(clock, f"{bound} insertion delay")].append(float(delta))
-                elif SUMMARY.match(line):
-                    summary = SUMMARY.match(line).groups()
-        if summary is None or not moves:
-            sys.exit(f"arcs by interface: {path} has no comparison summary or no moved arc")
-        counted = sum(len(values) for values in moves.values())
-        if counted != int(summary[1]):
-            sys.exit(f"arcs by interface: {path} lists {counted} moved arcs, its summary {summary[1]}")
-        for (name, arc), values in sorted(moves.items()):
-            print(f"   * - {corner}\n     - ``{name}``\n     - {arc}\n     - {len(values)}\n"
-                  f"     - {min(values):+.0f}\n     - {max(values):+.0f}")
-    print(f"arcs by interface: {len(args.arcs)} corners tabulated", file=sys.stderr)
+    for (name, arc), values in sorted(moves.items()):
+        print(f"   * - ``{name}``\n     - {arc}\n     - {len(values)}\n     - {min(values):+.0f}\n     - {max(values):+.0f}")
+    print(f"arcs by interface: {counted} moved arcs in {len(moves)} groups", file=sys.stderr)
 
 
 if __name__ == "__main__":

@@ -34,7 +34,11 @@ set ::clock_tree_built 1
 set ::env(CBN_SCAN_FREE) 0
 read_sdc $::env(CBN_SDC)
 # Take extracted parasitics where given (CBN_SPEF, this corner's), else the placement estimate
+#
+# The placement estimate reads release 1.1's long buf_16 nets up to 0.94 ns slower than extraction does, so
+# each kind of parasitics has its own release 1.1 reference for the port-register means below.
 set parasitics "placement parasitics"
+set reference_name CBN_PORT_INSERTION
 if {[info exists ::env(CBN_SPEF)] && $::env(CBN_SPEF) ne ""} {
   if {![file readable $::env(CBN_SPEF)]} {
     puts "clock_report: FAIL $::env(CBN_SPEF) is not readable"
@@ -48,6 +52,7 @@ if {[info exists ::env(CBN_SPEF)] && $::env(CBN_SPEF) ne ""} {
   read_extracted_spef $::env(CBN_SPEF) $spef_folder clock_report
   file delete -force $spef_folder
   set parasitics "parasitics of [file tail $::env(CBN_SPEF)]"
+  set reference_name CBN_PORT_INSERTION_EXTRACTED
 } else {
   estimate_parasitics -placement
 }
@@ -119,11 +124,8 @@ source $::env(CBN_ROOT)/flow/sram_procs.tcl
 #
 # Chip integration closed its port timing on release 1.1's latencies, so each clock's mean at its port
 # registers stays within 0.1 ns of release 1.1's at the slow corner (CBN_PORT_INSERTION: clock and
-# figure pairs, measured by this script on release 1.1's final database). The placement estimate reads
-# release 1.1's long buf_16 nets up to 0.94 ns slower than extraction does, so with extracted parasitics
-# the reference is CBN_PORT_INSERTION_EXTRACTED, taken with release 1.1's sign-off SPEF.
-set reference_name CBN_PORT_INSERTION
-if {$parasitics ne "placement parasitics"} { set reference_name CBN_PORT_INSERTION_EXTRACTED }
+# figure pairs, measured by this script on release 1.1's final database, or CBN_PORT_INSERTION_EXTRACTED
+# with release 1.1's sign-off SPEF).
 set port_pins [dict create]
 foreach pin [cbn_port_register_clock_pins] {
   set clock [get_property $pin clocks]
