@@ -6,7 +6,7 @@ corner, and global routing for the last two, at ``FLOW_THREADS=8``. The aim is d
 insertion at its port registers within 0.1 ns of release 1.1's with sign-off's extraction, which ``q05`` misses by
 +0.292 ns on ``clk_noc`` and +0.210 ns on ``pclk`` (``runs/q05.rst``). The changes are on branch
 ``tree-trial-t06`` (commit ``5fbbb19``), not on main. No trial went through detailed routing, so the extracted
-figures below are predictions.
+figures below are predictions and there is no layout picture.
 
 Cause and changes
 -----------------

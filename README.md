@@ -55,8 +55,10 @@ Release 1.2 cuts the workload power to at most 128 mW with release 1.1's functio
 holds its RTL, with the reset-count change and clock gates on 7,232 flops, and its clock structure, with tree
 buffers sized for their loads. The power breakdown and the saving plan are in [runs/q00.rst](runs/q00.rst), and the
 two measures saved 29.8 mW and 29.5 mW after the tree ([runs/q01.rst](runs/q01.rst),
-[runs/q02.rst](runs/q02.rst)). Its base revision, run `q05`, is signed off at 90.5 mW, with the LEF abstract and
-pin order of release 1.1 ([runs/q05.rst](runs/q05.rst)). Its ECO revision, built from `q05`'s final database, is signed off at 90.54 mW. The release is not cut, since its
+[runs/q02.rst](runs/q02.rst)). Its base revision, run `q05` (flow at commit `24d2a7e`, sign-off at `171c0c0`), is signed off at 90.49 mW, with
+the LEF abstract and pin order of release 1.1 ([runs/q05.rst](runs/q05.rst)). Its ECO revision, built from `q05`'s
+final database at `b246505`, passed sign-off at `646c219` with 90.54 mW. The port-latency window of design review
+R19 is still missed (see Open items). The release is not cut, since its
 build from a fresh clone and the `--release` runs are still to come. The figures in the table above are release 1.1's except in the power row.
 
 ## Building and testing
