@@ -3,10 +3,11 @@
 #
 # For each named revision: the signoff command on its configuration, then the project's own checks of its
 # final netlist and database: the scan shift simulation, the scan-input check and the hold-buffer share,
-# with the four-state reset check on the RTL that the revision carries. Each revision's verdict is written
-# to BUILD/signoff_revisions/verdict_REVISION.txt: signed off only with SIGNOFF PASS and every own check
-# passing. With --verdicts, the script prints the verdicts of the named revisions and fails unless each is
-# signed off.
+# with the four-state reset check on the RTL that the revision carries. The ECO revision also has its
+# macros and power grid compared with its start database, the base's final database. Each revision's
+# verdict is written to BUILD/signoff_revisions/verdict_REVISION.txt: signed off only with SIGNOFF PASS
+# and every own check passing. With --verdicts, the script prints the verdicts of the named revisions
+# and fails unless each is signed off.
 #
 # Usage: scripts/signoff_revisions.sh BUILD REVISION... [-- signoff run options, e.g. -j 8 --record]
 #        scripts/signoff_revisions.sh --verdicts BUILD REVISION...
@@ -83,6 +84,7 @@ for revision in "${revisions[@]}"; do
       netlist=$build/flow/final.v
       odb=$build/flow/final.odb
       extra=()
+      start=
       ;;
     eco)
       config=signoff/cloudbank_noc_eco.toml
@@ -90,6 +92,7 @@ for revision in "${revisions[@]}"; do
       netlist=$eco_build/final.v
       odb=$eco_build/final.odb
       extra=(-D "eco_build=$eco_build" -D "eco_start=$build/flow/final.odb")
+      start=$build/flow/final.odb
       ;;
     *)
       echo "signoff revisions: unknown revision $revision"
@@ -109,6 +112,10 @@ for revision in "${revisions[@]}"; do
     python3 tests/scan/check_scan_inputs.py "$netlist" || own_failed=1
   own_check "$revision hold-buffer share" "$out/hold_area_$revision.log" \
     env CBN_ODB="$odb" CBN_HOLD_AREA_PCT=8 openroad -no_init -no_splash -threads 1 -exit scripts/hold_area.tcl || own_failed=1
+  if [ -n "$start" ]; then
+    own_check "$revision macros and power grid against the start" "$out/frozen_layout_$revision.log" \
+      scripts/frozen_layout.sh "$start" "$odb" || own_failed=1
+  fi
   if [[ $verdict == "SIGNOFF PASS"* ]] && [ $own_failed -eq 0 ]; then
     line="$revision revision: SIGNED OFF (SIGNOFF PASS, own checks pass)"
   else

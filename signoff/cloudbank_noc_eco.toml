@@ -17,7 +17,8 @@ odb = "$eco_build/final.odb"
 gds = "$eco_build/final.gds"
 
 # What the ECO may not change. The macros and the power grid share their layers with signal wires
-# that the ECO routes again, so make eco-checks compares them with the start database instead.
+# that the ECO routes again, so scripts/frozen_layout.sh compares them with the start database instead,
+# as one of the revision's own checks in make signoff (scripts/signoff_revisions.sh).
 [frozen]
 start = "$eco_start"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
