@@ -144,6 +144,8 @@ refused access                                        1            ERROR in A + 
 write to ``CFG``, ``RING_CMD`` or ``FLIP``             2            OKAY in A + 3, or ERROR in A + 3 and A + 4
 ====================================================  ===========  ===============================================
 
+A transfer refused for its ``hsize`` gets the refused-access timing at every address.
+
 An ERROR response takes two cycles: ``hresp`` high with ``hreadyout`` low, then ``hresp`` high with ``hreadyout``
 high. ``hwdata`` is sampled at the edge that ends A + 1. ``hrdata`` is zero in every cycle except the last cycle of
 an OKAY read.
@@ -166,7 +168,8 @@ Byte address     Contents
 ===============  ==================================================================================================
 
 A read of an address in the register range that names no register (a reserved offset, or a port ``p >= PORTS``)
-returns zero with OKAY. A write there, or to a read-only register, is ignored with OKAY.
+returns zero with OKAY. A write there, or to a read-only register, is ignored with OKAY. A read of a write-only
+register (``TIME_SNAP``, ``RING_CMD``, ``FLIP``) returns zero with OKAY and the timing of a register read.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -197,7 +200,8 @@ through synchronizers. ``RX[p]`` is set when the synchronized ``NBW`` counter of
 with a new value, or when the synchronized write pointer of a receive event port advances. The error bits are set
 from a 3-bit Gray event count per kind that the NoC side advances in every cycle in which it counts such an error.
 Each bit is set at most 5 ``clk_host`` cycles after the ``clk_noc`` edge that commits the message or counts the
-error, and ``irq`` follows one cycle later.
+error, and ``irq`` follows one cycle later. If the NoC domain enters reset before the event has crossed, the bit
+can stay clear.
 
 A write to ``TIME_SNAP`` crosses to the NoC domain, which captures ``R(n)`` (the value on ``tref_time``) in the
 cycle in which it serves the request. ``TIME_LO`` and ``TIME_HI`` hold that value when the write completes. The
@@ -357,9 +361,10 @@ Address        Name                Bits       Reset   Access  Meaning
 0x804 + 8 * e  ``SHADOW_HI[e]``    [31:0]     ..      RW      shadow entry ``e``, bits [63:32]
 =============  ==================  =========  ======  ======  =======================================================
 
-Unlisted bits and unlisted register addresses read zero. The SRAM is not initialized, so the shadow window reads
-whatever the bank holds until you write it. ``SHADOW_K`` is stored beside the bank, and after a swap it shows the k
-of the bank that has become the shadow.
+Unlisted bits and unlisted register addresses read zero. A read of a write-only register (``CMD``, ``TIME_SNAP``)
+returns zero with OKAY. The SRAM is not initialized, so the shadow window reads whatever the bank holds until you
+write it. ``SHADOW_K`` is stored beside the bank, and after a swap it shows the k of the bank that has become the
+shadow.
 
 Only writes to ``SHADOW_K`` and to the shadow window are shadow writes. Every accepted shadow write aborts a
 running check and clears ``CHECK_BUSY``, ``CHECK_DONE``, ``CHECK_PASS`` and ``CHECK_RESULT``. An accepted swap
@@ -377,7 +382,7 @@ Access                                           Refused when
 ===============================================  ===========================================================
 any access                                       ``clk_noc`` logic is in reset, or its release has not yet crossed to ``pclk``
 shadow window write, ``SHADOW_K`` write          ``SWAP_PENDING`` is 1
-``SHADOW_K`` write                               the value is below 6 or above 20
+``SHADOW_K`` write                               bits [4:0] of the written value are below 6 or above 20 (higher bits are ignored)
 ``CMD`` write with bit 0 set                     ``SWAP_PENDING`` is 1, or bit 1 is also set
 ``CMD`` write with bit 1 set                     ``CHECK_DONE`` and ``CHECK_PASS`` are not both 1 (no passed check of the current shadow bank since the last shadow write or swap)
 write to a read-only register                    always (``STATUS``, ``CHECK_RESULT``, ``TIME_LO``, ``TIME_HI``, ``TREF_RATE``, ``TREF_STATUS``, ``GUARD_TIME[o]``, ``*_DROP_TIME``)
@@ -385,6 +390,7 @@ write to an unlisted register address            always
 ===============================================  ===========================================================
 
 A read is refused only while the NoC domain is in reset. A write of 0 to ``CMD`` is accepted and does nothing.
+``CMD`` bits above [1:0] are ignored.
 
 System links
 ------------
@@ -575,7 +581,7 @@ time ``t`` is ``floor(t / 2^k)`` with the active k, and "the first cycle with ``
 ``CTRL.RUN`` written to 1 while ``RUNNING`` is 0, in the NoC cycle ``m``, starts the schedule at
 ``S = (floor(T(m) / 2^k) + 2) * 2^k``, the boundary after the next one. ``RUNNING`` rises in the first cycle with
 ``T >= S``, and the entry at instant ``i`` fires in the first cycle with ``T >= S + i``. Writing ``RUN`` to 0 before
-``S`` cancels the start.
+``S`` cancels the start. Writing ``RUN`` to 1 again while a start is pending keeps that start.
 
 ``CTRL.RUN`` written to 0 while ``RUNNING`` is 1, in cycle ``m``, stops the schedule at
 ``S = (floor(T(m) / 2^k) + 1) * 2^k``, the end of the current cluster cycle. No entry fires in a cycle with
@@ -592,10 +598,12 @@ active k and ``k_s`` the shadow k.
   ``T >= S``, and the new table, with its own k, serves every entry from that cycle on. ``S`` is a multiple of both
   cluster cycles, so the new table starts at its own position 0 and its entry at instant ``i`` fires in the first
   cycle with ``T >= S + i``.
-* If the schedule stops before ``S``, the swap takes effect in the cycle in which ``RUNNING`` falls.
+* If the schedule stops before ``S``, the swap takes effect at the end of the cycle in which ``RUNNING`` falls.
 
 When a swap takes effect, ``ACTIVE_BANK`` toggles, ``ACTIVE_K`` becomes the new k, ``SHADOW_K`` shows the k of the
-old bank and ``SWAP_PENDING`` clears. Because every accepted entry ends with its guard ticks inside its own cluster
+old bank and ``SWAP_PENDING`` clears, all at the end of the cycle in which the swap takes effect. A ``STATUS`` read
+served in that cycle still shows the old bank and k with ``SWAP_PENDING`` at 1, and a shadow write or check start in
+that cycle is refused. Because every accepted entry ends with its guard ticks inside its own cluster
 cycle, the last slot of the old table and the first of the new one never overlap on an output or a source.
 
 Multicast
@@ -694,7 +702,7 @@ You read a receive state port as follows and retry until the read is accepted.
 3. Read ``NBW`` again (value ``C2``). Accept the words and timestamp if ``C2`` equals ``C1`` in all 20 bits and
    ``C2[15:0]`` is even.
 
-``NOC_RESETS`` counts the NoC reset releases that have crossed to the host domain and is cleared only by a host
+``NOC_RESETS`` counts the NoC resets that the host domain sees ("Resets of one domain") and is cleared only by a host
 reset. Without it, a NoC reset and release between the two counter reads, followed by one complete message, would
 bring the counter from 2 through 1 back to 2 and a torn read would be accepted. A read is reliable while it spans
 fewer than 2^15 messages and fewer than 16 NoC resets.
@@ -751,22 +759,26 @@ Status bit           Set by
 ``SHORT_MESSAGE``    a short message counted on any receive port of this interface
 ``OVERFLOW``         an overflow counted on any receive event port of this interface
 ``FLIP_DONE``        an acknowledged flip on any send state port of this interface
-``NOC_RESET``        the NoC domain entering reset, as seen through the synchronizer
+``NOC_RESET``        a NoC reset that the host domain sees ("Resets of one domain")
 ===================  ===============================================================================================
 
 Resets of one domain
 --------------------
 
 Each reset input is taken in through a two-stage reset synchronizer on its own clock, when it falls as well as when
-it rises. A domain enters reset at the second or third rising edge of its clock after the pin falls, and leaves it at
-the second or third rising edge after the pin rises. The registers of a domain, the registers that drive SRAM pins
-and the logic in front of them included, therefore see their reset change only at a clock edge, and an SRAM never
-samples a mixture of old and reset values or a change inside its setup window. Below, "in reset" means this
+it rises. A domain enters reset at the second or third rising edge of its clock after the pin falls, and leaves it
+at the second or third rising edge after the pin rises. The registers of a domain, the registers that drive SRAM
+pins and the logic in front of them included, therefore see their reset change only at a clock edge, and an SRAM
+never samples a mixture of old and reset values or a change inside its setup window. Below, "in reset" means this
 synchronized reset. Until a domain enters reset it works normally, and a transfer in progress is cut off at that
-edge. Hold every reset low for at least 100 ns with all three clocks running, so that the other domains see it. Each
-domain learns the state of the others through synchronizers, and the crossing state between two domains (``NBW``
-counters, ring pointers, buffer select, flip and snapshot handshakes, the active flag of each port) is held at its
-reset value while either side is in reset and until its release has crossed to the other side.
+edge. The registers at the SRAM pins take the reset one edge after the rest of the domain, so each SRAM still
+performs the access that they hold at the entry edge. A receive port can therefore write one more word of a message
+that the reset cuts off than a link output shows, or the message's timestamp when its last word was already written.
+That message is never committed. Hold every reset low for at least 100 ns with all three clocks running, so that the
+other domains see it. Each domain learns the state of the others through synchronizers, and the crossing state
+between two domains (``NBW`` counters, ring pointers, buffer select, flip and snapshot handshakes, the active flag
+of each port) is held at its reset value while either side is in reset and until its release has crossed to the
+other side.
 
 Each interface learns that the other domain has entered reset from an up flag, ``NOC_UP`` on the host side and its
 counterpart on the NoC side. The other domain's reset clears the flag's synchronizer at once, so the register after
@@ -774,14 +786,16 @@ it drops the flag at the first rising edge of its own clock, one edge before a r
 can show through a data synchronizer. When the reset comes inside the setup window of that edge, the register can
 be metastable and resolve either way, and the flag then drops at the first or the second edge. The register has the
 slack of the paths that it drives to resolve before the next edge samples it, and no further stage follows it,
-because that stage would let the data synchronizers show the reset first. Each reset is seen once, with
-``NOC_RESET`` set and one release counted in ``NOC_RESETS``.
+because that stage would let the data synchronizers show the reset first. A NoC reset is seen once, with
+``NOC_RESET`` set and one release counted in ``NOC_RESETS``, if it begins while ``NOC_UP`` reads 1, and not at all
+otherwise. The first rise of ``NOC_UP`` after a host reset counts nothing, also when a NoC reset overlapped the
+host reset.
 
 The rise of ``NOC_UP``
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Call R the ``clk_host`` cycle in which ``NOC_UP`` first reads 1 after a NoC reset that the interface has seen (the
-rise that follows a host reset, with no NoC reset in between, counts no release and has no R). The host sees
+first rise after a host reset counts no release and has no R). The host sees
 ``NOC_UP`` and ``NOC_RESETS`` change in the same cycle: in every cycle before R both hold their old values, and from
 R on ``NOC_UP`` is 1 and ``NOC_RESETS`` holds the new count. An access takes these values in a fixed cycle of its
 data phase, with ``A`` its address phase:
@@ -813,8 +827,14 @@ Port                      While the NoC domain alone is in reset
 links                     every output low, inputs ignored, a word or request in flight cut off
 ``tref_*``                operations ignored, ``tref_time`` is 0
 APB                       every access completes with ``apb_pslverr``, one in progress within 4 ``pclk`` cycles of the NoC domain entering reset
-host                      ``NOC_UP`` reads 0, ``IRQ_STATUS.NOC_RESET`` is set, handshake accesses, ``FLIP`` and ``RING_CMD`` writes get ERROR (one in progress too), ``NBW`` reads 1, ``RING`` reads 0, ``IN_USE`` and ``FLIP_PENDING`` read 0, ``ACTIVE`` reads 0, buffers and ``CFG`` stay accessible
+host                      ``NOC_UP`` reads 0, ``IRQ_STATUS.NOC_RESET`` is set if the reset is seen, handshake accesses, ``FLIP`` and ``RING_CMD`` writes get ERROR (one in progress too), ``NBW`` reads 1, ``RING`` reads 0, ``IN_USE`` and ``FLIP_PENDING`` read 0, ``ACTIVE`` reads 0, buffers and ``CFG`` stay accessible
 ========================  ==========================================================================================
+
+``ACTIVE``, ``IN_USE``, ``NBW`` and the NoC side's ``RING`` pointer show their reset values from the ``clk_host``
+cycle in which ``NOC_UP`` first reads 0. ``FLIP_PENDING`` and the host's own ``RING`` pointer reach their reset
+values one cycle later, so in that cycle ``FLIP_PENDING`` can read 1 for a send state port with no flip pending
+whose ``IN_USE`` read 1 until ``NOC_UP`` fell. A write to either buffer of that port is then refused while its
+``ENABLE`` reads 1.
 
 After the release the schedule is stopped with an empty active table, both k are 6, the time counts from 0 and
 every APB counter is zero. The SRAMs keep their contents, so the shadow window (bank 1) shows what it held. A port
@@ -829,7 +849,7 @@ Port                      While the host domain alone is in reset
 ========================  ==========================================================================================
 host                      ``hreadyout`` high, ``hresp`` low, ``hrdata`` and ``irq`` low, transfers ignored
 links, ``tref_*``, APB    unaffected, the schedule keeps running
-slots                     a slot of an interface whose E0 - 3 falls after the NoC side has seen the reset moves no words from or to that interface and counts nothing; a slot already decided at the source sends all its words; a message being received is left uncommitted
+slots                     a slot of an interface whose E0 - 3 falls after the NoC side has seen the reset moves no words from or to that interface and counts nothing; a slot already decided at the source sends all its words; a message being received still has its remaining words and timestamp written, and is left uncommitted
 ========================  ==========================================================================================
 
 After the release every host register has its reset value, so every port is off and must be configured again. A
@@ -923,9 +943,9 @@ These details are fixed here and not by the plan.
 * Writes to a send ring are not refused by hardware, while writes to a send state buffer in use are.
 * The NoC side adopts a flip in the first cycle without a slot of the port in progress, so a flip also completes while the schedule is stopped.
 * A send state port sends only after a flip adopted while the port is enabled, with no disable and no reset of either domain since, so a buffer that holds no complete message is never sent.
-* Interrupt status bits are set from synchronized counters and 3-bit Gray event counts, within 5 ``clk_host`` cycles.
+* Interrupt status bits are set from synchronized counters and 3-bit Gray event counts, within 5 ``clk_host`` cycles unless the NoC domain enters reset first.
 * The host and APB time snapshots are taken by a write to ``TIME_SNAP`` that completes when the value is in place.
-* APB wait states are at most 10. Writes to read-only or unlisted APB addresses, ``SHADOW_K`` outside 6 to 20 and ``CMD`` with both bits set are refused.
+* APB wait states are at most 10. Writes to read-only or unlisted APB addresses, ``SHADOW_K`` outside 6 to 20 in bits [4:0] and ``CMD`` with both bits set are refused.
 * Check reason codes are 1 to 11 as listed, with the credit of rule 11 reported at index j, its final test at index n, and the lowest code at one index.
 * After a NoC reset bank 0 is active and treated as empty, and both banks have k = 6.
 * A start takes effect at the cluster-cycle boundary after the next one and a stop at the next boundary.
