@@ -73,8 +73,10 @@ with ``*_in_valid`` high in cycle E0, three cycles after the request, and then o
 for ``length`` cycles. A multicast slot produces one request.
 
 When the partner is the destination, the words appear on ``*_out_data`` with ``*_out_valid`` from cycle E0 + 6 for
-``length`` cycles. ``*_out_first`` marks cycle E0 + 6 and ``*_out_port`` carries the destination port. The partner
-must hold ``*_out_ready`` high through each slot in which it is the destination. It cannot stall the block.
+``length`` cycles. A slot from a host interface whose host domain enters reset while the slot is read stops early,
+so the window then carries fewer valid words than ``length``, or none. Take such a window as no message.
+``*_out_first`` marks cycle E0 + 6 and ``*_out_port`` carries the destination port. The partner must hold
+``*_out_ready`` high through each slot in which it is the destination. It cannot stall the block.
 
 ====================================================  ==========================================================
 Partner behaviour                                     Outcome

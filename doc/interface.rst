@@ -641,7 +641,10 @@ otherwise                                                              ``length`
 The first row that applies decides. A send state port sends buffer ``IN_USE`` as the NoC side holds it at E0 - 3 (words BASE + IN_USE * LENGTH + w). A
 send event port sends the entry at its read pointer. The last word is read from the SRAM at the edge ending
 E0 + length - 3, and the read pointer advances at the next edge. Once a source has decided to send, it sends
-all words, whatever happens in the host domain. A link source sends whatever its partner delivers.
+every word unless the NoC side sees the host domain enter reset before the last word is read. The slot then stops
+reading at that ``clk_noc`` edge and sends only the words read before it, so its destinations see a short slot, or
+an idle slot if no word was read, and the read pointer stays where the reset put it. No word read after the host
+domain entered reset is sent. A link source sends whatever its partner delivers.
 
 Guardian
 ~~~~~~~~
@@ -659,7 +662,7 @@ A word that is captured by a source link register at the end of cycle ``c`` reac
 ``c + 3``. For a link partner that drives ``length + 1`` or more valid words from E0 (a babbling source), the word
 on the pins in cycle E0 + length is blocked at each of its destinations, recorded there with the time
 ``R(E0 + length + 3)``, and later words are not forwarded. An interface source can't babble, because its TX engine
-reads exactly ``length`` words.
+reads at most ``length`` words.
 
 Destination commit
 ~~~~~~~~~~~~~~~~~~
@@ -722,7 +725,8 @@ ring is not full, judged with the synchronized read pointer, so the entry that y
 For a send event port, you write the message into the entry at ``RING[15:8] mod 2^DEPTH`` and write 1 to
 ``RING_CMD`` to commit it, which is refused when the ring is full. The NoC side reads only committed entries and
 advances its read pointer after the last word, so you must never write an entry between the read and write
-pointers. Such a write is not refused and may be sent torn.
+pointers. Such a write is not refused and may be sent torn. A host reset empties the ring and stops any slot that
+is reading it, so after the release you may write every entry.
 
 Send state ports and flip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -849,10 +853,12 @@ Port                      While the host domain alone is in reset
 ========================  ==========================================================================================
 host                      ``hreadyout`` high, ``hresp`` low, ``hrdata`` and ``irq`` low, transfers ignored
 links, ``tref_*``, APB    unaffected, the schedule keeps running
-slots                     a slot of an interface whose E0 - 3 falls after the NoC side has seen the reset moves no words from or to that interface and counts nothing; a slot already decided at the source sends all its words; a message being received still has its remaining words and timestamp written, and is left uncommitted
+slots                     a slot of an interface whose E0 - 3 falls after the NoC side has seen the reset moves no words from or to that interface and counts nothing; a slot already decided at the source stops at the edge at which the NoC side sees the reset and sends only the words read before it, so a link destination sees a short window; a message being received still has its remaining words and timestamp written, and is left uncommitted
 ========================  ==========================================================================================
 
-After the release every host register has its reset value, so every port is off and must be configured again. A
+After the release every host register has its reset value, so every port is off and must be configured again.
+Every slot of the interface has stopped reading by then, so you may write any word of the TX buffer from the first
+served transfer on. A
 transfer whose address phase is in the first two ``clk_host`` cycles after ``host_rst_n`` rises meets a slave that
 is still in reset. It is ignored and answered OKAY with no wait state, as AHB-Lite requires of a slave in reset, so
 the core cluster's master, which is released by the same pin through an equal synchronizer, must not start earlier.

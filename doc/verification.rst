@@ -448,11 +448,6 @@ These were found by reasoning or by unit tests. Unless an item says otherwise, n
   slot of the same port one guard cycle later cannot send the same entry twice.
 * If the loader falls behind at a cluster-cycle wrap, it restarts and that cluster cycle fires nothing, with no
   status bit. A table that passes the loader credit does not cause it in any unit test run so far.
-* A slot of a send event port that was decided before a host reset still sends every word, while after the release
-  both ring pointers are 0 and a TX buffer write to an event port is never refused. The host can therefore rewrite
-  the entry that the slot is reading, and a slot longer than the host reset plus two ``clk_host`` cycles can send a
-  torn message. The send ring model finds it when its checks include such slots (``doc/model.rst``). The
-  specification has no rule against it, and no bench run covers it.
 * In releases 1.0 and 1.0.1, ``NOC_RESETS`` still holds the old count in the ``clk_host`` cycle in which ``NOC_UP``
   first reads 1 after a NoC reset, so a ``RING_CMD`` judged in that cycle with the count of before the reset is
   accepted. Their ``resets`` run leaves that cycle unchecked. Release 1.1's RTL change removes the weakness, and

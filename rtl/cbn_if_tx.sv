@@ -51,7 +51,6 @@ module cbn_if_tx
   logic                   length_match;
   logic                   send;
   logic                   issuing;
-  logic                   keep;
   logic [8:0]             remaining;
   logic [8:0]             slot_offset;
   logic [8:0]             slot_length;
@@ -168,13 +167,15 @@ module cbn_if_tx
 
   // address sequence at TX port B
   // These registers drive the SRAM pins, so they are reset synchronously. The address follows the
-  // commanded port while no slot runs, which keeps the decision off its load path.
+  // commanded port while no slot runs, which keeps the decision off its load path. A slot stops reading at
+  // the first edge at which the host domain is seen down, because after its release the host may rewrite
+  // the words that the slot has still to send.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issuing <= 1'b0;
       b_addr <= '0;
     end else if (issuing) begin
-      issuing <= remaining != '0;
+      issuing <= remaining != '0 && host_up;
       b_addr <= b_addr + 9'd1;
     end else begin
       issuing <= send;
@@ -193,7 +194,6 @@ module cbn_if_tx
       slot_port <= '0;
       slot_offset <= '0;
       slot_length <= '0;
-      keep <= 1'b0;
       length_error <= 1'b0;
       error_port <= '0;
     end else begin
@@ -202,9 +202,7 @@ module cbn_if_tx
         slot_port <= command.port;
         slot_offset <= selected_offset;
         slot_length <= selected_length;
-        keep <= 1'b1;
       end else begin
-        keep <= keep && host_up;
         remaining <= remaining - 9'd1;
       end
       length_error <= command.valid && selected_on && !length_match;
@@ -213,8 +211,8 @@ module cbn_if_tx
   end
 
   // advance the port while its last word is addressed
-  // A slot that saw a host reset still sends every word but leaves the ring where the reset put it.
-  assign slot_end = issuing && (remaining == '0) && keep && host_up;
+  // A slot cut off by a host reset leaves the ring where the reset put it.
+  assign slot_end = issuing && (remaining == '0) && host_up;
   assign next_offset = slot_offset + slot_length;
 
   // mark ports in use from the decision to the last read
@@ -231,12 +229,13 @@ module cbn_if_tx
     read_data <= b_dout;
   end
 
+  // drop the word read at the edge that cuts a slot off
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
       read_valid <= 1'b0;
     end else begin
-      read_pending <= issuing;
+      read_pending <= issuing && host_up;
       read_valid <= read_pending;
     end
   end

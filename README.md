@@ -115,9 +115,6 @@ This is the project's one list of open items.
 - Mutants: with the RTL gating, two new mutants survive (the clear term of a host's error-count gate, and
   `word_blocked` stuck at 0 in guardian 0's record gate) beside the one that survived before in the queue flush. The
   bars are met (28 of 30, 19 of 20 in control logic; `doc/verification.rst`, "Mutants").
-- After a host reset, a slot of a send event port that was decided before it keeps reading an entry that the host may
-  rewrite, so a long slot can send a torn message. The send ring model shows it, and no rule or bench run covers it
-  (`doc/verification.rst`, "Known weaknesses").
 - The chip grid's rows are typed into `scripts/power_feeds.py`. A change to the chip grid must be made there too.
 - The bank gate of `cbn_sched_regs` closes during reset, so in a Verilator run `bank_k` reads 0 instead of 6 until
   the first write of `SHADOW_K` (`doc/plan.rst`, "Clock gating"). The flop's asynchronous reset acts on its
