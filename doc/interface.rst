@@ -314,9 +314,12 @@ shadow window access                                        3 to 10      OKAY or
 
 The bound of 10 holds whatever table runs, because the loader leaves the schedule SRAM free in at least one cycle
 of every four and an APB access has priority over the check in that cycle. ``apb_prdata`` is zero except in the
-cycle in which ``apb_pready`` is high for an OKAY read. The NoC reset is seen through a synchronizer. If the NoC
-domain enters reset while an access waits for its acknowledge, the access ends with ``apb_pslverr`` within 4
-``pclk`` cycles of the synchronized reset.
+cycle in which ``apb_pready`` is high for an OKAY read. The NoC reset clears only the synchronizer through which
+the APB slave learns it, so every other register of the slave changes only at a ``pclk`` edge. An access whose
+acknowledge crosses back before the slave has seen the NoC reset ends normally, because the NoC side holds
+``apb_rdata`` and ``apb_err`` through its reset. Every other access that waits when the NoC domain enters reset
+ends with ``apb_pslverr`` within 4 ``pclk`` cycles of the synchronized reset, and the NoC side never performs it
+after its release.
 
 Address map
 ~~~~~~~~~~~

@@ -68,14 +68,12 @@ module cbn_apb_regs (
     .q    (noc_seen)
   );
 
-  // A third stage keeps the NoC release two pclk edges behind the setup register, so that a setup
-  // phase in the first pclk cycle after the release is refused whatever the phase of the two clocks.
-  always_ff @(posedge pclk or negedge noc_rst_n) begin
-    if (!noc_rst_n) begin
-      noc_ready <= 1'b0;
-    end else begin
-      noc_ready <= noc_seen;
-    end
+  // The NoC reset clears only u_noc_ready_sync. noc_ready has no reset, so the response sees a NoC
+  // reset at a pclk edge, one edge before the cleared acknowledge can pass u_ack_sync, and an APB reset
+  // cannot hide a NoC reset from the request toggle. The third stage also holds the release back, so
+  // that a setup phase in the first pclk cycle after it is refused whatever the phase of the clocks.
+  always_ff @(posedge pclk) begin
+    noc_ready <= noc_seen;
   end
 
   // Refuse the accesses set up in the first three pclk cycles after an APB reset, because the NoC end
@@ -94,7 +92,7 @@ module cbn_apb_regs (
     .WIDTH(1)
   ) u_ack_sync (
     .clk  (pclk),
-    .rst_n(noc_rst_n),
+    .rst_n(presetn),
     .d    (apb_ack_toggle),
     .q    (ack_sync)
   );
@@ -104,9 +102,18 @@ module cbn_apb_regs (
   assign access = (select_q && !enable_q) || pending;
   assign busy = (ack_sync != apb_req_toggle);
 
-  // The request side is reset with the NoC domain, not by presetn, so that an APB reset alone never
-  // toggles the request. While the NoC is in reset the toggle cannot change, so its release is quiet.
   assign request_load = !waiting && access && served && !busy;
+
+  // send the request
+  // The toggle has no reset. It is cleared at pclk edges while noc_ready reads 0, so it matches the
+  // NoC side's cleared toggles before that side leaves reset, and an APB reset alone never moves it.
+  always_ff @(posedge pclk) begin
+    if (!noc_ready) begin
+      apb_req_toggle <= 1'b0;
+    end else if (request_load) begin
+      apb_req_toggle <= !apb_req_toggle;
+    end
+  end
 
   cbn_clock_gate u_request_gate (
     .clk    (pclk),
@@ -115,18 +122,12 @@ module cbn_apb_regs (
     .gclk   (request_clock)
   );
 
-  always_ff @(posedge request_clock or negedge noc_rst_n) begin
-    if (!noc_rst_n) begin
-      apb_req_toggle <= 1'b0;
-      apb_addr <= '0;
-      apb_wdata <= '0;
-      apb_write <= 1'b0;
-    end else begin
-      apb_req_toggle <= !apb_req_toggle;
-      apb_addr <= addr_q;
-      apb_wdata <= wdata_q;
-      apb_write <= write_q;
-    end
+  // The NoC side reads the request after its toggle and the response reads apb_write, so no reset
+  // touches these registers.
+  always_ff @(posedge request_clock) begin
+    apb_addr <= addr_q;
+    apb_wdata <= wdata_q;
+    apb_write <= write_q;
   end
 
   // Sequence the transfer and respond. In reset the slave answers every access at once with an error.

@@ -302,13 +302,11 @@ module cbn_sched_regs (
     end
   end
 
-  // sequence the access and hold the response
+  // sequence the access
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       apb_ack_toggle <= 1'b0;
-      apb_rdata <= '0;
-      apb_err <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -318,21 +316,15 @@ module cbn_sched_regs (
         end
         DECODE: begin
           if (write && write_refused) begin
-            apb_rdata <= '0;
-            apb_err <= 1'b1;
             state <= RESPOND;
           end else if (window) begin
             state <= SRAM_WAIT;
           end else begin
-            apb_rdata <= write ? 32'd0 : read_value;
-            apb_err <= 1'b0;
             state <= RESPOND;
           end
         end
         SRAM_WAIT: begin
           if (sram_grant && write) begin
-            apb_rdata <= '0;
-            apb_err <= 1'b0;
             state <= RESPOND;
           end else if (sram_grant) begin
             state <= SRAM_READ;
@@ -340,8 +332,6 @@ module cbn_sched_regs (
         end
         SRAM_READ: begin
           if (read_flight[2]) begin
-            apb_rdata <= sram_high ? read_data[63:32] : read_data[31:0];
-            apb_err <= 1'b0;
             state <= RESPOND;
           end
         end
@@ -351,6 +341,37 @@ module cbn_sched_regs (
         end
       endcase
     end
+  end
+
+  // hold the response through a NoC reset
+  // The pclk side can take an acknowledge at its first edge after this domain enters reset, before it
+  // has seen the reset, so the response has no reset and changes only when an access is answered.
+  always_ff @(posedge clk) begin
+    case (state)
+      DECODE: begin
+        if (write && write_refused) begin
+          apb_rdata <= '0;
+          apb_err <= 1'b1;
+        end else if (!window) begin
+          apb_rdata <= write ? 32'd0 : read_value;
+          apb_err <= 1'b0;
+        end
+      end
+      SRAM_WAIT: begin
+        if (sram_grant && write) begin
+          apb_rdata <= '0;
+          apb_err <= 1'b0;
+        end
+      end
+      SRAM_READ: begin
+        if (read_flight[2]) begin
+          apb_rdata <= sram_high ? read_data[63:32] : read_data[31:0];
+          apb_err <= 1'b0;
+        end
+      end
+      default: begin
+      end
+    endcase
   end
 
 endmodule

@@ -72,9 +72,9 @@ reason = "the host domain's reset clears the NoC side's host-up synchronizers, s
 [[crossing]]
 scheme = "other"
 from = ["u_noc_reset.sync"]
-to = ["u_apb_regs.*"]
+to = ["u_apb_regs.u_noc_ready_sync.*"]
 modes = ["func"]
-reason = "the NoC domain's reset clears the APB request registers and the NoC-ready synchronizer; the request registers hold their reset values until noc_ready rises three pclk edges after the release, so their release cannot change them"
+reason = "the NoC domain's reset clears only the NoC-ready synchronizer of the APB slave; noc_ready, which has no reset, reads 0 from the first or second pclk edge after the clear, one edge before the cleared acknowledge can pass u_ack_sync, because the 8 ns bound on clk_noc to pclk paths keeps its clear within one pclk period of the clear of u_sched.u_regs.apb_ack_toggle; the release reaches noc_ready three pclk edges later, and the request toggle is cleared at pclk edges while noc_ready reads 0, so no request is sent before the NoC side is out of reset"
 
 [[crossing]]
 scheme = "reset"
@@ -95,7 +95,7 @@ reason = "APB request held stable from its toggle until the acknowledge returns;
 [[crossing]]
 scheme = "qualified"
 from = ["u_sched.u_regs.apb_err", "u_sched.u_regs.apb_rdata"]
-reason = "APB response held stable from the acknowledge toggle until the next request; the APB side reads it only after the synchronized acknowledge changes"
+reason = "APB response held stable from the acknowledge toggle until the next request, through a NoC reset too; the APB side reads it only after the synchronized acknowledge changes"
 
 [[crossing]]
 scheme = "qualified"
