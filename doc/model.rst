@@ -73,7 +73,8 @@ register takes the new count only at the end of the next host cycle, which is ei
 cycle. So the host can see ``NOC_UP`` at 1 while the register still holds the old count, as in releases 1.0 and
 1.0.1. The model then behaves as release 1.1: a ``RING`` read in the rise cycle returns the register's next value,
 and every ``RING_CMD`` judged in the rise cycle is refused. A host reset clears the host side and makes the NoC side
-hold its read pointer at 0. A slot decided before the host reset still sends, but leaves the read pointer at 0.
+hold its read pointer at 0. The NoC side sees the host reset in the step in which it occurs, and a slot in
+progress ends there. It sends nothing more and leaves the read pointer at 0.
 
 The checker keeps the messages committed since the last reset of either domain in a queue. The model checks the
 following:
@@ -82,6 +83,9 @@ following:
   sent after it, no message is lost and the order is kept.
 * No commit is accepted into a full ring, and the host never writes an entry that a slot is reading (explicit
   error rules).
+* These checks hold for every slot, including one that overlaps a host reset. After the release both pointers are
+  0 and a TX buffer write to an event port is never refused, so the host can write any entry at once, and the model
+  shows that no slot is then still reading it.
 * The pointers stay at most one ring apart.
 * From every reachable state a commit can still be accepted, a message sent and the ring drained (``liveness``).
 
@@ -96,8 +100,8 @@ Results
 -------
 
 The figures below were measured with ``make -f mk/model.mk model`` on two threads, on the models of commit dd9a8ff
-for ``nbw`` and ``ring`` and on the model committed in 43e2b73 for ``ring_send``. At 43e2b73 the two older models
-gave the same numbers of states and rules fired.
+for ``nbw`` and ``ring`` and on the current ``ring_send``, in which a host reset ends the slot in progress. The
+two older models give the same numbers of states and rules fired at later commits.
 
 .. list-table::
    :header-rows: 1
@@ -118,8 +122,8 @@ gave the same numbers of states and rules fired.
      - 6 s
      - no error
    * - ``ring_send``
-     - 5,800
-     - 22,653
+     - 3,512
+     - 12,461
      - 0.02 s
      - no error
 
@@ -131,7 +135,8 @@ Counterexamples and decisions
 
 Each planted fault below must give a counterexample. You run them with ``make -f mk/model.mk model-faults``, which
 edits a copy of the model in ``build/model/`` and fails if the edit matched nothing or the checker found no error.
-The first eight were caught on the models of commit dd9a8ff, and all ten on those of commit 43e2b73.
+The first eight were caught on the models of commit dd9a8ff, the first ten on those of commit 43e2b73, and all
+eleven on the current models.
 
 .. list-table::
    :header-rows: 1
@@ -196,6 +201,12 @@ The first eight were caught on the models of commit dd9a8ff, and all ten on thos
      - The refusal in the rise cycle is needed because the comparison uses the register, not the value that reads
        return.
      - ``resets`` with ``eco/fix/bench_reset_count.patch``
+   * - ``ring_send_no_cut``: a slot in progress goes on after a host reset
+     - A slot is decided for entry 0, the host is reset and released, and the host reads ``RING`` (both pointers 0)
+       and writes entry 0 while the slot is still reading it.
+     - A slot stops reading the TX buffer at the first ``clk_noc`` edge at which ``host_up`` is low, drops the word
+       read at that edge and leaves the ring where the reset put it (``rtl/cbn_if_tx.sv``).
+     - none
 
 What the models leave out
 -------------------------
@@ -210,12 +221,6 @@ then apply both increments and the ring full test must see the advance. Length e
 a port and the interrupt are not modelled.
 
 The send ring model has entries of one word, so it cannot show a torn send within an entry. It lets at most one
-change of the one-bit count fall within one command, and it leaves out slot timing and the port's enable.
-
-A slot that saw a host reset is left unchecked by the send ring model, and this is a known miss. Such a slot still
-sends every word, and after the release the host can write the entry that the slot is reading, because both
-pointers are 0 and a TX buffer write to an event port is never refused. If you remove ``keep`` from the checks in
-the rules ``write entry`` and ``read entry``, the checker reports that the host writes an entry that is being sent.
-In its counterexample a slot is decided for entry 0, the host is reset and released, and the host reads ``RING``
-and writes entry 0. The interface specification has no rule against this, so a slot that lasts longer than the
-host reset plus two ``clk_host`` cycles can send a torn message.
+change of the one-bit count fall within one command, and it leaves out slot timing and the port's enable. A slot
+that a host reset ends sends nothing in the model, while the hardware sends the words read before the reset, so
+the short slot that its destinations receive is not modelled.

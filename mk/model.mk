@@ -34,7 +34,7 @@ $(MODEL_DIR)/%.pass: model/%.m mk/model.mk
 
 # planted faults, each of which must give a counterexample
 MODEL_FAULTS := nbw_hold nbw_odd nbw_epoch nbw_wrap nbw_reset_even ring_full ring_epoch ring_wrap \
-  ring_send_late_count ring_send_rise
+  ring_send_late_count ring_send_rise ring_send_no_cut
 
 fault_model_nbw_hold := nbw
 fault_sed_nbw_hold := s/^  HOLD: 2;/  HOLD: 0;/
@@ -56,6 +56,8 @@ fault_model_ring_send_late_count := ring_send
 fault_sed_ring_send_late_count := s/return (noc_resets + 1) % EPOCH_MOD;/return noc_resets;/;s/ | rise | / | /
 fault_model_ring_send_rise := ring_send
 fault_sed_ring_send_rise := s/ | rise | / | /
+fault_model_ring_send_no_cut := ring_send
+fault_sed_ring_send_no_cut := /rule "host reset"/,/^end;/{/sender_idle();/d;}
 
 model-faults: $(addprefix $(MODEL_DIR)/fault_,$(addsuffix .caught,$(MODEL_FAULTS)))
 

@@ -27,7 +27,6 @@ var
   write_gray_noc: pointer_t;
   sender: sender_t;
   send_entry: entry_t;
-  keep: boolean;
 
   -- host domain
   host_in_reset: boolean;
@@ -98,7 +97,6 @@ procedure sender_idle();
 begin
   sender := S_IDLE;
   undefine send_entry;
-  undefine keep;
   undefine expected;
 end;
 
@@ -167,7 +165,7 @@ ruleset v: value_t do
     host = H_WRITE
   ==>
   begin
-    if sender = S_READ & keep & send_entry = entry then
+    if sender = S_READ & send_entry = entry then
       error "host writes an entry that is being sent";
     endif;
     ring[entry] := v;
@@ -223,30 +221,24 @@ begin
   queued := queued - 1;
   undefine queue[queued];
   send_entry := read_pointer % DEPTH;
-  keep := true;
   sender := S_READ;
 end;
 
--- Leave a slot that saw a host reset unchecked. The host can rewrite its entry after the release, and the slot
--- still sends it.
 rule "read entry"
   sender = S_READ
 ==>
 begin
-  if keep & ring[send_entry] != expected then
+  if ring[send_entry] != expected then
     error "stale or torn entry sent";
   endif;
   sender := S_ADVANCE;
 end;
 
--- A slot that saw a host reset still sends but leaves the read pointer where the reset put it.
 rule "advance"
   sender = S_ADVANCE
 ==>
 begin
-  if keep & !host_reset_seen then
-    read_pointer := (read_pointer + 1) % POINTER_MOD;
-  endif;
+  read_pointer := (read_pointer + 1) % POINTER_MOD;
   sender_idle();
 end;
 
@@ -322,10 +314,11 @@ begin
   host_reset_seen := true;
   read_pointer := 0;
   write_gray_noc := 0;
-  if sender != S_IDLE then
-    keep := false;
-  endif;
   clear_queue();
+
+  -- end the slot in progress
+  -- Nothing read after the reset is sent, because the host may rewrite the entry after its release.
+  sender_idle();
 end;
 
 rule "host release"
