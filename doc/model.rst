@@ -100,7 +100,7 @@ Results
 -------
 
 The figures below were measured with ``make -f mk/model.mk model`` on two threads, on the models of commit dd9a8ff
-for ``nbw`` and ``ring`` and on the current ``ring_send``, in which a host reset ends the slot in progress. The
+for ``nbw`` and ``ring`` and on the ``ring_send`` of commit 6fbbc21, in which a host reset ends the slot in progress. The
 two older models give the same numbers of states and rules fired at later commits.
 
 .. list-table::
@@ -136,7 +136,7 @@ Counterexamples and decisions
 Each planted fault below must give a counterexample. You run them with ``make -f mk/model.mk model-faults``, which
 edits a copy of the model in ``build/model/`` and fails if the edit matched nothing or the checker found no error.
 The first eight were caught on the models of commit dd9a8ff, the first ten on those of commit 43e2b73, and all
-eleven on the current models.
+eleven on those of commit 6fbbc21.
 
 .. list-table::
    :header-rows: 1
