@@ -5,7 +5,7 @@ DESIGN := cloudbank_noc
 CONFIG := signoff/$(DESIGN).toml
 BUILD := build
 
-.PHONY: all ci ci-signoff ci-flow bench early early-ci xprop load-rates views-cases scan-inputs-cases layer-rc-cases eco-checks-cases liberty-arcs-cases load-rates-cases power-feeds power-feeds-check signoff signoff-base-revision signoff-eco-revision signoff-base clean
+.PHONY: all ci ci-signoff ci-flow bench early early-ci xprop apb-reset load-rates views-cases scan-inputs-cases layer-rc-cases eco-checks-cases liberty-arcs-cases load-rates-cases power-feeds power-feeds-check signoff signoff-base-revision signoff-eco-revision signoff-base clean
 
 all: views scan-sim scan-func
 
@@ -24,6 +24,10 @@ bench:
 # four-state reset check
 xprop:
 	tests/xprop/run_xprop.sh
+
+# APB access cut by a skewed NoC reset
+apb-reset:
+	tests/apb_reset/run_apb_reset.sh
 
 # register load rates of the workload on the RTL
 load-rates:
@@ -75,7 +79,7 @@ ci:
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/ci
 
-ci-flow: xprop views-cases scan-inputs-cases layer-rc-cases eco-checks-cases liberty-arcs-cases load-rates-cases power-cases \
+ci-flow: xprop apb-reset views-cases scan-inputs-cases layer-rc-cases eco-checks-cases liberty-arcs-cases load-rates-cases power-cases \
   power-feeds-check early-ci
 
 # constraints and the legalized global placement, as continuous integration judges them

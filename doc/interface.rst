@@ -265,14 +265,21 @@ sets ``ENABLE`` may also set every other field in the same write. While the port
 clears ``ENABLE`` and leaves the other fields unchanged, and a write with bit 0 set is refused.
 
 The NoC side makes the port active when it sees the synchronized ``ENABLE`` high and inactive when it sees it low,
-but only in a cycle in which no slot of that port is in progress (from the slot's E0 - 3 to its last buffer access).
-A slot whose E0 - 3 comes after the change uses the new setting. The NoC side keeps no copy of the other fields. It
-reads them from ``CFG`` in the host domain without a synchronizer and acts on them only while the port is active
-and when it makes the port active, which is why ``CFG`` may change only while the port is off. Registers of the NoC
-side that sample the fields of a port that is off can catch a change in mid-cycle, and their values are not used.
-``ACTIVE`` follows ``ENABLE`` within 12 ``clk_host`` cycles when no slot of the port is in progress. Disabling a
-port does not move its ring pointers, its ``NBW`` counter or its buffer select, so you must drain a ring before you
-give it another ``DEPTH`` or ``LENGTH``. It does clear the message-present flag of a send state port.
+but only in a cycle in which no slot holds the port. A slot takes the setting of its decision cycle, which is E0 - 3
+at a source and E0 + 5 at a destination. It uses the port only if the port is active in that cycle and is not made
+inactive at the edge that ends it, so a change at any earlier edge applies to the slot and a change at that edge
+leaves the port off for it. A slot that sends, or that starts a message, holds its port from its decision cycle to
+its last buffer access, which is the read of its last word at a source and the timestamp write at the edge ending E0
++ 6 + length at a destination. Except at a reset of the host domain, ``ACTIVE`` never changes while a slot holds the
+port, so once ``ACTIVE`` reads 0 no slot reads or writes the port's buffer or moves its pointers. A slot that sends
+or writes nothing (an idle slot, a length error, an overflow, an empty send ring or a send state port without a
+message) does not hold the port. The NoC side keeps no copy of the other fields. It reads them from ``CFG`` in the
+host domain without a synchronizer and acts on them only while the port is active and when it makes the port active,
+which is why ``CFG`` may change only while the port is off. Registers of the NoC side that sample the fields of a
+port that is off can catch a change in mid-cycle, and their values are not used. ``ACTIVE`` follows ``ENABLE``
+within 12 ``clk_host`` cycles when no slot holds the port. Disabling a port does not move its ring pointers, its
+``NBW`` counter or its buffer select, so you must drain a ring before you give it another ``DEPTH`` or ``LENGTH``.
+It does clear the message-present flag of a send state port.
 
 Refused host accesses
 ~~~~~~~~~~~~~~~~~~~~~
@@ -601,7 +608,10 @@ active k and ``k_s`` the shadow k.
   ``T >= S``, and the new table, with its own k, serves every entry from that cycle on. ``S`` is a multiple of both
   cluster cycles, so the new table starts at its own position 0 and its entry at instant ``i`` fires in the first
   cycle with ``T >= S + i``.
-* If the schedule stops before ``S``, the swap takes effect at the end of the cycle in which ``RUNNING`` falls.
+* If ``RUN`` and ``RUNNING`` are both 0 in a cycle before ``S``, the swap takes effect at the end of the first such
+  cycle. After a stop this is the cycle in which ``RUNNING`` falls, and after ``RUN`` is written to 0 to cancel a
+  pending start it is the cycle after that write, whether or not the start's first boundary has passed.
+  ``SWAP_PENDING`` therefore never stays 1 while ``RUN`` and ``RUNNING`` both read 0.
 
 When a swap takes effect, ``ACTIVE_BANK`` toggles, ``ACTIVE_K`` becomes the new k, ``SHADOW_K`` shows the k of the
 old bank and ``SWAP_PENDING`` clears, all at the end of the cycle in which the swap takes effect. A ``STATUS`` read
@@ -641,13 +651,14 @@ send event port with an empty ring                                     nothing s
 otherwise                                                              ``length`` words sent back to back from E0
 =====================================================================  ==============================================
 
-The first row that applies decides. A send state port sends buffer ``IN_USE`` as the NoC side holds it at E0 - 3 (words BASE + IN_USE * LENGTH + w). A
-send event port sends the entry at its read pointer. The last word is read from the SRAM at the edge ending
-E0 + length - 3, and the read pointer advances at the next edge. Once a source has decided to send, it sends
-every word unless the NoC side sees the host domain enter reset before the last word is read. The slot then stops
-reading at that ``clk_noc`` edge and sends only the words read before it, so its destinations see a short slot, or
-an idle slot if no word was read, and the read pointer stays where the reset put it. No word read after the host
-domain entered reset is sent. A link source sends whatever its partner delivers.
+A port made inactive at the edge that ends E0 - 3 counts as not active. The first row that applies decides. A send
+state port sends buffer ``IN_USE`` as the NoC side holds it at E0 - 3 (words BASE + IN_USE * LENGTH + w). A send
+event port sends the entry at its read pointer. The last word is read from the SRAM at the edge ending E0 + length -
+3, and the read pointer advances at the next edge. Once a source has decided to send, it sends every word unless the
+NoC side sees the host domain enter reset before the last word is read. The slot then stops reading at that
+``clk_noc`` edge and sends only the words read before it, so its destinations see a short slot, or an idle slot if
+no word was read, and the read pointer stays where the reset put it. No word read after the host domain entered
+reset is sent. A link source sends whatever its partner delivers.
 
 Guardian
 ~~~~~~~~
@@ -670,8 +681,8 @@ reads at most ``length`` words.
 Destination commit
 ~~~~~~~~~~~~~~~~~~
 
-An interface destination acts on its destination port only if the port is active and configured to receive and the
-host domain is out of reset. Otherwise the slot writes and counts nothing. The message starts when the window's
+An interface destination acts on its destination port only if the port is active in cycle E0 + 5 and not made
+inactive at the edge that ends it, the port is configured to receive, and the host domain is out of reset. Otherwise the slot writes and counts nothing. The message starts when the window's
 first cycle carries a valid word. A window whose first cycle has no valid word is an idle slot and changes nothing.
 
 ==============================================================  ===============================================================
@@ -722,8 +733,11 @@ Event rings
 For a receive event port, the number of messages waiting is ``(RING[15:8] - RING[7:0]) mod 256``. You read the entry
 at ``RING[7:0] mod 2^DEPTH`` and write 1 to ``RING_CMD``, with ``RING[19:16]`` in bits [19:16], to release it. A
 release whose ``NOC_RESETS`` differs from the current one is refused, so a release meant for a message lost in a NoC
-reset never removes a new one. The NoC side writes an entry only while the
-ring is not full, judged with the synchronized read pointer, so the entry that you read is never written.
+reset never removes a new one. The NoC side writes an entry only while the ring is not full, judged with the
+synchronized read pointer, so the entry that you read is never written. The full test is made at the message start
+(E0 + 5), and counts a commit to the same port at that edge. A ring counts as full when it holds 2^DEPTH messages or
+more, so a ring that holds more messages than its ``DEPTH`` allows is not written until you have released enough of
+them.
 
 For a send event port, you write the message into the entry at ``RING[15:8] mod 2^DEPTH`` and write 1 to
 ``RING_CMD`` to commit it, which is refused when the ring is full. The NoC side reads only committed entries and

@@ -61,7 +61,10 @@ Run              What it checks                                                 
                  ``CFG``
 ``event_rings``  Receive rings to full with overflow counted, an empty send ring sending nothing,    R4
                  ring pointers, ``RING_CMD`` refusals, a send ring and a receive ring on every
-                 interface, switched off and on again with both pointers past the ring size
+                 interface, switched off and on again with both pointers past the ring size, and
+                 full receive rings of 1 and 4 entries switched on at every ``clk_host`` offset
+                 of a k 6 cycle (five phases each near the slot), with pointers and entries
+                 unchanged and one overflow for each slot that finds the port active
 ``check_rules``  Every check rule failing once with its code and index, the loader credit at its     R2, R3, R8
                  edge on both sides, a write in mid-check then a refused swap, writes refused while
                  a swap is pending, APB reads and full checks during the densest legal table with
@@ -71,7 +74,9 @@ Run              What it checks                                                 
                  slot starts at instant 0 on the same output, a swap that changes k, swaps from k 6
                  to 7 and 7 to 9 requested where the old boundary is not one of the new table with
                  the first new cycle's windows checked, the check result cleared after each swap
-                 and a second request refused
+                 and a second request refused. A swap requested between a start and its cancel,
+                 from every fourth position of a k 6 cycle and after a stop that met a swap, must
+                 take effect within three cycles of the longer table with the schedule stopped
 ``guardian``     A babbling gateway blocked and counted with the source and time of the last         R1
                  violation, no word leaking to a destination
 ``time_base``    Rate, offset and set with their exact delay, steps and out-of-range rates refused   R1, P2
@@ -93,7 +98,10 @@ Run              What it checks                                                 
                  ``RING_CMD`` writes with the new and the old ``NOC_RESETS`` on all four hosts in
                  each ``clk_host`` cycle around the rise of ``NOC_UP``, one NoC reset each. With
                  ``eco/fix/bench_reset_count.patch`` it also reads ``NBW`` in those cycles and
-                 checks the rise cycle itself (see The rise of ``NOC_UP`` below)
+                 checks the rise cycle itself (see The rise of ``NOC_UP`` below). A host reset
+                 inside a slot of a send event port and of a send state port, with a new message
+                 written into the same words after the release, must leave the slot's window
+                 whole, short or idle, never mixed, and the next slot must send the new message
 ``links``        A length error on every port of every interface and ``COUNT`` cleared port by       R5
                  port, ready low in mid-slot at a system output (drops and time of the last loss),
                  a partner dropping valid in mid-slot (short message left uncommitted and counted)
@@ -119,6 +127,21 @@ resets and samples every control output (``hreadyout``, ``hresp``, ``irq``, the 
 outputs and requests, ``apb_pready``, ``apb_pslverr``, ``scan_out`` and ``tref_time``) for 50 NoC cycles. An
 unknown value fails it. The planted fault ``tests/faults/xprop_unreset_valid.patch`` removes the reset of a link's
 ``out_valid`` register and makes it fail, and sign-off's faults check plants it again on every full run.
+
+APB reset skew check
+--------------------
+
+``make apb-reset`` simulates ``cbn_apb_regs`` alone in Icarus with four-state values and a model of the NoC end that
+holds its acknowledge, so that every access under test waits when the NoC reset arrives. The reset input falls 0.3
+ns before the reset reaches the NoC-ready stages, which are held at their values until then, or it reaches those
+stages first, or all at once, at seven phases against ``pclk``, for a read and for a write. The NoC-ready stages are
+``u_noc_ready_sync`` and ``noc_ready``, which takes the reset only if a probe reset at the start of the run shows
+that the RTL clears it at once. Every such access must end with ``apb_pslverr`` within 4 ``pclk`` cycles of the
+reset, the write must not be performed, the next access after the release must be served, and the response and the
+request toggle must never be unknown while ``presetn`` is high. The stages are forced by name, so a register that is
+renamed stops the compile rather than the check. On the RTL before the NoC-ready stages became the only registers of
+the slave that the NoC reset clears, 6 of the 42 cases fail, the three phases with a ``pclk`` edge between the two
+arrivals for a read and a write. ``make ci-flow`` runs it.
 
 Results
 -------

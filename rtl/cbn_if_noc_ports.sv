@@ -111,6 +111,8 @@ module cbn_if_noc_ports
   logic [PORTS-1:0]         flip_sync;
   logic [PORTS-1:0][7:0]    host_pointer_sync;
   logic [PORTS-1:0]         present;
+  logic [PORTS-1:0]         active_next;
+  logic [PORTS-1:0]         dropping;
   logic                     request_sync;
   logic                     serve;
   logic [PORTS-1:0]         ring_last;
@@ -120,6 +122,8 @@ module cbn_if_noc_ports
   logic                     flag_event;
   logic                     flag_active;
   logic [7:0]               flag_count;
+  logic                     flag_full;
+  logic                     flag_almost_full;
   logic [PORTS-1:0][15:0]   nbw;
   logic [PORTS-1:0]         nbw_odd;
   logic [PORTS-1:0][7:0]    length_count;
@@ -256,6 +260,20 @@ module cbn_if_noc_ports
   // place the current ring entry for the adopted configuration
   assign adopt_offset = 9'(adopt_entry * adopt_stride);
 
+  // follow the adopted enable
+  // A port that is turned off at the end of a cycle counts as off for the slot that decides in that cycle, so
+  // a slot never uses a port that goes inactive before its last buffer access.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      active_next[p] = active[p];
+      dropping[p] = 1'b0;
+      if (adopt_apply && adopt_port == PORT_BITS'(p)) begin
+        active_next[p] = adopt_load;
+        dropping[p] = !adopt_load;
+      end
+    end
+  end
+
   // active flags, buffer select and message present
   // All three are crossing state, held at their reset value until the host reset release has crossed. A send
   // state port holds a whole message only from its first flip after it was enabled, so the flag is set by an
@@ -270,10 +288,8 @@ module cbn_if_noc_ports
       select <= '0;
       present <= '0;
     end else begin
+      active <= active_next;
       for (int p = 0; p < PORTS; p++) begin
-        if (adopt_apply && adopt_port == PORT_BITS'(p)) begin
-          active[p] <= adopt_load;
-        end
         if (flip_sync[p] != select[p] && !tx_busy[p]) begin
           select[p] <= flip_sync[p];
           present[p] <= 1'b1;
@@ -470,8 +486,8 @@ module cbn_if_noc_ports
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       ring_last[p] = &(7'(gray_to_binary(pointer[p])) | (7'h7F << host_depth[p]));
-      tx_on[p] = active[p] && host_send[p];
-      rx_on[p] = active[p] && !host_send[p];
+      tx_on[p] = active[p] && !dropping[p] && host_send[p];
+      rx_on[p] = active[p] && !dropping[p] && !host_send[p];
       tx_loaded[p] = host_event[p] ? (pointer[p] != host_pointer_sync[p]) : present[p];
       port_length[p] = host_length[p];
       port_base[p] = host_base[p];
@@ -491,27 +507,35 @@ module cbn_if_noc_ports
         flag_host_pointer = host_pointer_sync[p];
         flag_depth = host_depth[p];
         flag_event = host_event[p];
-        flag_active = active[p];
+        flag_active = active_next[p];
       end
     end
   end
 
   assign flag_count = gray_to_binary(flag_pointer) - gray_to_binary(flag_host_pointer);
 
+  // judge the ring of the arriving word
+  // A count at or above the ring size counts as full, so a ring that holds too many entries after a change
+  // of DEPTH is never written further.
+  assign flag_full = |(flag_count & (8'hFF << flag_depth));
+  assign flag_almost_full = flag_full || &(flag_count | (8'hFF << flag_depth));
+
   // register the ring flags
-  // The configuration fields cross from the host domain, so the flags of a port that is not active are held
-  // at zero. The flags are judged for the port of the word that enters the destination input register, so
-  // they lag the ring pointer by one cycle. The RX engine covers its own advance for the cycles until the
-  // flags follow, and a host pointer that moved on only frees entries, so the lag is safe.
+  // The configuration fields cross from the host domain, so the flags of a port that is not active in the
+  // next cycle are held at zero. A port made active at this edge gets its flags at once, because its first
+  // slot can decide in the next cycle. The flags are judged for the port of the word that enters the
+  // destination input register, so they lag the ring pointer by one cycle. The RX engine covers its own
+  // advance for the cycles until the flags follow, and a host pointer that moved on only frees entries, so
+  // the lag is safe.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_full <= 1'b0;
       rx_almost_full <= 1'b0;
       last_entry <= '0;
     end else begin
-      rx_full <= flag_active && flag_event && flag_count == (8'd1 << flag_depth);
-      rx_almost_full <= flag_active && flag_event && flag_count == ((8'd1 << flag_depth) - 8'd1);
-      last_entry <= ring_last & active;
+      rx_full <= flag_active && flag_event && flag_full;
+      rx_almost_full <= flag_active && flag_event && flag_almost_full;
+      last_entry <= ring_last & active_next;
     end
   end
 

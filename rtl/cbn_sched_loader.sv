@@ -92,7 +92,9 @@ module cbn_sched_loader (
   assign table_wrap = loading && !ahead && !discard && ((prime == 2'd1) || ((prime == 2'd0) && at_end));
   assign adopt_ready = swap_pending && !adopted && swap_eligible && aligned;
   assign adopt = adopt_ready && table_wrap;
-  assign landing = (adopted && wrap && loading) || (swap_pending && stop);
+  // A start that RUN at 0 cancels before its first wrap gives no stop, so a pending swap lands whenever the
+  // schedule is idle and not only on a stop.
+  assign landing = (adopted && wrap && loading) || (swap_pending && run_idle);
   assign next_k = adopt_ready ? shadow_k : active_k;
 
   always_ff @(posedge clk or negedge rst_n) begin

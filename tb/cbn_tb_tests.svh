@@ -936,6 +936,208 @@
       end
       while (pairs_done < 4) @(negedge clk_noc);
       stop_schedule();
+      test_full_ring_enable();
+    endtask
+
+    // A full receive ring switched off and on again, with the enable swept across the cluster cycle
+    // Interface 0 port 1 takes a 4-word slot from the gateway at instant 10 of a k 6 cycle. Each pass writes ENABLE
+    // some clk_host cycles after a boundary and judges the three slots that follow. A pass lasts four cluster
+    // cycles, 2,048 ns, which moves the clk_host edges by 2 ns against the boundary, so five passes at one
+    // clk_host offset try every NoC edge near it. The offsets around the slot get five passes, the rest one.
+    localparam int RING_SWEEP_CYCLES = 4;
+    localparam int RING_FINE_FIRST = 0;
+    localparam int RING_FINE_LAST = 11;
+
+    task test_full_ring_enable();
+      cbn_table t;
+      int unsigned ring;
+      t = new(6);
+      t.add(10, 4, NODE_GW, 0, 0, 1);
+
+      // empty the ring pair port before it takes another DEPTH
+      disable_port(0, 1);
+      empty_receive_ring(0, 1);
+      configure_port(0, 1, DIR_RX, TYPE_EVENT, 0, 40, 4);
+      wait_port_active(0, 1);
+      install_table(t, "full ring");
+      start_schedule();
+      while (!dispatcher.running) @(negedge clk_noc);
+      full_ring_sweep(0);
+
+      // each pass leaves the port off, so the ring can be emptied for the next DEPTH
+      empty_receive_ring(0, 1);
+      configure_port(0, 1, DIR_RX, TYPE_EVENT, 2, 40, 4);
+      full_ring_sweep(2);
+      stop_schedule();
+
+      // leave the port off and empty, with the model following the registers
+      empty_receive_ring(0, 1);
+      clear_counts(0);
+      ahb_read(0, host_port(1, PORT_RING), ring);
+      ifaces[0].ports[1].read_pointer = int'(ring[7:0]);
+      ifaces[0].ports[1].write_pointer = int'(ring[15:8]);
+      partner_slots[0].delete();
+    endtask
+
+    // Release every message of a receive ring and bring the model's pointers to the registers
+    task empty_receive_ring(int h, int p);
+      int unsigned ring;
+      bit error;
+      ahb_read(h, host_port(p, PORT_RING), ring);
+      while (ring[15:8] != ring[7:0]) begin
+        ring_command(h, p, error);
+        if (error) begin
+          fail($sformatf("host %0d port %0d release refused with RING %h", h, p, ring));
+          break;
+        end
+        ahb_read(h, host_port(p, PORT_RING), ring);
+      end
+      ifaces[h].ports[p].read_pointer = int'(ring[7:0]);
+      ifaces[h].ports[p].write_pointer = int'(ring[15:8]);
+    endtask
+
+    // Every entry of a receive ring with its timestamp
+    task read_ring_entries(int h, int p, output int unsigned contents[$]);
+      int unsigned entry[$];
+      cbn_port port;
+      port = ifaces[h].ports[p];
+      contents.delete();
+      for (int e = 0; e < port.depth; e++) begin
+        read_region(h, port.base + e * (port.length + 1), port.length + 1, entry);
+        foreach (entry[w]) contents.push_back(entry[w]);
+      end
+    endtask
+
+    task full_ring_sweep(int depth_log2);
+      int unsigned ring;
+      int unsigned full_ring;
+      int unsigned kept[$];
+      int unsigned now[$];
+      bit error;
+      longint unsigned boundary;
+      int passes;
+      int failed_passes;
+      int depth;
+      depth = 1 << depth_log2;
+
+      // fill the ring from the slots, then switch the port off
+      wait_port_active(0, 1);
+      do begin
+        wait_cluster_cycles(1);
+        ahb_read(0, host_port(1, PORT_RING), ring);
+      end while (8'(ring[15:8] - ring[7:0]) < depth);
+      disable_port(0, 1);
+      ahb_read(0, host_port(1, PORT_RING), full_ring);
+      if (8'(full_ring[15:8] - full_ring[7:0]) != depth) begin
+        fail($sformatf("RING %h after filling a ring of %0d entries", full_ring, depth));
+      end
+      ahb_write(0, host_port(1, PORT_COUNT), 0);
+      read_ring_entries(0, 1, kept);
+      $display("BENCH full ring of %0d entries, RING %h, enable swept from NoC cycle %0d", depth, full_ring, noc_cycle);
+
+      passes = 0;
+      failed_passes = 0;
+      boundary = ((tref_time >> 6) + 2) << 6;
+      for (int offset = 0; offset < 52; offset++) begin
+        int repeats;
+        repeats = offset >= RING_FINE_FIRST && offset <= RING_FINE_LAST ? 5 : 1;
+        for (int r = 0; r < repeats; r++) begin
+          bit wrote;
+          full_ring_pass(depth_log2, boundary, offset, full_ring, wrote);
+          passes++;
+          if (wrote) begin
+            failed_passes++;
+            read_ring_entries(0, 1, now);
+            if (now != kept) fail($sformatf("an unread entry of the full ring of %0d entries was overwritten", depth));
+
+            // release the extra messages so that the ring is exactly full again
+            ahb_read(0, host_port(1, PORT_RING), ring);
+            while (8'(ring[15:8] - ring[7:0]) > depth) begin
+              ring_command(0, 1, error);
+              if (error) break;
+              ahb_read(0, host_port(1, PORT_RING), ring);
+            end
+            full_ring = ring;
+            read_ring_entries(0, 1, kept);
+            while (boundary < tref_time + 64) boundary += RING_SWEEP_CYCLES << 6;
+          end
+          boundary += RING_SWEEP_CYCLES << 6;
+        end
+      end
+
+      // the unread entries are as they were
+      read_ring_entries(0, 1, now);
+      foreach (kept[i]) begin
+        if (now[i] != kept[i]) begin
+          fail($sformatf("full ring of %0d entries: word %0d of the region %h, was %h", depth, i, now[i], kept[i]));
+          break;
+        end
+      end
+      $display("BENCH full ring of %0d entries: %0d of %0d enables let a slot write the ring", depth, failed_passes,
+               passes);
+    endtask
+
+    // Write ENABLE some clk_host cycles after the boundary and switch the port off again before the fourth slot
+    task full_ring_pass(int depth_log2, inout longint unsigned boundary, input int offset,
+                        input int unsigned full_ring, output bit wrote);
+      int unsigned ring;
+      int unsigned count;
+      int unsigned unused;
+      bit error;
+      longint boundary_cycle;
+      longint enable_start;
+      longint enable_done;
+      longint disable_start;
+      longint disable_done;
+      realtime boundary_edge;
+      realtime enable_edge;
+      int least;
+      int most;
+      string pass;
+      wrote = 1'b0;
+      if (tref_time >= boundary) begin
+        fail($sformatf("full ring sweep behind its cluster cycles at time %0d", tref_time));
+        boundary = ((tref_time >> 6) + 1) << 6;
+      end
+      do @(negedge clk_noc); while (tref_time < boundary);
+      boundary_cycle = noc_cycle;
+      boundary_edge = $realtime;
+
+      // enable, then off again after the third slot
+      repeat (offset + 1) @(negedge clk_host);
+      enable_start = noc_cycle;
+      enable_edge = $realtime + 10.0;
+      ahb_access(0, 1'b1, host_port(1, PORT_CFG), cfg_word(1'b1, DIR_RX, TYPE_EVENT, depth_log2, 40, 4), unused, error);
+      enable_done = noc_cycle;
+      ifaces[0].ports[1].enable = 1'b1;
+      if (error) fail("CFG write with ENABLE refused on a port that is off");
+      do @(negedge clk_noc); while (tref_time < boundary + 2 * 64 + 30);
+      disable_start = noc_cycle;
+      disable_port(0, 1);
+      disable_done = noc_cycle;
+      ahb_read(0, host_port(1, PORT_COUNT), count);
+      ahb_read(0, host_port(1, PORT_RING), ring);
+
+      // each slot that found the port active counts an overflow, and only those
+      least = 0;
+      most = 0;
+      for (int m = 0; m < 4; m++) begin
+        longint decision;
+        decision = boundary_cycle + 64 * m + 10 - 3;
+        if (decision > enable_done + 40 && decision < disable_start) least++;
+        if (decision > enable_start && decision < disable_done) most++;
+      end
+      pass = $sformatf("ENABLE written %0.1f ns after the boundary, DEPTH %0d", enable_edge - boundary_edge,
+                       depth_log2);
+      if (ring[15:0] != full_ring[15:0]) begin
+        fail($sformatf("full ring took a message, %s: RING %h, was %h", pass, ring, full_ring));
+        wrote = 1'b1;
+      end
+      if (count[23:16] < least || count[23:16] > most) begin
+        fail($sformatf("%0d overflows counted for %0d to %0d slots on an active port, %s", count[23:16], least, most,
+                       pass));
+      end
+      ahb_write(0, host_port(1, PORT_COUNT), 0);
     endtask
 
     // One more send ring and receive ring on each interface, one slot each late in the cycle:
@@ -1204,6 +1406,7 @@
       wait_cluster_cycles(2);
       stop_schedule();
       test_longer_cycles();
+      test_cancelled_start();
     endtask
 
     // Request a swap where the old table's boundary after the next is not a boundary of the longer cycle
@@ -1308,6 +1511,139 @@
       swap_table(seven);
       apb_read(APB_STATUS, status);
       if (status[12:8] != 7) fail($sformatf("ACTIVE_K %0d after the swap back to k 7", status[12:8]));
+    endtask
+
+    // Swaps accepted while a start is pending, with the start cancelled before or after the next boundary
+    // Both tables hold one slot between ports that are off, so a schedule that runs moves nothing.
+    task test_cancelled_start();
+      cbn_table six;
+      cbn_table seven;
+      int unsigned status;
+      bit swapped;
+      int positions[2] = '{8, 100};
+      six = new(6);
+      six.add(0, 4, 0, 1, 7, 7);
+      seven = new(7);
+      seven.add(0, 4, 2, 3, 7, 7);
+      install_table(six, "k 6 of ports that are off");
+
+      // start, swap and cancel from every fourth position of the k 6 cycle
+      for (int position = 0; position < 64; position += 4) begin
+        load_shadow(seven);
+        check_table(seven, "k 7 of ports that are off");
+        cancelled_start_swap(position, six, seven, swapped);
+        if (!swapped) return;
+        check_table(six, "k 6 left in the shadow");
+        request_swap_now(six);
+        apb_read(APB_STATUS, status);
+        if (status[12:8] != 6 || status[STATUS_SWAP_PENDING]) fail($sformatf("STATUS %h after the swap back", status));
+      end
+
+      // a swap accepted while running lands at a stop before its S
+      load_shadow(seven);
+      check_table(seven, "k 7 for a swap that meets a stop");
+      start_schedule();
+      while (!dispatcher.running) @(negedge clk_noc);
+      wait_cluster_cycles(1);
+      swap_table(seven);
+      apb_write(APB_CTRL, 0);
+      dispatcher.stop(tref_time);
+      while (dispatcher.running || dispatcher.stop_pending) @(negedge clk_noc);
+      noc_wait(40);
+      apb_read(APB_STATUS, status);
+      $display("BENCH STATUS %h after a stop that met a pending swap", status);
+      if (status[STATUS_RUNNING] || status[STATUS_SWAP_PENDING] || status[12:8] != 7) begin
+        fail($sformatf("STATUS %h after a stop before the swap's S, expected the swap to k 7 done", status));
+      end
+
+      // then a start is cancelled again, before and after the next k 7 boundary
+      foreach (positions[i]) begin
+        check_table(six, "k 6 left in the shadow");
+        cancelled_start_swap(positions[i], seven, six, swapped);
+        if (!swapped) return;
+        check_table(seven, "k 7 left in the shadow");
+        request_swap_now(seven);
+      end
+    endtask
+
+    // Write RUN 1, a swap request and RUN 0 back to back from a position of the cluster cycle. The swap must take
+    // effect within three cycles of the longer table after the cancel, and the schedule must stay stopped. A swap
+    // still pending at that bound is pushed through by a start and a stop, so that the sweep can go on.
+    task cancelled_start_swap(int position, cbn_table from, cbn_table to, output bit swapped);
+      int unsigned status;
+      int unsigned previous;
+      int unsigned unused;
+      bit start_error;
+      bit swap_error;
+      bit cancel_error;
+      int waits;
+      longint unsigned start_time;
+      longint unsigned cancel_time;
+      longint cancel_cycle;
+      int bound;
+      string writes;
+      swapped = 1'b0;
+      bound = 3 << (from.k > to.k ? from.k : to.k);
+      apb_read(APB_STATUS, previous);
+      if (previous[STATUS_RUNNING] || previous[STATUS_SWAP_PENDING] || previous[12:8] != from.k) begin
+        fail($sformatf("STATUS %h before a cancelled start, expected stopped with k %0d", previous, from.k));
+        return;
+      end
+
+      // the three writes, back to back
+      wait_position(from.k, position, position);
+      apb_access(1'b1, APB_CTRL, 1, unused, start_error, waits);
+      start_time = tref_time;
+      apb_access(1'b1, APB_CMD, CMD_SWAP_REQUEST, unused, swap_error, waits);
+      apb_access(1'b1, APB_CTRL, 0, unused, cancel_error, waits);
+      cancel_time = tref_time;
+      cancel_cycle = noc_cycle;
+      writes = $sformatf("RUN 1 acknowledged at position %0d and RUN 0 at position %0d of the k %0d cycle",
+                         start_time % (64'd1 << from.k), cancel_time % (64'd1 << from.k), from.k);
+      if (start_error || swap_error || cancel_error) begin
+        fail($sformatf("%s: refused writes, RUN 1 %b, swap %b, RUN 0 %b", writes, start_error, swap_error,
+                       cancel_error));
+        return;
+      end
+
+      // the swap takes effect while the schedule stays stopped
+      do apb_read(APB_STATUS, status); while (status[STATUS_SWAP_PENDING] && noc_cycle < cancel_cycle + bound);
+      $display("BENCH swap with a cancelled start, %s: STATUS %h after %0d cycles", writes, status,
+               noc_cycle - cancel_cycle);
+      if (status[STATUS_SWAP_PENDING]) begin
+        fail($sformatf("swap still pending %0d NoC cycles after the start was cancelled, %s: STATUS %h",
+                       noc_cycle - cancel_cycle, writes, status));
+        expect_apb_error(1'b1, APB_SHADOW_K, to.k, "SHADOW_K write while the swap is pending");
+        push_stuck_swap();
+        apb_read(APB_STATUS, status);
+        if (status[STATUS_SWAP_PENDING] || status[12:8] != to.k) return;
+      end
+      if (status[STATUS_RUNNING] || status[STATUS_ACTIVE_BANK] == previous[STATUS_ACTIVE_BANK] ||
+          status[12:8] != to.k) begin
+        fail($sformatf("STATUS %h after the swap with a cancelled start, %s: expected stopped, bank %0d, k %0d",
+                       status, writes, !previous[STATUS_ACTIVE_BANK], to.k));
+        return;
+      end
+      noc_wait(400);
+      apb_read(APB_STATUS, unused);
+      if (unused != status) fail($sformatf("STATUS %h 400 cycles after %h, %s", unused, status, writes));
+      apb_read(APB_SHADOW_K, unused);
+      if (unused[4:0] != from.k) fail($sformatf("SHADOW_K %0d after the swap, expected %0d", unused[4:0], from.k));
+      dispatcher.pending = to;
+      dispatcher.take_swap();
+      swapped = 1'b1;
+    endtask
+
+    // Start and stop the schedule so that a stuck swap takes effect at the start
+    task push_stuck_swap();
+      int unsigned status;
+      longint deadline;
+      apb_write(APB_CTRL, 1);
+      deadline = noc_cycle + 2000;
+      do apb_read(APB_STATUS, status); while (!status[STATUS_RUNNING] && noc_cycle < deadline);
+      apb_write(APB_CTRL, 0);
+      do apb_read(APB_STATUS, status); while (status[STATUS_RUNNING] && noc_cycle < deadline);
+      if (status[STATUS_RUNNING]) fail("schedule does not stop after the push of a stuck swap");
     endtask
 
     // Babbling gateway
@@ -1968,6 +2304,195 @@
       if (noc_watch.reset_changes == 0 || host_watch.reset_changes == 0 || apb_watch.reset_changes == 0) begin
         fail("no output moved into reset after a mid-cycle fall of its reset pin");
       end
+      test_host_reset_in_slot(TYPE_EVENT);
+      test_host_reset_in_slot(TYPE_STATE);
+    endtask
+
+    // Gateway output cycles, kept while capture_on is set
+    bit capture_on;
+    longint capture_cycle[$];
+    bit capture_first[$];
+    bit capture_valid[$];
+    int unsigned capture_data[$];
+
+    task capture_gateway();
+      while (capture_on) begin
+        @(negedge clk_noc);
+        capture_cycle.push_back(noc_cycle);
+        capture_first.push_back(out_first[0] === 1'b1);
+        capture_valid.push_back(out_valid[0] === 1'b1);
+        capture_data.push_back(out_data[0]);
+      end
+    endtask
+
+    // Describe the window of a slot from interface 0 port 0 that opens at a captured cycle. Every valid word must
+    // be word i of one message at window offset i. Returns the version of that message, 0 for an idle window, or -1
+    // for a window that mixes messages or carries a foreign word.
+    function int judge_window(int first_index, int length, output int words, output string text);
+      int version;
+      int runs;
+      int run_version;
+      int run_start;
+      version = 0;
+      words = 0;
+      runs = 0;
+      run_version = -1;
+      text = "";
+      for (int i = 0; i < length && first_index + i < capture_cycle.size(); i++) begin
+        int unsigned data;
+        if (!capture_valid[first_index + i]) continue;
+        data = capture_data[first_index + i];
+        words++;
+        if (data[31:20] != 12'hA00 || data[11:0] != 12'(i)) begin
+          text = {text, $sformatf(" foreign word %h at offset %0d", data, i)};
+          version = -1;
+          continue;
+        end
+        if (int'(data[19:12]) != run_version) begin
+          if (run_version >= 0) text = {text, $sformatf(" words %0d to %0d of version %0d,", run_start, i - 1, run_version)};
+          run_version = int'(data[19:12]);
+          run_start = i;
+          runs++;
+        end
+        if (version == 0) version = run_version;
+        else if (version != run_version) version = -1;
+      end
+      if (run_version >= 0) text = {text, $sformatf(" words %0d to %0d of version %0d", run_start, length - 1, run_version)};
+      if (runs > 1) version = -1;
+      text = $sformatf("%0d valid words:%s", words, text);
+      return version;
+    endfunction
+
+    // A slot decided before a host reset, with the host writing a new message into the same words after the release
+    // The slot may send its message whole or be cut short, and a refused write is allowed, but no window may carry
+    // words of two messages. The next slot after the port is enabled again must send the new message whole.
+    task test_host_reset_in_slot(bit kind);
+      cbn_table t;
+      int length;
+      int first_word;
+      int old_version;
+      int new_version;
+      int unsigned value;
+      int unsigned new_words[$];
+      int refused[$];
+      bit error;
+      longint window_start;
+      int window_index;
+      int version;
+      int words;
+      string text;
+      string name;
+      bit whole;
+
+      name = kind == TYPE_EVENT ? "send event port" : "send state port";
+      length = kind == TYPE_EVENT ? 400 : 250;
+      first_word = kind == TYPE_EVENT ? 0 : length;
+      old_version = kind == TYPE_EVENT ? 8'h31 : 8'h41;
+      new_version = old_version + 1;
+      t = new(9);
+      t.add(0, length, 0, NODE_GW, 0, 3);
+
+      // message A in the port, then the schedule
+      disable_port(0, 0);
+      ifaces[0].ports[0].base = 0;
+      ifaces[0].ports[0].length = length;
+      if (kind == TYPE_EVENT) begin
+        configure_port(0, 0, DIR_TX, TYPE_EVENT, 0, 0, length);
+        write_tx_ring(0, 0, old_version);
+      end else begin
+        write_tx_buffer(0, 0, 1, old_version);
+        configure_port(0, 0, DIR_TX, TYPE_STATE, 0, 0, length);
+        flip_in(0, 0);
+      end
+      install_table(t, {name, " slot to the gateway"});
+      strict_sources[0] = 1'b0;
+      capture_cycle.delete();
+      capture_first.delete();
+      capture_valid.delete();
+      capture_data.delete();
+      capture_on = 1'b1;
+      fork
+        capture_gateway();
+      join_none
+      start_schedule();
+
+      // host reset 1 ns into the second word of the slot
+      do @(negedge clk_noc); while (!(out_first[0] === 1'b1 && out_valid[0] === 1'b1));
+      window_start = noc_cycle;
+      @(posedge clk_noc);
+      #1;
+      $display("BENCH host_rst_n in the slot of a %s at NoC cycle %0d", name, noc_cycle);
+      host_rst_n = 1'b0;
+      noc_resets = 0;
+      foreach (host_errors[h]) host_errors[h] = 0;
+      for (int h = 0; h < HOSTS; h++) begin
+        ifaces[h] = new(h, PORTS);
+        ifaces[h].host_ready = 1'b0;
+      end
+      #110;
+      host_rst_n = 1'b1;
+      repeat (3) @(negedge clk_host);
+      for (int h = 0; h < HOSTS; h++) ifaces[h].host_ready = 1'b1;
+
+      // message B into the same words, last word first
+      if (kind == TYPE_EVENT) begin
+        ahb_read(0, host_port(0, PORT_RING), value);
+        if (value != 0) fail($sformatf("RING %h after the host reset", value));
+      end else begin
+        ahb_read(0, host_port(0, PORT_STATE), value);
+        if (value != 0) fail($sformatf("STATE %h after the host reset", value));
+      end
+      for (int w = 0; w < length; w++) new_words.push_back(host_word(0, 0, new_version, w));
+      for (int w = length - 1; w >= 0; w--) begin
+        ahb_access(0, 1'b1, host_tx(first_word + w), new_words[w], value, error);
+        if (error) refused.push_front(w);
+      end
+
+      // the slot's window: message A whole, cut short or idle
+      while (noc_cycle < window_start + length + 20) @(negedge clk_noc);
+      window_index = -1;
+      foreach (capture_cycle[i]) if (capture_cycle[i] == window_start) window_index = i;
+      version = judge_window(window_index, length, words, text);
+      $display("BENCH %s slot across a host reset: %s; %0d writes of the next message refused", name, text,
+               refused.size());
+      if (version != 0 && version != old_version) begin
+        fail($sformatf("%s slot across a host reset mixed two messages: %s", name, text));
+      end
+
+      // the refused words now, then the port on again with message B
+      foreach (refused[i]) ahb_write(0, host_tx(first_word + refused[i]), new_words[refused[i]]);
+      ifaces[0].ports[0].base = 0;
+      ifaces[0].ports[0].length = length;
+      if (kind == TYPE_EVENT) begin
+        configure_port(0, 0, DIR_TX, TYPE_EVENT, 0, 0, length);
+        wait_port_active(0, 0);
+        ring_command(0, 0, error);
+        if (error) fail("commit of the next message refused");
+        ifaces[0].ports[0].ring[0] = new_words;
+        ifaces[0].ports[0].write_pointer++;
+      end else begin
+        configure_port(0, 0, DIR_TX, TYPE_STATE, 0, 0, length);
+        ifaces[0].ports[0].tx_buffer[1] = new_words;
+        flip_in(0, 0);
+      end
+      window_index = capture_cycle.size();
+      wait_cluster_cycles(2);
+      stop_schedule();
+      capture_on = 1'b0;
+
+      // every later window carries one message, and one carries message B whole
+      whole = 1'b0;
+      for (int i = window_index; i < capture_cycle.size(); i++) begin
+        if (!capture_first[i]) continue;
+        version = judge_window(i, length, words, text);
+        if (version < 0 || (version != 0 && version != new_version)) begin
+          fail($sformatf("%s slot after the host reset: %s", name, text));
+        end
+        if (version == new_version && words == length) whole = 1'b1;
+      end
+      if (!whole) fail($sformatf("%s sent no whole message after it was enabled again", name));
+      strict_sources[0] = 1'b1;
+      disable_port(0, 0);
     endtask
 
     // NOC_RESETS in the clk_host cycles around the rise of NOC_UP
