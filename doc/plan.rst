@@ -457,7 +457,7 @@ Registers that are never gated
 Gated register groups
 ~~~~~~~~~~~~~~~~~~~~~
 
-The table lists every gate of the RTL, 281 in all, with 7,232 of the 15,361 elaborated flops behind them. A row
+The table lists every gate of the RTL, 281 in all, with 7,231 of the 15,357 elaborated flops behind them. A row
 stands for all copies of a gate, and the flop count is the sum over the copies. The load rate is the share of the
 clock's cycles after reset in which any flop behind the gate changes, and the enable rate the share in which the gate
 is open. Both come from the bench's ``workload`` run, in which the schedule runs for about half of the cycles.
@@ -747,12 +747,12 @@ is open. Both come from the bench's ``workload`` run, in which the schedule runs
      - 0.00%
      - 0.00%
    * - ``cbn_apb_regs``
-     - ``apb_req_toggle``, ``apb_addr``, ``apb_wdata``, ``apb_write``
+     - ``apb_addr``, ``apb_wdata``, ``apb_write``
      - 1
-     - 44
+     - 43
      - ``pclk``
      - ``!waiting && access && served && !busy``
-     - 7.31%
+     - 6.67%
      - 7.31%
 
 Release 1.1 had the first 131 of these gates. The 150 added since hold 4,516 flops, and at the figures above they save
