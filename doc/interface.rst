@@ -10,10 +10,8 @@ a testbench from it alone.
 The parameter ``PORTS`` (8 in this implementation, legal 8 to 24) sets the number of message ports in each interface. Every
 per-port table below is indexed by ``p`` from 0 to ``PORTS - 1``.
 
-The RTL that this document describes is frozen at commit ``0faf2a6``. The design plan gives the frozen netlist's
-figures and outline under "RTL freeze". From release 1.1 on, the RTL is the frozen RTL with the reset-count change of
-``eco/fix/reset_count.patch`` applied ("Resets of one domain", "The rise of ``NOC_UP``"). Releases 1.0 and 1.0.1
-ship the frozen RTL, which differs from this document only where that section says so.
+This document describes the RTL of release 1.2. The RTL of earlier releases differs from it in the places that the
+README lists under "Releases and known defects".
 
 Ports
 -----

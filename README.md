@@ -61,6 +61,19 @@ final database at `b246505`, passed sign-off at `646c219` with 90.54 mW. The por
 R19 is still missed (see Open items). The release is not cut, since its
 build from a fresh clone and the `--release` runs are still to come. The figures in the table above are release 1.1's except in the power row.
 
+## Releases and known defects
+
+Releases 1.0 (`6edac7b`), 1.0.1 (`314e079`) and 1.1 (`099bd8e`) carry the RTL defects below, which the main branch
+has mended ([Cloudbank-NOC releases](doc/release.rst)). Releases 1.0 and 1.0.1 also lack the reset-count change
+(interface specification, "The rise of `NOC_UP`").
+
+| Defect in releases 1.0 to 1.1 | Rule of the interface specification | Test that fails on them |
+|---|---|---|
+| A full receive event ring that is switched off and on again near its slot takes messages beyond its capacity and overwrites unread entries | "Configuration and enable", "Event rings" | bench `event_rings` |
+| After a host reset, a slot decided before it goes on reading its TX buffer, so a message that the host writes after the release can be sent torn, mixed with the one before | "Source decision", "Resets of one domain" | bench `resets` |
+| A swap accepted while a start is pending stays pending after `RUN` is written 0 before the start, until the next start | "Loader, swap, start and stop" | bench `swap` |
+| With ordinary reset-tree skew, a NoC reset can end a waiting APB access with OKAY although it was never performed | "APB register block" | `make apb-reset` |
+
 ## Building and testing
 
 You need the installed sign-off command `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in
