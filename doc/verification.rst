@@ -476,3 +476,15 @@ These were found by reasoning or by unit tests. Unless an item says otherwise, n
   accepted. Their ``resets`` run leaves that cycle unchecked. Release 1.1's RTL change removes the weakness, and
   the ``resets`` run with ``eco/fix/bench_reset_count.patch`` checks that cycle on all four hosts and fails on the
   RTL of release 1.0.1 (see The rise of ``NOC_UP``).
+* The host's full test of a send event ring compares the number of committed entries with 2^DEPTH for equality, so
+  a send ring that holds more entries than its ``DEPTH`` allows, which only a change of ``DEPTH`` without draining
+  can cause ("Configuration and enable"), accepts further commits. The receive ring's full test on the NoC side
+  counts 2^DEPTH or more.
+* A slot of a send port stops at a host reset, and the APB slave clears its request toggle while ``noc_ready`` reads
+  0, both on the assumption that a reset lasts the 100 ns that "Resets of one domain" asks for. A shorter reset
+  pulse is outside the specification and no test applies one.
+* A NoC reset that comes after a shadow-window write has reached the SRAM but before its acknowledge ends the access
+  with ``apb_pslverr``, and the SRAM keeps the word, so a read of the shadow window then shows a write that was
+  answered as refused. After a NoC reset both banks are treated as empty.
+* A port whose slots follow each other with no free cycle between them never adopts a change of ``ENABLE`` while the
+  schedule runs, because a change waits for a cycle in which no slot holds the port.
