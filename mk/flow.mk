@@ -21,7 +21,7 @@ FLOW_SYNTH_INPUTS = $(sort $(wildcard $(FLOW_RTL)/*.sv)) flow/config.mk flow/syn
 FLOW_FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/pins.tcl \
   flow/rows.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl flow/layer_rc.tcl
 FLOW_PLACE_INPUTS = flow/place.mk flow/resize.tcl flow/place.tcl flow/scan_stitch.tcl flow/place_sram.tcl \
-  flow/sram_procs.tcl flow/pins_fixed.tcl flow/pins_release_1_1.txt flow/pre_place.tcl flow/apb_region.tcl
+  flow/sram_procs.tcl flow/pins_fixed.tcl flow/pins_release_1_1.txt flow/post_global_place.tcl flow/apb_place.tcl
 FLOW_CTS_INPUTS = flow/cts.mk flow/clock_tree.tcl flow/clock_sizing.tcl flow/post_cts.tcl flow/sram_procs.tcl
 FLOW_ROUTE_INPUTS = flow/route.mk flow/pre_grt.tcl flow/post_grt.tcl
 FLOW_FINISH_INPUTS = flow/finish.mk
