@@ -60,11 +60,12 @@ Run              What it checks                                                 
                  run, with nothing sent, stored or counted, then both on again with their own
                  ``CFG``
 ``event_rings``  Receive rings to full with overflow counted, an empty send ring sending nothing,    R4
-                 ring pointers, ``RING_CMD`` refusals, a send ring and a receive ring on every
-                 interface, switched off and on again with both pointers past the ring size, and
-                 full receive rings of 1 and 4 entries switched on at every ``clk_host`` offset
-                 of a k 6 cycle (five phases each near the slot), with pointers and entries
-                 unchanged and one overflow for each slot that finds the port active
+                 ring pointers, ``RING_CMD`` refusals, ``ERR_COUNT`` of interface 3 cleared by a
+                 write after a refusal, a send ring and a receive ring on every interface, switched
+                 off and on again with both pointers past the ring size, and full receive rings of
+                 1 and 4 entries switched on at every ``clk_host`` offset of a k 6 cycle (five
+                 phases each near the slot), with pointers and entries unchanged and one overflow
+                 for each slot that finds the port active
 ``check_rules``  Every check rule failing once with its code and index, the loader credit at its     R2, R3, R8
                  edge on both sides, a write in mid-check then a refused swap, writes refused while
                  a swap is pending, APB reads and full checks during the densest legal table with
@@ -78,7 +79,7 @@ Run              What it checks                                                 
                  from every fourth position of a k 6 cycle and after a stop that met a swap, must
                  take effect within three cycles of the longer table with the schedule stopped
 ``guardian``     A babbling gateway blocked and counted with the source and time of the last         R1
-                 violation, no word leaking to a destination
+                 violation at interfaces 0 and 1 and the bridge, no word leaking to a destination
 ``time_base``    Rate, offset and set with their exact delay, steps and out-of-range rates refused   R1, P2
                  and counted, time snapshots on all four hosts and on APB at two times whose upper
                  bits are complements, four offsets of 0.75 tick inside a 30-word slot (one
@@ -373,13 +374,15 @@ Mutants
 
 Sign-off's mutants check runs the bench and the ``guard_saturation`` extra bench, which both configurations include
 (``signoff/cloudbank_noc.common.toml``). The figures below come from a sign-off run of the gated RTL of commit
-``6e8d550`` (``signoff run signoff/cloudbank_noc.toml --only mutants,coverage -j 4``). Both bars are met.
+``8df4180`` with the current bench, which holds the guardian 0 and ``ERR_COUNT`` checks described below
+(``signoff run signoff/cloudbank_noc.toml --only lock,design,bench,mutants -j 4``). Both bars are met, and the bench
+alone catches as many as both benches together.
 
 ===========  ==========  ===========  =====================================================
 Draw         Caught      Bar          Not caught
 ===========  ==========  ===========  =====================================================
-all          28 of 30    26 of 30     1 proved equivalent, 2 survivors
-control      19 of 20    14 of 20     1 proved equivalent, 1 set aside, 1 survivor
+all          29 of 30    26 of 30     1 proved equivalent, 1 survivor
+control      19 of 20    14 of 20     1 proved equivalent, 1 survivor
 ===========  ==========  ===========  =====================================================
 
 The mutants drawn are tied to one interface, one port or one guardian, so the runs exercise every port of every
@@ -392,25 +395,49 @@ by hand to every instance in a copy of the RTL, where all other runs pass:
   ``NOC_UP``. ``resets`` reads the old count in the cycle after the rise, and a ``RING_CMD`` judged then is refused
   with the new count and accepted with the old one.
 
-The clock gating of release 1.2 brought two survivors in gate enables. The bench is fixed for release 1.2, so they
-stay listed:
+The clock gating of release 1.2 brought two survivors in gate enables, which the bench catches. Each was applied by
+hand to its own instance in a copy of the RTL. The bench without the two checks below passes all twelve runs there,
+and the run named below fails.
 
-* ``apply_global && apply_register == 3'h7`` inverted in ``count_load``, the enable of interface 3's error-count
-  gate. The term opens the gate for the ``APPLY`` command that clears ``ERROR_COUNT``. No bench run tells the
-  mutant apart, which suggests that no run clears a nonzero count on that interface. The runs were not traced
-  to confirm it.
-* ``word_blocked`` stuck at 0 in ``record_load``, the enable of guardian 0's violation record. The record then loads
-  only on ``clear_counters``. No bench run tells the mutant apart, which suggests that no run reads guardian 0's
-  record after a blocked word. This was not traced either.
+* ``word_blocked`` stuck at 0 in ``record_load``, the enable of guardian 0's violation record, which then loads only
+  on a clear. The ``guardian`` run multicasts the babbling gateway's slot at instant 60 to interface 0 as well
+  (port 7, which is off), so that guardian 0 blocks a word after each window. With the mutant it fails:
 
-The third survivor, from before, changes nothing that a run of the allowed length can see.
+  .. code-block:: text
 
-* ``underrun`` stuck at 0 in the flush of a slot queue matters only when the loader falls behind at a wrap. Every
-  table that passes the loader credit rule keeps it ahead (plan, loader density), the hardware check admits no
-  other table, and the time moves by at most 1 + 2^-12 ticks per cycle (see Known weaknesses).
+     BENCH FAIL at NoC cycle 2490: guardian 0 count 0 source 0, model 3
+     BENCH FAIL at NoC cycle 2510: guardian 0 time 00000000, model 00000945
 
-The same run's ``coverage`` check passed at 98.01% of lines and 94.99% of branches, with the extra bench. ``make ci``
-runs both checks on every landing.
+* ``apply_global && apply_register == 3'h7`` inverted in ``count_load``, the enable of interface 3's ``ERR_COUNT``
+  gate. The gate then stays shut for a write of ``ERR_COUNT`` that comes without a refused access, so the write
+  does not clear the count. The ``event_rings`` run writes ``ERR_COUNT`` of interface 3 after the refused release
+  of an empty ring and reads it back. With the mutant it fails:
+
+  .. code-block:: text
+
+     BENCH host 3 ERR_COUNT 1 after a write
+     BENCH FAIL at NoC cycle 386: host 3 ERR_COUNT 1 after a write, expected 0
+
+Two survivors remain. Neither changes a pin or a register in legal operation, so no test is added for them.
+
+* ``underrun`` stuck at 0 in the flush of slot queue 1. ``underrun`` is 1 only at a wrap while ``RUNNING`` is 1 and
+  the loader has not yet issued every entry of the cluster cycle that ends. The loader owns three SRAM cycles of
+  every four whatever APB and the check do. Every table that the check accepts keeps within the loader credit of
+  rule 11, so the loader needs fewer cycles for a cluster cycle's entries than the cycle lasts, also behind a full
+  queue (plan, Loader density). While ``RUNNING`` is 1 a set is refused and an offset is spread, so the time moves
+  by at most 1 + 2^-12 ticks per cycle. The loader is therefore ahead at every wrap (see Known weaknesses).
+* ``state == IDLE`` stuck at 1 in the capture of an APB request in ``cbn_sched_regs``. The capture would then also
+  load while an access is in progress if the synchronized request toggle moved. The NoC side leaves ``IDLE`` only at
+  the edge at which it records the toggle, and it returns the acknowledge at the edge at which it returns to
+  ``IDLE``. ``cbn_apb_regs`` moves the toggle only after that acknowledge has crossed back. After an APB reset it
+  takes no request for three ``pclk`` cycles, which is longer than the two-stage acknowledge synchronizer needs to
+  show the true acknowledge again. It clears the toggle only while ``noc_ready`` reads 0, which starts at least one
+  ``pclk`` edge after the NoC domain has entered reset with its own toggle copies cleared. A NoC reset shorter
+  than the 100 ns of "Resets of one domain" in the interface specification could let that clear arrive after the
+  NoC side has left reset and taken a stale toggle, and only then does the mutant change the access.
+
+The ``coverage`` check of the sign-off run of commit ``6e8d550`` passed at 98.01% of lines and 94.99% of branches,
+with the extra bench. ``make ci`` runs both checks on every landing.
 
 Coverage, the bench on the netlists and the scan shift simulation ran for run ``f03``, whose whole sign-off ran from
 commit d8b03b7. ``coverage`` passed, ``gatesim`` passed 24 of 24 items on the synthesized and final netlists, and

@@ -843,6 +843,18 @@
       end
     endtask
 
+    // Clear a nonzero ERR_COUNT with a write
+    task clear_error_count(int h);
+      int unsigned value;
+      if (host_errors[h] == 0) fail($sformatf("host %0d has no ERROR response to clear", h));
+      check_error_count(h);
+      ahb_write(h, HOST_ERR_COUNT, 32'h0);
+      host_errors[h] = 0;
+      ahb_read(h, HOST_ERR_COUNT, value);
+      $display("BENCH host %0d ERR_COUNT %0d after a write", h, value);
+      if (value != 0) fail($sformatf("host %0d ERR_COUNT %0d after a write, expected 0", h, value));
+    endtask
+
     task test_event_rings();
       cbn_table t;
       int unsigned value;
@@ -864,6 +876,9 @@
       // empty receive ring refuses a release
       ring_command(3, 0, error);
       if (!error) fail("release of an empty receive ring accepted");
+
+      // clear the count of that refusal
+      clear_error_count(3);
 
       install_table(t, "event rings");
       start_schedule();
@@ -1657,6 +1672,7 @@
       t.add(20, 8, 0, NODE_BR, 0, 2);
       t.add(60, 6, NODE_GW, 1, 2, 0);
       t.add(60, 6, NODE_GW, NODE_BR, 2, 3);
+      t.add(60, 6, NODE_GW, 0, 2, 7);
       ifaces[0].ports[0].base = 0;
       ifaces[0].ports[0].length = 8;
       write_tx_buffer(0, 0, 1, 0);
@@ -1679,6 +1695,7 @@
       babbled = 0;
       for (int o = 0; o < NODES; o++) babbled += counters[o].violations;
       if (babbled == 0) fail("no babbling word reached a guardian in the model");
+      if (counters[0].violations == 0) fail("no babbling word reached guardian 0 in the model");
       for (int o = 0; o < NODES; o++) begin
         apb_read(apb_guard_count(o), count);
         if (count[15:0] != 16'(counters[o].violations) || (counters[o].violations > 0 && count[18:16] != NODE_GW)) begin
