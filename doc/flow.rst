@@ -182,6 +182,12 @@ first, because the stock detailed placement step sources the platform's
 the platform's wire figures, and ``scripts/place_timing.tcl``, which reads the fitted
 ones, found the placed design 0.8 to 1.0 ns worse than the repair had left it.
 
+Also after global placement, ``flow/apb_place.tcl`` moves the APB slave and its reset synchronizer into a box of 320 x 140 um at
+the APB pins on the west edge, above the first RX buffer (``CBN_APB_BOX``), keeping their relative places.
+Without it the placer pulled the slave's registers up to 1.5 mm east towards the schedule registers that
+take its requests, and the ``pclk`` port registers were clocked 0.78 ns later than release 1.1's at the
+tree stage (run ``s01``). A fence of the same size made the global placer diverge (GPL-0305).
+
 At the end, ``make place`` writes the pictures (``scripts/place_images.tcl``), the
 timing report (``scripts/place_timing.tcl``: slack per clock at the slow corner, the
 failing endpoints counted by start and end unit, hold at both corners, and the worst
