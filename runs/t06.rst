@@ -4,8 +4,8 @@ Run t06: clock-tree trials for the port latency window
 Run ``t06`` took run ``q05``'s placement and ran the tree stage three times, each judged after the tree at the slow
 corner, and global routing for the last two, at ``FLOW_THREADS=8``. The aim is design review R19: each clock's mean
 insertion at its port registers within 0.1 ns of release 1.1's with sign-off's extraction, which ``q05`` misses by
-+0.292 ns on ``clk_noc`` and +0.210 ns on ``pclk`` (``runs/q05.rst``). The changes are on branch
-``tree-trial-t06`` (commit ``5fbbb19``), not on main. No trial went through detailed routing, so the extracted
++0.292 ns on ``clk_noc`` and +0.210 ns on ``pclk`` (``runs/q05.rst``). The changes were made on
+branch ``tree-trial-t06`` (commit ``5fbbb19``), which is not in the repository. No trial went through detailed routing, so the extracted
 figures below are predictions and there is no layout picture.
 
 Cause and changes

@@ -108,7 +108,8 @@ This is the project's one list of open items.
   (`make clock-report-extracted`), run `q05`'s `clk_noc` port registers are clocked 0.29 ns and its `pclk` ones
   0.21 ns later than release 1.1's, while the placement estimate shows both within 0.05 ns. The cause is the tree
   builder's balance chains between the register tree and the tree of clock gates and SRAM clock pins
-  ([runs/q05.rst](runs/q05.rst)). Run `t06` cut those chains after the tree (branch `tree-trial-t06`), with
+  ([runs/q05.rst](runs/q05.rst)). Run `t06` cut those chains after the tree (its change is described in
+  [runs/t06.rst](runs/t06.rst) and is not in the repository), with
   extracted means predicted inside the window, but it went only to global routing, and the tree-stage clock report
   still judges the estimate against release 1.1's estimate figures, which this tree can't meet
   ([runs/t06.rst](runs/t06.rst)). Nearly every Liberty port arc moved
@@ -125,9 +126,9 @@ This is the project's one list of open items.
 - The up-flag register after each peer-up synchronizer resolves within its path slack (0.52 ns at the worst, run
   `f03`'s views), not through a further stage. No failure rate was computed, as the kit's Liberty has no metastability
   constant.
-- Mutants: with the RTL gating, two new mutants survive (the clear term of a host's error-count gate, and
-  `word_blocked` stuck at 0 in guardian 0's record gate) beside the one that survived before in the queue flush. The
-  bars are met (28 of 30, 19 of 20 in control logic; `doc/verification.rst`, "Mutants").
+- Mutants: two mutants survive, `underrun` stuck at 0 in the flush of slot queue 1 and the idle term of the APB
+  request capture in `cbn_sched_regs`. Neither can change the block in legal operation, and no test shows them. The
+  bars are met (29 of 30, 19 of 20 in control logic; `doc/verification.rst`, "Mutants").
 - The chip grid's rows are typed into `scripts/power_feeds.py`. A change to the chip grid must be made there too.
 - The bank gate of `cbn_sched_regs` closes during reset, so in a Verilator run `bank_k` reads 0 instead of 6 until
   the first write of `SHADOW_K` (`doc/plan.rst`, "Clock gating"). The flop's asynchronous reset acts on its
