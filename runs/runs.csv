@@ -98,3 +98,7 @@ q05,24d2a7e,gated RTL: global route,-0.242,,0.046,0.00%,,
 q05,24d2a7e,gated RTL: sign-off func slow setup / fast hold (SIGNOFF PASS at 171c0c0; power 90.486 mW),0.178,0.000,0.053,0 edges,0,1902491
 q05,24d2a7e,gated RTL: sign-off shift (extracted),0.982,,0.053,,,
 q05,b246505,ECO revision: sign-off func slow setup / fast hold (SIGNOFF PASS at 646c219; power 90.539 mW; 914 cells changed),0.186,0.000,0.027,0 edges,0,1914310
+s01,938f939,repaired RTL: tree (stopped: pclk port registers +0.777 ns from release 1.1's),,,,,,
+s02,46b9401,repaired RTL: placement (ideal clocks),-0.056,-0.22,,,,
+s02,dc7fc46,repaired RTL: global route,-0.234,-0.591,0.050,0.00%,,
+s02,dc7fc46,repaired RTL: detailed route,,,,,0,

@@ -59,6 +59,9 @@ Record                   Runs                 Commits                 Subject
                                               ``646c219``
 ``t06.rst``              ``t06``              ``5fbbb19`` (branch     Clock-tree trials for the port latency window, to global
                                               ``tree-trial-t06``)     routing
+``s02.rst``              ``s01``, ``s02``     ``938f939``,            Both revisions of the RTL with the function repairs; ``s01``
+                                              ``46b9401``,            stopped at the tree on the APB slave's placement
+                                              ``dc7fc46``
 =======================  ===================  ======================  ==============================================================
 
 Reproduced figures
@@ -85,6 +88,8 @@ RTL changes after freeze
 
 The RTL is frozen at commit ``0faf2a6``, and the *Cloudbank-NOC design plan*, section RTL freeze, gives the figures
 of the frozen netlist. After freeze an RTL change needs a reason from a report, a review or a failing test, named in
-its commit. One change has been made in ``rtl/`` since. The dispatcher reads the time's low bits from its own copy
-of the time register (commit ``971fdff``), because the shared register was placed a millimetre away and its path was
-the worst func path of run ``f03`` (+0.009 ns).
+its commit. Since freeze the dispatcher reads the time's low bits from its own copy of the time register (commit
+``971fdff``), because the shared register was placed a millimetre away and its path was the worst func path of run
+``f03`` (+0.009 ns). Release 1.1 added the reset-count change, and release 1.2 the clock gates from the workload's
+load rates (``6e8d550``) and the repairs of four defects, each with a bench or unit test that fails on the RTL
+before it (``b20f8cf``, ``00224bf``, ``938f939``; README, "Releases and known defects").

@@ -42,7 +42,7 @@ start run (`f05` for the base, `e04` for the ECO revision), which `r03` rebuilt 
 | Outline | 4:1 rectangle, die at most 5,400,000 um2, pin gaps at least 60 um | die 4,621.44 x 1,168.02 um (5,397,933 um2), gaps 467.47 um (north), 532.70 um (south), kept by the frozen check | the same |
 | Size | about 88,000 cells at 8 ports (at most 93,000) | 87,335 synthesized cells from the frozen RTL (`runs/size.rst`), 87,722 from the patched RTL | the same |
 | Scan | eight chains, lockups between domains, every chain shifts | 8 chains, 2 lockup latches, 8 of 8 shift, scan-input check passes | 8 of 8 shift, scan-input check passes |
-| Workload power | sign-off's `power_mw` at most 128 mW (`workload` run, func, typical corner) | release 1.1: 150.7 mW (`r03`); release 1.2: 90.5 mW (`q05`, SIGNOFF PASS, [runs/q05.rst](runs/q05.rst)) | release 1.1: 150.8 mW (`r03`); release 1.2: 90.54 mW (`q05`'s ECO revision, SIGNOFF PASS, 914 of 4,096 cells changed) |
+| Workload power | sign-off's `power_mw` at most 128 mW (`workload` run, func, typical corner) | release 1.1: 150.7 mW (`r03`); release 1.2 RTL before the function repairs: 90.5 mW (`q05`, SIGNOFF PASS, [runs/q05.rst](runs/q05.rst)) | release 1.1: 150.8 mW (`r03`); release 1.2 RTL before the function repairs: 90.54 mW (`q05`'s ECO revision, SIGNOFF PASS, 914 of 4,096 cells changed) |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | `make fix-base-views`: 762 port bits agree, LEF and pin order equal to release 1.0.1's | `make fix-eco-views`: the same against the 1.0.1 ECO revision's |
 
 ## Sign-off status
@@ -51,15 +51,16 @@ start run (`f05` for the base, `e04` for the ECO revision), which `r03` rebuilt 
 rebuilt it from a fresh clone with `make signoff` and signed off both revisions, SIGNOFF PASS in `make signoff` and
 with the release bars. You rebuild it from its own commit ([Cloudbank-NOC releases](doc/release.rst)).
 
-Release 1.2 cuts the workload power to at most 128 mW with release 1.1's function and limits. The main branch
-holds its RTL, with the reset-count change and clock gates on 7,232 flops, and its clock structure, with tree
-buffers sized for their loads. The power breakdown and the saving plan are in [runs/q00.rst](runs/q00.rst), and the
-two measures saved 29.8 mW and 29.5 mW after the tree ([runs/q01.rst](runs/q01.rst),
-[runs/q02.rst](runs/q02.rst)). Its base revision, run `q05` (flow at commit `24d2a7e`, sign-off at `171c0c0`), is signed off at 90.49 mW, with
-the LEF abstract and pin order of release 1.1 ([runs/q05.rst](runs/q05.rst)). Its ECO revision, built from `q05`'s
-final database at `b246505`, passed sign-off at `646c219` with 90.54 mW. The port-latency window of design review
-R19 is still missed (see Open items). The release is not cut, since its
-build from a fresh clone and the `--release` runs are still to come. The figures in the table above are release 1.1's except in the power row.
+Release 1.2 cuts the workload power to at most 128 mW with release 1.1's function and limits, and mends the four
+RTL defects listed under "Releases and known defects". The main branch holds its RTL, with the reset-count change,
+clock gates on 7,231 flops and the function repairs, and its clock structure, with tree buffers sized for their
+loads. The power breakdown and the saving plan are in [runs/q00.rst](runs/q00.rst), and the two measures saved
+29.8 mW and 29.5 mW after the tree ([runs/q01.rst](runs/q01.rst), [runs/q02.rst](runs/q02.rst)). Run `q05` signed
+off both revisions of the RTL before the function repairs, at 90.49 mW and 90.54 mW ([runs/q05.rst](runs/q05.rst)).
+Run `s02` implements both revisions of the repaired RTL. Its base revision is routed and in the post-route ECO,
+and its ECO revision is not built yet ([runs/s02.rst](runs/s02.rst)), so no layout of the repaired RTL is signed
+off. The release is not cut, since the build from a fresh clone and the `--release` runs are still to come.
+The figures in the table above are release 1.1's except in the power row.
 
 ## Releases and known defects
 
@@ -100,10 +101,11 @@ in `doc/` ([doc/index.rst](doc/index.rst)), and the run records are listed in [R
 
 This is the project's one list of open items.
 
-- Release 1.2 is not cut, and release 1.1 is the last signed-off release. Both revisions of release 1.2 are signed
-  off in run `q05` (base 90.49 mW, ECO revision 90.54 mW, [runs/q05.rst](runs/q05.rst)), but the release build from
-  a fresh clone with `make signoff` and the `--release` runs are still to come. The build should wait for the tree
-  changes of run `t06` (next item), since those change both revisions' Liberty models.
+- Release 1.2 is not cut, and release 1.1 is the last signed-off release. No layout of the main branch's RTL, which mends the four
+  defects of releases 1.0 to 1.1, is signed off yet. Run `s02` ([runs/s02.rst](runs/s02.rst)) routed the base
+  revision and had not finished its post-route ECO, and its ECO revision was not built, so the ECO revision's
+  comparison of macros and power grid with its start database has not run on this RTL either.The release build from a fresh
+  clone with `make signoff` and the `--release` runs are still to come.
 - The port-register latency window of design review R19 is not met. With sign-off's extraction
   (`make clock-report-extracted`), run `q05`'s `clk_noc` port registers are clocked 0.29 ns and its `pclk` ones
   0.21 ns later than release 1.1's, while the placement estimate shows both within 0.05 ns. The cause is the tree
