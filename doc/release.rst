@@ -530,11 +530,13 @@ Release 1.2 (not cut)
 ---------------------
 
 Release 1.2 cuts the workload power of both revisions to at most 128 mW, with release 1.1's function (the
-reset-count change included), outline, pins and limits. It is a new implementation from ``rtl/``: clock gates on
-7,232 registers and clock trees sized for their loads. Release 1.2 is not cut yet, so it has no commit or release
-run in the table above. Its base revision, run ``q05`` (``runs/q05.rst``), is signed off at 90.49 mW, and its ECO
-revision, built from ``q05``'s final database in the same run, at 90.54 mW. The LEF abstract and the pin order equal release 1.1's, and the
-Liberty models moved (``doc/integration.rst``, "Moved arcs against release 1.1").
+reset-count change included), outline, pins and limits, and mends the four RTL defects that the README lists under
+"Releases and known defects". It is a new implementation from ``rtl/``: clock gates on 7,231 registers, clock trees
+sized for their loads and the function repairs. Release 1.2 is not cut yet, so it has no commit or release run in
+the table above. Run ``q05`` (``runs/q05.rst``) signed off both revisions of the RTL before the function repairs, at
+90.49 mW and 90.54 mW, with the LEF abstract and the pin order of release 1.1 and moved Liberty models
+(``doc/integration.rst``, "Moved arcs against release 1.1"). Run ``s02`` (``runs/s02.rst``) implements both
+revisions of the repaired RTL and is not signed off yet. The power tables below are ``q05``'s.
 
 Power
 ~~~~~
