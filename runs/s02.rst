@@ -31,6 +31,9 @@ region of the same size made the global placer diverge (GPL-0305), because the r
 from a fresh clone of commit ``dc7fc46``, whose stage inputs equal ``46b9401``'s, so that it continued from the
 tree.
 
+.. image:: s02_routed.png
+   :alt: Routed base revision of run s02
+
 Flow
 ----
 
@@ -50,17 +53,21 @@ detailed route     0 violations after 64 min; three antenna rounds (44, 6 and 1 
                    ``host3_hwdata[31]`` (Metal2 ratio 461 against 200, at a hold delay cell's input)
 post-route ECO     clean before by the flow's extraction (setup +0.049 ns, hold +0.004 ns); its round, for
                    the 0.05 ns hold margin, added 5 hold buffers and routed 88 nets again, and its
-                   antenna repair added 17 and then 2 diodes
+                   antenna repair added 17 and then 2 diodes, with the one violation still left;
+                   clean after (setup +0.131 ns, hold +0.044 ns by the flow's extraction)
+shift hold         0 hold endpoints fail in ``shift``, 1 under the 0.05 ns margin, nothing to repair; its
+                   routing pass ended with 0 antenna violations, so the port net's violation is gone
+                   from the final database
 =================  ======================================================================================
 
 State at this record
 --------------------
 
-The base revision's post-route ECO ended its first round with 1 antenna violation left after three repair rounds,
-and its second extraction, the shift-mode session, finishing, views, the scan checks and sign-off had not run when
-this record was written. The ECO revision had not been built. So no layout of the repaired RTL is signed off yet,
-and the comparison of the ECO revision's macros and power grid with its start database has not run on a database
-of this RTL. ``make signoff`` in the same build folder continues from the stage that last finished.
+The base revision's final database, GDS and netlist were written at 07:29 UTC on the build machine's clock, and
+``make signoff`` went on to the views, the scan checks and the base's sign-off, with the ECO revision built alongside.
+Their results are not in this record. No layout of the repaired RTL is signed off yet, and the comparison of the
+ECO revision's macros and power grid with its start database has not run on a database of this RTL. ``make
+signoff`` in the same build folder continues from the stage that last finished.
 
 Not checked
 -----------
