@@ -63,8 +63,7 @@ shift hold         0 hold endpoints fail in ``shift``, 1 under the 0.05 ns margi
 State at this record
 --------------------
 
-The base revision's final database, GDS and netlist were written at 07:29 UTC on the build machine's clock, and
-``make signoff`` went on to the views, the scan checks and the base's sign-off, with the ECO revision built alongside.
+The base revision's final database, GDS and netlist were written, and ``make signoff`` went on to the views, the scan checks and the base's sign-off, with the ECO revision built alongside.
 Their results are not in this record. No layout of the repaired RTL is signed off yet, and the comparison of the
 ECO revision's macros and power grid with its start database has not run on a database of this RTL. ``make
 signoff`` in the same build folder continues from the stage that last finished.
