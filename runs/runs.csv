@@ -102,3 +102,4 @@ s01,938f939,repaired RTL: tree (stopped: pclk port registers +0.777 ns from rele
 s02,46b9401,repaired RTL: placement (ideal clocks),-0.056,-0.22,,,,
 s02,dc7fc46,repaired RTL: global route,-0.234,-0.591,0.050,0.00%,,
 s02,dc7fc46,repaired RTL: detailed route,,,,,0,
+s02,dc7fc46,repaired RTL: sign-off func slow setup / fast hold (SIGNOFF PASS; power 90.678 mW),0.132,,0.044,,0,1906085

@@ -60,16 +60,45 @@ shift hold         0 hold endpoints fail in ``shift``, 1 under the 0.05 ns margi
                    from the final database
 =================  ======================================================================================
 
-State at this record
---------------------
+Base sign-off
+-------------
 
-The base revision's final database, GDS and netlist were written, and ``make signoff`` went on to the views, the scan checks and the base's sign-off, with the ECO revision built alongside.
-Their results are not in this record. No layout of the repaired RTL is signed off yet, and the comparison of the
-ECO revision's macros and power grid with its start database has not run on a database of this RTL. ``make
-signoff`` in the same build folder continues from the stage that last finished.
+``make signoff`` ran ``scripts/signoff_revisions.sh`` on the base (``signoff run signoff/cloudbank_noc.toml -j 8
+--record``): SIGNOFF PASS with 29 checks, and ``crossings`` passed with the narrowed entry of the APB slave. The
+own checks passed: four-state reset check, scan shift through the eight chains, scan-input check and hold-buffer
+share, so the base revision is SIGNED OFF. ``lock`` was not applicable, because the run's clone had no lock folder
+beside it, and CI compares the lock on every landing. The views check found the LEF abstract and the pin order
+equal to release 1.1's, and 2,887 of 3,002 slow arcs moved by more than 0.5 ps against release 1.1's. The worst
+paths are in ``runs/s02_paths.txt``.
+
+========================  ==================  ==================
+Figure                    q05                 s02
+========================  ==================  ==================
+``power_mw``              90.486              90.678
+``clock_power_mw``        36.916              37.075
+``setup_slack_ns``        +0.178              +0.132
+``hold_slack_ns``         +0.053              +0.044
+``placed_cells``          102,411             102,751
+``synth_cells``           81,482              81,591
+``cell_area_um2``         1,902,491           1,906,085
+``wire_length_um``        9.89 m              10.00 m
+``ir_drop_pct``           0.137               0.109
+``port_skew_ns``          0.495               0.460
+========================  ==================  ==================
+
+ECO revision
+------------
+
+The ECO revision started from the base's final database alongside the base's sign-off. Its round 0 measured 2,468
+slew misses at 0.72 ns and one hold endpoint under 0.030 ns in ``func``. Its later rounds, its views, its
+sign-off and its own checks, among them the comparison of its macros and power grid with the start database, had
+not run when this record was written, so the ECO revision of the repaired RTL is not signed off. ``make signoff``
+in the same build folder continues from the stage that last finished.
 
 Not checked
 -----------
 
-The whole sign-off of both revisions, the views and the ECO revision are still to come. The tree's port-register
-means were judged by the placement estimate only; ``make clock-report-extracted`` needs the sign-off SPEF.
+The ECO revision's sign-off and own checks, and the release build with its ``--release`` runs, are still to come.
+The tree's port-register means were judged by the placement estimate only, and ``make clock-report-extracted`` was
+not run on this run's sign-off SPEF, so design review R19's window with extracted parasitics is not known for it.
+The kit's extra DRC rules were left out, as at every release.

@@ -2,19 +2,19 @@ name,figure,value
 cloudbank_noc,bench_cycles,29718
 cloudbank_noc,bench_slot_latency_cycles,6
 cloudbank_noc,bench_xbar_words_per_kcycle,5625
-cloudbank_noc,cell_area_um2,1.90249e+06
+cloudbank_noc,cell_area_um2,1.90609e+06
 cloudbank_noc,core_area_um2,5.31699e+06
 cloudbank_noc,die_area_um2,5.39793e+06
-cloudbank_noc,excepted_endpoints,15728
+cloudbank_noc,excepted_endpoints,15632
 cloudbank_noc,exceptions,17
-cloudbank_noc,hold_slack_ns,0.052928
+cloudbank_noc,hold_slack_ns,0.044306
 cloudbank_noc,max_delays_ns,8
 cloudbank_noc,period_ns,8
-cloudbank_noc,power_mw,90.4863
-cloudbank_noc,setup_slack_ns,0.178471
-cloudbank_noc,synth_cells,81482
-cloudbank_noc,timed_endpoints,88386
-cloudbank_noc,wire_length_um,9.88555e+06
+cloudbank_noc,power_mw,90.6778
+cloudbank_noc,setup_slack_ns,0.131926
+cloudbank_noc,synth_cells,81591
+cloudbank_noc,timed_endpoints,88205
+cloudbank_noc,wire_length_um,9.99644e+06
 cloudbank_noc_eco,bench_cycles,29718
 cloudbank_noc_eco,bench_slot_latency_cycles,6
 cloudbank_noc_eco,bench_xbar_words_per_kcycle,5625
