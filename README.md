@@ -57,7 +57,7 @@ clock gates on 7,231 flops and the function repairs, and its clock structure, wi
 loads. The power breakdown and the saving plan are in [runs/q00.rst](runs/q00.rst), and the two measures saved
 29.8 mW and 29.5 mW after the tree ([runs/q01.rst](runs/q01.rst), [runs/q02.rst](runs/q02.rst)). Run `q05` signed
 off both revisions of the RTL before the function repairs, at 90.49 mW and 90.54 mW ([runs/q05.rst](runs/q05.rst)).
-Run `s02` implements both revisions of the repaired RTL ([runs/s02.rst](runs/s02.rst)). Its base revision is
+Run `s02` (flow from commit `46b9401`, sign-off at `dc7fc46`) implements both revisions of the repaired RTL ([runs/s02.rst](runs/s02.rst)). Its base revision is
 signed off in `make signoff` (SIGNOFF PASS, own checks pass, 90.68 mW, setup +0.132 ns, hold +0.044 ns), with the LEF
 abstract and pin order of release 1.1. Its ECO revision is not signed off yet, since its build had not ended. The release is not cut, since the build from a fresh clone and the `--release` runs are still to come.
 The figures in the table above are release 1.1's except in the power row.
@@ -104,7 +104,7 @@ This is the project's one list of open items.
 - Release 1.2 is not cut, and release 1.1 is the last signed-off release. Of the main branch's RTL, which mends the four
   defects of releases 1.0 to 1.1, only the base revision is signed off (run `s02`, [runs/s02.rst](runs/s02.rst)).
   The ECO revision's build from that base had passed its first measurement round only, so its sign-off and own
-  checks, with the comparison of its macros and power grid with the start database, have not run on this RTL.The release build from a fresh
+  checks, with the comparison of its macros and power grid with the start database, have not run on this RTL. The release build from a fresh
   clone with `make signoff` and the `--release` runs are still to come.
 - The port-register latency window of design review R19 is not met. With sign-off's extraction
   (`make clock-report-extracted`), run `q05`'s `clk_noc` port registers are clocked 0.29 ns and its `pclk` ones
