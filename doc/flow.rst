@@ -519,7 +519,8 @@ extracted parasitics:
    is a buffer or an inverter. ``repair_design`` leaves such a net, because its own estimate of the wire is under
    the limit while the extraction is not.
 #. ``repair_design`` buffers what is left, setup repair follows with a 0.02 ns margin, and hold repair with delay
-   cells at ``ECO_HOLD_MARGIN``.
+   cells at ``ECO_HOLD_MARGIN``. The repair session loads the ``func`` constraints only, so a ``shift`` endpoint
+   under the hold margin is measured but not repaired, and the rounds then end at ``ECO_ROUNDS``.
 #. Cells that kept their master are locked during legalization, the wires of every touched net are destroyed, and
    incremental global routing, detailed routing, antenna repair, fill and ``global_connect`` follow, in the same
    ``flow/eco_route.tcl`` as the base's ECO stage.

@@ -103,3 +103,4 @@ s02,46b9401,repaired RTL: placement (ideal clocks),-0.056,-0.22,,,,
 s02,dc7fc46,repaired RTL: global route,-0.234,-0.591,0.050,0.00%,,
 s02,dc7fc46,repaired RTL: detailed route,,,,,0,
 s02,dc7fc46,repaired RTL: sign-off func slow setup / fast hold (SIGNOFF PASS; power 90.678 mW),0.132,,0.044,,0,1906085
+s02,dc7fc46,ECO revision: sign-off func slow setup / shift fast hold (SIGNOFF PASS; power 90.742 mW; 951 cells changed),0.169,,0.022,,0,1918086

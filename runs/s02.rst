@@ -89,16 +89,78 @@ Figure                    q05                 s02
 ECO revision
 ------------
 
-The ECO revision started from the base's final database alongside the base's sign-off. Its round 0 measured 2,468
-slew misses at 0.72 ns and one hold endpoint under 0.030 ns in ``func``. Its later rounds, its views, its
-sign-off and its own checks, among them the comparison of its macros and power grid with the start database, had
-not run when this record was written, so the ECO revision of the repaired RTL is not signed off. ``make signoff``
-in the same build folder continues from the stage that last finished.
+``make signoff`` ran ``make eco-revision`` (``ECO_THREADS=6``) from the base's final database beside the base's
+sign-off. The session that ran the first rounds ended during round 1's repair. ``make signoff SIGNOFF_ARGS="-j 8
+--record"`` was then run again in the same clone and build folder: every stamped stage and ECO session was up to
+date, round 1's repair ran again from its start, and the base's sign-off ran again beside it with the same
+figures as the first. The rounds were judged by the flow's extraction against the revision's margins (0.72 ns
+transition, +0.030 ns hold at 60 ps):
+
+=====  =================================================  ==============================================
+Round  Measured before the repair                         Repair
+=====  =================================================  ==============================================
+0      2,468 slew misses at 0.72 ns; 1 ``func`` and 2     418 added, 311 resized, 172 moved; 1,657 nets
+       ``shift`` hold endpoints under 0.030 ns            routed again
+1      123 slew misses; 4 ``func`` and 6 ``shift`` hold   25 added, 14 resized, 12 moved; 89 nets
+       endpoints under 0.030 ns
+2      clean in ``func``; 2 ``shift`` hold endpoints      nothing changed
+       under 0.030 ns
+3      the same 2 ``shift`` endpoints                     taken after ``ECO_ROUNDS`` (3) rounds
+=====  =================================================  ==============================================
+
+The repair session loads the ``func`` constraints only, so it found no hold endpoint under the margin in rounds 2
+and 3 and changed nothing. The two ``shift`` endpoints are the host reset pin into ``g_comm_if[2]``'s up-flag
+synchronizer (``u_host_up_sync``), at 0.022 and 0.025 ns in sign-off's fast corner. Round 3's repair still spent
+its routing session, although no net was to be routed again.
+
+The revision's sign-off (``signoff run signoff/cloudbank_noc_eco.toml -j 8 --record``) ended SIGNOFF PASS with 30
+checks passing. ``frozen`` found no change of logic, ports, pins, pin order, outline or clock tree. The own checks
+passed: four-state reset check, scan shift through the eight chains, scan-input check, hold-buffer share, and the
+comparison of the macros and power grid with the start database (``scripts/frozen_layout.sh``: 9 macros and
+92,128 supply shapes equal, 92,259 lines). ``make eco-views`` passed its check, with the pin order equal to the
+base's line for line and the LEF abstract and pin order equal to release 1.1's; 2,917 of 3,002 slow arcs moved by
+more than 0.5 ps against release 1.1's. So the ECO revision is SIGNED OFF. The worst paths are in
+``runs/s02_eco_paths.txt``.
+
+========================  ==================  ==================
+Figure                    q05 ECO revision    s02 ECO revision
+========================  ==================  ==================
+``power_mw``              90.539              90.742
+``setup_slack_ns``        +0.186              +0.169
+``hold_slack_ns``         +0.027              +0.022 (shift removal, host reset)
+worst transition          0.7196 ns           0.7197 ns
+``eco_cells_changed``     914 of 4,096        951 of 4,096
+``placed_cells``          102,892             103,259
+``ir_drop_pct``           0.137               0.108
+``port_skew_ns``          not recorded here   0.461
+========================  ==================  ==================
+
+The hold figure is sign-off's, in ``shift`` at the fast corner with 60 ps uncertainty; ``func`` holds +0.030 ns.
+The ECO revision's sign-off figures are in ``runs/signoff.csv``.
+
+Port-register latency, extracted
+--------------------------------
+
+``make clock-report-extracted CLOCK_SPEF=<the base sign-off's slow SPEF>`` timed the base's final database on
+sign-off's slow-corner parasitics against release 1.1's means taken the same way (design review R19, 0.1 ns):
+
+========  =======================  ==============  ==============  ==============
+Clock     Release 1.1, extracted   q05, extracted  s02, extracted  s02, moved
+========  =======================  ==============  ==============  ==============
+clk_noc   3.516 ns                 3.808 ns        3.786 ns        +0.270 ns
+clk_host  2.937 ns                 2.943 ns        2.896 ns        -0.041 ns
+pclk      0.749 ns                 0.959 ns        0.912 ns        +0.163 ns
+========  =======================  ==============  ==============  ==============
+
+The report failed on ``clk_noc`` and ``pclk``, so R19's window stays missed with sign-off's extraction, as in
+``q05``; the placement estimate at the tree had put all three means within 0.073 ns. The APB slave's move to its
+pins took ``pclk`` 0.047 ns nearer than ``q05``. The cause given in ``runs/q05.rst`` (the tree builder's balance
+chains) was not traced again on this run.
 
 Not checked
 -----------
 
-The ECO revision's sign-off and own checks, and the release build with its ``--release`` runs, are still to come.
-The tree's port-register means were judged by the placement estimate only, and ``make clock-report-extracted`` was
-not run on this run's sign-off SPEF, so design review R19's window with extracted parasitics is not known for it.
-The kit's extra DRC rules were left out, as at every release.
+The release build from a fresh clone was not run: ``s02`` took ``s01``'s synthesis and floorplan and ran
+placement and the tree at ``46b9401`` before its sign-off clone of ``dc7fc46`` continued. The kit's extra DRC rules
+were left out, as at every release. ``lock`` was not applicable in either sign-off, because the run's clone had no
+lock folder beside it.

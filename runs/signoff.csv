@@ -18,20 +18,20 @@ cloudbank_noc,wire_length_um,9.99644e+06
 cloudbank_noc_eco,bench_cycles,29718
 cloudbank_noc_eco,bench_slot_latency_cycles,6
 cloudbank_noc_eco,bench_xbar_words_per_kcycle,5625
-cloudbank_noc_eco,cell_area_um2,1.91431e+06
+cloudbank_noc_eco,cell_area_um2,1.91809e+06
 cloudbank_noc_eco,core_area_um2,5.31699e+06
 cloudbank_noc_eco,die_area_um2,5.39793e+06
-cloudbank_noc_eco,eco_cells_changed,914
-cloudbank_noc_eco,excepted_endpoints,15728
+cloudbank_noc_eco,eco_cells_changed,951
+cloudbank_noc_eco,excepted_endpoints,15632
 cloudbank_noc_eco,exceptions,17
-cloudbank_noc_eco,hold_slack_ns,0.026869
+cloudbank_noc_eco,hold_slack_ns,0.022312
 cloudbank_noc_eco,max_delays_ns,8
 cloudbank_noc_eco,period_ns,8
-cloudbank_noc_eco,power_mw,90.5385
-cloudbank_noc_eco,setup_slack_ns,0.185888
-cloudbank_noc_eco,synth_cells,81482
-cloudbank_noc_eco,timed_endpoints,88386
-cloudbank_noc_eco,wire_length_um,9.89866e+06
+cloudbank_noc_eco,power_mw,90.7417
+cloudbank_noc_eco,setup_slack_ns,0.169468
+cloudbank_noc_eco,synth_cells,81591
+cloudbank_noc_eco,timed_endpoints,88205
+cloudbank_noc_eco,wire_length_um,1.00111e+07
 cloudbank_noc_eco_fix,bench_cycles,29718
 cloudbank_noc_eco_fix,bench_slot_latency_cycles,6
 cloudbank_noc_eco_fix,bench_xbar_words_per_kcycle,5625

@@ -59,9 +59,9 @@ Record                   Runs                 Commits                 Subject
                                               ``646c219``
 ``t06.rst``              ``t06``              ``5fbbb19`` (branch     Clock-tree trials for the port latency window, to global
                                               ``tree-trial-t06``)     routing
-``s02.rst``              ``s01``, ``s02``     ``938f939``,            RTL with the function repairs: base signed off (90.68 mW),
-                                              ``46b9401``,            ECO revision not finished; ``s01`` stopped at the tree
-                                              ``dc7fc46``             on the APB slave's placement
+``s02.rst``              ``s01``, ``s02``     ``938f939``,            RTL with the function repairs: both revisions signed off
+                                              ``46b9401``,            (90.68 and 90.74 mW), port latency window missed; ``s01``
+                                              ``dc7fc46``             stopped at the tree on the APB slave's placement
 =======================  ===================  ======================  ==============================================================
 
 Reproduced figures

@@ -42,7 +42,7 @@ start run (`f05` for the base, `e04` for the ECO revision), which `r03` rebuilt 
 | Outline | 4:1 rectangle, die at most 5,400,000 um2, pin gaps at least 60 um | die 4,621.44 x 1,168.02 um (5,397,933 um2), gaps 467.47 um (north), 532.70 um (south), kept by the frozen check | the same |
 | Size | about 88,000 cells at 8 ports (at most 93,000) | 87,335 synthesized cells from the frozen RTL (`runs/size.rst`), 87,722 from the patched RTL | the same |
 | Scan | eight chains, lockups between domains, every chain shifts | 8 chains, 2 lockup latches, 8 of 8 shift, scan-input check passes | 8 of 8 shift, scan-input check passes |
-| Workload power | sign-off's `power_mw` at most 128 mW (`workload` run, func, typical corner) | release 1.1: 150.7 mW (`r03`); release 1.2 RTL before the function repairs: 90.5 mW (`q05`, SIGNOFF PASS, [runs/q05.rst](runs/q05.rst)) | release 1.1: 150.8 mW (`r03`); release 1.2 RTL before the function repairs: 90.54 mW (`q05`'s ECO revision, SIGNOFF PASS, 914 of 4,096 cells changed) |
+| Workload power | sign-off's `power_mw` at most 128 mW (`workload` run, func, typical corner) | release 1.1: 150.7 mW (`r03`); release 1.2 RTL before the function repairs: 90.5 mW (`q05`, SIGNOFF PASS, [runs/q05.rst](runs/q05.rst)); main branch's RTL: 90.68 mW (`s02`, SIGNOFF PASS, [runs/s02.rst](runs/s02.rst)) | release 1.1: 150.8 mW (`r03`); release 1.2 RTL before the function repairs: 90.54 mW (`q05`'s ECO revision, SIGNOFF PASS, 914 of 4,096 cells changed); main branch's RTL: 90.74 mW (`s02`'s ECO revision, SIGNOFF PASS, 951 of 4,096 cells changed) |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | `make fix-base-views`: 762 port bits agree, LEF and pin order equal to release 1.0.1's | `make fix-eco-views`: the same against the 1.0.1 ECO revision's |
 
 ## Sign-off status
@@ -57,9 +57,11 @@ clock gates on 7,231 flops and the function repairs, and its clock structure, wi
 loads. The power breakdown and the saving plan are in [runs/q00.rst](runs/q00.rst), and the two measures saved
 29.8 mW and 29.5 mW after the tree ([runs/q01.rst](runs/q01.rst), [runs/q02.rst](runs/q02.rst)). Run `q05` signed
 off both revisions of the RTL before the function repairs, at 90.49 mW and 90.54 mW ([runs/q05.rst](runs/q05.rst)).
-Run `s02` (flow from commit `46b9401`, sign-off at `dc7fc46`) implements both revisions of the repaired RTL ([runs/s02.rst](runs/s02.rst)). Its base revision is
-signed off in `make signoff` (SIGNOFF PASS, own checks pass, 90.68 mW, setup +0.132 ns, hold +0.044 ns), with the LEF
-abstract and pin order of release 1.1. Its ECO revision is not signed off yet, since its build had not ended. The release is not cut, since the build from a fresh clone and the `--release` runs are still to come.
+Run `s02` (flow from commit `46b9401`, sign-off at `dc7fc46`) implements both revisions of the repaired RTL
+([runs/s02.rst](runs/s02.rst)), and `make signoff` signed off both: SIGNOFF PASS and own checks passing for the base
+(90.68 mW, setup +0.132 ns, hold +0.044 ns) and for the ECO revision (90.74 mW, setup +0.169 ns, hold +0.022 ns at
+60 ps, 951 of 4,096 cells changed, macros and power grid equal to the start database's). Both keep the LEF abstract
+and pin order of release 1.1. The release is not cut, since `s02` is not one build of one commit from a fresh clone.
 The figures in the table above are release 1.1's except in the power row.
 
 ## Releases and known defects
@@ -101,14 +103,18 @@ in `doc/` ([doc/index.rst](doc/index.rst)), and the run records are listed in [R
 
 This is the project's one list of open items.
 
-- Release 1.2 is not cut, and release 1.1 is the last signed-off release. Of the main branch's RTL, which mends the four
-  defects of releases 1.0 to 1.1, only the base revision is signed off (run `s02`, [runs/s02.rst](runs/s02.rst)).
-  The ECO revision's build from that base had passed its first measurement round only, so its sign-off and own
-  checks, with the comparison of its macros and power grid with the start database, have not run on this RTL. The release build from a fresh
-  clone with `make signoff` and the `--release` runs are still to come.
+- Release 1.2 is not cut, and release 1.1 is the last signed-off release. Both revisions of the main branch's RTL,
+  which mends the four defects of releases 1.0 to 1.1, are signed off by run `s02` ([runs/s02.rst](runs/s02.rst)),
+  but `s02` ran placement and the tree at `46b9401` and its sign-off from a clone of `dc7fc46`, so the release build
+  of one commit from a fresh clone with `make signoff` is still to come.
+- The ECO revision's repair round loads the `func` constraints only, so a `shift` hold endpoint under the 0.030 ns
+  margin is measured but never repaired. Run `s02`'s ECO revision ended with two, on the host reset pin into
+  `g_comm_if[2]`'s up-flag synchronizer (sign-off: +0.022 and +0.025 ns), and a repair round that changed nothing
+  still ran its routing session.
 - The port-register latency window of design review R19 is not met. With sign-off's extraction
-  (`make clock-report-extracted`), run `q05`'s `clk_noc` port registers are clocked 0.29 ns and its `pclk` ones
-  0.21 ns later than release 1.1's, while the placement estimate shows both within 0.05 ns. The cause is the tree
+  (`make clock-report-extracted`), run `s02`'s `clk_noc` port registers are clocked 0.27 ns and its `pclk` ones
+  0.16 ns later than release 1.1's (run `q05`: 0.29 and 0.21 ns), while the placement estimate at the tree shows
+  all three clocks within 0.073 ns. The cause is the tree
   builder's balance chains between the register tree and the tree of clock gates and SRAM clock pins
   ([runs/q05.rst](runs/q05.rst)). Run `t06` cut those chains after the tree (its change is described in
   [runs/t06.rst](runs/t06.rst) and is not in the repository), with
