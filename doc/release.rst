@@ -36,7 +36,8 @@ revision, with their views. Its release run is that build from a fresh clone int
 You rebuild a release from its own commit: clone the repository, check out the commit in the table into the clone,
 link ``build/`` to an empty folder and run ``make signoff`` there. Later commits do not rebuild earlier releases.
 Release 1.1 in particular needs its fixed configurations, the patches in ``eco/fix`` and the targets of
-``mk/fix.mk``, which left the main branch once ``rtl/`` and ``tb/`` took the reset-count change.
+``mk/fix.mk``, which left the build once ``rtl/`` and ``tb/`` took the reset-count change. Copies of them stay in
+``eco/release_1_1``, outside the build and CI; they run only at ``099bd8e``.
 
 Release 1.0.1 corrects release 1.0 with the ECO revision's margins, one source for the settings of both sign-off
 configurations, generated IR feed points, build defaults that rebuild the release, coverage in CI and two new tests.

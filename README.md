@@ -70,6 +70,10 @@ Releases 1.0 (`6edac7b`), 1.0.1 (`314e079`) and 1.1 (`099bd8e`) carry the RTL de
 has mended ([Cloudbank-NOC releases](doc/release.rst)). Releases 1.0 and 1.0.1 also lack the reset-count change
 (interface specification, "The rise of `NOC_UP`").
 
+The scripts, patches, make targets and sign-off configurations of release 1.1's functional ECO, which the
+implementation of the main branch no longer needs, stay in `eco/release_1_1` outside the build and CI, copied from
+commit `099bd8e`, at which they run.
+
 | Defect in releases 1.0 to 1.1 | Rule of the interface specification | Test that fails on them |
 |---|---|---|
 | A full receive event ring that is switched off and on again near its slot takes messages beyond its capacity and overwrites unread entries | "Configuration and enable", "Event rings" | bench `event_rings` |
