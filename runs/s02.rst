@@ -157,6 +157,18 @@ The report failed on ``clk_noc`` and ``pclk``, so R19's window stays missed with
 pins took ``pclk`` 0.047 ns nearer than ``q05``. The cause given in ``runs/q05.rst`` (the tree builder's balance
 chains) was not traced again on this run.
 
+Release bars
+------------
+
+After both sign-offs, ``signoff run signoff/cloudbank_noc.toml --release -j 8 --out build/signoff/release_base`` and
+then ``signoff run signoff/cloudbank_noc_eco.toml --release -j 8 --out build/signoff/release_eco`` ran on ``s02``'s
+databases in the same clone, the base's beside the ECO revision's last rounds. Both ended SIGNOFF PASS: 30 checks
+for the base (not applicable: ``lock``, ``frozen``, ``rebuilt``, ``levels``) and 31 for the ECO revision (not
+applicable: ``lock``, ``rebuilt``, ``levels``), with the figures of the sign-offs above. At the release bars the
+mutant score was 29 of 30 and 19 of 20 in control logic, and coverage 98.24% of lines and 95.65% of branches.
+These runs show the release bars on ``s02``'s layouts; they are not the release run, which needs a build of one
+commit from a fresh clone.
+
 Not checked
 -----------
 

@@ -61,7 +61,8 @@ Run `s02` (flow from commit `46b9401`, sign-off at `dc7fc46`) implements both re
 ([runs/s02.rst](runs/s02.rst)), and `make signoff` signed off both: SIGNOFF PASS and own checks passing for the base
 (90.68 mW, setup +0.132 ns, hold +0.044 ns) and for the ECO revision (90.74 mW, setup +0.169 ns, hold +0.022 ns at
 60 ps, 951 of 4,096 cells changed, macros and power grid equal to the start database's). Both keep the LEF abstract
-and pin order of release 1.1. The release is not cut, since `s02` is not one build of one commit from a fresh clone.
+and pin order of release 1.1. `signoff run --release` passed on both. The release is not cut, since `s02` is not one build of one commit from a
+fresh clone.
 The figures in the table above are release 1.1's except in the power row.
 
 ## Releases and known defects
@@ -110,7 +111,8 @@ This is the project's one list of open items.
 - Release 1.2 is not cut, and release 1.1 is the last signed-off release. Both revisions of the main branch's RTL,
   which mends the four defects of releases 1.0 to 1.1, are signed off by run `s02` ([runs/s02.rst](runs/s02.rst)),
   but `s02` ran placement and the tree at `46b9401` and its sign-off from a clone of `dc7fc46`, so the release build
-  of one commit from a fresh clone with `make signoff` is still to come.
+  of one commit from a fresh clone with `make signoff` is still to come. `signoff run --release` passed on both of
+  `s02`'s configurations.
 - The ECO revision's repair round loads the `func` constraints only, so a `shift` hold endpoint under the 0.030 ns
   margin is measured but never repaired. Run `s02`'s ECO revision ended with two, on the host reset pin into
   `g_comm_if[2]`'s up-flag synchronizer (sign-off: +0.022 and +0.025 ns), and a repair round that changed nothing
