@@ -90,10 +90,10 @@ ECO revision
 ------------
 
 ``make signoff`` ran ``make eco-revision`` (``ECO_THREADS=6``) from the base's final database beside the base's
-sign-off. The session that ran the first rounds ended during round 1's repair. ``make signoff SIGNOFF_ARGS="-j 8
---record"`` was then run again in the same clone and build folder: every stamped stage and ECO session was up to
-date, round 1's repair ran again from its start, and the base's sign-off ran again beside it with the same
-figures as the first. The rounds were judged by the flow's extraction against the revision's margins (0.72 ns
+sign-off. The session that ran the first rounds ended while it repaired round 1 into round 2. ``make signoff
+SIGNOFF_ARGS="-j 8 --record"`` was then run again in the same clone and build folder: every stamped stage and ECO
+session was up to date, the repair of round 1 into round 2 ran again from its start, and the base's sign-off ran
+again beside it with the same figures as the first. The rounds were judged by the flow's extraction against the revision's margins (0.72 ns
 transition, +0.030 ns hold at 60 ps):
 
 =====  =================================================  ==============================================

@@ -61,8 +61,8 @@ Run `s02` (flow from commit `46b9401`, sign-off at `dc7fc46`) implements both re
 ([runs/s02.rst](runs/s02.rst)), and `make signoff` signed off both: SIGNOFF PASS and own checks passing for the base
 (90.68 mW, setup +0.132 ns, hold +0.044 ns) and for the ECO revision (90.74 mW, setup +0.169 ns, hold +0.022 ns at
 60 ps, 951 of 4,096 cells changed, macros and power grid equal to the start database's). Both keep the LEF abstract
-and pin order of release 1.1. `signoff run --release` passed on both. The release is not cut, since `s02` is not one build of one commit from a
-fresh clone.
+and pin order of release 1.1. `signoff run --release` passed on both. The release is not cut, since `s02` is not
+one build of one commit from a fresh clone.
 The figures in the table above are release 1.1's except in the power row.
 
 ## Releases and known defects
